@@ -1,0 +1,61 @@
+// Behavioural model of the 128 x 64 register file macro
+`timescale 1ns/1ps
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  // Flag a read and a write of one row less than this apart. It is just under the core
+  // period, so a read one core cycle after a write in the same clock stays legal.
+  localparam realtime COLLISION_NS = 0.70;
+
+  logic [63:0] mem [0:127];
+  realtime last_write [0:127];
+  realtime last_read [0:127];
+  logic [6:0] read_row;
+
+  initial begin
+    for (int row = 0; row < 128; row++) begin
+      last_write[row] = -1000.0;
+      last_read[row] = -1000.0;
+    end
+  end
+
+  // Write through the bit mask
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      last_write[waddr_in] = $realtime;
+      if ($realtime - last_read[waddr_in] < COLLISION_NS && read_row == waddr_in) begin
+        $error("fakeregfile_128x64 %m: row %0d written %0.3f ns after its read", waddr_in, $realtime - last_read[waddr_in]);
+        rdata_out <= 'x;
+      end
+    end else if (wen_in !== 1'b0) begin
+      $error("fakeregfile_128x64 %m: write enable is unknown");
+    end
+  end
+
+  // Read a whole row
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      read_row = raddr_in;
+      last_read[raddr_in] = $realtime;
+      if ($realtime - last_write[raddr_in] < COLLISION_NS) begin
+        $error("fakeregfile_128x64 %m: row %0d read %0.3f ns after its write", raddr_in, $realtime - last_write[raddr_in]);
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end else if (ren_in !== 1'b0) begin
+      $error("fakeregfile_128x64 %m: read enable is unknown");
+    end
+  end
+
+endmodule
