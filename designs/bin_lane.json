@@ -1,0 +1,86 @@
+{
+  "top": "bin_lane",
+  "files": [
+    "rtl/bin_pkg.sv",
+    "rtl/bin_clock_gate.sv",
+    "rtl/bin_sram.sv",
+    "rtl/lane_assembler.sv",
+    "rtl/lane_index_buffer.sv",
+    "rtl/lane_position_store.sv",
+    "rtl/lane_prim_output.sv",
+    "rtl/lane_slot_input.sv",
+    "rtl/lane_transform.sv",
+    "rtl/lane_triangle_setup.sv",
+    "rtl/bin_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "caribou_bin_tb",
+    "files": [
+      "rtl/bin_sync.sv",
+      "rtl/bin_reset_sync.sv",
+      "rtl/top_appender.sv",
+      "rtl/top_async_fifo.sv",
+      "rtl/top_bin_writer.sv",
+      "rtl/top_drain.sv",
+      "rtl/top_drain_fetch.sv",
+      "rtl/top_drain_fifo.sv",
+      "rtl/top_drain_order.sv",
+      "rtl/top_drain_output.sv",
+      "rtl/top_drain_unpack.sv",
+      "rtl/top_export_steer.sv",
+      "rtl/top_gated_register.sv",
+      "rtl/top_gray_counter.sv",
+      "rtl/top_group_list.sv",
+      "rtl/top_lane_request.sv",
+      "rtl/top_queue_bank.sv",
+      "rtl/top_reset_ctrl_core.sv",
+      "rtl/top_reset_ctrl_raster.sv",
+      "rtl/caribou_bin.sv",
+      "tb/caribou_bin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/caribou_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/bin_lane.func.sdc",
+      "constraints/bin_lane.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_strip_tri_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
