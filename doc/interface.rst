@@ -223,7 +223,10 @@ The screen coordinate X is formed with scale x ``Sx`` and offset x ``Ox``
 
 Y is formed alike from y, ``Sy`` and ``Oy``. The vertex's ``clip`` flag is
 ``wle0``, or the guard band exceeded by X or Y. A vertex with ``clip`` set
-has X, Y and Z at 0.
+has X, Y and Z at 0. The guard band is not evaluated for a vertex with
+``bad`` or ``wle0`` set, so such a vertex has ``clip`` equal to ``wle0``.
+Outcodes are formed for every vertex, from the keys as defined, also when a
+component is non-finite.
 
 Z is the single-precision value of ``z / w`` without viewport:
 
