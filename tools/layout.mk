@@ -1,0 +1,118 @@
+# Layout through placement
+
+LAYOUT_LEVELS := bin_lane caribou_bin
+LAYOUT_VIEW_CORNERS := SS FF
+LAYOUT_KIT := $(BUILD)/kit
+
+# Stage scripts
+LAYOUT_SCRIPT_1_floorplan := flow/floorplan.tcl
+LAYOUT_SCRIPT_2_scan_swap := flow/scan_swap.tcl
+LAYOUT_SCRIPT_3_pdn := flow/pdn.tcl
+LAYOUT_SCRIPT_4_1_global_place := flow/global_place.tcl
+LAYOUT_SCRIPT_4_2_scan_stitch := flow/scan_stitch.tcl
+LAYOUT_SCRIPT_4_3_place := flow/detail_place.tcl
+
+# Inputs per level; the netlist and SDC can be pointed elsewhere on the command line
+LAYOUT_NETLIST_bin_lane ?= $(BUILD)/bin_lane/synth/bin_lane.v
+LAYOUT_NETLIST_caribou_bin ?= $(BUILD)/caribou_bin/synth/caribou_bin.v
+LAYOUT_SDC_bin_lane ?= constraints/bin_lane.func.sdc
+LAYOUT_SDC_caribou_bin ?= constraints/caribou_bin.func.sdc
+LAYOUT_SDC_DEPS_bin_lane = $(LAYOUT_SDC_bin_lane) $(wildcard constraints/bin_lane.common.sdc constraints/common.sdc)
+LAYOUT_SDC_DEPS_caribou_bin = $(LAYOUT_SDC_caribou_bin) $(wildcard constraints/caribou_bin.common.sdc constraints/common.sdc)
+LAYOUT_VIEWS := $(BUILD)/bin_lane/views
+LAYOUT_BLOCKS_bin_lane :=
+LAYOUT_BLOCKS_caribou_bin := $(LAYOUT_VIEWS)/bin_lane.lef $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(LAYOUT_VIEWS)/bin_lane_$(corner).lib)
+
+# Extra inputs per stage
+LAYOUT_EXTRA_1_floorplan = $(LAYOUT_NETLIST_$(1)) flow/$(1).floorplan.tcl $(LAYOUT_BLOCKS_$(1))
+LAYOUT_EXTRA_4_1_global_place = $(LAYOUT_SDC_DEPS_$(1))
+LAYOUT_EXTRA_4_2_scan_stitch = $(LAYOUT_SDC_DEPS_$(1))
+LAYOUT_EXTRA_4_3_place = $(LAYOUT_SDC_DEPS_$(1))
+
+LAYOUT_ENV = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout BUILD_DIR=$(BUILD) KIT_TCL=$(LAYOUT_KIT)/kit.tcl \
+  NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1))
+
+.PHONY: place floorplan views pictures check-floorplan test-floorplan-check layout-force
+layout-force:
+
+place: $(addprefix place-,$(LAYOUT_LEVELS))
+floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
+views: $(LAYOUT_VIEWS)/views.done
+pictures: $(addprefix picture-,$(LAYOUT_LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
+
+# A stage reruns when the sum of its inputs' contents changes, whatever their dates
+define LAYOUT_STAGE_RULES
+$(BUILD)/$(1)/layout/$(2).sum: $(3) $(LAYOUT_SCRIPT_$(2)) flow/setup.tcl flow/$(1).cfg.tcl \
+                               $(LAYOUT_KIT)/stamp $(call LAYOUT_EXTRA_$(2),$(1)) layout-force
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out layout-force $(LAYOUT_KIT)/stamp,$$^) $(LAYOUT_KIT)/manifest.json > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/layout/$(2).sum
+	@echo "layout: $(1) $(2)"
+	@$(LAYOUT_ENV) laypnr -threads $(THREADS) -exit $(LAYOUT_SCRIPT_$(2)) > $(BUILD)/$(1)/layout/$(2).log 2>&1 \
+	  || { rm -f $$@; tail -30 $(BUILD)/$(1)/layout/$(2).log; exit 1; }
+endef
+
+define LAYOUT_LEVEL_RULES
+$(call LAYOUT_STAGE_RULES,$(1),1_floorplan,)
+$(call LAYOUT_STAGE_RULES,$(1),2_scan_swap,$(BUILD)/$(1)/layout/1_floorplan.odb)
+$(call LAYOUT_STAGE_RULES,$(1),3_pdn,$(BUILD)/$(1)/layout/2_scan_swap.odb)
+$(call LAYOUT_STAGE_RULES,$(1),4_1_global_place,$(BUILD)/$(1)/layout/3_pdn.odb)
+$(call LAYOUT_STAGE_RULES,$(1),4_2_scan_stitch,$(BUILD)/$(1)/layout/4_1_global_place.odb)
+$(call LAYOUT_STAGE_RULES,$(1),4_3_place,$(BUILD)/$(1)/layout/4_2_scan_stitch.odb)
+
+.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+floorplan-$(1): $(BUILD)/$(1)/layout/1_floorplan.odb
+place-$(1): $(BUILD)/$(1)/layout/4_3_place.odb $(BUILD)/$(1)/layout/$(1)_placed.png
+	@cat $(BUILD)/$(1)/layout/4_3_place.json
+
+# Draw the placed layout with the open tools, since the router draws no pictures
+$(BUILD)/$(1)/layout/$(1)_placed.png: $(BUILD)/$(1)/layout/4_3_place.odb flow/picture.tcl
+	@echo "layout: $(1) picture"
+	@$(LAYOUT_ENV) STAGE=4_3_place PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/layout/picture.log 2>&1 \
+	  || { rm -f $$@; tail -30 $(BUILD)/$(1)/layout/picture.log; exit 1; }
+	@test -s $$@ || { echo "layout: no picture was written"; exit 1; }
+
+check-floorplan-$(1): $(BUILD)/$(1)/layout/4_3_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level $(1) --layout $(BUILD)/$(1)/layout
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
+
+# Lane views for the top, one session a corner so that each view keeps its own corner's delays
+$(LAYOUT_VIEWS)/views.sum: $(BUILD)/bin_lane/layout/4_3_place.odb flow/views.tcl flow/setup.tcl \
+                           flow/bin_lane.cfg.tcl $(LAYOUT_SDC_DEPS_bin_lane) layout-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out layout-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_VIEWS)/views.done: $(LAYOUT_VIEWS)/views.sum
+	@for corner in $(LAYOUT_VIEW_CORNERS); do \
+	  echo "layout: bin_lane views $$corner"; \
+	  $(call LAYOUT_ENV,bin_lane) CORNER=$$corner laypnr -threads $(THREADS) -exit flow/views.tcl \
+	    > $(LAYOUT_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(LAYOUT_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+$(LAYOUT_BLOCKS_caribou_bin): $(LAYOUT_VIEWS)/views.done ;
+
+# The floorplan check must fail on a layout that breaks its targets, and on a missing one
+FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
+FLOORPLAN_BAD_FAULTS := "FAIL sram orientation" "FAIL pin sides" "FAIL chain ends"
+test-floorplan-check: scripts/check_floorplan.py
+	@mkdir -p $(BUILD)
+	@echo "test-floorplan-check: bad case"
+	@python3 scripts/check_floorplan.py --level bin_lane --layout $(FLOORPLAN_BAD_CASE) \
+	  > $(BUILD)/floorplan_bad.log 2>&1; status=$$?; cat $(BUILD)/floorplan_bad.log; \
+	  test $$status -eq 1 || { echo "test-floorplan-check: exit $$status, not 1"; exit 1; }; \
+	  for fault in $(FLOORPLAN_BAD_FAULTS); do \
+	    grep -q "^$$fault" $(BUILD)/floorplan_bad.log || { echo "test-floorplan-check: missed '$$fault'"; exit 1; }; \
+	  done
+	@echo "test-floorplan-check: missing input"
+	@if python3 scripts/check_floorplan.py --level bin_lane --layout $(FLOORPLAN_BAD_CASE)/absent; then \
+	  echo "test-floorplan-check: a missing layout passed"; exit 1; fi
+	@echo "test-floorplan-check: 2 passed, 0 failed"
