@@ -11,13 +11,13 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk raster_clk}]
 source constraints/common.sdc
 
 # Sort the scan ports by clock
-# The lanes' chains and the top's chains 40 to 45 shift on core_clk, chains 46 to 51 on raster_clk.
+# The lanes' chains and the top's chains 40 to 48 shift on core_clk, chains 49 to 51 on raster_clk.
 set scan(core,in) {}
 set scan(core,out) {}
 set scan(raster,in) {}
 set scan(raster,out) {}
 for {set bit 0} {$bit < 52} {incr bit} {
-  set domain [expr {$bit < 46 ? "core" : "raster"}]
+  set domain [expr {$bit < 49 ? "core" : "raster"}]
   lappend scan($domain,in) "scan_in\[$bit\]"
   lappend scan($domain,out) "scan_out\[$bit\]"
 }

@@ -49,8 +49,8 @@ Modes
 In the functional mode ``scan_en`` is held at 0 by case analysis. In scan shift it is
 held at 1, both clocks run at 5.0 ns, and every port gets 2000 ps at the top. Chains
 never mix clocks. The lanes' chains (``scan_in`` and ``scan_out`` bits 0 to 39) and the
-top's chains 40 to 45 shift on ``core_clk``, and the top's chains 46 to 51 shift on
-``raster_clk``. Scan insertion must keep to that split, or the scan port delays name the
+top's chains 40 to 48 shift on ``core_clk``, and the top's chains 49 to 51 shift on
+``raster_clk``, because the top holds far more core flops than raster flops. Scan insertion must keep to that split, or the scan port delays name the
 wrong clock.
 
 Top port budgets
@@ -65,8 +65,8 @@ Ports                                  Clock       func (ps)   shift (ps)      L
 ``export_ready``                       core_clk    out 290     out 2000        4
 ``refetch_ready``                      raster_clk  in 375      in 2000         
 ``refetch_valid``, ``refetch_data``    raster_clk  out 375     out 2000        10
-``scan_in``, ``scan_out`` 0 to 45      core_clk    357         2000            4
-``scan_in``, ``scan_out`` 46 to 51     raster_clk  417         2000            4
+``scan_in``, ``scan_out`` 0 to 48      core_clk    357         2000            4
+``scan_in``, ``scan_out`` 49 to 51     raster_clk  417         2000            4
 ``core_rst_n``, ``raster_rst_n``       none        see below   see below       
 ``scan_en``                            none        held at 0   held at 1       
 =====================================  ==========  ==========  ==============  ===========

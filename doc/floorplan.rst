@@ -1,0 +1,467 @@
+Floorplan
+=========
+
+Caribou-BIN is laid out in two levels. Each of the four lanes (``bin_lane``) is
+hardened on its own and placed as a block in the top (``caribou_bin``), whose own
+logic and SRAMs fill a strip along the south edge. This chapter explains how the
+outlines, macro positions, pins, power grid and scan chains are derived, and how you
+run the layout through placement. The place-and-route tool and its versions are
+listed in ``tools/README.rst``; the layout scripts use OpenROAD commands only.
+
+Running the layout
+------------------
+
+The flow runs in stages. Each stage starts from the database of the stage before it
+and writes an ``.odb`` and a ``.def`` under ``build/<level>/layout``. A stage reruns
+when the content of one of its inputs changes, whatever the file dates say, so
+touching a file does nothing and an unchanged result stops the rerun from spreading
+to later stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - ``1_floorplan``
+     - ``flow/floorplan.tcl``
+     - outline, tracks, macros, taps, pins, routing layers
+   * - ``2_scan_swap``
+     - ``flow/scan_swap.tcl``
+     - every flop becomes a scan flop
+   * - ``3_pdn``
+     - ``flow/pdn.tcl``
+     - power grid, then the reserved M7 tracks at the top
+   * - ``4_1_global_place``
+     - ``flow/global_place.tcl``
+     - timing-driven global placement
+   * - ``4_2_scan_stitch``
+     - ``flow/scan_stitch.tcl``
+     - scan chains stitched by location
+   * - ``4_3_place``
+     - ``flow/detail_place.tcl``
+     - port buffers, repair, detailed placement, timing report
+
+Settings live in ``flow/<level>.cfg.tcl``, grouped by stage, and the level's own
+floorplan steps (outline, macros, fixed pins) in ``flow/<level>.floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make place-bin_lane``
+     - the lane through placement, its picture and its figures
+   * - ``make views``
+     - the lane's abstract LEF and its SS and FF timing models in ``build/bin_lane/views``
+   * - ``make place-caribou_bin``
+     - the top through placement, after the lane's views
+   * - ``make check-floorplan``
+     - both placed levels held to the targets below
+   * - ``make test-floorplan-check``
+     - the check run on a bad case, which it must fail
+
+``THREADS`` (8 by default) sets the thread count of every run. To try another netlist
+or SDC, give ``LAYOUT_NETLIST_<level>`` or ``LAYOUT_SDC_<level>`` on the command line,
+and ``BUILD`` for a separate build folder. Placement reads the functional SDC,
+``constraints/<level>.func.sdc``.
+
+Each placed level leaves these results in its layout folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``4_3_place.def``, ``4_3_place.odb``
+     - the placed design
+   * - ``4_3_place.json``
+     - cell count, utilization, setup WNS and TNS, worst hold slack at SS
+   * - ``reports/placed_setup.rpt``, ``placed_hold.rpt``
+     - the worst paths of each group
+   * - ``scan_chains.json``
+     - every chain in shift order, with its clock
+   * - ``<level>_placed.png``
+     - a picture of the placement, supplies hidden
+
+Lane outline
+------------
+
+The lane is sized from its netlist for a utilization of 62% (cells, taps and SRAMs
+over the core) at a height of twice the width. Each ``DFFHQNx`` flop is counted at the
+area of the ``SDFHx`` flop that replaces it, so that the target holds after the scan
+swap. Taps are estimated as two end caps per row plus one tap for every 25 um of row.
+The core area is then
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{SRAM} + A_{taps}}{0.62}
+
+and the die width *W* solves :math:`(W - 2m)(2W - 2m) = A_{core}` for the core margin
+*m* of 1.08 um (four rows). The width is rounded up to 0.432 um, a whole number of
+sites and of M5 tracks, so that the lane's pins land on the top's tracks. The core
+height is the nearest whole number of 0.27 um rows.
+
+With the current netlist this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells after the scan swap
+     - 52,195 cells, 7,763.9 um²
+   * - SRAMs
+     - 8 × 280.9 = 2,247.2 um²
+   * - taps, estimated
+     - 3,723
+   * - core area
+     - 16,321.9 um²
+   * - die
+     - 92.016 × 183.870 um
+   * - utilization after taps
+     - 62.0%
+
+Position store
+~~~~~~~~~~~~~~
+
+The eight SRAMs stand in two rows of four around the channel where the triangle
+register sits, because the three vertex reads must reach it in the SRAM's own cycle.
+All pins of the SRAM are on its west edge (M4), so the two west columns are mirrored
+(``MY``) and face east, and the two east columns (``R0``) face west. Each outer
+column faces the back of the inner one across a pin channel.
+
+Each column is centred on a pair of M5 core straps, since the SRAM's supplies are
+horizontal M4 stripes that only a strap crossing the SRAM can feed. Columns are
+therefore stepped by whole strap pitches (4.32 um). With a minimum of 8 um for the
+middle channel and 4 um for the pin channels, the steps are four and three pitches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width
+   * - middle channel (triangle register)
+     - 4 × 4.32 − 8.36 = 8.92 um
+   * - pin channel between the columns of one side
+     - 3 × 4.32 − 8.36 = 4.60 um
+   * - gap between the two rows
+     - 4.0 um
+
+The farthest pin edge then lies 17.4 um across and 18.8 um along from the channel's
+centre, 36.2 um in all, within the reach of 40 um measured as the sum of the two.
+The SRAMs are placed by name, two rows of bank pairs, so each bank's two halves
+stand side by side.
+
+Every macro has a keep-out of 1.0 um in which rows are cut. Every row piece gets a
+tap cell at each end and taps in between at a distance of 25 um, staggered from row
+to row, so no short row beside a macro is left without a tap.
+
+Lane pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - north
+     - ``slot_valid``, ``slot_ready``, ``slot_data[271:0]``
+     - in bit order, spread over the width at 0.288 um, M5
+   * - south
+     - ``prim_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - by the pin placer within the edge, M5
+
+The lane routes signals on M2 to M5 only, clocks on M4 and M5.
+
+Lane power grid
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+   * - M1, M2
+     - rails on the cell rows, 0.018 um
+   * - M5
+     - VDD and VSS straps, 0.12 um wide, 0.192 um apart, every 4.32 um; these are the lane's supply pins
+
+The rails join the straps through stacked vias from M2 to M5, and the SRAMs' M4
+stripes join the straps that cross them. After the grid is built, the power stage
+checks that a VDD and a VSS strap cross the middle third of every SRAM along at least
+90% of its height, and that each supply is one connected grid.
+
+Top outline
+-----------
+
+The top's width follows from the lane row:
+
+.. math::
+
+   W = 4 W_{lane} + 3 c + 2 s + 2m
+
+with lane channels *c* of 10 um, side margins *s* of 10 um and the core margin *m* of
+1.08 um, rounded up to 0.432 um. The height is 0.6 *W* (5:3), rounded to whole rows.
+The floorplan stops if the strip under the lanes would be more than 70% full of the
+top's own cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - lane
+     - 92.016 × 183.870 um
+   * - die
+     - 420.336 × 252.180 um
+   * - lane channels
+     - 9.94, 9.94 and 10.37 um (the lanes sit on 0.432 um steps)
+   * - strip height
+     - 65.07 um, 57.3% filled before placement
+
+The lanes stand in one row, all ``R0``, their tops 1.08 um below the core's top edge.
+The channels beside them carry soft placement blockages, which keep the strip's logic
+out while leaving room for repair buffers.
+
+SRAM strip
+~~~~~~~~~~
+
+The 24 SRAMs stand in one row across the middle of the strip, in facing pairs. The
+west SRAM of each pair is mirrored, so both sets of pins share the channel between
+them, and pairs stand back to back 2.0 um apart, the two keep-outs and no row between.
+Pairs repeat at a whole number of M5 strap pitches with a strap pair down the middle
+of each pin channel, so that the rows there keep their supply:
+
+.. math::
+
+   p = \left\lceil \frac{2 \times 8.36 + 4.6 + 2.0}{4.32} \right\rceil \times 4.32 = 25.92\ \mu m
+
+which leaves pin channels of 7.2 um and a row 309.0 um wide. The bin queues
+(instances matching ``*queue*``) stand in the middle, over the refetch pins. The
+primitive tables are ordered by the lane number in their names and split to either
+side, so each lane's copies stand on its side of the queues.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - north
+     - ``export_data[1087:0]``
+     - each bit straight above the lane pin it feeds, M5
+   * - north
+     - ``export_valid``, ``export_ready``
+     - by the pin placer
+   * - south
+     - ``refetch_*``
+     - the middle 40% of the edge
+   * - west
+     - clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``
+     - the lowest 35% of the edge, level with the strip and the clock trunk
+
+Slot *i* (``export_data[272i+271:272i]``) therefore lies within lane *i*'s width.
+
+Routing layers and the M7 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
+One M7 track in three is reserved for the chip's own routing by routing obstructions
+of wire width (0.032 um), one on every third M7 track (track indices 2, 5, 8 and so
+on, from x = 0.144 um at a pitch of 0.192 um) and each the full height of the die.
+On the current outline 2,189 of the 6,568 M7 tracks are reserved. The obstructions are
+laid after the power grid, because the grid generator drops straps that stand at one
+spacing from an obstruction, which is where the M7 straps stand.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Notes
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - rails
+   * - M5
+     - 0.12
+     - 0.192
+     - 4.32
+     - over the strip, cut by the lanes
+   * - M6
+     - 0.288
+     - 0.096
+     - 10.8
+     - across the lanes, joined to their M5 pins
+   * - M7
+     - 0.032
+     - 0.032
+     - 5.76
+     - one track each, on the two free tracks of a reserved triple
+   * - M8
+     - 1.6
+     - 2.0
+     - 21.6
+     -
+   * - M9
+     - 1.6
+     - 2.0
+     - 21.6
+     - supply pins, fed at the bumps
+
+M7 allows widths of 0.032 um or 0.16 um and more, and only 0.096 um is free between
+two reserved tracks, so the M7 straps are single tracks. Vias between M6 and M7 use a
+cut pitch of 0.078 um and vias between M8 and M9 0.114 um, as the ASAP7 notes of the
+sign-off guide's chapter on closing give. Vias between M7 and M8 use 0.08 um, which
+keeps the 0.046 um spacing of V7. Each SRAM has a strap pair of
+its own on M5 over its middle, joined to its M4 stripes and to the M6 straps above.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQNx`` flop is replaced by the ``SDFHx`` flop of the
+same drive and threshold flavour, with ``SE`` on ``scan_en``. The stage stops if any
+register is left without a scan twin. The kit's ``SDFH`` flops have only a ``QN``
+output, and each flop's ``SI`` is fed from the previous flop's ``QN``, so the shifted
+data inverts at every stage. Test patterns must allow for this.
+
+After global placement the chains are stitched by location. The flops of each clock
+are cut into strips at right angles to the edge that holds the scan ports, each strip
+holding an equal share of the flops, and each chain runs out along one half of its
+strip and back along the other, so both of its ends lie near the ports. A
+synchronizer's first stage (an instance matching ``*meta*``) is always followed
+directly by its own second stage, so no chain ends on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Scan bits
+     - Flops per chain (current netlist)
+   * - lane
+     - ``core_clk``
+     - 0 to 9
+     - 1,221 or 1,222
+   * - top
+     - ``core_clk``
+     - 40 to 48
+     - 1,420 or 1,421
+   * - top
+     - ``raster_clk``
+     - 49 to 51
+     - 1,222 or 1,223
+
+No chain may hold more than 1,500 flops. The top's core domain holds 12,783 flops and
+its raster domain 3,667, so the core domain needs nine chains. The bits of each clock
+are set in the level's settings, and the SDC must give each scan port the delay of the
+clock that its chain shifts on.
+
+In the functional SDC ``scan_en`` is held at 0 by case analysis, which would leave its
+thousands of loads unbuffered. The repair stage lifts the case while it buffers, and
+puts it back for the timing report.
+
+Placement results
+-----------------
+
+Slacks are at SS with ideal clocks and wires estimated from the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells placed
+     - Utilization
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Worst hold (ps)
+   * - lane
+     - 60,553
+     - 64.0%
+     - −6.8
+     - −35.3
+     - 20.1
+   * - top
+     - 80,278
+     - 81.8%
+     - −574.9
+     - −289,581
+     - −0.5
+
+The top's worst paths start at the core reset synchronizer, whose output reaches
+registers across the whole 420 um strip, and at the bin queue SRAMs feeding the drain.
+
+Lane views
+----------
+
+The top reads the lane through an abstract LEF, with every layer the lane uses
+blocked over its area and its M5 supply straps as pins, and through one timing model
+for each corner (SS and FF). Each model is written in a session that loads that
+corner's Liberty alone, because with several corners loaded every model gets the slow
+clock-to-output. The SDC is read with ``::sdc_views`` set, which leaves out the input
+driving cells, since a driver would otherwise be counted into every arc of the model.
+The views come from the placed lane, so their clock latency is ideal.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the DEF after the scan swap,
+``settings.json`` (the settings that the floorplan used) and ``scan_chains.json`` of a
+level, with the LEF files that the settings name. It prints one line for each check
+and fails on any failed check or missing input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Lane
+     - Top
+   * - height over width
+     - 2.0 ± 3%
+     - 0.6 ± 3%
+   * - utilization after the scan swap
+     - 62% ± 1.5 points
+     -
+   * - utilization after placement
+     - at most 80%
+     - at most 85%
+   * - macro keep-outs
+     - no row or cell within 1.0 um of a macro
+     - same
+   * - taps
+     - every cell within 30 um of a tap on both of its wells
+     - same
+   * - macros
+     - 8 SRAMs facing the channel, pin edges within 40 um of its centre
+     - 4 lanes in one row, ``R0``, channels at most 12 um and at most 25% filled; 24 SRAMs below the lanes, pins facing at least 3 um of channel
+   * - pins
+     - sides as listed above, no pin above M5
+     - sides as listed above, each export slot within its lane's width, no pin above M7
+   * - routing
+     - signal and clock layers up to M5
+     - up to M7; one M7 track in every three blocked over the whole height, no M7 strap next to one
+   * - scan
+     - 10 chains on bits 0 to 9
+     - 12 chains on bits 40 to 51
+
+For both levels every flop must be a scan flop on exactly one chain, no chain may
+exceed 1,500 flops or end on a synchronizer's first stage, and each chain's wiring in
+the DEF, traced through buffers and inverters from ``scan_in`` to ``scan_out``, must
+follow its recorded order on a single clock.
+
+The bad case in ``tests/cases/floorplan_bad`` is a small lane layout, written by the
+``generate.py`` beside it, with an SRAM turned away from the channel, a slot pin on
+the south edge, a chain ending on a synchronizer's first stage and far too few cells.
+``make test-floorplan-check`` expects the check to fail on it with the first three
+faults named, and to fail on a missing layout folder.

@@ -1,0 +1,62 @@
+# Lane layout settings
+
+# floorplan
+set floorplan(utilization) 0.62
+set floorplan(aspect) 2.0
+set floorplan(core_margin) 1.08
+set floorplan(width_step) 0.432
+set floorplan(site) asap7sc7p5t
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance) 25
+set floorplan(macro_halo) 1.0
+
+# position store around the triangle register
+set sram(cells) *u_macro*
+set sram(centre_channel) 8.0
+set sram(pin_channel) 4.0
+set sram(strap_layer) M5
+set sram(row_gap) 4.0
+
+# pins
+set pins(north) {slot_*}
+set pins(south) {prim_* core_clk core_rst_n scan_*}
+set pins(hor_layer) M4
+set pins(ver_layer) M5
+set pins(length) 0.5
+
+# routing
+set routing(signal) M2-M5
+set routing(clock) M4-M5
+
+# grid
+set grid(pin_layer) M5
+set grid(rail_width) 0.018
+set grid(straps) {
+  {M5 0.12 0.192 4.32 1.5}
+}
+set grid(connects) {
+  {M1 M2}
+  {M2 M5}
+}
+set grid(sram_connects) {
+  {M4 M5}
+}
+set grid(sram_halo) 1.0
+set grid(block_connects) {}
+
+# placement
+set place(density) 0.70
+set place(buffer_ports) 1
+set place(port_buffer) BUFx2_ASAP7_75t_R
+# Keep repair off the platform's weak cells and off the SLVT sequential cells that the kit update bans
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# picture
+set picture(width) 1600
+
+# scan chains, numbered by clock as the constraints expect
+set chain(bits) {
+  {core_clk 0 9}
+}
+set chain(max_length) 1500
+set chain(sync_first_stage) *meta*

@@ -1,0 +1,200 @@
+# Top outline, lane row, SRAM strip and export pins
+
+proc lane_master {} {
+  return [[ord::get_db] findMaster [lindex $::blocks 0]]
+}
+
+proc outline_size {cell_area macro_area tap_area row_height} {
+  global floorplan lanes
+  set margin $floorplan(core_margin)
+  set master [lane_master]
+  set lane_width [um [$master getWidth]]
+  set lane_height [um [$master getHeight]]
+  set lane_area [expr {$lanes(count) * $lane_width * $lane_height}]
+
+  # Width from the lane row, height from the aspect ratio
+  set core_width [expr {$lanes(count) * $lane_width + ($lanes(count) - 1) * $lanes(channel) \
+    + 2 * $lanes(side_margin)}]
+  set die_width [expr {ceil(($core_width + 2 * $margin) / $floorplan(width_step) - 1e-6) \
+    * $floorplan(width_step)}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {round(($floorplan(aspect) * $die_width - 2 * $margin) / $row_height) \
+    * $row_height}]
+
+  # Check that the strip under the lanes holds the top's own cells and SRAMs
+  set strip_height [expr {$core_height - $lane_height - $lanes(north_gap)}]
+  set strip_area [expr {$strip_height * $core_width}]
+  set own_area [expr {$cell_area + $macro_area - $lane_area}]
+  set strip_utilization [expr {$own_area / $strip_area}]
+  puts [format "outline: lanes %.3f x %.3f um, strip %.2f um high, %.1f%% filled by the top's own cells and SRAMs" \
+    $lane_width $lane_height $strip_height [expr {100 * $strip_utilization}]]
+  if {$strip_utilization > $floorplan(strip_utilization)} {
+    error [format "the south strip would be %.0f%% full, over %.0f%%" \
+      [expr {100 * $strip_utilization}] [expr {100 * $floorplan(strip_utilization)}]]
+  }
+  return [list $die_width [expr {$core_height + 2 * $margin}]]
+}
+
+# Order the lanes by the export slot that feeds them
+proc ordered_lanes {} {
+  global lanes
+  set found {}
+  foreach cell [get_cells -hier -filter "ref_name == [lindex $::blocks 0]"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set slot ""
+    set net [[$inst findITerm {slot_data[0]}] getNet]
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^export_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+          set slot [expr {$bit / $lanes(slot_bits)}]
+        }
+      }
+    }
+    lappend found [list $slot $inst]
+  }
+  if {[llength $found] != $lanes(count)} {
+    error "expected $lanes(count) lanes, found [llength $found]"
+  }
+  set ordered {}
+  foreach entry [lsort -index 0 -dictionary $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc place_level_macros {} {
+  global lanes sram floorplan grid
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [lane_master]
+  set lane_width [um [$master getWidth]]
+  set lane_height [um [$master getHeight]]
+
+  # Lanes west to east along the north edge, on the M5 track pitch so that their pins meet the top's tracks
+  set lane_y [snap [expr {[um [$core yMax]] - $lanes(north_gap) - $lane_height}] 0.27]
+  set index 0
+  foreach inst [ordered_lanes] {
+    set x [snap [expr {[um [$core xMin]] + $lanes(side_margin) + $index * ($lane_width + $lanes(channel))}] 0.432]
+    place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    puts [format "lane %d %-24s at %8.3f %8.3f" $index [$inst getName] $x $lane_y]
+    incr index
+  }
+
+  # Keep the strip's logic out of the channels beside the lanes, leaving them to wires and the
+  # buffers that repair puts on them
+  set lane_top [expr {$lane_y + $lane_height}]
+  set edges [list [um [$core xMin]]]
+  foreach inst [ordered_lanes] {
+    set box [$inst getBBox]
+    lappend edges [um [$box xMin]] [um [$box xMax]]
+  }
+  lappend edges [um [$core xMax]]
+  foreach {left right} $edges {
+    if {$right - $left > 0.1} {
+      create_blockage -region [list $left $lane_y $right $lane_top] -soft
+    }
+  }
+
+  # SRAMs: the middle group (bin queues) centred, the rest split to either side
+  set middle {}
+  set others {}
+  foreach inst [db_insts [get_cells -hier $sram(cells)]] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match $sram(middle) [$inst getName]]} {
+      lappend middle $inst
+    } else {
+      lappend others $inst
+    }
+  }
+
+  # Order the rest by the first number in their names, the lane they serve, so that each lane's
+  # copies stand on its own side of the bin queues
+  set keyed {}
+  foreach inst $others {
+    set lane 0
+    regexp {[0-9]+} [$inst getName] lane
+    lappend keyed [list [scan $lane %d] [natural_key [$inst getName]] $inst]
+  }
+  set others {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    lappend others [lindex $entry 2]
+  }
+  set half [expr {[llength $others] / 2}]
+  set row [concat [lrange $others 0 [expr {$half - 1}]] $middle [lrange $others $half end]]
+  if {[llength $row] % 2 != 0} {
+    error "an even number of SRAMs is needed for facing pairs, found [llength $row]"
+  }
+
+  # Facing pairs, the west one mirrored, their pins sharing the channel between them
+  # Pairs repeat at a whole number of core strap pitches, with a strap pair down the middle of
+  # each channel, so that the rows there keep their supply.
+  set sram_master [[lindex $row 0] getMaster]
+  set width [um [$sram_master getWidth]]
+  set height [um [$sram_master getHeight]]
+  foreach strap $grid(straps) {
+    lassign $strap layer strap_width spacing pitch offset
+    if {$layer eq $sram(strap_layer)} {
+      break
+    }
+  }
+  set steps [expr {int(ceil((2 * $width + $sram(pair_channel) + $sram(back_gap)) / $pitch - 1e-6))}]
+  set pair_pitch [expr {$steps * $pitch}]
+  set channel [expr {$pair_pitch - 2 * $width - $sram(back_gap)}]
+  set row_width [expr {[llength $row] / 2 * $pair_pitch - $sram(back_gap)}]
+  set first_pair [expr {[um [$core xMin]] + $offset + ($strap_width + $spacing) / 2}]
+  set centre_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+  set first_channel [expr {$centre_x - $row_width / 2 + $width + $channel / 2}]
+  set first_channel [expr {$first_pair + round(($first_channel - $first_pair) / $pitch) * $pitch}]
+  set start_x [expr {$first_channel - $channel / 2 - $width}]
+  if {$start_x < [um [$core xMin]] || $start_x + $row_width > [um [$core xMax]]} {
+    error [format "the SRAM row is %.1f um wide, wider than the core" $row_width]
+  }
+  set y [snap [expr {([um [$core yMin]] + $lane_y - $height) / 2}] 0.048]
+  set index 0
+  foreach inst $row {
+    set pair [expr {$index / 2}]
+    if {$index % 2 == 0} {
+      set x [expr {$start_x + $pair * $pair_pitch}]
+      set orient MY
+    } else {
+      set x [expr {$start_x + $pair * $pair_pitch + $width + $channel}]
+      set orient R0
+    }
+    set x [expr {round($x * 1000) / 1000.0}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "%d SRAMs in facing pairs, %.2f um pin channels, row %.1f um wide at y %.3f" \
+    [llength $row] $channel $row_width $y]
+}
+
+# Put each export_data pin straight above the lane pin that it feeds
+proc place_level_pins {} {
+  global pins
+  set block [ord::get_db_block]
+  set top [expr {[um [[$block getDieArea] yMax]] - $pins(length) / 2}]
+  set placed 0
+  foreach inst [ordered_lanes] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match slot_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {![string match export_data* [$bterm getName]]} {
+          continue
+        }
+        set box [$iterm getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        place_pin -pin_name [$bterm getName] -layer $pins(ver_layer) -location [list $x $top] \
+          -pin_size [list 0.024 $pins(length)]
+        incr placed
+      }
+    }
+  }
+  puts "$placed export_data pins placed above their lanes"
+}

@@ -1,0 +1,149 @@
+# Power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 2_scan_swap
+set block [ord::get_db_block]
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps over the core
+define_pdn_grid -name core -voltage_domains CORE -pins $grid(pin_layer)
+add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
+set core [$block getCoreArea]
+foreach strap $grid(straps) {
+  lassign $strap layer width spacing pitch offset
+
+  # Put the pair on the two free tracks of a reserved triple, power on the first
+  # The offset places a strap's centre line, so it is taken straight from the track.
+  if {[info exists routing(reserve_layer)] && $layer eq $routing(reserve_layer)} {
+    set track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+    set index [expr {$routing(reserve_first) + 1}]
+    while {[lindex $track_x $index] < [$core xMin] + [dbu $offset]} {
+      incr index $routing(reserve_every)
+    }
+    set offset [um [expr {[lindex $track_x $index] - [$core xMin]}]]
+  }
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset -starts_with POWER
+}
+foreach connect $grid(connects) {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
+
+# Connect the SRAMs
+# At the top each SRAM gets a strap pair of its own over its middle, joined to the straps above.
+# In the lane the floorplan centres every SRAM on a core strap pair instead.
+set srams {}
+foreach inst [db_insts [get_cells -hier $sram(cells)]] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set sram_masters {}
+foreach inst $srams {
+  lappend sram_masters [[$inst getMaster] getName]
+}
+foreach master_name [lsort -unique $sram_masters] {
+  set halo $grid(sram_halo)
+  define_pdn_grid -name sram_$master_name -macro -cells [list $master_name] \
+    -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+  if {[info exists grid(sram_strap)]} {
+    set master [[ord::get_db] findMaster $master_name]
+    lassign $grid(sram_strap) layer width spacing
+    set offset [expr {([um [$master getWidth]] - $width - $spacing) / 2}]
+    add_pdn_stripe -grid sram_$master_name -layer $layer -width $width -spacing $spacing \
+      -pitch [um [$master getWidth]] -offset $offset -number_of_straps 1 -starts_with POWER
+  }
+  foreach connect $grid(sram_connects) {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid sram_$master_name -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid sram_$master_name -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
+}
+
+# Join the hardened blocks' own grids from above
+foreach name $blocks {
+  define_pdn_grid -name block_$name -macro -cells [list $name] -voltage_domains CORE
+  foreach connect $grid(block_connects) {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid block_$name -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid block_$name -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
+}
+
+# Silence the vias that cannot land where a strap crosses an SRAM's edge beside its stripes
+suppress_message PDN 110
+pdngen
+global_connect
+
+# Reserve routing tracks for the chip
+# This follows the grid because pdngen drops straps that stand one spacing from an obstruction,
+# which is where the power pairs on the free tracks stand.
+if {[info exists routing(reserve_layer)]} {
+  set layer [[ord::get_db_tech] findLayer $routing(reserve_layer)]
+  set track_x [[$block findTrackGrid $layer] getGridX]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set die [$block getDieArea]
+  set reserved 0
+  for {set index $routing(reserve_first)} {$index < [llength $track_x]} {incr index $routing(reserve_every)} {
+    set x [lindex $track_x $index]
+    odb::dbObstruction_create $block $layer [expr {$x - $half_width}] [$die yMin] \
+      [expr {$x + $half_width}] [$die yMax]
+    incr reserved
+  }
+  puts "reserved $reserved of [llength $track_x] $routing(reserve_layer) tracks for the chip"
+}
+
+# Check that a strap of each supply runs over the middle third of every SRAM, along its stripes
+set missing 0
+foreach inst $srams {
+  set box [$inst getBBox]
+  set third [expr {[$box dx] / 3}]
+  set low [expr {[$box xMin] + $third}]
+  set high [expr {[$box xMax] - $third}]
+  foreach net_name {VDD VSS} {
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $sram(strap_layer)} {
+          continue
+        }
+        set overlap [expr {min([$wire yMax], [$box yMax]) - max([$wire yMin], [$box yMin])}]
+        if {[$wire xMax] > $low && [$wire xMin] < $high && $overlap >= 0.9 * [$box dy]} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      puts "no $net_name strap over the middle of [$inst getName]"
+      incr missing
+    }
+  }
+}
+if {$missing > 0} {
+  error "$missing SRAM supplies lack a strap over their middle"
+}
+puts "every SRAM has a VDD and a VSS strap over its middle"
+
+# Check that each supply is one connected grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file [file join $layout_dir pdn_$net.rpt]
+}
+
+save_stage 3_pdn

@@ -1,0 +1,266 @@
+# Scan chain stitching
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_1_global_place
+read_timing
+set block [ord::get_db_block]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Follow a flop's output through buffers and inverters to the next flop's D
+proc next_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  set visited {}
+  while {$net ne "NULL" && [lsearch -exact $visited $net] < 0} {
+    lappend visited $net
+    set follow "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master_name [[$load getMaster] getName]
+      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+        return $load
+      }
+      if {[regexp {^(BUF|INV|HB)} $master_name]} {
+        set follow [[$load getFirstOutput] getNet]
+      }
+    }
+    set net $follow
+  }
+  return "NULL"
+}
+
+# Remove buffers and ties left driving nothing, then their nets
+proc remove_dead_logic {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        remove_dead_logic $input
+      }
+    }
+  }
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Sort the scan flops by clock
+set domains [dict create]
+set flop_count 0
+foreach cell [get_cells -hier -filter "ref_name =~ SDFH*"] {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set clocks {}
+  foreach clock [get_property $clock_pin clocks] {
+    lappend clocks [get_property $clock name]
+  }
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] != 1} {
+    error "[get_full_name $cell] is clocked by {$clocks}, not by exactly one clock"
+  }
+  dict lappend domains [lindex $clocks 0] [sta::sta_to_db_inst $cell]
+  incr flop_count
+}
+puts "$flop_count scan flops in [dict size $domains] clock domains"
+dict for {clock flops} $domains {
+  puts [format "  %-12s %6d flops, at least %d chains" $clock [llength $flops] \
+    [expr {int(ceil([llength $flops] / double($chain(max_length))))}]]
+}
+
+# Keep each synchronizer's first stage just ahead of its second
+set first_stages {}
+set follower [dict create]
+foreach cell [get_cells -quiet -hier $chain(sync_first_stage) -filter "ref_name =~ SDFH*"] {
+  set inst [sta::sta_to_db_inst $cell]
+  set next [next_stage $inst]
+  if {$next eq "NULL"} {
+    error "synchronizer stage [$inst getName] drives no flop"
+  }
+  lappend first_stages $inst
+  dict set follower $inst $next
+}
+set second_stages [dict values $follower]
+puts "[llength $first_stages] synchronizer first stages, each followed by its second stage"
+
+# Take the chains of each clock from the settings, which the constraints follow
+set shares [dict create]
+set bits [dict create]
+foreach entry $chain(bits) {
+  lassign $entry clock first last
+  if {![dict exists $domains $clock]} {
+    error "no scan flop is clocked by $clock"
+  }
+  dict set shares $clock [expr {$last - $first + 1}]
+  dict set bits $clock $first
+}
+foreach clock [dict keys $domains] {
+  if {![dict exists $shares $clock]} {
+    error "[llength [dict get $domains $clock]] scan flops on $clock have no chain"
+  }
+}
+set names [lsort [dict keys $domains]]
+
+# Find the edge that holds the scan ports, so that both ends of every chain lie near it
+set die [$block getDieArea]
+lassign [[$block findBTerm "scan_in\[[lindex [lindex $chain(bits) 0] 1]\]"] getFirstPinLocation] placed pin_x pin_y
+set to_edge [list \
+  [expr {$pin_y - [$die yMin]}] [expr {[$die yMax] - $pin_y}] \
+  [expr {$pin_x - [$die xMin]}] [expr {[$die xMax] - $pin_x}]]
+set nearest [lsearch -exact $to_edge [tcl::mathfunc::min {*}$to_edge]]
+set across [expr {$nearest < 2 ? 0 : 1}]
+set along [expr {1 - $across}]
+set outward [expr {$nearest % 2 == 0 ? "-increasing" : "-decreasing"}]
+set inward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
+
+# Cut each domain into strips of equal length at right angles to that edge, each chain running
+# out along one half of its strip and back along the other
+set chains {}
+foreach name $names {
+  set units {}
+  foreach inst [dict get $domains $name] {
+    if {[lsearch -exact $second_stages $inst] >= 0} {
+      continue
+    }
+    set members [list $inst]
+    if {[dict exists $follower $inst]} {
+      lappend members [dict get $follower $inst]
+    }
+    lappend units [concat [centre $inst] [list $members]]
+  }
+  set units [lsort -integer -index $across $units]
+  set last [lindex $units end]
+  set total [llength [dict get $domains $name]]
+  set count [dict get $shares $name]
+  set strip {}
+  set done 0
+  set strip_index 0
+  foreach unit $units {
+    lappend strip $unit
+    incr done [llength [lindex $unit 2]]
+    if {$done >= round(($strip_index + 1) * $total / double($count)) || $unit eq $last} {
+      set middle [lindex [lindex $strip [expr {[llength $strip] / 2}]] $across]
+      set out {}
+      set back {}
+      foreach member $strip {
+        if {[lindex $member $across] < $middle} {
+          lappend out $member
+        } else {
+          lappend back $member
+        }
+      }
+      set order [concat [lsort -integer $outward -index $along $out] \
+        [lsort -integer $inward -index $along $back]]
+      set flops {}
+      foreach member $order {
+        set flops [concat $flops [lindex $member 2]]
+      }
+      lappend chains [list $name [lindex [lindex $strip 0] $across] $flops]
+      set strip {}
+      incr strip_index
+    }
+  }
+}
+set wanted [tcl::mathop::+ {*}[dict values $shares]]
+if {[llength $chains] != $wanted} {
+  error "made [llength $chains] chains, not $wanted"
+}
+
+# Number each clock's chains in order along the edge
+set numbered {}
+foreach chain_entry [lsort -integer -index 1 $chains] {
+  set clock [lindex $chain_entry 0]
+  lappend numbered [concat [list [dict get $bits $clock]] $chain_entry]
+  dict incr bits $clock
+}
+
+# Stitch, SI from the previous flop's QN, so each stage inverts the shifted data
+set report {}
+foreach chain_entry [lsort -integer -index 0 $numbered] {
+  lassign $chain_entry bit clock start flops
+  if {[llength $flops] > $chain(max_length)} {
+    error "chain $bit on $clock has [llength $flops] flops, over $chain(max_length)"
+  }
+  if {[lsearch -exact $first_stages [lindex $flops end]] >= 0} {
+    error "chain $bit would end on a synchronizer's first stage"
+  }
+  set net [port_net "scan_in\[$bit\]"]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+  }
+  set bterm [$block findBTerm "scan_out\[$bit\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_dead_logic $old
+  }
+  $bterm connect $net
+  set names_json {}
+  foreach inst $flops {
+    lappend names_json [json_string [$inst getName]]
+  }
+  lappend report "    \{\"bit\": $bit, \"clock\": [json_string $clock], \"length\": [llength $flops], \"flops\": [json_list $names_json]\}"
+  puts [format "chain %2d: %-12s %5d flops" $bit $clock [llength $flops]]
+}
+
+# Record the chains for the floorplan check
+set first_json {}
+foreach inst $first_stages {
+  lappend first_json [json_string [$inst getName]]
+}
+set text "\{\n  \"level\": [json_string $level],\n  \"inverting\": true,\n"
+append text "  \"sync_first_stages\": [json_list $first_json],\n"
+append text "  \"chains\": \[\n[join $report ",\n"]\n  \]\n\}"
+write_json_file [file join $layout_dir scan_chains.json] $text
+
+save_stage 4_2_scan_stitch

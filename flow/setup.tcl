@@ -1,0 +1,107 @@
+# Layout session set-up
+
+set level $::env(LEVEL)
+set layout_dir $::env(LAYOUT_DIR)
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set blocks {}
+
+source $::env(KIT_TCL)
+source [file join $flow_dir $level.cfg.tcl]
+
+proc block_view {block suffix} {
+  return [file join $::build_dir $block views $block$suffix]
+}
+
+proc read_libraries {{corner SS}} {
+  foreach lib [concat $::kit_libs($corner) $::kit_macro_libs] {
+    read_liberty $lib
+  }
+  foreach block $::blocks {
+    read_liberty [block_view $block _$corner.lib]
+  }
+}
+
+proc read_physical {} {
+  read_lef $::kit_tech_lef
+  foreach lef [concat $::kit_cell_lefs $::kit_macro_lefs] {
+    read_lef $lef
+  }
+  foreach block $::blocks {
+    read_lef [block_view $block .lef]
+  }
+}
+
+proc load_stage {name {corner SS}} {
+  read_libraries $corner
+  read_db [file join $::layout_dir $name.odb]
+}
+
+proc save_stage {name} {
+  write_db [file join $::layout_dir $name.odb]
+  write_def [file join $::layout_dir $name.def]
+  puts "saved $name"
+}
+
+proc read_timing {} {
+  read_sdc $::env(SDC)
+  source $::kit_set_rc
+  set_dont_use $::place(dont_use)
+}
+
+proc apply_routing_layers {} {
+  set_routing_layers -signal $::routing(signal) -clock $::routing(clock)
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Snap a length in microns down to a multiple of step
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc db_insts {cells} {
+  set insts {}
+  foreach cell $cells {
+    lappend insts [sta::sta_to_db_inst $cell]
+  }
+  return [lsort -dictionary -command compare_inst_names $insts]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare -nocase [natural_key [$a getName]] [natural_key [$b getName]]]
+}
+
+# Pad numbers in names so that lane10 sorts after lane9
+proc natural_key {name} {
+  set key ""
+  foreach token [regexp -all -inline {[0-9]+|[^0-9]+} $name] {
+    if {[string is digit $token]} {
+      scan $token %d number
+      append key [format %010d $number]
+    } else {
+      append key $token
+    }
+  }
+  return $key
+}
+
+proc write_json_file {path text} {
+  set handle [open $path w]
+  puts $handle $text
+  close $handle
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc json_list {items} {
+  return "\[[join $items {, }]\]"
+}
