@@ -7,11 +7,15 @@ THREADS ?= 8
 export THREADS
 
 include tools/*.mk
+include tb/bench.mk
 -include formal/model.mk
 
-.PHONY: help
+.PHONY: help test
 help:
 	@echo "make test       testbench on the RTL, as CI runs it"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      both levels through placement"
 	@echo "make model      protocol model checks (outside CI)"
+
+# Run what CI runs before sign-off: model, vectors, file lists, bench and the floorplan check's own test
+test: model-test vectors-check bench-files-check bench test-floorplan-check

@@ -57,7 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=topologies",
+      "+test=values",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=deadlock_indexed",
+      "+test=deadlock_strip",
+      "+test=review_a",
+      "+test=review_b",
+      "+test=random"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

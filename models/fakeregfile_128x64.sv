@@ -38,7 +38,14 @@ module fakeregfile_128x64 (
         rdata_out <= 'x;
       end
     end else if (wen_in !== 1'b0) begin
-      $error("fakeregfile_128x64 %m: write enable is unknown");
+      // Corrupt what an unknown write enable may have written, as the macro would.
+      if (^waddr_in === 1'bx) begin
+        for (int row = 0; row < 128; row++) begin
+          mem[row] <= 'x;
+        end
+      end else begin
+        mem[waddr_in] <= 'x;
+      end
     end
   end
 
@@ -54,7 +61,7 @@ module fakeregfile_128x64 (
         rdata_out <= mem[raddr_in];
       end
     end else if (ren_in !== 1'b0) begin
-      $error("fakeregfile_128x64 %m: read enable is unknown");
+      rdata_out <= 'x;
     end
   end
 

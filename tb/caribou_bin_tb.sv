@@ -1,0 +1,812 @@
+// Caribou-BIN top-level testbench
+`timescale 1ns/1ps
+
+module caribou_bin_tb;
+  import bin_pkg::*;
+
+  // Vector files
+  localparam int STIM_BITS = 1092;
+  localparam int WANT_BITS = 168;
+  localparam int STIM_DEPTH = 8192;
+  localparam int WANT_DEPTH = 65536;
+  localparam int BATCH_DEPTH = 4096;
+
+  localparam logic [3:0] OP_BEAT = 4'd0;
+  localparam logic [3:0] OP_IDLE = 4'd1;
+  localparam logic [3:0] OP_CORE_RESET = 4'd2;
+  localparam logic [3:0] OP_RASTER_RESET = 4'd3;
+  localparam logic [3:0] OP_BOTH_RESET = 4'd4;
+  localparam logic [3:0] OP_DRAIN = 4'd5;
+  localparam logic [3:0] OP_MARK = 4'd6;
+  localparam logic [3:0] OP_REFETCH = 4'd7;
+  localparam logic [3:0] OP_COUNT = 4'hF;
+
+  // Phase markers
+  localparam int MARK_STRIP = 1;
+  localparam int MARK_LIST = 2;
+  localparam int MARK_DRAIN = 3;
+  localparam int MARK_ONE_BIN = 4;
+  localparam int MARK_NO_CULL = 5;
+
+  // Watchdogs
+  localparam int BEAT_WATCHDOG = 20000;
+  localparam int DRAIN_WATCHDOG = 20000;
+  localparam int MAX_ERRORS = 10;
+  localparam realtime RUN_LIMIT_NS = 60000.0;
+
+  // Design ports
+  logic          core_clk;
+  logic          raster_clk;
+  logic          core_rst_n;
+  logic          raster_rst_n;
+  logic          scan_en;
+  logic [51:0]   scan_in;
+  logic [51:0]   scan_out;
+  logic          export_valid;
+  logic          export_ready;
+  logic [1087:0] export_data;
+  logic          refetch_valid;
+  logic          refetch_ready;
+  logic [271:0]  refetch_data;
+
+  caribou_bin dut (
+    .core_clk      (core_clk),
+    .raster_clk    (raster_clk),
+    .core_rst_n    (core_rst_n),
+    .raster_rst_n  (raster_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .export_valid  (export_valid),
+    .export_ready  (export_ready),
+    .export_data   (export_data),
+    .refetch_valid (refetch_valid),
+    .refetch_ready (refetch_ready),
+    .refetch_data  (refetch_data)
+  );
+
+  // Vectors and the expected stream
+  logic [STIM_BITS-1:0] stim [STIM_DEPTH];
+  logic [WANT_BITS-1:0] wanted [WANT_DEPTH];
+  int next_same [WANT_DEPTH];
+  int stim_count;
+  int want_count;
+  string test_name;
+  string cases_dir;
+
+  int batch_count;
+  int batch_first [BATCH_DEPTH];
+  int batch_end [BATCH_DEPTH];
+  logic [23:0] batch_key [BATCH_DEPTH];
+  bit batch_droppable [BATCH_DEPTH];
+  bit batch_cut [BATCH_DEPTH];
+  bit batch_optional [BATCH_DEPTH];
+  int batch_taken [BATCH_DEPTH];
+
+  // Receiving state
+  int current;
+  int head [64];
+  int remaining;
+  longint slots_taken;
+  longint slots_dropped;
+
+  // Source state
+  int epoch;
+  int header_count [4];
+  int window_from [4];
+  longint beats_accepted;
+
+  // Cycle counts
+  longint core_cycle;
+  longint raster_cycle;
+  longint last_transfer_raster;
+
+  // Reset tracking
+  realtime core_fall_time;
+  realtime raster_fall_time;
+  bit at_core_negedge;
+  int core_reset_core_edges;
+  int core_reset_raster_edges;
+  bit core_cut_pending;
+  int core_cut_edges;
+  int raster_reset_raster_edges;
+  bit raster_deadline_armed;
+  int raster_deadline_core_edges;
+  bit raster_window;
+  int reset_recent;
+  bit recover_armed;
+  int recover_raster_edges;
+  int recover_core_edges;
+
+  // Refetch port state
+  int ready_mode;
+  int ready_probability;
+  logic [31:0] ready_lfsr;
+  bit judge_raster;
+  bit stalled;
+  logic [271:0] held_word;
+
+  // Phases
+  bit phase_open;
+  int phase_id;
+  int phase_counts [4];
+  longint phase_first_beat;
+  longint phase_last_beat;
+  longint phase_open_raster;
+  longint phase_open_slots;
+
+  int errors;
+
+  // Field access
+  function automatic logic [23:0] key_of(int i);
+    return wanted[i][159:136];
+  endfunction
+
+  function automatic int bin_of(int i);
+    return int'(wanted[i][7:2]);
+  endfunction
+
+  function automatic string slot_text(logic [135:0] slot);
+    return $sformatf("bin %0d front %0d minz %08x vertices %08x %08x %08x",
+                     slot[7:2], slot[1], slot[39:8], slot[71:40], slot[103:72], slot[135:104]);
+  endfunction
+
+  function automatic string batch_text(int b);
+    return $sformatf("batch %0d (epoch %0d)", batch_key[b][15:0], batch_key[b][23:16]);
+  endfunction
+
+  // Report an error and count it
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0t] ERROR %s", $realtime, message);
+    $error("%s", message);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Load the vectors and index the expected stream by batch
+  task automatic load_vectors();
+    string stim_path;
+    string want_path;
+    int last [64];
+    stim_path = {cases_dir, "/", test_name, ".stim.hex"};
+    want_path = {cases_dir, "/", test_name, ".expect.hex"};
+    for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '0;
+    for (int i = 0; i < WANT_DEPTH; i++) wanted[i] = '0;
+    $readmemh(stim_path, stim);
+    $readmemh(want_path, wanted);
+
+    if (stim[0][STIM_BITS-1 -: 4] != OP_COUNT || stim[0][31:0] == 0 || stim[0][31:0] >= STIM_DEPTH) begin
+      $display("cannot read %s", stim_path);
+      $display("BENCH FAIL");
+      $fatal(1, "no stimulus");
+    end
+    stim_count = int'(stim[0][31:0]);
+    want_count = int'(wanted[0][31:0]);
+    if (want_count >= WANT_DEPTH || wanted[0][WANT_BITS-1:32] != 0) begin
+      $display("cannot read %s", want_path);
+      $display("BENCH FAIL");
+      $fatal(1, "no expected stream");
+    end
+
+    batch_count = 0;
+    for (int i = 1; i <= want_count; i++) begin
+      if (i == 1 || key_of(i) != key_of(i - 1)) begin
+        if (i > 1 && key_of(i) < key_of(i - 1)) fail($sformatf("%s: line %0d out of batch order", want_path, i));
+        if (batch_count >= BATCH_DEPTH) begin
+          $display("BENCH FAIL");
+          $fatal(1, "too many batches in %s", want_path);
+        end
+        batch_first[batch_count] = i;
+        batch_key[batch_count] = key_of(i);
+        batch_droppable[batch_count] = wanted[i][160];
+        batch_cut[batch_count] = 0;
+        batch_optional[batch_count] = 0;
+        batch_taken[batch_count] = 0;
+        batch_count++;
+      end
+      batch_end[batch_count - 1] = i + 1;
+    end
+
+    // Link each entry to the next one of its bin in the same batch
+    for (int b = 0; b < batch_count; b++) begin
+      for (int k = 0; k < 64; k++) last[k] = -1;
+      for (int i = batch_end[b] - 1; i >= batch_first[b]; i--) begin
+        next_same[i] = last[bin_of(i)];
+        last[bin_of(i)] = i;
+      end
+    end
+    $display("test %s: %0d operations, %0d expected primitives in %0d batches",
+             test_name, stim_count, want_count, batch_count);
+  endtask
+
+  // Make batch b the one being received
+  function automatic void open_batch(int b);
+    current = b;
+    for (int k = 0; k < 64; k++) head[k] = -1;
+    remaining = 0;
+    if (b >= batch_count) return;
+    for (int i = batch_end[b] - 1; i >= batch_first[b]; i--) head[bin_of(i)] = i;
+    remaining = batch_end[b] - batch_first[b] - batch_taken[b];
+  endfunction
+
+  function automatic bit issued(int b);
+    int number;
+    int lane;
+    if (int'(batch_key[b][23:16]) != (epoch & 255)) return int'(batch_key[b][23:16]) < (epoch & 255);
+    number = int'(batch_key[b][15:0]);
+    lane = number % 4;
+    return number / 4 < header_count[lane];
+  endfunction
+
+  // Step past finished, cut and given-up batches
+  function automatic void settle();
+    while (current < batch_count) begin
+      if (batch_cut[current]) begin
+        if (remaining > 0 && !batch_droppable[current]) begin
+          if (batch_optional[current] && batch_taken[current] == 0) begin
+            $display("[%0t] %s was accepted before the flush and is dropped", $realtime, batch_text(current));
+          end else begin
+            fail($sformatf("%s lost %0d primitives at a reset, first %s", batch_text(current), remaining,
+                           slot_text(wanted[batch_first[current]][135:0])));
+          end
+        end
+        slots_dropped += remaining;
+        open_batch(current + 1);
+      end else if (remaining == 0) begin
+        open_batch(current + 1);
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  // Where a received slot appears in the expected stream
+  function automatic void locate(logic [135:0] slot);
+    for (int i = 1; i <= want_count; i++) begin
+      if (wanted[i][135:0] == slot) begin
+        for (int b = 0; b < batch_count; b++) begin
+          if (i >= batch_first[b] && i < batch_end[b]) begin
+            $display("    it is expected in %s, line %0d of the expect file%s", batch_text(b), i,
+                     b == current ? ", behind the head of its bin" : "");
+          end
+        end
+        return;
+      end
+    end
+    $display("    it appears nowhere in the expected stream");
+  endfunction
+
+  // Check one received slot against the head of its bin
+  function automatic void take_slot(logic [135:0] slot);
+    int bin;
+    int i;
+    bin = int'(slot[7:2]);
+    settle();
+    forever begin
+      if (current >= batch_count) begin
+        $display("    received %s", slot_text(slot));
+        locate(slot);
+        fail("primitive after the end of the expected stream");
+        return;
+      end
+      i = head[bin];
+      if (i >= 0 && wanted[i][135:0] == slot) begin
+        head[bin] = next_same[i];
+        remaining--;
+        batch_taken[current]++;
+        slots_taken++;
+        settle();
+        return;
+      end
+      if (batch_optional[current] && batch_taken[current] == 0) begin
+        $display("[%0t] %s was accepted before the flush and is dropped", $realtime, batch_text(current));
+        slots_dropped += remaining;
+        open_batch(current + 1);
+        settle();
+        continue;
+      end
+      $display("    received %s", slot_text(slot));
+      if (i >= 0) $display("    expected %s", slot_text(wanted[i][135:0]));
+      else $display("    expected nothing more in bin %0d for this batch", bin);
+      locate(slot);
+      fail($sformatf("refetch mismatch in bin %0d while receiving %s (%0d of its primitives outstanding)",
+                     bin, batch_text(current), remaining));
+      return;
+    end
+  endfunction
+
+  // A drain waits for every batch sent so far, except those that may be dropped
+  function automatic bit drain_pending();
+    settle();
+    for (int b = current; b < batch_count; b++) begin
+      if (!issued(b)) return 0;
+      if (batch_cut[b]) continue;
+      if (batch_optional[b] && batch_taken[b] == 0) continue;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Mark the batches that a reset removes
+  function automatic void cut_batches(bit whole_epoch);
+    int number;
+    for (int b = current; b < batch_count; b++) begin
+      if (int'(batch_key[b][23:16]) < (epoch & 255)) begin
+        batch_cut[b] = 1;
+      end else if (!whole_epoch && int'(batch_key[b][23:16]) == (epoch & 255)) begin
+        number = int'(batch_key[b][15:0]);
+        if (number / 4 < window_from[number % 4]) batch_cut[b] = 1;
+        else if (number / 4 < header_count[number % 4]) batch_optional[b] = 1;
+      end
+    end
+    settle();
+  endfunction
+
+  // Clocks
+  real core_period_ns;
+  int raster_phase_ps;
+
+  initial begin
+    core_period_ns = 0.714;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // 1.2 GHz from 833, 834 and 833 ps cycles
+  initial begin
+    int step;
+    raster_phase_ps = 211;
+    void'($value$plusargs("raster_phase_ps=%d", raster_phase_ps));
+    raster_clk = 1'b0;
+    step = 0;
+    #(raster_phase_ps * 0.001);
+    forever begin
+      raster_clk = 1'b1;
+      #0.417;
+      raster_clk = 1'b0;
+      #(step == 1 ? 0.417 : 0.416);
+      step = (step + 1) % 3;
+    end
+  end
+
+  initial begin
+    #(RUN_LIMIT_NS);
+    $display("run time limit reached at core cycle %0d", core_cycle);
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  // Core-side monitor
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+
+    // Count only edges after a reset fell, which may share a time step with it
+    if (!core_rst_n && $realtime > core_fall_time) begin
+      core_reset_core_edges++;
+      if (core_reset_core_edges >= 4 && export_ready !== 1'b0)
+        fail($sformatf("export_ready not low at core edge %0d after core_rst_n fell", core_reset_core_edges));
+    end
+
+    if (raster_deadline_armed) begin
+      raster_deadline_core_edges++;
+      if (raster_deadline_core_edges >= 4) begin
+        if (export_ready !== 1'b0)
+          fail("export_ready not low by the 3rd core edge after the 4th raster edge of a raster reset");
+        if (raster_window) begin
+          raster_window = 0;
+          cut_batches(0);
+        end
+        if (raster_rst_n) raster_deadline_armed = 0;
+      end
+    end
+
+    if (recover_armed) begin
+      if (export_ready === 1'b1) begin
+        recover_armed = 0;
+      end else if (recover_raster_edges >= 12) begin
+        recover_core_edges++;
+        if (recover_core_edges > 12) begin
+          recover_armed = 0;
+          fail("export_ready not high within 12 raster and 12 core cycles of the reset's end");
+        end
+      end
+    end
+  end
+
+  // Raster-side monitor and refetch_ready
+  always @(posedge raster_clk) begin
+    logic [135:0] slot0;
+    logic [135:0] slot1;
+    raster_cycle <= raster_cycle + 1;
+
+    if (!core_rst_n || !raster_rst_n) reset_recent = 0;
+    else if (reset_recent < 1000) reset_recent++;
+    if (recover_armed) recover_raster_edges++;
+
+    if (!core_rst_n && $realtime > core_fall_time) begin
+      core_reset_raster_edges++;
+      if (core_reset_raster_edges >= 5 && refetch_valid !== 1'b0)
+        fail($sformatf("refetch_valid not low at raster edge %0d after core_rst_n fell", core_reset_raster_edges));
+      if (core_reset_raster_edges == 5) judge_raster = 1;
+    end
+
+    // Words of the old epoch may still pass up to the 4th raster edge
+    if (core_cut_pending && $realtime > core_fall_time) begin
+      core_cut_edges++;
+      if (core_cut_edges >= 5) begin
+        core_cut_pending = 0;
+        cut_batches(1);
+      end
+    end
+
+    if (!raster_rst_n && $realtime > raster_fall_time) begin
+      raster_reset_raster_edges++;
+      if (raster_reset_raster_edges >= 5 && refetch_valid !== 1'b0)
+        fail($sformatf("refetch_valid not low at raster edge %0d after raster_rst_n fell", raster_reset_raster_edges));
+      if (raster_reset_raster_edges == 4) begin
+        raster_deadline_armed = 1;
+        raster_deadline_core_edges = 0;
+      end
+    end
+
+    if (judge_raster) begin
+      slot0 = refetch_data[135:0];
+      slot1 = refetch_data[271:136];
+      if ($isunknown(refetch_valid)) fail("refetch_valid unknown");
+      if (refetch_valid === 1'b1) begin
+        if ($isunknown(refetch_data)) fail("refetch_data unknown while valid");
+        if (slot0[0] !== 1'b1) fail("slot 0 not valid in a valid refetch word");
+        if (slot1[0] === 1'b0 && slot1 !== '0) fail($sformatf("invalid slot 1 not all zeros: %h", slot1));
+        if (stalled && reset_recent > 8 && refetch_data !== held_word)
+          fail("refetch_data changed while refetch_valid was high and refetch_ready low");
+      end else if (stalled && reset_recent > 8) begin
+        fail("refetch_valid fell before its word was taken");
+      end
+
+      if (refetch_valid === 1'b1 && refetch_ready === 1'b1) begin
+        take_slot(slot0);
+        if (slot1[0] === 1'b1) take_slot(slot1);
+        last_transfer_raster = raster_cycle;
+      end
+      stalled = refetch_valid === 1'b1 && refetch_ready !== 1'b1;
+      held_word = refetch_data;
+    end
+
+    ready_lfsr = ready_lfsr ^ (ready_lfsr << 13);
+    ready_lfsr = ready_lfsr ^ (ready_lfsr >> 17);
+    ready_lfsr = ready_lfsr ^ (ready_lfsr << 5);
+    case (ready_mode)
+      0: refetch_ready <= 1'b1;
+      1: refetch_ready <= int'(ready_lfsr[7:0]) < ready_probability;
+      default: refetch_ready <= 1'b0;
+    endcase
+  end
+
+  // Reset bookkeeping
+  function automatic void core_reset_falls();
+    core_fall_time = $realtime;
+    core_reset_core_edges = 0;
+    core_reset_raster_edges = 0;
+    core_cut_pending = 1;
+    core_cut_edges = 0;
+    recover_armed = 0;
+  endfunction
+
+  function automatic void raster_reset_falls();
+    raster_fall_time = $realtime;
+    raster_reset_raster_edges = 0;
+    raster_deadline_armed = 0;
+    raster_window = 1;
+    for (int l = 0; l < 4; l++) window_from[l] = header_count[l];
+    recover_armed = 0;
+  endfunction
+
+  function automatic void resets_released(bit check_recovery);
+    recover_armed = check_recovery;
+    recover_raster_edges = 0;
+    recover_core_edges = 0;
+  endfunction
+
+  // A beat was taken
+  function automatic void beat_taken(logic [1087:0] data);
+    logic [271:0] slot;
+    beats_accepted++;
+    if (phase_open) begin
+      if (phase_first_beat < 0) phase_first_beat = core_cycle;
+      phase_last_beat = core_cycle;
+    end
+    for (int l = 0; l < 4; l++) begin
+      slot = data[272*l +: 272];
+      if (slot[0] && slot[2:1] == 2'd1) begin
+        if (raster_window)
+          $display("[%0t] lane %0d header accepted before the flush began", $realtime, l);
+        header_count[l]++;
+      end
+    end
+  endfunction
+
+  // Operations
+  // Drive core inputs on a falling edge, so that no rising edge sees them change
+  task automatic core_low_phase();
+    if (!at_core_negedge) @(negedge core_clk);
+    at_core_negedge = 0;
+  endtask
+
+  task automatic offer_beat(logic [1087:0] data);
+    int waited;
+    waited = 0;
+    core_low_phase();
+    export_data = data;
+    export_valid = 1'b1;
+    forever begin
+      @(posedge core_clk);
+      if (export_ready === 1'b1) break;
+      waited++;
+      if (waited == BEAT_WATCHDOG) begin
+        fail($sformatf("beat %0d not accepted after %0d core cycles", beats_accepted, waited));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    beat_taken(data);
+  endtask
+
+  task automatic wait_drain();
+    longint quiet;
+    longint seen;
+    quiet = 0;
+    seen = slots_taken;
+    while (drain_pending()) begin
+      @(posedge core_clk);
+      if (slots_taken != seen) begin
+        seen = slots_taken;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet == DRAIN_WATCHDOG) begin
+        $display("    waiting for %s, %0d primitives outstanding", batch_text(current), remaining);
+        for (int k = 0; k < 64; k++)
+          if (head[k] >= 0) $display("    head of bin %0d: %s", k, slot_text(wanted[head[k]][135:0]));
+        fail($sformatf("drain watchdog: nothing received for %0d core cycles", quiet));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // Resets fall and rise on falling edges of their own clock
+  task automatic hold_core_reset(int cycles);
+    core_rst_n = 1'b0;
+    core_reset_falls();
+    epoch++;
+    for (int l = 0; l < 4; l++) header_count[l] = 0;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Alone, the reset falls on a falling raster edge. Behind a core reset it falls
+  // offset_ps later, perhaps on a rising edge, which the monitors allow for.
+  task automatic hold_raster_reset(int cycles, int offset_ps);
+    if (offset_ps < 0) @(negedge raster_clk);
+    else #(offset_ps * 0.001);
+    raster_rst_n = 1'b0;
+    raster_reset_falls();
+    repeat (cycles) @(posedge raster_clk);
+    @(negedge raster_clk);
+    raster_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_start();
+    core_low_phase();
+    export_valid = 1'b0;
+  endtask
+
+  task automatic phase_mark(logic [1087:0] data);
+    int id;
+    longint cycles;
+    longint slowest;
+    longint slots;
+    longint raster_cycles;
+    longint rate;
+    id = int'(data[6:0]);
+    if (!data[7]) begin
+      phase_open = 1;
+      phase_id = id;
+      for (int l = 0; l < 4; l++) phase_counts[l] = int'(data[32 + 32*l +: 32]);
+      phase_first_beat = -1;
+      phase_last_beat = -1;
+      phase_open_raster = raster_cycle;
+      phase_open_slots = slots_taken;
+      $display("[%0t] phase %0d opens", $realtime, id);
+      return;
+    end
+
+    phase_open = 0;
+    slowest = phase_counts[0];
+    for (int l = 1; l < 4; l++) if (phase_counts[l] < slowest) slowest = phase_counts[l];
+    cycles = phase_last_beat - phase_first_beat;
+    if (cycles < 1) cycles = 1;
+    slots = slots_taken - phase_open_slots;
+    raster_cycles = last_transfer_raster - phase_open_raster;
+    if (raster_cycles < 1) raster_cycles = 1;
+    if (phase_first_beat >= 0)
+      $display("[%0t] phase %0d closes: %0d triangles a lane over %0d core cycles, %0d primitives over %0d raster cycles",
+               $realtime, id, slowest, cycles, slots, raster_cycles);
+    else
+      $display("[%0t] phase %0d closes: %0d primitives over %0d raster cycles", $realtime, id, slots, raster_cycles);
+    rate = slowest * 1000 / cycles;
+    case (id)
+      MARK_STRIP: $display("FIGURE strip_tri_per_kcycle %0d", rate);
+      MARK_LIST: $display("FIGURE list_tri_per_kcycle %0d", rate);
+      MARK_DRAIN: $display("FIGURE drain_prim_per_kcycle %0d", slots * 1000 / raster_cycles);
+      MARK_ONE_BIN: $display("one-bin phase: strip triangles per 1000 core cycles %0d", rate);
+      MARK_NO_CULL: $display("no-cull phase: strip triangles per 1000 core cycles %0d, primitives per 1000 raster cycles %0d",
+                             rate, slots * 1000 / raster_cycles);
+      default: $display("phase %0d: triangles per 1000 core cycles %0d", id, rate);
+    endcase
+  endtask
+
+  // Main sequence
+  initial begin
+    logic [3:0] op;
+    logic [1087:0] data;
+    int stragglers;
+
+    // Start state
+    errors = 0;
+    epoch = 0;
+    current = 0;
+    remaining = 0;
+    slots_taken = 0;
+    slots_dropped = 0;
+    beats_accepted = 0;
+    core_cycle = 0;
+    raster_cycle = 0;
+    last_transfer_raster = 0;
+    for (int l = 0; l < 4; l++) begin
+      header_count[l] = 0;
+      window_from[l] = 0;
+    end
+    core_fall_time = 0.0;
+    raster_fall_time = 0.0;
+    at_core_negedge = 0;
+    core_reset_core_edges = 0;
+    core_reset_raster_edges = 0;
+    core_cut_pending = 0;
+    core_cut_edges = 0;
+    raster_reset_raster_edges = 0;
+    raster_deadline_core_edges = 0;
+    raster_deadline_armed = 0;
+    raster_window = 0;
+    reset_recent = 0;
+    recover_armed = 0;
+    recover_raster_edges = 0;
+    recover_core_edges = 0;
+    ready_mode = 0;
+    ready_probability = 256;
+    ready_lfsr = 32'h1;
+    judge_raster = 0;
+    stalled = 0;
+    held_word = '0;
+    phase_open = 0;
+    phase_id = 0;
+    phase_first_beat = -1;
+    phase_last_beat = -1;
+    phase_open_raster = 0;
+    phase_open_slots = 0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    export_valid = 1'b0;
+    export_data = '0;
+    refetch_ready = 1'b0;
+    core_rst_n = 1'b0;
+    raster_rst_n = 1'b0;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    load_vectors();
+    open_batch(0);
+
+    // Power-on reset of both sides
+    core_reset_falls();
+    core_cut_pending = 0;
+    raster_reset_falls();
+    raster_window = 0;
+    fork
+      begin
+        repeat (8) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge raster_clk);
+        @(negedge raster_clk);
+        raster_rst_n = 1'b1;
+      end
+    join
+    resets_released(1);
+
+    for (int n = 1; n <= stim_count; n++) begin
+      op = stim[n][STIM_BITS-1 -: 4];
+      data = stim[n][1087:0];
+      case (op)
+        OP_BEAT: offer_beat(data);
+        OP_IDLE: begin
+          core_low_phase();
+          export_valid = 1'b0;
+          repeat (int'(data[31:0])) @(posedge core_clk);
+        end
+        OP_CORE_RESET: begin
+          reset_start();
+          $display("[%0t] core reset for %0d core cycles", $realtime, data[31:0]);
+          hold_core_reset(int'(data[31:0]));
+          resets_released(1);
+          at_core_negedge = 1;
+        end
+        OP_RASTER_RESET: begin
+          reset_start();
+          $display("[%0t] raster reset for %0d raster cycles", $realtime, data[31:0]);
+          hold_raster_reset(int'(data[31:0]), -1);
+          resets_released(0);
+        end
+        OP_BOTH_RESET: begin
+          reset_start();
+          $display("[%0t] core reset for %0d core cycles, raster reset for %0d raster cycles %0d ps later",
+                   $realtime, data[31:0], data[63:32], data[95:64]);
+          fork
+            hold_core_reset(int'(data[31:0]));
+            hold_raster_reset(int'(data[63:32]), int'(data[95:64]));
+          join
+          resets_released(1);
+        end
+        OP_DRAIN: begin
+          core_low_phase();
+          export_valid = 1'b0;
+          wait_drain();
+          $display("[%0t] drained: %0d beats, %0d primitives received, %0d dropped by resets",
+                   $realtime, beats_accepted, slots_taken, slots_dropped);
+        end
+        OP_MARK: phase_mark(data);
+        OP_REFETCH: begin
+          ready_mode = int'(data[1:0]);
+          ready_probability = int'(data[15:8]);
+          ready_lfsr = data[63:32] == 0 ? 32'h1 : data[63:32];
+        end
+        default: fail($sformatf("operation %0d unknown at line %0d", op, n));
+      endcase
+    end
+    core_low_phase();
+    export_valid = 1'b0;
+
+    // Everything left must arrive, then nothing more
+    ready_mode = 0;
+    wait_drain();
+    repeat (300) @(posedge raster_clk);
+    settle();
+    stragglers = 0;
+    for (int b = current; b < batch_count; b++) begin
+      if (batch_cut[b] || (batch_optional[b] && batch_taken[b] == 0)) continue;
+      if (stragglers < 4)
+        $display("    %s: %0d primitives never arrived", batch_text(b),
+                 b == current ? remaining : batch_end[b] - batch_first[b] - batch_taken[b]);
+      stragglers++;
+    end
+    if (stragglers > 0) fail($sformatf("%0d batches incomplete at the end", stragglers));
+
+    if (test_name == "workload") $display("FIGURE transform_units %0d", TRANSFORM_UNITS);
+    $display("[%0t] %0d beats, %0d primitives received, %0d dropped by resets, %0d errors",
+             $realtime, beats_accepted, slots_taken, slots_dropped, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
