@@ -31,7 +31,7 @@ Findings on the first plan
        ``k - 4`` has been sent in full. A lane takes every packet of its
        oldest unfinished batch without waiting for the drain, and an indexed
        batch holds at most 128 triangles.
-     - message model; ``+test=deadlock``
+     - message model; ``+test=deadlock_indexed``, ``+test=deadlock_strip``
    * - 2
      - Batches numbered per draw break the drain's rotation: draws of five
        and four batches send the second draw's batch 1 before its batch 0,
@@ -39,7 +39,7 @@ Findings on the first plan
      - serious
      - Batches are numbered from reset across draws, and batch ``k`` goes to
        lane ``k mod 4``.
-     - ``+test=draws``
+     - ``+test=review_a``
    * - 3
      - A triangle that crosses w = 0, such as (-0.5, -0.5, 0.5, 1), (0.5,
        -0.5, 0.5, 1), (0, 1, 0.5, -1), is mis-binned after the divide and
@@ -49,7 +49,7 @@ Findings on the first plan
        triangle that survives trivial reject covers every bin, is never
        facing or area culled, and carries minimum z 0xFF800000. A NaN or
        infinite component culls it.
-     - ``+test=special``
+     - ``+test=values``, ``+test=review_a``
    * - 4
      - Groups also end at every batch end, so 2-triangle and fully culled
        batches make small and empty groups. A size list of four is
@@ -58,7 +58,7 @@ Findings on the first plan
      - serious
      - A cap of 16 outstanding groups per lane, at which the appender stalls,
        with the record FIFO, size list and returned-group count sized for it.
-     - message and pipeline models; ``+test=group_cap``
+     - message and pipeline models; ``+test=review_a``
    * - 5
      - A raster reset that reset the whole block let the source, which it
        does not reset, continue mid-batch into lanes that had lost their
@@ -69,7 +69,7 @@ Findings on the first plan
        0. A raster reset alone flushes the top and keeps the lanes running.
        Every crossing pointer holds until the other side is in reset, and
        each domain is reset from the other's synchronized reset input.
-     - ``+test=reset_core``, ``+test=reset_raster``, ``+test=reset_both``
+     - ``+test=resets``, ``+test=reset_sweep``, ``+test=reset_random``
    * - 6
      - All four lanes' segments of one bin shared a bank, so with every
        lane's triangles in one bin each lane bins 250 triangles per 1,000
@@ -77,7 +77,7 @@ Findings on the first plan
      - serious
      - Lane ``l``'s segment of bin ``(x, y)`` is in bank ``4*((y + l) mod 4)
        + ((x + l) mod 4)``.
-     - ``+test=one_bin``
+     - ``+test=review_b``
    * - 7
      - With 254-triangle strips and no culling, a lane's run-ahead stops at
        128 table entries, so each lane bins about 500 triangles per 1,000
@@ -86,7 +86,7 @@ Findings on the first plan
      - None to the storage, because the drain's 1.71 primitives per core
        cycle caps the block whenever more than about 40% survive. The strip
        figure is defined on strips with three of four triangles culled.
-     - ``+test=workload``; no-cull phase of ``+test=one_bin``
+     - ``+test=workload``; no-cull phase of ``+test=review_b``
    * - 8
      - The drain figure counted cycles in which only groups that the order
        forbids were closed, and read about 1,170.
@@ -142,7 +142,7 @@ Findings on the first plan
      - moderate
      - Cull mode and bin shift are kept with each store half, and the
        viewport travels with the positions.
-     - ``+test=config``
+     - ``+test=values``
    * - 16
      - A group's run ended mid-row, and the next group of the same lane wrote
        that row while the drain read it.
@@ -156,14 +156,14 @@ Findings on the first plan
      - moderate
      - The group is returned only after its last primitive's table reads are
        captured.
-     - pipeline model; ``+test=stall``
+     - pipeline model; ``+test=review_b``, ``+test=backpressure``
    * - 18
      - A bad or early index hung the lane: an index above the vertex count
        waited forever, and the header had no index count.
      - moderate
      - The header carries the index count, an index out of range culls its
        triangle, and indices may arrive before their positions.
-     - ``+test=indexed``
+     - ``+test=topologies``, ``+test=deadlock_indexed``, ``+test=random``
 
 Findings on the revised plan
 ----------------------------
@@ -186,7 +186,7 @@ Findings on the revised plan
      - The drain gets one number per lane, the first batch whose end that
        lane will still report. It starts at the lowest and treats every
        batch below its own lane's number as empty.
-     - ``+test=reset_raster``
+     - ``+test=review_b``, ``+test=resets``
    * - 20
      - At power-up with ``core_rst_n`` released first, the lanes run while
        the raster side is still in reset, and whole batches are accepted and
@@ -194,7 +194,7 @@ Findings on the revised plan
      - serious
      - ``export_ready`` is low from the start of a flush until both sides
        have left it, also after a core reset that ends first.
-     - ``+test=reset_both``
+     - ``+test=resets``, ``+test=reset_sweep``
    * - 21
      - The clip flag had no bit in the 272-bit refetch word, so the receiver
        could not tell that a triangle needs clipping.
@@ -202,4 +202,4 @@ Findings on the revised plan
      - The width is kept. Minimum z 0xFF800000 (negative infinity) is
        reserved for triangles that need clipping, and no other triangle can
        carry it.
-     - ``+test=special``
+     - ``+test=values``, ``+test=review_a``

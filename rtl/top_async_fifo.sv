@@ -1,0 +1,103 @@
+// Asynchronous FIFO with flop storage
+module top_async_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 16
+) (
+  input  logic                     scan_en,
+
+  input  logic                     write_clk,
+  input  logic                     write_clear,
+  input  logic                     write_valid,
+  output logic                     write_ready,
+  input  logic [WIDTH-1:0]         write_data,
+  output logic [$clog2(DEPTH):0]   write_count,
+
+  input  logic                     read_clk,
+  input  logic                     read_clear,
+  output logic                     read_valid,
+  input  logic                     read_ready,
+  output logic [WIDTH-1:0]         read_data
+);
+
+  localparam int ADDR_BITS = $clog2(DEPTH);
+  localparam int POINTER_BITS = ADDR_BITS + 1;
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  logic [POINTER_BITS-1:0] write_binary, write_gray, write_gray_synced;
+  logic [POINTER_BITS-1:0] read_binary, read_gray, read_gray_synced;
+  logic [POINTER_BITS-1:0] read_binary_synced;
+  logic write_fire, read_fire;
+
+  function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] gray);
+    logic [POINTER_BITS-1:0] binary;
+    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
+    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // Write side. Each clear acts on its own side's pointer alone; the reset control raises
+  // it only while the other side is known to be in reset, so neither pointer moves under
+  // the other's synchronizer.
+  bin_sync #(.WIDTH(POINTER_BITS)) u_read_sync (
+    .clk (write_clk),
+    .d   (read_gray),
+    .q   (read_gray_synced)
+  );
+
+  assign read_binary_synced = gray_to_binary(read_gray_synced);
+  assign write_count = write_binary - read_binary_synced;
+  assign write_ready = !write_clear && write_count != POINTER_BITS'(DEPTH);
+  assign write_fire = write_valid && write_ready;
+
+  top_gray_counter #(.WIDTH(POINTER_BITS)) u_write_pointer (
+    .clk       (write_clk),
+    .clear     (write_clear),
+    .increment (write_fire),
+    .binary    (write_binary),
+    .gray      (write_gray)
+  );
+
+  // Gate the clock of each entry, so the held words need no enable multiplexers
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] word;
+
+    bin_clock_gate u_gate (
+      .clk       (write_clk),
+      .enable    (write_fire && write_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_data;
+    end
+
+    assign storage[entry] = word;
+  end
+
+  // Read side
+  bin_sync #(.WIDTH(POINTER_BITS)) u_write_sync (
+    .clk (read_clk),
+    .d   (write_gray),
+    .q   (write_gray_synced)
+  );
+
+  assign read_valid = !read_clear && read_gray != write_gray_synced;
+  assign read_fire = read_valid && read_ready;
+
+  top_gray_counter #(.WIDTH(POINTER_BITS)) u_read_pointer (
+    .clk       (read_clk),
+    .clear     (read_clear),
+    .increment (read_fire),
+    .binary    (read_binary),
+    .gray      (read_gray)
+  );
+
+  // Read the held word selected by the synchronized pointer
+  assign read_data = storage[read_binary[ADDR_BITS-1:0]];
+
+endmodule
