@@ -1,7 +1,7 @@
-# Layout through placement
+# Layout
 
 LAYOUT_LEVELS := bin_lane caribou_bin
-LAYOUT_VIEW_CORNERS := SS FF
+LAYOUT_VIEW_CORNERS := SS TT FF
 LAYOUT_KIT := $(BUILD)/kit
 
 # Stage scripts
@@ -11,6 +11,10 @@ LAYOUT_SCRIPT_3_pdn := flow/pdn.tcl
 LAYOUT_SCRIPT_4_1_global_place := flow/global_place.tcl
 LAYOUT_SCRIPT_4_2_scan_stitch := flow/scan_stitch.tcl
 LAYOUT_SCRIPT_4_3_place := flow/detail_place.tcl
+LAYOUT_SCRIPT_5_cts := flow/cts.tcl
+LAYOUT_SCRIPT_6_1_global_route := flow/global_route.tcl
+LAYOUT_SCRIPT_6_2_route := flow/route.tcl
+LAYOUT_SCRIPT_final := flow/finish.tcl
 
 # Inputs per level; the netlist and SDC can be pointed elsewhere on the command line
 LAYOUT_NETLIST_bin_lane ?= $(BUILD)/bin_lane/synth/bin_lane.v
@@ -28,14 +32,27 @@ LAYOUT_EXTRA_1_floorplan = $(LAYOUT_NETLIST_$(1)) flow/$(1).floorplan.tcl $(LAYO
 LAYOUT_EXTRA_4_1_global_place = $(LAYOUT_SDC_DEPS_$(1))
 LAYOUT_EXTRA_4_2_scan_stitch = $(LAYOUT_SDC_DEPS_$(1))
 LAYOUT_EXTRA_4_3_place = $(LAYOUT_SDC_DEPS_$(1))
+LAYOUT_CLOSURE = $(LAYOUT_SDC_DEPS_$(1)) flow/closure.tcl $(LAYOUT_BLOCKS_$(1))
+LAYOUT_EXTRA_5_cts = $(LAYOUT_CLOSURE)
+LAYOUT_EXTRA_6_1_global_route = $(LAYOUT_CLOSURE)
+LAYOUT_EXTRA_6_2_route = $(LAYOUT_CLOSURE)
+LAYOUT_EXTRA_final = $(LAYOUT_CLOSURE)
+
+# GDS merge: the kit's cells, SRAMs without layout, and the lane's own GDS at the top
+LAYOUT_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+LAYOUT_CELL_GDS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYOUT_GDS_EMPTY := fakeregfile_.*
+LAYOUT_GDS_BLOCKS_bin_lane :=
+LAYOUT_GDS_BLOCKS_caribou_bin := $(BUILD)/bin_lane/layout/final.gds
 
 LAYOUT_ENV = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout BUILD_DIR=$(BUILD) KIT_TCL=$(LAYOUT_KIT)/kit.tcl \
   NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1))
 
-.PHONY: place floorplan views pictures check-floorplan test-floorplan-check layout-force
+.PHONY: place route floorplan views pictures check-floorplan test-floorplan-check layout-force
 layout-force:
 
 place: $(addprefix place-,$(LAYOUT_LEVELS))
+route: $(addprefix route-,$(LAYOUT_LEVELS))
 floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
 views: $(LAYOUT_VIEWS)/views.done
 pictures: $(addprefix picture-,$(LAYOUT_LEVELS))
@@ -62,11 +79,22 @@ $(call LAYOUT_STAGE_RULES,$(1),3_pdn,$(BUILD)/$(1)/layout/2_scan_swap.odb)
 $(call LAYOUT_STAGE_RULES,$(1),4_1_global_place,$(BUILD)/$(1)/layout/3_pdn.odb)
 $(call LAYOUT_STAGE_RULES,$(1),4_2_scan_stitch,$(BUILD)/$(1)/layout/4_1_global_place.odb)
 $(call LAYOUT_STAGE_RULES,$(1),4_3_place,$(BUILD)/$(1)/layout/4_2_scan_stitch.odb)
+$(call LAYOUT_STAGE_RULES,$(1),5_cts,$(BUILD)/$(1)/layout/4_3_place.odb)
+$(call LAYOUT_STAGE_RULES,$(1),6_1_global_route,$(BUILD)/$(1)/layout/5_cts.odb)
+$(call LAYOUT_STAGE_RULES,$(1),6_2_route,$(BUILD)/$(1)/layout/6_1_global_route.odb)
+$(call LAYOUT_STAGE_RULES,$(1),final,$(BUILD)/$(1)/layout/6_2_route.odb)
 
-.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/layout/1_floorplan.odb
 place-$(1): $(BUILD)/$(1)/layout/4_3_place.odb $(BUILD)/$(1)/layout/$(1)_placed.png
 	@cat $(BUILD)/$(1)/layout/4_3_place.json
+cts-$(1): $(BUILD)/$(1)/layout/5_cts.odb
+	@cat $(BUILD)/$(1)/layout/5_cts.json
+global-route-$(1): $(BUILD)/$(1)/layout/6_1_global_route.odb
+	@cat $(BUILD)/$(1)/layout/6_1_global_route.json
+route-$(1): $(BUILD)/$(1)/layout/final.gds $(BUILD)/$(1)/layout/$(1)_routed.png
+	@cat $(BUILD)/$(1)/layout/final.json
+gds-$(1): $(BUILD)/$(1)/layout/final.gds
 
 # Draw the placed layout with the open tools, since the router draws no pictures
 $(BUILD)/$(1)/layout/$(1)_placed.png: $(BUILD)/$(1)/layout/4_3_place.odb flow/picture.tcl
@@ -76,15 +104,35 @@ $(BUILD)/$(1)/layout/$(1)_placed.png: $(BUILD)/$(1)/layout/4_3_place.odb flow/pi
 	  || { rm -f $$@; tail -30 $(BUILD)/$(1)/layout/picture.log; exit 1; }
 	@test -s $$@ || { echo "layout: no picture was written"; exit 1; }
 
+# The final stage writes these beside final.odb
+$(BUILD)/$(1)/layout/final.def $(BUILD)/$(1)/layout/final.v $(BUILD)/$(1)/layout/final.spef: $(BUILD)/$(1)/layout/final.odb ;
+
+# Merge the cells' layouts into the routed design with the open tools
+$(BUILD)/$(1)/layout/final.gds: $(BUILD)/$(1)/layout/final.def flow/gds.py $(LAYOUT_GDS_BLOCKS_$(1))
+	@echo "layout: $(1) gds"
+	@python3 flow/gds.py --def $$< --top $(1) --layer-map $(LAYOUT_LAYER_MAP) \
+	  --lefs $(LAYOUT_KIT)/lefs $(addprefix --lef ,$(filter %.lef,$(LAYOUT_BLOCKS_$(1)))) \
+	  $(addprefix --gds ,$(LAYOUT_CELL_GDS) $(LAYOUT_GDS_BLOCKS_$(1))) --allow-empty '$(LAYOUT_GDS_EMPTY)' \
+	  --out $$@ > $(BUILD)/$(1)/layout/gds.log 2>&1 \
+	  || { rm -f $$@; tail -30 $(BUILD)/$(1)/layout/gds.log; exit 1; }
+
+$(BUILD)/$(1)/layout/$(1)_routed.png: $(BUILD)/$(1)/layout/final.def flow/picture.tcl
+	@echo "layout: $(1) routed picture"
+	@$(LAYOUT_ENV) STAGE=final PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/layout/picture_routed.log 2>&1 \
+	  || { rm -f $$@; tail -30 $(BUILD)/$(1)/layout/picture_routed.log; exit 1; }
+	@test -s $$@ || { echo "layout: no picture was written"; exit 1; }
+
 check-floorplan-$(1): $(BUILD)/$(1)/layout/4_3_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level $(1) --layout $(BUILD)/$(1)/layout
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
 
-# Lane views for the top, one session a corner so that each view keeps its own corner's delays
-$(LAYOUT_VIEWS)/views.sum: $(BUILD)/bin_lane/layout/4_3_place.odb flow/views.tcl flow/setup.tcl \
-                           flow/bin_lane.cfg.tcl $(LAYOUT_SDC_DEPS_bin_lane) layout-force
+# Lane views for the top from the routed lane, one session a corner so that each view keeps its
+# own corner's delays
+$(LAYOUT_VIEWS)/views.sum: $(BUILD)/bin_lane/layout/final.odb $(BUILD)/bin_lane/layout/final.spef flow/views.tcl \
+                           flow/setup.tcl flow/bin_lane.cfg.tcl $(LAYOUT_SDC_DEPS_bin_lane) layout-force
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out layout-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
