@@ -60,3 +60,24 @@ set chain(bits) {
 }
 set chain(max_length) 1500
 set chain(sync_first_stage) *meta*
+
+# timing closure, setup at the first corner and hold at the second
+set closure(corners) {SS FF}
+
+# clock tree
+set cts(wire_layer) M5
+set cts(args) {-max_skew 30}
+
+# repair
+# Hold is closed with 6 ps to spare, which the lane loses in the top's flat timing. The inputs from
+# the top are repaired for 25 ps more, so that the top needs no hold buffers at the lane pins, which
+# have no rows near them.
+set repair(setup_margin) 0
+set repair(hold_margin) 6
+set repair(port_hold_margin) {25 core_clk {slot_valid slot_data[*] prim_ready core_rst_n scan_in[*]}}
+set repair(scan_enable_fanout) 80
+set repair(routed_rounds) 3
+set repair(routed_hold_margin) 3
+
+# fill
+set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

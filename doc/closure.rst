@@ -1,0 +1,220 @@
+Routing and closure
+===================
+
+After placement each level goes through its clock trees, global and detailed routing,
+fill and extraction to a final database and a GDS file. The lane goes first, because its
+routed layout gives the views that the top places, times and merges. The clock trees are
+described in the chapter on clock trees, and placement in the chapter on the floorplan.
+
+Stages
+------
+
+Every stage reads the database of the stage before it, writes an ``.odb`` and a ``.def``
+under ``build/<level>/layout``, and reruns only when the content of one of its inputs
+changes, as the placement stages do. The timing stages load SS and FF together: setup is
+repaired and reported at SS, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - ``5_cts``
+     - ``flow/cts.tcl``
+     - clock trees, SDC read again with the tree built, setup and hold repair, detailed
+       placement
+   * - ``6_1_global_route``
+     - ``flow/global_route.tcl``
+     - M5 kept off the SRAM pin edges (top), global route, repair of limits and timing on
+       the global routes, incremental route of what moved
+   * - ``6_2_route``
+     - ``flow/route.tcl``
+     - detailed route, repair on extracted wires with routing after each round, antenna
+       and wiring checks
+   * - ``final``
+     - ``flow/finish.tcl``
+     - fill cells, supply connections, final ``.odb``, ``.def`` and ``.v``, extraction to
+       ``final.spef``, timing at SS and FF
+   * - GDS
+     - ``flow/gds.py``
+     - ``final.gds``, merged with the open tools
+   * - lane views
+     - ``flow/views.tcl``
+     - abstract LEF, netlist and one timing model for each of SS, TT and FF
+
+The shared procedures of the timing stages (libraries of both corners, the SDC read with
+the tree built, stage reports) are in ``flow/closure.tcl``. Settings are in
+``flow/<level>.cfg.tcl`` under the headings of their stages.
+
+Running the layout
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make cts-<level>``
+     - the level through its clock trees
+   * - ``make global-route-<level>``
+     - the level through global routing; use it to judge a change before detailed
+       routing
+   * - ``make route-<level>``
+     - the level to ``final.gds``, with a picture of the routed design
+   * - ``make views``
+     - the lane's views in ``build/bin_lane/views``, from the routed lane
+   * - ``make route``
+     - both levels, the lane and its views first
+
+``THREADS`` (8 by default) sets the threads of every run, ``BUILD`` the build folder, and
+``LAYOUT_NETLIST_<level>`` a netlist other than the level's synthesis result. Use a copy
+of the netlists in a build folder of your own while synthesis is still changing them:
+
+::
+
+   mkdir -p build/scratch/mine
+   cp build/bin_lane/synth/bin_lane.v build/caribou_bin/synth/caribou_bin.v build/scratch/mine/
+   make kit route BUILD=build/scratch/mine \
+     LAYOUT_NETLIST_bin_lane=build/scratch/mine/bin_lane.v \
+     LAYOUT_NETLIST_caribou_bin=build/scratch/mine/caribou_bin.v
+
+Each timing stage leaves ``<stage>.json`` (cells, area, utilization, setup WNS, TNS and
+worst slack and worst hold slack at SS and FF, run time) and, under ``reports``, its worst
+setup paths at SS, hold paths at FF, limit violations and clock latencies.
+
+Global routing
+--------------
+
+Global routing must end without overflow: it is never allowed congestion, so any
+overflow stops the stage. No overflow is not enough, though. The router also names the
+tightest area and the share of the die that detailed routing can hardly fill, and both
+levels are judged by that and by a detailed route, not by overflow alone.
+
+The top's SRAM pins need three measures, all found on the routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Setting
+     - Reason
+   * - rows kept 2 um from every macro
+     - ``floorplan(macro_halo)``
+     - with 1 um, cells filled the pin channels up to the SRAM edges and left the pins
+       no room to escape
+   * - M5 blocked 60 nm either side of each SRAM's pin edge
+     - ``grt(pin_edge_blockage)``
+     - the pins stand 48 nm apart on M4; where an M5 track ran over them the router
+       dropped a via onto each pin, and the vias broke spacing against their neighbours
+   * - back-to-back pairs 1.976 um apart instead of 2.0 um
+     - ``sram(back_gap)``
+     - this puts the pins of the unmirrored SRAMs 12 nm off the M5 tracks, as it does the
+       mirrored ones; centred under a track, each ``rclk`` pin was reached from above, and
+       the via's patch broke spacing to the supply stripe 24 nm away
+
+The pin channels between facing SRAMs are therefore 7.224 um wide, and the rows in them
+keep 2 um from the SRAMs. The lane routes clean without any of them, with a keep-out of
+1 um and no M5 track centred on its SRAMs' pins.
+
+Detailed routing and repair
+---------------------------
+
+The detailed route must end with no violation. If it does not, the stage writes the
+design as ``6_2_route_failed.odb`` and ``.def``, with the violations in
+``reports/6_2_route_drc.rpt``, and stops. A clean route is then repaired on extracted
+wires in up to three rounds, each routed again. Hold is mended there only where it misses
+3 ps, because padding every end that merely came close to the 6 ps of the tree stage
+added about 900 buffers to the lane after routing. The stage stops again if a round
+leaves a violation.
+
+ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs
+all the same.
+
+Final database
+--------------
+
+The final stage fills every gap in the rows with ``FILLER`` and ``FILLERxp5`` cells of
+all three threshold flavours, because the filler must match the implant of its
+neighbours, and connects their supplies. It checks the wires once more with the router's
+checker and writes ``final.odb``, ``final.def`` and ``final.v`` before extracting, since
+extraction drops the router's patches. It then extracts with the platform's rules,
+writes ``final.spef``, reads it for each corner and reports timing at SS and FF, the
+least period of each clock (``reports/final_period.rpt``) and every failing path
+(``reports/final_failing.tsv``).
+
+GDS
+---
+
+``flow/gds.py`` reads ``final.def`` with the platform's KLayout layer map and the kit's
+LEF files, with every cell left as an empty shell, and fills the shells from the kit's
+cell GDS files. At the top it then reads the lane's ``final.gds``, which fills the
+lane's shell; the kit's cells that come with it replace those read before, which are the
+same. The SRAM ``fakeregfile_128x64`` has no layout in the kit and stays an empty cell,
+and any other cell left empty stops the merge. The result keeps the cells as instances,
+as sign-off reads it.
+
+Lane views
+----------
+
+The views are written from the lane's ``final.odb`` and ``final.spef``, each corner in
+a session of its own with that corner's libraries alone, from the SDC read with
+``::sdc_views`` and ``::clock_tree_built`` set to 1. The SS session also writes the
+abstract LEF and the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/bin_lane/views``
+     - Read by
+   * - ``bin_lane.lef``
+     - the top's synthesis and layout
+   * - ``bin_lane_SS.lib``
+     - the top's synthesis, layout and sign-off
+   * - ``bin_lane_TT.lib``, ``bin_lane_FF.lib``
+     - the top's layout (FF) and sign-off
+   * - ``bin_lane.v``
+     - flat timing of the two levels together
+
+Results
+-------
+
+Both levels were routed from the netlists of the first synthesis of both levels (45,680
+and 44,049 cells), in one run from an empty build folder, on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - cells (no fill), area
+     - 56,501, 8,259 um²
+     - 85,701, 11,555 um²
+   * - utilization (cells, taps and macros over the core)
+     - 66.0%
+     - 82.1%
+   * - setup worst slack at SS
+     - +1.1 ps
+     - −178.7 ps
+   * - setup TNS at SS
+     - 0
+     - −15,856 ps
+   * - hold worst slack at FF
+     - +8.3 ps
+     - +2.2 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - run time to GDS
+     - 101 s
+     - 179 s, after 9 s of lane views
+
+The lane meets timing. The top misses setup on paths that the layout cannot mend: the
+scan ports far from the lanes, the export header bits used far from their pins, deep
+logic in the bin writer and the drain, and clock gate enables in the record FIFOs. The
+run record on the top's timing lists them with the changes they need. Its hold slack at
+FF ends under the routed margin of 3 ps, though still positive.

@@ -1,0 +1,32 @@
+# Clock tree and repair
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir closure.tcl]
+load_closure_stage 4_3_place
+read_closure_timing
+apply_routing_layers
+
+# Build the trees
+# The skew limit also keeps the tree builder from spending skew on timing, which spread the
+# lane's registers over 114 ps.
+estimate_parasitics -placement
+clock_tree_synthesis {*}$cts(args)
+
+# Read the SDC again with the tree built
+read_built_timing
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# Repair setup at SS and hold at FF
+repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [file join $layout_dir 5_cts_check.rpt]
+check_scan_enable
+
+estimate_parasitics -placement
+report_stage 5_cts
+save_stage 5_cts

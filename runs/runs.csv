@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+lane_route,bin_lane,cts,0.0,0.0,9.4,,,8547.9,uncommitted,"older netlist; no skew limit, tree skew 114 ps; hold margin 10 ps, 1,929 hold buffers"
+lane_route,bin_lane,cts,0.0,0.0,8.8,,,8608.2,uncommitted,"older netlist; skew limit 30 ps, tree skew 12.6 ps; 3,186 hold buffers"
+lane_route,bin_lane,route,0.0,0.0,9.9,0,,8701.7,uncommitted,"older netlist; routed repair at the 6 ps margin added 878 hold buffers"
+lane_route,bin_lane,final,0.0,0.0,5.6,0,0,8659.0,uncommitted,"older netlist; input margin 15 ps; setup worst slack +11.5 ps; 75 s to GDS"
+lane_route,bin_lane,final,0.0,0.0,9.0,0,0,8263.4,uncommitted,"current netlist; input margin 15 ps; setup worst slack +2.5 ps"
+lane_route,bin_lane,final,0.0,0.0,8.3,0,0,8259.4,uncommitted,"current netlist; final settings, input margin 25 ps; setup worst slack +1.1 ps; 101 s to GDS"
+top_routing,caribou_bin,place,-442.1,-89002.3,,,,,uncommitted,"older netlists; base floorplan"
+top_routing,caribou_bin,place,-885.3,-861129.1,,,,,uncommitted,"older netlists; 4.32 um gap above the lanes and keep-out 2 um; the placer filled the gap with the strip's logic; rejected"
+top_routing,caribou_bin,route,-142.3,-20205.4,8.6,0,6444,12171.5,uncommitted,"older netlists; base; slack at global route; 5.2% of the die over 100%"
+top_routing,caribou_bin,route,-233.0,-25979.5,5.5,0,3895,12027.0,uncommitted,"older netlists; keep-out 2 um, lane inputs 15 ps; slack at global route; all at unmirrored SRAM pin edges"
+top_routing,caribou_bin,route,,,,0,24,,uncommitted,"older netlists; and M5 blocked along the SRAM pin edges; 24 at rclk pins"
+top_routing,caribou_bin,route,,,,0,24,,uncommitted,"older netlists; and the wide rule taken off the SRAM clock nets"
+top_routing,caribou_bin,route,,,,0,959,,uncommitted,"older netlists; back-to-back gap 1.976 um without the M5 obstruction"
+top_routing,caribou_bin,final,-115.6,-16790.1,6.0,0,0,11931.5,uncommitted,"older netlists; obstruction and 1.976 um gap, wide rule off the SRAM clock nets"
+top_routing,caribou_bin,final,-180.6,-30273.0,5.5,0,0,12115.9,uncommitted,"older netlists; final settings, wide rule kept"
+top_timing,caribou_bin,final,-162.8,-20783.5,3.3,0,0,11231.8,uncommitted,"current netlists; lane input margin 15 ps"
+top_timing,caribou_bin,final,-178.7,-15855.9,2.2,0,0,11555.0,uncommitted,"current netlists; final settings; 79 failing registers and ports"
