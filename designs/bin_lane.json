@@ -82,8 +82,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/bin_lane.func.sdc",
-      "constraints/bin_lane.shift.sdc"
+      "constraints/bin_lane.func.sdc"
     ]
   },
   "goal": {

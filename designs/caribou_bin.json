@@ -94,8 +94,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/caribou_bin.func.sdc",
-      "constraints/caribou_bin.shift.sdc"
+      "constraints/caribou_bin.func.sdc"
     ]
   },
   "goal": {

@@ -73,7 +73,10 @@ Assembler           vertex numbers by topology, waits for written vertices, read
 Triangle setup      trivial reject, area, facing and zero-area cull, bins, minimum z
 ==================  ===========================================================
 
-``U`` is the sizing parameter, planned at 2, with 1 as the lowest value.
+``U`` is the sizing parameter, between 1 and 2. It is 2, because the first
+synthesis gave 45,680 cells for a lane with two units and 34,235 with one,
+and two come nearest the first estimate of 70,000. The planned lane size is
+therefore about 46,000 cells.
 With two positions a cycle at the input, a lane assembles one strip triangle
 a cycle and ``U/3`` unindexed-list triangles a cycle. The transform units
 fill one store half while the assembler reads the other. Vertex ``v`` of a
@@ -119,6 +122,13 @@ because a lane's next primitive can need the pointer that this cycle moved.
 The request registers, the arbiter, the 256 write pointers and the full
 flags are kept together beside the banks, so that no long wire lies inside
 the loop.
+
+The top holds three sets of 256 segment pointers and four 16-deep group
+record FIFOs of 97 bits, about 12,000 flops between them. Its first synthesis
+gave 44,049 cells, which replaces the first estimate of 20,000 and the
+revised 30,000 as its planned size. That is above the locked limit of
+40,000 cells but within the sign-off bar of 60,000, so neither was the
+function cut nor was the limit changed.
 
 Bin queue protocol
 ~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,8 @@ set floorplan(width_step) 0.432
 set floorplan(site) asap7sc7p5t
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance) 25
-set floorplan(macro_halo) 1.0
+# Keep rows 2 um from every macro, which leaves the SRAM pins' escapes room at the channel edges
+set floorplan(macro_halo) 2.0
 set floorplan(strip_utilization) 0.70
 
 # lanes in a row along the north edge
@@ -15,18 +16,28 @@ set blocks {bin_lane}
 set lanes(count) 4
 set lanes(slot_bits) 272
 set lanes(channel) 10.0
-set lanes(side_margin) 10.0
+# Wider margins beside the lanes buy a taller strip at the same 5:3, for a band of logic over the
+# SRAM row deep enough to hold the bin writer as one compact block.
+set lanes(side_margin) 20.0
 set lanes(north_gap) 1.08
 
 # SRAM row in the south strip, in facing pairs
 set sram(cells) *u_macro*
 set sram(middle) *queue*
+# The row stands on the strip's south edge, leaving one band of logic between it and the lanes
+set sram(row_edge) south
 set sram(pair_channel) 4.6
-set sram(back_gap) 2.0
+# Stand the pairs back to back 1.976 um apart, not 2.0, which puts the pins of the unmirrored SRAMs
+# 12 nm off the M5 tracks as it does the mirrored ones. Centred under a track, their rclk pins were
+# reached by a via from above whose patch broke spacing to the supply stripe beside them.
+set sram(back_gap) 1.976
 set sram(strap_layer) M5
 
 # pins
 set pins(north) {export_*}
+# export_valid and export_ready sit in the gap between lanes 1 and 2, near the middle of the four
+# lanes' handshake pins, where export_ready is formed
+set pins(north_span) {0.47 0.52}
 set pins(south) {refetch_*}
 set pins(south_span) {0.3 0.7}
 set pins(west) {core_clk raster_clk core_rst_n raster_rst_n scan_*}
@@ -70,6 +81,40 @@ set grid(block_connects) {
   {M5 M6}
 }
 
+# placement regions
+# Each entry names a unit, its boxes as shares of the core's width and of the strip's height, and
+# the registers that belong to it. The bin writer's request registers, arbiters, write pointers
+# and full flags form a one-cycle loop, so they are held together in one block at the east end,
+# with the return side of the read pointers. The drain stands over the middle of the queue SRAMs
+# and the refetch pins, and takes the read sides of the record FIFOs. Units without boxes only
+# keep their cells out of the others.
+set regions {
+  {bin_writer {{0.862 1.0 0.0 1.0} {0.791 0.862 0.456 0.832}}
+    {u_bin_writer.gen_lane*.u_request.* u_bin_writer.gen_bank*.u_bank.* u_bin_writer.hold*
+     u_bin_writer.return_* u_return_fifo.read_* u_return_fifo.u_read_pointer.*
+     u_return_fifo.u_write_sync.* return_read_flush*}}
+  {drain {{0.342 0.710 0.456 0.832}}
+    {u_drain.* g_record*.u_record_fifo.read_* g_record*.u_record_fifo.u_read_pointer.*
+     g_record*.u_record_fifo.u_write_sync.* record_reset* u_return_fifo.u_write_pointer.*
+     u_return_fifo.u_read_sync.* return_write_reset*}}
+  {appender0 {} {u_bin_writer.gen_lane?0?.u_appender.*}}
+  {appender1 {} {u_bin_writer.gen_lane?1?.u_appender.*}}
+  {appender2 {} {u_bin_writer.gen_lane?2?.u_appender.*}}
+  {appender3 {} {u_bin_writer.gen_lane?3?.u_appender.*}}
+  {record0 {} {g_record?0?.*}}
+  {record1 {} {g_record?1?.*}}
+  {record2 {} {g_record?2?.*}}
+  {record3 {} {g_record?3?.*}}
+  {return {} {u_return_fifo.*}}
+  {steer {} {u_export_steer.* u_reset_*}}
+}
+
+# Lay the regions just before global placement
+# The scan swap rebuilds every flop under its own name, which would drop it from a group made in
+# the floorplan.
+source [file join [file dirname [info script]] caribou_bin.floorplan.tcl]
+trace add execution global_placement enter place_level_regions
+
 # placement
 set place(density) 0.70
 set place(buffer_ports) 0
@@ -88,3 +133,23 @@ set chain(bits) {
 }
 set chain(max_length) 1500
 set chain(sync_first_stage) *meta*
+
+# timing closure, setup at the first corner and hold at the second
+set closure(corners) {SS FF}
+
+# clock tree
+set cts(wire_layer) M5
+set cts(args) {-max_skew 30}
+
+# repair
+set repair(setup_margin) 0
+set repair(hold_margin) 5
+set repair(routed_rounds) 3
+set repair(routed_hold_margin) 3
+set repair(scan_enable_fanout) 80
+
+# global route, with M5 blocked 60 nm either side of the SRAM pin edges
+set grt(pin_edge_blockage) {M5 0.06}
+
+# fill
+set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

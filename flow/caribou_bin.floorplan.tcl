@@ -152,7 +152,11 @@ proc place_level_macros {} {
   if {$start_x < [um [$core xMin]] || $start_x + $row_width > [um [$core xMax]]} {
     error [format "the SRAM row is %.1f um wide, wider than the core" $row_width]
   }
-  set y [snap [expr {([um [$core yMin]] + $lane_y - $height) / 2}] 0.048]
+  if {[info exists sram(row_edge)] && $sram(row_edge) eq "south"} {
+    set y [expr {ceil([um [$core yMin]] / 0.048 - 1e-6) * 0.048}]
+  } else {
+    set y [snap [expr {([um [$core yMin]] + $lane_y - $height) / 2}] 0.048]
+  }
   set index 0
   foreach inst $row {
     set pair [expr {$index / 2}]
@@ -170,6 +174,7 @@ proc place_level_macros {} {
   }
   puts [format "%d SRAMs in facing pairs, %.2f um pin channels, row %.1f um wide at y %.3f" \
     [llength $row] $channel $row_width $y]
+
 }
 
 # Put each export_data pin straight above the lane pin that it feeds
@@ -197,4 +202,129 @@ proc place_level_pins {} {
     }
   }
   puts "$placed export_data pins placed above their lanes"
+}
+
+# Fence the units of the strip into boxes, with their logic
+# The netlist is flat, so only the registers carry their unit in their names. Every other cell
+# takes the unit that most of its neighbours on small nets have, round by round, and the cells
+# of fenced units go into their boxes. Units without a box only compete for cells.
+proc place_level_regions {args} {
+  global regions
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set left [um [$core xMin]]
+  set width [um [$core dx]]
+  set bottom [um [$core yMin]]
+  set lane_bottom [um [$core yMax]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match *u_macro* [$inst getName]]} {
+      set lane_bottom [expr {min($lane_bottom, [um [[$inst getBBox] yMin]])}]
+    }
+  }
+  set height [expr {$lane_bottom - $bottom}]
+
+  # Seed the units from register names
+  set units {}
+  foreach entry $regions {
+    lappend units [lindex $entry 0]
+  }
+  array set unit_of {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach entry $regions {
+      lassign $entry unit boxes patterns
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set unit_of($inst) $unit
+          break
+        }
+      }
+      if {[info exists unit_of($inst)]} {
+        break
+      }
+    }
+  }
+
+  # Spread the units over the unnamed cells by majority of their neighbours
+  set free {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![info exists unit_of($inst)] && ![$master isBlock] && ![$inst isFixed]} {
+      lappend free $inst
+    }
+  }
+  for {set round 0} {$round < 16} {incr round} {
+    set found {}
+    foreach inst $free {
+      if {[info exists unit_of($inst)]} {
+        continue
+      }
+      array unset votes
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set others [$net getITerms]
+        if {[llength $others] > 40} {
+          continue
+        }
+        foreach other $others {
+          set neighbour [$other getInst]
+          if {[info exists unit_of($neighbour)]} {
+            incr votes($unit_of($neighbour))
+          }
+        }
+      }
+      set best ""
+      set most 0
+      foreach {unit count} [array get votes] {
+        if {$count > $most} {
+          set best $unit
+          set most $count
+        }
+      }
+      if {$best ne ""} {
+        lappend found $inst $best
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach {inst unit} $found {
+      set unit_of($inst) $unit
+    }
+  }
+
+  # Lay the boxes and fill the groups
+  foreach entry $regions {
+    lassign $entry unit boxes patterns
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    set region [$block findRegion $unit]
+    if {$region eq "NULL"} {
+      set region [odb::dbRegion_create $block $unit]
+      foreach box $boxes {
+        lassign $box x0 x1 y0 y1
+        odb::dbBox_create $region \
+          [dbu [snap [expr {$left + $x0 * $width}] 0.054]] [dbu [snap [expr {$bottom + $y0 * $height}] 0.27]] \
+          [dbu [snap [expr {$left + $x1 * $width}] 0.054]] [dbu [snap [expr {$bottom + $y1 * $height}] 0.27]]
+      }
+      set group [odb::dbGroup_create $region $unit]
+    } else {
+      set group [$block findGroup $unit]
+    }
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {[info exists unit_of($inst)] && $unit_of($inst) eq $unit && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr count
+      }
+    }
+    puts [format "region %s: %d cells, %.0f um2" $unit $count $area]
+  }
 }

@@ -23,13 +23,16 @@ module caribou_bin (
 
   // Resets and flush
   logic        core_reset;
+  logic        raster_busy;
   logic        flush;
+  logic        flush_next;
   logic        flush_ack;
   logic        core_clear;
   logic [31:0] header_count;
   logic [31:0] keep_count;
   logic [39:0] first_batch;
   logic        raster_in_reset;
+  logic        in_reset_next;
   logic        flush_ack_raster;
   logic        raster_clear;
 
@@ -39,7 +42,9 @@ module caribou_bin (
     .raster_in_reset (raster_in_reset),
     .header_count    (header_count),
     .core_reset      (core_reset),
+    .raster_busy     (raster_busy),
     .flush           (flush),
+    .flush_next      (flush_next),
     .flush_ack       (flush_ack),
     .core_clear      (core_clear),
     .keep_count      (keep_count),
@@ -52,6 +57,7 @@ module caribou_bin (
     .core_rst_n       (core_rst_n),
     .flush_ack        (flush_ack),
     .raster_in_reset  (raster_in_reset),
+    .in_reset_next    (in_reset_next),
     .flush_ack_raster (flush_ack_raster),
     .raster_clear     (raster_clear)
   );
@@ -65,6 +71,7 @@ module caribou_bin (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
     .flush        (flush),
+    .flush_next   (flush_next),
     .export_valid (export_valid),
     .export_ready (export_ready),
     .export_data  (export_data),
@@ -161,7 +168,7 @@ module caribou_bin (
   top_bin_writer u_bin_writer (
     .core_clk             (core_clk),
     .core_reset           (core_reset),
-    .flush                (flush),
+    .flush_next           (flush_next),
     .scan_en              (scan_en),
     .keep_count           (keep_count),
     .prim_valid           (prim_valid),
@@ -484,100 +491,77 @@ module caribou_bin (
     .rdata (queue_rdata[64*15 +: 64])
   );
 
-  // Group records into the raster clock. A record is offered only outside the flush,
-  // so no write can meet the pointer clear.
+  // Group records into the raster clock. Each FIFO side keeps its own copy of the flush or
+  // of the drain reset, and a record is offered only outside the flush, so no write can meet
+  // the pointer clear.
   logic [3:0]      drain_record_valid;
   logic [3:0]      drain_record_ready;
   logic [4*97-1:0] drain_record_data;
   logic [3:0]      record_fifo_ready;
+  logic [3:0]      record_flush;
+  logic [3:0]      record_reset;
 
-  top_async_fifo #(.WIDTH(97), .DEPTH(16)) u_record_fifo0 (
-    .scan_en     (scan_en),
-    .write_clk   (core_clk),
-    .write_clear (core_clear),
-    .write_valid (record_valid[0] && !flush),
-    .write_ready (record_fifo_ready[0]),
-    .write_data  (record_data[97*0 +: 97]),
-    .write_count (),
-    .read_clk    (raster_clk),
-    .read_clear  (raster_clear),
-    .read_valid  (drain_record_valid[0]),
-    .read_ready  (drain_record_ready[0]),
-    .read_data   (drain_record_data[97*0 +: 97])
-  );
+  always_ff @(posedge core_clk) begin
+    record_flush <= {4{flush_next}};
+  end
 
-  top_async_fifo #(.WIDTH(97), .DEPTH(16)) u_record_fifo1 (
-    .scan_en     (scan_en),
-    .write_clk   (core_clk),
-    .write_clear (core_clear),
-    .write_valid (record_valid[1] && !flush),
-    .write_ready (record_fifo_ready[1]),
-    .write_data  (record_data[97*1 +: 97]),
-    .write_count (),
-    .read_clk    (raster_clk),
-    .read_clear  (raster_clear),
-    .read_valid  (drain_record_valid[1]),
-    .read_ready  (drain_record_ready[1]),
-    .read_data   (drain_record_data[97*1 +: 97])
-  );
+  always_ff @(posedge raster_clk) begin
+    record_reset <= {4{in_reset_next}};
+  end
 
-  top_async_fifo #(.WIDTH(97), .DEPTH(16)) u_record_fifo2 (
-    .scan_en     (scan_en),
-    .write_clk   (core_clk),
-    .write_clear (core_clear),
-    .write_valid (record_valid[2] && !flush),
-    .write_ready (record_fifo_ready[2]),
-    .write_data  (record_data[97*2 +: 97]),
-    .write_count (),
-    .read_clk    (raster_clk),
-    .read_clear  (raster_clear),
-    .read_valid  (drain_record_valid[2]),
-    .read_ready  (drain_record_ready[2]),
-    .read_data   (drain_record_data[97*2 +: 97])
-  );
+  for (genvar lane = 0; lane < 4; lane++) begin : g_record
+    top_async_fifo #(.WIDTH(97), .DEPTH(16)) u_record_fifo (
+      .scan_en     (scan_en),
+      .write_clk   (core_clk),
+      .write_clear (record_flush[lane] && raster_busy),
+      .write_valid (record_valid[lane] && !record_flush[lane]),
+      .write_ready (record_fifo_ready[lane]),
+      .write_data  (record_data[97*lane +: 97]),
+      .write_count (),
+      .read_clk    (raster_clk),
+      .read_clear  (record_reset[lane] && flush_ack_raster),
+      .read_hold   (record_reset[lane]),
+      .read_valid  (drain_record_valid[lane]),
+      .read_ready  (drain_record_ready[lane]),
+      .read_data   (drain_record_data[97*lane +: 97])
+    );
+  end
 
-  top_async_fifo #(.WIDTH(97), .DEPTH(16)) u_record_fifo3 (
-    .scan_en     (scan_en),
-    .write_clk   (core_clk),
-    .write_clear (core_clear),
-    .write_valid (record_valid[3] && !flush),
-    .write_ready (record_fifo_ready[3]),
-    .write_data  (record_data[97*3 +: 97]),
-    .write_count (),
-    .read_clk    (raster_clk),
-    .read_clear  (raster_clear),
-    .read_valid  (drain_record_valid[3]),
-    .read_ready  (drain_record_ready[3]),
-    .read_data   (drain_record_data[97*3 +: 97])
-  );
-
-  assign record_ready = record_fifo_ready & {4{!flush}};
+  assign record_ready = record_fifo_ready & ~record_flush;
 
   // Read pointers back into the core clock
   logic                          drain_return_valid;
   logic [14:0]                   drain_return_data;
   logic [$clog2(RETURN_DEPTH):0] drain_return_count;
-  logic                          return_fifo_valid;
+  logic                          return_write_reset;
+  logic                          return_read_flush;
+
+  always_ff @(posedge raster_clk) begin
+    return_write_reset <= in_reset_next;
+  end
+
+  always_ff @(posedge core_clk) begin
+    return_read_flush <= flush_next;
+  end
 
   // The drain reserves room from the count before each fetch, so its write never finds
-  // the FIFO full. The read side is hidden in the flush, as its pointer is cleared before
-  // the raster side clears the write pointer and stale entries may show meanwhile.
+  // the FIFO full. The read side is held in the flush, as its pointer is cleared before the
+  // raster side clears the write pointer and stale entries may show meanwhile.
   top_async_fifo #(.WIDTH(15), .DEPTH(RETURN_DEPTH)) u_return_fifo (
     .scan_en     (scan_en),
     .write_clk   (raster_clk),
-    .write_clear (raster_clear),
+    .write_clear (return_write_reset && flush_ack_raster),
     .write_valid (drain_return_valid),
     .write_ready (),
     .write_data  (drain_return_data),
     .write_count (drain_return_count),
     .read_clk    (core_clk),
-    .read_clear  (core_clear),
-    .read_valid  (return_fifo_valid),
-    .read_ready  (return_ready && !flush),
+    .read_clear  (return_read_flush && raster_busy),
+    .read_hold   (return_read_flush),
+    .read_valid  (return_valid),
+    .read_ready  (return_ready),
     .read_data   (return_data)
   );
-
-  assign return_valid = return_fifo_valid && !flush;
 
   // Returned group counts into the core clock
   bin_sync #(.WIDTH(5)) u_returned_sync0 (
@@ -607,9 +591,8 @@ module caribou_bin (
   // Drain
   top_drain #(.RETURN_DEPTH(RETURN_DEPTH)) u_drain (
     .raster_clk           (raster_clk),
-    .drain_reset          (raster_in_reset),
+    .reset_next           (in_reset_next),
     .flush_ack_raster     (flush_ack_raster),
-    .raster_clear         (raster_clear),
     .first_batch          (first_batch),
     .record_valid         (drain_record_valid),
     .record_ready         (drain_record_ready),

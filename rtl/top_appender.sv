@@ -4,7 +4,7 @@ module top_appender
 (
   input  logic                 core_clk,
   input  logic                 core_reset,
-  input  logic                 flush,
+  input  logic                 flush_next,
   input  logic                 scan_en,
   input  logic [7:0]           keep_count,
 
@@ -16,14 +16,9 @@ module top_appender
   output logic [6:0]           table_waddr,
   output logic [63:0]          table_wdata,
 
-  input  logic                 op_room_one,
-  input  logic                 op_room_two,
-  output logic                 op_push,
-  output logic                 op_close,
-  output logic [7:0]           op_columns,
-  output logic [7:0]           op_rows,
-  output logic [6:0]           op_index,
-  output logic [1:0]           op_window,
+  output logic                 op_valid,
+  output logic [25:0]          op_data,
+  input  logic                 op_taken,
   output logic [BINS-1:0]      close_mask,
   input  logic                 close_done,
 
@@ -34,6 +29,10 @@ module top_appender
   input  logic [4:0]           returned_groups_gray
 );
 
+  // Places in the bin writer's operation queue, which returns one each time it starts an
+  // operation. The credit comes back four cycles after the push, so four keep one a cycle.
+  localparam int OP_CREDITS = 4;
+
   typedef enum logic [1:0] {
     RECORD_IDLE,
     RECORD_WRITING,
@@ -41,7 +40,10 @@ module top_appender
     RECORD_SENDING
   } record_state_t;
 
+  logic flush_copy;
+  logic flush_late;
   logic hold;
+  logic [7:0] keep;
   logic has;
   logic last;
   logic [31:0] base;
@@ -60,6 +62,11 @@ module top_appender
   logic [4:0] next_groups_used;
   logic freed;
   logic [5:0] freed_size;
+  logic op_push;
+  logic op_close;
+  logic [1:0] op_window;
+  logic [2:0] credits;
+  logic [2:0] next_credits;
 
   logic [7:0] ended;
   logic catching_up;
@@ -81,7 +88,21 @@ module top_appender
   logic [15:0] quadrant [4];
   logic [1:0] close_window;
 
-  assign hold = core_reset | flush;
+  // Keep a local copy of the flush, and hold one cycle past its end, by which time the local
+  // copy of the kept batch count has taken the value snapped at the end of the flush
+  always_ff @(posedge core_clk) begin
+    flush_copy <= flush_next;
+    flush_late <= flush_copy;
+  end
+
+  assign hold = flush_copy | flush_late;
+
+  always_ff @(posedge core_clk) begin
+    if (hold) begin
+      keep <= keep_count;
+    end
+  end
+
   assign has = prim_data[PRIM_HAS];
   assign last = prim_data[PRIM_LAST];
   assign base = prim_data[PRIM_BASE_LSB +: 32];
@@ -93,13 +114,13 @@ module top_appender
 
   // Drop the batches that were cut by the flush. Once the count reaches the first kept batch
   // the lane bins normally, and later batch ends no longer matter.
-  assign dropping = catching_up && ended != keep_count;
+  assign dropping = catching_up && ended != keep;
   assign kept = accept & ~hold & ~dropping;
   assign take_prim = kept & has;
   assign take_end = kept & ~has & last;
   assign opening = (take_prim | take_end) & ~group_open;
   assign closes = take_end | (take_prim & (last | group_size == 6'(GROUP_MAX - 1)));
-  assign emit_close = close_pending & op_room_one & (record_state == RECORD_IDLE);
+  assign emit_close = close_pending & (credits != 3'd0) & (record_state == RECORD_IDLE);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -112,7 +133,7 @@ module top_appender
   always_ff @(posedge core_clk) begin
     if (hold) begin
       catching_up <= 1'b1;
-    end else if (ended == keep_count) begin
+    end else if (ended == keep) begin
       catching_up <= 1'b0;
     end
   end
@@ -190,7 +211,7 @@ module top_appender
     if (hold) begin
       ready <= 1'b1;
     end else begin
-      ready <= ~next_close_pending & (op_push ? op_room_two : op_room_one) & ~next_table_used[7] &
+      ready <= ~next_close_pending & (next_credits != 3'd0) & ~next_table_used[7] &
                (next_group_open | ~next_groups_used[4]);
     end
   end
@@ -211,10 +232,25 @@ module top_appender
 
   assign op_push = take_prim | emit_close;
   assign op_close = emit_close;
-  assign op_columns = columns;
-  assign op_rows = rows;
-  assign op_index = table_next;
   assign op_window = emit_close ? close_window : {~|rows[3:0], ~|columns[3:0]};
+
+  // Register the operation here, so the wire to the central bin writer starts at a flop
+  always_ff @(posedge core_clk) begin
+    op_valid <= op_push & ~hold;
+    if (op_push) begin
+      op_data <= {op_close, op_window, table_next, rows, columns};
+    end
+  end
+
+  assign next_credits = credits - 3'(op_push) + 3'(op_taken);
+
+  always_ff @(posedge core_clk) begin
+    if (hold) begin
+      credits <= 3'(OP_CREDITS);
+    end else begin
+      credits <= next_credits;
+    end
+  end
 
   // Send the record once the flag writes are in the SRAMs
   always_ff @(posedge core_clk) begin

@@ -14,6 +14,7 @@ module top_async_fifo #(
 
   input  logic                     read_clk,
   input  logic                     read_clear,
+  input  logic                     read_hold,
   output logic                     read_valid,
   input  logic                     read_ready,
   output logic [WIDTH-1:0]         read_data
@@ -27,7 +28,8 @@ module top_async_fifo #(
   logic [POINTER_BITS-1:0] write_binary, write_gray, write_gray_synced;
   logic [POINTER_BITS-1:0] read_binary, read_gray, read_gray_synced;
   logic [POINTER_BITS-1:0] read_binary_synced;
-  logic write_fire, read_fire;
+  logic write_fire;
+  logic fill;
 
   function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] binary;
@@ -40,7 +42,7 @@ module top_async_fifo #(
 
   // Write side. Each clear acts on its own side's pointer alone; the reset control raises
   // it only while the other side is known to be in reset, so neither pointer moves under
-  // the other's synchronizer.
+  // the other's synchronizer. The writer offers nothing during a clear.
   bin_sync #(.WIDTH(POINTER_BITS)) u_read_sync (
     .clk (write_clk),
     .d   (read_gray),
@@ -49,7 +51,7 @@ module top_async_fifo #(
 
   assign read_binary_synced = gray_to_binary(read_gray_synced);
   assign write_count = write_binary - read_binary_synced;
-  assign write_ready = !write_clear && write_count != POINTER_BITS'(DEPTH);
+  assign write_ready = write_count != POINTER_BITS'(DEPTH);
   assign write_fire = write_valid && write_ready;
 
   top_gray_counter #(.WIDTH(POINTER_BITS)) u_write_pointer (
@@ -86,18 +88,33 @@ module top_async_fifo #(
     .q   (write_gray_synced)
   );
 
-  assign read_valid = !read_clear && read_gray != write_gray_synced;
-  assign read_fire = read_valid && read_ready;
+  // Move the oldest held word into the head register whenever the head is empty. The word
+  // crosses through the multiplexer alone, selected by the read pointer, and was written at
+  // least two read edges before the synchronized write pointer showed it.
+  assign fill = !read_clear && !read_hold && !read_valid && read_gray != write_gray_synced;
 
   top_gray_counter #(.WIDTH(POINTER_BITS)) u_read_pointer (
     .clk       (read_clk),
     .clear     (read_clear),
-    .increment (read_fire),
+    .increment (fill),
     .binary    (read_binary),
     .gray      (read_gray)
   );
 
-  // Read the held word selected by the synchronized pointer
-  assign read_data = storage[read_binary[ADDR_BITS-1:0]];
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      read_valid <= 1'b0;
+    end else if (fill) begin
+      read_valid <= 1'b1;
+    end else if (read_ready) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (fill) begin
+      read_data <= storage[read_binary[ADDR_BITS-1:0]];
+    end
+  end
 
 endmodule

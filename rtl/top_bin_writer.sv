@@ -4,7 +4,7 @@ module top_bin_writer
 (
   input  logic                       core_clk,
   input  logic                       core_reset,
-  input  logic                       flush,
+  input  logic                       flush_next,
   input  logic                       scan_en,
   input  logic [31:0]                keep_count,
   input  logic [3:0]                 prim_valid,
@@ -28,14 +28,9 @@ module top_bin_writer
 
   logic hold;
 
-  logic [3:0]  op_room_one;
-  logic [3:0]  op_room_two;
-  logic [3:0]  op_push;
-  logic [3:0]  op_close;
-  logic [7:0]  op_columns [4];
-  logic [7:0]  op_rows [4];
-  logic [6:0]  op_index [4];
-  logic [1:0]  op_window [4];
+  logic [3:0]  op_valid;
+  logic [25:0] op_data [4];
+  logic [3:0]  op_taken;
   logic [63:0] close_mask [4];
   logic [3:0]  close_done;
 
@@ -54,14 +49,17 @@ module top_bin_writer
   logic [3:0]  return_bank;
   logic [3:0]  return_segment;
 
-  assign hold = core_reset | flush;
+  // Keep a local copy of the flush for the return path
+  always_ff @(posedge core_clk) begin
+    hold <= flush_next;
+  end
 
   // Appenders and their request registers
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     top_appender u_appender (
       .core_clk             (core_clk),
       .core_reset           (core_reset),
-      .flush                (flush),
+      .flush_next           (flush_next),
       .scan_en              (scan_en),
       .keep_count           (keep_count[8*lane +: 8]),
       .prim_valid           (prim_valid[lane]),
@@ -70,14 +68,9 @@ module top_bin_writer
       .table_wen            (table_wen[lane]),
       .table_waddr          (table_waddr[7*lane +: 7]),
       .table_wdata          (table_wdata[64*lane +: 64]),
-      .op_room_one          (op_room_one[lane]),
-      .op_room_two          (op_room_two[lane]),
-      .op_push              (op_push[lane]),
-      .op_close             (op_close[lane]),
-      .op_columns           (op_columns[lane]),
-      .op_rows              (op_rows[lane]),
-      .op_index             (op_index[lane]),
-      .op_window            (op_window[lane]),
+      .op_valid             (op_valid[lane]),
+      .op_data              (op_data[lane]),
+      .op_taken             (op_taken[lane]),
       .close_mask           (close_mask[lane]),
       .close_done           (close_done[lane]),
       .record_valid         (record_valid[lane]),
@@ -88,15 +81,10 @@ module top_bin_writer
 
     top_lane_request #(.LANE(lane)) u_request (
       .core_clk    (core_clk),
-      .hold        (hold),
-      .op_push     (op_push[lane]),
-      .op_close    (op_close[lane]),
-      .op_columns  (op_columns[lane]),
-      .op_rows     (op_rows[lane]),
-      .op_index    (op_index[lane]),
-      .op_window   (op_window[lane]),
-      .op_room_one (op_room_one[lane]),
-      .op_room_two (op_room_two[lane]),
+      .flush_next  (flush_next),
+      .op_valid    (op_valid[lane]),
+      .op_data     (op_data[lane]),
+      .op_taken    (op_taken[lane]),
       .close_mask  (close_mask[lane]),
       .close_done  (close_done[lane]),
       .request     (lane_request[lane]),
@@ -136,7 +124,7 @@ module top_bin_writer
 
     top_queue_bank u_bank (
       .core_clk       (core_clk),
-      .hold           (hold),
+      .flush_next     (flush_next),
       .scan_en        (scan_en),
       .request        (request),
       .window         (lane_window),

@@ -3,9 +3,8 @@ module top_drain #(
   parameter int RETURN_DEPTH = 8
 ) (
   input  logic                          raster_clk,
-  input  logic                          drain_reset,
+  input  logic                          reset_next,
   input  logic                          flush_ack_raster,
-  input  logic                          raster_clear,
   input  logic [39:0]                   first_batch,
 
   input  logic [3:0]                    record_valid,
@@ -69,7 +68,7 @@ module top_drain #(
 
   top_drain_order u_order (
     .raster_clk       (raster_clk),
-    .drain_reset      (drain_reset),
+    .reset_next       (reset_next),
     .flush_ack_raster (flush_ack_raster),
     .first_batch      (first_batch),
     .record_valid     (record_valid),
@@ -86,7 +85,7 @@ module top_drain #(
 
   top_drain_fetch #(.ROW_DEPTH(ROW_DEPTH), .RETURN_DEPTH(RETURN_DEPTH)) u_fetch (
     .raster_clk    (raster_clk),
-    .drain_reset   (drain_reset),
+    .reset_next    (reset_next),
     .request_valid (request_valid),
     .request_ready (request_ready),
     .request_lane  (request_lane),
@@ -113,7 +112,7 @@ module top_drain #(
 
   top_drain_unpack #(.ROW_DEPTH(ROW_DEPTH)) u_unpack (
     .raster_clk      (raster_clk),
-    .drain_reset     (drain_reset),
+    .reset_next      (reset_next),
     .row_valid       (row_valid),
     .row_entries     (row_entries),
     .row_last        (row_last),
@@ -143,8 +142,8 @@ module top_drain #(
 
   top_drain_output u_output (
     .raster_clk           (raster_clk),
-    .drain_reset          (drain_reset),
-    .raster_clear         (raster_clear),
+    .reset_next           (reset_next),
+    .flush_ack_raster     (flush_ack_raster),
     .issue_valid          (issue_valid),
     .slot0_valid          (slot0_valid),
     .slot0_lane           (slot0_lane),

@@ -4,7 +4,7 @@ module top_drain_fetch #(
   parameter int RETURN_DEPTH = 8
 ) (
   input  logic                          raster_clk,
-  input  logic                          drain_reset,
+  input  logic                          reset_next,
 
   input  logic                          request_valid,
   output logic                          request_ready,
@@ -35,7 +35,9 @@ module top_drain_fetch #(
 
   // One read in flight: the fetch fires, the row arrives in the next cycle, and only
   // then is it known whether the run goes on, because a read past the flagged row
-  // could meet the core's write of the next group.
+  // could meet the core's write of the next group. Only the flag bits of the row decide
+  // that within the cycle; the whole row is captured through the bank multiplexer and
+  // passed on a cycle later.
   typedef struct packed {
     logic [1:0]  lane;
     logic [5:0]  bin;
@@ -49,8 +51,10 @@ module top_drain_fetch #(
   localparam int ROW_COUNT_BITS = $clog2(ROW_DEPTH) + 1;
   localparam int RETURN_COUNT_BITS = $clog2(RETURN_DEPTH) + 1;
 
+  logic drain_reset;
   fetch_t fetch;
   fetch_t data;
+  fetch_t captured;
   fetch_t hold;
   fetch_t next;
   fetch_t from_request;
@@ -58,6 +62,8 @@ module top_drain_fetch #(
 
   logic fetch_fire;
   logic data_valid;
+  logic captured_valid;
+  logic captured_flagged;
   logic hold_valid;
 
   logic        update_valid;
@@ -71,7 +77,9 @@ module top_drain_fetch #(
   logic [3:0]   pointer [256];
   logic [255:0] pointer_known;
 
+  logic [63:0] selected_row;
   logic [63:0] row_data;
+  logic [7:0]  row_flags;
   logic [7:0]  flags;
   logic        flagged;
   logic        run_goes_on;
@@ -99,28 +107,51 @@ module top_drain_fetch #(
     return index;
   endfunction
 
-  // Select the row of the bank read last cycle
+  // Keep a local copy of the drain reset
+  always_ff @(posedge raster_clk) begin
+    drain_reset <= reset_next;
+  end
+
+  // Select the flags of the row of the bank read last cycle
   always_comb begin
-    row_data = '0;
+    selected_row = '0;
     for (int b = 0; b < 16; b++) begin
-      row_data |= queue_rdata[64*b +: 64] & {64{data.bank[b]}};
+      selected_row |= queue_rdata[64*b +: 64] & {64{data.bank[b]}};
     end
     for (int e = 0; e < 8; e++) begin
-      flags[e] = row_data[8*e + 7];
-      row_entries[7*e +: 7] = row_data[8*e +: 7];
+      flags[e] = selected_row[8*e + 7];
     end
   end
 
   assign flagged = |flags;
   assign run_goes_on = data_valid && !data.empty && !flagged;
 
-  assign row_valid = data_valid;
-  assign row_last = first_flag(flags);
-  assign row_empty = data.empty;
-  assign row_lane = data.lane;
-  assign row_bin = data.bin;
-  assign row_base = data.base;
-  assign row_group_end = data.last && (data.empty || flagged);
+  // Capture the row and hand it on
+  always_ff @(posedge raster_clk) begin
+    if (drain_reset) begin
+      captured_valid <= 1'b0;
+    end else begin
+      captured_valid <= data_valid;
+    end
+    captured <= data;
+    captured_flagged <= flagged;
+    row_data <= selected_row;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      row_flags[e] = row_data[8*e + 7];
+      row_entries[7*e +: 7] = row_data[8*e +: 7];
+    end
+  end
+
+  assign row_valid = captured_valid;
+  assign row_last = first_flag(row_flags);
+  assign row_empty = captured.empty;
+  assign row_lane = captured.lane;
+  assign row_bin = captured.bin;
+  assign row_base = captured.base;
+  assign row_group_end = captured.last && (captured.empty || captured_flagged);
 
   // Look up the segment's read pointer, passing on the update still in flight
   assign request_index = {request_lane, request_bin};
@@ -151,7 +182,8 @@ module top_drain_fetch #(
   end
 
   // Fire when the row and the return it may bring both have room
-  assign room = row_count + ROW_COUNT_BITS'(data_valid) < ROW_COUNT_BITS'(ROW_DEPTH) &&
+  assign room = row_count + ROW_COUNT_BITS'(data_valid) + ROW_COUNT_BITS'(captured_valid)
+                  < ROW_COUNT_BITS'(ROW_DEPTH) &&
                 return_count + RETURN_COUNT_BITS'(update_valid) + RETURN_COUNT_BITS'(data_valid)
                   < RETURN_COUNT_BITS'(RETURN_DEPTH);
   assign take_request = !fetch_fire && !run_goes_on && !hold_valid && request_valid;

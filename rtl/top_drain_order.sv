@@ -1,7 +1,7 @@
 // Drain batch order and bin requests
 module top_drain_order (
   input  logic            raster_clk,
-  input  logic            drain_reset,
+  input  logic            reset_next,
   input  logic            flush_ack_raster,
   input  logic [39:0]     first_batch,
 
@@ -26,6 +26,7 @@ module top_drain_order (
     RUN
   } state_t;
 
+  logic drain_reset;
   state_t state;
   logic [9:0] first [4];
   logic [9:0] batch;
@@ -68,6 +69,11 @@ module top_drain_order (
     end
     return index;
   endfunction
+
+  // Keep a local copy of the drain reset
+  always_ff @(posedge raster_clk) begin
+    drain_reset <= reset_next;
+  end
 
   // Latch the first batches once the core side has left its flush
   always_ff @(posedge raster_clk) begin

@@ -1,8 +1,8 @@
 // Drain table capture and refetch output
 module top_drain_output (
   input  logic                raster_clk,
-  input  logic                drain_reset,
-  input  logic                raster_clear,
+  input  logic                reset_next,
+  input  logic                flush_ack_raster,
 
   input  logic                issue_valid,
   input  logic                slot0_valid,
@@ -31,17 +31,17 @@ module top_drain_output (
 
   localparam int WORD_DEPTH = 4;
 
-  // The low bytes of the vertex numbers are added as the table word is captured, and
-  // only the carry into the upper 24 bits is left for the output register.
+  // The table word is captured as it leaves the SRAM, through the lane multiplexer alone,
+  // and the vertex numbers are added up as the word leaves the buffer.
   typedef struct packed {
     logic        valid;
     logic        front;
     logic [5:0]  bin;
     logic [31:0] minz;
-    logic [23:0] base_high;
-    logic [8:0]  low2;
-    logic [8:0]  low1;
-    logic [8:0]  low0;
+    logic [31:0] base;
+    logic [7:0]  index2;
+    logic [7:0]  index1;
+    logic [7:0]  index0;
   } captured_t;
 
   typedef struct packed {
@@ -49,6 +49,8 @@ module top_drain_output (
     captured_t slot0;
   } word_t;
 
+  logic        drain_reset;
+  logic        raster_clear;
   logic        read_valid;
   logic        read_slot0_valid;
   logic [1:0]  read_slot0_lane;
@@ -75,15 +77,11 @@ module top_drain_output (
     slot.front = entry[ENTRY_FRONT];
     slot.bin = bin;
     slot.minz = entry[ENTRY_MINZ_LSB +: 32];
-    slot.base_high = base[31:8];
-    slot.low0 = {1'b0, base[7:0]} + {1'b0, entry[ENTRY_INDEX_LSB +: 8]};
-    slot.low1 = {1'b0, base[7:0]} + {1'b0, entry[ENTRY_INDEX_LSB + 8 +: 8]};
-    slot.low2 = {1'b0, base[7:0]} + {1'b0, entry[ENTRY_INDEX_LSB + 16 +: 8]};
+    slot.base = base;
+    slot.index0 = entry[ENTRY_INDEX_LSB +: 8];
+    slot.index1 = entry[ENTRY_INDEX_LSB + 8 +: 8];
+    slot.index2 = entry[ENTRY_INDEX_LSB + 16 +: 8];
     return slot;
-  endfunction
-
-  function automatic logic [31:0] vertex(input logic [23:0] base_high, input logic [8:0] low);
-    return {base_high + 24'(low[8]), low[7:0]};
   endfunction
 
   function automatic logic [RSLOT_BITS-1:0] refetch_slot(input captured_t slot);
@@ -94,12 +92,20 @@ module top_drain_output (
       bits[RSLOT_FRONT] = slot.front;
       bits[RSLOT_BIN_LSB +: 6] = slot.bin;
       bits[RSLOT_MINZ_LSB +: 32] = slot.minz;
-      bits[RSLOT_V0_LSB +: 32] = vertex(slot.base_high, slot.low0);
-      bits[RSLOT_V1_LSB +: 32] = vertex(slot.base_high, slot.low1);
-      bits[RSLOT_V2_LSB +: 32] = vertex(slot.base_high, slot.low2);
+      bits[RSLOT_V0_LSB +: 32] = slot.base + 32'(slot.index0);
+      bits[RSLOT_V1_LSB +: 32] = slot.base + 32'(slot.index1);
+      bits[RSLOT_V2_LSB +: 32] = slot.base + 32'(slot.index2);
     end
     return bits;
   endfunction
+
+  // Keep a local copy of the drain reset, and clear the returned counts only while the core
+  // side is known to be in its flush
+  always_ff @(posedge raster_clk) begin
+    drain_reset <= reset_next;
+  end
+
+  assign raster_clear = drain_reset && flush_ack_raster;
 
   // Follow the table reads by one cycle
   always_ff @(posedge raster_clk) begin
@@ -134,7 +140,7 @@ module top_drain_output (
   assign issue_allowed = 3'(issue_valid) + 3'(read_valid) + 3'(word_count) < 3'(WORD_DEPTH);
 
   // Keep the words in place: the ready input then moves only the read pointer, not every
-  // held bit, and the adder after the read multiplexer still fits the cycle.
+  // held bit, and the adders after the read multiplexer still fit the cycle.
   top_drain_fifo #(.WIDTH($bits(word_t)), .DEPTH(WORD_DEPTH), .FIXED_HEAD(1'b0)) u_words (
     .clk       (raster_clk),
     .reset     (drain_reset),

@@ -3,7 +3,7 @@ module top_drain_unpack #(
   parameter int ROW_DEPTH = 4
 ) (
   input  logic                       raster_clk,
-  input  logic                       drain_reset,
+  input  logic                       reset_next,
 
   input  logic                       row_valid,
   input  logic [55:0]                row_entries,
@@ -45,6 +45,7 @@ module top_drain_unpack #(
     logic [55:0] entries;
   } row_t;
 
+  logic drain_reset;
   row_t incoming;
   row_t first;
   row_t second;
@@ -67,6 +68,11 @@ module top_drain_unpack #(
   row_t       pick1_row;
   logic       done;
   logic [1:0] done_lane;
+
+  // Keep a local copy of the drain reset
+  always_ff @(posedge raster_clk) begin
+    drain_reset <= reset_next;
+  end
 
   always_comb begin
     incoming.group_end = row_group_end;

@@ -5,6 +5,7 @@ module top_export_steer
   input  logic          core_clk,
   input  logic          core_reset,
   input  logic          flush,
+  input  logic          flush_next,
   input  logic          export_valid,
   output logic          export_ready,
   input  logic [1087:0] export_data,
@@ -14,33 +15,43 @@ module top_export_steer
   output logic [31:0]   header_count
 );
 
-  logic flush_q;
+  logic closed;
   logic accept;
+  logic accepted;
 
-  // Hold the beat off for the whole flush. The flop is loaded from core_reset too, and the
-  // incoming flush register also closes the port directly, so that the reset bounds of the
-  // interface hold without a further cycle.
+  // Close the port for the whole flush, and from the first cycle after the core reset rises.
+  // One flop stands for both terms, so the port is formed by a single AND next to the lanes'
+  // handshake pins.
   always_ff @(posedge core_clk) begin
-    flush_q <= core_reset | flush;
+    closed <= flush_next | flush;
   end
 
-  assign export_ready = (&slot_ready) & ~flush_q & ~flush;
+  assign export_ready = (&slot_ready) & ~closed;
   assign accept = export_valid & export_ready;
   assign slot_valid = {LANES{accept}};
   assign slot_data = export_data;
 
-  // Count batch headers per lane
+  always_ff @(posedge core_clk) begin
+    accepted <= accept;
+  end
+
+  // Count batch headers per lane, one cycle behind the beat. The headers are registered where
+  // they enter, above their lanes, so no path runs from the north pins down to the counters.
+  // The counts are read only as a flush ends, when no beat has been taken for cycles.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_count
     logic [HEADER_BITS-1:0] header;
     logic is_batch;
 
     assign header = export_data[SLOT_BITS*lane +: HEADER_BITS];
-    assign is_batch = header[HDR_VALID] && header[HDR_TYPE_LSB +: 2] == PKT_BATCH;
+
+    always_ff @(posedge core_clk) begin
+      is_batch <= header[HDR_VALID] && header[HDR_TYPE_LSB +: 2] == PKT_BATCH;
+    end
 
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
         header_count[8*lane +: 8] <= '0;
-      end else if (accept && is_batch) begin
+      end else if (accepted && is_batch) begin
         header_count[8*lane +: 8] <= header_count[8*lane +: 8] + 8'd1;
       end
     end

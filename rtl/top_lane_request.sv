@@ -5,16 +5,11 @@ module top_lane_request
   parameter int LANE = 0
 ) (
   input  logic            core_clk,
-  input  logic            hold,
+  input  logic            flush_next,
 
-  input  logic            op_push,
-  input  logic            op_close,
-  input  logic [7:0]      op_columns,
-  input  logic [7:0]      op_rows,
-  input  logic [6:0]      op_index,
-  input  logic [1:0]      op_window,
-  output logic            op_room_one,
-  output logic            op_room_two,
+  input  logic            op_valid,
+  input  logic [25:0]     op_data,
+  output logic            op_taken,
   input  logic [BINS-1:0] close_mask,
   output logic            close_done,
 
@@ -24,10 +19,11 @@ module top_lane_request
   input  logic [15:0]     granted
 );
 
-  logic [1:0] count;
+  logic hold;
+  logic [2:0] count;
   logic [1:0] write_slot;
   logic [1:0] read_slot;
-  logic [25:0] queued [3];
+  logic [25:0] queued [4];
   logic [25:0] head;
 
   logic head_close;
@@ -35,6 +31,7 @@ module top_lane_request
   logic [6:0] head_index;
   logic [7:0] head_rows;
   logic [7:0] head_columns;
+  logic [63:0] close_bins;
   logic [63:0] fresh;
 
   logic [63:0] pending;
@@ -50,39 +47,52 @@ module top_lane_request
   logic done;
   logic load;
 
-  // Hold three operations in front of the request register. The appender judges its next
-  // cycle by the room left without this cycle's load, which needs the third place to keep
-  // one operation a cycle.
-  assign op_room_one = count != 2'd3;
-  assign op_room_two = ~count[1];
-  assign load = done && count != 2'd0;
+  // Keep a local copy of the flush
+  always_ff @(posedge core_clk) begin
+    hold <= flush_next;
+  end
+
+  // Queue the operations that the appender sends, one place for each of its credits, and
+  // hand a credit back as each one starts
+  assign load = done && count != 3'd0;
 
   always_ff @(posedge core_clk) begin
     if (hold) begin
       count <= '0;
       write_slot <= '0;
       read_slot <= '0;
+      op_taken <= 1'b0;
     end else begin
-      count <= count + 2'(op_push) - 2'(load);
-      if (op_push) begin
-        write_slot <= write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1;
+      count <= count + 3'(op_valid) - 3'(load);
+      if (op_valid) begin
+        write_slot <= write_slot + 2'd1;
       end
       if (load) begin
-        read_slot <= read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
+        read_slot <= read_slot + 2'd1;
       end
+      op_taken <= load;
     end
   end
 
   // Store each operation in its place and read the oldest
-  for (genvar slot = 0; slot < 3; slot++) begin : gen_slot
+  for (genvar slot = 0; slot < 4; slot++) begin : gen_slot
     always_ff @(posedge core_clk) begin
-      if (op_push && write_slot == 2'(slot)) begin
-        queued[slot] <= {op_close, op_window, op_index, op_rows, op_columns};
+      if (op_valid && write_slot == 2'(slot)) begin
+        queued[slot] <= op_data;
       end
     end
   end
 
-  assign head = read_slot == 2'd2 ? queued[2] : read_slot[0] ? queued[1] : queued[0];
+  // Copy the group's bin mask as its close operation arrives. At most one close is in flight,
+  // because the appender sends the next only after this one's record, and the copy keeps the
+  // wire from the appender's record register out of the load path.
+  always_ff @(posedge core_clk) begin
+    if (op_valid && op_data[25]) begin
+      close_bins <= close_mask;
+    end
+  end
+
+  assign head = queued[read_slot];
   assign {head_close, head_window, head_index, head_rows, head_columns} = head;
 
   // Spread the operation over windows and banks. Bit 16*w+b is the bin of window w that
@@ -91,7 +101,7 @@ module top_lane_request
     for (genvar b = 0; b < 16; b++) begin : gen_bank
       localparam int X = 4 * (w % 2) + ((b % 4 - LANE + 4) % 4);
       localparam int Y = 4 * (w / 2) + ((b / 4 - LANE + 4) % 4);
-      assign fresh[16*w + b] = head_close ? close_mask[8*Y + X] : head_columns[X] & head_rows[Y];
+      assign fresh[16*w + b] = head_close ? close_bins[8*Y + X] : head_columns[X] & head_rows[Y];
     end
   end
 
@@ -116,7 +126,15 @@ module top_lane_request
   assign remaining = current & ~granted;
   assign window_clear = ~|remaining;
   assign done = window_clear & ~has_later;
-  assign close_done = done & current_close;
+
+  // Report the end of a group's flag writes a cycle later, from a flop, to the appender
+  always_ff @(posedge core_clk) begin
+    if (hold) begin
+      close_done <= 1'b0;
+    end else begin
+      close_done <= done & current_close;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (hold) begin

@@ -1,7 +1,7 @@
 // Bin-queue bank: arbiter, segment pointers and write port
 module top_queue_bank (
   input  logic        core_clk,
-  input  logic        hold,
+  input  logic        flush_next,
   input  logic        scan_en,
 
   input  logic [3:0]  request,
@@ -19,6 +19,7 @@ module top_queue_bank (
   output logic [63:0] queue_wmask
 );
 
+  logic hold;
   logic [1:0] turn;
   logic [3:0] chosen;
   logic [1:0] chosen_lane;
@@ -46,6 +47,11 @@ module top_queue_bank (
   logic [7:0] command_high;
   logic [7:0] command_low;
   logic [7:0] byte_select;
+
+  // Keep a local copy of the flush
+  always_ff @(posedge core_clk) begin
+    hold <= flush_next;
+  end
 
   // Choose one lane in rotation
   always_comb begin

@@ -5,14 +5,15 @@ module top_reset_ctrl_core (
   input  logic        raster_in_reset,
   input  logic [31:0] header_count,
   output logic        core_reset,
+  output logic        raster_busy,
   output logic        flush,
+  output logic        flush_next,
   output logic        flush_ack,
   output logic        core_clear,
   output logic [31:0] keep_count,
   output logic [39:0] first_batch
 );
 
-  logic raster_busy;
   logic leave_flush;
 
   bin_reset_sync u_core_reset_sync (
@@ -31,13 +32,13 @@ module top_reset_ctrl_core (
   assign core_clear = flush && raster_busy;
   assign leave_flush = flush && !core_reset && !raster_busy && flush_ack;
 
-  // Hold the flush until the acknowledge has been given and the raster side is out of reset
+  // Hold the flush until the acknowledge has been given and the raster side is out of reset.
+  // Units far from here keep copies of the flush in their own flops, loaded from flush_next,
+  // so the flush reaches their logic from a local register.
+  assign flush_next = core_reset || raster_busy || (flush && !flush_ack);
+
   always_ff @(posedge core_clk) begin
-    if (core_reset || raster_busy) begin
-      flush <= 1'b1;
-    end else if (leave_flush) begin
-      flush <= 1'b0;
-    end
+    flush <= flush_next;
   end
 
   always_ff @(posedge core_clk) begin

@@ -5,6 +5,7 @@ module top_reset_ctrl_raster (
   input  logic core_rst_n,
   input  logic flush_ack,
   output logic raster_in_reset,
+  output logic in_reset_next,
   output logic flush_ack_raster,
   output logic raster_clear
 );
@@ -34,12 +35,11 @@ module top_reset_ctrl_raster (
 
   assign raster_request = raster_reset || core_reset_raster;
 
+  // Each drain unit loads its own copy of the reset from in_reset_next, in step with this one
+  assign in_reset_next = raster_request || (raster_in_reset && !flush_ack_raster);
+
   always_ff @(posedge raster_clk) begin
-    if (raster_request) begin
-      raster_in_reset <= 1'b1;
-    end else if (flush_ack_raster) begin
-      raster_in_reset <= 1'b0;
-    end
+    raster_in_reset <= in_reset_next;
   end
 
   assign raster_clear = raster_in_reset && flush_ack_raster;
