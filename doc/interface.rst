@@ -62,6 +62,13 @@ The top offers slot ``i`` of a beat to lane ``i`` exactly when it accepts the
 beat, and ``export_ready`` is high only when all four ``slot_ready`` are
 high. A slot is therefore never refused by a lane.
 
+A lane holds the packets of two unfinished batches, one in each half of its
+position store, with their indices in the index buffer. It keeps
+``slot_ready`` high until it holds two unfinished batches and has every
+packet of the newer one, or until its slot buffer is full. With only one
+batch a lane, the shared ready deadlocks: a lane that holds all of batch 1
+stops the beat that carries batch 0.
+
 Export stream
 -------------
 
@@ -328,7 +335,8 @@ l) mod 4) + ((x + l) mod 4)``, at segment index ``4l + 2*(y div 4) + (x div
 r``, and its entry ``e`` is byte ``e`` of the row.
 
 A lane's primitives are cut into groups of at most 32, and a group also ends
-at the end of each batch, even an empty one. A group's run of entries in a
+at the end of each batch, even an empty one. A group cut at 32 just before
+the batch's last beat is followed by an empty group that ends the batch. A group's run of entries in a
 bin starts on a fresh row of that segment. At most 16 groups of a lane can
 be open, closed or in the drain at once.
 
@@ -382,6 +390,9 @@ A table entry or segment slot freed and reused       An entry is reused only aft
                                                      reads of its group's last primitive. A segment slot is reused only
                                                      after the drain's read pointer has passed it.
 A full segment, a full table or 16 groups in flight  That lane's appender waits. Other lanes go on.
+Two groups of one lane finish in one raster cycle    Never: the drain takes a group record only after the table
+                                                     read of the previous group's last entry is captured, so the
+                                                     returned-group count steps at most once a raster cycle.
 A read and a write of one SRAM row in different      Never happens: a group's rows are read only after its record has
 clocks                                               crossed to the drain, and the next group starts on a fresh row.
 ===================================================  ==================================================================

@@ -1,0 +1,306 @@
+Bin queue protocol
+==================
+
+The bin queue protocol carries binned primitives from the four lanes to
+attribute refetch. Each lane's appender runs on ``core_clk``, writes the
+primitive table and the bin queues, and sends one record for every group of
+primitives. The drain runs on ``raster_clk``, takes the groups in submission
+order, reads the queues and the table, and hands each group back when it is
+done. The protocol was checked with two Murphi models before its RTL was
+written, and the rules below marked as fixes came out of that check. They
+must hold in the RTL too.
+
+Normal operation
+----------------
+
+Batches are numbered from the core reset, and batch ``k`` belongs to lane
+``k mod 4``. The source may send a packet of batch ``k`` only after every
+batch up to ``k - 4`` has been sent in full. The lanes share one
+``export_ready``, which is the AND of the lanes' ``slot_ready`` registers and
+never looks at the slots themselves.
+
+A lane holds the packets of at most two unfinished batches, one in each half
+of its position store. It keeps ``slot_ready`` high until it holds two
+unfinished batches and has every packet of the newer one (fix 1 below). A
+batch is finished in its lane when the appender has taken the batch's last
+primitive beat.
+
+For each primitive the appender allocates the next entry of the lane's
+primitive table, writes it, and writes one queue entry (table index and
+end-of-group flag) into the lane's segment of every bin that the primitive
+covers. It takes a primitive only when the table has a free entry, every
+covered segment has a free slot and the lane is below its group cap, so a
+primitive is never half written. A group ends after 32 primitives and at
+the end of each batch. At a group's end the appender sets the flag on the
+group's last entry in each bin it touched, moves that segment's write
+pointer to the next row, and only then writes the group record (lane, batch
+number, batch base, bin mask, end of batch) into the lane's asynchronous
+FIFO.
+
+The drain takes the groups of batch ``k`` from lane ``k mod 4`` and moves to
+batch ``k + 1`` after the record that ends batch ``k``. For each bin of the
+mask, in ascending order, it reads the segment from its read pointer up to
+the flagged entry, reads each entry's table entry, and moves the captured
+primitive to the refetch port. When the table read of the group's last
+entry has been captured, the drain steps the lane's Gray-coded returned
+count by one. At the end of each bin's run it sends the segment's new read
+pointer, which is the start of the next row, back through the lane's
+second asynchronous FIFO. The appender frees a returned group's table
+entries by the size list, and sets its full flags from the returned read
+pointers.
+
+The following rules complete the plan where it was silent. The models
+use them, and the RTL should too.
+
+===  ===========================================================================
+No.  Rule
+===  ===========================================================================
+1    A lane takes the next beat of its oldest unfinished batch only. Its last
+     beat can come only after every packet of the batch has arrived, while
+     earlier beats can come as soon as the header has.
+2    A group cut at 32 primitives just before the batch's last beat is followed
+     by an empty group that carries the end of the batch. A batch in which
+     every triangle was culled is one empty group.
+3    The group record FIFO is as deep as the group cap (16), so it cannot
+     overflow and the appender does not need its full flag.
+4    Table entries are allocated in order. The size list holds the primitive
+     count of each closed group, and the appender frees one returned group a
+     cycle.
+5    A segment slot counts as used from its write until the returned read
+     pointer passes it. Slots skipped by the move to a fresh row count as used
+     too, so the full flag is a plain pointer difference.
+6    The drain returns a read pointer once per bin run, at the flagged entry.
+     It waits while the read pointer FIFO is full.
+7    An empty group is returned without any read.
+8    The drain takes a new group record only when the table read of the
+     previous group's last entry has been captured (fix 3 below).
+===  ===========================================================================
+
+Raster reset
+------------
+
+A raster reset alone resets the drain. The core side starts its flush in
+the first core cycle in which it sees the raster side in reset. It then
+clears the appenders' pointers, counts, table and group state, empties both
+FIFOs of every lane, and marks every batch that its lanes hold as dropped.
+``export_ready`` stays low until the raster side has left reset and the core
+side has seen it. The drain clears its own pointers and returned counts only
+once it knows that the core side is flushing, as the interface
+specification's rule on crossing counts requires (fix 2 below).
+
+The lanes keep running during the flush. A dropped batch's primitives are
+discarded. A dropped batch that ends during the flush sends nothing, and one
+that ends after it sends one empty group with the end-of-batch flag.
+
+At the end of the flush each lane names the first batch whose end it will
+still report. That is its oldest unfinished batch, or its next batch when it
+holds none. The drain waits for all of these numbers, starts at the lowest,
+and skips each batch that lies below its own lane's number. A lane's number
+is held only until the drain reaches it, so the comparison never has to span
+a wrap of the batch counter.
+
+The models
+----------
+
+Both models are in ``formal``. ``messages.m`` treats every handshake and
+memory access as one atomic step, and covers two lanes, their shared
+``export_ready``, the raster reset and the drain's batch order.
+``pipeline.m`` steps each clock edge as one rule, in which every register of
+that clock domain takes its next value, and covers one lane's appender and
+the drain cycle by cycle, with their synchronizers and the SRAM read and
+write timing.
+
+============================  ====================  ====================
+Constant                      ``messages.m``        ``pipeline.m``
+============================  ====================  ====================
+Lanes                         2                     1
+Bins                          2                     2
+Segment entries, row entries  2, 2                  4, 2
+Table entries a lane          2                     2
+Group size limit              2                     2
+Group cap                     1                     2
+Primitives in a batch         0 to 2                0 to 3
+Packets in a batch            1 or 2                (not modelled)
+Read pointer FIFO depth       1                     2
+Raster reset                  yes                   no
+============================  ====================  ====================
+
+Each model checks these properties:
+
+* Order within each bin. Every entry that the drain reads must belong to the
+  batch that it is on, must come later in that batch than the last entry read
+  from the same bin, and must belong to a group whose record has been sent.
+* No reuse while referenced. The appender may write a segment slot only when
+  the drain has read it, and may allocate or free a table entry only when no
+  queue entry or drain read still refers to it.
+* No segment overflow, measured against the drain's own read pointer.
+* Expected messages only. A group record of another batch, a return of a group
+  that was never closed, or a read pointer outside the written entries is an
+  error.
+* The drain takes the next group in submission order as soon as it is closed
+  and the drain is idle.
+* No deadlock. In ``messages.m`` a beat that cannot be taken while no step of
+  the block itself is possible is an error, and so is a state with no step at
+  all. In ``pipeline.m`` a state in which no clock edge changes anything is an
+  error.
+* Liveness, on the smaller configurations below. From every reachable state,
+  a state can be reached in which everything sent has been drained.
+* In ``pipeline.m``, no read and write of one SRAM row (queue row or table
+  entry) at two edges with no edge of the other clock between them. The
+  macro's behavioural model flags a read and a write of one row less than
+  0.70 ns apart, which is shorter than either clock period.
+
+Cover properties check that the stalls were reached: a full segment, a full
+table, the group cap, a row left partly empty by a group's end, a beat held up
+by a lane, a held table read under ``refetch_ready`` low, a full read pointer
+FIFO, a dropped batch ending after the flush and the drain skipping a dropped
+batch. The check fails if a cover is never reached.
+
+Running the checks
+------------------
+
+``make model`` runs the four checks below on 4 threads, each limited to 300 s.
+It writes each configured model, its generated C verifier and its log to
+``build/formal``, and fails on any error, uncovered cover or time-out. The
+verifier is compiled with ``cc -O2 -mcx16``. If Rumur is missing, the target
+says so and stops, and ``make model-tools`` installs it with ``apt-get``.
+
+=====================  ==========================================  ============  ========
+Check                  Configuration                               States        Time
+=====================  ==========================================  ============  ========
+``messages``           as in the table above                       10,341,730    111 s
+``pipeline``           as in the table above                       13,655,260    78 s
+``messages_liveness``  without raster reset, with liveness         2,341,808     73 s
+``pipeline_liveness``  segments of 2 entries, with liveness        1,733,268     45 s
+=====================  ==========================================  ============  ========
+
+The times are wall times on 4 threads of a 15-core machine that was running
+other jobs, so ``make model`` took 5.5 minutes in all. The liveness
+checks run on smaller configurations because the verifier proves
+liveness in a separate pass after the search, at roughly 20 s a million
+states. The raster reset is left out of the liveness check for a second
+reason, because a reset can always clear a deadlock and would hide it. The
+deadlock invariant covers the raster reset instead.
+
+``make model-counterexamples`` runs each model with one of the fixes below
+removed and passes only when each run fails with its own message. It takes
+under a minute, and its logs in ``build/formal`` hold the full traces.
+
+To change a size, edit the constant at the top of the model. A larger
+model must still finish in under five minutes on 4 threads, so cut
+another size when you grow one.
+
+What the models leave out
+-------------------------
+
+* The lanes' inner work (transform, assembly, culling, binning). A lane is a
+  source of primitive beats with a bin mask, and of an end beat.
+* Packet contents and the batch base. A batch is a header packet and at most
+  one more packet.
+* The bank arbiter. Each segment is a bank of its own, so no write waits for
+  another lane.
+* Two primitives a refetch word. The drain captures one primitive a word and
+  issues one SRAM read a raster cycle, and it does not overlap the queue and
+  table reads.
+* In ``pipeline.m``, the second lane, the raster reset and the core reset. The
+  lanes' interplay and the flush are in ``messages.m`` only.
+* Synchronizer depth. Each synchronizer is one flop in ``pipeline.m`` and a
+  copy that may lag by any amount in ``messages.m``. One flop gives the least
+  time between a write and the read that it allows, so it is the harder case
+  for the SRAM row check. The RTL uses two flops.
+* Batch number width. Batch numbers are kept relative to the drain, so the
+  models say nothing about the width of the batch field. The RTL must compare
+  batch numbers by wrap-around difference.
+* The core reset.
+
+To keep the state count down, a model sets the pointers of an empty segment,
+the table pointer of an empty table and the counts of an idle lane back to
+zero. The protocol cannot tell these states apart.
+
+Counterexamples and fixes
+-------------------------
+
+Each entry gives the trace that the model found, the rule that removed it,
+and the directed test for the testbench.
+
+Fix 1, a lane holds two batches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With room for one unfinished batch a lane, ``messages.m`` deadlocks. Lane 1
+receives batch 1 in full before any packet of batch 0, which the source rule
+allows. Lane 1's appender fills its group cap with batch 1's primitives and
+waits for the drain. Lane 1 now holds a complete unfinished batch and lowers
+``slot_ready``. The source offers the header of batch 0 in slot 0, but
+``export_ready`` is low, so batch 0 never arrives and the drain waits for it
+forever.
+
+The fix lets a lane hold two unfinished batches, one in each half of its
+position store and index buffer, and keeps ``slot_ready`` high until both are
+taken and the newer one is complete. A packet that the lane then refuses is
+of a batch ``k + 4`` or later, and batch ``k + 4`` can be sent only after every
+batch up to ``k`` has been sent in full. The batch that the drain waits for
+has then arrived.
+
+Directed test: send batch 1 (lane 1) in full first, as a strip of 256
+vertices whose 254 triangles all cover bin 0, so that lane 1's segment of bin
+0 fills at 64 entries. Then send batch 0 (lane 0), a short list, with
+``refetch_ready`` high. ``export_ready`` must rise again, batch 0's
+primitives must leave first, and then all of batch 1's.
+
+Fix 2, crossing counts clear on the handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the drain clears its returned-group count at the raster reset itself,
+``messages.m`` (run with a group cap of 2) returns a group that was never
+closed. Batch 0 (lane 0) is an empty batch and batch 2 has started, with one
+primitive appended. The drain returns batch 0's group, so the count goes
+from 0 to 1, and the appender frees it. The raster reset then clears the
+count to 0 while the core side is not yet flushing. The appender sees the
+count move from 1 to 0, which is three steps forward in a count of four, and
+frees groups that do not exist.
+
+The fix is the interface specification's rule that every pointer and count
+that crosses between the clocks holds its value until the other side is known
+to be in reset. The drain clears its side only when it sees the core side
+flushing.
+
+Directed test: batch 0 all culled, batch 4 of lane 0 with its first
+triangles binned, then ``raster_rst_n`` low for 4 raster cycles right after
+the drain has returned batch 0. No table entry may be freed before the
+flush. After it, every batch begun after the flush must leave whole and in
+order.
+
+Fix 3, one return a raster cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the drain takes the next group record in the cycle in which it captures
+the last table read of the group before, ``pipeline.m`` steps the returned
+count twice in one raster cycle. A batch has exactly 32 surviving triangles
+(two in the model), and its last beat is the empty form, so the group cut at
+32 is followed by an empty group that ends the batch. The drain captures the
+first group's last table read and, in the same cycle, takes the empty group
+and returns it at once. Two bits of the Gray-coded count change together,
+and the appender's synchronizer can see a value that the count never held.
+
+The fix is rule 8. The drain takes a new record only once the previous
+group's last table read has been captured, which costs one raster cycle a
+group.
+
+Directed test: lane 0 sends a batch of 34 triangles in which the last two are
+culled, all 32 survivors in bin 0, with ``refetch_ready`` high. Then check
+that the returned count changes one bit at a time.
+
+Fresh rows, confirmed
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan already starts each group's run in a bin on a fresh row. With the
+rule removed, ``pipeline.m`` finds a read and a write of one queue row within
+one cycle. Batch 0 is one triangle in bin 1, and the lane's next batch starts with a
+triangle in bin 1 too. Its entry goes into the same row, and the appender
+writes it while the drain reads that row for batch 0. This test should stay in the
+testbench even though the rule holds, because the behavioural SRAM model
+flags the collision.
+
+Directed test: batch 0 is one triangle in bin 1. Lane 0's next batch (batch 4)
+starts with a triangle in bin 1 and is sent so that it is binned while the
+drain reads batch 0.
