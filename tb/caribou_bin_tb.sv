@@ -19,6 +19,7 @@ module caribou_bin_tb;
   localparam logic [3:0] OP_DRAIN = 4'd5;
   localparam logic [3:0] OP_MARK = 4'd6;
   localparam logic [3:0] OP_REFETCH = 4'd7;
+  localparam logic [3:0] OP_POWER_UP = 4'd8;
   localparam logic [3:0] OP_COUNT = 4'hF;
 
   // Phase markers
@@ -121,10 +122,17 @@ module caribou_bin_tb;
   // Refetch port state
   int ready_mode;
   int ready_probability;
+  longint stall_at;
+  int stall_left;
+  bit stall_started;
+  int stall_blocked;
   logic [31:0] ready_lfsr;
   bit judge_raster;
   bit stalled;
   logic [271:0] held_word;
+
+  // Power-up with the raster reset held longer
+  bit power_hold;
 
   // Phases
   bit phase_open;
@@ -392,6 +400,11 @@ module caribou_bin_tb;
         fail($sformatf("export_ready not low at core edge %0d after core_rst_n fell", core_reset_core_edges));
     end
 
+    if (stall_started && stall_left > 0 && export_valid && export_ready !== 1'b1) stall_blocked++;
+
+    if (power_hold && core_rst_n && export_ready !== 1'b0)
+      fail("export_ready high before the raster side left its power-up reset");
+
     if (raster_deadline_armed) begin
       raster_deadline_core_edges++;
       if (raster_deadline_core_edges >= 4) begin
@@ -483,6 +496,24 @@ module caribou_bin_tb;
     case (ready_mode)
       0: refetch_ready <= 1'b1;
       1: refetch_ready <= int'(ready_lfsr[7:0]) < ready_probability;
+      // Stall from the edge after the transfer that reaches stall_at, then go on high
+      3: begin
+        if (!stall_started && slots_taken >= stall_at) begin
+          stall_started = 1;
+          $display("[%0t] refetch_ready low for %0d raster cycles after %0d primitives", $realtime,
+                   stall_left, slots_taken);
+        end
+        if (stall_started && stall_left > 0) begin
+          refetch_ready <= 1'b0;
+          stall_left--;
+        end else begin
+          refetch_ready <= 1'b1;
+          if (stall_started) begin
+            ready_mode = 0;
+            $display("[%0t] stall over, a beat waited for %0d core cycles of it", $realtime, stall_blocked);
+          end
+        end
+      end
       default: refetch_ready <= 1'b0;
     endcase
   end
@@ -658,6 +689,9 @@ module caribou_bin_tb;
     logic [3:0] op;
     logic [1087:0] data;
     int stragglers;
+    int first_op;
+    int core_hold;
+    int raster_hold;
 
     // Start state
     errors = 0;
@@ -691,6 +725,11 @@ module caribou_bin_tb;
     recover_core_edges = 0;
     ready_mode = 0;
     ready_probability = 256;
+    stall_at = 0;
+    stall_left = 0;
+    stall_started = 0;
+    stall_blocked = 0;
+    power_hold = 0;
     ready_lfsr = 32'h1;
     judge_raster = 0;
     stalled = 0;
@@ -715,26 +754,46 @@ module caribou_bin_tb;
     load_vectors();
     open_batch(0);
 
-    // Power-on reset of both sides
+    // Power-on reset of both sides. A leading POWER_UP line releases the raster reset
+    // later than the core reset and offers the first beat from the start.
+    first_op = 1;
+    core_hold = 8;
+    raster_hold = 0;
+    if (stim[1][STIM_BITS-1 -: 4] == OP_POWER_UP) begin
+      first_op = 2;
+      core_hold = int'(stim[1][31:0]);
+      raster_hold = int'(stim[1][63:32]);
+      power_hold = 1;
+      $display("power-up: core reset for %0d core cycles, raster reset for %0d core cycles",
+               core_hold, raster_hold);
+      if (stim[2][STIM_BITS-1 -: 4] == OP_BEAT) begin
+        export_data = stim[2][1087:0];
+        export_valid = 1'b1;
+        $display("power-up: first beat offered from the start");
+      end
+    end
     core_reset_falls();
     core_cut_pending = 0;
     raster_reset_falls();
     raster_window = 0;
     fork
       begin
-        repeat (8) @(posedge core_clk);
+        repeat (core_hold) @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
       end
       begin
-        repeat (8) @(posedge raster_clk);
+        if (raster_hold > 0) repeat (raster_hold) @(posedge core_clk);
+        else repeat (8) @(posedge raster_clk);
         @(negedge raster_clk);
         raster_rst_n = 1'b1;
       end
     join
     resets_released(1);
+    if (power_hold) $display("[%0t] both resets released at core cycle %0d", $realtime, core_cycle);
+    power_hold = 0;
 
-    for (int n = 1; n <= stim_count; n++) begin
+    for (int n = first_op; n <= stim_count; n++) begin
       op = stim[n][STIM_BITS-1 -: 4];
       data = stim[n][1087:0];
       case (op)
@@ -779,6 +838,12 @@ module caribou_bin_tb;
           ready_mode = int'(data[1:0]);
           ready_probability = int'(data[15:8]);
           ready_lfsr = data[63:32] == 0 ? 32'h1 : data[63:32];
+          if (ready_mode == 3) begin
+            stall_at = slots_taken + longint'(data[63:32]);
+            stall_left = int'(data[95:64]);
+            stall_started = 0;
+            stall_blocked = 0;
+          end
         end
         default: fail($sformatf("operation %0d unknown at line %0d", op, n));
       endcase
