@@ -202,10 +202,13 @@ The top's width follows from the lane row:
 
    W = 4 W_{lane} + 3 c + 2 s + 2m
 
-with lane channels *c* of 10 um, side margins *s* of 10 um and the core margin *m* of
+with lane channels *c* of 10 um, side margins *s* of 20 um and the core margin *m* of
 1.08 um, rounded up to 0.432 um. The height is 0.6 *W* (5:3), rounded to whole rows.
-The floorplan stops if the strip under the lanes would be more than 70% full of the
-top's own cells and SRAMs.
+The side margins set the height of the strip under the lanes: at 10 um the strip was
+65.6 um high, and the SRAM row left only two bands of about 14 um for the top's logic,
+too shallow for the bin writer to stand as one compact block. At 20 um the strip is
+78.0 um high and holds one band of 42 um over the SRAM row. The floorplan stops if the
+strip would be more than 70% full of the top's own cells and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +216,15 @@ top's own cells and SRAMs.
    * - Quantity
      - Value
    * - lane
-     - 92.016 × 183.870 um
+     - 91.152 × 181.170 um
    * - die
-     - 420.336 × 252.180 um
+     - 437.184 × 262.440 um
    * - lane channels
-     - 9.94, 9.94 and 10.37 um (the lanes sit on 0.432 um steps)
+     - 9.94, 10.37 and 9.94 um (the lanes sit on 0.432 um steps)
    * - strip height
-     - 65.07 um, 57.3% filled before placement
+     - 78.03 um, 46.5% filled before placement
+   * - band of logic over the SRAM row
+     - 36.7 to 79.1 um, 42.4 um high
 
 The lanes stand in one row, all ``R0``, their tops 1.08 um below the core's top edge.
 The channels beside them carry soft placement blockages, which keep the strip's logic
@@ -228,20 +233,66 @@ out while leaving room for repair buffers.
 SRAM strip
 ~~~~~~~~~~
 
-The 24 SRAMs stand in one row across the middle of the strip, in facing pairs. The
-west SRAM of each pair is mirrored, so both sets of pins share the channel between
-them, and pairs stand back to back 2.0 um apart, the two keep-outs and no row between.
-Pairs repeat at a whole number of M5 strap pitches with a strap pair down the middle
-of each pin channel, so that the rows there keep their supply:
+The 24 SRAMs stand in one row on the south edge of the strip, in facing pairs, and the
+band above the row holds the top's logic. The west SRAM of each pair is mirrored, so
+both sets of pins share the channel between them, and pairs stand back to back about
+2 um apart, the two keep-outs and no row between. Pairs repeat at a whole number of M5
+strap pitches with a strap pair down the middle of each pin channel:
 
 .. math::
 
    p = \left\lceil \frac{2 \times 8.36 + 4.6 + 2.0}{4.32} \right\rceil \times 4.32 = 25.92\ \mu m
 
-which leaves pin channels of 7.2 um and a row 309.0 um wide. The bin queues
-(instances matching ``*queue*``) stand in the middle, over the refetch pins. The
-primitive tables are ordered by the lane number in their names and split to either
-side, so each lane's copies stand on its side of the queues.
+which leaves pin channels of 7.2 um and a row 309.1 um wide, from 63.5 to 372.6 um.
+The bin queues (instances matching ``*queue*``) stand in the middle, over the refetch
+pins. The primitive tables are ordered by the lane number in their names and split to
+either side, so each lane's copies stand on its side of the queues. No wire from the
+band to a pin channel crosses the SRAMs, since the pins face the channels and the
+SRAMs block M1 to M4 only.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The top's units are held to boxes (fence regions) during global and detailed
+placement. The synthesized netlist is flat, so only the registers carry their unit in
+their names. Each other cell takes the unit that most of its neighbours on nets of up
+to 40 pins have, round by round, and the cells of fenced units go into their boxes.
+Units marked ``registers`` fence their flops alone, because one stray gate in a small
+box far from its logic adds a long wire there and back. The regions are laid just
+before global placement, since the scan swap rebuilds every flop under its own name,
+which would drop it from a group made in the floorplan. The boxes are given in
+``flow/caribou_bin.cfg.tcl`` as shares of the core's width and height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Contents
+   * - ``bin_writer``
+     - 376 to 436 across, the whole strip
+     - request queues and registers, arbiters, write pointers, full flags, read rows,
+       the return FIFO's read side and storage
+   * - ``drain``
+     - 145 to 295 across, 36.7 to 66 up
+     - the drain and the read sides of the record FIFOs and the return FIFO's write side
+   * - ``appender0`` to ``appender3``
+     - under each lane's primitive pins, 66 to 79 up
+     - the appender and the lane's reset flop
+   * - ``control``
+     - 184 to 221 across, 66 to 79 up
+     - both reset controls and the header counts (flops only)
+   * - ``handshake``
+     - channel between lanes 1 and 2, above 248 um
+     - the closed flag, the accepted beat and lane 2's header flop (flops only)
+   * - ``header0``, ``header1``, ``header3``
+     - west margin and the other two channels, above 248 um
+     - each lane's header flop, beside its first export pins (flops only)
+
+The bin writer's request registers, arbiters, write pointers and full flags form a
+one-cycle loop, so they stand together at the east end, and every wire between them
+and the appenders or the queue SRAMs starts and ends at a flop. The record FIFOs'
+storage is not fenced and stands between its appender and the drain.
 
 Top pins
 ~~~~~~~~
@@ -257,7 +308,7 @@ Top pins
      - each bit straight above the lane pin it feeds, M5
    * - north
      - ``export_valid``, ``export_ready``
-     - by the pin placer
+     - 47% to 52% of the edge, between lanes 1 and 2
    * - south
      - ``refetch_*``
      - the middle 40% of the edge
@@ -266,6 +317,9 @@ Top pins
      - the lowest 35% of the edge, level with the strip and the clock trunk
 
 Slot *i* (``export_data[272i+271:272i]``) therefore lies within lane *i*'s width.
+``export_ready`` is formed in the channel between lanes 1 and 2, the free spot on the
+north edge nearest the middle of the four lanes' handshake pins, which sit at the east
+end of each lane.
 
 Routing layers and the M7 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,14 +411,15 @@ directly by its own second stage, so no chain ends on it.
    * - top
      - ``core_clk``
      - 40 to 48
-     - 1,420 or 1,421
+     - 1,492 or 1,493
    * - top
      - ``raster_clk``
      - 49 to 51
-     - 1,222 or 1,223
+     - 1,427 or 1,428
 
-No chain may hold more than 1,500 flops. The top's core domain holds 12,783 flops and
-its raster domain 3,667, so the core domain needs nine chains. The bits of each clock
+No chain may hold more than 1,500 flops. The top's core domain holds 13,433 flops and
+its raster domain 4,282, so the core domain needs nine chains and has room for only 67
+more flops. The bits of each clock
 are set in the level's settings, and the SDC must give each scan port the delay of the
 clock that its chain shifts on.
 
@@ -393,14 +448,36 @@ Slacks are at SS with ideal clocks and wires estimated from the placement.
      - −35.3
      - 20.1
    * - top
-     - 80,278
-     - 81.8%
-     - −574.9
-     - −289,581
-     - −0.5
+     - 79,835
+     - 74.3%
+     - −287.2
+     - −7,626
+     - 30.4
 
-The top's worst paths start at the core reset synchronizer, whose output reaches
-registers across the whole 420 um strip, and at the bin queue SRAMs feeding the drain.
+At the top, ``raster_clk`` (worst +11.2 ps) and the crossings' 714 ps bounds (worst
++203.6 ps) are met. The ``core_clk`` group still fails in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst (ps)
+     - Cause
+   * - ``scan_in`` to the lanes' and the top's first scan flops, last scan flops to
+       ``scan_out``
+     - −287.2
+     - the functional SDC gives the scan ports half the period, and the ports stand on
+       the west edge, up to 400 um from lanes 2 and 3
+   * - a lane's ``slot_ready`` to the lanes' ``slot_valid`` and to ``export_ready``
+     - −189.7
+     - the lanes' handshake pins stand at their east ends, 300 um apart; ``slot_ready``
+       reaches its pin about 165 ps after the clock and ``slot_valid`` is needed about
+       240 ps before the next, which leaves about 300 ps for up to 380 um of wire
+   * - the bin writer, from a link flop or the request loop
+     - −66.6
+     - long wires built of repair buffers
+
+The run records under ``runs/`` give the steps that led here.
 
 Lane views
 ----------

@@ -82,31 +82,46 @@ set grid(block_connects) {
 }
 
 # placement regions
-# Each entry names a unit, its boxes as shares of the core's width and of the strip's height, and
-# the registers that belong to it. The bin writer's request registers, arbiters, write pointers
-# and full flags form a one-cycle loop, so they are held together in one block at the east end,
-# with the return side of the read pointers. The drain stands over the middle of the queue SRAMs
-# and the refetch pins, and takes the read sides of the record FIFOs. Units without boxes only
-# keep their cells out of the others.
+# Each entry names a unit, its boxes as shares of the core's width and height, and the registers
+# that belong to it; the first entry that names a register takes it, and a unit marked registers
+# fences its registers alone. The bin writer's request registers, arbiters, write pointers and
+# full flags form a one-cycle loop, so they stand together at the east end of the strip, with
+# the read pointers that come back from the drain. The drain stands over the bin queues and the
+# refetch pins, with the read sides of the record FIFOs. Each appender takes the top of the band
+# under its lane's primitive pins, with the lane's reset flop, and each lane's header flop the
+# rows beside the lane's first export pins. The export handshake shares the channel between
+# lanes 1 and 2 with lane 2's header flop, next to export_valid and export_ready, and the reset
+# control and header counts stand below it, so the flush and reset copies are reached from the
+# middle. Units without boxes only keep their cells out of the others.
 set regions {
-  {bin_writer {{0.862 1.0 0.0 1.0} {0.791 0.862 0.456 0.832}}
+  {queue_ports {} {u_bin_writer.gen_bank*.u_bank.port_*}}
+  {links {} {u_bin_writer.gen_lane*.u_request.link_* u_bin_writer.gen_lane*.u_request.op_taken*
+             u_bin_writer.gen_lane*.u_request.close_done*}}
+  {bin_writer {{0.862 1.0 0.0 0.2998}}
     {u_bin_writer.gen_lane*.u_request.* u_bin_writer.gen_bank*.u_bank.* u_bin_writer.hold*
      u_bin_writer.return_* u_return_fifo.read_* u_return_fifo.u_read_pointer.*
-     u_return_fifo.u_write_sync.* return_read_flush*}}
-  {drain {{0.342 0.710 0.456 0.832}}
+     u_return_fifo.u_write_sync.* u_return_fifo.g_entry* u_return_fifo.select_oldest*}}
+  {drain {{0.33 0.675 0.137 0.249}}
     {u_drain.* g_record*.u_record_fifo.read_* g_record*.u_record_fifo.u_read_pointer.*
-     g_record*.u_record_fifo.u_write_sync.* record_reset* u_return_fifo.u_write_pointer.*
-     u_return_fifo.u_read_sync.* return_write_reset*}}
-  {appender0 {} {u_bin_writer.gen_lane?0?.u_appender.*}}
-  {appender1 {} {u_bin_writer.gen_lane?1?.u_appender.*}}
-  {appender2 {} {u_bin_writer.gen_lane?2?.u_appender.*}}
-  {appender3 {} {u_bin_writer.gen_lane?3?.u_appender.*}}
+     g_record*.u_record_fifo.u_write_sync.* u_return_fifo.u_write_pointer.*
+     u_return_fifo.u_read_sync.*}}
+  {header0 {{0.0 0.040 0.95 1.0}} {u_export_steer.gen_count?0?.is_batch*} registers}
+  {header1 {{0.2594 0.2729 0.95 1.0}} {u_export_steer.gen_count?1?.is_batch*} registers}
+  {handshake {{0.4918 0.5063 0.95 1.0}}
+    {u_export_steer.closed* u_export_steer.accepted* u_export_steer.gen_count?2?.is_batch*} registers}
+  {control {{0.42 0.505 0.249 0.2998}}
+    {u_export_steer.count_reset* u_export_steer.header_count* u_reset_core.* u_reset_raster.*} registers}
+  {header3 {{0.7251 0.7387 0.95 1.0}} {u_export_steer.gen_count?3?.is_batch*} registers}
+  {appender0 {{0.043 0.182 0.249 0.2998}} {u_bin_writer.gen_lane?0?.u_appender.* lane_rst_n?0?*}}
+  {appender1 {{0.276 0.415 0.249 0.2998}} {u_bin_writer.gen_lane?1?.u_appender.* lane_rst_n?1?*}}
+  {appender2 {{0.511 0.650 0.249 0.2998}} {u_bin_writer.gen_lane?2?.u_appender.* lane_rst_n?2?*}}
+  {appender3 {{0.743 0.862 0.249 0.2998}} {u_bin_writer.gen_lane?3?.u_appender.* lane_rst_n?3?*}}
   {record0 {} {g_record?0?.*}}
   {record1 {} {g_record?1?.*}}
   {record2 {} {g_record?2?.*}}
   {record3 {} {g_record?3?.*}}
   {return {} {u_return_fifo.*}}
-  {steer {} {u_export_steer.* u_reset_*}}
+  {steer {} {u_export_steer.*}}
 }
 
 # Lay the regions just before global placement
@@ -119,8 +134,9 @@ trace add execution global_placement enter place_level_regions
 set place(density) 0.70
 set place(buffer_ports) 0
 set place(port_buffer) BUFx2_ASAP7_75t_R
-# Keep repair off the platform's weak cells and off the SLVT sequential cells that the kit update bans
-set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+# Keep repair off the platform's weak cells and off the SLVT sequential cells that the kit update bans.
+# BUFx2 is barred too: repair chains it every 25 um along the strip's long wires at about 2 ps/um.
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* BUFx2_ASAP7* DFFHQx4* SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 # picture
 set picture(width) 4000

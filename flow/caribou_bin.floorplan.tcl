@@ -174,7 +174,6 @@ proc place_level_macros {} {
   }
   puts [format "%d SRAMs in facing pairs, %.2f um pin channels, row %.1f um wide at y %.3f" \
     [llength $row] $channel $row_width $y]
-
 }
 
 # Put each export_data pin straight above the lane pin that it feeds
@@ -204,10 +203,12 @@ proc place_level_pins {} {
   puts "$placed export_data pins placed above their lanes"
 }
 
-# Fence the units of the strip into boxes, with their logic
+# Fence units into boxes, with their logic
 # The netlist is flat, so only the registers carry their unit in their names. Every other cell
-# takes the unit that most of its neighbours on small nets have, round by round, and the cells
-# of fenced units go into their boxes. Units without a box only compete for cells.
+# takes the unit that most of its neighbours on small nets have, round by round. A unit marked
+# registers takes no other cells, since a stray cell in a small box far from its logic costs a
+# long wire there and back. The cells of fenced units go into their boxes, and units without a
+# box only keep their cells out of the others.
 proc place_level_regions {args} {
   global regions
   set block [ord::get_db_block]
@@ -215,18 +216,14 @@ proc place_level_regions {args} {
   set left [um [$core xMin]]
   set width [um [$core dx]]
   set bottom [um [$core yMin]]
-  set lane_bottom [um [$core yMax]]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && ![string match *u_macro* [$inst getName]]} {
-      set lane_bottom [expr {min($lane_bottom, [um [[$inst getBBox] yMin]])}]
-    }
-  }
-  set height [expr {$lane_bottom - $bottom}]
+  set height [um [$core dy]]
 
   # Seed the units from register names
-  set units {}
+  array set alone {}
   foreach entry $regions {
-    lappend units [lindex $entry 0]
+    if {[lindex $entry 3] eq "registers"} {
+      set alone([lindex $entry 0]) 1
+    }
   }
   array set unit_of {}
   foreach inst [$block getInsts] {
@@ -279,7 +276,7 @@ proc place_level_regions {args} {
       set best ""
       set most 0
       foreach {unit count} [array get votes] {
-        if {$count > $most} {
+        if {$count > $most && ![info exists alone($unit)]} {
           set best $unit
           set most $count
         }

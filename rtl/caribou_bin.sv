@@ -27,14 +27,12 @@ module caribou_bin (
   logic        flush;
   logic        flush_next;
   logic        flush_ack;
-  logic        core_clear;
   logic [31:0] header_count;
   logic [31:0] keep_count;
   logic [39:0] first_batch;
   logic        raster_in_reset;
   logic        in_reset_next;
   logic        flush_ack_raster;
-  logic        raster_clear;
 
   top_reset_ctrl_core u_reset_core (
     .core_clk        (core_clk),
@@ -46,7 +44,6 @@ module caribou_bin (
     .flush           (flush),
     .flush_next      (flush_next),
     .flush_ack       (flush_ack),
-    .core_clear      (core_clear),
     .keep_count      (keep_count),
     .first_batch     (first_batch)
   );
@@ -58,8 +55,7 @@ module caribou_bin (
     .flush_ack        (flush_ack),
     .raster_in_reset  (raster_in_reset),
     .in_reset_next    (in_reset_next),
-    .flush_ack_raster (flush_ack_raster),
-    .raster_clear     (raster_clear)
+    .flush_ack_raster (flush_ack_raster)
   );
 
   // Export steer
@@ -82,16 +78,19 @@ module caribou_bin (
   );
 
   // Lanes
-  logic              lane_rst_n;
+  logic [3:0]        lane_rst_n;
   logic [3:0]        prim_valid;
   logic [3:0]        prim_ready;
   logic [4*103-1:0]  prim_data;
 
-  assign lane_rst_n = !core_reset;
+  // Give each lane its own copy of the reset, a cycle behind, from a flop beside its pins
+  always_ff @(posedge core_clk) begin
+    lane_rst_n <= {4{!core_reset}};
+  end
 
   bin_lane u_lane0 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n),
+    .core_rst_n (lane_rst_n[0]),
     .slot_valid (slot_valid[0]),
     .slot_ready (slot_ready[0]),
     .slot_data  (slot_data[272*0 +: 272]),
@@ -105,7 +104,7 @@ module caribou_bin (
 
   bin_lane u_lane1 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n),
+    .core_rst_n (lane_rst_n[1]),
     .slot_valid (slot_valid[1]),
     .slot_ready (slot_ready[1]),
     .slot_data  (slot_data[272*1 +: 272]),
@@ -119,7 +118,7 @@ module caribou_bin (
 
   bin_lane u_lane2 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n),
+    .core_rst_n (lane_rst_n[2]),
     .slot_valid (slot_valid[2]),
     .slot_ready (slot_ready[2]),
     .slot_data  (slot_data[272*2 +: 272]),
@@ -133,7 +132,7 @@ module caribou_bin (
 
   bin_lane u_lane3 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n),
+    .core_rst_n (lane_rst_n[3]),
     .slot_valid (slot_valid[3]),
     .slot_ready (slot_ready[3]),
     .slot_data  (slot_data[272*3 +: 272]),
@@ -168,6 +167,7 @@ module caribou_bin (
   top_bin_writer u_bin_writer (
     .core_clk             (core_clk),
     .core_reset           (core_reset),
+    .flush                (flush),
     .flush_next           (flush_next),
     .scan_en              (scan_en),
     .keep_count           (keep_count),
@@ -491,76 +491,54 @@ module caribou_bin (
     .rdata (queue_rdata[64*15 +: 64])
   );
 
-  // Group records into the raster clock. Each FIFO side keeps its own copy of the flush or
-  // of the drain reset, and a record is offered only outside the flush, so no write can meet
-  // the pointer clear.
+  // Group records into the raster clock. The appenders offer a record only outside the flush,
+  // so no write can meet the pointer clear.
   logic [3:0]      drain_record_valid;
   logic [3:0]      drain_record_ready;
   logic [4*97-1:0] drain_record_data;
-  logic [3:0]      record_fifo_ready;
-  logic [3:0]      record_flush;
-  logic [3:0]      record_reset;
-
-  always_ff @(posedge core_clk) begin
-    record_flush <= {4{flush_next}};
-  end
-
-  always_ff @(posedge raster_clk) begin
-    record_reset <= {4{in_reset_next}};
-  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_record
     top_async_fifo #(.WIDTH(97), .DEPTH(16)) u_record_fifo (
-      .scan_en     (scan_en),
-      .write_clk   (core_clk),
-      .write_clear (record_flush[lane] && raster_busy),
-      .write_valid (record_valid[lane] && !record_flush[lane]),
-      .write_ready (record_fifo_ready[lane]),
-      .write_data  (record_data[97*lane +: 97]),
-      .write_count (),
-      .read_clk    (raster_clk),
-      .read_clear  (record_reset[lane] && flush_ack_raster),
-      .read_hold   (record_reset[lane]),
-      .read_valid  (drain_record_valid[lane]),
-      .read_ready  (drain_record_ready[lane]),
-      .read_data   (drain_record_data[97*lane +: 97])
+      .scan_en          (scan_en),
+      .write_clk        (core_clk),
+      .write_hold_next  (flush_next),
+      .write_other_busy (raster_busy),
+      .write_valid      (record_valid[lane]),
+      .write_ready      (record_ready[lane]),
+      .write_data       (record_data[97*lane +: 97]),
+      .write_count      (),
+      .read_clk         (raster_clk),
+      .read_hold_next   (in_reset_next),
+      .read_other_busy  (flush_ack_raster),
+      .read_valid       (drain_record_valid[lane]),
+      .read_ready       (drain_record_ready[lane]),
+      .read_data        (drain_record_data[97*lane +: 97])
     );
   end
-
-  assign record_ready = record_fifo_ready & ~record_flush;
 
   // Read pointers back into the core clock
   logic                          drain_return_valid;
   logic [14:0]                   drain_return_data;
   logic [$clog2(RETURN_DEPTH):0] drain_return_count;
-  logic                          return_write_reset;
-  logic                          return_read_flush;
-
-  always_ff @(posedge raster_clk) begin
-    return_write_reset <= in_reset_next;
-  end
-
-  always_ff @(posedge core_clk) begin
-    return_read_flush <= flush_next;
-  end
 
   // The drain reserves room from the count before each fetch, so its write never finds
   // the FIFO full. The read side is held in the flush, as its pointer is cleared before the
   // raster side clears the write pointer and stale entries may show meanwhile.
   top_async_fifo #(.WIDTH(15), .DEPTH(RETURN_DEPTH)) u_return_fifo (
-    .scan_en     (scan_en),
-    .write_clk   (raster_clk),
-    .write_clear (return_write_reset && flush_ack_raster),
-    .write_valid (drain_return_valid),
-    .write_ready (),
-    .write_data  (drain_return_data),
-    .write_count (drain_return_count),
-    .read_clk    (core_clk),
-    .read_clear  (return_read_flush && raster_busy),
-    .read_hold   (return_read_flush),
-    .read_valid  (return_valid),
-    .read_ready  (return_ready),
-    .read_data   (return_data)
+    .scan_en          (scan_en),
+    .write_clk        (raster_clk),
+    .write_hold_next  (in_reset_next),
+    .write_other_busy (flush_ack_raster),
+    .write_valid      (drain_return_valid),
+    .write_ready      (),
+    .write_data       (drain_return_data),
+    .write_count      (drain_return_count),
+    .read_clk         (core_clk),
+    .read_hold_next   (flush_next),
+    .read_other_busy  (raster_busy),
+    .read_valid       (return_valid),
+    .read_ready       (return_ready),
+    .read_data        (return_data)
   );
 
   // Returned group counts into the core clock

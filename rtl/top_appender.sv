@@ -30,8 +30,8 @@ module top_appender
 );
 
   // Places in the bin writer's operation queue, which returns one each time it starts an
-  // operation. The credit comes back four cycles after the push, so four keep one a cycle.
-  localparam int OP_CREDITS = 4;
+  // operation. The credit comes back six cycles after the push, so six keep one a cycle.
+  localparam int OP_CREDITS = 6;
 
   typedef enum logic [1:0] {
     RECORD_IDLE,

@@ -4,6 +4,7 @@ module top_bin_writer
 (
   input  logic                       core_clk,
   input  logic                       core_reset,
+  input  logic                       flush,
   input  logic                       flush_next,
   input  logic                       scan_en,
   input  logic [31:0]                keep_count,
@@ -49,9 +50,11 @@ module top_bin_writer
   logic [3:0]  return_bank;
   logic [3:0]  return_segment;
 
-  // Keep a local copy of the flush for the return path
+  // Keep one copy of the flush for the requests, the banks and the return path, a cycle behind
+  // the flush. The appenders hold from the flush's first cycle to a cycle after its end, so they
+  // push nothing while this block may still run, and they find its queues empty.
   always_ff @(posedge core_clk) begin
-    hold <= flush_next;
+    hold <= flush;
   end
 
   // Appenders and their request registers
@@ -81,7 +84,7 @@ module top_bin_writer
 
     top_lane_request #(.LANE(lane)) u_request (
       .core_clk    (core_clk),
-      .flush_next  (flush_next),
+      .hold        (hold),
       .op_valid    (op_valid[lane]),
       .op_data     (op_data[lane]),
       .op_taken    (op_taken[lane]),
@@ -124,7 +127,7 @@ module top_bin_writer
 
     top_queue_bank u_bank (
       .core_clk       (core_clk),
-      .flush_next     (flush_next),
+      .hold           (hold),
       .scan_en        (scan_en),
       .request        (request),
       .window         (lane_window),

@@ -53,6 +53,9 @@ module top_drain_fetch #(
 
   logic drain_reset;
   fetch_t fetch;
+  fetch_t fetch_go;
+  fetch_t fetch_stop;
+  logic   fetch_went_on;
   fetch_t data;
   fetch_t captured;
   fetch_t hold;
@@ -84,7 +87,11 @@ module top_drain_fetch #(
   logic        flagged;
   logic        run_goes_on;
   logic        take_request;
-  logic        candidate;
+  logic        stop_fire;
+  fetch_t      stop_next;
+  logic [15:0] stop_bank;
+  logic [15:0] go_bank;
+  logic [15:0] next_bank;
   logic        room;
   logic        fire;
   logic [7:0]  request_index;
@@ -186,20 +193,17 @@ module top_drain_fetch #(
                   < ROW_COUNT_BITS'(ROW_DEPTH) &&
                 return_count + RETURN_COUNT_BITS'(update_valid) + RETURN_COUNT_BITS'(data_valid)
                   < RETURN_COUNT_BITS'(RETURN_DEPTH);
-  assign take_request = !fetch_fire && !run_goes_on && !hold_valid && request_valid;
-  assign candidate = run_goes_on || (hold_valid && !fetch_fire) || take_request;
-  assign fire = candidate && room;
-  assign request_ready = take_request && room;
+  // Work out both outcomes before the row's flags arrive, and let the flags pick one last
+  assign take_request = !fetch_fire && !hold_valid && request_valid;
+  assign stop_fire = ((hold_valid && !fetch_fire) || take_request) && room;
+  assign stop_next = hold_valid ? hold : from_request;
+  assign stop_bank = stop_fire && !stop_next.empty ? stop_next.bank : '0;
+  assign go_bank = room && !from_data.empty ? from_data.bank : '0;
 
-  always_comb begin
-    if (run_goes_on) begin
-      next = from_data;
-    end else if (hold_valid) begin
-      next = hold;
-    end else begin
-      next = from_request;
-    end
-  end
+  assign fire = run_goes_on ? room : stop_fire;
+  assign next = run_goes_on ? from_data : stop_next;
+  assign next_bank = run_goes_on ? go_bank : stop_bank;
+  assign request_ready = !run_goes_on && take_request && room;
 
   always_ff @(posedge raster_clk) begin
     if (drain_reset) begin
@@ -210,7 +214,7 @@ module top_drain_fetch #(
     end else begin
       fetch_fire <= fire;
       data_valid <= fetch_fire;
-      queue_ren <= fire && !next.empty ? next.bank : '0;
+      queue_ren <= next_bank;
       if (run_goes_on && !fire) begin
         hold_valid <= 1'b1;
       end else if (fire) begin
@@ -219,17 +223,22 @@ module top_drain_fetch #(
     end
   end
 
-  // Address the segment of the lane's bin, then the row
+  // Address the segment of the lane's bin, then the row. Both outcomes' fetch details are kept,
+  // with the flags' choice in one flop, so the late flags of the row drive only the address, the
+  // read enables and that flop. The details are loaded every cycle, since only a fire enables
+  // the read and marks them valid.
   always_ff @(posedge raster_clk) begin
-    if (fire) begin
-      fetch <= next;
-      queue_raddr <= {next.lane, next.bin[5], next.bin[2], next.row[2:0]};
-    end
+    fetch_go <= from_data;
+    fetch_stop <= stop_next;
+    fetch_went_on <= run_goes_on;
+    queue_raddr <= {next.lane, next.bin[5], next.bin[2], next.row[2:0]};
     data <= fetch;
-    if (run_goes_on && !fire) begin
+    if (!hold_valid) begin
       hold <= from_data;
     end
   end
+
+  assign fetch = fetch_went_on ? fetch_go : fetch_stop;
 
   // Move the read pointer past the flagged row and tell the core side
   always_ff @(posedge raster_clk) begin

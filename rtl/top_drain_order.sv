@@ -158,7 +158,8 @@ module top_drain_order (
     end
   end
 
-  top_drain_fifo #(.WIDTH(REQUEST_BITS), .DEPTH(2)) u_requests (
+  // Keep the requests in place, so the fetch's late ready moves a pointer rather than every bit
+  top_drain_fifo #(.WIDTH(REQUEST_BITS), .DEPTH(2), .FIXED_HEAD(1'b0)) u_requests (
     .clk       (raster_clk),
     .reset     (drain_reset),
     .push      (push),

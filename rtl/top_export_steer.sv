@@ -18,6 +18,7 @@ module top_export_steer
   logic closed;
   logic accept;
   logic accepted;
+  logic count_reset;
 
   // Close the port for the whole flush, and from the first cycle after the core reset rises.
   // One flop stands for both terms, so the port is formed by a single AND next to the lanes'
@@ -31,8 +32,11 @@ module top_export_steer
   assign slot_valid = {LANES{accept}};
   assign slot_data = export_data;
 
+  // Reset the counts from a local copy of the core reset, a cycle late, which is safe because
+  // the port stays closed for many cycles after the reset ends
   always_ff @(posedge core_clk) begin
     accepted <= accept;
+    count_reset <= core_reset;
   end
 
   // Count batch headers per lane, one cycle behind the beat. The headers are registered where
@@ -49,7 +53,7 @@ module top_export_steer
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_reset) begin
+      if (count_reset) begin
         header_count[8*lane +: 8] <= '0;
       end else if (accepted && is_batch) begin
         header_count[8*lane +: 8] <= header_count[8*lane +: 8] + 8'd1;

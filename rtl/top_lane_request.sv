@@ -5,7 +5,7 @@ module top_lane_request
   parameter int LANE = 0
 ) (
   input  logic            core_clk,
-  input  logic            flush_next,
+  input  logic            hold,
 
   input  logic            op_valid,
   input  logic [25:0]     op_data,
@@ -19,11 +19,18 @@ module top_lane_request
   input  logic [15:0]     granted
 );
 
-  logic hold;
+  localparam int SLOTS = 6;
+
+  logic        link_valid;
+  logic [25:0] link_data;
+  logic [63:0] link_mask;
+  logic [63:0] close_bins;
+  logic        taken;
+  logic        group_done;
   logic [2:0] count;
-  logic [1:0] write_slot;
-  logic [1:0] read_slot;
-  logic [25:0] queued [4];
+  logic [2:0] write_slot;
+  logic [2:0] read_slot;
+  logic [25:0] queued [SLOTS];
   logic [25:0] head;
 
   logic head_close;
@@ -31,7 +38,6 @@ module top_lane_request
   logic [6:0] head_index;
   logic [7:0] head_rows;
   logic [7:0] head_columns;
-  logic [63:0] close_bins;
   logic [63:0] fresh;
 
   logic [63:0] pending;
@@ -47,13 +53,26 @@ module top_lane_request
   logic done;
   logic load;
 
-  // Keep a local copy of the flush
+  // Carry the appender's operations and this block's answers through one flop each way, placed
+  // between the appender under its lane and this block, so no wire spans the whole strip
   always_ff @(posedge core_clk) begin
-    hold <= flush_next;
+    link_valid <= op_valid;
+    link_data <= op_data;
+    op_taken <= taken;
+    close_done <= group_done;
   end
 
-  // Queue the operations that the appender sends, one place for each of its credits, and
-  // hand a credit back as each one starts
+  // Copy the group's bin mask as its close operation passes. At most one close is in flight,
+  // because the appender sends the next only after this one's record, so the copy holds until
+  // the operation has been started.
+  always_ff @(posedge core_clk) begin
+    if (op_valid && op_data[25]) begin
+      link_mask <= close_mask;
+    end
+  end
+
+  // Queue the operations, one place for each of the appender's credits, and hand a credit back
+  // as each one starts
   assign load = done && count != 3'd0;
 
   always_ff @(posedge core_clk) begin
@@ -61,35 +80,32 @@ module top_lane_request
       count <= '0;
       write_slot <= '0;
       read_slot <= '0;
-      op_taken <= 1'b0;
+      taken <= 1'b0;
     end else begin
-      count <= count + 3'(op_valid) - 3'(load);
-      if (op_valid) begin
-        write_slot <= write_slot + 2'd1;
+      count <= count + 3'(link_valid) - 3'(load);
+      if (link_valid) begin
+        write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
       end
       if (load) begin
-        read_slot <= read_slot + 2'd1;
+        read_slot <= read_slot == 3'(SLOTS - 1) ? 3'd0 : read_slot + 3'd1;
       end
-      op_taken <= load;
+      taken <= load;
     end
   end
 
   // Store each operation in its place and read the oldest
-  for (genvar slot = 0; slot < 4; slot++) begin : gen_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
     always_ff @(posedge core_clk) begin
-      if (op_valid && write_slot == 2'(slot)) begin
-        queued[slot] <= op_data;
+      if (link_valid && write_slot == 3'(slot)) begin
+        queued[slot] <= link_data;
       end
     end
   end
 
-  // Copy the group's bin mask as its close operation arrives. At most one close is in flight,
-  // because the appender sends the next only after this one's record, and the copy keeps the
-  // wire from the appender's record register out of the load path.
+  // Copy the mask again here, so the wire from the link flop ends at a flop. The link holds it
+  // until the next close, which comes only after this one's record, so the copy needs no enable.
   always_ff @(posedge core_clk) begin
-    if (op_valid && op_data[25]) begin
-      close_bins <= close_mask;
-    end
+    close_bins <= link_mask;
   end
 
   assign head = queued[read_slot];
@@ -127,12 +143,12 @@ module top_lane_request
   assign window_clear = ~|remaining;
   assign done = window_clear & ~has_later;
 
-  // Report the end of a group's flag writes a cycle later, from a flop, to the appender
+  // Report the end of a group's flag writes from a flop
   always_ff @(posedge core_clk) begin
     if (hold) begin
-      close_done <= 1'b0;
+      group_done <= 1'b0;
     end else begin
-      close_done <= done & current_close;
+      group_done <= done & current_close;
     end
   end
 

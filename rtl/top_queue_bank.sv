@@ -1,7 +1,7 @@
 // Bin-queue bank: arbiter, segment pointers and write port
 module top_queue_bank (
   input  logic        core_clk,
-  input  logic        flush_next,
+  input  logic        hold,
   input  logic        scan_en,
 
   input  logic [3:0]  request,
@@ -19,7 +19,6 @@ module top_queue_bank (
   output logic [63:0] queue_wmask
 );
 
-  logic hold;
   logic [1:0] turn;
   logic [3:0] chosen;
   logic [1:0] chosen_lane;
@@ -44,14 +43,7 @@ module top_queue_bank (
   logic command_wen;
   logic [6:0] command_row;
   logic [7:0] command_entry;
-  logic [7:0] command_high;
-  logic [7:0] command_low;
-  logic [7:0] byte_select;
-
-  // Keep a local copy of the flush
-  always_ff @(posedge core_clk) begin
-    hold <= flush_next;
-  end
+  logic [2:0] command_byte;
 
   // Choose one lane in rotation
   always_comb begin
@@ -156,25 +148,38 @@ module top_queue_bank (
     );
   end
 
-  // Register the SRAM write with its byte mask decoded
-  for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : gen_byte
-    assign byte_select[byte_index] = target[2:0] == 3'(byte_index);
-  end
-
+  // Register the SRAM write. A flag write takes bit 7 of its byte alone.
   always_ff @(posedge core_clk) begin
     command_wen <= ~hold & (|grant);
     command_row <= {segment, target[5:3]};
     command_entry <= {close, index};
-    command_high <= byte_select;
-    command_low <= close ? 8'd0 : byte_select;
+    command_byte <= target[2:0];
   end
 
-  assign queue_wen = command_wen;
-  assign queue_waddr = command_row;
-  assign queue_wdata = {8{command_entry}};
+  // Register the write once more beside the SRAM, so the long wire from the central block runs
+  // between two flops and has no SRAM setup to meet. The byte mask is decoded after this flop.
+  // The group's record still leaves after this write, since the appender hears of the last
+  // write two cycles late and settles a cycle.
+  logic       port_wen;
+  logic [6:0] port_row;
+  logic [7:0] port_entry;
+  logic [2:0] port_byte;
+  logic [7:0] port_select;
+
+  always_ff @(posedge core_clk) begin
+    port_wen <= command_wen;
+    port_row <= command_row;
+    port_entry <= command_entry;
+    port_byte <= command_byte;
+  end
 
   for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : gen_mask
-    assign queue_wmask[8*byte_index +: 8] = {command_high[byte_index], {7{command_low[byte_index]}}};
+    assign port_select[byte_index] = port_byte == 3'(byte_index);
+    assign queue_wmask[8*byte_index +: 8] = {port_select[byte_index], {7{port_select[byte_index] & ~port_entry[7]}}};
   end
+
+  assign queue_wen = port_wen;
+  assign queue_waddr = port_row;
+  assign queue_wdata = {8{port_entry}};
 
 endmodule

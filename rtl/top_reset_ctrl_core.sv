@@ -9,11 +9,11 @@ module top_reset_ctrl_core (
   output logic        flush,
   output logic        flush_next,
   output logic        flush_ack,
-  output logic        core_clear,
   output logic [31:0] keep_count,
   output logic [39:0] first_batch
 );
 
+  logic core_clear;
   logic leave_flush;
 
   bin_reset_sync u_core_reset_sync (
@@ -28,7 +28,7 @@ module top_reset_ctrl_core (
     .q   (raster_busy)
   );
 
-  // Clear the crossing pointers only while the raster side is seen in reset
+  // Acknowledge once the raster side is seen in reset, as the FIFOs clear their core-side pointers
   assign core_clear = flush && raster_busy;
   assign leave_flush = flush && !core_reset && !raster_busy && flush_ack;
 

@@ -6,8 +6,7 @@ module top_reset_ctrl_raster (
   input  logic flush_ack,
   output logic raster_in_reset,
   output logic in_reset_next,
-  output logic flush_ack_raster,
-  output logic raster_clear
+  output logic flush_ack_raster
 );
 
   logic raster_reset;
@@ -41,7 +40,5 @@ module top_reset_ctrl_raster (
   always_ff @(posedge raster_clk) begin
     raster_in_reset <= in_reset_next;
   end
-
-  assign raster_clear = raster_in_reset && flush_ack_raster;
 
 endmodule
