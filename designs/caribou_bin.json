@@ -3,6 +3,7 @@
   "files": [
     "rtl/bin_pkg.sv",
     "rtl/bin_sync.sv",
+    "rtl/bin_scan_stage.sv",
     "rtl/bin_reset_sync.sv",
     "rtl/bin_clock_gate.sv",
     "rtl/bin_sram.sv",

@@ -91,9 +91,9 @@ on ``slot_valid`` and ``slot_data`` is 290 + 105 = 395 ps. The lane then has
 714 − 20 − 395 = 299 ps (derated) from the pin to the register, which leaves about 230 ps
 of logic and wire once setup and the register's own clock offset are taken off.
 
-``slot_ready`` leaves the lane for ``export_ready``, which has the same 290 ps budget.
-The top combines the four lanes' signals in one gate and wires them to the pin in the
-same 100 ps, so the lane's output delay is also 395 ps.
+``slot_ready`` leaves the lane for the top's readiness register beside ``export_ready``.
+The lane keeps the same share as on its inputs, so its output delay is also 395 ps, and
+the top has the rest of the cycle for the wire across up to two lanes and one gate.
 
 ``prim_valid``, ``prim_data`` and ``prim_ready`` cross from the lane into the top's
 appender, which lies just south of its lane. One ``core_clk`` cycle less the margin is

@@ -35,9 +35,10 @@ Port               Dir    Width  Clock         Meaning
 
 Both ports use valid/ready handshakes. A transfer happens on a rising clock
 edge at which valid and ready are both high. Once valid is high, the data
-must stay unchanged until the transfer. ``export_ready`` is the AND of the
-four lanes' ``slot_ready`` registers and of a flush register, and does not
-depend on ``export_valid`` or ``export_data``.
+must stay unchanged until the transfer. ``export_ready`` is the AND of a
+register, which holds the AND of the four lanes' ``slot_ready`` of the cycle
+before, and of a flush register. It does not depend on ``export_valid`` or
+``export_data``.
 
 Lane partition (``bin_lane``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,7 +49,7 @@ Port              Dir    Width  Meaning
 ``core_clk``      in     1      lane clock
 ``core_rst_n``    in     1      synchronous reset, active low, from the top's synchronizer
 ``slot_valid``    in     1      the lane's export slot is offered
-``slot_ready``    out    1      the lane takes the slot (a register, independent of the slot)
+``slot_ready``    out    1      the lane can take a slot this cycle and the next (a register)
 ``slot_data``     in     272    export slot
 ``prim_valid``    out    1      a primitive beat is offered
 ``prim_ready``    in     1      the top takes the beat
@@ -59,8 +60,13 @@ Port              Dir    Width  Meaning
 ================  =====  =====  ====================================================
 
 The top offers slot ``i`` of a beat to lane ``i`` exactly when it accepts the
-beat, and ``export_ready`` is high only when all four ``slot_ready`` are
-high. A slot is therefore never refused by a lane.
+beat, and ``export_ready`` is high only when all four ``slot_ready`` were
+high in the cycle before. A lane therefore counts a slot as arriving both in
+each cycle in which its ``slot_ready`` is high and in the cycle after it, and
+lowers ``slot_ready`` while its slot buffer of four entries could not hold
+both. A slot is never refused by a lane. The top registers the readiness
+because the four ``slot_ready`` pins lie about 300 um apart, which leaves no
+time for the AND to reach every lane's ``slot_valid`` within the cycle.
 
 A lane holds the packets of two unfinished batches, one in each half of its
 position store, with their indices in the index buffer. It keeps

@@ -16,8 +16,8 @@ Normal operation
 Batches are numbered from the core reset, and batch ``k`` belongs to lane
 ``k mod 4``. The source may send a packet of batch ``k`` only after every
 batch up to ``k - 4`` has been sent in full. The lanes share one
-``export_ready``, which is the AND of the lanes' ``slot_ready`` registers and
-never looks at the slots themselves.
+``export_ready``, which is formed from the lanes' ``slot_ready`` registers of
+the cycle before and never looks at the slots themselves.
 
 A lane holds the packets of at most two unfinished batches, one in each half
 of its position store. It keeps ``slot_ready`` high until it holds two

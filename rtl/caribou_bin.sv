@@ -83,6 +83,24 @@ module caribou_bin (
   logic [3:0]        prim_ready;
   logic [4*103-1:0]  prim_data;
 
+  // Retime each lane chain at both ends, beside the scan ports
+  // The ports sit on the west edge, up to 400 um from the lanes' scan pins, and have half the
+  // period on each side, so one stage at each end gives the wire a whole cycle.
+  logic [39:0] lane_scan_in;
+  logic [39:0] lane_scan_out;
+
+  bin_scan_stage #(.WIDTH(40)) u_scan_stage_in (
+    .clk (core_clk),
+    .d   (scan_in[39:0]),
+    .q   (lane_scan_in)
+  );
+
+  bin_scan_stage #(.WIDTH(40)) u_scan_stage_out (
+    .clk (core_clk),
+    .d   (lane_scan_out),
+    .q   (scan_out[39:0])
+  );
+
   // Give each lane its own copy of the reset, a cycle behind, from a flop beside its pins
   always_ff @(posedge core_clk) begin
     lane_rst_n <= {4{!core_reset}};
@@ -98,8 +116,8 @@ module caribou_bin (
     .prim_ready (prim_ready[0]),
     .prim_data  (prim_data[103*0 +: 103]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[10*0 +: 10]),
-    .scan_out   (scan_out[10*0 +: 10])
+    .scan_in    (lane_scan_in[10*0 +: 10]),
+    .scan_out   (lane_scan_out[10*0 +: 10])
   );
 
   bin_lane u_lane1 (
@@ -112,8 +130,8 @@ module caribou_bin (
     .prim_ready (prim_ready[1]),
     .prim_data  (prim_data[103*1 +: 103]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[10*1 +: 10]),
-    .scan_out   (scan_out[10*1 +: 10])
+    .scan_in    (lane_scan_in[10*1 +: 10]),
+    .scan_out   (lane_scan_out[10*1 +: 10])
   );
 
   bin_lane u_lane2 (
@@ -126,8 +144,8 @@ module caribou_bin (
     .prim_ready (prim_ready[2]),
     .prim_data  (prim_data[103*2 +: 103]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[10*2 +: 10]),
-    .scan_out   (scan_out[10*2 +: 10])
+    .scan_in    (lane_scan_in[10*2 +: 10]),
+    .scan_out   (lane_scan_out[10*2 +: 10])
   );
 
   bin_lane u_lane3 (
@@ -140,8 +158,8 @@ module caribou_bin (
     .prim_ready (prim_ready[3]),
     .prim_data  (prim_data[103*3 +: 103]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[10*3 +: 10]),
-    .scan_out   (scan_out[10*3 +: 10])
+    .scan_in    (lane_scan_in[10*3 +: 10]),
+    .scan_out   (lane_scan_out[10*3 +: 10])
   );
 
   // Scan of the top's own flops is stitched in layout

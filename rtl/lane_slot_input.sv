@@ -66,6 +66,7 @@ module lane_slot_input #(
   logic [1:0]                        read_pointer;
   logic [2:0]                        fill;
   logic [2:0]                        fill_next;
+  logic                              slot_ready_last;
   logic [DEPTH-1:0][ENTRY_BITS-1:0]  entry_value;
 
   assign push = beat_valid && beat[HDR_VALID];
@@ -90,19 +91,22 @@ module lane_slot_input #(
 
   assign fill_next = fill + 3'(push) - 3'(pop);
 
-  // Count a beat as arriving whenever slot_ready is high, so that slot_valid never reaches
-  // this register. A beat taken at one edge is pushed at the next.
+  // Count a beat as arriving in the cycle of slot_ready and in the cycle after it, so that
+  // slot_valid never reaches this register. The top registers the lanes' readiness, so a slot can
+  // still come in the cycle after slot_ready falls. A beat taken at one edge is pushed at the next.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       fill <= '0;
       slot_ready <= 1'b0;
+      slot_ready_last <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(push);
       read_pointer <= read_pointer + 2'(pop);
       fill <= fill_next;
-      slot_ready <= (4'(fill_next) + 4'(slot_ready)) <= 4'(DEPTH - 1);
+      slot_ready <= (4'(fill_next) + 4'(slot_ready) + 4'(slot_ready_last)) <= 4'(DEPTH - 1);
+      slot_ready_last <= slot_ready;
     end
   end
 

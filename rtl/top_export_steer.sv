@@ -16,18 +16,24 @@ module top_export_steer
 );
 
   logic closed;
+  logic lanes_ready;
   logic accept;
   logic accepted;
   logic count_reset;
 
   // Close the port for the whole flush, and from the first cycle after the core reset rises.
-  // One flop stands for both terms, so the port is formed by a single AND next to the lanes'
-  // handshake pins.
   always_ff @(posedge core_clk) begin
     closed <= flush_next | flush;
   end
 
-  assign export_ready = (&slot_ready) & ~closed;
+  // Register the lanes' readiness beside the port, a cycle late
+  // The four slot_ready pins lie 300 um apart, too far to reach the lanes' slot_valid again in the
+  // same cycle. A lane still takes a slot in the cycle after its slot_ready falls.
+  always_ff @(posedge core_clk) begin
+    lanes_ready <= &slot_ready;
+  end
+
+  assign export_ready = lanes_ready & ~closed;
   assign accept = export_valid & export_ready;
   assign slot_valid = {LANES{accept}};
   assign slot_data = export_data;

@@ -33,7 +33,7 @@ bench: $(BENCH_BIN)
 	  if tb/run_case.sh $(name) $(BENCH_DIR)/$(name).log $(BENCH_BIN) +test=$(name) \
 	       $(BENCH_ARGS_$(name)) +period_ns=$(BENCH_PERIOD_NS); \
 	  then passed=$$((passed + 1)); \
-	  elif grep -q "^caribou_bin:bench:run/test=$(name)" tb/pending; then listed=$$((listed + 1)); echo "      $(name) is a listed miss in tb/pending"; \
+	  elif grep -q "^caribou_bin:bench:run/test=$(name)" signoff/pending; then listed=$$((listed + 1)); echo "      $(name) is a listed miss in signoff/pending"; \
 	  else failed=$$((failed + 1)); fi;) \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "all cases took $$seconds s, budget $(BENCH_BUDGET_S) s"; \
