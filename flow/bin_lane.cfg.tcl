@@ -60,6 +60,8 @@ set chain(bits) {
 }
 set chain(max_length) 1500
 set chain(sync_first_stage) *meta*
+set chain(pipeline_stage) {}
+set chain(order) sweep
 
 # timing closure, setup at the first corner and hold at the second
 set closure(corners) {SS FF}

@@ -149,6 +149,8 @@ set chain(bits) {
 }
 set chain(max_length) 1500
 set chain(sync_first_stage) *meta*
+set chain(pipeline_stage) *u_scan_stage_*
+set chain(order) distance
 
 # timing closure, setup at the first corner and hold at the second
 set closure(corners) {SS FF}

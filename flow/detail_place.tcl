@@ -19,11 +19,18 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Repair setup on the placed netlist
+# Without it, a gate that synthesis shares between distant loads stays where the placer left it.
+# Buffer removal is barred, since it merges the nets of the scan_en tree, which is held constant.
+repair_timing -setup -setup_margin $repair(setup_margin) -skip_buffer_removal
+
 # Legalize
 detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [file join $layout_dir 4_3_place_check.rpt]
+source [file join $flow_dir closure.tcl]
+check_scan_enable
 
 # Report timing at the slow corner
 estimate_parasitics -placement

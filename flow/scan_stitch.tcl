@@ -95,10 +95,30 @@ proc output_net {inst} {
   return $net
 }
 
+# Shift the pipeline stages of the partitions' chains as they capture
+# Each stage already lies on a partition's chain between a port and the partition, so it joins
+# no chain of this level. SI takes the net on D, which makes shift and capture the same.
+set stages {}
+if {$chain(pipeline_stage) ne ""} {
+  foreach cell [get_cells -quiet -hier $chain(pipeline_stage) -filter "ref_name =~ SDFH*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} {
+      error "pipeline stage [$inst getName] has no data input"
+    }
+    [$inst findITerm SI] connect $data
+    lappend stages $inst
+  }
+}
+puts "[llength $stages] pipeline stages shift from their own data input"
+
 # Sort the scan flops by clock
 set domains [dict create]
 set flop_count 0
 foreach cell [get_cells -hier -filter "ref_name =~ SDFH*"] {
+  if {[lsearch -exact $stages [sta::sta_to_db_inst $cell]] >= 0} {
+    continue
+  }
   set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   set clocks {}
   foreach clock [get_property $clock_pin clocks] {
@@ -162,6 +182,15 @@ set along [expr {1 - $across}]
 set outward [expr {$nearest % 2 == 0 ? "-increasing" : "-decreasing"}]
 set inward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
 
+# Order by distance from the scan ports where a strip reaches far from them
+# A strip that spans the whole die would otherwise end on its flop nearest the edge, which can
+# still lie far along the edge from the ports.
+proc compare_port_distance {a b} {
+  set distance_a [expr {abs([lindex $a 0] - $::pin_x) + abs([lindex $a 1] - $::pin_y)}]
+  set distance_b [expr {abs([lindex $b 0] - $::pin_x) + abs([lindex $b 1] - $::pin_y)}]
+  return [expr {$distance_a < $distance_b ? -1 : ($distance_a > $distance_b ? 1 : 0)}]
+}
+
 # Cut each domain into strips of equal length at right angles to that edge, each chain running
 # out along one half of its strip and back along the other
 set chains {}
@@ -198,8 +227,14 @@ foreach name $names {
           lappend back $member
         }
       }
-      set order [concat [lsort -integer $outward -index $along $out] \
-        [lsort -integer $inward -index $along $back]]
+      if {$chain(order) eq "distance"} {
+        set out [lsort -increasing -command compare_port_distance $out]
+        set back [lsort -decreasing -command compare_port_distance $back]
+        set order [concat $out $back]
+      } else {
+        set order [concat [lsort -integer $outward -index $along $out] \
+          [lsort -integer $inward -index $along $back]]
+      }
       set flops {}
       foreach member $order {
         set flops [concat $flops [lindex $member 2]]
@@ -260,6 +295,11 @@ foreach inst $first_stages {
 }
 set text "\{\n  \"level\": [json_string $level],\n  \"inverting\": true,\n"
 append text "  \"sync_first_stages\": [json_list $first_json],\n"
+set stage_json {}
+foreach inst $stages {
+  lappend stage_json [json_string [$inst getName]]
+}
+append text "  \"pipeline_stages\": [json_list $stage_json],\n"
 append text "  \"chains\": \[\n[join $report ",\n"]\n  \]\n\}"
 write_json_file [file join $layout_dir scan_chains.json] $text
 
