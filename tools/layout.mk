@@ -29,7 +29,7 @@ LAYOUT_BLOCKS_caribou_bin := $(LAYOUT_VIEWS)/bin_lane.lef $(foreach corner,$(LAY
 
 # Extra inputs per stage
 LAYOUT_EXTRA_1_floorplan = $(LAYOUT_NETLIST_$(1)) flow/$(1).floorplan.tcl $(LAYOUT_BLOCKS_$(1))
-LAYOUT_EXTRA_4_1_global_place = $(LAYOUT_SDC_DEPS_$(1))
+LAYOUT_EXTRA_4_1_global_place = $(LAYOUT_SDC_DEPS_$(1)) flow/$(1).floorplan.tcl
 LAYOUT_EXTRA_4_2_scan_stitch = $(LAYOUT_SDC_DEPS_$(1))
 LAYOUT_EXTRA_4_3_place = $(LAYOUT_SDC_DEPS_$(1))
 LAYOUT_CLOSURE = $(LAYOUT_SDC_DEPS_$(1)) flow/closure.tcl $(LAYOUT_BLOCKS_$(1))
