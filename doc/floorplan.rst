@@ -395,7 +395,14 @@ are cut into strips at right angles to the edge that holds the scan ports, each 
 holding an equal share of the flops, and each chain runs out along one half of its
 strip and back along the other, so both of its ends lie near the ports. A
 synchronizer's first stage (an instance matching ``*meta*``) is always followed
-directly by its own second stage, so no chain ends on it.
+directly by its own second stage, so no chain ends on it. At the top a chain's flops
+can span the die along the edge, so each half is ordered by distance from the scan
+ports instead, which puts both ends of the chain on its flops nearest to them.
+
+The lanes' chains pass one pipeline flop of the top at each end, beside the ports
+(``u_scan_stage_in`` and ``u_scan_stage_out``, 80 flops). Their ``SI`` is tied to their
+own ``D``, so they shift as they capture, and they join no chain of the top. At the
+top's ports a lane chain is therefore two flops longer than in the lane.
 
 .. list-table::
    :header-rows: 1
@@ -442,40 +449,23 @@ Slacks are at SS with ideal clocks and wires estimated from the placement.
      - Setup TNS (ps)
      - Worst hold (ps)
    * - lane
-     - 60,553
-     - 64.0%
-     - −6.8
-     - −35.3
-     - 20.1
+     - 53,061
+     - 63.9%
+     - +14.1
+     - 0
+     - ideal clocks
    * - top
-     - 79,835
-     - 74.3%
-     - −287.2
-     - −7,626
-     - 30.4
+     - 80,924
+     - 74.7%
+     - −30.4
+     - −84.5
+     - ideal clocks
 
-At the top, ``raster_clk`` (worst +11.2 ps) and the crossings' 714 ps bounds (worst
-+203.6 ps) are met. The ``core_clk`` group still fails in three places:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Paths
-     - Worst (ps)
-     - Cause
-   * - ``scan_in`` to the lanes' and the top's first scan flops, last scan flops to
-       ``scan_out``
-     - −287.2
-     - the functional SDC gives the scan ports half the period, and the ports stand on
-       the west edge, up to 400 um from lanes 2 and 3
-   * - a lane's ``slot_ready`` to the lanes' ``slot_valid`` and to ``export_ready``
-     - −189.7
-     - the lanes' handshake pins stand at their east ends, 300 um apart; ``slot_ready``
-       reaches its pin about 165 ps after the clock and ``slot_valid`` is needed about
-       240 ps before the next, which leaves about 300 ps for up to 380 um of wire
-   * - the bin writer, from a link flop or the request loop
-     - −66.6
-     - long wires built of repair buffers
+At the top, ``core_clk`` is within its 36 ps target, ``raster_clk`` has +66.4 ps and the
+crossings' 714 ps bounds +217.3 ps. The five endpoints that miss are ``export_valid`` to
+the ``slot_valid`` of lanes 3 and 0 (the port's 290 ps input delay and 200 um of wire)
+and three bits of the bin writer's request counts. Hold is met once the clock trees are
+built, and is not judged at placement.
 
 The run records under ``runs/`` give the steps that led here.
 
@@ -532,7 +522,8 @@ and fails on any failed check or missing input.
      - 10 chains on bits 0 to 9
      - 12 chains on bits 40 to 51
 
-For both levels every flop must be a scan flop on exactly one chain, no chain may
+For both levels every flop must be a scan flop on exactly one chain or one of the
+top's 80 pipeline stages with ``SI`` on its own ``D``, no chain may
 exceed 1,500 flops or end on a synchronizer's first stage, and each chain's wiring in
 the DEF, traced through buffers and inverters from ``scan_in`` to ``scan_out``, must
 follow its recorded order on a single clock.

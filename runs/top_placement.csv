@@ -10,3 +10,5 @@ top_rows_cut,4_3_place,-495.3,-55477.8,,80081,74.6,rows cut across the SRAM row;
 top_queues_middle,4_3_place,-275.4,-10929.1,,79769,74.4,queues back in the middle of the row; table writes from the east appenders had failed by 338 ps
 top_fetch_late_select,4_3_place,-282.3,-7590.2,,80038,74.3,row flags pick between two prepared outcomes; reset control and header counts in the middle
 top_final,4_3_place,-287.2,-7626.5,30.4,79835,74.3,control fence holds flops only; raster_clk +11.2 and crossings +203.6 met; core_clk functional worst -66.6; scan ports -287.2; lane handshake -189.7
+top_ready_register,4_3_place,-117.3,-3035.2,,80624,74.4,export readiness registered; lane chains retimed at both ends; keep_count behind a shared inverter; chain 48 ends at the north edge
+top_placed_repair,4_3_place,-30.4,-84.5,,80924,74.7,setup repair at placement; chain halves ordered by distance from the ports; raster_clk +66.4; crossings +217.3

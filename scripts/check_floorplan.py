@@ -21,6 +21,7 @@ TARGETS = {
         "sram_reach_um": 40.0,
         "top_layer": "M5",
         "chains": 10,
+        "pipeline_stages": 0,
         "first_bit": 0,
         "sides": {
             "north": [r"slot_.*"],
@@ -41,6 +42,7 @@ TARGETS = {
         "reserved_layer": "M7",
         "reserved_every": 3,
         "chains": 12,
+        "pipeline_stages": 80,
         "first_bit": 40,
         "sides": {
             "north": [r"export_.*"],
@@ -517,6 +519,22 @@ def check_reservation(report, design, targets):
     report.check("power-only layers", not upper, f"{len(upper)} signal pins on M8 or M9")
 
 
+def buffered_source(design, net, drivers):
+    """Follow a net back through buffers alone, keeping its polarity."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        source = drivers.get(net)
+        if source is None or source[0] == "PIN":
+            return source
+        master = design["components"][source[0]]["master"]
+        if not re.match(r"(BUF|HB)", master):
+            return source
+        inputs = [n for n, (direction, _) in design["conn"].get(source[0], {}).items() if direction == "in"]
+        net = inputs[0] if inputs else None
+    return None
+
+
 def trace_driver(design, net, drivers):
     """Follow a net back through buffers and inverters to a flop output or a port."""
     seen = set()
@@ -597,8 +615,16 @@ def check_chains(report, design, masters, chains, targets):
     scan_flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c["master"])}
     plain = [n for n, c in design["components"].items() if PLAIN_FLOP.match(c["master"])]
     report.check("scan flops only", not plain, f"{len(plain)} flops without scan" + (f", such as {plain[0]}" if plain else ""))
+    stages = chains.get("pipeline_stages", [])
+    loose = [n for n in stages if n not in scan_flops
+             or buffered_source(design, design["inst_pin_net"].get((n, "SI")), drivers) is None
+             or buffered_source(design, design["inst_pin_net"].get((n, "SI")), drivers)
+             != buffered_source(design, design["inst_pin_net"].get((n, "D")), drivers)]
+    report.check("pipeline stages", len(stages) == targets["pipeline_stages"] and not loose,
+                 f"{len(stages)} stages on the partitions' chains (target {targets['pipeline_stages']}), "
+                 f"{len(loose)} without SI on their own D" + (f", such as {loose[0]}" if loose else ""))
     listed = [f for entry in entries for f in entry["flops"]]
-    missing = scan_flops - set(listed)
+    missing = scan_flops - set(listed) - set(stages)
     report.check("every flop on a chain", not missing and len(listed) == len(set(listed)),
                  f"{len(scan_flops)} scan flops, {len(missing)} on no chain, {len(listed) - len(set(listed))} on two")
 
