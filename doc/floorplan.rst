@@ -357,7 +357,8 @@ Top power grid
      - 0.288
      - 0.096
      - 10.8
-     - across the lanes, joined to their M5 pins
+     - across the lanes, joined to their M5 pins; no pair within 1 um of a lane's north or
+       south edge, where its pins stand
    * - M7
      - 0.032
      - 0.032

@@ -77,6 +77,8 @@ set grid(sram_connects) {
   {M5 M6}
 }
 set grid(sram_halo) 0.5
+# The lanes' pins stand on their north and south edges, so no M6 pair may cross those edges
+set grid(clear_block_edges) {M6}
 set grid(block_connects) {
   {M5 M6}
 }

@@ -10,6 +10,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Move a pair of horizontal straps until it stands at least 1 um from every block's edge
+proc clear_offset {offset width spacing pitch} {
+  set block [ord::get_db_block]
+  set base [um [[$block getCoreArea] yMin]]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::blocks [[$inst getMaster] getName]] >= 0} {
+      set box [$inst getBBox]
+      lappend edges [expr {[um [$box yMin]] - $base}] [expr {[um [$box yMax]] - $base}]
+    }
+  }
+  set pair [expr {2 * $width + $spacing}]
+  for {set step 0} {$step < 200} {incr step} {
+    set candidate [expr {$offset + 0.054 * $step}]
+    set clear 1
+    foreach edge $edges {
+      set position [expr {fmod($edge - $candidate, $pitch)}]
+      if {$position < 0} {
+        set position [expr {$position + $pitch}]
+      }
+      if {$position < $pair + 1.0 || $position > $pitch - 1.0} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      puts [format "straps of pitch %.2f moved from offset %.3f to %.3f, clear of the blocks' edges" \
+        $pitch $offset $candidate]
+      return $candidate
+    }
+  }
+  error "no offset keeps the straps of pitch $pitch clear of the blocks' edges"
+}
+
 # Rails and straps over the core
 define_pdn_grid -name core -voltage_domains CORE -pins $grid(pin_layer)
 add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
@@ -27,6 +60,12 @@ foreach strap $grid(straps) {
       incr index $routing(reserve_every)
     }
     set offset [um [expr {[lindex $track_x $index] - [$core xMin]}]]
+  }
+  # Keep horizontal strap pairs clear of the blocks' pin edges
+  # A pair that crosses the edge where a block's pins stand covers them, and the router can
+  # then reach none of them from above.
+  if {[info exists grid(clear_block_edges)] && [lsearch -exact $grid(clear_block_edges) $layer] >= 0} {
+    set offset [clear_offset $offset $width $spacing $pitch]
   }
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset -starts_with POWER

@@ -59,3 +59,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[allow]]
+what = "unread_input"
+names = ["slot_data[9]", "slot_data[10]", "slot_data[11]", "slot_data[12]", "slot_data[13]", "slot_data[14]", "slot_data[15]"]
+reason = "header bits 15 to 9 of every slot are zero by the interface specification, and the lane reads none of them"
