@@ -148,7 +148,9 @@ Findings on the first plan
        that row while the drain read it.
      - moderate
      - Each group's run in a bin starts on a fresh row. The SRAM model
-       returns an unknown word and flags an error on such a collision.
+       returns an unknown word and flags an error on such a collision, once both
+       of its enables have been low (a power-up state before the reset only
+       corrupts the row).
      - the SRAM model in every run
    * - 17
      - A group was returned before its table reads were captured, so a

@@ -16,16 +16,32 @@ module fakeregfile_128x64 (
   // period, so a read one core cycle after a write in the same clock stays legal.
   localparam realtime COLLISION_NS = 0.70;
 
+  // Report collisions only once both enables have been seen low
+  // Before the design's reset reaches its enable registers, a power-up state can read and write
+  // one row at once, which only corrupts that row, as the macro would.
+  logic write_idle;
+  logic read_idle;
+
   logic [63:0] mem [0:127];
   realtime last_write [0:127];
   realtime last_read [0:127];
   logic [6:0] read_row;
 
   initial begin
+    write_idle = 1'b0;
+    read_idle = 1'b0;
     for (int row = 0; row < 128; row++) begin
       last_write[row] = -1000.0;
       last_read[row] = -1000.0;
     end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in === 1'b0) write_idle = 1'b1;
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0) read_idle = 1'b1;
   end
 
   // Write through the bit mask
@@ -34,7 +50,9 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       last_write[waddr_in] = $realtime;
       if ($realtime - last_read[waddr_in] < COLLISION_NS && read_row == waddr_in) begin
-        $error("fakeregfile_128x64 %m: row %0d written %0.3f ns after its read", waddr_in, $realtime - last_read[waddr_in]);
+        if (write_idle && read_idle) begin
+          $error("fakeregfile_128x64 %m: row %0d written %0.3f ns after its read", waddr_in, $realtime - last_read[waddr_in]);
+        end
         rdata_out <= 'x;
       end
     end else if (wen_in !== 1'b0) begin
@@ -55,7 +73,9 @@ module fakeregfile_128x64 (
       read_row = raddr_in;
       last_read[raddr_in] = $realtime;
       if ($realtime - last_write[raddr_in] < COLLISION_NS) begin
-        $error("fakeregfile_128x64 %m: row %0d read %0.3f ns after its write", raddr_in, $realtime - last_write[raddr_in]);
+        if (write_idle && read_idle) begin
+          $error("fakeregfile_128x64 %m: row %0d read %0.3f ns after its write", raddr_in, $realtime - last_write[raddr_in]);
+        end
         rdata_out <= 'x;
       end else begin
         rdata_out <= mem[raddr_in];
