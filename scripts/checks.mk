@@ -1,0 +1,17 @@
+# Own checks of the routed layouts
+
+.PHONY: check-route test-route-check
+check-route: $(addprefix check-route-,$(LAYOUT_LEVELS))
+
+check-route-%:
+	@python3 scripts/check_route.py --level $* --figures $(BUILD)/$*/layout/final.json
+
+# Expect the check to fail on a routed result with violations and negative slack
+test-route-check: scripts/check_route.py
+	@echo "test-route-check: bad case"
+	@if python3 scripts/check_route.py --level bin_lane --figures tests/cases/route_bad/final.json; then \
+	  echo "test-route-check: the bad case passed"; exit 1; fi
+	@echo "test-route-check: missing figures"
+	@if python3 scripts/check_route.py --level bin_lane --figures $(BUILD)/no_such/final.json; then \
+	  echo "test-route-check: a missing file passed"; exit 1; fi
+	@echo "test-route-check: 2 passed, 0 failed"
