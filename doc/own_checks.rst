@@ -1,0 +1,183 @@
+Scan flush and unknown outputs
+==============================
+
+Two checks of the netlists are run outside sign-off, which neither traces the scan
+chains nor looks for unknown values. The scan flush shifts patterns through every chain
+of both levels in the placed or routed netlist. The x-check runs testbench cases on the
+synthesized netlists in four states and fails on the first unknown control output after
+reset. Both run in the simulator with the kit's cell models and no delays.
+
+Scan flush
+----------
+
+Each level is flushed on its own netlist. The routed netlist (``final.v``) is taken when
+it is newer than the placed database, and otherwise a netlist is written from
+``4_3_place.def`` into ``build/scratch/ownchecks``. The chains come from
+``scan_chains.json`` of the level, which the stitching stage writes. The top's run holds
+the top's netlist with the lane's netlist in all four lane instances, so that the lane
+chains are shifted through the top's ports.
+
+Before simulating, every chain is traced in the netlist from its ``scan_out`` port back to
+its ``scan_in`` port, through buffers, inverters, scan flops (``QN`` to the next ``SI``)
+and, at the top, the pipeline stages and the lane's own chain. The trace must end at the
+port of the same bit, and the flops that it passes must be those of the description, in
+the same order. From it the run takes the number of inverters on each chain and the
+number of pipeline stages on each lane chain, which are the top's flops on the path. When
+the top's description lists its pipeline stages, every such flop must be among them.
+
+============  ===========  ================================================================
+Ports         Clock        Shifts from ``scan_in`` to ``scan_out``
+============  ===========  ================================================================
+lane 0 to 9   core_clk     length of the lane chain
+top 0 to 39   core_clk     length of lane chain ``bit mod 10`` of lane ``bit / 10``, plus
+                           the pipeline stages found on the path (two: in and out)
+top 40 to 48  core_clk     length of the top chain
+top 49 to 51  raster_clk   length of the top chain
+============  ===========  ================================================================
+
+The testbench holds ``scan_en`` high, every functional input at 0, and runs both clocks
+at 200 MHz (5.0 ns), the raster clock 1.7 ns behind the core clock. On each falling edge
+of its clock, every chain drives its next input bit and compares its output. An input
+bit shifted in at cycle ``n`` must leave at cycle ``n + L``, where ``L`` is the number of
+shifts in the table above. It is inverted when the flops and inverters on the path add
+up to an odd number, because every scan flop drives the next one from ``QN``. Each output
+is compared in every cycle from cycle ``L`` on, and an unknown value is a mismatch.
+
+The input pattern alternates for eight cycles longer than the longest chain, so every
+flop holds both values. A single one follows four cycles later, one cycle later on each
+chain than on the chain before it in the table, among zeros. The alternating pattern
+shows broken and stuck connections. The single one shows a chain that is longer or
+shorter than described by any number of flops, which the alternating pattern alone can
+miss when the length and the inversion are both off by one. Because the one leaves every
+chain in a cycle of its own, two chains of equal length that are swapped are also found.
+
+Running it
+~~~~~~~~~~
+
+``make scan-flush`` runs both levels, and ``make scan-flush-bin_lane`` or
+``make scan-flush-caribou_bin`` one of them. Each run prints the traced chains, the shift
+count every 1,000 cycles, the cycle at which each chain's single one arrives, and one line
+a chain at the end. It fails on any mismatch, on a trace that differs from the
+description, on a missing netlist or description, on a simulator error and after
+``SCAN_FLUSH_TIMEOUT`` seconds (default 1,800). It also refuses to run while
+``scan_chains.json`` is newer than the netlist, which means the layout is being rebuilt.
+
+``make test-scan-flush`` shows that the flush fails. It lengthens lane chain 3 by one flop
+in the description (``tests/cases/scan_bad/bin_lane_long_chain.json``), and passes only
+when that chain, and no other, fails.
+
+The run folders are ``build/<level>/scan_flush``, with the simulation log, the chain table,
+the file list and the cell models. The kit has Verilog models only for its RVT cells, so
+the models of the LVT and SLVT cells are derived from them in that folder, by renaming.
+The clock gate ``ICGx1_ASAP7_75t_R`` and the SRAM use the project's own models.
+
+Results
+~~~~~~~
+
+The figures are those of the layouts of 23 December 2026, 16:35 (the lane routed, the
+top placed).
+
+============================  ==========================  ======  =======  ===========
+Run                           Netlist                     Chains  Longest  Time
+============================  ==========================  ======  =======  ===========
+``scan-flush-bin_lane``       lane, routed                10      1,255    4 s
+``scan-flush-caribou_bin``    top placed, lanes routed    52      1,493    9 s
+``test-scan-flush``           lane, chain 3 described     10      1,255    4 s, fails
+                              one flop too long                            as it must
+============================  ==========================  ======  =======  ===========
+
+Each lane chain at the top shifts two more times than in the lane, through the pipeline
+stage at each end. Lane chains 1, 4 and 8 have 1,255 flops and leave inverted, and the
+other seven have 1,254. At the top, chains 40 to 48 have 1,492 or 1,493 flops and chains
+49 to 51 have 1,427 or 1,428.
+
+In the top's run the SRAM model reports reads and writes of one row in the same cycle in
+two lanes. During shift, the lane's ``core_rst_n`` comes from the top's reset flops, which
+shift too, so the lanes' SRAM enables are not held off as they are in the lane's own run.
+These reports fail nothing, because no SRAM is on a chain, and they are listed in the run's
+output.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+- Capture is not tested. ``scan_en`` stays high for the whole run, so the flush says
+  nothing of the paths from ``D`` or of the shift to capture change.
+- The run has no delays, so hold on the shift paths is left to timing sign-off.
+- The SRAMs, the clock gates' functional enable and every output but ``scan_out`` are not
+  judged.
+- The chain table is the stitching stage's. A flop that is on no chain is found by the
+  floorplan check, not here.
+
+Unknown outputs after reset
+---------------------------
+
+The x-check runs cases of the top's testbench on the synthesized netlists: the top's
+``build/caribou_bin/synth/caribou_bin.v`` with the lane's ``build/bin_lane/synth/bin_lane.v``
+in its four lane instances. Every register and SRAM word starts unknown. A small testbench
+of its own (``tests/xcheck/xcheck_tb.sv``) holds the top's testbench and watches the
+control outputs once both resets have acted. The cases are ``workload``, the longest run
+of traffic, and ``resets`` and ``reset_sweep``, which reset either side in mid-run
+(``XCHECK_CASES`` in the make include).
+
+=================================  ===========  ===============================================
+Output                             Judged in    From
+=================================  ===========  ===============================================
+``refetch_valid``                  raster_clk   the 4th ``raster_clk`` edge with both resets low
+``export_ready``                   core_clk     the 3rd ``core_clk`` edge after that
+``slot_ready``, ``prim_valid`` of  core_clk     4 ``core_clk`` edges later still, since a
+each lane instance                              lane's reset passes one more flop
+=================================  ===========  ===============================================
+
+The first two bounds are those of the interface specification (section "Clocks and
+resets"). Each output is judged on the falling edge of its clock in every cycle from then
+to the end of the case, also through the case's later resets. The first unknown value
+stops the run. A run also fails when it checks fewer than 2,000 core cycles, takes fewer
+than 100 beats or passes fewer than 100 refetch words, so that a case that stops early
+can't pass.
+
+Running it
+~~~~~~~~~~
+
+``make xcheck`` runs the check, and ``make xcheck-rtl`` the same on the RTL. One case is
+run with ``scripts/xcheck.py --test NAME``. Each run prints the cycle count every 1,000
+core cycles, with the beats and words so far, and its log lies in
+``build/caribou_bin/xcheck/NAME``. It fails on the first unknown output, a missing
+netlist, a run that ends without a verdict and after ``XCHECK_TIMEOUT`` seconds (default
+1,800). When the testbench's own comparison fails on the netlist, a note says so, but
+only the control outputs decide the check.
+
+``make test-xcheck`` shows that the check fails, on the ``workload`` case with broken
+copies of the netlists that are written into ``build/caribou_bin/xcheck_bad`` and never
+kept. In the first, the register behind ``refetch_valid`` in the top's netlist takes its
+own ``QN`` as data, so it never leaves X. In the second, the register behind the lane's
+``slot_ready`` is broken the same way.
+The target passes when the runs fail on ``refetch_valid`` and on ``u_lane0.slot_ready``.
+``scripts/xcheck.py --break-port PORT`` (top) and ``--break-lane-port PORT`` (lane) make
+such a copy for any output.
+
+Results
+~~~~~~~
+
+==================  =============================================================  ========
+Run                 Result                                                         Time
+==================  =============================================================  ========
+``workload``        8,149 core and 6,984 raster cycles, 1,586 beats, 3,648 words   25 s
+``resets``          6,634 core and 5,686 raster cycles, 895 beats, 1,910 words     9 s
+``reset_sweep``     4,406 core and 3,777 raster cycles, 1,089 beats, 662 words     9 s
+``xcheck-rtl``      the same counts, on the RTL                                    4 s
+``test-xcheck``     fails on ``refetch_valid`` in raster cycle 1, then on          5 s
+                    ``u_lane0.slot_ready`` in core cycle 5
+==================  =============================================================  ========
+
+No control output was unknown in any case, and the testbench's own comparison passed on
+the netlists too.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+- Three of the twelve cases are run. The others, and the random start state of
+  ``reset_random``, are left to the testbench.
+- Data outputs (``refetch_data``, ``prim_data``) may be unknown, and are not judged.
+- The synthesized netlists have no scan flops, buffers of the clock tree or repairs of
+  layout. The netlist after layout is not run.
+- The cell models have no delays, so an unknown that lasts less than a cycle is not seen.
