@@ -1,0 +1,31 @@
+# Scan chain flush in the simulator
+
+SCAN_FLUSH_LEVELS := bin_lane caribou_bin
+SCAN_FLUSH_TIMEOUT ?= 1800
+SCAN_FLUSH_THREADS ?= 3
+scan_flush_simulator = poppy sim --top scan_flush_tb --cache $(BUILD)/$(1)/scan_flush/cache \
+  --build-threads $(SCAN_FLUSH_THREADS) --threads 1 -nospecify --seed 1
+
+.PHONY: scan-flush test-scan-flush $(addprefix scan-flush-,$(SCAN_FLUSH_LEVELS))
+
+scan-flush: $(addprefix scan-flush-,$(SCAN_FLUSH_LEVELS))
+
+$(foreach level,$(SCAN_FLUSH_LEVELS),$(eval scan-flush-$(level): ; \
+  python3 scripts/scan_flush.py --level $(level) --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
+    --simulator "$(call scan_flush_simulator,$(level))"))
+
+# Lengthen one lane chain in the description by a flop; only that chain may fail
+test-scan-flush:
+	@mkdir -p $(BUILD)/bin_lane/scan_flush_bad
+	@if python3 scripts/scan_flush.py --level bin_lane --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
+	     --work $(BUILD)/bin_lane/scan_flush_bad --override tests/cases/scan_bad/bin_lane_long_chain.json \
+	     --simulator "$(call scan_flush_simulator,bin_lane)" > $(BUILD)/bin_lane/scan_flush_bad/run.log 2>&1; then \
+	  cat $(BUILD)/bin_lane/scan_flush_bad/run.log; echo "the flush passed a wrong chain length"; exit 1; \
+	fi; \
+	grep -E '^  chain [0-9]+: [0-9]+ shifts, ' $(BUILD)/bin_lane/scan_flush_bad/run.log; \
+	failed=$$(grep -cE '^  chain [0-9]+: [0-9]+ shifts, FAIL' $(BUILD)/bin_lane/scan_flush_bad/run.log); \
+	if [ "$$failed" = 1 ] && grep -qE '^  chain 3: [0-9]+ shifts, FAIL' $(BUILD)/bin_lane/scan_flush_bad/run.log; then \
+	  echo "scan flush failed on chain 3 alone, as it should"; \
+	else \
+	  tail -n 20 $(BUILD)/bin_lane/scan_flush_bad/run.log; echo "scan flush did not fail on chain 3 alone"; exit 1; \
+	fi
