@@ -32,6 +32,11 @@ repaired and reported at SS, hold at FF.
      - ``flow/route.tcl``
      - detailed route, repair on extracted wires with routing after each round, antenna
        and wiring checks
+   * - ``6_3_eco``
+     - ``flow/eco.tcl``
+     - timing ECO on the routed database: fresh extraction, and only if setup or hold
+       still misses, more rounds of repair that move late long nets to faster layers,
+       each routed incrementally and undone if it loses slack
    * - ``final``
      - ``flow/finish.tcl``
      - fill cells, supply connections, final ``.odb``, ``.def`` and ``.v``, extraction to
@@ -127,6 +132,12 @@ wires in up to three rounds, each routed again. Hold is mended there only where 
 3 ps, because padding every end that merely came close to the 6 ps of the tree stage
 added about 900 buffers to the lane after routing. The stage stops again if a round
 leaves a violation.
+
+The ECO stage takes what the repair rounds leave. It extracts the routed database
+again and, where setup is under 0 or hold misses, runs up to four more rounds with the
+extra kinds of round (faster layers for late long nets, rounds of a few cells) and a
+setup margin of 3 ps, routing only the nets that each round changed. It stops on any
+router violation, like the route stage, and its database is what the final stage fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs
 all the same.

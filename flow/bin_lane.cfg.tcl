@@ -32,7 +32,7 @@ set routing(clock) M4-M5
 set grid(pin_layer) M5
 set grid(rail_width) 0.018
 set grid(straps) {
-  {M5 0.12 0.192 4.32 1.5}
+  {M5 0.12 0.192 2.16 1.5}
 }
 set grid(connects) {
   {M1 M2}
@@ -83,3 +83,8 @@ set repair(routed_hold_margin) 3
 
 # fill
 set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# timing ECO on the routed database
+set eco(rounds) 4
+set eco(setup_margin) 3
+set eco(setup_target) 0

@@ -173,3 +173,8 @@ set grt(pin_edge_blockage) {M5 0.06}
 
 # fill
 set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# timing ECO on the routed database
+set eco(rounds) 4
+set eco(setup_margin) 3
+set eco(setup_target) 0

@@ -201,6 +201,41 @@ proc place_level_pins {} {
     }
   }
   puts "$placed export_data pins placed above their lanes"
+
+  # Spread the refetch pins evenly over their span of the south edge
+  # Every refetch wire crosses the SRAM row to reach its pin. Packed as close as the pin
+  # placer allows, the 274 pins took 28 um of the edge, and the wires over the SRAMs there
+  # left the router 294 violations.
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pins(south) [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  set names [lsort -dictionary $names]
+  lassign $pins(south_span) low high
+  set width [um [[$block getDieArea] dx]]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pins(ver_layer)]] getGridX]
+  set step [expr {($high - $low) * $width / [llength $names]}]
+  set index 0
+  set used {}
+  foreach name $names {
+    set wanted [dbu [expr {($low * $width) + ($index + 0.5) * $step}]]
+    set best ""
+    foreach track $tracks {
+      if {[dict exists $used $track]} {
+        continue
+      }
+      if {$best eq "" || abs($track - $wanted) < abs($best - $wanted)} {
+        set best $track
+      }
+    }
+    dict set used $best 1
+    place_pin -pin_name $name -layer $pins(ver_layer) -location [list [um $best] [expr {$pins(length) / 2}]] \
+      -pin_size [list 0.024 $pins(length)]
+    incr index
+  }
+  puts "[llength $names] refetch pins spread over [format %.1f [expr {($high - $low) * $width}]] um of the south edge"
 }
 
 # Fence units into boxes, with their logic

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir closure.tcl]
-load_closure_stage 6_2_route
+load_closure_stage 6_3_eco
 read_built_timing
 set reports [file join $layout_dir reports]
 
