@@ -14,6 +14,7 @@ LAYOUT_SCRIPT_4_3_place := flow/detail_place.tcl
 LAYOUT_SCRIPT_5_cts := flow/cts.tcl
 LAYOUT_SCRIPT_6_1_global_route := flow/global_route.tcl
 LAYOUT_SCRIPT_6_2_route := flow/route.tcl
+LAYOUT_SCRIPT_6_3_eco := flow/eco.tcl
 LAYOUT_SCRIPT_final := flow/finish.tcl
 
 # Inputs per level; the netlist and SDC can be pointed elsewhere on the command line
@@ -36,6 +37,7 @@ LAYOUT_CLOSURE = $(LAYOUT_SDC_DEPS_$(1)) flow/closure.tcl $(LAYOUT_BLOCKS_$(1))
 LAYOUT_EXTRA_5_cts = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_1_global_route = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_2_route = $(LAYOUT_CLOSURE)
+LAYOUT_EXTRA_6_3_eco = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_final = $(LAYOUT_CLOSURE)
 
 # GDS merge: the kit's cells, SRAMs without layout, and the lane's own GDS at the top
@@ -82,7 +84,8 @@ $(call LAYOUT_STAGE_RULES,$(1),4_3_place,$(BUILD)/$(1)/layout/4_2_scan_stitch.od
 $(call LAYOUT_STAGE_RULES,$(1),5_cts,$(BUILD)/$(1)/layout/4_3_place.odb)
 $(call LAYOUT_STAGE_RULES,$(1),6_1_global_route,$(BUILD)/$(1)/layout/5_cts.odb)
 $(call LAYOUT_STAGE_RULES,$(1),6_2_route,$(BUILD)/$(1)/layout/6_1_global_route.odb)
-$(call LAYOUT_STAGE_RULES,$(1),final,$(BUILD)/$(1)/layout/6_2_route.odb)
+$(call LAYOUT_STAGE_RULES,$(1),6_3_eco,$(BUILD)/$(1)/layout/6_2_route.odb)
+$(call LAYOUT_STAGE_RULES,$(1),final,$(BUILD)/$(1)/layout/6_3_eco.odb)
 
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/layout/1_floorplan.odb
