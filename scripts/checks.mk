@@ -15,3 +15,17 @@ test-route-check: scripts/check_route.py
 	@if python3 scripts/check_route.py --level bin_lane --figures $(BUILD)/no_such/final.json; then \
 	  echo "test-route-check: a missing file passed"; exit 1; fi
 	@echo "test-route-check: 2 passed, 0 failed"
+
+# Add the levels' static drops, from their whole sign-off runs
+.PHONY: check-ir-sum test-ir-sum
+check-ir-sum:
+	@python3 scripts/check_ir_sum.py
+
+test-ir-sum: scripts/check_ir_sum.py
+	@echo "test-ir-sum: bad case"
+	@if python3 scripts/check_ir_sum.py --lane tests/cases/ir_bad/lane.json --top tests/cases/ir_bad/top.json; then \
+	  echo "test-ir-sum: the bad case passed"; exit 1; fi
+	@echo "test-ir-sum: missing report"
+	@if python3 scripts/check_ir_sum.py --lane $(BUILD)/no_such/report.json; then \
+	  echo "test-ir-sum: a missing report passed"; exit 1; fi
+	@echo "test-ir-sum: 2 passed, 0 failed"

@@ -1,0 +1,209 @@
+Equivalence and flat timing
+===========================
+
+Two checks follow the layout of each level. The equivalence check proves that the last
+netlist of the flow does what the RTL says, after scan insertion, clock trees, repair
+buffers and fill. Flat timing times the top with the four lanes' routed netlists in
+place of their timing models, so that paths and clock arrivals across the partition
+boundary are seen as one design. Both read the build folders and never start a layout
+stage, so you run them after ``make place`` or ``make route``.
+
+Equivalence
+-----------
+
+Each level is proved on its own. The reference is written from the files that
+``designs/<level>.json`` lists, and the netlist is the newest that layout has written:
+
+- ``build/<level>/layout/final.v`` when it exists and is not older than
+  ``4_3_place.odb``,
+- else a netlist written from ``build/<level>/layout/4_3_place.odb`` into
+  ``build/<level>/equiv/placed.v``.
+
+A ``final.v`` older than the placement belongs to an earlier layout, so the placed netlist
+is proved instead and the run says so.
+
+Synthesis is run once more with its inner stages kept, under the same settings as
+``make synth``, and the stages guide the proof. This run is repeated whenever a source is
+newer than the stages or its netlist no longer matches ``build/<level>/synth/<level>.v``,
+and it prints whether the two netlists are the same. When they differ, the stages belong
+to another synthesis than the one that layout started from, and the proof can take longer
+or stay open. Rerun synthesis before layout to avoid this.
+
+==========================  ==================================================
+Command                     Result
+==========================  ==================================================
+``make equiv-bin_lane``     proof of the lane
+``make equiv-caribou_bin``  proof of the top
+``make equiv``              both levels
+``make test-equiv``         the check run on a netlist with one gate changed
+==========================  ==================================================
+
+``EQUIV_THREADS`` (3) sets the threads and ``EQUIV_WALL_S`` (3600) the time limit of one
+proof. Only a proof that ends in "equivalent" passes. No answer within the limit fails
+the target, as does a missing netlist or reference.
+
+Files
+~~~~~
+
+Everything is written under ``build/<level>/equiv``.
+
+==================================  ==============================================
+File                                Contents
+==================================  ==============================================
+``synth/``, ``stages/``             synthesis run with its inner stages
+``input/ref.v``, ``ref.v.boxes``    reference from the RTL, and the black boxes
+``input/findings.txt``              what the reference writer noted in the RTL
+``input/equiv.v``                   copy of the netlist that is proved
+``equiv.yaml``                      job of the proof
+``equiv.out``, ``equiv.log``        progress, verdict and diagnosis
+``equiv.result``                    level, netlist, exit status, seconds, verdict
+==================================  ==============================================
+
+How the proof is set up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``scan_en`` is held at 0, which is the functional mode. The scan chains exist only in
+  the layout, so ``scan_out`` is removed from the reference and from the copy of the
+  netlist, where it becomes a plain wire.
+- Fill, tap and decap cells (instances without connections) are dropped from the copy,
+  since some of them have no Liberty model.
+- The SRAMs are compared at their pins. At the top, ``bin_lane`` is a black box in both
+  designs, so the top's proof says nothing about the lanes' contents, which the lane's own
+  proof covers. Synthesis of the top reads the lane's timing view
+  (``build/bin_lane/views/bin_lane_SS.lib``) once layout has written it, and the proof
+  reads the same view, because the inner stages name ``bin_lane`` as a library cell.
+  Without the view, the lane is a black box made from its RTL ports.
+- The netlist's registers need not pair one to one with the RTL's, and the RTL may power
+  up in any state that matches the netlist. At the top, ``core_rst_n`` and
+  ``raster_rst_n`` are held low for the first 16 ticks.
+- The lane has one clock. The top has two, and the rule on glitches of clocks and resets
+  is turned off there, so glitches and the clock domain crossings are not checked by the
+  proof. The crossings are covered by the constraints and the testbench.
+- An ``x`` in the RTL (a ``case`` without default, for example) must be matched by the
+  netlist for every value that it can take. ``input/findings.txt`` lists these places.
+
+Runs to date
+~~~~~~~~~~~~
+
+All runs used 3 threads on 23 December.
+
+=============  ================================  ==========  ===================================
+Level          Netlist                           Time        Verdict
+=============  ================================  ==========  ===================================
+bin_lane       routed, layout of 16:03           17 s        equivalent
+bin_lane       routed, layout of 17:22           17 s        equivalent
+bin_lane       17:22, one buffer inverted        56 s        not equivalent, at ``prim_valid``
+caribou_bin    placed, stages unread             1,112 s     no answer
+caribou_bin    placed, stages read               998 s       no answer
+caribou_bin    routed, reset named               1,081 s     no answer, time share used up
+caribou_bin    placed, reset named, unset
+               registers chosen after reset      1,296 s     no answer, time share used up
+=============  ================================  ==========  ===================================
+
+The top has not been proved. In the first run the stages could not be read, because they
+name ``bin_lane`` as a library cell that the proof did not know, which is why the lane's
+view is now read. In every run the search found no relation between the registers of the
+RTL and of the netlist, and it reported no difference at a port. Its diagnosis names
+``export_ready`` and ``u_export_steer.closed``, which were changed shortly before these
+runs. The stage synthesis took about
+10 s at each level and is not counted above.
+
+Failing on purpose
+~~~~~~~~~~~~~~~~~~
+
+``make test-equiv`` copies the lane's netlist, turns the buffer that drives
+``prim_valid`` into an inverter of the same drive, and runs the proof. The target passes
+only when the proof ends with "not equivalent" and names ``prim_valid``. The changed copy
+is deleted after the run. Set ``EQUIV_TEST_LEVEL=caribou_bin`` to do the same at the top,
+at ``refetch_valid``.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads the top's netlist and the lane's, links the top flat with the
+lane's netlist in each of ``u_lane0`` to ``u_lane3``, and reads each level's extracted
+parasitics, the lane's once for each instance. The top's SDC of each mode is then read
+with the clock trees taken as built, so every clock propagates through both levels.
+One session is run for each corner and mode, and no session loads two corners.
+
+=======  ======  =========================================================
+Corner   Mode    Reported
+=======  ======  =========================================================
+SS       func    setup and hold: worst slack and total negative slack
+SS       shift   the same
+FF       func    the same
+FF       shift   the same
+=======  ======  =========================================================
+
+Each session also reports the earliest and the latest arrival of ``core_clk`` at the
+top's flip-flops and at the lanes' flip-flops, and of ``raster_clk`` at the top's. Clock
+gates and SRAMs are left out, because they are not sinks of the trees. The difference
+between the two levels' arrivals shows how much of the lanes' own tree the top's tree has
+to make up.
+
+Inputs
+~~~~~~
+
+==========================  ===========================================================
+Input                       Taken from
+==========================  ===========================================================
+cell libraries              ``build/kit/kit.tcl``, the corner of the session only
+top netlist                 ``build/caribou_bin/layout/final.v``
+lane netlist                ``build/bin_lane/layout/final.v``
+parasitics                  ``build/signoff/<level>/parasitics/<corner>.spef``, else
+                            ``build/<level>/layout/final.spef``
+constraints                 ``constraints/caribou_bin.func.sdc``, ``caribou_bin.shift.sdc``
+==========================  ===========================================================
+
+Sign-off's parasitics are taken only when they are not older than the level's
+``final.v``. A missing input stops the session with an error, and the target fails.
+
+Until the top is routed, its netlist is written from ``4_3_place.odb`` and its own wires
+have no parasitics. The summary then begins with ``ESTIMATE``. Before the clock tree is
+built, the top's clock nets drive thousands of pins through no buffer, so clock arrivals
+and slacks of such a run are far off. ``FLAT_TOP_STAGE=5_cts`` takes the top's netlist
+after its clock tree instead, which gives a closer estimate.
+
+Results are written to ``build/flat``: ``summary.txt`` and ``summary.json`` for all
+sessions, and for each session ``<mode>_<corner>.log`` with its progress and
+``<mode>_<corner>.rpt`` with the five worst paths of each group, the clock latency and
+the skew. ``FLAT_THREADS`` (3) sets the threads.
+
+Latest run
+~~~~~~~~~~
+
+The routed top of 18:01 and the routed lane of 17:22 on 23 December, each with sign-off's
+parasitics.
+
+==========  ============  ===========  ============  ==========
+Session     Setup worst   Setup TNS    Hold worst    Hold TNS
+==========  ============  ===========  ============  ==========
+func SS     7.2           0.0          21.9          0.0
+func FF     183.6         0.0          1.9           0.0
+shift SS    268.2         0.0          21.9          0.0
+shift FF    501.7         0.0          1.9           0.0
+==========  ============  ===========  ============  ==========
+
+==================  ===========  ===========  ===========  ===========
+Arrival at          SS earliest  SS latest    FF earliest  FF latest
+==================  ===========  ===========  ===========  ===========
+core_clk, top       365.7        521.4        232.9        365.2
+core_clk, lanes     399.2        510.8        240.6        319.3
+raster_clk, top     181.9        239.1        125.2        171.7
+==================  ===========  ===========  ===========  ===========
+
+All times are in ps. The worst setup path at SS lies inside ``u_lane0``, in the second
+transform unit (``reciprocal_q5`` to ``y_product_high_q6``), as in the lane's own timing.
+Each session took under 15 s with 3 threads.
+
+What the flat run leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SDC counts port budgets from the mean clock arrival of the registers. In the flat
+  design the lanes' flip-flops count too, while the top's own timing treats the lanes as
+  blocks and leaves them out. The budgets of the top's ports therefore start from a later
+  reference in the flat run. In an estimate from the top's clock tree stage, the
+  worst hold paths ended at ``scan_out`` and ``export_ready``, whose required times came
+  from a lane register's clock. Read port paths in the top's own timing.
+- Fill and tap cells have no timing and become empty boxes.
+- Crosstalk, the kit update's wire capacitance and the TT corner are not timed.
