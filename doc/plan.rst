@@ -216,3 +216,19 @@ Figure                          Meaning                                         
 ``drain_prim_per_kcycle``       primitives per 1,000 raster cycles while the next group     at least 1,900
                                 in submission order is closed and ``refetch_ready`` is high
 ==============================  ==========================================================  ================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bea934e`` ("Register export readiness and retime the lane
+scan chains at the top"). No later commit changes a file under ``rtl/``, and a change
+after freeze needs a reason from a report, a review or a failing test. The scan widths
+are fixed with it: 10 chains in the lane and 12 at the top.
+
+The outline follows from the frozen netlists. The lane synthesizes to 45,655 cells
+(6,608 um² of logic, 12,543 flops). Sized for 62% utilization with its scan flops, taps
+and eight SRAMs, its core is 15,930 um² and its die 91.152 x 181.170 um (1:1.99). After
+the clock tree, repair and routing the lane's cells take 8,442 um², 67.1% of the core.
+Four lanes in a row with channels of about 10 um and the south strip give the block an
+outline of 437.184 x 262.440 um (5:3.00).
+

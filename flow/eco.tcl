@@ -13,16 +13,22 @@ extract_parasitics -ext_model_file $kit_rcx_rules
 report_stage 6_3_eco_before
 
 # Repair what the routed rounds left, with faster layers and the extra rounds
-# Each round routes only what it changed, and a round that loses slack is undone.
-if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < 0} {
+# Each round routes only what it changed, and a round that loses slack is undone. The case
+# on scan_en is lifted, since sign-off holds the slew of its held nets to the limits too, and
+# the functional SDC gives scan_en no delay, so its paths stay untimed.
+unset_case_analysis [get_ports scan_en]
+set slews [sta::max_slew_violation_count]
+puts "eco: $slews slew violations with scan_en free"
+if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < 0 || $slews > 0} {
   repair_routed_timing -rounds $eco(rounds) -more_rounds -all_gains \
     -setup_margin $eco(setup_margin) -hold_margin $repair(routed_hold_margin) \
     -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $kit_rcx_rules] \
     -route_args [list -output_drc [file join $reports 6_3_eco_drc.rpt]]
 } else {
-  puts "eco: setup and hold met on the routed database, nothing to repair"
+  puts "eco: setup, hold and slew met on the routed database, nothing to repair"
 }
+set_case_analysis 0 [get_ports scan_en]
 
 # Stop on a route that is not clean
 set violations [count_violations [file join $reports 6_3_eco_drc.rpt]]

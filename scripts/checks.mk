@@ -29,3 +29,12 @@ test-ir-sum: scripts/check_ir_sum.py
 	@if python3 scripts/check_ir_sum.py --lane $(BUILD)/no_such/report.json; then \
 	  echo "test-ir-sum: a missing report passed"; exit 1; fi
 	@echo "test-ir-sum: 2 passed, 0 failed"
+
+# Rebuild every level to GDS, sign each off whole, lane first, and run the own checks
+# Outside CI: the two sign-off runs take about 30 and 45 minutes.
+.PHONY: signoff
+signoff:
+	$(MAKE) route
+	signoff run signoff/bin_lane.toml -j 4
+	signoff run signoff/caribou_bin.toml -j 4
+	$(MAKE) check-floorplan check-route check-ir-sum scan-flush xcheck flat-timing equiv

@@ -30,3 +30,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after the floorplan"
+
+# Clock-domain crossings, as the clocking chapter of the plan lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_record[*].u_record_fifo.u_read_pointer.gray", "g_record[*].u_record_fifo.u_write_pointer.gray", "u_return_fifo.u_read_pointer.gray", "u_return_fifo.u_write_pointer.gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drain.u_output.g_returned[*].u_returned.gray"]
+reason = "Gray-coded counts of returned table entries, through two-flop synchronizers into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.flush_ack", "u_reset_raster.raster_in_reset"]
+reason = "single-bit flush handshake between the reset controllers, each level held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_core.u_core_reset_sync.meta", "u_reset_raster.u_core_reset_sync.meta"]
+modes = ["func"]
+reason = "asynchronous core reset input, synchronized in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["raster_rst_n"]
+to = ["u_reset_raster.u_raster_reset_sync.meta"]
+modes = ["func"]
+reason = "asynchronous raster reset input, synchronized in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_record[*].u_record_fifo.g_entry[*].word", "u_return_fifo.g_entry[*].word"]
+to = ["g_record[*].u_record_fifo.read_data", "u_return_fifo.read_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reset_core.keep_count"]
+to = ["u_drain.u_order.first"]
+reason = "kept batch counts, held through the flush and loaded in raster_clk under the synchronized flush acknowledge"
