@@ -16,3 +16,9 @@ top_routing,caribou_bin,final,-115.6,-16790.1,6.0,0,0,11931.5,uncommitted,"older
 top_routing,caribou_bin,final,-180.6,-30273.0,5.5,0,0,12115.9,uncommitted,"older netlists; final settings, wide rule kept"
 top_timing,caribou_bin,final,-162.8,-20783.5,3.3,0,0,11231.8,uncommitted,"current netlists; lane input margin 15 ps"
 top_timing,caribou_bin,final,-178.7,-15855.9,2.2,0,0,11555.0,uncommitted,"current netlists; final settings; 79 failing registers and ports"
+lane_s2,bin_lane,final,0.0,0.0,2.0,0,0,8442.5,aa95c49,"frozen RTL; M5 straps every 2.16 um; timing ECO stage; setup +3.7 ps SS; sign-off setup +7.2, hold +5.6 on the run before the ECO stage changed it"
+top_s2_first,caribou_bin,final,0.0,0.0,3.5,0,0,12855.6,38a644d,frozen RTL; M6 pairs clear of the lane edges; setup +6.0 ps SS
+top_s2_table,caribou_bin,final,-29.7,-106.1,3.8,0,0,12720.8,c369c14,lane with denser straps; u_table_b0 to the drain's output words
+top_s2_refetch,caribou_bin,route,,,,0,294,,c369c14,refetch pins packed into 28 um over the SRAM row
+top_s2_spread,caribou_bin,final,0.0,0.0,5.8,0,0,12668.4,c369c14,refetch pins spread over 175 um; timing ECO stage; setup +21.9 ps SS
+top_s2_eco,caribou_bin,final,0.0,0.0,3.3,0,0,12969.6,aa95c49,ECO with scan_en free; setup +3.6 ps SS
