@@ -52,3 +52,10 @@ die                                    91.152 x 181.17 um
 The SRAM views are typical only, so paths through the SRAMs and the power and drop
 are estimates. Mutants: survivors 20, 21 and 98 stand as before. The figures are in
 ``runs/signoff.csv``.
+
+Third run
+---------
+
+The timing ECO stage, added for the top, also ran on the lane and changed 0.2 um² of its
+cells, so the lane was signed off whole once more on the layout that the top now holds:
+SIGNOFF PASS, 27 checks, setup +7.2 ps at SS and hold +5.6 ps at FF, as before.

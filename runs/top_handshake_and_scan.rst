@@ -74,3 +74,14 @@ Five endpoints miss: ``export_valid`` to the ``slot_valid`` of lanes 3 and 0 (�
 bin writer's request counts (−9.5 to −14.4 ps). Hold at placement is taken with ideal
 clocks and is not a result. The figures are from the flow's own timing at SS with wires
 estimated from placement, not from sign-off.
+
+Later placements
+----------------
+
+The placement moves with the lane's views and the pins. On the current flow (denser lane
+straps, spread refetch pins) the same stage ends at −64.8 ps on ``core_clk``, beyond the
+36 ps target, in the bin writer's request loop of lane 3 (``u_request.window[1]`` to
+``u_request.count[2]``, and ``pending`` to ``pending``). ``raster_clk`` has +75.1 ps. The
+tree stage's repair takes the loop to a met slack, and the routed top meets setup and
+hold, so no change was made for it. It is the first place to look if the routed slack
+closes in.
