@@ -3,15 +3,33 @@ bin_lane,bench_drain_prim_per_kcycle,1993
 bin_lane,bench_list_tri_per_kcycle,660
 bin_lane,bench_strip_tri_per_kcycle,1120
 bin_lane,bench_transform_units,2
-bin_lane,cell_area_um2,8324.58
+bin_lane,cell_area_um2,8324.41
 bin_lane,core_area_um2,15930.5
 bin_lane,die_area_um2,16514
 bin_lane,excepted_endpoints,0
 bin_lane,exceptions,2
 bin_lane,hold_slack_ns,0.005585
 bin_lane,period_ns,0.714
-bin_lane,power_mw,104.9
-bin_lane,setup_slack_ns,0.007152
+bin_lane,power_mw,104.899
+bin_lane,setup_slack_ns,0.007224
 bin_lane,synth_cells,45655
 bin_lane,timed_endpoints,52074
-bin_lane,wire_length_um,277651
+bin_lane,wire_length_um,277634
+caribou_bin,bench_drain_prim_per_kcycle,1993
+caribou_bin,bench_list_tri_per_kcycle,660
+caribou_bin,bench_strip_tri_per_kcycle,1120
+caribou_bin,bench_transform_units,2
+caribou_bin,cell_area_um2,12608.8
+caribou_bin,core_area_um2,113228
+caribou_bin,die_area_um2,114735
+caribou_bin,excepted_endpoints,2020
+caribou_bin,exceptions,8
+caribou_bin,hold_slack_ns,-0.003896
+caribou_bin,list_rate_margin,80
+caribou_bin,max_delays_ns,0.714
+caribou_bin,period_ns,0.714
+caribou_bin,power_mw,693.142
+caribou_bin,setup_slack_ns,-0.004771
+caribou_bin,synth_cells,48962
+caribou_bin,timed_endpoints,81196
+caribou_bin,wire_length_um,809654
