@@ -88,3 +88,4 @@ set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FIL
 set eco(rounds) 4
 set eco(setup_margin) 3
 set eco(setup_target) 0
+set eco(hold_target) 0

@@ -18,8 +18,11 @@ set lanes(slot_bits) 272
 set lanes(channel) 10.0
 # Wider margins beside the lanes buy a taller strip at the same 5:3, for a band of logic over the
 # SRAM row deep enough to hold the bin writer as one compact block.
-set lanes(side_margin) 20.0
-set lanes(north_gap) 1.08
+set lanes(side_margin) 22.0
+# A band of four rows above the lanes, past the 2 um keep-out, holds the buffers of the export
+# inputs next to their pins. The side margins grow with it, so that at 5:3 the strip under the
+# lanes keeps its height of 78.03 um.
+set lanes(north_gap) 3.24
 
 # SRAM row in the south strip, in facing pairs
 set sram(cells) *u_macro*
@@ -35,9 +38,9 @@ set sram(strap_layer) M5
 
 # pins
 set pins(north) {export_*}
-# export_valid and export_ready sit in the gap between lanes 1 and 2, near the middle of the four
-# lanes' handshake pins, where export_ready is formed
-set pins(north_span) {0.47 0.52}
+# export_valid and export_ready sit above lane 2, halfway between the slot_valid pins of lanes 0
+# and 3 (108 and 411 um), so that the farthest lane is 152 um from the handshake, not 193
+set pins(north_span) {0.582 0.594}
 set pins(south) {refetch_*}
 set pins(south_span) {0.3 0.7}
 set pins(west) {core_clk raster_clk core_rst_n raster_rst_n scan_*}
@@ -79,8 +82,19 @@ set grid(sram_connects) {
 set grid(sram_halo) 0.5
 # The lanes' pins stand on their north and south edges, so no M6 pair may cross those edges
 set grid(clear_block_edges) {M6}
+# Each lane draws about 105 mW through its M5 pins. The core's grid alone, with single-track M7
+# straps every 5.76 um and M6 pairs every 10.8 um, fed them with a drop of 12% on VDD and 20% on
+# VSS at sign-off. Over each lane the grid adds M6 pairs on the lane's own M5 pitch, inside the
+# span of its supply pins and so clear of its pin edges, and M7 straps on both free tracks of every
+# reserved triple, joined down to M5 and up to M8.
+set grid(block_straps) {
+  {M6 0.288 0.096 2.16 0.6}
+  {M7 0.032 0.032 0.192 0.0}
+}
 set grid(block_connects) {
   {M5 M6}
+  {M6 M7 {0.078 0.078}}
+  {M7 M8 {0.08 0.08}}
 }
 
 # placement regions
@@ -91,33 +105,34 @@ set grid(block_connects) {
 # the read pointers that come back from the drain. The drain stands over the bin queues and the
 # refetch pins, with the read sides of the record FIFOs. Each appender takes the top of the band
 # under its lane's primitive pins, with the lane's reset flop, and each lane's header flop the
-# rows beside the lane's first export pins. The export handshake shares the channel between
-# lanes 1 and 2 with lane 2's header flop, next to export_valid and export_ready, and the reset
-# control and header counts stand below it, so the flush and reset copies are reached from the
-# middle. Units without boxes only keep their cells out of the others.
+# rows beside the lane's first export pins. The export handshake stands in the row band above
+# lane 2, under export_valid and export_ready, and the reset control and header counts stand in
+# the strip, so the flush and reset copies are reached from the middle. Units without boxes only
+# keep their cells out of the others.
 set regions {
   {queue_ports {} {u_bin_writer.gen_bank*.u_bank.port_*}}
   {links {} {u_bin_writer.gen_lane*.u_request.link_* u_bin_writer.gen_lane*.u_request.op_taken*
              u_bin_writer.gen_lane*.u_request.close_done*}}
-  {bin_writer {{0.862 1.0 0.0 0.2998}}
+  {bin_writer {{0.862 1.0 0.0 0.2973}}
     {u_bin_writer.gen_lane*.u_request.* u_bin_writer.gen_bank*.u_bank.* u_bin_writer.hold*
      u_bin_writer.return_* u_return_fifo.read_* u_return_fifo.u_read_pointer.*
      u_return_fifo.u_write_sync.* u_return_fifo.g_entry* u_return_fifo.select_oldest*}}
-  {drain {{0.33 0.675 0.137 0.249}}
+  {drain {{0.33 0.675 0.1359 0.2470}}
     {u_drain.* g_record*.u_record_fifo.read_* g_record*.u_record_fifo.u_read_pointer.*
      g_record*.u_record_fifo.u_write_sync.* u_return_fifo.u_write_pointer.*
      u_return_fifo.u_read_sync.*}}
   {header0 {{0.0 0.040 0.95 1.0}} {u_export_steer.gen_count?0?.is_batch*} registers}
   {header1 {{0.2594 0.2729 0.95 1.0}} {u_export_steer.gen_count?1?.is_batch*} registers}
-  {handshake {{0.4918 0.5063 0.95 1.0}}
-    {u_export_steer.closed* u_export_steer.accepted* u_export_steer.gen_count?2?.is_batch*} registers}
-  {control {{0.42 0.505 0.249 0.2998}}
+  {handshake {{0.580 0.597 0.9959 1.0}} {u_export_steer.closed* u_export_steer.accepted* u_export_steer.lanes_ready*}
+    registers}
+  {header2 {{0.4918 0.5063 0.95 1.0}} {u_export_steer.gen_count?2?.is_batch*} registers}
+  {control {{0.42 0.505 0.2470 0.2973}}
     {u_export_steer.count_reset* u_export_steer.header_count* u_reset_core.* u_reset_raster.*} registers}
   {header3 {{0.7251 0.7387 0.95 1.0}} {u_export_steer.gen_count?3?.is_batch*} registers}
-  {appender0 {{0.043 0.182 0.249 0.2998}} {u_bin_writer.gen_lane?0?.u_appender.* lane_rst_n?0?*}}
-  {appender1 {{0.276 0.415 0.249 0.2998}} {u_bin_writer.gen_lane?1?.u_appender.* lane_rst_n?1?*}}
-  {appender2 {{0.511 0.650 0.249 0.2998}} {u_bin_writer.gen_lane?2?.u_appender.* lane_rst_n?2?*}}
-  {appender3 {{0.743 0.862 0.249 0.2998}} {u_bin_writer.gen_lane?3?.u_appender.* lane_rst_n?3?*}}
+  {appender0 {{0.043 0.182 0.2470 0.2973}} {u_bin_writer.gen_lane?0?.u_appender.* lane_rst_n?0?*}}
+  {appender1 {{0.276 0.415 0.2470 0.2973}} {u_bin_writer.gen_lane?1?.u_appender.* lane_rst_n?1?*}}
+  {appender2 {{0.511 0.650 0.2470 0.2973}} {u_bin_writer.gen_lane?2?.u_appender.* lane_rst_n?2?*}}
+  {appender3 {{0.743 0.862 0.2470 0.2973}} {u_bin_writer.gen_lane?3?.u_appender.* lane_rst_n?3?*}}
   {record0 {} {g_record?0?.*}}
   {record1 {} {g_record?1?.*}}
   {record2 {} {g_record?2?.*}}
@@ -134,8 +149,9 @@ trace add execution global_placement enter place_level_regions
 
 # placement
 set place(density) 0.70
-set place(buffer_ports) 0
-set place(port_buffer) BUFx2_ASAP7_75t_R
+# Every input and output gets a buffer of the top's own
+set place(buffer_ports) 1
+set place(port_buffer) BUFx3_ASAP7_75t_R
 # Keep repair off the platform's weak cells and off the SLVT sequential cells that the kit update bans.
 # BUFx2 is barred too: repair chains it every 25 um along the strip's long wires at about 2 ps/um.
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* BUFx2_ASAP7* DFFHQx4* SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
@@ -165,7 +181,9 @@ set cts(args) {-max_skew 30}
 set repair(setup_margin) 0
 set repair(hold_margin) 5
 set repair(routed_rounds) 3
-set repair(routed_hold_margin) 3
+# Sign-off read hold 7 ps worse than the routed flow at the lanes' prim_ outputs into the
+# appenders (-3.9 ps against +3.3), so routed rounds mend every end under 8 ps.
+set repair(routed_hold_margin) 8
 set repair(scan_enable_fanout) 80
 
 # global route, with M5 blocked 60 nm either side of the SRAM pin edges
@@ -175,6 +193,9 @@ set grt(pin_edge_blockage) {M5 0.06}
 set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # timing ECO on the routed database
+# Sign-off read setup 8.4 ps worse than the flow on the export handshake (-4.8 ps against +3.6),
+# so the ECO repairs to a 12 ps margin.
 set eco(rounds) 4
-set eco(setup_margin) 3
-set eco(setup_target) 0
+set eco(setup_margin) 12
+set eco(setup_target) 12
+set eco(hold_target) 8

@@ -21,7 +21,8 @@ report_stage 5_cts_tree
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 
-# Legalize
+# Legalize, with the cells that stand in a region joined to its group
+adopt_cells_in_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [file join $layout_dir 5_cts_check.rpt]

@@ -24,7 +24,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Buffer removal is barred, since it merges the nets of the scan_en tree, which is held constant.
 repair_timing -setup -setup_margin $repair(setup_margin) -skip_buffer_removal
 
-# Legalize
+# Legalize, with the cells that stand in a region joined to its group
+adopt_cells_in_regions
 detailed_placement
 improve_placement
 optimize_mirroring

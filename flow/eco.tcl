@@ -19,7 +19,7 @@ report_stage 6_3_eco_before
 unset_case_analysis [get_ports scan_en]
 set slews [sta::max_slew_violation_count]
 puts "eco: $slews slew violations with scan_en free"
-if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < 0 || $slews > 0} {
+if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < $eco(hold_target) || $slews > 0} {
   repair_routed_timing -rounds $eco(rounds) -more_rounds -all_gains \
     -setup_margin $eco(setup_margin) -hold_margin $repair(routed_hold_margin) \
     -hold_args {-hold_missed_only} \

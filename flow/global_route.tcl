@@ -43,12 +43,14 @@ report_stage 6_1_global_route_first
 # Repair limits, then timing, and route what moved
 repair_design
 global_route -start_incremental
+adopt_cells_in_regions
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 global_route -start_incremental
+adopt_cells_in_regions
 detailed_placement
 global_route -end_incremental
 check_placement -verbose -report_file_name [file join $layout_dir 6_1_global_route_check.rpt]

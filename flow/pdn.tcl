@@ -114,14 +114,39 @@ foreach master_name [lsort -unique $sram_masters] {
 }
 
 # Join the hardened blocks' own grids from above
+# Each block instance gets a grid of its own over the span of its supply pins, so that straps on
+# the reserved layer can take the free tracks, whose phase differs from block to block.
 foreach name $blocks {
-  define_pdn_grid -name block_$name -macro -cells [list $name] -voltage_domains CORE
-  foreach connect $grid(block_connects) {
-    lassign $connect lower upper cut_pitch
-    if {$cut_pitch eq ""} {
-      add_pdn_connect -grid block_$name -layers [list $lower $upper]
-    } else {
-      add_pdn_connect -grid block_$name -layers [list $lower $upper] -cut_pitch $cut_pitch
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $name} {
+      continue
+    }
+    set grid_name block_[$inst getName]
+    define_pdn_grid -name $grid_name -macro -instances [list [$inst getName]] -voltage_domains CORE \
+      -grid_over_pg_pins
+    if {[info exists grid(block_straps)]} {
+      foreach strap $grid(block_straps) {
+        lassign $strap layer width spacing pitch offset
+        if {[info exists routing(reserve_layer)] && $layer eq $routing(reserve_layer)} {
+          set track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+          set index [expr {$routing(reserve_first) + 1}]
+          set origin [[$inst getBBox] xMin]
+          while {[lindex $track_x $index] < $origin + [dbu $offset]} {
+            incr index $routing(reserve_every)
+          }
+          set offset [um [expr {[lindex $track_x $index] - $origin}]]
+        }
+        add_pdn_stripe -grid $grid_name -layer $layer -width $width -spacing $spacing -pitch $pitch \
+          -offset $offset -starts_with POWER
+      }
+    }
+    foreach connect $grid(block_connects) {
+      lassign $connect lower upper cut_pitch
+      if {$cut_pitch eq ""} {
+        add_pdn_connect -grid $grid_name -layers [list $lower $upper]
+      } else {
+        add_pdn_connect -grid $grid_name -layers [list $lower $upper] -cut_pitch $cut_pitch
+      }
     }
   }
 }

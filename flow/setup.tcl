@@ -105,3 +105,43 @@ proc json_string {text} {
 proc json_list {items} {
   return "\[[join $items {, }]\]"
 }
+
+# Let cells that stand inside a placement region join its group before legalization
+# Cells of units without a box, and cells that repair adds, belong to no group. Legalization
+# keeps them out of every region, so one that the placer put inside a box is pushed to the
+# box's edge, away from the logic it serves: at the top that put two gates of the bin writer's
+# request loop 20 to 30 um from their loads, and placed timing fell from +1 to -65 ps.
+proc adopt_cells_in_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach entry $boxes {
+      lassign $entry group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "regions: $adopted cells inside the boxes joined their groups"
+}
