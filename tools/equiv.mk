@@ -61,15 +61,25 @@ $(BUILD)/$(1)/equiv/stages/ladder.txt: $(BUILD)/$(1)/synth/design.tcl $(KIT_DIR)
 
 # Write the RTL as the reference, without the scan outputs
 # It is written on every run, in a second, since the lane's view may have come or gone.
+# A level whose job lets x take any value has its x places listed, so that a new x in the
+# RTL stops the proof until the list is reviewed.
 $(BUILD)/$(1)/equiv/input/ref.v: $(DESIGNS)/$(1).json $(call EQUIV_SOURCES,$(1)) $(KIT_DIR)/stamp equiv-force
 	@echo "equiv: $(1) reference"
 	@mkdir -p $$(@D)
-	@libs=$$$$(realpath $$$$(cat $(KIT_DIR)/SS.libs) $(KIT_DIR)/lib/macros/*.lib) && \
+	@libs=$$$$(realpath $$$$(cat $(KIT_DIR)/SS.libs) $(KIT_DIR)/lib/macros/*.lib | awk '!seen[$$$$0]++') && \
 	gatesyn ref --top $(1) $$$$(printf -- '--lib %s ' $$$$libs $(EQUIV_LIBS_$(1))) \
 	  $(addprefix --blackbox ,$(EQUIV_BOXES_$(1))) --remove-port scan_out \
 	  --findings $$(@D)/findings.txt -o $$@ $(call EQUIV_SOURCES,$(1)) > $$(@D)/ref.log 2>&1 \
 	  || { rm -f $$@; tail -30 $$(@D)/ref.log; exit 1; }
 	@grep -E "^(x|z|undriven|latch|full_case|parallel_case|stop) " $$(@D)/findings.txt || true
+	@if [ -f tools/equiv/$(1).dont_care ]; then \
+	  unlisted=$$$$(grep -E "^(x|z|undriven|full_case|parallel_case) " $$(@D)/findings.txt \
+	    | grep -vxF -f <(grep -v '^#' tools/equiv/$(1).dont_care) || true); \
+	  if [ -n "$$$$unlisted" ]; then \
+	    echo "equiv: $(1) has x places that tools/equiv/$(1).dont_care does not list:"; \
+	    echo "$$$$unlisted"; rm -f $$@; exit 1; \
+	  fi; \
+	fi
 
 equiv-$(1): $(BUILD)/$(1)/equiv/stages/ladder.txt $(BUILD)/$(1)/equiv/input/ref.v
 	@$(call EQUIV_RUN,$(1)) $(1)

@@ -50,7 +50,8 @@ python3 tools/equiv/prepare_netlist.py "$source_netlist" --top "$level" --out "$
   --remove-port scan_out "${extra[@]}"
 
 # Fill in the job
-liberty=$(realpath $(cat "$kit/SS.libs") "$kit"/lib/macros/*.lib ${EQUIV_EXTRA_LIBS:-} | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')
+liberty=$(realpath $(cat "$kit/SS.libs") "$kit"/lib/macros/*.lib ${EQUIV_EXTRA_LIBS:-} | awk '!seen[$0]++' \
+  | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')
 sed -e "s|@NETLIST@|$name.v|" -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|${EQUIV_THREADS:-3}|" \
   -e "s|@WALL@|${EQUIV_WALL_S:-3600}|" -e "s|@NAME@|$name|g" "tools/equiv/$level.yaml" > "$equiv/$name.yaml"
 
