@@ -25,6 +25,7 @@ MARK_LIST = 2
 MARK_DRAIN = 3
 MARK_ONE_BIN = 4
 MARK_NO_CULL = 5
+MARK_TWO_ROWS = 6
 MARK_CLOSE = 0x80
 
 NAN = float("nan")
@@ -503,6 +504,22 @@ def case_workload(src):
     src.refetch(0)
     src.drain()
     src.mark(MARK_DRAIN | MARK_CLOSE, (total // 4,) * 4)
+
+    # Drain rate again on groups of nine in one bin, so that every run goes on into a
+    # second queue row
+    src.refetch(2)
+    total = 0
+    for k in range(48):
+        bin_number = 5 * (k // 4)
+        strip = build_strip(rng, 11, plain, in_bin(bin_number), one_bin_proposer(rng, bin_number))
+        src.batch(Batch(model.TOPO_STRIP, strip, base=3000 + 11 * k))
+        total += 9
+    src.flush()
+    src.idle(400)
+    src.mark(MARK_TWO_ROWS, (total // 4,) * 4)
+    src.refetch(0)
+    src.drain()
+    src.mark(MARK_TWO_ROWS | MARK_CLOSE, (total // 4,) * 4)
 
 
 def cluster_position(rng, centre, spread=0.25):

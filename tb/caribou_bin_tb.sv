@@ -28,6 +28,10 @@ module caribou_bin_tb;
   localparam int MARK_DRAIN = 3;
   localparam int MARK_ONE_BIN = 4;
   localparam int MARK_NO_CULL = 5;
+  localparam int MARK_TWO_ROWS = 6;
+
+  // Drain goal, primitives per 1000 raster cycles
+  localparam int DRAIN_GOAL = 1900;
 
   // Watchdogs
   localparam int BEAT_WATCHDOG = 20000;
@@ -680,6 +684,11 @@ module caribou_bin_tb;
       MARK_ONE_BIN: $display("one-bin phase: strip triangles per 1000 core cycles %0d", rate);
       MARK_NO_CULL: $display("no-cull phase: strip triangles per 1000 core cycles %0d, primitives per 1000 raster cycles %0d",
                              rate, slots * 1000 / raster_cycles);
+      MARK_TWO_ROWS: begin
+        $display("two-row phase: primitives per 1000 raster cycles %0d", slots * 1000 / raster_cycles);
+        if (slots * 1000 / raster_cycles < DRAIN_GOAL)
+          fail($sformatf("drain of two-row runs below %0d primitives per 1000 raster cycles", DRAIN_GOAL));
+      end
       default: $display("phase %0d: triangles per 1000 core cycles %0d", id, rate);
     endcase
   endtask
