@@ -79,8 +79,13 @@ How the proof is set up
 - The lane has one clock. The top has two, and the rule on glitches of clocks and resets
   is turned off there, so glitches and the clock domain crossings are not checked by the
   proof. The crossings are covered by the constraints and the testbench.
-- An ``x`` in the RTL (a ``case`` without default, for example) must be matched by the
-  netlist for every value that it can take. ``input/findings.txt`` lists these places.
+- In the lane, an ``x`` in the RTL (a ``case`` without default, for example) must be
+  matched by the netlist for every value that it can take. At the top, an ``x`` may take
+  any value, because the request queues of the bin writer are read past their sixth
+  entry, where the RTL gives ``x`` and synthesis chooses a value in states that the design
+  never reaches. ``input/findings.txt`` lists the ``x`` places. The top's allowed places
+  are listed with the proof's set-up, and a new one stops the proof until it is reviewed.
+  A pass of the top therefore says nothing about the values at those places.
 
 Runs to date
 ~~~~~~~~~~~~
@@ -98,15 +103,19 @@ caribou_bin    placed, stages read               998 s       no answer
 caribou_bin    routed, reset named               1,081 s     no answer, time share used up
 caribou_bin    placed, reset named, unset
                registers chosen after reset      1,296 s     no answer, time share used up
+caribou_bin    synthesized, x matched            797 s       no answer
+caribou_bin    synthesized, x as don't-care      14 s        equivalent
+caribou_bin    routed, layout of 22:25           13 s        equivalent
+caribou_bin    placed, layout of 22:25           15 s        equivalent
+caribou_bin    22:25, one buffer inverted        117 s       not equivalent, at ``refetch_valid``
 =============  ================================  ==========  ===================================
 
-The top has not been proved. In the first run the stages could not be read, because they
-name ``bin_lane`` as a library cell that the proof did not know, which is why the lane's
-view is now read. In every run the search found no relation between the registers of the
-RTL and of the netlist, and it reported no difference at a port. Its diagnosis names
-``export_ready`` and ``u_export_steer.closed``, which were changed shortly before these
-runs. The stage synthesis took about
-10 s at each level and is not counted above.
+The last five runs used 4 threads. The earlier runs of the top gave no answer because the
+netlist had to match every value of the ``x`` that the RTL reads past the end of each
+lane's request queue. That needed the invariant that the read index stays below 6, which
+the search did not find. On the synthesized netlist every point that it could not prove
+had the read index at 6. With the ``x`` taken as a don't-care, the top is proved in about
+13 s. The stage synthesis took about 10 s at each level and is not counted above.
 
 Failing on purpose
 ~~~~~~~~~~~~~~~~~~
