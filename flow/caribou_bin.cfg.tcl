@@ -59,12 +59,14 @@ set routing(reserve_first) 2
 # grid
 set grid(pin_layer) M9
 set grid(rail_width) 0.018
+# M8 and M9 carry power alone, so their pairs repeat every 5.4 um, the closest that the long-wire
+# spacing rule allows at 1.6 um width.
 set grid(straps) {
   {M5 0.12 0.192 4.32 1.5}
   {M6 0.288 0.096 10.8 2.0}
   {M7 0.032 0.032 5.76 0.0}
-  {M8 1.6 2.0 21.6 4.0}
-  {M9 1.6 2.0 21.6 4.0}
+  {M8 1.6 1.0 5.4 1.0}
+  {M9 1.6 1.0 5.4 1.0}
 }
 set grid(connects) {
   {M1 M2}
@@ -74,10 +76,20 @@ set grid(connects) {
   {M7 M8 {0.08 0.08}}
   {M8 M9 {0.114 0.114}}
 }
-set grid(sram_strap) {M5 0.12 0.192}
+# Each SRAM draws about 10 mW through M4 pins every 0.768 um. A single 0.12 um M5 pair over its
+# middle, reaching M6 every 10.8 um and M8 through two single-track M7 straps, left 45 mV on VDD
+# and 127 mV on VSS at the SRAMs at sign-off. Each SRAM now gets a wide M5 pair, M6 pairs every
+# 2.16 um, and M7 pairs on every other reserved triple, joined from M4 up to M8.
+set grid(sram_strap) {M5 0.312 0.192}
+set grid(sram_straps) {
+  {M6 0.288 0.096 2.16 0.5}
+  {M7 0.032 0.032 0.384 0.0}
+}
 set grid(sram_connects) {
   {M4 M5}
   {M5 M6}
+  {M6 M7 {0.078 0.078}}
+  {M7 M8 {0.08 0.08}}
 }
 set grid(sram_halo) 0.5
 # The lanes' pins stand on their north and south edges, so no M6 pair may cross those edges
@@ -193,9 +205,9 @@ set grt(pin_edge_blockage) {M5 0.06}
 set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # timing ECO on the routed database
-# Sign-off read setup 8.4 ps worse than the flow on the export handshake (-4.8 ps against +3.6),
-# so the ECO repairs to a 12 ps margin.
+# With the port budgets counted from the extracted wires, sign-off read the top 3 ps worse than
+# the flow, so the ECO aims 6 ps past setup.
 set eco(rounds) 4
-set eco(setup_margin) 12
-set eco(setup_target) 12
+set eco(setup_margin) 6
+set eco(setup_target) 5
 set eco(hold_target) 8

@@ -37,6 +37,17 @@ proc read_built_timing {} {
   aim_port_hold
 }
 
+# Time the extracted wires, with the port budgets counted again from them
+# The SDC takes the register whose clock arrives at the mean as the reference of every port
+# delay, when it is read. Read before extraction, that reference stood 25 to 37 ps early at the
+# top, and the flow read the scan ports' paths that much better than sign-off. The second
+# extraction restores the port loads that reading the SDC again resets.
+proc time_extracted_wires {} {
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+  read_built_timing
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+}
+
 # Repair a block's inputs as if they could change earlier than the SDC says
 # The block's timing model then asks the level above for less hold at these pins, so the level
 # above needs no hold buffers there, where it has almost no rows. Only the repair sees this,

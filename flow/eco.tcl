@@ -9,7 +9,7 @@ set reports [file join $layout_dir reports]
 file mkdir $reports
 
 # Time the routed design on its own extracted wires
-extract_parasitics -ext_model_file $kit_rcx_rules
+time_extracted_wires
 report_stage 6_3_eco_before
 
 # Repair what the routed rounds left, with faster layers and the extra rounds

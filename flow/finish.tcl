@@ -28,6 +28,10 @@ write_spef [file join $layout_dir final.spef]
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }
+read_built_timing
+foreach corner $closure(corners) {
+  read_spef -corner $corner [file join $layout_dir final.spef]
+}
 report_stage final [dict create drc $violations wiring $wiring]
 report_clock_min_period -include_port_paths > [file join $reports final_period.rpt]
 report_failing_paths -format tsv -scene [lindex $closure(corners) 0] -file [file join $reports final_failing.tsv]

@@ -41,7 +41,11 @@ estimate_parasitics -global_routing
 report_stage 6_1_global_route_first
 
 # Repair limits, then timing, and route what moved
+# The case on scan_en is lifted for the limits, as in placement, so that its tree keeps up with
+# the cells that moved.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 adopt_cells_in_regions
 detailed_placement

@@ -79,6 +79,27 @@ foreach connect $grid(connects) {
   }
 }
 
+# Give the offset from a macro grid's origin to the first free track of the reserved layer
+# The offset places a strap's centre line, and other layers keep the offset that they are given.
+proc free_track_offset {layer origin offset} {
+  global routing
+  if {![info exists routing(reserve_layer)] || $layer ne $routing(reserve_layer)} {
+    return $offset
+  }
+  set block [ord::get_db_block]
+  set track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+  set index [expr {$routing(reserve_first) + 1}]
+  while {[lindex $track_x $index] < $origin + [dbu $offset]} {
+    incr index $routing(reserve_every)
+  }
+  return [um [expr {[lindex $track_x $index] - $origin}]]
+}
+
+# Match one instance by name, since macro grids take regular expressions
+proc instance_pattern {inst} {
+  return "^[regsub -all {[][\\.^$*+?(){}|]} [$inst getName] {\\&}]\$"
+}
+
 # Connect the SRAMs
 # At the top each SRAM gets a strap pair of its own over its middle, joined to the straps above.
 # In the lane the floorplan centres every SRAM on a core strap pair instead.
@@ -88,27 +109,32 @@ foreach inst [db_insts [get_cells -hier $sram(cells)]] {
     lappend srams $inst
   }
 }
-set sram_masters {}
 foreach inst $srams {
-  lappend sram_masters [[$inst getMaster] getName]
-}
-foreach master_name [lsort -unique $sram_masters] {
+  set grid_name sram_[$inst getName]
   set halo $grid(sram_halo)
-  define_pdn_grid -name sram_$master_name -macro -cells [list $master_name] \
+  define_pdn_grid -name $grid_name -macro -instances [list [instance_pattern $inst]] \
     -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+  set master [$inst getMaster]
   if {[info exists grid(sram_strap)]} {
-    set master [[ord::get_db] findMaster $master_name]
     lassign $grid(sram_strap) layer width spacing
     set offset [expr {([um [$master getWidth]] - $width - $spacing) / 2}]
-    add_pdn_stripe -grid sram_$master_name -layer $layer -width $width -spacing $spacing \
+    add_pdn_stripe -grid $grid_name -layer $layer -width $width -spacing $spacing \
       -pitch [um [$master getWidth]] -offset $offset -number_of_straps 1 -starts_with POWER
+  }
+  if {[info exists grid(sram_straps)]} {
+    foreach strap $grid(sram_straps) {
+      lassign $strap layer width spacing pitch offset
+      set offset [free_track_offset $layer [[$inst getBBox] xMin] $offset]
+      add_pdn_stripe -grid $grid_name -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset -starts_with POWER
+    }
   }
   foreach connect $grid(sram_connects) {
     lassign $connect lower upper cut_pitch
     if {$cut_pitch eq ""} {
-      add_pdn_connect -grid sram_$master_name -layers [list $lower $upper]
+      add_pdn_connect -grid $grid_name -layers [list $lower $upper]
     } else {
-      add_pdn_connect -grid sram_$master_name -layers [list $lower $upper] -cut_pitch $cut_pitch
+      add_pdn_connect -grid $grid_name -layers [list $lower $upper] -cut_pitch $cut_pitch
     }
   }
 }
@@ -122,20 +148,12 @@ foreach name $blocks {
       continue
     }
     set grid_name block_[$inst getName]
-    define_pdn_grid -name $grid_name -macro -instances [list [$inst getName]] -voltage_domains CORE \
-      -grid_over_pg_pins
+    define_pdn_grid -name $grid_name -macro -instances [list [instance_pattern $inst]] \
+      -voltage_domains CORE -grid_over_pg_pins
     if {[info exists grid(block_straps)]} {
       foreach strap $grid(block_straps) {
         lassign $strap layer width spacing pitch offset
-        if {[info exists routing(reserve_layer)] && $layer eq $routing(reserve_layer)} {
-          set track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
-          set index [expr {$routing(reserve_first) + 1}]
-          set origin [[$inst getBBox] xMin]
-          while {[lindex $track_x $index] < $origin + [dbu $offset]} {
-            incr index $routing(reserve_every)
-          }
-          set offset [um [expr {[lindex $track_x $index] - $origin}]]
-        }
+        set offset [free_track_offset $layer [[$inst getBBox] xMin] $offset]
         add_pdn_stripe -grid $grid_name -layer $layer -width $width -spacing $spacing -pitch $pitch \
           -offset $offset -starts_with POWER
       }

@@ -24,12 +24,16 @@ stop_on_violations
 
 # Repair timing on extracted wires, routing again after each round
 # Hold is only mended where it misses the smaller routed margin, since padding every end that
-# merely came close added some 900 buffers to the lane after routing.
+# merely came close added some 900 buffers to the lane after routing. The case on scan_en is
+# lifted, as in the ECO stage, so that the slew of its held nets is repaired too.
+time_extracted_wires
+unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds $repair(routed_rounds) \
   -setup_margin $repair(setup_margin) -hold_margin $repair(routed_hold_margin) \
   -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $kit_rcx_rules] \
   -route_args [list -output_drc [file join $reports 6_2_route_drc.rpt]]
+set_case_analysis 0 [get_ports scan_en]
 stop_on_violations
 
 set antennas [check_antennas -report_file [file join $reports 6_2_antenna.rpt]]

@@ -12,3 +12,8 @@ top_fetch_late_select,4_3_place,-282.3,-7590.2,,80038,74.3,row flags pick betwee
 top_final,4_3_place,-287.2,-7626.5,30.4,79835,74.3,control fence holds flops only; raster_clk +11.2 and crossings +203.6 met; core_clk functional worst -66.6; scan ports -287.2; lane handshake -189.7
 top_ready_register,4_3_place,-117.3,-3035.2,,80624,74.4,export readiness registered; lane chains retimed at both ends; keep_count behind a shared inverter; chain 48 ends at the north edge
 top_placed_repair,4_3_place,-30.4,-84.5,,80924,74.7,setup repair at placement; chain halves ordered by distance from the ports; raster_clk +66.4; crossings +217.3
+top_flow_start,4_3_place,-64.8,-1840.4,-7.8,82672,74.7,flow at the start of the grid and budget work: legalization pushes gates of the bin writer's request loop out of the writer's box
+top_regions_adopt,4_3_place,-28.8,-28.8,-7.8,82672,74.7,cells inside a box join its group before legalization; export_valid to lane 3 is the one path left
+top_band_buffers,4_3_place,29.3,0.0,16.9,84291,73.5,row band above the lanes with a buffer on every port; die 441.072 x 264.600 um
+top_handshake_mid,4_3_place,45.2,0.0,15.3,82613,73.6,export handshake pins and registers above lane 2
+top_grid_budgets,4_3_place,47.6,0.0,15.5,82657,73.6,grids of their own over the lanes and SRAMs; M8 and M9 pairs every 5.4 um
