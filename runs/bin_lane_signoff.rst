@@ -59,3 +59,16 @@ Third run
 The timing ECO stage, added for the top, also ran on the lane and changed 0.2 um² of its
 cells, so the lane was signed off whole once more on the layout that the top now holds:
 SIGNOFF PASS, 27 checks, setup +7.2 ps at SS and hold +5.6 ps at FF, as before.
+
+Fourth run
+----------
+
+The routed stages now read the SDC again after extraction, and the ECO stage splits long
+wires over the slew limit. Neither changed the lane: its final DEF is the same file as
+before. The workload run gained a drain phase, which changes the activity. The lane was
+signed off whole once more, with ``--record``: SIGNOFF PASS, 27 checks, setup +7.2 ps at
+SS, hold +5.6 ps at FF, static drop 0.413%, power 104.7 mW. Mutants: 28 of 30 and 19 of
+20 in control logic. Survivors 20 and 98 change no output, which a k-induction proof of the
+mutated unit against the original and identical ports in all 12 runs show. Survivor 21
+moves only the cycle in which an indexed batch's last beat leaves relative to its last
+indices, which the interface specification does not fix, so no test can catch it.

@@ -10,7 +10,7 @@ bin_lane,excepted_endpoints,0
 bin_lane,exceptions,2
 bin_lane,hold_slack_ns,0.005585
 bin_lane,period_ns,0.714
-bin_lane,power_mw,104.899
+bin_lane,power_mw,104.718
 bin_lane,setup_slack_ns,0.007224
 bin_lane,synth_cells,45655
 bin_lane,timed_endpoints,52074

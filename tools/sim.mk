@@ -10,10 +10,10 @@ POPPY_STATE_two := --two-state=0 --two-state-module caribou_bin
 POPPY_STATE_reset_random := --two-state=random:7 --two-state-module caribou_bin
 poppy_state = $(or $(POPPY_STATE_$(1)),$(POPPY_STATE_$(POPPY_STATES)))
 
-.PHONY: sim-poppy
+.PHONY: sim-four-state
 
 # Cases and their plusargs come from tb/bench.mk
-sim-poppy:
+sim-four-state:
 	@test -n "$(BENCH_CASES)" || { echo "tb/bench.mk is not included"; exit 1; }
 	@mkdir -p $(POPPY_DIR)
 	python3 tb/files.py > $(POPPY_DIR)/files.f
