@@ -133,11 +133,28 @@ wires in up to three rounds, each routed again. Hold is mended there only where 
 added about 900 buffers to the lane after routing. The stage stops again if a round
 leaves a violation.
 
+The SDC counts every port delay from the register whose clock arrives at the mean, and
+it picks that register when it is read. Read before extraction, the reference stood 25
+to 37 ps early at the top, and the flow read the scan ports' paths that much better than
+sign-off did. The route, ECO and final stages therefore extract first, read the SDC again
+and extract once more, since reading it resets the ports' loads. The flow's slack then
+comes within about 3 ps of sign-off's. The case on ``scan_en`` is lifted for the repair
+rounds, at global route and in the ECO stage, so that the slew of its held nets, which
+sign-off judges, is repaired. At the top the route stage mends hold under 8 ps, because
+sign-off read the lanes' ``prim_`` outputs into the appenders 7 ps worse than the flow.
+
 The ECO stage takes what the repair rounds leave. It extracts the routed database
-again and, where setup is under 0 or hold misses, runs up to four more rounds with the
-extra kinds of round (faster layers for late long nets, rounds of a few cells) and a
-setup margin of 3 ps, routing only the nets that each round changed. It stops on any
-router violation, like the route stage, and its database is what the final stage fills.
+again and, where setup or hold is under its target (0 in the lane; 5 ps of setup and
+8 ps of hold at the top), runs up to four more rounds with the extra kinds of round
+(faster layers for late long nets, rounds of a few cells, limits) and a setup margin of
+3 ps in the lane and 6 ps at the top, routing only the nets that each round changed.
+The stage times the design from a SPEF file read for each corner: extraction alone, in a
+session with both corners loaded, left the slow corner's slews short of what the final
+stage and sign-off read, and the stage missed 11 pins over the slew limit at the top.
+After the rounds, each long wire that still ends over the slew limit gets a ``BUFx4``
+halfway between its driver and its late loads, or beside a driver that is itself over
+the limit, and only those nets are routed again. It stops on any router violation, like
+the route stage, and its database is what the final stage fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs
 all the same.
@@ -150,7 +167,7 @@ all three threshold flavours, because the filler must match the implant of its
 neighbours, and connects their supplies. It checks the wires once more with the router's
 checker and writes ``final.odb``, ``final.def`` and ``final.v`` before extracting, since
 extraction drops the router's patches. It then extracts with the platform's rules,
-writes ``final.spef``, reads it for each corner and reports timing at SS and FF, the
+writes ``final.spef``, reads it for each corner and the SDC again, and reports timing at SS and FF, the
 least period of each clock (``reports/final_period.rpt``) and every failing path
 (``reports/final_failing.tsv``).
 

@@ -186,7 +186,7 @@ Lane power grid
    * - M1, M2
      - rails on the cell rows, 0.018 um
    * - M5
-     - VDD and VSS straps, 0.12 um wide, 0.192 um apart, every 4.32 um; these are the lane's supply pins
+     - VDD and VSS straps, 0.12 um wide, 0.192 um apart, every 2.16 um; these are the lane's supply pins
 
 The rails join the straps through stacked vias from M2 to M5, and the SRAMs' M4
 stripes join the straps that cross them. After the grid is built, the power stage
@@ -202,13 +202,16 @@ The top's width follows from the lane row:
 
    W = 4 W_{lane} + 3 c + 2 s + 2m
 
-with lane channels *c* of 10 um, side margins *s* of 20 um and the core margin *m* of
+with lane channels *c* of 10 um, side margins *s* of 22 um and the core margin *m* of
 1.08 um, rounded up to 0.432 um. The height is 0.6 *W* (5:3), rounded to whole rows.
 The side margins set the height of the strip under the lanes: at 10 um the strip was
 65.6 um high, and the SRAM row left only two bands of about 14 um for the top's logic,
-too shallow for the bin writer to stand as one compact block. At 20 um the strip is
-78.0 um high and holds one band of 42 um over the SRAM row. The floorplan stops if the
-strip would be more than 70% full of the top's own cells and SRAMs.
+too shallow for the bin writer to stand as one compact block. At 20 um the strip was
+78.0 um high and held one band of 42 um over the SRAM row. The lanes' tops stand
+3.24 um below the core's top edge, which leaves a band of four rows above them past
+the 2 um keep-out, and the side margins of 22 um keep the strip at 78.0 um with it.
+The floorplan stops if the strip would be more than 70% full of the top's own cells
+and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -218,17 +221,20 @@ strip would be more than 70% full of the top's own cells and SRAMs.
    * - lane
      - 91.152 × 181.170 um
    * - die
-     - 437.184 × 262.440 um
+     - 441.072 × 264.600 um
    * - lane channels
      - 9.94, 10.37 and 9.94 um (the lanes sit on 0.432 um steps)
    * - strip height
-     - 78.03 um, 46.5% filled before placement
+     - 78.03 um, 46.1% filled before placement
+   * - row band above the lanes
+     - 262.44 to 263.52 um, four rows
    * - band of logic over the SRAM row
      - 36.7 to 79.1 um, 42.4 um high
 
-The lanes stand in one row, all ``R0``, their tops 1.08 um below the core's top edge.
+The lanes stand in one row, all ``R0``, their tops 3.24 um below the core's top edge.
 The channels beside them carry soft placement blockages, which keep the strip's logic
-out while leaving room for repair buffers.
+out while leaving room for repair buffers. Every port has a buffer of the top's own,
+and those of ``export_data`` stand in the row band above the lanes, under their pins.
 
 SRAM strip
 ~~~~~~~~~~
@@ -263,6 +269,13 @@ before global placement, since the scan swap rebuilds every flop under its own n
 which would drop it from a group made in the floorplan. The boxes are given in
 ``flow/caribou_bin.cfg.tcl`` as shares of the core's width and height.
 
+Legalization keeps every cell that is not in a region's group out of its box. Cells of
+units without a box, and the buffers that repair adds, would be pushed from where the
+placer put them inside a box to the box's edge: at the top that moved two gates of the
+bin writer's request loop 20 to 30 um from their loads, and placed slack fell from +1
+to -65 ps. Before each legalization, every cell that stands inside a box joins its
+group.
+
 .. list-table::
    :header-rows: 1
 
@@ -283,9 +296,10 @@ which would drop it from a group made in the floorplan. The boxes are given in
      - 184 to 221 across, 66 to 79 up
      - both reset controls and the header counts (flops only)
    * - ``handshake``
-     - channel between lanes 1 and 2, above 248 um
-     - the closed flag, the accepted beat and lane 2's header flop (flops only)
-   * - ``header0``, ``header1``, ``header3``
+     - 256 to 263 across, in the row band above lane 2
+     - the closed flag, the accepted beat and the registered readiness of the lanes
+       (flops only)
+   * - ``header0`` to ``header3``
      - west margin and the other two channels, above 248 um
      - each lane's header flop, beside its first export pins (flops only)
 
@@ -308,7 +322,7 @@ Top pins
      - each bit straight above the lane pin it feeds, M5
    * - north
      - ``export_valid``, ``export_ready``
-     - 47% to 52% of the edge, between lanes 1 and 2
+     - 58.2% to 59.4% of the edge, above lane 2
    * - south
      - ``refetch_*``
      - the middle 40% of the edge
@@ -317,9 +331,11 @@ Top pins
      - the lowest 35% of the edge, level with the strip and the clock trunk
 
 Slot *i* (``export_data[272i+271:272i]``) therefore lies within lane *i*'s width.
-``export_ready`` is formed in the channel between lanes 1 and 2, the free spot on the
-north edge nearest the middle of the four lanes' handshake pins, which sit at the east
-end of each lane.
+The four lanes' handshake pins sit at the east end of each lane, at 108, 209, 310 and
+411 um. ``export_valid`` and ``export_ready`` stand halfway between the outer two, above
+lane 2, with the handshake's registers in the row band under them, so the farthest lane
+is 152 um away. Between lanes 1 and 2, where they stood before, lane 3 was 193 um away
+and its ``slot_valid`` missed setup by 31 ps in the flow.
 
 Routing layers and the M7 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +344,7 @@ The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power
 One M7 track in three is reserved for the chip's own routing by routing obstructions
 of wire width (0.032 um), one on every third M7 track (track indices 2, 5, 8 and so
 on, from x = 0.144 um at a pitch of 0.192 um) and each the full height of the die.
-On the current outline 2,189 of the 6,568 M7 tracks are reserved. The obstructions are
+On the current outline 2,297 of the 6,892 M7 tracks are reserved. The obstructions are
 laid after the power grid, because the grid generator drops straps that stand at one
 spacing from an obstruction, which is where the M7 straps stand.
 
@@ -366,21 +382,61 @@ Top power grid
      - one track each, on the two free tracks of a reserved triple
    * - M8
      - 1.6
-     - 2.0
-     - 21.6
+     - 1.0
+     - 5.4
      -
    * - M9
      - 1.6
-     - 2.0
-     - 21.6
-     - supply pins, fed at the bumps
+     - 1.0
+     - 5.4
+     - supply pins
 
 M7 allows widths of 0.032 um or 0.16 um and more, and only 0.096 um is free between
 two reserved tracks, so the M7 straps are single tracks. Vias between M6 and M7 use a
 cut pitch of 0.078 um and vias between M8 and M9 0.114 um, as the ASAP7 notes of the
 sign-off guide's chapter on closing give. Vias between M7 and M8 use 0.08 um, which
-keeps the 0.046 um spacing of V7. Each SRAM has a strap pair of
-its own on M5 over its middle, joined to its M4 stripes and to the M6 straps above.
+keeps the 0.046 um spacing of V7. M8 and M9 carry power alone, so their pairs repeat
+every 5.4 um, the closest that the spacing rule of long wires allows at 1.6 um.
+
+Each lane and each SRAM has a grid of its own over it, joined to the core's grid. The
+lanes' grids span their supply pins, so their M6 pairs stay clear of the pin edges. The
+M7 straps of these grids stand on the free tracks of the reserved triples, whose phase
+differs from macro to macro, so each instance has its grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over
+     - Layer
+     - Width, spacing, pitch (um)
+     - Joined
+   * - each lane
+     - M6
+     - 0.288, 0.096, 2.16 (the lane's M5 pitch)
+     - M5 to M8
+   * - each lane
+     - M7
+     - 0.032, 0.032, 0.192 (both free tracks of every triple)
+     -
+   * - each SRAM
+     - M5
+     - 0.312, 0.192, one pair over its middle
+     - M4 to M8
+   * - each SRAM
+     - M6
+     - 0.288, 0.096, 4.32
+     -
+   * - each SRAM
+     - M7
+     - 0.032, 0.032, 0.384 (every other triple)
+     -
+
+An SRAM's grid stops at its pin and back edges, so that the pin channels keep their M6
+tracks for the pins' escapes, and reaches 0.5 um past its top and bottom, where the
+core's M7 straps end. Each lane draws about 105 mW and each SRAM about 10 mW. With the core's grid alone,
+sign-off read a drop of 12.3% on VDD and 20.5% on VSS at the lanes, and with the lanes'
+grids added it read 45 mV on VDD and 127 mV on VSS at the SRAMs, whose current reached
+M8 through two single-track M7 straps each.
 
 Scan
 ----

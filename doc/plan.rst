@@ -230,5 +230,7 @@ The outline follows from the frozen netlists. The lane synthesizes to 45,655 cel
 and eight SRAMs, its core is 15,930 um² and its die 91.152 x 181.170 um (1:1.99). After
 the clock tree, repair and routing the lane's cells take 8,442 um², 67.1% of the core.
 Four lanes in a row with channels of about 10 um and the south strip give the block an
-outline of 437.184 x 262.440 um (5:3.00).
+outline of 437.184 x 262.440 um (5:3.00) at freeze. A band of rows above the lanes for
+the port buffers later widened it to 441.072 x 264.600 um (5:3.00), with the strip's
+height unchanged.
 

@@ -88,4 +88,5 @@ set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FIL
 set eco(rounds) 4
 set eco(setup_margin) 3
 set eco(setup_target) 0
+set eco(slew_buffer) BUFx4_ASAP7_75t_R
 set eco(hold_target) 0

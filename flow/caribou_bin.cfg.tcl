@@ -79,10 +79,11 @@ set grid(connects) {
 # Each SRAM draws about 10 mW through M4 pins every 0.768 um. A single 0.12 um M5 pair over its
 # middle, reaching M6 every 10.8 um and M8 through two single-track M7 straps, left 45 mV on VDD
 # and 127 mV on VSS at the SRAMs at sign-off. Each SRAM now gets a wide M5 pair, M6 pairs every
-# 2.16 um, and M7 pairs on every other reserved triple, joined from M4 up to M8.
+# 4.32 um, and M7 pairs on every other reserved triple, joined from M4 up to M8. M6 pairs every
+# 2.16 um left the router stuck at the pin edges of the middle queue SRAMs.
 set grid(sram_strap) {M5 0.312 0.192}
 set grid(sram_straps) {
-  {M6 0.288 0.096 2.16 0.5}
+  {M6 0.288 0.096 4.32 0.5}
   {M7 0.032 0.032 0.384 0.0}
 }
 set grid(sram_connects) {
@@ -91,7 +92,11 @@ set grid(sram_connects) {
   {M6 M7 {0.078 0.078}}
   {M7 M8 {0.08 0.08}}
 }
-set grid(sram_halo) 0.5
+# The SRAM grids stop at the SRAMs' pin and back edges, and 0.5 um past their top and bottom.
+# With 0.5 um on every side their M6 pairs reached into the pin channels, and the router left 23
+# shorts on M6 at the pin edges of one facing pair. With none, the M7 straps of the core's grid
+# and the SRAMs' grids ended at the SRAMs' top edge together and broke the end-of-line rules.
+set grid(sram_halo) {0.0 0.5 0.0 0.5}
 # The lanes' pins stand on their north and south edges, so no M6 pair may cross those edges
 set grid(clear_block_edges) {M6}
 # Each lane draws about 105 mW through its M5 pins. The core's grid alone, with single-track M7
@@ -210,4 +215,5 @@ set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FIL
 set eco(rounds) 4
 set eco(setup_margin) 6
 set eco(setup_target) 5
+set eco(slew_buffer) BUFx4_ASAP7_75t_R
 set eco(hold_target) 8

@@ -2,6 +2,84 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir closure.tcl]
+
+# Time the design on extracted wires read back from SPEF, one annotation a corner
+# Extraction alone in a session with two corners left the slow corner's slews short of what the
+# final stage and sign-off read from the SPEF file, and the ECO saw none of 11 slew misses.
+proc spef_timing {path} {
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+  write_spef $path
+  foreach corner $::closure(corners) { read_spef -corner $corner $path }
+  read_built_timing
+  foreach corner $::closure(corners) { read_spef -corner $corner $path }
+}
+
+# List the pins over their slew limit at any corner
+proc slew_violators {} {
+  set pins {}
+  set report [file join $::layout_dir reports eco_slew.rpt]
+  foreach corner $::closure(corners) {
+    report_check_types -max_slew -violators -digits 1 -scene $corner > $report
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+    close $handle
+  }
+  return [lsort -unique $pins]
+}
+
+# Split the long wires behind pins over their slew limit
+# A load over the limit gets a buffer halfway between the driver and the loads over the
+# limit, and a driver over the limit gets a buffer beside it.
+proc split_slow_nets {buffer} {
+  set block [ord::get_db_block]
+  array set loads {}
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[sta::pin_direction $pin] eq "output"} {
+      lappend drivers $net
+    } else {
+      lappend loads($net) $pin
+    }
+  }
+  set added 0
+  foreach net [lsort -unique $drivers] {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    insert_buffer -buffer_cell $buffer -net [get_nets $net] -buffer_name eco_slew -net_name eco_slew \
+      -location [list [um [$box xMin]] [um [$box yMin]]]
+    incr added
+    unset -nocomplain loads($net)
+  }
+  foreach net [array names loads] {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set x [um [$box xMin]]
+    set y [um [$box yMin]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $loads($net) {
+      set load_box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set sum_x [expr {$sum_x + [um [$load_box xMin]]}]
+      set sum_y [expr {$sum_y + [um [$load_box yMin]]}]
+    }
+    set count [llength $loads($net)]
+    set mid_x [expr {($x + $sum_x / $count) / 2}]
+    set mid_y [expr {($y + $sum_y / $count) / 2}]
+    insert_buffer -buffer_cell $buffer -load_pins $loads($net) -buffer_name eco_slew -net_name eco_slew \
+      -location [list $mid_x $mid_y]
+    incr added
+  }
+  return $added
+}
 load_closure_stage 6_2_route
 read_built_timing
 apply_routing_layers
@@ -9,7 +87,7 @@ set reports [file join $layout_dir reports]
 file mkdir $reports
 
 # Time the routed design on its own extracted wires
-time_extracted_wires
+spef_timing [file join $layout_dir 6_3_eco_check.spef]
 report_stage 6_3_eco_before
 
 # Repair what the routed rounds left, with faster layers and the extra rounds
@@ -27,6 +105,20 @@ if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < $eco(hold_ta
     -route_args [list -output_drc [file join $reports 6_3_eco_drc.rpt]]
 } else {
   puts "eco: setup, hold and slew met on the routed database, nothing to repair"
+}
+
+# Split the long wires that the rounds left over the slew limit
+spef_timing [file join $layout_dir 6_3_eco_check.spef]
+set slow [llength [slew_violators]]
+puts "eco: $slow pins over the slew limit after the rounds"
+if {$slow > 0} {
+  global_route -start_incremental
+  puts "eco: [split_slow_nets $eco(slew_buffer)] buffers on long wires"
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+  spef_timing [file join $layout_dir 6_3_eco_check.spef]
+  puts "eco: [llength [slew_violators]] pins over the slew limit after the split"
 }
 set_case_analysis 0 [get_ports scan_en]
 

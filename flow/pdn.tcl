@@ -111,9 +111,8 @@ foreach inst [db_insts [get_cells -hier $sram(cells)]] {
 }
 foreach inst $srams {
   set grid_name sram_[$inst getName]
-  set halo $grid(sram_halo)
   define_pdn_grid -name $grid_name -macro -instances [list [instance_pattern $inst]] \
-    -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+    -voltage_domains CORE -halo $grid(sram_halo)
   set master [$inst getMaster]
   if {[info exists grid(sram_strap)]} {
     lassign $grid(sram_strap) layer width spacing

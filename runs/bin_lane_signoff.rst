@@ -63,12 +63,40 @@ SIGNOFF PASS, 27 checks, setup +7.2 ps at SS and hold +5.6 ps at FF, as before.
 Fourth run
 ----------
 
-The routed stages now read the SDC again after extraction, and the ECO stage splits long
-wires over the slew limit. Neither changed the lane: its final DEF is the same file as
-before. The workload run gained a drain phase, which changes the activity. The lane was
-signed off whole once more, with ``--record``: SIGNOFF PASS, 27 checks, setup +7.2 ps at
-SS, hold +5.6 ps at FF, static drop 0.413%, power 104.7 mW. Mutants: 28 of 30 and 19 of
-20 in control logic. Survivors 20 and 98 change no output, which a k-induction proof of the
+The workload run gained a drain phase, which changes the activity. On the unchanged
+layout the lane was signed off whole with ``--record``: SIGNOFF PASS, 27 checks, setup
++7.2 ps at SS, hold +5.6 ps at FF, static drop 0.413%, power 104.7 mW. Mutants: 28 of 30
+and 19 of 20 in control logic. Survivors 20 and 98 change no output, which a k-induction proof of the
 mutated unit against the original and identical ports in all 12 runs show. Survivor 21
 moves only the cycle in which an indexed batch's last beat leaves relative to its last
 indices, which the interface specification does not fix, so no test can catch it.
+
+Fifth run
+---------
+
+The ECO stage now times the routed lane from the SPEF file, one annotation a corner, and
+then reads setup +0.8 ps and hold +0.6 ps, so it repairs nothing. The round that it ran
+before, which changed 0.2 um² of cells, is gone, and the lane was signed off whole again
+on this layout, with ``--record``:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS bin_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ==================  ================
+Figure                                 Result              Limit
+=====================================  ==================  ================
+setup, func, SS                        +1.9 ps             >= 0
+hold, func, FF                         +5.6 ps             >= 0
+setup, shift, SS                       +2,112 ps           >= 0
+static drop                            0.413%              0.5%
+port register skew, func, SS           7.7 ps              35.7 ps
+power at TT on the workload            104.7 mW            (estimate)
+mutants, all and control               28 of 30, 19 of 20  26, 14
+=====================================  ==================  ================
+
+Setup at sign-off fell from +7.2 to +1.9 ps without the ECO round. This is the lane that
+the top now holds.

@@ -22,3 +22,10 @@ top_s2_table,caribou_bin,final,-29.7,-106.1,3.8,0,0,12720.8,c369c14,lane with de
 top_s2_refetch,caribou_bin,route,,,,0,294,,c369c14,refetch pins packed into 28 um over the SRAM row
 top_s2_spread,caribou_bin,final,0.0,0.0,5.8,0,0,12668.4,c369c14,refetch pins spread over 175 um; timing ECO stage; setup +21.9 ps SS
 top_s2_eco,caribou_bin,final,0.0,0.0,3.3,0,0,12969.6,aa95c49,ECO with scan_en free; setup +3.6 ps SS
+top_s3_margins,caribou_bin,final,-31.3,-212.8,7.2,0,0,13530.1,uncommitted,"regions adopted; port buffers and row band; lane grids; hold repaired to 10 ps in every round; 97,729 cells"
+top_s3_handshake,caribou_bin,final,0.0,0.0,8.0,0,0,13117.6,5d681e7,"handshake above lane 2; hold 5 ps, routed 8 ps; setup +15.5 ps SS; sign-off -12.5 ps at scan_in[39], SE slews, drop 6.5% and 18.1% at the SRAMs"
+top_s3_budgets,caribou_bin,final,0.0,0.0,8.1,0,0,13449.0,0933e73,"SDC read after extraction; SRAM grids; M8 and M9 every 5.4 um; setup +4.2 ps SS; sign-off: slack met, 8 SE pins over the slew limit"
+top_s3_pinedge,caribou_bin,route,,,,0,31,,uncommitted,"lane layout without its ECO round; SRAM grids with a 0.5 um halo; 23 shorts on M6 at the pin edges of queue10 and queue11"
+lane_s3,bin_lane,final,0.0,0.0,0.6,0,0,8442.7,uncommitted,"ECO times from SPEF and repairs nothing; sign-off setup +1.9 ps SS, hold +5.6 ps FF, PASS"
+top_s3_halo0,caribou_bin,route,,,,0,54,,uncommitted,"SRAM grids without halo: M7 end-of-line at the SRAMs' top edge"
+top_s3_stall,caribou_bin,route,,,,0,85,,uncommitted,"SRAM halo at top and bottom only, SRAM M6 every 2.16 um: router stalled at the queue10 and queue11 pin channel, stopped"

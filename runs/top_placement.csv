@@ -17,3 +17,4 @@ top_regions_adopt,4_3_place,-28.8,-28.8,-7.8,82672,74.7,cells inside a box join 
 top_band_buffers,4_3_place,29.3,0.0,16.9,84291,73.5,row band above the lanes with a buffer on every port; die 441.072 x 264.600 um
 top_handshake_mid,4_3_place,45.2,0.0,15.3,82613,73.6,export handshake pins and registers above lane 2
 top_grid_budgets,4_3_place,47.6,0.0,15.5,82657,73.6,grids of their own over the lanes and SRAMs; M8 and M9 pairs every 5.4 um
+top_slew_split,4_3_place,35.9,0.0,15.7,82654,73.6,same flow on the lane layout without its ECO round; raster_clk +93.2

@@ -97,7 +97,7 @@ routed and summed-drop checks on bad cases. Other targets:
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state check |
 | `make flat-timing`, `make equiv` | flat timing across the hierarchy, and the equivalence proofs |
 | `make signoff` | everything rebuilt, both levels signed off whole, and the own checks (outside CI) |
-| `make sim-poppy` | the testbench runs in four-state simulation |
+| `make sim-four-state` | the testbench runs in four-state simulation |
 | `make model` | the protocol model checks (outside CI) |
 
 The project needs the machine's `signoff` command for sign-off, Verilator,
