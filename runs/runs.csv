@@ -29,3 +29,4 @@ top_s3_pinedge,caribou_bin,route,,,,0,31,,uncommitted,"lane layout without its E
 lane_s3,bin_lane,final,0.0,0.0,0.6,0,0,8442.7,uncommitted,"ECO times from SPEF and repairs nothing; sign-off setup +1.9 ps SS, hold +5.6 ps FF, PASS"
 top_s3_halo0,caribou_bin,route,,,,0,54,,uncommitted,"SRAM grids without halo: M7 end-of-line at the SRAMs' top edge"
 top_s3_stall,caribou_bin,route,,,,0,85,,uncommitted,"SRAM halo at top and bottom only, SRAM M6 every 2.16 um: router stalled at the queue10 and queue11 pin channel, stopped"
+top_s3_final,caribou_bin,final,0.0,0.0,8.0,0,0,13308.4,8e8af2d,"SRAM M6 every 4.32 um, grids out of the pin channels; ECO timed from SPEF, its rounds cleared 7 slew pins, no wire split; setup +0.5 ps SS; 94,267 cells"

@@ -117,14 +117,18 @@ repeat every 4.32 um, the second last grid in the table.
 Result
 ------
 
-==========================  ==============  ==============  =============
-Stage                       Start           Handshake       Budgets, grids
-==========================  ==============  ==============  =============
-placed setup, SS            -64.8 ps        +45.2 ps        +47.6 ps
-routed setup, SS (flow)     +3.6 ps         +15.5 ps        +4.2 ps
-routed hold, FF (flow)      +3.3 ps         +8.0 ps         +8.1 ps
-cells, routed               90,266          90,782          95,268
-router violations           0               0               0
-==========================  ==============  ==============  =============
+==========================  ==============  ==============  ==============  =============
+Stage                       Start           Handshake       Budgets, grids  Final
+==========================  ==============  ==============  ==============  =============
+placed setup, SS            -64.8 ps        +45.2 ps        +47.6 ps        +35.9 ps
+routed setup, SS (flow)     +3.6 ps         +15.5 ps        +4.2 ps         +0.5 ps
+routed hold, FF (flow)      +3.3 ps         +8.0 ps         +8.1 ps         +8.0 ps
+cells, routed               90,266          90,782          95,268          94,267
+router violations           0               0               0               0
+==========================  ==============  ==============  ==============  =============
 
-The last column's flow figures read the SDC after extraction, the first two before.
+The last two columns' flow figures read the SDC after extraction, the first two before.
+The final layout is the one at commit ``8e8af2d``, on the lane whose ECO stage now finds
+nothing to repair. Its ECO stage, timed from SPEF, saw 7 pins over the slew limit at the
+start, and its rounds cleared them, so no long wire was split. It ended 0.5 ps past setup,
+short of its 5 ps target.
