@@ -46,3 +46,36 @@ top feeds its M5 pins from M9 through single-track M7 straps every 5.76 um (the 
 reservation leaves 0.096 um between reserved tracks) and M6 pairs every 10.8 um. The
 top's grid over the lanes needs straps on the free M7 tracks there, and denser M6 and
 M8, which was not done. The misses stand in ``signoff/pending`` with their figures.
+
+Third run
+---------
+
+``signoff run signoff/caribou_bin.toml -j 4 --record``, whole, on the layout of commit
+``8e8af2d``, after the lane's fifth whole run had passed on the lane GDS that it holds.
+The grids, the port buffers, the handshake above lane 2 and the port budgets read after
+extraction are described in ``runs/top_grid_and_budgets.rst``.
+
+::
+
+   FAIL  electrical   slew/func/SS: 1 pins over; worst rebuffer14/A 0.352 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.00547 ns (at least 0), export_valid to u_lane3/slot_valid; 4 of 40272 endpoints miss
+   FAIL  ir           drop/VDD: 1.7906 % (at most 1.5), 12.5 mV at clkbuf_8_48__f_core_clk (375.975, 19.71)
+                      drop/VSS: 1.6169 % (at most 1.5), 11.3 mV at u_lane1 (170.076, 169.688)
+   FAIL  drc          rule/V7.M7.EN.1: 175 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (185.49, 35.26) and 174 more
+   PASS  crossings, equiv, rtl, placement, coverage, bench, parasitics, corners, lvs, grid, power, macros,
+         gatesim, exceptions, constrained, clocks, sdc, routing, mutants, levels, goals
+   SIGNOFF FAIL caribou_bin (not signed off): 25 passed; failed: ir, drc, slack, electrical
+
+The hold misses and the port buffers are closed. The drop fell from 12.3% and 20.5% to
+1.79% on VDD and 1.62% on VSS. Its worst point on VDD is a clock buffer of the bin writer
+at (376.0, 19.7) um, east of the SRAM row, where only the core's grid feeds the rows, and
+on VSS the pins of lane 1. The setup miss is the export handshake to lane 3 again, now
+at -5.5 ps over 152 um of wire; flat timing reads it at -2.7 ps. The slew miss is one
+buffer of the held ``scan_en`` tree, which the ECO stage's own timing no longer saw
+after its rounds. Mutants: 29 of 30 and 20 of 20 in control logic; survivor 18 only
+holds back a record of lane 0 while 13 or more of its records wait for the drain, and
+the ports stay identical in every cycle of a test built for it. The DRC miss is new: the
+core's M7 straps now start 0.5 um above the SRAM row, over the SRAMs' own grids, with an
+M7-to-M8 via at their very end, and the deck wants 11 nm of M7 round it on two opposite
+sides. The flow's router checker does not judge power wires against this rule. The misses
+stand in ``signoff/pending`` with their figures.
