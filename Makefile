@@ -19,4 +19,4 @@ help:
 	@echo "make model      protocol model checks (outside CI)"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the floorplan check's own test
-test: model-test vectors-check bench-files-check bench test-floorplan-check test-route-check test-ir-sum
+test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum

@@ -14,7 +14,7 @@ BENCH_ARGS_reset_random := +verilator+rand+reset+2 +verilator+seed+7
 
 BENCH_SOURCES = $(shell python3 tb/files.py 2>/dev/null)
 
-.PHONY: bench bench-one bench-build bench-files-check vectors vectors-check model-test
+.PHONY: bench bench-one bench-build bench-files-check vectors vectors-check model-test probe-drain test-probe-drain
 
 bench-build: $(BENCH_BIN)
 
@@ -46,6 +46,28 @@ bench-one: $(BENCH_BIN)
 	@test -n "$(TEST)" || { echo "give TEST=NAME"; exit 1; }
 	@tb/run_case.sh $(TEST) $(BENCH_DIR)/$(TEST).log $(BENCH_BIN) +test=$(TEST) \
 	  $(BENCH_ARGS_$(TEST)) +period_ns=$(BENCH_PERIOD_NS)
+
+# Drain rate on bins with one entry a group, kept out of the bench. The case replays the
+# DRAIN_VECTORS case with refetch_ready high outside its fills, and DRAIN_ARGS adds
+# plusargs such as +drain_goal=N.
+DRAIN_VECTORS ?= backpressure
+BENCH_ARGS_drain_sparse = +vectors=$(DRAIN_VECTORS) $(DRAIN_ARGS)
+
+probe-drain: $(BENCH_BIN)
+	@echo "drain_sparse on the $(DRAIN_VECTORS) vectors"
+	@tb/run_case.sh drain_sparse $(BENCH_DIR)/drain_sparse.log $(BENCH_BIN) +test=drain_sparse \
+	  $(BENCH_ARGS_drain_sparse) +period_ns=$(BENCH_PERIOD_NS); \
+	status=$$?; \
+	grep -h '^sparse window\|^FIGURE drain_sparse' $(BENCH_DIR)/drain_sparse.log \
+	  || echo "no figure in $(BENCH_DIR)/drain_sparse.log"; \
+	exit $$status
+
+# The probe in the test command: a miss that signoff/pending lists is reported and passes
+test-probe-drain: $(BENCH_BIN)
+	@if $(MAKE) --no-print-directory probe-drain; then echo "test-probe-drain: passed"; \
+	elif grep -q "^probe_drain_sparse " signoff/pending; then \
+	  echo "test-probe-drain: a listed miss in signoff/pending"; \
+	else echo "test-probe-drain: failed and not listed"; exit 1; fi
 
 bench-files-check:
 	python3 tb/files.py --check

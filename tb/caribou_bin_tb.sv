@@ -33,6 +33,9 @@ module caribou_bin_tb;
   // Drain goal, primitives per 1000 raster cycles
   localparam int DRAIN_GOAL = 1900;
 
+  // Smallest sparse window worth a figure
+  localparam int SPARSE_MIN_SLOTS = 512;
+
   // Watchdogs
   localparam int BEAT_WATCHDOG = 20000;
   localparam int DRAIN_WATCHDOG = 20000;
@@ -77,6 +80,7 @@ module caribou_bin_tb;
   int stim_count;
   int want_count;
   string test_name;
+  string vectors_name;
   string cases_dir;
 
   int batch_count;
@@ -147,6 +151,18 @@ module caribou_bin_tb;
   longint phase_open_raster;
   longint phase_open_slots;
 
+  // Sparse drain window
+  bit sparse_test;
+  int sparse_goal;
+  int sparse_first;
+  int sparse_last;
+  longint sparse_total;
+  longint sparse_slots;
+  longint sparse_first_raster;
+  longint sparse_last_raster;
+  int sparse_sent;
+  longint sparse_ready_low;
+
   int errors;
 
   // Field access
@@ -184,8 +200,8 @@ module caribou_bin_tb;
     string stim_path;
     string want_path;
     int last [64];
-    stim_path = {cases_dir, "/", test_name, ".stim.hex"};
-    want_path = {cases_dir, "/", test_name, ".expect.hex"};
+    stim_path = {cases_dir, "/", vectors_name, ".stim.hex"};
+    want_path = {cases_dir, "/", vectors_name, ".expect.hex"};
     for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '0;
     for (int i = 0; i < WANT_DEPTH; i++) wanted[i] = '0;
     $readmemh(stim_path, stim);
@@ -234,6 +250,92 @@ module caribou_bin_tb;
     $display("test %s: %0d operations, %0d expected primitives in %0d batches",
              test_name, stim_count, want_count, batch_count);
   endtask
+
+  // Find the longest run of batches in one epoch in which no bin holds two entries
+  function automatic void find_sparse_window();
+    int count [64];
+    int run_first;
+    longint run_slots;
+    bit sparse;
+    sparse_first = -1;
+    sparse_last = -1;
+    sparse_total = 0;
+    run_first = -1;
+    run_slots = 0;
+    for (int b = 0; b < batch_count; b++) begin
+      for (int k = 0; k < 64; k++) count[k] = 0;
+      sparse = !batch_droppable[b];
+      for (int i = batch_first[b]; i < batch_end[b]; i++) begin
+        count[bin_of(i)]++;
+        if (count[bin_of(i)] > 1) sparse = 0;
+      end
+      if (run_first >= 0 && batch_key[b][23:16] != batch_key[run_first][23:16]) begin
+        run_first = -1;
+        run_slots = 0;
+      end
+      if (!sparse) begin
+        run_first = -1;
+        run_slots = 0;
+        continue;
+      end
+      if (run_first < 0) run_first = b;
+      run_slots += batch_end[b] - batch_first[b];
+      if (run_slots > sparse_total) begin
+        sparse_first = run_first;
+        sparse_last = b;
+        sparse_total = run_slots;
+      end
+    end
+    if (sparse_total < SPARSE_MIN_SLOTS) begin
+      sparse_first = -1;
+      sparse_last = -1;
+      $display("no run of batches with at most one entry a bin reaches %0d primitives (longest %0d)",
+               SPARSE_MIN_SLOTS, sparse_total);
+      return;
+    end
+    $display("sparse window: %s to %s, %0d batches, %0d primitives, each alone in its bin within its batch",
+             batch_text(sparse_first), batch_text(sparse_last), sparse_last - sparse_first + 1, sparse_total);
+  endfunction
+
+  // Count a received slot of the sparse window
+  function automatic void sparse_slot(int b);
+    if (b < sparse_first || b > sparse_last) return;
+    if (sparse_slots == 0) begin
+      sparse_first_raster = raster_cycle;
+      sparse_sent = 0;
+      for (int w = sparse_first; w <= sparse_last; w++) sparse_sent += int'(issued(w));
+      $display("[%0t] sparse window opens at raster cycle %0d, %0d of its %0d batches sent", $realtime,
+               raster_cycle, sparse_sent, sparse_last - sparse_first + 1);
+    end
+    sparse_slots++;
+    sparse_last_raster = raster_cycle;
+    if (sparse_slots == sparse_total)
+      $display("[%0t] sparse window closes: %0d primitives over %0d raster cycles", $realtime,
+               sparse_slots, sparse_last_raster - sparse_first_raster + 1);
+  endfunction
+
+  // Judge the drain rate over the sparse window
+  function automatic void sparse_verdict();
+    longint rate;
+    if (sparse_first < 0) begin
+      fail($sformatf("%s vectors hold no sparse window", vectors_name));
+      return;
+    end
+    if (sparse_slots != sparse_total) begin
+      fail($sformatf("sparse window incomplete: %0d of %0d primitives", sparse_slots, sparse_total));
+      return;
+    end
+    rate = sparse_slots * 1000 / (sparse_last_raster - sparse_first_raster + 1);
+    $display("FIGURE drain_sparse_prim_per_kcycle %0d", rate);
+
+    // A batch sent after the window opened could starve the drain and understate the figure
+    if (sparse_sent <= sparse_last - sparse_first)
+      fail("sparse window opened before all of its batches were sent");
+    else if (sparse_ready_low > 0)
+      fail($sformatf("refetch_ready low in %0d raster cycles of the sparse window", sparse_ready_low));
+    else if (rate < sparse_goal)
+      fail($sformatf("drain of one entry a bin runs below %0d primitives per 1000 raster cycles", sparse_goal));
+  endfunction
 
   // Make batch b the one being received
   function automatic void open_batch(int b);
@@ -311,6 +413,7 @@ module caribou_bin_tb;
         remaining--;
         batch_taken[current]++;
         slots_taken++;
+        if (sparse_test) sparse_slot(current);
         settle();
         return;
       end
@@ -484,6 +587,9 @@ module caribou_bin_tb;
       end else if (stalled && reset_recent > 8) begin
         fail("refetch_valid fell before its word was taken");
       end
+
+      if (sparse_test && sparse_slots > 0 && sparse_slots < sparse_total && refetch_ready !== 1'b1)
+        sparse_ready_low++;
 
       if (refetch_valid === 1'b1 && refetch_ready === 1'b1) begin
         take_slot(slot0);
@@ -760,7 +866,22 @@ module caribou_bin_tb;
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    vectors_name = test_name;
+    sparse_test = test_name == "drain_sparse";
+    sparse_slots = 0;
+    sparse_ready_low = 0;
+    sparse_first_raster = 0;
+    sparse_last_raster = 0;
+
+    // Replay another case's vectors with refetch_ready high outside their fills
+    if (sparse_test) begin
+      if (!$value$plusargs("vectors=%s", vectors_name)) vectors_name = "backpressure";
+      if (!$value$plusargs("drain_goal=%d", sparse_goal)) sparse_goal = DRAIN_GOAL;
+      $display("drain_sparse: %s vectors, refetch_ready high but for their fills, goal %0d",
+               vectors_name, sparse_goal);
+    end
     load_vectors();
+    if (sparse_test) find_sparse_window();
     open_batch(0);
 
     // Power-on reset of both sides. A leading POWER_UP line releases the raster reset
@@ -853,6 +974,8 @@ module caribou_bin_tb;
             stall_started = 0;
             stall_blocked = 0;
           end
+          // Keep only the fills with refetch_ready low, so a window can start on full queues
+          if (sparse_test && ready_mode != 2) ready_mode = 0;
         end
         default: fail($sformatf("operation %0d unknown at line %0d", op, n));
       endcase
@@ -876,6 +999,7 @@ module caribou_bin_tb;
     if (stragglers > 0) fail($sformatf("%0d batches incomplete at the end", stragglers));
 
     if (test_name == "workload") $display("FIGURE transform_units %0d", TRANSFORM_UNITS);
+    if (sparse_test) sparse_verdict();
     $display("[%0t] %0d beats, %0d primitives received, %0d dropped by resets, %0d errors",
              $realtime, beats_accepted, slots_taken, slots_dropped, errors);
     if (errors == 0) $display("BENCH PASS");
