@@ -39,6 +39,23 @@ both corners are loaded, and the stage ends with detailed placement.
      - 6 ps in the lane, 5 ps at the top
      - hold inside a block reads a few ps worse in flat timing than alone
 
+The tree builder legalizes its buffers as it inserts them, and as members of no
+placement group they are kept out of every region of the top's floorplan. All 1,261 clock
+buffers of the top then stood outside the region boxes: the drain's leaf buffers in a
+clump of 25 in the SRAM pin channel under the drain's box, 15 um from their registers,
+and the bin writer's in a column along its box's west edge. Sign-off read its worst
+supply drop, 1.8%, at those clumps. The stage therefore moves each clock buffer whose
+loads all belong to one region to the centre of its loads, inside the box, and adds it
+to the region's group, leaves first, so that the buffers above them follow; detailed
+placement then legalizes them among their registers. About 450 buffers move.
+
+At the top, ``u_lane0/core_clk`` and ``u_lane3/core_clk`` each get a ``BUFx4`` on their
+leaf net after the tree is built, about 12 ps at SS. The export handshake reaches those
+two lanes over 152 um from its pins above lane 2, and their ``slot_valid`` paths had the
+least setup slack at the top (lane 3: +0.5 ps in the flow, -5.5 ps at sign-off), while
+the paths out of them had 35 and 67 ps and hold into them 33 ps. The tree builder takes
+no ``set_clock_latency`` on a pin, so the delay is a cell.
+
 The SRAM clock pins need no tree of their own. With the skew limit the builder balances
 them against the registers, so the SRAMs' read and write paths see little skew:
 

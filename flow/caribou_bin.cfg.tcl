@@ -193,6 +193,12 @@ set closure(corners) {SS FF}
 # clock tree
 set cts(wire_layer) M5
 set cts(args) {-max_skew 30}
+# The export handshake reaches lanes 0 and 3 over 152 um from its pins above lane 2, and their
+# slot_valid paths had the least setup slack at the top (+6 and +0.5 ps in the flow, -5.5 ps for
+# lane 3 at sign-off, whose extraction puts the registers' mean clock arrival, and so the port
+# budgets, 10 ps later). Paths out of those lanes had 35 and 67 ps, and hold into them 33 ps, so
+# their clock pins get a buffer of about 12 ps at SS.
+set cts(late_pins) {u_lane0/core_clk BUFx4_ASAP7_75t_R u_lane3/core_clk BUFx4_ASAP7_75t_R}
 
 # repair
 set repair(setup_margin) 0

@@ -11,6 +11,18 @@ apply_routing_layers
 # lane's registers over 114 ps.
 estimate_parasitics -placement
 clock_tree_synthesis {*}$cts(args)
+return_clock_buffers_to_regions
+
+# Clock the pins that the level lists a buffer later, for the paths into them
+# The tree builder ignores set_clock_latency on pins, so the delay is a buffer on the leaf net.
+if {[info exists cts(late_pins)]} {
+  foreach {pattern cell} $cts(late_pins) {
+    foreach pin [get_pins $pattern] {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clkbuf_late -net_name clknet_late
+      puts "cts: $cell ahead of [get_full_name $pin]"
+    }
+  }
+}
 
 # Read the SDC again with the tree built
 read_built_timing

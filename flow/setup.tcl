@@ -145,3 +145,58 @@ proc adopt_cells_in_regions {} {
   }
   puts "regions: $adopted cells inside the boxes joined their groups"
 }
+
+# Put each clock buffer whose loads all belong to one placement region back among its loads
+# The tree builder legalizes its buffers as it inserts them, and as members of no group they are
+# kept out of every region. At the top that pushed all 1,261 clock buffers out of the boxes: the
+# drain's leaf buffers stood in a clump of 25 in the SRAM pin channel under the drain's box, 15 um
+# from their registers, and the bin writer's in a column along its box's west edge. Sign-off read
+# 1.8% of supply drop at those clumps. Leaves go first, so that the buffers above them follow.
+proc return_clock_buffers_to_regions {} {
+  set block [ord::get_db_block]
+  set moved 0
+  for {set round 0} {$round < 16} {incr round} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set net [[$inst getFirstOutput] getNet]
+      set group ""
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || ![$iterm isInputSignal]} {
+          continue
+        }
+        set load_group [$load getGroup]
+        if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+          set group NULL
+          break
+        }
+        set group $load_group
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {$group eq "" || $group eq "NULL" || [$group getRegion] eq "NULL"} {
+        continue
+      }
+      set region_box [lindex [[$group getRegion] getBoundaries] 0]
+      set master [$inst getMaster]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+      set x [expr {min(max($x, [$region_box xMin]), [$region_box xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$region_box yMin]), [$region_box yMax] - [$master getHeight])}]
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $group addInst $inst
+      incr found
+    }
+    incr moved $found
+    if {$found == 0} {
+      break
+    }
+  }
+  puts "regions: $moved clock buffers went back among their loads inside the boxes"
+}
