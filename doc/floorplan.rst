@@ -412,7 +412,7 @@ differs from macro to macro, so each instance has its grid.
      - Joined
    * - each lane
      - M6
-     - 0.288, 0.096, 2.16 (the lane's M5 pitch)
+     - 0.288, 0.096, 1.08 (half the lane's M5 pitch)
      - M5 to M8
    * - each lane
      - M7
@@ -432,8 +432,18 @@ differs from macro to macro, so each instance has its grid.
      -
 
 An SRAM's grid stops at its pin and back edges, so that the pin channels keep their M6
-tracks for the pins' escapes, and reaches 0.5 um past its top and bottom, where the
-core's M7 straps end. Each lane draws about 105 mW and each SRAM about 10 mW. With the core's grid alone,
+tracks for the pins' escapes, and reaches 0.5 um past its bottom and 0.7 um past its top,
+where the core's M7 straps end. At 0.5 um above, those straps began 44 nm inside the M8
+strap that runs along the row's top edge, with a one-cut via at their very end, and
+sign-off found 175 of those vias short of their end enclosure on M7 (V7.M7.EN.1). At
+0.7 um they begin in the gap between M8 straps, and their first via is the one to M6.
+
+Sign-off draws a lane's current from its M5 pins at the lane's middle row. With the lane
+grid's M6 pairs every 2.16 um, the lane's own M5 pitch, about 1.1 um of 0.12 um pin lay
+between that row and the nearest M6 via, and carried about 7 of the 11 mV that sign-off
+read at the lanes. Pairs every 1.08 um halve that length. The top routes almost nothing
+over the lanes (122 um of M6 in the layout of commit 8e8af2d), so the denser M6 costs no tracks that
+it uses. Each lane draws about 105 mW and each SRAM about 10 mW. With the core's grid alone,
 sign-off read a drop of 12.3% on VDD and 20.5% on VSS at the lanes, and with the lanes'
 grids added it read 45 mV on VDD and 127 mV on VSS at the SRAMs, whose current reached
 M8 through two single-track M7 straps each.

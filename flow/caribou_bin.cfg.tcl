@@ -92,20 +92,30 @@ set grid(sram_connects) {
   {M6 M7 {0.078 0.078}}
   {M7 M8 {0.08 0.08}}
 }
-# The SRAM grids stop at the SRAMs' pin and back edges, and 0.5 um past their top and bottom.
+# The SRAM grids stop at the SRAMs' pin and back edges, 0.5 um below them and 0.7 um above.
 # With 0.5 um on every side their M6 pairs reached into the pin channels, and the router left 23
 # shorts on M6 at the pin edges of one facing pair. With none, the M7 straps of the core's grid
 # and the SRAMs' grids ended at the SRAMs' top edge together and broke the end-of-line rules.
-set grid(sram_halo) {0.0 0.5 0.0 0.5}
+# With 0.5 um above, the core's M7 straps began 44 nm inside the M8 strap that runs along the
+# row's top edge, with a one-cut via at their very end: sign-off found 175 of them short of the
+# via's end enclosure on M7 (V7.M7.EN.1). At 0.7 um the straps begin in the gap between M8 straps,
+# and their first via is the M6 one, which has its full enclosure.
+set grid(sram_halo) {0.0 0.5 0.0 0.7}
+# Pieces of M8 and M9 straps that the core's edge cuts narrower than a strap are dropped
+set grid(sliver_layers) {M8 M9}
 # The lanes' pins stand on their north and south edges, so no M6 pair may cross those edges
 set grid(clear_block_edges) {M6}
 # Each lane draws about 105 mW through its M5 pins. The core's grid alone, with single-track M7
 # straps every 5.76 um and M6 pairs every 10.8 um, fed them with a drop of 12% on VDD and 20% on
 # VSS at sign-off. Over each lane the grid adds M6 pairs on the lane's own M5 pitch, inside the
 # span of its supply pins and so clear of its pin edges, and M7 straps on both free tracks of every
-# reserved triple, joined down to M5 and up to M8.
+# reserved triple, joined down to M5 and up to M8. Sign-off draws a lane's current from its M5
+# pins at the lane's middle row, and with M6 pairs every 2.16 um (the lane's own M5 pitch) the
+# 1.1 um of 0.12 um pin between that row and the nearest M6 via carried about 7 of the 11 mV that it
+# read at the lanes. M6 pairs every 1.08 um halve that length, and the top routes almost nothing
+# over the lanes (122 um of M6 in the layout of commit 8e8af2d).
 set grid(block_straps) {
-  {M6 0.288 0.096 2.16 0.6}
+  {M6 0.288 0.096 1.08 0.6}
   {M7 0.032 0.032 0.192 0.0}
 }
 set grid(block_connects) {

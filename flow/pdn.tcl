@@ -173,6 +173,63 @@ suppress_message PDN 110
 pdngen
 global_connect
 
+# Drop the slivers that the core's edge leaves of a strap, with the vias that land on them
+# At the top the last M8 pair runs past the core's top edge, and the lanes' grids kept a
+# 0.2 um piece of its VSS strap over each lane, joined to the M7 straps below by vias of one
+# and three cuts whose ends stand 4 to 6 nm inside the straps' ends: sign-off found 152
+# markers of the V7 end enclosure by M7 (11 nm) along that edge.
+proc drop_strap_slivers {layers} {
+  global grid
+  set block [ord::get_db_block]
+  set dropped 0
+  set vias 0
+  foreach strap $grid(straps) {
+    lassign $strap layer width
+    if {[lsearch -exact $layers $layer] < 0} {
+      continue
+    }
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        set slivers {}
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+            continue
+          }
+          if {min([$wire dx], [$wire dy]) < [dbu $width]} {
+            lappend slivers [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            odb::dbSBox_destroy $wire
+            incr dropped
+          }
+        }
+        if {[llength $slivers] == 0} {
+          continue
+        }
+        foreach wire [$swire getWires] {
+          if {![$wire isVia]} {
+            continue
+          }
+          set via [$wire getBlockVia]
+          if {[[$via getTopLayer] getName] ne $layer && [[$via getBottomLayer] getName] ne $layer} {
+            continue
+          }
+          foreach sliver $slivers {
+            lassign $sliver x0 y0 x1 y1
+            if {[$wire xMin] >= $x0 && [$wire xMax] <= $x1 && [$wire yMin] >= $y0 && [$wire yMax] <= $y1} {
+              odb::dbSBox_destroy $wire
+              incr vias
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "dropped $dropped strap slivers at the core's edges, with $vias vias on them"
+}
+if {[info exists grid(sliver_layers)]} {
+  drop_strap_slivers $grid(sliver_layers)
+}
+
 # Reserve routing tracks for the chip
 # This follows the grid because pdngen drops straps that stand one spacing from an obstruction,
 # which is where the power pairs on the free tracks stand.
