@@ -151,9 +151,16 @@ again and, where setup or hold is under its target (0 in the lane; 5 ps of setup
 The stage times the design from a SPEF file read for each corner: extraction alone, in a
 session with both corners loaded, left the slow corner's slews short of what the final
 stage and sign-off read, and the stage missed 11 pins over the slew limit at the top.
-After the rounds, each long wire that still ends over the slew limit gets a ``BUFx4``
-halfway between its driver and its late loads, or beside a driver that is itself over
-the limit, and only those nets are routed again. It stops on any router violation, like
+Each reading of the SDC sets the case on ``scan_en`` again, so the stage lifts it again
+after each one while the rounds and the slew split run: kept there after the rounds, it
+hid the held ``scan_en`` tree from the slew check, and sign-off found a pin on a 170 um
+wire of that tree at 352 ps.
+After the rounds, each long wire that still ends over the slew limit gets a buffer
+(``BUFx4`` in the lane, ``BUFx12f`` at the top) halfway between its driver and its late
+loads, or beside a driver that is itself over the limit, and only those nets are routed
+again. At the top a ``BUFx4`` there drove the far 31 fF of a bin writer wire in 124 ps
+and took its path from +7.3 to -4.4 ps. Where setup or hold then falls under its target,
+the stage runs the repair rounds once more. It stops on any router violation, like
 the route stage, and its database is what the final stage fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs

@@ -231,5 +231,7 @@ set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FIL
 set eco(rounds) 4
 set eco(setup_margin) 6
 set eco(setup_target) 5
-set eco(slew_buffer) BUFx4_ASAP7_75t_R
+# A long wire over the slew limit gets a BUFx12f halfway: a BUFx4 there drove the 31 fF of the
+# far half in 124 ps and took a bin writer path from +7.3 to -4.4 ps.
+set eco(slew_buffer) BUFx12f_ASAP7_75t_R
 set eco(hold_target) 8

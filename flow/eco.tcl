@@ -12,6 +12,20 @@ proc spef_timing {path} {
   foreach corner $::closure(corners) { read_spef -corner $corner $path }
   read_built_timing
   foreach corner $::closure(corners) { read_spef -corner $corner $path }
+  free_scan_enable $::scan_enable_free
+}
+
+# Lift or keep the case on scan_en, which every reading of the SDC sets again
+# Kept after the repair rounds, the case hid the held scan_en tree from the slew check that
+# follows them, and sign-off found a pin there at 352 ps against the 320 ps limit.
+set scan_enable_free 0
+proc free_scan_enable {free} {
+  set ::scan_enable_free $free
+  if {$free} {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # List the pins over their slew limit at any corner
@@ -94,7 +108,7 @@ report_stage 6_3_eco_before
 # Each round routes only what it changed, and a round that loses slack is undone. The case
 # on scan_en is lifted, since sign-off holds the slew of its held nets to the limits too, and
 # the functional SDC gives scan_en no delay, so its paths stay untimed.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable 1
 set slews [sta::max_slew_violation_count]
 puts "eco: $slews slew violations with scan_en free"
 if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < $eco(hold_target) || $slews > 0} {
@@ -119,8 +133,22 @@ if {$slow > 0} {
   detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
   spef_timing [file join $layout_dir 6_3_eco_check.spef]
   puts "eco: [llength [slew_violators]] pins over the slew limit after the split"
+
+  # Mend what the split cost
+  # A buffer halfway along a long wire can slow a path that was near its limit: at the top one
+  # such buffer took a bin writer path from +7.3 to -4.4 ps.
+  if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < $eco(hold_target)} {
+    puts "eco: setup [format %.1f [worst_slack -max]] ps and hold [format %.1f [worst_slack -min]] ps after the split, repairing again"
+    repair_routed_timing -rounds $eco(rounds) -all_gains \
+      -setup_margin $eco(setup_margin) -hold_margin $repair(routed_hold_margin) \
+      -hold_args {-hold_missed_only} \
+      -extract_args [list -ext_model_file $kit_rcx_rules] \
+      -route_args [list -output_drc [file join $reports 6_3_eco_drc.rpt]]
+    spef_timing [file join $layout_dir 6_3_eco_check.spef]
+    puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, [llength [slew_violators]] pins over the slew limit after the second repair"
+  }
 }
-set_case_analysis 0 [get_ports scan_en]
+free_scan_enable 0
 
 # Stop on a route that is not clean
 set violations [count_violations [file join $reports 6_3_eco_drc.rpt]]
