@@ -111,6 +111,11 @@ proc json_list {items} {
 # keeps them out of every region, so one that the placer put inside a box is pushed to the
 # box's edge, away from the logic it serves: at the top that put two gates of the bin writer's
 # request loop 20 to 30 um from their loads, and placed timing fell from +1 to -65 ps.
+# A cell joins only a group that one of the cells it connects to belongs to, passes repeating
+# until none joins. Taken in by any box that they stood in, the repeaters of a long path across
+# the strip were held in two regions 250 um apart, and the repair at the tree stage chained
+# them back and forth: lane 3's scan output ran about 850 um to the scan stage at the west edge, which
+# sign-off read at -4.0 ps of setup where the flow read +60.8 ps.
 proc adopt_cells_in_regions {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -126,7 +131,8 @@ proc adopt_cells_in_regions {} {
   if {[llength $boxes] == 0} {
     return
   }
-  set adopted 0
+  # The group of the box that each free cell stands in
+  set candidates {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
       continue
@@ -137,13 +143,48 @@ proc adopt_cells_in_regions {} {
     foreach entry $boxes {
       lassign $entry group x0 y0 x1 y1
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
+        lappend candidates $inst $group
         break
       }
     }
   }
-  puts "regions: $adopted cells inside the boxes joined their groups"
+  set adopted 0
+  set left 0
+  for {set pass 0} {$pass < 32} {incr pass} {
+    set waiting {}
+    set joined 0
+    foreach {inst group} $candidates {
+      set linked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[[$other getInst] getGroup] eq $group} {
+            set linked 1
+            break
+          }
+        }
+        if {$linked} {
+          break
+        }
+      }
+      if {$linked} {
+        $group addInst $inst
+        incr joined
+      } else {
+        lappend waiting $inst $group
+      }
+    }
+    incr adopted $joined
+    set candidates $waiting
+    if {$joined == 0} {
+      break
+    }
+  }
+  set left [expr {[llength $candidates] / 2}]
+  puts "regions: $adopted cells inside the boxes joined their groups, $left linked to none of theirs"
 }
 
 # Put each clock buffer whose loads all belong to one placement region back among its loads
