@@ -273,8 +273,14 @@ Legalization keeps every cell that is not in a region's group out of its box. Ce
 units without a box, and the buffers that repair adds, would be pushed from where the
 placer put them inside a box to the box's edge: at the top that moved two gates of the
 bin writer's request loop 20 to 30 um from their loads, and placed slack fell from +1
-to -65 ps. Before each legalization, every cell that stands inside a box joins its
-group.
+to -65 ps. Before each legalization, a cell that stands inside a box joins its group if
+a cell that it connects to, on a net of at most 40 pins, belongs to that group, in
+passes until no more join. A cell with no such neighbour stays free: taken in by any box
+that they stood in, the repeaters of a long path across the strip were held in two
+regions 250 um apart, and the repair chained them back and forth, so that lane 3's scan
+output ran about 850 um to the scan stage at the west edge (-4.0 ps at sign-off). The
+clock tree's buffers join a region at the tree stage when all their loads belong to it
+(see the chapter on clock trees).
 
 .. list-table::
    :header-rows: 1

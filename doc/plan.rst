@@ -217,6 +217,16 @@ Figure                          Meaning                                         
                                 in submission order is closed and ``refetch_ready`` is high
 ==============================  ==========================================================  ================
 
+The drain's goal holds on the bench's workload (1,993, and 2,000 on runs of two queue
+rows), where a bin's run in a group holds many entries. The figure names no pattern, and
+it depends on one: the drain's fetch takes a new bin run only when no row read is in
+flight, since the flags of the row just read decide whether the run continues, so a run
+that fits in one queue row costs two raster cycles. On bins that hold one entry per group
+(``make probe-drain``) the drain reaches 500, and runs of two, three and four entries gave
+1,002, 1,500 and 2,000 on vectors that were not committed. The miss is open; fetching the
+next run's first row while a row read is in flight would close it, and is an RTL change
+after freeze that this miss gives a reason for.
+
 RTL freeze
 ----------
 
