@@ -160,7 +160,9 @@ After the rounds, each long wire that still ends over the slew limit gets a buff
 loads, or beside a driver that is itself over the limit, and only those nets are routed
 again. At the top a ``BUFx4`` there drove the far 31 fF of a bin writer wire in 124 ps
 and took its path from +7.3 to -4.4 ps. Where setup or hold then falls under its target,
-the stage runs the repair rounds once more. It stops on any router violation, like
+the stage runs the repair rounds once more. A wire can need more than one split: at the
+top a pin on the first half of a split wire still read 449 ps at sign-off, so the stage
+splits again, up to three times, while any pin stays over the limit. It stops on any router violation, like
 the route stage, and its database is what the final stage fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs

@@ -122,17 +122,24 @@ if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < $eco(hold_ta
 }
 
 # Split the long wires that the rounds left over the slew limit
+# A wire can need more than one split: at the top a pin on the first half of a split wire still
+# read 449 ps at sign-off, so the stage splits again while pins stay over the limit.
 spef_timing [file join $layout_dir 6_3_eco_check.spef]
 set slow [llength [slew_violators]]
 puts "eco: $slow pins over the slew limit after the rounds"
+set split_rounds 0
 if {$slow > 0} {
-  global_route -start_incremental
-  puts "eco: [split_slow_nets $eco(slew_buffer)] buffers on long wires"
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
-  spef_timing [file join $layout_dir 6_3_eco_check.spef]
-  puts "eco: [llength [slew_violators]] pins over the slew limit after the split"
+  while {$slow > 0 && $split_rounds < 3} {
+    incr split_rounds
+    global_route -start_incremental
+    puts "eco: [split_slow_nets $eco(slew_buffer)] buffers on long wires"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+    spef_timing [file join $layout_dir 6_3_eco_check.spef]
+    set slow [llength [slew_violators]]
+    puts "eco: $slow pins over the slew limit after split $split_rounds"
+  }
 
   # Mend what the split cost
   # A buffer halfway along a long wire can slow a path that was near its limit: at the top one
