@@ -47,8 +47,14 @@ proc slew_violators {} {
 
 # Split the long wires behind pins over their slew limit
 # A load over the limit gets a buffer halfway between the driver and the loads over the
-# limit, and a driver over the limit gets a buffer beside it.
-proc split_slow_nets {buffer} {
+# limit, or at the level's split reach from the driver if that is nearer, and a driver over
+# the limit gets a buffer beside it, one with a light input where the level names one, since
+# the driver may be a weak gate: at the top a NOR4xp25 drove a split buffer halfway along its
+# wire, whose input still read 449 ps at sign-off, and BUFx12f splits beside it left it over.
+proc split_slow_nets {buffer {driver_buffer ""}} {
+  if {$driver_buffer eq ""} {
+    set driver_buffer $buffer
+  }
   set block [ord::get_db_block]
   array set loads {}
   set drivers {}
@@ -58,6 +64,7 @@ proc split_slow_nets {buffer} {
       continue
     }
     set net [get_full_name [get_nets -of_objects $pin]]
+    puts "eco: over the slew limit: $name ([sta::pin_direction $pin])"
     if {[sta::pin_direction $pin] eq "output"} {
       lappend drivers $net
     } else {
@@ -68,7 +75,7 @@ proc split_slow_nets {buffer} {
   foreach net [lsort -unique $drivers] {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
     set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
-    insert_buffer -buffer_cell $buffer -net [get_nets $net] -buffer_name eco_slew -net_name eco_slew \
+    insert_buffer -buffer_cell $driver_buffer -net [get_nets $net] -buffer_name eco_slew -net_name eco_slew \
       -location [list [um [$box xMin]] [um [$box yMin]]]
     incr added
     unset -nocomplain loads($net)
@@ -86,9 +93,20 @@ proc split_slow_nets {buffer} {
       set sum_y [expr {$sum_y + [um [$load_box yMin]]}]
     }
     set count [llength $loads($net)]
-    set mid_x [expr {($x + $sum_x / $count) / 2}]
-    set mid_y [expr {($y + $sum_y / $count) / 2}]
-    insert_buffer -buffer_cell $buffer -load_pins $loads($net) -buffer_name eco_slew -net_name eco_slew \
+    # Halfway, but no farther than split(reach) from the driver, which may be a weak gate
+    set far_x [expr {$sum_x / $count}]
+    set far_y [expr {$sum_y / $count}]
+    set length [expr {abs($far_x - $x) + abs($far_y - $y)}]
+    set share 0.5
+    set reach [expr {[info exists ::eco(split_reach)] ? $::eco(split_reach) : 1e9}]
+    if {$length > 0 && 0.5 * $length > $reach} {
+      set share [expr {$reach / $length}]
+    }
+    set mid_x [expr {$x + $share * ($far_x - $x)}]
+    set mid_y [expr {$y + $share * ($far_y - $y)}]
+    # Near a weak driver the light buffer serves, since a heavy input would load the driver again
+    set cell [expr {$share < 0.5 ? $driver_buffer : $buffer}]
+    insert_buffer -buffer_cell $cell -load_pins $loads($net) -buffer_name eco_slew -net_name eco_slew \
       -location [list $mid_x $mid_y]
     incr added
   }
@@ -123,16 +141,18 @@ if {[worst_slack -max] < $eco(setup_target) || [worst_slack -min] < $eco(hold_ta
 
 # Split the long wires that the rounds left over the slew limit
 # A wire can need more than one split: at the top a pin on the first half of a split wire still
-# read 449 ps at sign-off, so the stage splits again while pins stay over the limit.
+# read 449 ps at sign-off, so the stage splits again while the count of pins over the limit falls.
 spef_timing [file join $layout_dir 6_3_eco_check.spef]
 set slow [llength [slew_violators]]
 puts "eco: $slow pins over the slew limit after the rounds"
 set split_rounds 0
 if {$slow > 0} {
-  while {$slow > 0 && $split_rounds < 3} {
+  set before [expr {$slow + 1}]
+  while {$slow > 0 && $slow < $before && $split_rounds < 3} {
     incr split_rounds
+    set before $slow
     global_route -start_incremental
-    puts "eco: [split_slow_nets $eco(slew_buffer)] buffers on long wires"
+    puts "eco: [split_slow_nets $eco(slew_buffer) [expr {[info exists eco(driver_buffer)] ? $eco(driver_buffer) : {}}]] buffers on long wires"
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
