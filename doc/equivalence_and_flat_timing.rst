@@ -181,29 +181,30 @@ the skew. ``FLAT_THREADS`` (3) sets the threads.
 Latest run
 ~~~~~~~~~~
 
-The routed top of 18:01 and the routed lane of 17:22 on 23 December, each with sign-off's
-parasitics.
+The routed top of commit ``890e23a`` and the routed lane of commit ``e47f263``, each with
+sign-off's parasitics (``runs/flat_timing.txt``).
 
 ==========  ============  ===========  ============  ==========
 Session     Setup worst   Setup TNS    Hold worst    Hold TNS
 ==========  ============  ===========  ============  ==========
-func SS     7.2           0.0          21.9          0.0
-func FF     183.6         0.0          1.9           0.0
-shift SS    268.2         0.0          21.9          0.0
-shift FF    501.7         0.0          1.9           0.0
+func SS     1.9           0.0          17.4          0.0
+func FF     147.8         0.0          5.6           0.0
+shift SS    33.4          0.0          17.4          0.0
+shift FF    396.9         0.0          5.6           0.0
 ==========  ============  ===========  ============  ==========
 
 ==================  ===========  ===========  ===========  ===========
 Arrival at          SS earliest  SS latest    FF earliest  FF latest
 ==================  ===========  ===========  ===========  ===========
-core_clk, top       365.7        521.4        232.9        365.2
-core_clk, lanes     399.2        510.8        240.6        319.3
-raster_clk, top     181.9        239.1        125.2        171.7
+core_clk, top       590.5        748.9        341.7        449.5
+core_clk, lanes     591.6        765.0        346.6        451.1
+raster_clk, top     364.4        453.1        207.8        271.2
 ==================  ===========  ===========  ===========  ===========
 
-All times are in ps. The worst setup path at SS lies inside ``u_lane0``, in the second
-transform unit (``reciprocal_q5`` to ``y_product_high_q6``), as in the lane's own timing.
-Each session took under 15 s with 3 threads.
+All times are in ps. The worst setup path at SS lies inside the lanes, in the second
+transform unit (``reciprocal_q5`` to ``y_product_high_q6``), as in the lane's own timing,
+and the worst hold path at FF too (``u_output`` entries 15 to 14). Each session took
+under 20 s with 3 threads.
 
 What the flat run leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

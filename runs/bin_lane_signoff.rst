@@ -100,3 +100,19 @@ mutants, all and control               28 of 30, 19 of 20  26, 14
 
 Setup at sign-off fell from +7.2 to +1.9 ps without the ECO round. This is the lane that
 the top now holds.
+
+Sixth run
+---------
+
+The shared layout scripts changed for the top (clock buffers returned to their placement
+regions, grid slivers at the core's edge, the ECO's handling of ``scan_en``); none of it
+acts in the lane, which has no regions, no strap pieces to drop and no slew pins after its
+rounds, and the rebuilt lane read the same figures (setup +0.8 ps, hold +0.6 ps in the
+flow). Its whole run before the top's:
+
+::
+
+   SIGNOFF PASS bin_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +1.9 ps at SS and hold +5.6 ps at FF in the functional mode, drop 0.413% on VDD and
+0.409% on VSS, power 104.7 mW, mutants 28 of 30 and 19 of 20, as in the fifth run.

@@ -79,3 +79,25 @@ core's M7 straps now start 0.5 um above the SRAM row, over the SRAMs' own grids,
 M7-to-M8 via at their very end, and the deck wants 11 nm of M7 round it on two opposite
 sides. The flow's router checker does not judge power wires against this rule. The misses
 stand in ``signoff/pending`` with their figures.
+
+Fourth run
+----------
+
+On the layout of commit ``890e23a`` (``runs/top_clock_buffers_and_grid.rst``), after the
+lane's sixth whole run, with ``--record``:
+
+::
+
+   PASS  slack        36 of 36: setup +2.8 ps (func SS), hold +6.6 ps (func FF)
+   PASS  ir           2 of 2: 1.229% VDD at clkbuf_leaf_65_raster_clk (206.7, 31.6), 0.895% VSS; lanes 0.853%, 0.825%
+   OPEN  electrical   slew/func/SS and slew/shift/SS: 1 pin over; worst eco_slew482541/A 0.4488 ns (at most 0.32)
+   FAIL  drc          rule/V7.M7.EN.1: 132 markers at (415.76, 80.18) and 131 more
+   PASS  mutants      29 of 30 and 20 of 20 control (survivor 18)
+   PASS  levels, clocks, routing, lvs, equiv, crossings, gatesim, power, macros and the rest
+   SIGNOFF FAIL caribou_bin (not signed off): 27 passed; failed: drc; open: electrical
+
+The drop, the setup path to lane 3 (now +10.3 ps), the first slew pin and the markers at
+the SRAM row and at the core's top edge are closed. The new DRC markers lie along the
+lanes' south edges (y = 80.18 um), where the M7 straps of the lanes' grids begin on a short
+via to M8; the deck ran on a sample of windows, so earlier runs may not have drawn them.
+The figures are in ``runs/signoff.csv``.

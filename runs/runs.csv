@@ -30,3 +30,10 @@ lane_s3,bin_lane,final,0.0,0.0,0.6,0,0,8442.7,uncommitted,"ECO times from SPEF a
 top_s3_halo0,caribou_bin,route,,,,0,54,,uncommitted,"SRAM grids without halo: M7 end-of-line at the SRAMs' top edge"
 top_s3_stall,caribou_bin,route,,,,0,85,,uncommitted,"SRAM halo at top and bottom only, SRAM M6 every 2.16 um: router stalled at the queue10 and queue11 pin channel, stopped"
 top_s3_final,caribou_bin,final,0.0,0.0,8.0,0,0,13308.4,8e8af2d,"SRAM M6 every 4.32 um, grids out of the pin channels; ECO timed from SPEF, its rounds cleared 7 slew pins, no wire split; setup +0.5 ps SS; 94,267 cells"
+lane_s4,bin_lane,final,0.0,0.0,0.6,0,0,8442.7,e47f263,"rebuilt with the shared script changes, which do nothing in the lane; figures as before; whole sign-off run PASS, setup +1.9 ps SS, hold +5.6 ps FF"
+top_s4_a,caribou_bin,final,0.0,0.0,8.9,0,0,13092.3,uncommitted,"clock buffers in their regions (453), BUFx4 on lanes 0 and 3 clock pins, SRAM halo 0.7 um above, lane M6 every 1.08 um, ECO keeps scan_en free; route +22.1 ps; final +7.3 ps SS; sign-off slack and electrical pass, drop 1.009% / 0.869%, 152 V7.M7.EN.1 at the core's top edge"
+top_s4_b,caribou_bin,final,-4.4,-4.4,9.2,0,0,13101.8,uncommitted,"M8 and M9 slivers dropped; route +7.3 ps, then a BUFx4 split on a bin writer wire took it to -4.4 ps"
+top_s4_c,caribou_bin,final,0.0,0.0,9.2,0,0,13102.3,e47f263,"ECO and final rerun on top_s4_b's route with a BUFx12f split; +9.1 ps SS; 93,382 cells; sign-off slack -4.0 ps at u_lane3/scan_out[2] to the scan stage (flow +60.8), ir 1.274%"
+top_s4_d,caribou_bin,final,0.0,0.0,8.1,0,0,12960.0,3a0c175,"a cell joins a region only through a neighbour in it; tree stage +7.3 ps, route -4.3 ps, final +8.0 ps SS; 91,461 cells; sign-off slack met, one slew pin at 449 ps behind a NOR4xp25"
+top_s4_e,caribou_bin,6_3_eco,-53.4,,8.1,0,,,uncommitted,"three splits halfway on the same wire left the pin over; stopped in its repair"
+top_s4_f,caribou_bin,final,0.0,0.0,8.1,0,0,12960.0,890e23a,"split within 15 um of a weak driver with a BUFx3, again only while the count falls; +8.0 ps SS; one pin still over by the flow's count"

@@ -18,3 +18,4 @@ top_band_buffers,4_3_place,29.3,0.0,16.9,84291,73.5,row band above the lanes wit
 top_handshake_mid,4_3_place,45.2,0.0,15.3,82613,73.6,export handshake pins and registers above lane 2
 top_grid_budgets,4_3_place,47.6,0.0,15.5,82657,73.6,grids of their own over the lanes and SRAMs; M8 and M9 pairs every 5.4 um
 top_slew_split,4_3_place,35.9,0.0,15.7,82654,73.6,same flow on the lane layout without its ECO round; raster_clk +93.2
+top_s4,4_3_place,35.7,0.0,15.7,82655,73.5,synthesis rerun on the rebuilt lane views (48988 cells); a cell joins a region only through a neighbour in it (1094 joined, 849 not); raster_clk +94.1

@@ -12,41 +12,45 @@ partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 ![Top level after routing](runs/caribou_bin_small.png)
 
 Both levels are routed to GDS on the frozen RTL. The lane passes its whole
-sign-off run (SIGNOFF PASS). The top's whole run fails by small margins on its
-static drop, on one setup path, on the slew of one pin and on one via
-enclosure rule of its power grid, and is not signed off. Every miss is
-listed below and in `signoff/pending`. RTL freeze is declared in the plan's
-last chapter, at commit `bea934e`.
+sign-off run (SIGNOFF PASS). The top's whole run passes 27 checks and misses
+two: the slew of one pin, at 0.449 ns against 0.32 ns, where a weak gate
+drives a buffer that the timing ECO stage put on its wire, and 132 markers of
+one via enclosure rule along the lanes' south edges. The top is therefore not
+signed off (SIGNOFF FAIL). Every miss is listed below and in `signoff/pending`. RTL freeze is
+declared in the plan's last chapter, at commit `bea934e`.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 27 checks | runs/bin_lane_signoff.rst |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | runs/bin_lane_signoff.rst |
 | Lane setup / hold, sign-off, both modes | >= 0 | +1.9 ps (func SS) / +5.6 ps (func FF) | runs/bin_lane_signoff.rst |
-| Lane static drop | <= 0.5% | 0.413% VDD and VSS | runs/bin_lane_signoff.rst |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: 25 checks pass; ir, drc, slack and electrical miss (all in signoff/pending) | runs/caribou_bin_signoff.rst |
-| Top static drop | <= 1.5% | 1.79% VDD, 1.62% VSS (open; 12.3% and 20.5% before the lane and SRAM grids) | runs/caribou_bin_signoff.rst |
-| Top setup / hold, sign-off | >= 0 | -5.5 ps (func SS, `export_valid` to lane 3, 4 endpoints, open) / met at FF | runs/caribou_bin_signoff.rst |
-| Top routed, flow timing | setup and hold met, no router violation | +0.5 ps SS setup (-0.7 ps in a clean rebuild, open), +8.0 ps FF hold, 0 violations | runs/runs.csv, top_s3_final |
-| Flat timing, top with lanes, func | >= 0 | -2.7 ps setup SS (`export_valid` to lane 3, open), +2.9 ps hold FF | runs/flat_timing.txt |
-| core_clk, top, placed at SS | slack >= -36 ps | +35.9 ps | runs/top_placement.csv, top_slew_split |
-| raster_clk, top, placed at SS | slack >= -42 ps | +93.2 ps | runs/top_placement.csv, top_slew_split |
+| Lane static drop | <= 0.5% | 0.413% VDD, 0.409% VSS | runs/bin_lane_signoff.rst |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; drc fails (132 V7.M7.EN.1) and electrical is open (one pin), both in signoff/pending | runs/caribou_bin_signoff.rst |
+| Top setup / hold, sign-off, both modes | >= 0 | +2.8 ps (func SS) / +6.6 ps (func FF); shift +33.4 / +6.6 ps | runs/caribou_bin_signoff.rst |
+| Top slew, sign-off | <= 0.32 ns | 0.449 ns at one pin, `eco_slew482541/A` (open) | runs/caribou_bin_signoff.rst |
+| Top static drop | <= 1.5% | 1.229% VDD, 0.895% VSS (lanes 0.853% and 0.825%) | runs/caribou_bin_signoff.rst |
+| Lane and top drop added | <= 1.5% | VDD 0.413% + 1.229% = 1.642% (open), VSS 1.304% | make check-ir-sum |
+| Top routed, flow timing | setup and hold met, no router violation | +8.0 ps SS setup, +8.1 ps FF hold, 0 violations (a rebuild can differ by a few ps, open) | runs/runs.csv, top_s4_f |
+| Flat timing, top with lanes, both modes | >= 0 | +1.9 ps setup SS (inside the lanes), +5.6 ps hold FF | runs/flat_timing.txt |
+| core_clk, top, placed at SS | slack >= -36 ps | +35.7 ps | runs/top_placement.csv, top_s4 |
+| raster_clk, top, placed at SS | slack >= -42 ps | +94.1 ps | runs/top_placement.csv, top_s4 |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 660 | bench `+test=workload` |
-| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993; 2,000 on two-row runs | bench `+test=workload` |
+| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload, 2,000 on two-row runs; 500 on bins with one entry per group (open) | bench `+test=workload`, `make probe-drain` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 45,655 | runs/signoff.csv |
-| Top cells (synthesized) | planned 40,000, bar 60,000 | 48,962 | runs/signoff.csv |
-| SLVT share | <= 28% | lane 11.8%, top 5.2% | build/<level>/synth/cells.txt |
+| Top cells (synthesized) | planned 40,000, bar 60,000 | 48,988 | runs/signoff.csv |
+| SLVT share | <= 28% | lane 11.8%, top 4.0% | build/<level>/synth/cells.txt |
 | Scan chains | <= 1,500 flops | lane 10 of about 1,255, top 12 of at most 1,493 | make scan-flush |
 | Equivalence of the layout netlist with the RTL | proved | both levels proved (top: the RTL's listed x places taken as don't-care) | doc/equivalence_and_flat_timing.rst |
 
 Figures come from the runs recorded under `runs/`: the frozen RTL of commit
-`bea934e`, the layouts and sign-off runs of commit `8e8af2d`, and the bench
-figures from `make bench` on the same tree. Flat timing was rerun on those
-layouts with sign-off's parasitics.
+`bea934e`, the lane's layout of commit `e47f263` (the same as that of
+`8e8af2d`), the top's layout and both levels' whole sign-off runs of commit
+`890e23a`, and the bench figures from `make bench` on the same tree. Flat
+timing was run on those layouts with sign-off's parasitics.
 
 ## What is closed and what is open
 
@@ -54,29 +58,39 @@ Closed: the specification, plan and design review; the reference model and
 protocol models; the full-size RTL (frozen); the testbench (12 runs,
 Verilator and four-state simulation, 100% of lines); synthesis, floorplans,
 power grids, scan, placement, clock trees, routing and GDS of both levels;
-the lane's whole sign-off run; the equivalence proofs of both levels' layout
-netlists; the scan flush through all 62 chains; the four-state check of the
-control outputs; the routed and floorplan checks. In the top's whole run the
-hold checks, the port buffers, crossings, equivalence, gate-level simulation,
-LVS, routing, clocks, mutants and the levels check pass.
+the lane's whole sign-off run; in the top's whole run 27 checks, among
+them setup and hold in both modes at every corner, the static drop, LVS,
+crossings, equivalence, gate-level simulation, mutants and the levels check; flat timing in both modes; the equivalence
+proofs of both levels' layout netlists; the scan flush through all 62
+chains; the four-state check of the control outputs; the routed and
+floorplan checks.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's static drop: 1.79% on VDD at a clock buffer of the bin writer,
-  east of the SRAM row, where only the core's grid feeds the rows, and 1.62%
-  on VSS at the lanes' pins, against 1.5%. Grids of their own over the lanes
-  and the SRAMs, and M8 and M9 every 5.4 um, brought it down from 12.3% and
-  20.5%. The summed drop of the two levels fails with it.
-- Setup at SS on `export_valid` to lane 3's `slot_valid`: -5.5 ps at
-  sign-off, -2.7 ps in flat timing. The port's 290 ps budget leaves little
-  for the 152 um from the handshake above lane 2.
-- One pin of the held `scan_en` tree at 0.352 ns against a slew limit of
-  0.32 ns at SS.
-- 175 DRC markers of the V7 enclosure by M7 (V7.M7.EN.1), where the core's M7
-  straps start 0.5 um above the SRAM row with a via at their very end.
-- The top's routed setup in the flow read +0.5 ps in one build and -0.7 ps
-  in a rebuild from a clean checkout at the same thread count, so the top's
-  layout does not repeat exactly.
+- 132 DRC markers of the V7 end enclosure by M7 (V7.M7.EN.1) at y = 80.18 um,
+  along the lanes' south edges, where the M7 straps of the lanes' grids begin
+  on a short via to M8. Those at the SRAM row's top edge and the core's top
+  edge are gone; these were not mended.
+
+- One pin over the slew limit at the top: `eco_slew482541/A` at 0.449 ns
+  against 0.32 ns at SS, in both modes. The timing ECO stage put a `BUFx12f`
+  halfway along a short wire driven by a `NOR4xp25`, which cannot drive that
+  input within the limit. The stage places a light `BUFx3` only where the
+  split stands within its reach of a weak driver on a long wire; making that
+  split light, or the gate stronger, is the fix that was not made.
+- The top's layout does not repeat exactly from the tree stage on: builds of
+  the same placement read -358.9 and -336.1 ps after the tree's repair, so a
+  rebuild can end a few ps from the figures above.
+- The drain on bins that hold one entry per group: 500 primitives per 1,000
+  raster cycles against 1,900 (`make probe-drain`). The drain's fetch takes a
+  new bin run only when no row read is in flight, so a run that fits in one
+  queue row costs two raster cycles; runs of four entries or more meet the
+  goal. The plan's figure names no pattern; closing this needs an RTL change
+  after freeze, for which this miss is the reason.
+- The two levels' drops added: 0.413% in the lane and 1.229% at the top on
+  VDD make 1.642% against 1.5%. The top's worst VDD node is a `raster_clk`
+  leaf buffer in the pin channel between `u_queue6` and `u_queue7`, whose rows
+  only the core's grid feeds. Each level alone is within its limit.
 
 Weaknesses found and not mended:
 
@@ -86,9 +100,10 @@ Weaknesses found and not mended:
   last beat leaves, which the interface specification does not fix; top 18
   only holds back a record of lane 0 while 13 or more of its records wait
   for the drain.
-- The drain goal holds on the bench's patterns. By reading of the drain's
-  fetch, a bin with one entry per group fetches one row every two cycles, so
-  the drain would fall below 1,900 there; this was not measured.
+- The flow's timing reads long resistive wires 20 to 30% faster than
+  sign-off: the scan output of lane 3 read +60.8 ps in the flow and -4.0 ps
+  at sign-off before its repeaters were freed from the placement regions.
+  The flow has no margin of its own for such wires.
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
   nothing about the values there.
@@ -104,8 +119,9 @@ The test command is:
     make test
 
 It runs the reference model's self-test, checks that the committed vectors
-equal the generator's, runs the 12 testbench runs, and tests the floorplan,
-routed and summed-drop checks on bad cases. Other targets:
+equal the generator's, runs the 12 testbench runs and the drain probe (whose
+miss is listed), and tests the floorplan, routed and summed-drop checks on bad
+cases. Other targets:
 
 | Command | Result |
 |---|---|
