@@ -103,6 +103,11 @@ set grid(sram_connects) {
 set grid(sram_halo) {0.0 0.5 0.0 0.7}
 # Pieces of M8 and M9 straps that the core's edge cuts narrower than a strap are dropped
 set grid(sliver_layers) {M8 M9}
+# The lanes' grids begin their M7 straps 1 nm inside the VSS strap of M8 along the lanes' south
+# edges, with the first cut of the via to M8 at the strap's end: sign-off found 132 markers of the
+# V7 end enclosure by M7 (11 nm) there. A strap end that encloses a cut by less is drawn out
+# 40 nm past the cut (1,898 ends in the layout of commit 960f482, all at those edges).
+set grid(enclose_ends) {{M7 0.011 0.04}}
 # The lanes' pins stand on their north and south edges, so no M6 pair may cross those edges
 set grid(clear_block_edges) {M6}
 # Each lane draws about 105 mW through its M5 pins. The core's grid alone, with single-track M7

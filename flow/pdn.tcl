@@ -230,6 +230,106 @@ if {[info exists grid(sliver_layers)]} {
   drop_strap_slivers $grid(sliver_layers)
 }
 
+# Lengthen a strap whose end stands too close to a via on it
+# The lanes' grids begin their M7 straps at the lowest of the lanes' VSS pins, 1 nm below the
+# VSS strap of M8 that runs along the lanes' south edges, and pdngen set its via arrays to M8 at
+# the straps' very ends: sign-off found 132 markers of the V7 end enclosure by M7 (11 nm) there.
+# Each such end is drawn out past the via by the level's margin, inside the strap above or below.
+proc enclose_strap_ends {layer_name enclosure margin} {
+  set block [ord::get_db_block]
+  set min_end [dbu $enclosure]
+  set reach [dbu $margin]
+  set lengthened 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      # Vias on the layer, by the centre of their span across the strap
+      array unset vias
+      array set vias {}
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+          continue
+        }
+        # The ends of the cuts, which the strap must enclose, and not the via's own box
+        set cut_x0 1e9; set cut_y0 1e9; set cut_x1 -1e9; set cut_y1 -1e9
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] ne "CUT"} {
+            continue
+          }
+          set cut_x0 [expr {min($cut_x0, [$box xMin])}]
+          set cut_y0 [expr {min($cut_y0, [$box yMin])}]
+          set cut_x1 [expr {max($cut_x1, [$box xMax])}]
+          set cut_y1 [expr {max($cut_y1, [$box yMax])}]
+        }
+        lassign [$wire getViaXY] via_x via_y
+        lappend vias([expr {[$wire xMin] + [$wire xMax]}]) \
+          [list [expr {$via_y + $cut_y0}] [expr {$via_y + $cut_y1}]]
+        lappend vias(y[expr {[$wire yMin] + [$wire yMax]}]) \
+          [list [expr {$via_x + $cut_x0}] [expr {$via_x + $cut_x1}]]
+      }
+      set ends {}
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        set x0 [$wire xMin]; set y0 [$wire yMin]; set x1 [$wire xMax]; set y1 [$wire yMax]
+        if {[$wire dy] >= [$wire dx]} {
+          set key [expr {$x0 + $x1}]
+          set low $y0; set high $y1
+        } else {
+          set key y[expr {$y0 + $y1}]
+          set low $x0; set high $x1
+        }
+        if {![info exists vias($key)]} {
+          continue
+        }
+        set new_low $low
+        set new_high $high
+        foreach span $vias($key) {
+          lassign $span via_low via_high
+          if {$via_high <= $low || $via_low >= $high} {
+            continue
+          }
+          if {$via_low - $low < $min_end} {
+            set new_low [expr {min($new_low, $via_low - $reach)}]
+          }
+          if {$high - $via_high < $min_end} {
+            set new_high [expr {max($new_high, $via_high + $reach)}]
+          }
+        }
+        if {$new_low != $low || $new_high != $high} {
+          lappend ends [list $wire $new_low $new_high]
+        }
+      }
+      foreach end $ends {
+        lassign $end wire new_low new_high
+        set layer [$wire getTechLayer]
+        set shape [$wire getWireShapeType]
+        set x0 [$wire xMin]; set y0 [$wire yMin]; set x1 [$wire xMax]; set y1 [$wire yMax]
+        set vertical [expr {[$wire dy] >= [$wire dx]}]
+        odb::dbSBox_destroy $wire
+        if {$vertical} {
+          odb::dbSBox_create $swire $layer $x0 $new_low $x1 $new_high $shape
+        } else {
+          odb::dbSBox_create $swire $layer $new_low $y0 $new_high $y1 $shape
+        }
+        incr lengthened
+      }
+    }
+  }
+  puts "lengthened $lengthened $layer_name strap ends past the vias on them"
+  return $lengthened
+}
+if {[info exists grid(enclose_ends)]} {
+  foreach entry $grid(enclose_ends) {
+    lassign $entry layer enclosure margin
+    enclose_strap_ends $layer $enclosure $margin
+  }
+}
+
 # Reserve routing tracks for the chip
 # This follows the grid because pdngen drops straps that stand one spacing from an obstruction,
 # which is where the power pairs on the free tracks stand.
