@@ -241,8 +241,9 @@ set eco(setup_target) 5
 set eco(slew_buffer) BUFx12f_ASAP7_75t_R
 # and stands at most 15 um from the wire's driver, which may be a weak gate. There, and beside a
 # driver over the limit, the buffer is a BUFx3, whose input loads the driver less. A NOR4xp25
-# still drives the input of a BUFx12f put halfway along its wire of under 30 um at 449 ps at
-# sign-off: that split is not yet made with the light buffer.
+# drove the input of a BUFx12f put halfway along its wire of under 30 um at 449 ps at sign-off,
+# so a split behind a cell of the kit's fractional strengths gets the BUFx3 wherever it stands.
 set eco(split_reach) 15
 set eco(driver_buffer) BUFx3_ASAP7_75t_R
+set eco(weak_drivers) {*xp*}
 set eco(hold_target) 8

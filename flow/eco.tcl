@@ -104,8 +104,19 @@ proc split_slow_nets {buffer {driver_buffer ""}} {
     }
     set mid_x [expr {$x + $share * ($far_x - $x)}]
     set mid_y [expr {$y + $share * ($far_y - $y)}]
-    # Near a weak driver the light buffer serves, since a heavy input would load the driver again
-    set cell [expr {$share < 0.5 ? $driver_buffer : $buffer}]
+    # Near a weak driver the light buffer serves, since a heavy input would load the driver again,
+    # and so it does halfway along a short wire whose driver the level counts as weak
+    set weak 0
+    if {[info exists ::eco(weak_drivers)]} {
+      set master [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]
+      foreach pattern $::eco(weak_drivers) {
+        if {[string match $pattern $master]} {
+          set weak 1
+        }
+      }
+    }
+    set cell [expr {$share < 0.5 || $weak ? $driver_buffer : $buffer}]
+    puts "eco: split of $net at [format %.2f $share] of [format %.1f $length] um with $cell"
     insert_buffer -buffer_cell $cell -load_pins $loads($net) -buffer_name eco_slew -net_name eco_slew \
       -location [list $mid_x $mid_y]
     incr added
