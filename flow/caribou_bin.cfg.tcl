@@ -214,6 +214,19 @@ set cts(args) {-max_skew 30}
 # budgets, 10 ps later). Paths out of those lanes had 35 and 67 ps, and hold into them 33 ps, so
 # their clock pins get a buffer of about 12 ps at SS.
 set cts(late_pins) {u_lane0/core_clk BUFx4_ASAP7_75t_R u_lane3/core_clk BUFx4_ASAP7_75t_R}
+# Sign-off holds the registers on port paths within 35.7 ps (5% of the period) of the mean clock
+# arrival of the level's registers. One build of the tree clocked five of the export steer's
+# registers, on the north edge above the lanes, 49 to 51 ps before that mean at sign-off. The flow
+# read them 16 ps early after the tree, on estimated wires, and 35 ps early on its own extraction
+# of the routed design, where sign-off's reading of long wires is slower. Registers more than
+# 15 ps early at SS after the tree, and more than 10 ps early on the routed design's extracted
+# wires, get BUFx2s on their clock pins, up to four at each stage.
+set cts(port_clocks) {core_clk raster_clk}
+set cts(port_corner) SS
+set cts(port_window) 15
+set cts(port_buffer) BUFx2_ASAP7_75t_R
+set cts(port_max_buffers) 4
+set eco(port_window) 10
 
 # repair
 set repair(setup_margin) 0

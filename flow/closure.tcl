@@ -174,3 +174,82 @@ proc count_violations {report} {
   close $handle
   return $count
 }
+
+# Bring registers on port paths to within the level's window of the clock's mean arrival
+# The mean is the one that the SDC counts port budgets from, over the level's own registers,
+# and each register's arrival is taken midway between early and late at the slow corner, as
+# there. The top's tree once clocked five of the export steer's registers 36 to 51 ps before
+# that mean at sign-off, against 35.7 ps allowed; an early register gets buffers on its clock
+# pin until it is within the window, after the tree and again on the extracted wires of the
+# routed design. A late one is reported, since a buffer cannot mend it.
+proc port_registers {clock} {
+  set found {}
+  set sources {}
+  foreach each [all_clocks] {
+    foreach source [get_property $each sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $sources} {
+      continue
+    }
+    switch [sta::port_direction $port] {
+      input { set pins [get_fanout -from $port -endpoints_only -flat] }
+      output { set pins [get_fanin -to $port -startpoints_only -flat] }
+      default { continue }
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+      if {$clock_pin eq ""} {
+        continue
+      }
+      if {[lsearch -exact [lmap c [get_property $clock_pin clocks] {get_name $c}] $clock] >= 0} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return $found
+}
+
+proc midway_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in:\n$text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc early_port_registers {clocks corner window} {
+  set early {}
+  foreach clock $clocks {
+    set registers [port_registers $clock]
+    set mean [mean_clock_arrival $clock $corner]
+    puts [format "port registers: %s: %d on port paths, mean arrival %.1f ps at %s" $clock [dict size $registers] $mean $corner]
+    dict for {name pin} $registers {
+      set at [midway_arrival $pin $corner]
+      if {$at < $mean - $window} {
+        lappend early $pin
+        puts [format "port registers: %s at %.1f ps, %.1f ps before the mean" $name $at [expr {$mean - $at}]]
+      } elseif {$at > $mean + $window} {
+        puts [format "port registers: %s at %.1f ps, %.1f ps after the mean, which no buffer mends" $name $at [expr {$at - $mean}]]
+      }
+    }
+  }
+  return $early
+}
+
+# Put one buffer on the clock pin of each register that is early, and return how many
+proc delay_clock_pins {pins buffer} {
+  foreach pin $pins {
+    insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name clkbuf_port -net_name clknet_port
+  }
+  return [llength $pins]
+}

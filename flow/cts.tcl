@@ -27,6 +27,16 @@ if {[info exists cts(late_pins)]} {
 # Read the SDC again with the tree built
 read_built_timing
 estimate_parasitics -placement
+if {[info exists cts(port_clocks)]} {
+  for {set round 0} {$round < $cts(port_max_buffers)} {incr round} {
+    set early [early_port_registers $cts(port_clocks) $cts(port_corner) $cts(port_window)]
+    if {[llength $early] == 0} {
+      break
+    }
+    puts "cts: [delay_clock_pins $early $cts(port_buffer)] buffers on the clock pins of early port registers"
+    estimate_parasitics -placement
+  }
+}
 report_stage 5_cts_tree
 
 # Repair setup at SS and hold at FF

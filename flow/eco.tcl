@@ -133,6 +133,24 @@ file mkdir $reports
 spef_timing [file join $layout_dir 6_3_eco_check.spef]
 report_stage 6_3_eco_before
 
+# Bring early port registers to the clock's mean on the extracted wires
+# After the tree the top read the export steer's registers 16 ps early on estimated wires, and
+# after routing 35 ps early on its own extraction and 50 ps early at sign-off.
+if {[info exists eco(port_window)]} {
+  for {set round 0} {$round < $cts(port_max_buffers)} {incr round} {
+    set early [early_port_registers $cts(port_clocks) $cts(port_corner) $eco(port_window)]
+    if {[llength $early] == 0} {
+      break
+    }
+    global_route -start_incremental
+    puts "eco: [delay_clock_pins $early $cts(port_buffer)] buffers on the clock pins of early port registers"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+    spef_timing [file join $layout_dir 6_3_eco_check.spef]
+  }
+}
+
 # Repair what the routed rounds left, with faster layers and the extra rounds
 # Each round routes only what it changed, and a round that loses slack is undone. The case
 # on scan_en is lifted, since sign-off holds the slew of its held nets to the limits too, and
