@@ -56,6 +56,19 @@ least setup slack at the top (lane 3: +0.5 ps in the flow, -5.5 ps at sign-off),
 the paths out of them had 35 and 67 ps and hold into them 33 ps. The tree builder takes
 no ``set_clock_latency`` on a pin, so the delay is a cell.
 
+Sign-off holds the registers on port paths (105 on ``core_clk`` and 284 on
+``raster_clk`` at the top) within 5% of the period of the mean clock arrival of the
+level's registers, the mean that the SDC counts port budgets from. One build of the top's
+tree clocked five export steer registers on the north edge 49 to 51 ps before that mean
+at sign-off, against 35.7 ps allowed. The tree stage therefore finds the registers on port
+paths, takes each one's arrival midway between early and late at SS, and puts a
+``BUFx2`` on the clock pin of each one more than 15 ps before the mean, re-estimating and
+repeating up to four times; the ECO stage does the same on the extracted wires of the
+routed design with 10 ps. The flow read those five registers 16 ps early after the tree
+and 35 ps early on its own extraction, so the tree stage alone does not see the whole
+gap. A register late by more than the window is only reported: a buffer cannot make a
+clock earlier.
+
 The SRAM clock pins need no tree of their own. With the skew limit the builder balances
 them against the registers, so the SRAMs' read and write paths see little skew:
 

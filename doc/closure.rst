@@ -144,7 +144,9 @@ sign-off judges, is repaired. At the top the route stage mends hold under 8 ps, 
 sign-off read the lanes' ``prim_`` outputs into the appenders 7 ps worse than the flow.
 
 The ECO stage takes what the repair rounds leave. It extracts the routed database
-again and, where setup or hold is under its target (0 in the lane; 5 ps of setup and
+again and first brings registers on port paths that stand more than 10 ps before the
+clock's mean arrival nearer it, with a ``BUFx2`` on each one's clock pin, routing those
+nets alone (the reason is in Clock trees, in its section on building the tree). Then, where setup or hold is under its target (0 in the lane; 5 ps of setup and
 8 ps of hold at the top), runs up to four more rounds with the extra kinds of round
 (faster layers for late long nets, rounds of a few cells, limits) and a setup margin of
 3 ps in the lane and 6 ps at the top, routing only the nets that each round changed.
@@ -162,7 +164,10 @@ again. At the top a ``BUFx4`` there drove the far 31 fF of a bin writer wire in 
 and took its path from +7.3 to -4.4 ps. Where setup or hold then falls under its target,
 the stage runs the repair rounds once more. A wire can need more than one split: at the
 top a pin on the first half of a split wire still read 449 ps at sign-off, so the stage
-splits again, up to three times, while any pin stays over the limit. It stops on any router violation, like
+splits again, up to three times, while any pin stays over the limit. That pin was the
+input of a ``BUFx12f`` halfway along the short wire of a ``NOR4xp25``: a split behind a
+cell of the kit's fractional strengths, or within 15 um of its driver, now takes a
+``BUFx3``, whose input loads the driver less. It stops on any router violation, like
 the route stage, and its database is what the final stage fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs

@@ -444,6 +444,14 @@ strap that runs along the row's top edge, with a one-cut via at their very end, 
 sign-off found 175 of those vias short of their end enclosure on M7 (V7.M7.EN.1). At
 0.7 um they begin in the gap between M8 straps, and their first via is the one to M6.
 
+The lanes' grids at the top span their supply pins, and their M7 straps began 1 nm inside
+the VSS strap of M8 that runs along the lanes' south edges, with the first cut of the via
+to M8 at the straps' very end: sign-off found 132 markers of the same rule there
+(y = 80.18 um). After the grid is built, every strap end on M7 that encloses a cut of a
+via on it by less than 11 nm is drawn out 40 nm past that cut. On the current outline that
+lengthens 1,898 ends, all along the lanes' south edges and inside the M8 strap there, and
+the next whole sign-off run found no marker of the rule in the windows that its DRC check sampled.
+
 Sign-off draws a lane's current from its M5 pins at the lane's middle row. With the lane
 grid's M6 pairs every 2.16 um, the lane's own M5 pitch, about 1.1 um of 0.12 um pin lay
 between that row and the nearest M6 via, and carried about 7 of the 11 mV that sign-off
