@@ -181,30 +181,32 @@ the skew. ``FLAT_THREADS`` (3) sets the threads.
 Latest run
 ~~~~~~~~~~
 
-The routed top of commit ``890e23a`` and the routed lane of commit ``e47f263``, each with
+The routed top of commit ``6a6a990`` and the routed lane of commit ``e47f263``, each with
 sign-off's parasitics (``runs/flat_timing.txt``).
 
 ==========  ============  ===========  ============  ==========
 Session     Setup worst   Setup TNS    Hold worst    Hold TNS
 ==========  ============  ===========  ============  ==========
-func SS     1.9           0.0          17.4          0.0
-func FF     147.8         0.0          5.6           0.0
-shift SS    33.4          0.0          17.4          0.0
-shift FF    396.9         0.0          5.6           0.0
+func SS     1.9           0.0          24.5          0.0
+func FF     162.2         0.0          -1.3          -3.9
+shift SS    293.6         0.0          24.5          0.0
+shift FF    509.6         0.0          -1.3          -3.9
 ==========  ============  ===========  ============  ==========
 
 ==================  ===========  ===========  ===========  ===========
 Arrival at          SS earliest  SS latest    FF earliest  FF latest
 ==================  ===========  ===========  ===========  ===========
-core_clk, top       590.5        748.9        341.7        449.5
-core_clk, lanes     591.6        765.0        346.6        451.1
-raster_clk, top     364.4        453.1        207.8        271.2
+core_clk, top       511.1        671.9        286.9        406.8
+core_clk, lanes     487.9        669.5        274.1        395.7
+raster_clk, top     358.2        457.9        214.9        284.7
 ==================  ===========  ===========  ===========  ===========
 
-All times are in ps. The worst setup path at SS lies inside the lanes, in the second
-transform unit (``reciprocal_q5`` to ``y_product_high_q6``), as in the lane's own timing,
-and the worst hold path at FF too (``u_output`` entries 15 to 14). Each session took
-under 20 s with 3 threads.
+All times are in ps. The worst setup path at SS lies inside the lanes, as in the lane's
+own timing. The five hold misses at FF all start at ``scan_in`` ports (four end in
+``u_scan_stage_in``, one in a record FIFO word): their input delay counts from a lane
+register at 306.8 ps, the flop at the mean arrival of all flops, lanes' included, while
+the top's own sign-off counts it from a top register and reads hold met there. The miss
+stands in ``signoff/pending``. Each session took under 20 s with 3 threads.
 
 What the flat run leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

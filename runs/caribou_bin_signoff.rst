@@ -101,3 +101,54 @@ the SRAM row and at the core's top edge are closed. The new DRC markers lie alon
 lanes' south edges (y = 80.18 um), where the M7 straps of the lanes' grids begin on a short
 via to M8; the deck ran on a sample of windows, so earlier runs may not have drawn them.
 The figures are in ``runs/signoff.csv``.
+
+Fifth run
+---------
+
+On the layout of commit ``f3c1763``, run ``top_s5_a``: the grid stage draws the M7 strap
+ends out past the first cut of the via on them (1,898 ends along the lanes' south edges),
+and the ECO stage splits the wire of a weak gate with a BUFx3. With ``--record``, the lane's
+sixth whole run standing:
+
+::
+
+   PASS  drc          3 of 3
+   PASS  electrical   13 of 13
+   PASS  slack        36 of 36: setup +11.2 ps, hold +2.4 ps
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.050738 ns (at most 0.0357), u_export_steer.closed$_DFF_P_/CLK at 0.5307, mean 0.5815; 5 of 105 port registers over
+                      the same at TT (47.3 ps) and FF (44.9 ps); shift mode passes at its 250 ps
+   PASS  ir, lvs, routing, mutants, levels, equiv, gatesim and the rest
+   SIGNOFF FAIL caribou_bin (not signed off): 28 passed; failed: clocks
+
+The V7 end-enclosure markers and the slew pin are closed; the flow's ECO stage found no pin
+over the slew limit on this layout, so the new split rule was not exercised. The tree of
+this build came out about 70 ps shorter than the one before it, and five export steer
+registers on the north edge (``closed``, ``accepted``, ``lanes_ready`` and two ``is_batch``
+flags) stood 49 to 51 ps before the mean clock arrival of the top's registers. Timed on
+sign-off's SS parasitics in the flow's timer, with the same mean and midway arrivals, they
+read 49.0 to 50.6 ps early; on the flow's own extraction, 33.9 to 35.0 ps; after the tree, on
+estimated wires, 15.8 to 16.5 ps. The tree stage and the ECO stage now put BUFx2s on the clock
+pins of registers on port paths that stand more than 15 ps (after the tree) or 10 ps (on the
+extracted routed design) before the mean.
+
+Sixth run
+---------
+
+On the layout of commit ``6a6a990``, run ``top_s5_c``, with ``--record``, the lane's sixth
+whole run standing:
+
+::
+
+   PASS  slack        36 of 36: setup +5.2 ps (func SS, a bin writer bank register), hold +2.5 ps (func FF, u_lane1/prim_data[1] into appender 1)
+   PASS  clocks       16 of 16: port_skew/func/SS/core_clk 26.5 ps (at most 35.7), u_export_steer.closed at 0.5575, mean 0.5839
+   PASS  electrical   13 of 13: worst slew 0.237 ns (at most 0.32)
+   PASS  ir           2 of 2: 1.141% VDD at clkbuf_leaf_30_raster_clk (180.5, 32.7), 0.877% VSS
+   PASS  drc          3 of 3, on 243 of the die's 1215 windows
+   PASS  mutants      29 of 30 and 20 of 20 control (survivor 18)
+   PASS  lvs, routing, levels, equiv, crossings, gatesim, power, macros and the rest
+   SIGNOFF PASS caribou_bin: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off on this layout. The figures are in ``runs/signoff.csv``. Flat timing
+on the same layouts (``runs/flat_timing.txt``) reads setup +1.9 ps at SS, inside the lanes,
+and hold -1.3 ps at FF on five ``scan_in`` paths, whose input delay the flat session
+counts from a lane register; that miss stands in ``signoff/pending``.

@@ -37,3 +37,6 @@ top_s4_c,caribou_bin,final,0.0,0.0,9.2,0,0,13102.3,e47f263,"ECO and final rerun 
 top_s4_d,caribou_bin,final,0.0,0.0,8.1,0,0,12960.0,3a0c175,"a cell joins a region only through a neighbour in it; tree stage +7.3 ps, route -4.3 ps, final +8.0 ps SS; 91,461 cells; sign-off slack met, one slew pin at 449 ps behind a NOR4xp25"
 top_s4_e,caribou_bin,6_3_eco,-53.4,,8.1,0,,,uncommitted,"three splits halfway on the same wire left the pin over; stopped in its repair"
 top_s4_f,caribou_bin,final,0.0,0.0,8.1,0,0,12960.0,890e23a,"split within 15 um of a weak driver with a BUFx3, again only while the count falls; +8.0 ps SS; one pin still over by the flow's count"
+top_s5_a,caribou_bin,final,0.0,0.0,8.1,0,0,12990.6,f3c1763,"M7 strap ends drawn 40 nm past the first cut (1,898 ends); a weak gate's split takes a BUFx3; +20.7 ps SS, 92,186 cells, no slew pin in the flow; sign-off: drc and electrical pass, core_clk port skew 50.7 ps"
+top_s5_b,caribou_bin,6_1_global_route,0.0,0.0,6.5,0,,12628.5,uncommitted,"tree stage buffers five export steer registers 16 ps early on estimated wires; +12.4 ps SS at global route; stopped to add the same step on the routed design"
+top_s5_c,caribou_bin,final,0.0,0.0,8.0,0,0,12695.9,6a6a990,"port registers balanced after the tree (5 BUFx2) and on the extracted routed design (2 BUFx2); +7.8 ps SS, hold +8.0 ps FF, 88,874 cells"

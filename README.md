@@ -11,13 +11,13 @@ partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 
 ![Top level after routing](runs/caribou_bin_small.png)
 
-Both levels are routed to GDS on the frozen RTL. The lane passes its whole
-sign-off run (SIGNOFF PASS). The top's whole run passes 27 checks and misses
-two: the slew of one pin, at 0.449 ns against 0.32 ns, where a weak gate
-drives a buffer that the timing ECO stage put on its wire, and 132 markers of
-one via enclosure rule along the lanes' south edges. The top is therefore not
-signed off (SIGNOFF FAIL). Every miss is listed below and in `signoff/pending`. RTL freeze is
-declared in the plan's last chapter, at commit `bea934e`.
+Both levels are routed to GDS on the frozen RTL, and both pass their whole
+sign-off runs (SIGNOFF PASS): the lane on the layout of commit `e47f263`, the
+top on the layout of commit `6a6a990`. The project's own checks still miss
+three figures (the two levels' drops added, flat hold on five scan input
+paths, and the drain's rate on sparse bins); each is listed below and in
+`signoff/pending`. RTL freeze is declared in the plan's last chapter, at
+commit `bea934e`.
 
 ## Targets and results
 
@@ -26,13 +26,14 @@ declared in the plan's last chapter, at commit `bea934e`.
 | Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | runs/bin_lane_signoff.rst |
 | Lane setup / hold, sign-off, both modes | >= 0 | +1.9 ps (func SS) / +5.6 ps (func FF) | runs/bin_lane_signoff.rst |
 | Lane static drop | <= 0.5% | 0.413% VDD, 0.409% VSS | runs/bin_lane_signoff.rst |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; drc fails (132 V7.M7.EN.1) and electrical is open (one pin), both in signoff/pending | runs/caribou_bin_signoff.rst |
-| Top setup / hold, sign-off, both modes | >= 0 | +2.8 ps (func SS) / +6.6 ps (func FF); shift +33.4 / +6.6 ps | runs/caribou_bin_signoff.rst |
-| Top slew, sign-off | <= 0.32 ns | 0.449 ns at one pin, `eco_slew482541/A` (open) | runs/caribou_bin_signoff.rst |
-| Top static drop | <= 1.5% | 1.229% VDD, 0.895% VSS (lanes 0.853% and 0.825%) | runs/caribou_bin_signoff.rst |
-| Lane and top drop added | <= 1.5% | VDD 0.413% + 1.229% = 1.642% (open), VSS 1.304% | make check-ir-sum |
-| Top routed, flow timing | setup and hold met, no router violation | +8.0 ps SS setup, +8.1 ps FF hold, 0 violations (a rebuild can differ by a few ps, open) | runs/runs.csv, top_s4_f |
-| Flat timing, top with lanes, both modes | >= 0 | +1.9 ps setup SS (inside the lanes), +5.6 ps hold FF | runs/flat_timing.txt |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks | runs/caribou_bin_signoff.rst, sixth run |
+| Top setup / hold, sign-off, both modes | >= 0 | +5.2 ps (func SS) / +2.5 ps (func FF); shift +293.6 / +2.5 ps | runs/caribou_bin_signoff.rst |
+| Top slew, sign-off | <= 0.32 ns | 0.237 ns | runs/caribou_bin_signoff.rst |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 26.5 ps, 19.6 ps | runs/caribou_bin_signoff.rst |
+| Top static drop | <= 1.5% | 1.141% VDD, 0.877% VSS | runs/caribou_bin_signoff.rst |
+| Lane and top drop added | <= 1.5% | VDD 0.413% + 1.141% = 1.554% (open), VSS 1.286% | make check-ir-sum |
+| Top routed, flow timing | setup and hold met, no router violation | +7.8 ps SS setup, +8.0 ps FF hold, 0 violations (a rebuild can differ by a few ps, open) | runs/runs.csv, top_s5_c |
+| Flat timing, top with lanes, both modes | >= 0 | +1.9 ps setup SS (inside the lanes); hold -1.3 ps FF on five scan_in paths (open) | runs/flat_timing.txt |
 | core_clk, top, placed at SS | slack >= -36 ps | +35.7 ps | runs/top_placement.csv, top_s4 |
 | raster_clk, top, placed at SS | slack >= -42 ps | +94.1 ps | runs/top_placement.csv, top_s4 |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | bench `+test=workload` |
@@ -48,9 +49,10 @@ declared in the plan's last chapter, at commit `bea934e`.
 
 Figures come from the runs recorded under `runs/`: the frozen RTL of commit
 `bea934e`, the lane's layout of commit `e47f263` (the same as that of
-`8e8af2d`), the top's layout and both levels' whole sign-off runs of commit
-`890e23a`, and the bench figures from `make bench` on the same tree. Flat
-timing was run on those layouts with sign-off's parasitics.
+`8e8af2d`) and its sixth whole sign-off run, the top's layout of commit
+`6a6a990` (run `top_s5_c`) and its sixth whole sign-off run, and the bench
+figures from `make bench` on the same tree. Flat timing was run on those
+layouts with sign-off's parasitics.
 
 ## What is closed and what is open
 
@@ -58,26 +60,21 @@ Closed: the specification, plan and design review; the reference model and
 protocol models; the full-size RTL (frozen); the testbench (12 runs,
 Verilator and four-state simulation, 100% of lines); synthesis, floorplans,
 power grids, scan, placement, clock trees, routing and GDS of both levels;
-the lane's whole sign-off run; in the top's whole run 27 checks, among
-them setup and hold in both modes at every corner, the static drop, LVS,
-crossings, equivalence, gate-level simulation, mutants and the levels check; flat timing in both modes; the equivalence
+the whole sign-off runs of both levels (SIGNOFF PASS), among them setup
+and hold in both modes at every corner, DRC, slew, port register skew, the
+static drop, LVS, crossings, equivalence, gate-level simulation, mutants and
+the levels check; flat setup in both modes; the equivalence
 proofs of both levels' layout netlists; the scan flush through all 62
 chains; the four-state check of the control outputs; the routed and
 floorplan checks.
 
 Open, each in `signoff/pending` with its figure:
 
-- 132 DRC markers of the V7 end enclosure by M7 (V7.M7.EN.1) at y = 80.18 um,
-  along the lanes' south edges, where the M7 straps of the lanes' grids begin
-  on a short via to M8. Those at the SRAM row's top edge and the core's top
-  edge are gone; these were not mended.
-
-- One pin over the slew limit at the top: `eco_slew482541/A` at 0.449 ns
-  against 0.32 ns at SS, in both modes. The timing ECO stage put a `BUFx12f`
-  halfway along a short wire driven by a `NOR4xp25`, which cannot drive that
-  input within the limit. The stage places a light `BUFx3` only where the
-  split stands within its reach of a weak driver on a long wire; making that
-  split light, or the gate stronger, is the fix that was not made.
+- Flat hold at FF: -1.3 ps (TNS -3.9 ps) on five paths from `scan_in`
+  ports, four into `u_scan_stage_in`. The flat session counts their input
+  delay from the register at the mean clock arrival of all flops, the lanes'
+  included, where sign-off of the top alone counts it from a top register
+  and reads hold met. No repair was made for the flat reference.
 - The top's layout does not repeat exactly from the tree stage on: builds of
   the same placement read -358.9 and -336.1 ps after the tree's repair, so a
   rebuild can end a few ps from the figures above.
@@ -87,9 +84,9 @@ Open, each in `signoff/pending` with its figure:
   queue row costs two raster cycles; runs of four entries or more meet the
   goal. The plan's figure names no pattern; closing this needs an RTL change
   after freeze, for which this miss is the reason.
-- The two levels' drops added: 0.413% in the lane and 1.229% at the top on
-  VDD make 1.642% against 1.5%. The top's worst VDD node is a `raster_clk`
-  leaf buffer in the pin channel between `u_queue6` and `u_queue7`, whose rows
+- The two levels' drops added: 0.413% in the lane and 1.141% at the top on
+  VDD make 1.554% against 1.5%. The top's worst VDD node is a `raster_clk`
+  leaf buffer in the pin channel between `u_queue4` and `u_queue5`, whose rows
   only the core's grid feeds. Each level alone is within its limit.
 
 Weaknesses found and not mended:
@@ -100,6 +97,8 @@ Weaknesses found and not mended:
   last beat leaves, which the interface specification does not fix; top 18
   only holds back a record of lane 0 while 13 or more of its records wait
   for the drain.
+- The DRC check runs its deck on a sample of windows (243 of 1,215), so a
+  marker outside the sample can stand unseen.
 - The flow's timing reads long resistive wires 20 to 30% faster than
   sign-off: the scan output of lane 3 read +60.8 ps in the flow and -4.0 ps
   at sign-off before its repeaters were freed from the placement regions.
