@@ -95,8 +95,12 @@ Weaknesses found and not mended:
   k-induction proof of each mutated unit and identical ports in all runs
   stand for that); lane 21 moves only the cycle in which an indexed batch's
   last beat leaves, which the interface specification does not fix; top 18
-  only holds back a record of lane 0 while 13 or more of its records wait
-  for the drain.
+  holds back a record of lane 0 only while 13 of its records are stored
+  behind the FIFO's full head register, and the lane then already has its
+  16 groups in flight, so its appender waits in the same cycles as without
+  the mutant. Every port, the lanes' `prim_ready` included, stays identical
+  in every cycle of all 12 runs, and `+test=review_a` holds the record back
+  for 248 core cycles.
 - The DRC check runs its deck on a sample of windows (243 of 1,215), so a
   marker outside the sample can stand unseen.
 - The flow's timing reads long resistive wires 20 to 30% faster than
