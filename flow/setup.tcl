@@ -241,3 +241,122 @@ proc return_clock_buffers_to_regions {} {
   }
   puts "regions: $moved clock buffers went back among their loads inside the boxes"
 }
+
+# Spread the clock buffers in the pin channels between facing macros over rails of their own
+# A channel's rows reach the grid through one M5 strap pair down its middle, so each rail
+# segment there has a single M2-to-M5 via stack. Clock buffers draw nearly all of a channel's
+# current: at the top, three BUFx16f leaf buffers (78 uW) shared one VDD rail segment between
+# u_queue4 and u_queue5, and sign-off read 1.141% of drop at them, against about 0.6% in the
+# channel's other rows. Each clock buffer in a channel moves to the nearest row at least two rows
+# from every other one, so that no two share a rail, and is fixed there. It stays in the channel,
+# near its loads, where rows above the channel would leave leaf wires of up to 35 um.
+proc spread_clock_buffers_in_channels {pattern max_gap halo} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set macros [lsort -integer -index 0 $macros]
+  set max_gap [dbu $max_gap]
+  set halo [dbu $halo]
+
+  # Channels between horizontal neighbours that face each other across a gap of rows
+  set channels {}
+  foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+    lassign $left lx0 ly0 lx1 ly1
+    lassign $right rx0 ry0 rx1 ry1
+    set gap [expr {$rx0 - $lx1}]
+    set y0 [expr {max($ly0, $ry0)}]
+    set y1 [expr {min($ly1, $ry1)}]
+    if {$gap > 2 * $halo && $gap <= $max_gap && $y1 > $y0} {
+      lappend channels [list $lx1 $y0 $rx0 [expr {max($ly1, $ry1) + $halo}]]
+    }
+  }
+
+  set moved 0
+  set farthest 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+
+    # Rows of the channel, up to the macros' halo above it, by index from the lowest
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$middle > $x0 && $middle < $x1 && [$box xMax] - [$box xMin] <= $x1 - $x0
+          && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        lappend rows [list [$box yMin] $row]
+      }
+    }
+    set rows [lsort -integer -index 0 $rows]
+    if {[llength $rows] == 0} {
+      continue
+    }
+    set base [lindex $rows 0 0]
+    set height [[[lindex $rows 0 1] getSite] getHeight]
+
+    # Clock buffers standing in the channel, lowest first
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        lappend found [list [expr {($y - $base) / $height}] $inst]
+      }
+    }
+
+    # Give each the nearest row two or more rows from every row taken
+    set taken {}
+    foreach entry [lsort -integer -index 0 $found] {
+      lassign $entry wanted inst
+      set chosen -1
+      for {set step 0} {$step < [llength $rows]} {incr step} {
+        foreach index [list [expr {$wanted - $step}] [expr {$wanted + $step}]] {
+          if {$index < 0 || $index >= [llength $rows]} {
+            continue
+          }
+          set free 1
+          foreach other $taken {
+            if {abs($other - $index) < 2} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set chosen $index
+            break
+          }
+        }
+        if {$chosen >= 0} {
+          break
+        }
+      }
+      if {$chosen < 0} {
+        error "no free rail in the channel at [um $x0] um for [$inst getName]"
+      }
+      lappend taken $chosen
+
+      # Place it on the row's sites, in the middle of the row, and fix it
+      set row [lindex $rows $chosen 1]
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
+      set x [expr {$origin + ($x - $origin) / $site * $site}]
+      set farthest [expr {max($farthest, abs($chosen - $wanted))}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      incr moved
+    }
+  }
+  puts "channels: $moved clock buffers in [llength $channels] macro channels on rails of their own, moved up to $farthest rows"
+}
