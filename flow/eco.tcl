@@ -45,6 +45,60 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# Tell whether a point lies over a macro or within its halo
+proc over_macro {x y} {
+  set halo [expr {[info exists ::floorplan(macro_halo)] ? $::floorplan(macro_halo) : 0.0}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [um [$box xMin]] - $halo && $x < [um [$box xMax]] + $halo
+        && $y > [um [$box yMin]] - $halo && $y < [um [$box yMax]] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Name the cell of the same function at least twice as strong as a master, or the strongest
+proc stronger_cell {master} {
+  if {![regexp {^(.+?)(x[0-9p]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> base drive flavour]} {
+    return ""
+  }
+  set current [lindex [get_lib_cells */$master] 0]
+  set floor [expr {2 * [drive_strength $drive]}]
+  set chosen ""
+  set chosen_value 0
+  foreach cell [get_lib_cells */${base}x*_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${base}(x\[0-9p\]+f?)_${flavour}\$" $name -> other]
+        || ![sta::equiv_cells $current $cell]} {
+      continue
+    }
+    set value [drive_strength $other]
+    if {$value <= [drive_strength $drive]} {
+      continue
+    }
+    if {$chosen eq "" || ($value >= $floor && ($chosen_value < $floor || $value < $chosen_value))
+        || ($value < $floor && $chosen_value < $floor && $value > $chosen_value)} {
+      set chosen $name
+      set chosen_value $value
+    }
+  }
+  return $chosen
+}
+
+# Read a drive strength from a cell name's suffix (xp25, x1p5, x12f)
+proc drive_strength {drive} {
+  regsub {^x} $drive {} value
+  regsub {f$} $value {} value
+  if {[string index $value 0] eq "p"} {
+    return "0.[string range $value 1 end]"
+  }
+  return [string map {p .} $value]
+}
+
 # Split the long wires behind pins over their slew limit
 # A load over the limit gets a buffer halfway between the driver and the loads over the
 # limit, or at the level's split reach from the driver if that is nearer, and a driver over
@@ -107,13 +161,30 @@ proc split_slow_nets {buffer {driver_buffer ""}} {
     # Near a weak driver the light buffer serves, since a heavy input would load the driver again,
     # and so it does halfway along a short wire whose driver the level counts as weak
     set weak 0
+    set master [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]
     if {[info exists ::eco(weak_drivers)]} {
-      set master [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]
       foreach pattern $::eco(weak_drivers) {
         if {[string match $pattern $master]} {
           set weak 1
         }
       }
+    }
+    # A split point over a macro or its halo has no rows, so a weak driver is made stronger
+    # and any other gets its buffer beside it. At the top, splits of NOR4xp25 wires across the
+    # SRAM row landed in the next pin channel beside their loads, and buffers put beside the
+    # gates were legalized 23 um away in the full channel rows, which left 24 um wires at 415
+    # and 430 ps.
+    if {[over_macro $mid_x $mid_y]} {
+      set stronger [expr {$weak ? [stronger_cell $master] : ""}]
+      if {$stronger ne ""} {
+        puts "eco: [get_full_name [$driver instance]] from $master to $stronger for its [format %.1f $length] um wire over a macro"
+        replace_cell [$driver instance] [lindex [get_lib_cells */$stronger] 0]
+        incr added
+        continue
+      }
+      set mid_x $x
+      set mid_y $y
+      set share 0.0
     }
     set cell [expr {$share < 0.5 || $weak ? $driver_buffer : $buffer}]
     puts "eco: split of $net at [format %.2f $share] of [format %.1f $length] um with $cell"
@@ -205,6 +276,37 @@ if {$slow > 0} {
   }
 }
 free_scan_enable 0
+
+# Route again the nets whose wires hold a fault
+# One build of the top ended the ECO with a ring of M2 wire on a buffer's net, which the router
+# counts as no violation. With the net's wire removed and a pin of it connected again, the
+# incremental route draws it anew.
+sta::redirect_string_begin
+set faults [check_wiring -verbose]
+set listing [sta::redirect_string_end]
+if {$faults > 0} {
+  set block [ord::get_db_block]
+  set faulty {}
+  foreach line [split $listing \n] {
+    set name [lindex $line 1]
+    if {$name ne "" && [$block findNet $name] ne "NULL"} {
+      lappend faulty $name
+    }
+  }
+  puts "eco: $faults wiring faults, on [llength [lsort -unique $faulty]] nets routed again"
+  global_route -start_incremental
+  foreach name [lsort -unique $faulty] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+}
 
 # Stop on a route that is not clean
 set violations [count_violations [file join $reports 6_3_eco_drc.rpt]]

@@ -9,7 +9,7 @@ from pathlib import Path
 
 FIGURES = [
     ("drc", "router violations", lambda value: value == 0),
-    ("wiring", "unrouted or open nets", lambda value: value == 0),
+    ("wiring", "wiring faults (opens, dead ends, rings)", lambda value: value == 0),
     ("setup_worst_slack_ps_SS", "setup worst slack at SS (ps)", lambda value: value >= 0),
     ("hold_worst_slack_ps_SS", "hold worst slack at SS (ps)", lambda value: value >= 0),
     ("setup_worst_slack_ps_FF", "setup worst slack at FF (ps)", lambda value: value >= 0),
