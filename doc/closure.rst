@@ -167,8 +167,19 @@ top a pin on the first half of a split wire still read 449 ps at sign-off, so th
 splits again, up to three times, while any pin stays over the limit. That pin was the
 input of a ``BUFx12f`` halfway along the short wire of a ``NOR4xp25``: a split behind a
 cell of the kit's fractional strengths, or within 15 um of its driver, now takes a
-``BUFx3``, whose input loads the driver less. It stops on any router violation, like
-the route stage, and its database is what the final stage fills.
+``BUFx3``, whose input loads the driver less. A halfway point over an SRAM or its halo
+has no rows, and the legalizer put such buffers in the next pin channel beside their
+loads, where they left two ``NOR4xp25`` gates driving 24 um across ``u_queue7`` and
+``u_queue8`` at 415 and 374 ps. A buffer put beside those gates was legalized 23 um away,
+since the channel rows there are full. Where the split point lies over a macro, a weak
+driver is therefore replaced by the cell of the same function at least twice as strong
+(``NOR4xp75`` there), and any other driver gets its buffer beside it.
+
+At the end the stage checks the wiring by metal alone. A net with a fault (an open, a
+dead end or a ring, which the router does not count as a violation) loses its wire, one
+of its pins is connected again, and the incremental route draws it anew. One build of
+the top left a ring of M2 on a buffer's net without this. The stage stops on any router
+violation, like the route stage, and its database is what the final stage fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs
 all the same.
