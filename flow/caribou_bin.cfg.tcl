@@ -208,13 +208,6 @@ set closure(corners) {SS FF}
 # clock tree
 set cts(wire_layer) M5
 set cts(args) {-max_skew 30}
-# Clock buffers that the tree builder leaves in the SRAM pin channels (macros matching the pattern,
-# channels up to 10 um wide, with the rows in their halo above) stand at least two rows apart.
-# Sign-off's drop at the top was 1.141% on VDD at three BUFx16f leaf buffers on one rail segment between
-# u_queue4 and u_queue5, which with the lane's 0.413% makes 1.554% against 1.5%; the worst node
-# outside the channels read 0.95%.
-set cts(channel_spread) [list $sram(cells) 10.0 $floorplan(macro_halo)]
-
 # The export handshake reaches lanes 0 and 3 over 152 um from its pins above lane 2, and their
 # slot_valid paths had the least setup slack at the top (+6 and +0.5 ps in the flow, -5.5 ps for
 # lane 3 at sign-off, whose extraction puts the registers' mean clock arrival, and so the port

@@ -12,9 +12,6 @@ apply_routing_layers
 estimate_parasitics -placement
 clock_tree_synthesis {*}$cts(args)
 return_clock_buffers_to_regions
-if {[info exists cts(channel_spread)]} {
-  spread_clock_buffers_in_channels {*}$cts(channel_spread)
-}
 
 # Clock the pins that the level lists a buffer later, for the paths into them
 # The tree builder ignores set_clock_latency on pins, so the delay is a buffer on the leaf net.
