@@ -49,14 +49,6 @@ loads all belong to one region to the centre of its loads, inside the box, and a
 to the region's group, leaves first, so that the buffers above them follow; detailed
 placement then legalizes them among their registers. About 450 buffers move.
 
-Clock buffers that stay in the SRAM pin channels are spread over rails of their own. The
-rows of a pin channel are 3.2 um long and reach the grid through one M2-to-M5 via stack
-each, and the clock buffers draw nearly all of a channel's current: three ``BUFx16f`` leaf
-buffers (78 uW) on one rail between ``u_queue4`` and ``u_queue5`` made the top's worst
-drop, 1.141% on VDD. The stage moves each clock buffer in a channel to the nearest row at
-least two rows from every other one there, so that no two share a rail, and fixes it. It
-moves about 170 buffers by up to 13 um, and keeps them near their loads.
-
 At the top, ``u_lane0/core_clk`` and ``u_lane3/core_clk`` each get a ``BUFx4`` on their
 leaf net after the tree is built, about 12 ps at SS. The export handshake reaches those
 two lanes over 152 um from its pins above lane 2, and their ``slot_valid`` paths had the

@@ -465,8 +465,8 @@ M8 through two single-track M7 straps each.
 The rows in a pin channel between facing SRAMs end 2 um from the SRAMs, so each rail there
 is 3.2 um long and meets the grid only at the M5 strap pair down the channel's middle,
 through one M2-to-M5 via stack. A cell that draws much current in a channel therefore
-drops its rail by a few mV on its own. Clock buffers are such cells, and the tree stage
-keeps them at least two rows apart in the channels (Clock trees, Building the tree).
+drops its rail by a few mV on its own. Clock buffers are such cells: three ``BUFx16f``
+leaf buffers on one rail between ``u_queue4`` and ``u_queue5`` make the top's worst drop.
 
 Scan
 ----
