@@ -173,7 +173,9 @@ loads, where they left two ``NOR4xp25`` gates driving 24 um across ``u_queue7`` 
 ``u_queue8`` at 415 and 374 ps. A buffer put beside those gates was legalized 23 um away,
 since the channel rows there are full. Where the split point lies over a macro, a weak
 driver is therefore replaced by the cell of the same function at least twice as strong
-(``NOR4xp75`` there), and any other driver gets its buffer beside it.
+(``NOR4xp75`` there). Other drivers keep the halfway split: buffers put beside a buffer
+that drove 120 um across the row only lengthened its chain, and sign-off read its far
+loads at 0.413 ns.
 
 At the end the stage checks the wiring by metal alone. A net with a fault (an open, a
 dead end or a ring, which the router does not count as a violation) loses its wire, one

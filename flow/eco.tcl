@@ -170,21 +170,18 @@ proc split_slow_nets {buffer {driver_buffer ""}} {
       }
     }
     # A split point over a macro or its halo has no rows, so a weak driver is made stronger
-    # and any other gets its buffer beside it. At the top, splits of NOR4xp25 wires across the
-    # SRAM row landed in the next pin channel beside their loads, and buffers put beside the
-    # gates were legalized 23 um away in the full channel rows, which left 24 um wires at 415
-    # and 430 ps.
-    if {[over_macro $mid_x $mid_y]} {
-      set stronger [expr {$weak ? [stronger_cell $master] : ""}]
+    # At the top, splits of NOR4xp25 wires across the SRAM row landed in the next pin channel
+    # beside their loads, and buffers put beside the gates were legalized 23 um away in the
+    # full channel rows, which left 24 um wires at 415 and 430 ps. Buffers beside a buffer that
+    # drove 120 um over the row only lengthened the chain, so other drivers keep the split.
+    if {$weak && [over_macro $mid_x $mid_y]} {
+      set stronger [stronger_cell $master]
       if {$stronger ne ""} {
         puts "eco: [get_full_name [$driver instance]] from $master to $stronger for its [format %.1f $length] um wire over a macro"
         replace_cell [$driver instance] [lindex [get_lib_cells */$stronger] 0]
         incr added
         continue
       }
-      set mid_x $x
-      set mid_y $y
-      set share 0.0
     }
     set cell [expr {$share < 0.5 || $weak ? $driver_buffer : $buffer}]
     puts "eco: split of $net at [format %.2f $share] of [format %.1f $length] um with $cell"
