@@ -152,3 +152,22 @@ The top is signed off on this layout. The figures are in ``runs/signoff.csv``. F
 on the same layouts (``runs/flat_timing.txt``) reads setup +1.9 ps at SS, inside the lanes,
 and hold -1.3 ps at FF on five ``scan_in`` paths, whose input delay the flat session
 counts from a lane register; that miss stands in ``signoff/pending``.
+
+Seventh run
+-----------
+
+On the layout of run ``top_s6_f`` (commit ``76a5326``), built with the channel clock
+buffers spread over rails of their own, with ``--record``, the lane's sixth whole run
+standing:
+
+::
+
+   PASS  ir           2 of 2: 0.88% VDD, 0.83% VSS
+   FAIL  slack        34 of 36: hold/func/FF and hold/shift/FF -0.7 ps, appender 2's u_record.q[13]
+                      into g_record[2].u_record_fifo.g_entry[5].word[13]/D, 3 endpoints
+   FAIL  electrical   7 of 13: slew rebuffer14/A 0.4134 ns at SS (at most 0.32), 3 pins
+   PASS  drc, lvs, mutants, clocks, sdc, exceptions, constrained, grid, macros, power and the rest
+   SIGNOFF FAIL caribou_bin (not signed off): 27 passed; failed: slack, electrical
+
+The layout was not taken, and ``runs/signoff.csv`` keeps the figures of the sixth run. The
+cause and the changes that followed are in ``runs/top_channel_clock_buffers.rst``.

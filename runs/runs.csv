@@ -40,3 +40,9 @@ top_s4_f,caribou_bin,final,0.0,0.0,8.1,0,0,12960.0,890e23a,"split within 15 um o
 top_s5_a,caribou_bin,final,0.0,0.0,8.1,0,0,12990.6,f3c1763,"M7 strap ends drawn 40 nm past the first cut (1,898 ends); a weak gate's split takes a BUFx3; +20.7 ps SS, 92,186 cells, no slew pin in the flow; sign-off: drc and electrical pass, core_clk port skew 50.7 ps"
 top_s5_b,caribou_bin,6_1_global_route,0.0,0.0,6.5,0,,12628.5,uncommitted,"tree stage buffers five export steer registers 16 ps early on estimated wires; +12.4 ps SS at global route; stopped to add the same step on the routed design"
 top_s5_c,caribou_bin,final,0.0,0.0,8.0,0,0,12695.9,6a6a990,"port registers balanced after the tree (5 BUFx2) and on the extracted routed design (2 BUFx2); +7.8 ps SS, hold +8.0 ps FF, 88,874 cells"
+top_s6_a,caribou_bin,final,0.0,0.0,2.3,0,0,13222.6,uncommitted,"clock buffers lifted out of the SRAM pin channels; scan input repair margin 12 ps; +4.3 ps SS, 92,705 cells; not taken"
+top_s6_b,caribou_bin,final,0.0,0.0,8.1,0,0,13224.1,uncommitted,"clock buffers spread over rails of their own in the pin channels (171); scan input margin 12 ps; +0.8 ps SS, 27 pins over the slew limit; sign-off ir alone: 0.880% VDD, 0.826% VSS"
+top_s6_c,caribou_bin,final,0.0,0.0,8.2,0,0,13155.9,uncommitted,"spread clock buffers, no scan input margin; +14.7 ps SS at global route, +7.8 ps final; two NOR4xp25 wires across the SRAM row at 415 and 374 ps"
+top_s6_d,caribou_bin,final,0.0,0.0,8.1,0,0,13159.3,uncommitted,"ECO only: split buffer beside the driver where the split point is over a macro; legalized 23 um away, still 430 ps"
+top_s6_e,caribou_bin,final,0.0,0.0,8.1,0,0,13165.5,uncommitted,"ECO only: weak driver made twice as strong over a macro (two NOR4xp75); +7.5 ps SS, no slew pin; one wiring fault (a ring of M2)"
+top_s6_f,caribou_bin,final,0.0,0.0,8.1,0,0,13165.5,30a0f07,"ECO only: nets with a wiring fault routed again; +7.5 ps SS, hold +8.1 ps FF, 92,241 cells, 0 violations, 0 wiring faults; sign-off: drop 0.88% VDD, hold -0.7 ps FF on 3 endpoints, slew 0.333 ns; not taken"

@@ -87,7 +87,11 @@ Open, each in `signoff/pending` with its figure:
 - The two levels' drops added: 0.413% in the lane and 1.141% at the top on
   VDD make 1.554% against 1.5%. The top's worst VDD node is a `raster_clk`
   leaf buffer in the pin channel between `u_queue4` and `u_queue5`, whose rows
-  only the core's grid feeds. Each level alone is within its limit.
+  only the core's grid feeds. Each level alone is within its limit. Clock
+  buffers spread over rails of their own in the pin channels brought the
+  top to 0.88% (run `top_s6_f`), but that layout missed hold by 0.7 ps and
+  slew at three pins at sign-off, so it was not taken
+  (runs/top_channel_clock_buffers.rst).
 
 Weaknesses found and not mended:
 
@@ -110,6 +114,10 @@ Weaknesses found and not mended:
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
   nothing about the values there.
+- Where a long wire's split point lies over the SRAM row, the timing ECO
+  still puts a strong driver's buffer halfway, and the legalizer moves it to
+  the nearest free row: on run `top_s6_f` a 120 um net across the row kept
+  loads at 0.413 ns at sign-off. The layout that passed had no such split.
 - The SRAM enables are not gated during scan shift, so the flush reports
   collisions in the SRAM model.
 
