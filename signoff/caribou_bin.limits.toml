@@ -72,6 +72,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[goal]]
+figure = "die_area_um2"
+max = 116710
+
+[[goal]]
 figure = "bench_strip_tri_per_kcycle"
 min = 950
 
