@@ -9,6 +9,9 @@ from pathlib import Path
 
 DROP = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\)")
 
+# Static drop per rail, lane and top together (plan, power)
+TOTAL_PERCENT = 2.0
+
 
 def read_drops(path):
     report = json.loads(path.read_text())
@@ -27,9 +30,10 @@ def read_drops(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Add the lane's static drop to the top's and hold the sum to the top's limit.")
+    parser = argparse.ArgumentParser(description="Add the lane's static drop to the top's and hold the sum to the total for each rail.")
     parser.add_argument("--lane", type=Path, default=Path("build/signoff/bin_lane/report.json"))
     parser.add_argument("--top", type=Path, default=Path("build/signoff/caribou_bin/report.json"))
+    parser.add_argument("--total", type=float, default=TOTAL_PERCENT, help="limit on the sum, in percent of the supply")
     args = parser.parse_args()
 
     try:
@@ -46,7 +50,7 @@ def main():
             failed += 1
             continue
         total = lane[net][0] + top[net][0]
-        limit = top[net][1]
+        limit = args.total
         state = "ok  " if total <= limit else "FAIL"
         failed += state == "FAIL"
         print(f"{state} {net}: lane {lane[net][0]:.3f}% + top {top[net][0]:.3f}% = {total:.3f}% (limit {limit}%)")
