@@ -10,6 +10,34 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk raster_clk}]
 
 source constraints/common.sdc
 
+# Choose the register that port budgets count from
+# Flat timing links the lanes' netlists in place and names them in flat_lanes, so that the
+# reference stays among the top's own registers, as at the top's sign-off, where the lanes
+# are blocks.
+proc port_reference {clock} {
+  if {![info exists ::flat_lanes] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [at_mean_arrival $clock]
+  }
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {[string match $::flat_lanes $name] || [string match ICG* $cell] || [string match fakeregfile* $cell]} {
+      continue
+    }
+    set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    lappend arrivals [list $name $pin $middle]
+  }
+  if {[llength $arrivals] == 0} {
+    error "port_reference: no top register on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 2}]] / [llength $arrivals]}]
+  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 2] - $mean)}] {*}$entry}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  puts "port_reference: $clock counts from $name, [format %.1f $off] ps from the mean of [llength $arrivals] top registers"
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # Sort the scan ports by clock
 # The lanes' chains and the top's chains 40 to 48 shift on core_clk, chains 49 to 51 on raster_clk.
 set scan(core,in) {}

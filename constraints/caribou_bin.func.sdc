@@ -9,8 +9,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Count port budgets from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set raster [at_mean_arrival raster_clk]
+set core [port_reference core_clk]
+set raster [port_reference raster_clk]
 
 # Export interface, on core_clk
 set_input_delay {*}$core -max 290 [get_ports {export_valid export_data[*]}]

@@ -9,8 +9,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Count port budgets from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set raster [at_mean_arrival raster_clk]
+set core [port_reference core_clk]
+set raster [port_reference raster_clk]
 
 # Every port, on the clock of its interface or chain
 set core_inputs [get_ports [concat {export_valid export_data[*]} $scan(core,in)]]

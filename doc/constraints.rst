@@ -43,6 +43,12 @@ every clock. Port delays count from the mean clock arrival at the registers, thr
 tree is built. Loads, drivers, derates and case analysis are set ahead of that call,
 because the mean arrival depends on them.
 
+The budgets belong to the top's ports, so they always count from the top's own
+registers. At the top's sign-off the lanes are blocks and their flip-flops are not
+sinks. Flat timing links the lanes' netlists in place, so it sets ``flat_lanes`` and
+``port_reference`` (in ``caribou_bin.common.sdc``) then takes the top register nearest
+the mean arrival of the top's registers alone, in place of ``at_mean_arrival``.
+
 Modes
 -----
 

@@ -182,15 +182,16 @@ Latest run
 ~~~~~~~~~~
 
 The routed top of commit ``6a6a990`` and the routed lane of commit ``e47f263``, each with
-sign-off's parasitics (``runs/flat_timing.txt``).
+sign-off's parasitics, with port budgets counted from the top's own registers
+(``runs/flat_timing.txt``).
 
 ==========  ============  ===========  ============  ==========
 Session     Setup worst   Setup TNS    Hold worst    Hold TNS
 ==========  ============  ===========  ============  ==========
 func SS     1.9           0.0          24.5          0.0
-func FF     162.2         0.0          -1.3          -3.9
+func FF     178.1         0.0          0.9           0.0
 shift SS    293.6         0.0          24.5          0.0
-shift FF    509.6         0.0          -1.3          -3.9
+shift FF    509.6         0.0          0.9           0.0
 ==========  ============  ===========  ============  ==========
 
 ==================  ===========  ===========  ===========  ===========
@@ -202,20 +203,14 @@ raster_clk, top     358.2        457.9        214.9        284.7
 ==================  ===========  ===========  ===========  ===========
 
 All times are in ps. The worst setup path at SS lies inside the lanes, as in the lane's
-own timing. The five hold misses at FF all start at ``scan_in`` ports (four end in
-``u_scan_stage_in``, one in a record FIFO word): their input delay counts from a lane
-register at 306.8 ps, the flop at the mean arrival of all flops, lanes' included, while
-the top's own sign-off counts it from a top register and reads hold met there. The miss
-stands in ``signoff/pending``. Each session took under 20 s with 3 threads.
+own timing, and the worst hold path at FF runs from a lane's ``u_output.prim_data``
+register into the top. An earlier run counted the port budgets from the mean arrival of
+all flops, the lanes' included, and read -1.3 ps of hold on five ``scan_in`` paths,
+because their input delay then started from a lane register at 306.8 ps. Each session
+took under 20 s with 3 threads.
 
 What the flat run leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The SDC counts port budgets from the mean clock arrival of the registers. In the flat
-  design the lanes' flip-flops count too, while the top's own timing treats the lanes as
-  blocks and leaves them out. The budgets of the top's ports therefore start from a later
-  reference in the flat run. In an estimate from the top's clock tree stage, the
-  worst hold paths ended at ``scan_out`` and ``export_ready``, whose required times came
-  from a lane register's clock. Read port paths in the top's own timing.
 - Fill and tap cells have no timing and become empty boxes.
 - Crosstalk, the kit update's wire capacitance and the TT corner are not timed.

@@ -78,7 +78,9 @@ if {$top_spef ne ""} {
 }
 
 # Read the top's constraints with the clock tree built
+# Port budgets count from the top's own registers, with the lanes left out.
 set ::clock_tree_built 1
+set ::flat_lanes u_lane*
 read_sdc $sdc
 progress "read $sdc"
 
