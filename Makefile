@@ -6,6 +6,7 @@ BUILD ?= build
 THREADS ?= 8
 export THREADS
 
+include flow/kit_update.mk
 include tools/*.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -17,6 +18,7 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      both levels through placement"
 	@echo "make model      protocol model checks (outside CI)"
+	@echo "make kit-update the updated kit for the ECO, in build/kit_update"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the floorplan check's own test
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum
