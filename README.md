@@ -107,7 +107,11 @@ Weaknesses found and not mended:
 - The SRAM enables are not gated during scan shift, so the flush reports
   collisions in the SRAM model.
 
-Not started: the kit-update ECO.
+The kit update is built at build time (`make kit-update`, in `build/kit_update`) and
+checked: it bans 48 cells and raises wire capacitance by 10% on M1 to M4 and 6% on M5
+to M7, and two extracted lane nets read x1.1000 and x1.0616
+(runs/kit_update.rst). Not started: the ECO that absorbs it, and a sign-off run
+on the updated views.
 
 ## Using the repository
 
@@ -117,8 +121,8 @@ The test command is:
 
 It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
-miss is listed), and tests the floorplan, routed and summed-drop checks on bad
-cases. Other targets:
+miss is listed), and tests the floorplan, routed, summed-drop and kit update
+checks on bad cases. Other targets:
 
 | Command | Result |
 |---|---|
@@ -132,6 +136,8 @@ cases. Other targets:
 | `make signoff` | everything rebuilt, both levels signed off whole, and the own checks (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
 | `make model` | the protocol model checks (outside CI) |
+| `make kit-update`, `make check-kit-update` | the updated kit for the ECO in `build/kit_update`, and its check against `build/kit` |
+| `make kit-update-nets` | two routed lane nets extracted with the old and the new rules, and their capacitance checked |
 
 The project needs the machine's `signoff` command for sign-off, Verilator,
 OpenROAD and KLayout, Python 3 and the ASAP7 platform under `$FLOW_HOME`. The
@@ -149,3 +155,4 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/closure.rst`: clock trees, routing, the timing ECO stage and the views
 - `doc/own_checks.rst`, `doc/equivalence_and_flat_timing.rst`: the checks of our own
+- `doc/eco.rst`: the kit update that the ECO reads
