@@ -144,7 +144,7 @@ the layouts.
        fails unless the first passes and the others fail (part of ``make test``)
    * - ``make kit-update-nets``
      - extracts two routed nets of the lane with the old and the new rules and checks
-       their capacitance
+       their capacitance (CI runs it on the lane that it routes)
 
 The check holds the capacitance ratio of every layer in the estimates, the rules and the
 technology LEF to 1.10 on M1 to M4, 1.06 on M5 to M7 and 1.00 elsewhere, and every
