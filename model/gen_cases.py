@@ -2,6 +2,7 @@
 # Caribou-BIN test vector generator
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -26,6 +27,7 @@ MARK_DRAIN = 3
 MARK_ONE_BIN = 4
 MARK_NO_CULL = 5
 MARK_TWO_ROWS = 6
+MARK_SPARSE = 7
 MARK_CLOSE = 0x80
 
 NAN = float("nan")
@@ -1421,6 +1423,155 @@ def case_review_b(src):
     src.drain()
 
 
+# Sparse bins. Every group covers the whole screen with exactly `runs` entries in each
+# bin, as `runs` layers that each cut the 8 x 8 bins into rectangles.
+def even_partition(rng, pieces):
+    """The bins cut into pieces rectangles of even area, each (column, row, width, height)."""
+    rects = [(0, 0, 8, 8)]
+    while len(rects) < pieces:
+        rect = rng.choice([r for r in rects if r[2] * r[3] >= 4])
+        column, row, width, height = rect
+        cuts = [("x", x) for x in range(1, width) if x * height % 2 == 0 and (width - x) * height % 2 == 0]
+        cuts += [("y", y) for y in range(1, height) if y * width % 2 == 0 and (height - y) * width % 2 == 0]
+        axis, at = rng.choice(cuts)
+        rects.remove(rect)
+        if axis == "x":
+            rects += [(column, row, at, height), (column + at, row, width - at, height)]
+        else:
+            rects += [(column, row, width, at), (column, row + at, width, height - at)]
+    return rects
+
+
+# Two lattice points a bin at the reset viewport, 20 pixels inside its top left and its
+# bottom right corner. A point's colour is its bank in an indexed pool, and a triangle takes
+# three colours, so the assembler reads its vertices in one cycle.
+LATTICE = [(column, row, lower) for row in range(8) for column in range(8) for lower in (0, 1)]
+
+
+def lattice_pixel(point):
+    column, row, lower = point
+    inset = 44 if lower else 20
+    return 64 * column + inset, 64 * row + inset
+
+
+def lattice_colour(point):
+    column, row, lower = point
+    return (column + 2 * row + lower) % 4
+
+
+def rectangle_triangle(rng, rect, config):
+    """Three lattice points of distinct colours whose triangle covers exactly the bins of rect."""
+    column, row, width, height = rect
+    corners = sorted({(c, r) for c in (column, column + width - 1) for r in (row, row + height - 1)})
+    points = [(c, r, lower) for c, r in corners for lower in (0, 1)]
+    want = [8 * r + c for r in range(row, row + height) for c in range(column, column + width)]
+    triples = list(itertools.combinations(points, 3))
+    rng.shuffle(triples)
+    for triple in triples:
+        if len({lattice_colour(p) for p in triple}) < 3:
+            continue
+        triangle = classify([pixel(*lattice_pixel(p)) for p in triple], config)
+        if not triangle.culled and triangle.bins() == want:
+            return list(triple)
+    raise RuntimeError("no lattice triangle covers exactly %s" % (rect,))
+
+
+def sparse_group(rng, runs, size, config):
+    """size triangles, shuffled, that put exactly runs entries into each of the 64 bins."""
+    layers = [size // runs + (1 if layer < size % runs else 0) for layer in range(runs)]
+    group = [rectangle_triangle(rng, rect, config) for pieces in layers for rect in even_partition(rng, pieces)]
+
+    # Keep equal neighbours apart, or their refetch slots could not be told apart
+    rng.shuffle(group)
+    while any(set(a) == set(b) for a, b in zip(group, group[1:])):
+        rng.shuffle(group)
+
+    counts = [0] * 64
+    for triangle in group:
+        for bin_number in classify([pixel(*lattice_pixel(p)) for p in triangle], config).bins():
+            counts[bin_number] += 1
+    assert counts == [runs] * 64, "sparse group of %d runs covers %s" % (runs, counts)
+    return group
+
+
+def sparse_window(src, first, last, runs):
+    """Mark the batches over which the testbench measures the drain."""
+    src.mark(MARK_SPARSE, (first, last, runs, 0))
+
+
+# Batches rotate over the lanes, one group each
+ROTATE_GROUP = 16
+ROTATE_FILL = 28
+ROTATE_STREAM = 40
+
+
+def sparse_rotate_batches(src, runs, count, idle=0):
+    rng = src.rng
+    config = model.Config()
+    for _ in range(count):
+        group = sparse_group(rng, runs, ROTATE_GROUP, config)
+        positions = [pixel(*lattice_pixel(p), rng.uniform(0.1, 0.9)) for triangle in group for p in triangle]
+        src.batch(Batch(model.TOPO_LIST, positions, base=rng.getrandbits(32)))
+        if idle:
+            src.flush()
+            src.idle(idle)
+
+
+def case_sparse_rotate(src, runs, idle=0):
+    # Fill seven groups a lane with refetch_ready low, within every lane's rows and table
+    src.refetch(2)
+    sparse_rotate_batches(src, runs, ROTATE_FILL)
+    src.flush()
+    src.idle(600)
+
+    # Measure from the fifth group to the ninth from the end
+    sparse_window(src, 4, ROTATE_FILL + ROTATE_STREAM - 9, runs)
+    src.refetch(0)
+    sparse_rotate_batches(src, runs, ROTATE_STREAM, idle)
+    src.drain()
+
+
+# Lane 0 sends indexed batches of four groups of 32; the other lanes send empty batches
+ONE_LANE_GROUPS = 4
+ONE_LANE_FILL = 2
+ONE_LANE_STREAM = 10
+
+
+def sparse_one_lane_batches(src, runs, count):
+    rng = src.rng
+    config = model.Config()
+
+    # Number the pool so that a point's index modulo 4, its bank, is its colour
+    by_colour = [[p for p in LATTICE if lattice_colour(p) == colour] for colour in range(4)]
+    index = {p: 4 * j + colour for colour in range(4) for j, p in enumerate(by_colour[colour])}
+    for _ in range(count):
+        assert src.lane_of_next() == 0
+        pool = [None] * len(LATTICE)
+        for point, i in index.items():
+            pool[i] = pixel(*lattice_pixel(point), rng.uniform(0.1, 0.9))
+        triangles = []
+        for _ in range(ONE_LANE_GROUPS):
+            triangles += sparse_group(rng, runs, 32, config)
+        indices = [index[p] for triangle in triangles for p in triangle]
+        src.batch(Batch(model.TOPO_INDEXED, pool, indices, base=rng.getrandbits(32)))
+        for _ in range(3):
+            src.empty_batch()
+
+
+def case_sparse_one_lane(src, runs):
+    # Fill lane 0's table with its first batch and hold its second in the lane
+    src.refetch(2)
+    sparse_one_lane_batches(src, runs, ONE_LANE_FILL)
+    src.flush()
+    src.idle(800)
+
+    # Measure from lane 0's second batch to its tenth
+    sparse_window(src, 4, 4 * (ONE_LANE_FILL + ONE_LANE_STREAM) - 9, runs)
+    src.refetch(0)
+    sparse_one_lane_batches(src, runs, ONE_LANE_STREAM)
+    src.drain()
+
+
 def case_random(src):
     rng = src.rng
     for k in range(14):
@@ -1464,6 +1615,12 @@ CASES = {
     "review_b": (case_review_b, 11),
     "random": (case_random, 12),
 }
+for runs in (1, 2, 3, 4):
+    CASES["sparse%d_rotate" % runs] = (lambda src, runs=runs: case_sparse_rotate(src, runs), 12 + 2 * runs)
+    CASES["sparse%d_one_lane" % runs] = (lambda src, runs=runs: case_sparse_one_lane(src, runs), 13 + 2 * runs)
+
+# The drain starved by an idle source, to see that the probe refuses such a window
+CASES["sparse_starved"] = (lambda src: case_sparse_rotate(src, 4, idle=300), 22)
 
 
 def main():
