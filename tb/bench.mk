@@ -18,12 +18,13 @@ BENCH_SOURCES = $(shell python3 tb/files.py 2>/dev/null)
 
 bench-build: $(BENCH_BIN)
 
+BENCH_VERILATE = verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module caribou_bin_tb -o caribou_bin_tb
+
 $(BENCH_BIN): $(BENCH_SOURCES) tb/files.py tb/files.f $(wildcard designs/caribou_bin.json)
 	@mkdir -p $(BENCH_DIR)
 	python3 tb/files.py > $(BENCH_DIR)/files.f
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module caribou_bin_tb --Mdir $(BENCH_DIR)/obj -o caribou_bin_tb \
-	  -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/build.log 2>&1 \
+	$(BENCH_VERILATE) --Mdir $(BENCH_DIR)/obj -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Every case, as sign-off runs them, with +period_ns last
@@ -47,25 +48,30 @@ bench-one: $(BENCH_BIN)
 	@tb/run_case.sh $(TEST) $(BENCH_DIR)/$(TEST).log $(BENCH_BIN) +test=$(TEST) \
 	  $(BENCH_ARGS_$(TEST)) +period_ns=$(BENCH_PERIOD_NS)
 
-# Drain rate on bins with one entry a group, kept out of the bench. The case replays the
-# DRAIN_VECTORS case with refetch_ready high outside its fills, and DRAIN_ARGS adds
-# plusargs such as +drain_goal=N.
-DRAIN_VECTORS ?= backpressure
-BENCH_ARGS_drain_sparse = +vectors=$(DRAIN_VECTORS) $(DRAIN_ARGS)
+# Drain rate on sparse bins, kept out of the bench. Each case holds exactly one to four
+# entries in every bin of a group, with batches rotating over the lanes or from lane 0
+# alone, and is replayed with refetch_ready high outside its fill.
+DRAIN_CASES := $(foreach runs,1 2 3 4,sparse$(runs)_rotate sparse$(runs)_one_lane)
+DRAIN_GOAL ?= 1900
+PROBE_DIR := $(BENCH_DIR)/probe
+PROBE_BIN := $(PROBE_DIR)/obj/caribou_bin_tb
 
-probe-drain: $(BENCH_BIN)
-	@echo "drain_sparse on the $(DRAIN_VECTORS) vectors"
-	@tb/run_case.sh drain_sparse $(BENCH_DIR)/drain_sparse.log $(BENCH_BIN) +test=drain_sparse \
-	  $(BENCH_ARGS_drain_sparse) +period_ns=$(BENCH_PERIOD_NS); \
-	status=$$?; \
-	grep -h '^sparse window\|^FIGURE drain_sparse' $(BENCH_DIR)/drain_sparse.log \
-	  || echo "no figure in $(BENCH_DIR)/drain_sparse.log"; \
-	exit $$status
+# The probe's own build binds the lane taps into the testbench
+$(PROBE_BIN): $(BENCH_SOURCES) tb/lane_taps.sv tb/files.py tb/files.f $(wildcard designs/caribou_bin.json)
+	@mkdir -p $(PROBE_DIR)
+	{ python3 tb/files.py && echo tb/lane_taps.sv; } > $(PROBE_DIR)/files.f
+	$(BENCH_VERILATE) --Mdir $(PROBE_DIR)/obj -f $(PROBE_DIR)/files.f > $(PROBE_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(PROBE_DIR)/build.log; exit 1; }
+
+probe-drain: $(PROBE_BIN)
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GOAL) $(DRAIN_CASES)
 
 # The probe in the test command: a miss that signoff/pending lists is reported and passes
-test-probe-drain: $(BENCH_BIN)
-	@if $(MAKE) --no-print-directory probe-drain; then echo "test-probe-drain: passed"; \
-	elif grep -q "^probe_drain_sparse " signoff/pending; then \
+test-probe-drain: $(PROBE_BIN)
+	@echo "test-probe-drain: the sparse cases"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GOAL) $(DRAIN_CASES); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "test-probe-drain: passed"; \
+	elif [ $$status -eq 1 ] && grep -q "^probe_drain_sparse " signoff/pending; then \
 	  echo "test-probe-drain: a listed miss in signoff/pending"; \
 	else echo "test-probe-drain: failed and not listed"; exit 1; fi
 

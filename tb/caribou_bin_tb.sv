@@ -29,12 +29,21 @@ module caribou_bin_tb;
   localparam int MARK_ONE_BIN = 4;
   localparam int MARK_NO_CULL = 5;
   localparam int MARK_TWO_ROWS = 6;
+  localparam int MARK_SPARSE = 7;
 
   // Drain goal, primitives per 1000 raster cycles
   localparam int DRAIN_GOAL = 1900;
 
   // Smallest sparse window worth a figure
   localparam int SPARSE_MIN_SLOTS = 512;
+
+  // Primitives that must leave between the release of a fill and the sparse window, far
+  // more than the drain's own buffers can hold
+  localparam int SPARSE_LEAD_SLOTS = 256;
+
+  // Groups of a lane's batch
+  localparam int GROUP_SIZE = 32;
+  localparam int GROUPS_PER_BATCH = 8;
 
   // Watchdogs
   localparam int BEAT_WATCHDOG = 20000;
@@ -154,14 +163,26 @@ module caribou_bin_tb;
   // Sparse drain window
   bit sparse_test;
   int sparse_goal;
-  int sparse_first;
-  int sparse_last;
+  bit sparse_marked;
+  int sparse_runs;
+  int sparse_first_number;
+  int sparse_last_number;
   longint sparse_total;
   longint sparse_slots;
+  longint sparse_mark_slots;
+  longint sparse_lead;
   longint sparse_first_raster;
   longint sparse_last_raster;
-  int sparse_sent;
   longint sparse_ready_low;
+
+  // Groups, keyed by batch number and group: when each closed at its lane's port and
+  // when its first primitive left the block
+  int triangle_of [WANT_DEPTH];
+  realtime group_closed [int];
+  realtime group_first_sent [int];
+  int lane_batches [4];
+  int lane_group [4];
+  int lane_group_size [4];
 
   int errors;
 
@@ -247,94 +268,175 @@ module caribou_bin_tb;
         last[bin_of(i)] = i;
       end
     end
+
+    // Number each batch's triangles: a triangle's lines differ only in their ascending bins
+    for (int b = 0; b < batch_count; b++) begin
+      int triangle;
+      triangle = -1;
+      for (int i = batch_first[b]; i < batch_end[b]; i++) begin
+        if (i == batch_first[b] || wanted[i][135:8] != wanted[i - 1][135:8] || wanted[i][1] != wanted[i - 1][1]
+            || bin_of(i) <= bin_of(i - 1))
+          triangle++;
+        triangle_of[i] = triangle;
+      end
+    end
     $display("test %s: %0d operations, %0d expected primitives in %0d batches",
              test_name, stim_count, want_count, batch_count);
   endtask
 
-  // Find the longest run of batches in one epoch in which no bin holds two entries
-  function automatic void find_sparse_window();
-    int count [64];
-    int run_first;
-    longint run_slots;
-    bit sparse;
-    sparse_first = -1;
-    sparse_last = -1;
+  function automatic int group_key(int number, int group);
+    return number * 16 + group;
+  endfunction
+
+  function automatic bit in_sparse_window(int b);
+    int number;
+    number = int'(batch_key[b][15:0]);
+    return batch_key[b][23:16] == 0 && number >= sparse_first_number && number <= sparse_last_number;
+  endfunction
+
+  // Take the sparse window from its marker and check that each of its groups holds
+  // exactly the marked number of entries in every bin that it touches
+  function automatic void sparse_mark(logic [1087:0] data);
+    int count [GROUPS_PER_BATCH][64];
+    int group;
+    int groups;
+    int touched;
+    longint bin_total;
+    if (!sparse_test) return;
+    sparse_first_number = int'(data[63:32]);
+    sparse_last_number = int'(data[95:64]);
+    sparse_runs = int'(data[127:96]);
+    sparse_marked = 1;
+    sparse_mark_slots = slots_taken;
     sparse_total = 0;
-    run_first = -1;
-    run_slots = 0;
+    groups = 0;
+    bin_total = 0;
     for (int b = 0; b < batch_count; b++) begin
-      for (int k = 0; k < 64; k++) count[k] = 0;
-      sparse = !batch_droppable[b];
+      if (!in_sparse_window(b)) continue;
+      for (int g = 0; g < GROUPS_PER_BATCH; g++)
+        for (int k = 0; k < 64; k++) count[g][k] = 0;
       for (int i = batch_first[b]; i < batch_end[b]; i++) begin
-        count[bin_of(i)]++;
-        if (count[bin_of(i)] > 1) sparse = 0;
+        group = triangle_of[i] / GROUP_SIZE;
+        count[group][bin_of(i)]++;
+        sparse_total++;
       end
-      if (run_first >= 0 && batch_key[b][23:16] != batch_key[run_first][23:16]) begin
-        run_first = -1;
-        run_slots = 0;
-      end
-      if (!sparse) begin
-        run_first = -1;
-        run_slots = 0;
-        continue;
-      end
-      if (run_first < 0) run_first = b;
-      run_slots += batch_end[b] - batch_first[b];
-      if (run_slots > sparse_total) begin
-        sparse_first = run_first;
-        sparse_last = b;
-        sparse_total = run_slots;
+      for (int g = 0; g < GROUPS_PER_BATCH; g++) begin
+        touched = 0;
+        for (int k = 0; k < 64; k++) begin
+          if (count[g][k] == 0) continue;
+          touched++;
+          if (count[g][k] != sparse_runs) begin
+            fail($sformatf("sparse window: group %0d of %s holds %0d entries in bin %0d, not %0d",
+                           g, batch_text(b), count[g][k], k, sparse_runs));
+            return;
+          end
+        end
+        if (touched > 0) groups++;
+        bin_total += touched;
       end
     end
-    if (sparse_total < SPARSE_MIN_SLOTS) begin
-      sparse_first = -1;
-      sparse_last = -1;
-      $display("no run of batches with at most one entry a bin reaches %0d primitives (longest %0d)",
-               SPARSE_MIN_SLOTS, sparse_total);
+    if (groups == 0 || sparse_total < SPARSE_MIN_SLOTS) begin
+      fail($sformatf("sparse window of batches %0d to %0d holds %0d primitives, fewer than %0d",
+                     sparse_first_number, sparse_last_number, sparse_total, SPARSE_MIN_SLOTS));
       return;
     end
-    $display("sparse window: %s to %s, %0d batches, %0d primitives, each alone in its bin within its batch",
-             batch_text(sparse_first), batch_text(sparse_last), sparse_last - sparse_first + 1, sparse_total);
+    $display("sparse window: batches %0d to %0d, %0d groups of %0d bins, runs of %0d, %0d primitives",
+             sparse_first_number, sparse_last_number, groups, bin_total / groups, sparse_runs, sparse_total);
   endfunction
 
   // Count a received slot of the sparse window
-  function automatic void sparse_slot(int b);
-    if (b < sparse_first || b > sparse_last) return;
+  function automatic void sparse_slot(int b, int i);
+    int key;
+    key = group_key(int'(batch_key[b][15:0]), triangle_of[i] / GROUP_SIZE);
+    if (!group_first_sent.exists(key)) group_first_sent[key] = $realtime;
+    if (!sparse_marked || !in_sparse_window(b)) return;
     if (sparse_slots == 0) begin
       sparse_first_raster = raster_cycle;
-      sparse_sent = 0;
-      for (int w = sparse_first; w <= sparse_last; w++) sparse_sent += int'(issued(w));
-      $display("[%0t] sparse window opens at raster cycle %0d, %0d of its %0d batches sent", $realtime,
-               raster_cycle, sparse_sent, sparse_last - sparse_first + 1);
+      sparse_lead = slots_taken - 1 - sparse_mark_slots;
+      $display("[%0t] sparse window opens at raster cycle %0d, %0d primitives after its marker", $realtime,
+               raster_cycle, sparse_lead);
     end
     sparse_slots++;
     sparse_last_raster = raster_cycle;
     if (sparse_slots == sparse_total)
-      $display("[%0t] sparse window closes: %0d primitives over %0d raster cycles", $realtime,
-               sparse_slots, sparse_last_raster - sparse_first_raster + 1);
+      $display("[%0t] sparse window closes at raster cycle %0d", $realtime, raster_cycle);
+  endfunction
+
+  // The drain may wait for a group only if that group closed at its lane's port after the
+  // drain began the group ahead of it. Check every group of the window, and the first one
+  // after it, against that.
+  function automatic void sparse_groups_check();
+    int ahead;
+    int key;
+    int late;
+    int worst_key;
+    bit judged;
+    realtime lead;
+    realtime worst;
+    ahead = -1;
+    late = 0;
+    judged = 0;
+    worst = 0.0;
+    worst_key = 0;
+    for (int n = 0; n <= sparse_last_number + 1; n++) begin
+      if (!group_closed.exists(group_key(n, 0))) begin
+        fail($sformatf("batch %0d closed no group at its lane's port", n));
+        return;
+      end
+      for (int g = 0; group_closed.exists(group_key(n, g)); g++) begin
+        key = group_key(n, g);
+        if (n >= sparse_first_number && ahead >= 0) begin
+          lead = group_first_sent[ahead] - group_closed[key];
+          if (!judged || lead < worst) begin
+            worst = lead;
+            worst_key = key;
+          end
+          judged = 1;
+          if (lead < 0.0) late++;
+        end
+        if (n > sparse_last_number) break;
+        if (group_first_sent.exists(key)) ahead = key;
+      end
+    end
+    if (!judged) begin
+      fail("no group of the sparse window could be judged");
+      return;
+    end
+    if (late > 0)
+      fail($sformatf("%0d groups of the sparse window closed after the drain began the group ahead of them, worst batch %0d group %0d by %.1f ns, so the drain may have waited for them",
+                     late, worst_key / 16, worst_key % 16, -worst));
+    else
+      $display("sparse groups: each closed at its lane's port at least %.1f ns before the drain began the group ahead of it",
+               worst);
   endfunction
 
   // Judge the drain rate over the sparse window
   function automatic void sparse_verdict();
+    longint cycles;
     longint rate;
-    if (sparse_first < 0) begin
-      fail($sformatf("%s vectors hold no sparse window", vectors_name));
+    if (!sparse_marked) begin
+      fail($sformatf("%s vectors mark no sparse window", vectors_name));
       return;
     end
     if (sparse_slots != sparse_total) begin
       fail($sformatf("sparse window incomplete: %0d of %0d primitives", sparse_slots, sparse_total));
       return;
     end
-    rate = sparse_slots * 1000 / (sparse_last_raster - sparse_first_raster + 1);
+    cycles = sparse_last_raster - sparse_first_raster + 1;
+    rate = sparse_slots * 1000 / cycles;
+    $display("sparse window: %0d primitives over %0d raster cycles, raster cycles %0d to %0d",
+             sparse_slots, cycles, sparse_first_raster, sparse_last_raster);
     $display("FIGURE drain_sparse_prim_per_kcycle %0d", rate);
 
-    // A batch sent after the window opened could starve the drain and understate the figure
-    if (sparse_sent <= sparse_last - sparse_first)
-      fail("sparse window opened before all of its batches were sent");
-    else if (sparse_ready_low > 0)
+    if (sparse_lead < SPARSE_LEAD_SLOTS)
+      fail($sformatf("sparse window opened %0d primitives after its marker, fewer than %0d",
+                     sparse_lead, SPARSE_LEAD_SLOTS));
+    if (sparse_ready_low > 0)
       fail($sformatf("refetch_ready low in %0d raster cycles of the sparse window", sparse_ready_low));
-    else if (rate < sparse_goal)
-      fail($sformatf("drain of one entry a bin runs below %0d primitives per 1000 raster cycles", sparse_goal));
+    sparse_groups_check();
+    if (rate < sparse_goal)
+      fail($sformatf("drain_sparse below the goal: %0d primitives per 1000 raster cycles against %0d",
+                     rate, sparse_goal));
   endfunction
 
   // Make batch b the one being received
@@ -413,7 +515,7 @@ module caribou_bin_tb;
         remaining--;
         batch_taken[current]++;
         slots_taken++;
-        if (sparse_test) sparse_slot(current);
+        if (sparse_test) sparse_slot(current, i);
         settle();
         return;
       end
@@ -533,6 +635,34 @@ module caribou_bin_tb;
         if (recover_core_edges > 12) begin
           recover_armed = 0;
           fail("export_ready not high within 12 raster and 12 core cycles of the reset's end");
+        end
+      end
+    end
+  end
+
+  // Group ends at the lanes' primitive ports. Only the drain probe's build drives these
+  // wires, by binding the lane taps, because the bench that sign-off runs must not reach
+  // inside the design.
+  wire       lane_taps_bound;
+  wire [3:0] lane_prim_valid;
+  wire [3:0] lane_prim_ready;
+  wire [3:0] lane_prim_has;
+  wire [3:0] lane_prim_last;
+
+  always @(posedge core_clk) begin
+    if (sparse_test && core_rst_n) begin
+      for (int l = 0; l < 4; l++) begin
+        if (lane_prim_valid[l] === 1'b1 && lane_prim_ready[l] === 1'b1) begin
+          if (lane_prim_has[l]) lane_group_size[l]++;
+          if (lane_prim_last[l] || lane_group_size[l] == GROUP_SIZE) begin
+            group_closed[group_key(4 * lane_batches[l] + l, lane_group[l])] = $realtime;
+            lane_group[l]++;
+            lane_group_size[l] = 0;
+          end
+          if (lane_prim_last[l]) begin
+            lane_batches[l]++;
+            lane_group[l] = 0;
+          end
         end
       end
     end
@@ -757,6 +887,10 @@ module caribou_bin_tb;
     longint raster_cycles;
     longint rate;
     id = int'(data[6:0]);
+    if (id == MARK_SPARSE) begin
+      sparse_mark(data);
+      return;
+    end
     if (!data[7]) begin
       phase_open = 1;
       phase_id = id;
@@ -822,6 +956,9 @@ module caribou_bin_tb;
     for (int l = 0; l < 4; l++) begin
       header_count[l] = 0;
       window_from[l] = 0;
+      lane_batches[l] = 0;
+      lane_group[l] = 0;
+      lane_group_size[l] = 0;
     end
     core_fall_time = 0.0;
     raster_fall_time = 0.0;
@@ -868,20 +1005,30 @@ module caribou_bin_tb;
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     vectors_name = test_name;
     sparse_test = test_name == "drain_sparse";
+    sparse_marked = 0;
     sparse_slots = 0;
+    sparse_lead = 0;
     sparse_ready_low = 0;
     sparse_first_raster = 0;
     sparse_last_raster = 0;
 
-    // Replay another case's vectors with refetch_ready high outside their fills
+    // Replay a sparse case's vectors with refetch_ready high outside their fills
     if (sparse_test) begin
-      if (!$value$plusargs("vectors=%s", vectors_name)) vectors_name = "backpressure";
+      if (lane_taps_bound !== 1'b1) begin
+        $display("drain_sparse needs the lane taps, which only the drain probe's build binds");
+        $display("BENCH FAIL");
+        $fatal(1, "no lane taps");
+      end
+      if (!$value$plusargs("vectors=%s", vectors_name)) begin
+        $display("drain_sparse needs +vectors=NAME");
+        $display("BENCH FAIL");
+        $fatal(1, "no vectors named");
+      end
       if (!$value$plusargs("drain_goal=%d", sparse_goal)) sparse_goal = DRAIN_GOAL;
       $display("drain_sparse: %s vectors, refetch_ready high but for their fills, goal %0d",
                vectors_name, sparse_goal);
     end
     load_vectors();
-    if (sparse_test) find_sparse_window();
     open_batch(0);
 
     // Power-on reset of both sides. A leading POWER_UP line releases the raster reset
