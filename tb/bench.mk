@@ -66,8 +66,17 @@ $(PROBE_BIN): $(BENCH_SOURCES) tb/lane_taps.sv tb/files.py tb/files.f $(wildcard
 probe-drain: $(PROBE_BIN)
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GOAL) $(DRAIN_CASES)
 
-# The probe in the test command: a miss that signoff/pending lists is reported and passes
+# The probe in the test command. It must refuse a window in which the drain waits for
+# groups and a goal above two primitives a cycle, and a miss that signoff/pending lists
+# is reported and passes.
 test-probe-drain: $(PROBE_BIN)
+	@echo "test-probe-drain: starved vectors"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GOAL) sparse_starved; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'the drain may have waited' $(PROBE_DIR)/drain_sparse.sparse_starved.log; then \
+	  echo "test-probe-drain: the starved vectors were not refused"; exit 1; fi
+	@echo "test-probe-drain: goal of 2001"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain.sh $(PROBE_BIN) $(PROBE_DIR) 2001 sparse4_rotate; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "test-probe-drain: a goal above two a cycle was not missed"; exit 1; fi
 	@echo "test-probe-drain: the sparse cases"
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GOAL) $(DRAIN_CASES); status=$$?; \
 	if [ $$status -eq 0 ]; then echo "test-probe-drain: passed"; \
