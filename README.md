@@ -37,7 +37,7 @@ commit `bea934e`.
 | raster_clk, top, placed at SS | slack >= -42 ps | +94.1 ps | runs/top_placement.csv, top_s4 |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 660 | bench `+test=workload` |
-| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload, 2,000 on two-row runs; 500 on bins with one entry per group (open) | bench `+test=workload`, `make probe-drain` |
+| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload, 2,000 on two-row runs; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four | bench `+test=workload`, `make probe-drain` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 45,655 | runs/signoff.csv |
@@ -72,12 +72,14 @@ Open, each in `signoff/pending` with its figure:
 - The top's layout does not repeat exactly from the tree stage on: builds of
   the same placement read -358.9 and -336.1 ps after the tree's repair, so a
   rebuild can end a few ps from the figures above.
-- The drain on bins that hold one entry per group: 500 primitives per 1,000
-  raster cycles against 1,900 (`make probe-drain`). The drain's fetch takes a
-  new bin run only when no row read is in flight, so a run that fits in one
-  queue row costs two raster cycles; runs of four entries or more meet the
-  goal. The plan's figure names no pattern; closing this needs an RTL change
-  after freeze, for which this miss is the reason.
+- The drain on bins that hold one to three entries per group reaches 500,
+  1,000 and 1,500 primitives per 1,000 raster cycles with batches rotating
+  over the lanes, and 493, 986 and 1,479 from lane 0 alone, against 1,900
+  (`make probe-drain`, eight cases). The drain's fetch takes a new bin run
+  only when no row read is in flight, so a run that fits in one queue row
+  costs two raster cycles. Runs of four entries meet the goal (2,000 and
+  1,972). The plan's figure names no pattern, and closing this needs an RTL
+  change after freeze, for which this miss is the reason.
 
 Weaknesses found and not mended:
 
