@@ -145,6 +145,7 @@ module bin_lane (
     .clk              (core_clk),
     .reset            (reset),
     .reset_pin        (reset_pin),
+    .scan_en          (scan_en),
     .vertex_valid     (vertex_valid),
     .vertex_tag       (vertex_tag),
     .vertex_record    (vertex_record),

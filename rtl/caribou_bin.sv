@@ -225,6 +225,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_a_ren[0]),
     .raddr (table_a_raddr),
+    .scan_en (scan_en),
     .rdata (table_a_rdata[64*0 +: 64])
   );
 
@@ -237,6 +238,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_a_ren[1]),
     .raddr (table_a_raddr),
+    .scan_en (scan_en),
     .rdata (table_a_rdata[64*1 +: 64])
   );
 
@@ -249,6 +251,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_a_ren[2]),
     .raddr (table_a_raddr),
+    .scan_en (scan_en),
     .rdata (table_a_rdata[64*2 +: 64])
   );
 
@@ -261,6 +264,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_a_ren[3]),
     .raddr (table_a_raddr),
+    .scan_en (scan_en),
     .rdata (table_a_rdata[64*3 +: 64])
   );
 
@@ -273,6 +277,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_b_ren[0]),
     .raddr (table_b_raddr),
+    .scan_en (scan_en),
     .rdata (table_b_rdata[64*0 +: 64])
   );
 
@@ -285,6 +290,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_b_ren[1]),
     .raddr (table_b_raddr),
+    .scan_en (scan_en),
     .rdata (table_b_rdata[64*1 +: 64])
   );
 
@@ -297,6 +303,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_b_ren[2]),
     .raddr (table_b_raddr),
+    .scan_en (scan_en),
     .rdata (table_b_rdata[64*2 +: 64])
   );
 
@@ -309,6 +316,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (table_b_ren[3]),
     .raddr (table_b_raddr),
+    .scan_en (scan_en),
     .rdata (table_b_rdata[64*3 +: 64])
   );
 
@@ -326,6 +334,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[0]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*0 +: 64])
   );
 
@@ -338,6 +347,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[1]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*1 +: 64])
   );
 
@@ -350,6 +360,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[2]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*2 +: 64])
   );
 
@@ -362,6 +373,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[3]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*3 +: 64])
   );
 
@@ -374,6 +386,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[4]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*4 +: 64])
   );
 
@@ -386,6 +399,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[5]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*5 +: 64])
   );
 
@@ -398,6 +412,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[6]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*6 +: 64])
   );
 
@@ -410,6 +425,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[7]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*7 +: 64])
   );
 
@@ -422,6 +438,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[8]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*8 +: 64])
   );
 
@@ -434,6 +451,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[9]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*9 +: 64])
   );
 
@@ -446,6 +464,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[10]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*10 +: 64])
   );
 
@@ -458,6 +477,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[11]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*11 +: 64])
   );
 
@@ -470,6 +490,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[12]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*12 +: 64])
   );
 
@@ -482,6 +503,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[13]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*13 +: 64])
   );
 
@@ -494,6 +516,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[14]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*14 +: 64])
   );
 
@@ -506,6 +529,7 @@ module caribou_bin (
     .rclk  (raster_clk),
     .ren   (queue_ren[15]),
     .raddr (queue_raddr),
+    .scan_en (scan_en),
     .rdata (queue_rdata[64*15 +: 64])
   );
 

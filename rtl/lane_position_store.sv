@@ -6,6 +6,7 @@ module lane_position_store #(
   input  logic                           clk,
   input  logic                           reset,
   input  logic                           reset_pin,
+  input  logic                           scan_en,
 
   input  logic [UNITS-1:0]               vertex_valid,
   input  logic [UNITS-1:0][TAG_BITS-1:0] vertex_tag,
@@ -100,6 +101,7 @@ module lane_position_store #(
       .rclk  (clk),
       .ren   (macro_read[b]),
       .raddr (read_address[b]),
+      .scan_en (scan_en),
       .rdata (read_data[b][63:0])
     );
 
@@ -112,6 +114,7 @@ module lane_position_store #(
       .rclk  (clk),
       .ren   (macro_read[b]),
       .raddr (read_address[b]),
+      .scan_en (scan_en),
       .rdata (read_data[b][127:64])
     );
   end
