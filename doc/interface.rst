@@ -450,3 +450,10 @@ only, with at most 1,500 flops each. The lane has 10 chains and the top 12.
 ``scan_in[10*l+9 : 10*l]`` and ``scan_out[10*l+9 : 10*l]`` serve lane ``l``,
 and bits 51 to 40 serve the top's own chains. In shift mode ``scan_en`` is 1
 and both clocks run at 200 MHz. In functional mode ``scan_en`` must be 0.
+
+While ``scan_en`` is 1, every SRAM wrapper holds its macro's read and write
+enables at 0, in the lanes and at the top alike. Shift therefore never reads
+or writes any of the 56 SRAMs, although their clocks keep running. The
+contents that you load before shift are still there after it, but the
+capture cycles between shifts run with ``scan_en`` at 0, and the SRAMs can
+then be read and written as in functional mode.

@@ -231,9 +231,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``bea934e`` ("Register export readiness and retime the lane
-scan chains at the top"). No later commit changes a file under ``rtl/``, and a change
-after freeze needs a reason from a report, a review or a failing test. The scan widths
-are fixed with it: 10 chains in the lane and 12 at the top.
+scan chains at the top"). A change after freeze needs a reason from a report, a review or
+a failing test, and is listed here with it. The scan widths are fixed with the freeze: 10
+chains in the lane and 12 at the top.
+
+- ``bin_sram`` holds its read and write enables at 0 while ``scan_en`` is 1, because the
+  scan flush reported read and write collisions in the SRAM model during shift ("Scan
+  flush and unknown outputs", section "Scan flush").
 
 The outline follows from the frozen netlists. The lane synthesizes to 45,655 cells
 (6,608 um² of logic, 12,543 flops). Sized for 62% utilization with its scan flops, taps
