@@ -1,11 +1,12 @@
 Scan flush and unknown outputs
 ==============================
 
-Two checks of the netlists are run outside sign-off, which neither traces the scan
-chains nor looks for unknown values. The scan flush shifts patterns through every chain
-of both levels in the placed or routed netlist. The x-check runs testbench cases on the
-synthesized netlists in four states and fails on the first unknown control output after
-reset. Both run in the simulator with the kit's cell models and no delays.
+Two checks of the netlists are run outside sign-off, which neither traces the scan chains
+nor looks for unknown values. The scan flush shifts patterns through every chain of both
+levels in the placed or routed netlist, and fails when any SRAM sees a read or write
+enable during shift. The x-check runs testbench cases on the synthesized netlists in four
+states and fails on the first unknown control output after reset. Both run in the
+simulator with the kit's cell models and no delays.
 
 Scan flush
 ----------
@@ -35,13 +36,15 @@ top 40 to 48  core_clk     length of the top chain
 top 49 to 51  raster_clk   length of the top chain
 ============  ===========  ================================================================
 
-The testbench holds ``scan_en`` high, every functional input at 0, and runs both clocks
-at 200 MHz (5.0 ns), the raster clock 1.7 ns behind the core clock. On each falling edge
-of its clock, every chain drives its next input bit and compares its output. An input
-bit shifted in at cycle ``n`` must leave at cycle ``n + L``, where ``L`` is the number of
-shifts in the table above. It is inverted when the flops and inverters on the path add
-up to an odd number, because every scan flop drives the next one from ``QN``. Each output
-is compared in every cycle from cycle ``L`` on, and an unknown value is a mismatch.
+The testbench holds ``scan_en`` high, the resets inactive, every other functional input at
+0, and runs both clocks at 200 MHz (5.0 ns), the raster clock 1.7 ns behind the core
+clock. A low ``core_rst_n`` would hold the lane's SRAM enables off by itself and hide a
+missing gate in the lane's run. On each falling edge of its clock, every chain drives its
+next input bit and compares its output. An input bit shifted in at cycle ``n`` must leave
+at cycle ``n + L``, where ``L`` is the number of shifts in the table above. It is inverted
+when the flops and inverters on the path add up to an odd number, because every scan flop
+drives the next one from ``QN``. Each output is compared in every cycle from cycle ``L``
+on, and an unknown value is a mismatch.
 
 The input pattern alternates for eight cycles longer than the longest chain, so every
 flop holds both values. A single one follows four cycles later, one cycle later on each
@@ -51,16 +54,40 @@ shorter than described by any number of flops, which the alternating pattern alo
 miss when the length and the inversion are both off by one. Because the one leaves every
 chain in a cycle of its own, two chains of equal length that are swapped are also found.
 
+SRAM enables in shift
+~~~~~~~~~~~~~~~~~~~~~
+
+The flush compiles the SRAM model with ``SRAM_SHIFT_WATCH`` defined. Each macro then
+registers with the testbench at start and reports every rising edge of its write clock
+with ``wen_in`` not at 0, and of its read clock with ``ren_in`` not at 0. The testbench
+counts the edges that fall while ``scan_en`` is high, for each macro. An unknown enable
+counts too, since the macro can take it as a write. At the end it prints one line for each
+macro that was accessed, with its edges and how many of them were unknown, and a summary:
+
+=================================  ==========================================================
+Figure                             Meaning
+=================================  ==========================================================
+macros watched                     macros that registered; must equal those in the netlists
+                                   (8 in the lane's run, 56 in the top's)
+accessed in shift                  macros with at least one such edge; must be 0
+clock cycles                       edges of either clock at which any macro saw an enable
+=================================  ==========================================================
+
+The first edge of each accessed macro is printed as it happens, as a line that starts
+with ``SRAM ACCESS`` and holds the instance name.
+
 Running it
 ~~~~~~~~~~
 
 ``make scan-flush`` runs both levels, and ``make scan-flush-bin_lane`` or
 ``make scan-flush-caribou_bin`` one of them. Each run prints the traced chains, the shift
-count every 1,000 cycles, the cycle at which each chain's single one arrives, and one line
-a chain at the end. It fails on any mismatch, on a trace that differs from the
-description, on a missing netlist or description, on a simulator error and after
-``SCAN_FLUSH_TIMEOUT`` seconds (default 1,800). It also refuses to run while
-``scan_chains.json`` is newer than the netlist, which means the layout is being rebuilt.
+count every 1,000 cycles, the cycle at which each chain's single one arrives, and one line a
+chain at the end, then the SRAM lines. It fails on any mismatch, on any SRAM access in
+shift, on a trace that differs from the description, on a missing netlist or description,
+on a run without the SRAM summary or with another number of macros watched than the
+netlists hold, on a simulator error and after ``SCAN_FLUSH_TIMEOUT`` seconds (default
+1,800). It also refuses to run while ``scan_chains.json`` is newer than the netlist, which
+means the layout is being rebuilt.
 
 ``make test-scan-flush`` shows that the flush fails. It lengthens lane chain 3 by one flop
 in the description (``tests/cases/scan_bad/bin_lane_long_chain.json``), and passes only
@@ -91,11 +118,10 @@ stage at each end. Lane chains 1, 4 and 8 have 1,255 flops and leave inverted, a
 other seven have 1,254. At the top, chains 40 to 48 have 1,492 or 1,493 flops and chains
 49 to 51 have 1,427 or 1,428.
 
-In the top's run the SRAM model reports reads and writes of one row in the same cycle in
-two lanes. During shift, the lane's ``core_rst_n`` comes from the top's reset flops, which
-shift too, so the lanes' SRAM enables are not held off as they are in the lane's own run.
-These reports fail nothing, because no SRAM is on a chain, and they are listed in the run's
-output.
+These figures were taken before the SRAM enables were judged, with the resets held low.
+In the top's run the SRAM model then reported reads and writes of one row in the same cycle
+in two lanes, because the lane's ``core_rst_n`` comes from the top's reset flops, which
+shift too.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -103,8 +129,9 @@ What it leaves out
 - Capture is not tested. ``scan_en`` stays high for the whole run, so the flush says
   nothing of the paths from ``D`` or of the shift to capture change.
 - The run has no delays, so hold on the shift paths is left to timing sign-off.
-- The SRAMs, the clock gates' functional enable and every output but ``scan_out`` are not
-  judged.
+- Of the SRAMs only the enables are judged, at the clock edges. Their address and data
+  pins, the clock gates' functional enable and every output but ``scan_out`` are not.
+- Shift is run with the resets inactive only.
 - The chain table is the stitching stage's. A flop that is on no chain is found by the
   floorplan check, not here.
 

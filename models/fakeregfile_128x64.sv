@@ -44,6 +44,20 @@ module fakeregfile_128x64 (
     if (ren_in === 1'b0) read_idle = 1'b1;
   end
 
+`ifdef SRAM_SHIFT_WATCH
+  // Tell the scan flush's testbench of every edge with an enable not at 0. The macro
+  // holds no scan_en of its own, so the testbench decides which edges fall in shift.
+  initial `SRAM_SHIFT_WATCH.sram_watch($sformatf("%m"));
+
+  always @(posedge wclk) begin
+    if (wen_in !== 1'b0) `SRAM_SHIFT_WATCH.sram_enable($sformatf("%m"), "wen_in", wen_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b0) `SRAM_SHIFT_WATCH.sram_enable($sformatf("%m"), "ren_in", ren_in);
+  end
+`endif
+
   // Write through the bit mask
   always @(posedge wclk) begin
     if (wen_in === 1'b1) begin

@@ -24,7 +24,9 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SRAM_MACRO = "fakeregfile_128x64"
 SRAM_COLLISION = re.compile(r"fakeregfile_128x64 \S+: row \d+ (read|written) [0-9.]+ ns after its (write|read)")
+SRAM_SUMMARY = re.compile(r"^sram: (\d+) macros watched, (\d+) accessed in shift, in (\d+) clock cycles")
 
 
 def say(text):
@@ -281,7 +283,7 @@ def derive_cell_models(netlists, path):
 
 # Simulation
 
-def run_simulation(command, work, timeout):
+def run_simulation(command, work, timeout, srams):
     log = work / "simulation.log"
     say("running: %s" % " ".join(shlex.quote(part) for part in command))
     start = time.time()
@@ -297,13 +299,16 @@ def run_simulation(command, work, timeout):
     watchdog.start()
     collisions = []
     other_errors = []
+    sram_summary = None
     with open(log, "w") as handle:
         for line in process.stdout:
             handle.write(line)
-            if line.startswith(("chain", "core_clk", "raster_clk", "SCAN FLUSH", "ERROR chain")):
+            if line.startswith(("chain", "core_clk", "raster_clk", "SCAN FLUSH", "ERROR chain", "SRAM ACCESS", "sram")):
                 say("  " + line.rstrip())
             if line.startswith("SCAN FLUSH"):
                 verdict = line.strip()
+            elif SRAM_SUMMARY.match(line):
+                sram_summary = [int(number) for number in SRAM_SUMMARY.match(line).groups()]
             elif SRAM_COLLISION.search(line):
                 collisions.append(line.strip())
             elif re.search(r"\berror\b|\bfatal\b", line, re.I) and not line.startswith("ERROR chain"):
@@ -315,17 +320,26 @@ def run_simulation(command, work, timeout):
         say("simulation stopped after %d s, over the limit of %d s" % (seconds, timeout))
         return False, seconds
 
-    # The SRAMs are not on any chain, so their model's collision reports fail nothing
-    if collisions:
-        say("note: %d read and write collisions reported by the SRAM model during shift, such as" % len(collisions))
-        for line in collisions[:4]:
-            say("  " + line)
     for line in other_errors[:10]:
         say("  " + line)
-    if process.returncode != 0 and (other_errors or not collisions):
+    if process.returncode != 0:
         say("simulator exited with status %d (log %s)" % (process.returncode, log))
+
+    # Every macro must have reported to the testbench, and none may see an enable in shift
+    if sram_summary is None:
+        say("the simulation printed no SRAM summary, so SRAM access in shift was not judged")
         return False, seconds
-    return verdict == "SCAN FLUSH PASS", seconds
+    watched, accessed, cycles = sram_summary
+    if watched != srams:
+        say("%d SRAM macros watched, but the netlists hold %d" % (watched, srams))
+        return False, seconds
+    if accessed:
+        say("SRAM access in shift: %d of %d macros, in %d clock cycles" % (accessed, watched, cycles))
+    if collisions:
+        say("the SRAM model also reported %d read and write collisions, such as" % len(collisions))
+        for line in collisions[:4]:
+            say("  " + line)
+    return verdict == "SCAN FLUSH PASS" and process.returncode == 0 and accessed == 0, seconds
 
 
 def main():
@@ -366,6 +380,7 @@ def main():
         lane_modules = read_netlist(lane_netlist, output_pins(None))
         lane_module = lane_modules["bin_lane"]
         lane_width = lane_module.ports["scan_in"][1]
+        srams = sum(cell == SRAM_MACRO for cell, _ in lane_module.instances.values())
         lane_traces = {}
         for bit in sorted(lane_chains):
             trace = traced(problems, lane_module, bit, None)
@@ -390,6 +405,8 @@ def main():
         else:
             top_modules = read_netlist(top_netlist, output_pins(lane_module))
             top_module = top_modules["caribou_bin"]
+            lanes = sum(cell == "bin_lane" for cell, _ in top_module.instances.values())
+            srams = lanes * srams + sum(cell == SRAM_MACRO for cell, _ in top_module.instances.values())
             described_stages = {plain(name) for name in top_description.get("pipeline_stages", [])}
             for lane in range(LANE_COUNT):
                 for lane_bit in range(LANE_CHAINS):
@@ -428,6 +445,9 @@ def main():
 
         for problem in problems:
             say("trace: " + problem)
+        if srams == 0:
+            raise RuntimeError("no %s in the netlists, so SRAM access in shift can't be judged" % SRAM_MACRO)
+        say("%d SRAM macros in the netlists, each watched for its enables in shift" % srams)
 
         # Write the chain table, cell models and file list
         table = work / "chains.hex"
@@ -454,8 +474,9 @@ def main():
     command = shlex.split(args.simulator)
     if args.level == "caribou_bin":
         command.append("+define+SCAN_FLUSH_TOP")
+    command.append("+define+SRAM_SHIFT_WATCH=scan_flush_tb")
     command += ["-f", str(files), "+chains=%s" % table, "+chain_count=%d" % len(rows)]
-    passed, seconds = run_simulation(command, work, args.timeout)
+    passed, seconds = run_simulation(command, work, args.timeout, srams)
     say("simulation took %.0f s, %.0f s in all" % (seconds, time.time() - started))
     if problems:
         say("%d differences between the netlist and the chain descriptions" % len(problems))

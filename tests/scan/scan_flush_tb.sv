@@ -13,17 +13,20 @@ module scan_flush_tb;
 
   logic core_clk = 1'b0;
   logic raster_clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [PORT_BITS-1:0] scan_in = '0;
   wire  [PORT_BITS-1:0] scan_out;
 
-  // Design in shift, every functional input at 0
+  // Design in shift, every functional input at 0 but the resets. They are held inactive,
+  // since a low core_rst_n holds the lane's SRAM enables off by itself and would hide an
+  // SRAM access in shift.
 `ifdef SCAN_FLUSH_TOP
   caribou_bin dut (
     .core_clk      (core_clk),
     .raster_clk    (raster_clk),
-    .core_rst_n    (1'b0),
-    .raster_rst_n  (1'b0),
-    .scan_en       (1'b1),
+    .core_rst_n    (1'b1),
+    .raster_rst_n  (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .export_valid  (1'b0),
@@ -36,8 +39,8 @@ module scan_flush_tb;
 `else
   bin_lane dut (
     .core_clk   (core_clk),
-    .core_rst_n (1'b0),
-    .scan_en    (1'b1),
+    .core_rst_n (1'b1),
+    .scan_en    (scan_en),
     .scan_in    (scan_in[9:0]),
     .scan_out   (scan_out[9:0]),
     .slot_valid (1'b0),
@@ -68,6 +71,12 @@ module scan_flush_tb;
   int cycle [2];
   bit done [2];
   bit uses [2];
+
+  int sram_watched;
+  int sram_edges [string];
+  int sram_unknown [string];
+  int sram_cycles;
+  realtime sram_last_edge = -1.0;
 
   // Alternate for longer than any chain, so every flop holds both values, then walk a single one.
   // The one leaves each chain a cycle after its neighbour, so that swapped chains differ.
@@ -104,6 +113,25 @@ module scan_flush_tb;
     last_cycle = alternate_cycles + GAP + chain_count + longest + TAIL;
     $display("%0d chains, longest %0d, %0d shift cycles", chain_count, longest, last_cycle);
   end
+
+  // SRAM enables, reported by every macro model
+  task automatic sram_watch(string name);
+    sram_watched++;
+  endtask
+
+  // Count each clock edge in shift at which a macro sees an enable at 1 or unknown
+  task automatic sram_enable(string name, string pin, logic value);
+    if (scan_en !== 1'b1) return;
+    if (!sram_edges.exists(name)) begin
+      sram_edges[name] = 0;
+      sram_unknown[name] = 0;
+      $display("SRAM ACCESS %s: %s at %b in shift, first at %0.3f ns", name, pin, value, $realtime);
+    end
+    sram_edges[name]++;
+    if (value !== 1'b1) sram_unknown[name]++;
+    if ($realtime != sram_last_edge) sram_cycles++;
+    sram_last_edge = $realtime;
+  endtask
 
   // Clocks at the shift rate, the raster clock offset from the core clock
   initial forever #(PERIOD_NS / 2.0) core_clk = ~core_clk;
@@ -159,10 +187,19 @@ module scan_flush_tb;
                  mismatches[c], first_bad[c]);
       end
     end
-    if (failed == 0) begin
+
+    // Judge the SRAMs
+    foreach (sram_edges[name])
+      $display("sram %s: %0d edges with an enable in shift, %0d of them unknown", name, sram_edges[name],
+               sram_unknown[name]);
+    $display("sram: %0d macros watched, %0d accessed in shift, in %0d clock cycles", sram_watched,
+             sram_edges.num(), sram_cycles);
+
+    if (failed == 0 && sram_edges.num() == 0) begin
       $display("SCAN FLUSH PASS");
     end else begin
-      $display("SCAN FLUSH FAIL: %0d of %0d chains", failed, chain_count);
+      $display("SCAN FLUSH FAIL: %0d of %0d chains, %0d of %0d SRAM macros accessed in shift", failed, chain_count,
+               sram_edges.num(), sram_watched);
       $error("scan flush failed");
     end
     $finish;
