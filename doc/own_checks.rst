@@ -89,9 +89,16 @@ netlists hold, on a simulator error and after ``SCAN_FLUSH_TIMEOUT`` seconds (de
 1,800). It also refuses to run while ``scan_chains.json`` is newer than the netlist, which
 means the layout is being rebuilt.
 
-``make test-scan-flush`` shows that the flush fails. It lengthens lane chain 3 by one flop
-in the description (``tests/cases/scan_bad/bin_lane_long_chain.json``), and passes only
-when that chain, and no other, fails.
+``make test-scan-flush`` shows that the flush fails, in two runs on the lane's layout. The
+first lengthens lane chain 3 by one flop in the description
+(``tests/cases/scan_bad/bin_lane_long_chain.json``), and passes only when that chain, and
+no other, fails. The second simulates a copy of the lane's netlist in which the SRAM
+wrapper's gate is undone (``--ungate-srams``). Every gate input in the fan-in of an SRAM
+enable that ``scan_en`` drives through buffers and inverters is tied to its value for
+``scan_en`` at 0, so the macros see the functional enables in shift. It passes only when
+all 8 macros are accessed in shift and every chain passes. The copy is written into
+``build/bin_lane/scan_flush_ungated`` and never kept, and it is refused when an enable has
+no ``scan_en`` in its fan-in, as in a netlist built before the gate.
 
 The run folders are ``build/<level>/scan_flush``, with the simulation log, the chain table,
 the file list and the cell models. The kit has Verilog models only for its RVT cells, so

@@ -24,6 +24,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 SRAM_MACRO = "fakeregfile_128x64"
 SRAM_COLLISION = re.compile(r"fakeregfile_128x64 \S+: row \d+ (read|written) [0-9.]+ ns after its (write|read)")
 SRAM_SUMMARY = re.compile(r"^sram: (\d+) macros watched, (\d+) accessed in shift, in (\d+) clock cycles")
@@ -195,6 +196,89 @@ def traced(problems, module, bit, lane_width):
         return None
 
 
+# A copy without the SRAM gating
+
+def scan_enable_inversions(module, net):
+    """Count the inverters from the scan_en port to net, or None when net is not on its tree."""
+    inversions = 0
+    for _ in range(1000):
+        if net == "scan_en":
+            return inversions
+        if net in module.aliases:
+            net = module.aliases[net]
+            continue
+        if net not in module.drivers:
+            return None
+        instance, _, _ = module.drivers[net]
+        cell, pins = module.instances[instance]
+        if INVERTER.match(cell):
+            inversions += 1
+        elif not PASS_THROUGH.match(cell):
+            return None
+        net = pins["A"][0]
+    return None
+
+
+def scan_enable_ties(module, output_pins_of):
+    """Find every gate input that brings scan_en into the fan-in of an SRAM enable."""
+    ties = {}
+    for name, (cell, pins) in sorted(module.instances.items()):
+        if cell != SRAM_MACRO:
+            continue
+        for enable in ("wen_in", "ren_in"):
+            found = 0
+            pending = list(pins.get(enable, []))
+            seen = set()
+            while pending:
+                net = pending.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if net in module.aliases:
+                    pending.append(module.aliases[net])
+                    continue
+                if net not in module.drivers:
+                    continue
+                instance, _, _ = module.drivers[net]
+                driver, driver_pins = module.instances[instance]
+                if driver in (SRAM_MACRO, "bin_lane") or SEQUENTIAL.match(driver):
+                    continue
+                for pin, nets in driver_pins.items():
+                    if pin in output_pins_of(driver) or len(nets) != 1:
+                        continue
+                    inversions = scan_enable_inversions(module, nets[0])
+                    if inversions is None:
+                        pending.append(nets[0])
+                    else:
+                        ties[(instance, pin)] = "1'b1" if inversions % 2 else "1'b0"
+                        found += 1
+            if not found:
+                raise RuntimeError("%s %s: no scan_en in its fan-in, so there is no gating to undo" % (name, enable))
+    return ties
+
+
+def write_ungated(netlist, module, output_pins_of, work):
+    """Copy the netlist with scan_en tied to its functional value before every SRAM enable."""
+    ties = scan_enable_ties(module, output_pins_of)
+    text = netlist.read_text()
+    for (instance, pin), value in sorted(ties.items()):
+        head = re.search(r"^\s*\S+\s+\\?%s\s*\(" % re.escape(instance), text, re.M)
+        if not head:
+            raise RuntimeError("%s: instance %s not found in the text" % (netlist, instance))
+        end = text.index(";", head.end())
+        statement, count = re.subn(r"\.%s\s*\((?:\\\S+\s+|[^()\\])*\)" % re.escape(pin), ".%s(%s)" % (pin, value),
+                                   text[head.start():end])
+        if count != 1:
+            raise RuntimeError("%s: pin %s of %s not found in the text" % (netlist, pin, instance))
+        text = text[:head.start()] + statement + text[end:]
+    copy = work / ("ungated_" + netlist.name)
+    copy.write_text("// Copy of %s with scan_en tied off before the SRAM enables, by scripts/scan_flush.py\n%s"
+                    % (netlist, text))
+    say("ungated: %d gate inputs on the scan_en tree of %s tied to their functional value, in %s"
+        % (len(ties), module.name, copy))
+    return copy
+
+
 # Inputs
 
 def newer(path, than):
@@ -352,6 +436,8 @@ def main():
     parser.add_argument("--override", help="JSON that changes chain lengths of the level's description")
     parser.add_argument("--lane-override", help="the same for the lane's chains in a top run")
     parser.add_argument("--work", help="run folder (default build/LEVEL/scan_flush)")
+    parser.add_argument("--ungate-srams", action="store_true",
+                        help="simulate copies of the netlists with scan_en tied off before every SRAM enable")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -448,6 +534,13 @@ def main():
         if srams == 0:
             raise RuntimeError("no %s in the netlists, so SRAM access in shift can't be judged" % SRAM_MACRO)
         say("%d SRAM macros in the netlists, each watched for its enables in shift" % srams)
+
+        # Undo the SRAM gating in copies of the netlists
+        if args.ungate_srams:
+            parsed = {lane_netlist: (lane_module, output_pins(None))}
+            if args.level == "caribou_bin":
+                parsed[top_netlist] = (top_module, output_pins(lane_module))
+            netlists = [write_ungated(netlist, *parsed[netlist], work) for netlist in netlists]
 
         # Write the chain table, cell models and file list
         table = work / "chains.hex"
