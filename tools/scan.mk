@@ -17,6 +17,7 @@ $(foreach level,$(SCAN_FLUSH_LEVELS),$(eval scan-flush-$(level): ; \
 # Lengthen one lane chain in the description by a flop; only that chain may fail
 test-scan-flush:
 	@mkdir -p $(BUILD)/bin_lane/scan_flush_bad
+	@echo "test-scan-flush: lane chain 3 described one flop long"
 	@if python3 scripts/scan_flush.py --level bin_lane --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
 	     --work $(BUILD)/bin_lane/scan_flush_bad --override tests/cases/scan_bad/bin_lane_long_chain.json \
 	     --simulator "$(call scan_flush_simulator,bin_lane)" > $(BUILD)/bin_lane/scan_flush_bad/run.log 2>&1; then \
@@ -29,3 +30,20 @@ test-scan-flush:
 	else \
 	  tail -n 20 $(BUILD)/bin_lane/scan_flush_bad/run.log; echo "scan flush did not fail on chain 3 alone"; exit 1; \
 	fi
+
+# Tie scan_en off before the lane's SRAM enables in a copy of its netlist; only the SRAM check may fail
+	@mkdir -p $(BUILD)/bin_lane/scan_flush_ungated
+	@echo "test-scan-flush: lane SRAM enables without the scan_en gate"
+	@if python3 scripts/scan_flush.py --level bin_lane --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
+	     --work $(BUILD)/bin_lane/scan_flush_ungated --ungate-srams \
+	     --simulator "$(call scan_flush_simulator,bin_lane)" > $(BUILD)/bin_lane/scan_flush_ungated/run.log 2>&1; then \
+	  cat $(BUILD)/bin_lane/scan_flush_ungated/run.log; echo "the flush passed SRAMs enabled in shift"; exit 1; \
+	fi; \
+	grep -E '^ungated: |^  sram: |^  SCAN FLUSH' $(BUILD)/bin_lane/scan_flush_ungated/run.log; \
+	if grep -qE '^  sram: 8 macros watched, 8 accessed in shift' $(BUILD)/bin_lane/scan_flush_ungated/run.log \
+	   && [ "$$(grep -cE '^  chain [0-9]+: [0-9]+ shifts, .*pass$$' $(BUILD)/bin_lane/scan_flush_ungated/run.log)" = 10 ]; then \
+	  echo "scan flush failed on SRAM access alone, as it should"; \
+	else \
+	  tail -n 20 $(BUILD)/bin_lane/scan_flush_ungated/run.log; echo "scan flush did not fail on SRAM access alone"; exit 1; \
+	fi
+	@echo "test-scan-flush: 2 passed, 0 failed"
