@@ -130,6 +130,13 @@ In the top's run the SRAM model then reported reads and writes of one row in the
 in two lanes, because the lane's ``core_rst_n`` comes from the top's reset flops, which
 shift too.
 
+With the SRAM enables judged and the resets inactive, the netlists built before the SRAM
+gate fail: 8 of 8 SRAMs accessed in 2,541 clock cycles in the lane's run, 56 of 56 in
+5,778 in the top's, with every chain passing. On the RTL with the gate, the lane routed
+and the top placed on 24 December 2026 pass with no SRAM accessed, and
+``test-scan-flush`` fails both of its runs as it must (run record "SRAM enables in scan
+shift").
+
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 

@@ -16,7 +16,8 @@ sign-off runs (SIGNOFF PASS): the lane on the layout of commit `e47f263`, the
 top on the layout of commit `6a6a990`. The project's own checks still miss
 one figure (the drain's rate on sparse bins), listed below and in
 `signoff/pending`. RTL freeze is declared in the plan's last chapter, at
-commit `bea934e`.
+commit `bea934e`. One change after freeze, which holds the SRAM enables off
+in scan shift, is not yet in the signed-off layouts (see below).
 
 ## Targets and results
 
@@ -106,14 +107,21 @@ Weaknesses found and not mended:
   still puts a strong driver's buffer halfway, and the legalizer moves it to
   the nearest free row: on run `top_s6_f` a 120 um net across the row kept
   loads at 0.413 ns at sign-off. The layout that passed had no such split.
-- The SRAM enables are not gated during scan shift, so the flush reports
-  collisions in the SRAM model.
 
 The kit update is built at build time (`make kit-update`, in `build/kit_update`) and
 checked: it bans 48 cells and raises wire capacitance by 10% on M1 to M4 and 6% on M5
 to M7, and two extracted lane nets read x1.1000 and x1.0616
 (runs/kit_update.rst). Not started: the ECO that absorbs it, and a sign-off run
 on the updated views.
+
+Not yet redone after the SRAM gate: `bin_sram` now holds its read and write
+enables off while `scan_en` is high, a change after freeze listed in the
+plan. The sign-off runs and layouts above are of the RTL before it. On the
+new RTL the lane was routed and the top placed: the scan flush passes on
+both with no SRAM access in shift, and both netlists are proved equal to the
+RTL, but the routed lane misses hold at FF by 24.4 ps on five paths from
+`prim_ready`, and neither level has been signed off (run record "SRAM
+enables in scan shift").
 
 ## Using the repository
 
