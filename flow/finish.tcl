@@ -17,14 +17,22 @@ set violations [count_violations [file join $reports final_drc.rpt]]
 set wiring [check_wiring]
 puts "final: $violations router violations, $wiring wiring faults"
 
-# Write the final files before extraction, which drops the router's patches
+# Write the final files, the DEF for the extraction
 write_db [file join $layout_dir final.odb]
 write_def [file join $layout_dir final.def]
 write_verilog [file join $layout_dir final.v]
 
-# Extract and time each corner
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef [file join $layout_dir final.spef]
+# Extract the final wires in OpenROAD, as sign-off does
+# The router's own extraction cuts a long wire into short pieces with its coupling spread
+# along them, where OpenROAD's keeps each straight run as one resistor with its coupling at one
+# end. On the top's layout of commit 6a6a990 single stages read 2 to 5 ps apart either way,
+# and the 100 worst endpoints of a check up to 22 ps apart at SS and 12 ps at FF.
+set extract_log [file join $layout_dir extract.log]
+if {[catch {exec openroad -no_init -no_splash -exit [file join $flow_dir extract.tcl] >& $extract_log}]} {
+  error "the final extraction failed, see $extract_log"
+}
+
+# Time each corner
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }
