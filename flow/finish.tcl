@@ -32,11 +32,12 @@ if {[catch {exec openroad -no_init -no_splash -exit [file join $flow_dir extract
   error "the final extraction failed, see $extract_log"
 }
 
-# Time each corner
+# Time each corner with the SDC as it stands, as sign-off reads it
+# The lane's repair aims its input hold 25 ps past the SDC, which the report would count too.
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }
-read_built_timing
+read_closure_timing
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }
