@@ -1,0 +1,24 @@
+# Endpoint slacks of the final layout
+
+source [file join [file dirname [info script]] setup.tcl]
+set corner $::env(CORNER)
+set mode $::env(MODE)
+load_stage final $corner
+set spef [file join $layout_dir final.spef]
+
+# Read the mode's SDC as it stands, with the tree built
+# One corner a session and no repair margins, so that the reference register of every port
+# budget is chosen at this corner alone, as sign-off chooses it.
+set ::clock_tree_built 1
+read_spef $spef
+read_timing
+read_spef $spef
+
+# Write the worst late and early slack of every endpoint
+set reports [file join $layout_dir reports]
+file mkdir $reports
+foreach side {max min} {
+  set report [file join $reports final_ends_${mode}_${corner}_$side.rpt]
+  report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4 > $report
+  puts "ends: $mode $corner $side [format %.1f [worst_slack -$side]] ps, written to $report"
+}
