@@ -38,7 +38,7 @@ LAYOUT_EXTRA_5_cts = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_1_global_route = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_2_route = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_3_eco = $(LAYOUT_CLOSURE)
-LAYOUT_EXTRA_final = $(LAYOUT_CLOSURE)
+LAYOUT_EXTRA_final = $(LAYOUT_CLOSURE) flow/extract.tcl
 
 # GDS merge: the kit's cells, SRAMs without layout, and the lane's own GDS at the top
 LAYOUT_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -150,6 +150,19 @@ $(LAYOUT_VIEWS)/views.done: $(LAYOUT_VIEWS)/views.sum
 	@touch $@
 
 $(LAYOUT_BLOCKS_caribou_bin): $(LAYOUT_VIEWS)/views.done ;
+
+# Endpoint slacks of a final layout, one session for each mode and corner as sign-off times them
+LAYOUT_MODES := func shift
+.PHONY: final-ends
+final-ends: $(addprefix final-ends-,$(LAYOUT_LEVELS))
+
+final-ends-%: $(BUILD)/%/layout/final.odb $(BUILD)/%/layout/final.spef flow/ends.tcl
+	@for mode in $(LAYOUT_MODES); do for corner in $(LAYOUT_VIEW_CORNERS); do \
+	  echo "layout: $* endpoints $$mode $$corner"; \
+	  $(call LAYOUT_ENV,$*) SDC=constraints/$*.$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    laypnr -threads $(THREADS) -exit flow/ends.tcl > $(BUILD)/$*/layout/ends_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/$*/layout/ends_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 # The floorplan check must fail on a layout that breaks its targets, and on a missing one
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
