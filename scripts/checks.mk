@@ -38,3 +38,41 @@ signoff:
 	signoff run signoff/bin_lane.toml -j 4
 	signoff run signoff/caribou_bin.toml -j 4
 	$(MAKE) check-floorplan check-route check-ir-sum scan-flush xcheck flat-timing equiv
+
+# Set the flow's final endpoint slacks beside those of the level's last sign-off run
+# The run must have read the same final.def. Run make final-ends first.
+.PHONY: compare-timing test-compare-timing
+compare-timing: $(addprefix compare-timing-,$(LAYOUT_LEVELS))
+
+compare-timing-%:
+	@python3 scripts/compare_timing.py --level $* --flow $(BUILD)/$*/layout/reports --signoff $(BUILD)/signoff/$* \
+	  --def $(BUILD)/$*/layout/final.def --summary $(BUILD)/$*/layout/reports/compare_summary.csv \
+	  --endpoints $(BUILD)/$*/layout/reports/compare_endpoints.csv
+
+# Expect the comparison to find the hand-made difference, and to fail on bad or missing reports
+COMPARE_CASE := tests/cases/compare
+COMPARE_ARGS := --level case --modes func --corners SS --count 2
+test-compare-timing: scripts/compare_timing.py
+	@mkdir -p $(BUILD)
+	@echo "test-compare-timing: good case"
+	@python3 scripts/compare_timing.py $(COMPARE_ARGS) --flow $(COMPARE_CASE)/flow_good --signoff $(COMPARE_CASE)/signoff \
+	  > $(BUILD)/compare_case.log 2>&1 || { cat $(BUILD)/compare_case.log; echo "test-compare-timing: the good case failed"; exit 1; }
+	@cat $(BUILD)/compare_case.log
+	@grep -q "largest difference -4.0 ps at u_b/D" $(BUILD)/compare_case.log \
+	  || { echo "test-compare-timing: missed the 4.0 ps difference at u_b/D"; exit 1; }
+	@for case in "flow_bad signoff unparsed line" "flow_good signoff_cut cut short" "flow_good absent missing"; do \
+	  set -- $$case; \
+	  echo "test-compare-timing: $$1 against $$2"; \
+	  if python3 scripts/compare_timing.py $(COMPARE_ARGS) --flow $(COMPARE_CASE)/$$1 --signoff $(COMPARE_CASE)/$$2 \
+	    > $(BUILD)/compare_case.log 2>&1; then \
+	    cat $(BUILD)/compare_case.log; echo "test-compare-timing: $$1 against $$2 passed"; exit 1; fi; \
+	  cat $(BUILD)/compare_case.log; \
+	  shift 2; grep -q "FAIL .*$$*" $(BUILD)/compare_case.log || { echo "test-compare-timing: no '$$*' in the message"; exit 1; }; \
+	done
+	@echo "test-compare-timing: another layout"
+	@if python3 scripts/compare_timing.py $(COMPARE_ARGS) --flow $(COMPARE_CASE)/flow_good --signoff $(COMPARE_CASE)/signoff \
+	  --def $(COMPARE_CASE)/README > $(BUILD)/compare_case.log 2>&1; then \
+	  echo "test-compare-timing: a run of another layout passed"; exit 1; fi
+	@cat $(BUILD)/compare_case.log
+	@grep -q "is not the layout" $(BUILD)/compare_case.log || { echo "test-compare-timing: no layout message"; exit 1; }
+	@echo "test-compare-timing: 5 passed, 0 failed"

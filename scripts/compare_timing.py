@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Flow and sign-off timing, endpoint by endpoint"""
+
+import argparse
+import csv
+import hashlib
+import json
+import re
+import statistics
+import sys
+from pathlib import Path
+
+ENDPOINT = re.compile(r"^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$")
+HEADERS = [
+    re.compile(r"^(max|min)_delay/(setup|hold) group \S.*$"),
+    re.compile(r"^\s+Required\s+Actual$"),
+    re.compile(r"^Endpoint\s+Delay\s+Delay\s+Slack$"),
+    re.compile(r"^-+$"),
+]
+CHECKS = {"max": "setup", "min": "hold"}
+
+
+class BadReport(Exception):
+    pass
+
+
+def read_flow(path):
+    """Worst slack in ps of each endpoint in the flow's endpoint report."""
+    if not path.is_file():
+        raise BadReport(f"{path}: missing")
+    slacks = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or any(header.match(line) for header in HEADERS):
+                continue
+            found = ENDPOINT.match(line)
+            if not found:
+                raise BadReport(f"{path}:{number}: unparsed line: {line[:120]}")
+            name, slack = found.group(1), float(found.group(5))
+            slacks[name] = min(slack, slacks.get(name, slack))
+    if not slacks:
+        raise BadReport(f"{path}: no endpoint")
+    return slacks
+
+
+def read_signoff(path, side):
+    """Worst slack in ps of each endpoint in sign-off's timing facts, and the reported worst."""
+    if not path.is_file():
+        raise BadReport(f"{path}: missing")
+    slacks = {}
+    worst = None
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "slack" and fields[1] == side:
+                    if len(fields) < 6:
+                        raise ValueError("short slack line")
+                    slack = float(fields[4]) * 1000.0
+                    name = fields[5]
+                    slacks[name] = min(slack, slacks.get(name, slack))
+                elif fields[0] == "worst" and fields[1] == side:
+                    worst = float(fields[2]) * 1000.0
+                elif fields[0] == "end":
+                    ended = True
+            except (IndexError, ValueError) as error:
+                raise BadReport(f"{path}:{number}: unparsed line ({error}): {line[:120]}")
+    if not ended:
+        raise BadReport(f"{path}: no end line, the report is cut short")
+    if not slacks or worst is None:
+        raise BadReport(f"{path}: no {side} slack")
+    if abs(min(slacks.values()) - worst) > 0.01:
+        raise BadReport(f"{path}: worst {side} slack {worst:.3f} ps is no endpoint's ({min(slacks.values()):.3f} ps)")
+    return slacks
+
+
+def check_layout(report, layout, level):
+    """Stop unless sign-off's run was made on this layout's DEF."""
+    if not report.is_file():
+        raise BadReport(f"{report}: missing")
+    if not layout.is_file():
+        raise BadReport(f"{layout}: missing")
+    try:
+        inputs = json.loads(report.read_text())["inputs"]
+        signed = inputs[f"build/{level}/layout/final.def"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise BadReport(f"{report}: no digest of build/{level}/layout/final.def ({error})")
+    digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+    if digest != signed:
+        raise BadReport(f"{layout} is not the layout that {report} signed off ({digest[:12]} against {signed[:12]})")
+
+
+def worst_names(slacks, count):
+    return sorted(slacks, key=lambda name: (slacks[name], name))[:count]
+
+
+def compare(flow, signoff, count):
+    """Rows for the union of both sides' worst endpoints, and a summary."""
+    flow_rank = {name: rank for rank, name in enumerate(worst_names(flow, count), 1)}
+    signoff_rank = {name: rank for rank, name in enumerate(worst_names(signoff, count), 1)}
+    rows = []
+    for name in sorted(set(flow_rank) | set(signoff_rank), key=lambda name: (signoff.get(name, 1e9), name)):
+        flow_slack = flow.get(name)
+        signoff_slack = signoff.get(name)
+        difference = None if flow_slack is None or signoff_slack is None else flow_slack - signoff_slack
+        rows.append({"endpoint": name, "flow_ps": flow_slack, "signoff_ps": signoff_slack,
+                     "difference_ps": difference, "flow_rank": flow_rank.get(name, ""),
+                     "signoff_rank": signoff_rank.get(name, "")})
+    matched = [row for row in rows if row["difference_ps"] is not None]
+    sizes = sorted(abs(row["difference_ps"]) for row in matched)
+    largest = max(matched, key=lambda row: abs(row["difference_ps"]))
+    summary = {
+        "compared": len(matched),
+        "unmatched": len(rows) - len(matched),
+        "worst_flow_ps": min(flow.values()),
+        "worst_signoff_ps": min(signoff.values()),
+        "largest_ps": largest["difference_ps"],
+        "largest_at": largest["endpoint"],
+        "median_abs_ps": statistics.median(sizes),
+        "p90_abs_ps": sizes[min(len(sizes) - 1, int(0.9 * len(sizes)))],
+    }
+    return rows, summary
+
+
+def text(value):
+    if value is None:
+        return ""
+    if isinstance(value, float):
+        return f"{value:.2f}"
+    return str(value)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the flow's endpoint slacks with sign-off's.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--flow", required=True, type=Path, help="folder of the flow's final_ends_*.rpt")
+    parser.add_argument("--signoff", required=True, type=Path, help="the level's sign-off folder")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--count", type=int, default=100, help="worst endpoints taken from each side")
+    parser.add_argument("--def", dest="layout", type=Path, help="the flow's final.def, held to the one that sign-off read")
+    parser.add_argument("--summary", type=Path, help="CSV of the figures of each mode, corner and check")
+    parser.add_argument("--endpoints", type=Path, help="CSV of every endpoint compared")
+    args = parser.parse_args()
+
+    summaries = []
+    endpoints = []
+    try:
+        if args.layout:
+            check_layout(args.signoff / "report.json", args.layout, args.level)
+            print(f"compare: {args.level}: sign-off read this layout ({args.layout})", flush=True)
+        for mode in args.modes:
+            for corner in args.corners:
+                for side, check in CHECKS.items():
+                    flow = read_flow(args.flow / f"final_ends_{mode}_{corner}_{side}.rpt")
+                    signoff = read_signoff(args.signoff / "timing" / mode / corner / "sta.tsv", side)
+                    rows, summary = compare(flow, signoff, args.count)
+                    key = {"level": args.level, "mode": mode, "corner": corner, "check": check}
+                    summaries.append({**key, **summary})
+                    endpoints.extend({**key, **row} for row in rows)
+                    print(f"compare: {args.level} {mode} {corner} {check}: worst {summary['worst_flow_ps']:.1f} ps in the "
+                          f"flow, {summary['worst_signoff_ps']:.1f} ps at sign-off; largest difference "
+                          f"{summary['largest_ps']:+.1f} ps at {summary['largest_at']}, median "
+                          f"{summary['median_abs_ps']:.1f} ps over {summary['compared']} endpoints"
+                          f"{', %d unmatched' % summary['unmatched'] if summary['unmatched'] else ''}", flush=True)
+    except BadReport as error:
+        print(f"compare: FAIL {error}", file=sys.stderr)
+        return 1
+
+    # Write the tables
+    for path, rows in ((args.summary, summaries), (args.endpoints, endpoints)):
+        if path is None:
+            continue
+        path.parent.mkdir(parents=True, exist_ok=True)
+        with open(path, "w", newline="") as handle:
+            handle.write(f"# generated by scripts/compare_timing.py for {args.level}, worst {args.count} endpoints of each side\n")
+            writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+            writer.writeheader()
+            for row in rows:
+                writer.writerow({name: text(value) for name, value in row.items()})
+        print(f"compare: wrote {path}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
