@@ -38,7 +38,7 @@ LAYOUT_EXTRA_5_cts = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_1_global_route = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_2_route = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_3_eco = $(LAYOUT_CLOSURE)
-LAYOUT_EXTRA_final = $(LAYOUT_CLOSURE) flow/extract.tcl
+LAYOUT_EXTRA_final = $(LAYOUT_CLOSURE) flow/extract.tcl tools/final_timing.tcl
 
 # GDS merge: the kit's cells, SRAMs without layout, and the lane's own GDS at the top
 LAYOUT_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -48,7 +48,7 @@ LAYOUT_GDS_BLOCKS_bin_lane :=
 LAYOUT_GDS_BLOCKS_caribou_bin := $(BUILD)/bin_lane/layout/final.gds
 
 LAYOUT_ENV = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout BUILD_DIR=$(BUILD) KIT_TCL=$(LAYOUT_KIT)/kit.tcl \
-  NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1))
+  NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) FINAL_TIMING=tools/final_timing.tcl
 
 .PHONY: place route floorplan views pictures check-floorplan test-floorplan-check layout-force
 layout-force:
@@ -156,7 +156,7 @@ LAYOUT_MODES := func shift
 .PHONY: final-ends
 final-ends: $(addprefix final-ends-,$(LAYOUT_LEVELS))
 
-final-ends-%: $(BUILD)/%/layout/final.odb $(BUILD)/%/layout/final.spef flow/ends.tcl
+final-ends-%: $(BUILD)/%/layout/final.odb $(BUILD)/%/layout/final.spef flow/ends.tcl tools/final_timing.tcl
 	@for mode in $(LAYOUT_MODES); do for corner in $(LAYOUT_VIEW_CORNERS); do \
 	  echo "layout: $* endpoints $$mode $$corner"; \
 	  $(call LAYOUT_ENV,$*) SDC=constraints/$*.$$mode.sdc MODE=$$mode CORNER=$$corner \
