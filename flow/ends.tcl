@@ -8,10 +8,12 @@ set spef [file join $layout_dir final.spef]
 
 # Read the mode's SDC as it stands, with the tree built
 # One corner a session and no repair margins, so that the reference register of every port
-# budget is chosen at this corner alone, as sign-off chooses it.
+# budget is chosen at this corner alone, as sign-off chooses it. FINAL_TIMING names the router's
+# own settings that bring its timer to sign-off's.
 set ::clock_tree_built 1
 read_spef $spef
 read_timing
+source $::env(FINAL_TIMING)
 read_spef $spef
 
 # Write the worst late and early slack of every endpoint

@@ -34,10 +34,12 @@ if {[catch {exec openroad -no_init -no_splash -exit [file join $flow_dir extract
 
 # Time each corner with the SDC as it stands, as sign-off reads it
 # The lane's repair aims its input hold 25 ps past the SDC, which the report would count too.
+# FINAL_TIMING names the router's own settings that bring its timer to sign-off's.
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }
 read_closure_timing
+source $::env(FINAL_TIMING)
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }
