@@ -109,8 +109,13 @@ def compare(flow, signoff, count):
                      "difference_ps": difference, "flow_rank": flow_rank.get(name, ""),
                      "signoff_rank": signoff_rank.get(name, "")})
     matched = [row for row in rows if row["difference_ps"] is not None]
+    if not matched:
+        raise BadReport("no endpoint of either side's worst is timed on the other")
     sizes = sorted(abs(row["difference_ps"]) for row in matched)
     largest = max(matched, key=lambda row: abs(row["difference_ps"]))
+    # Output ports apart, since the two timers take a port budget's reference register differently
+    pins = [row for row in matched if "/" in row["endpoint"]] or matched
+    largest_pin = max(pins, key=lambda row: abs(row["difference_ps"]))
     summary = {
         "compared": len(matched),
         "unmatched": len(rows) - len(matched),
@@ -118,6 +123,8 @@ def compare(flow, signoff, count):
         "worst_signoff_ps": min(signoff.values()),
         "largest_ps": largest["difference_ps"],
         "largest_at": largest["endpoint"],
+        "largest_pin_ps": largest_pin["difference_ps"],
+        "largest_pin_at": largest_pin["endpoint"],
         "median_abs_ps": statistics.median(sizes),
         "p90_abs_ps": sizes[min(len(sizes) - 1, int(0.9 * len(sizes)))],
     }
@@ -162,7 +169,8 @@ def main():
                     endpoints.extend({**key, **row} for row in rows)
                     print(f"compare: {args.level} {mode} {corner} {check}: worst {summary['worst_flow_ps']:.1f} ps in the "
                           f"flow, {summary['worst_signoff_ps']:.1f} ps at sign-off; largest difference "
-                          f"{summary['largest_ps']:+.1f} ps at {summary['largest_at']}, median "
+                          f"{summary['largest_ps']:+.1f} ps at {summary['largest_at']} ({summary['largest_pin_ps']:+.1f} ps "
+                          f"away from output ports), median "
                           f"{summary['median_abs_ps']:.1f} ps over {summary['compared']} endpoints"
                           f"{', %d unmatched' % summary['unmatched'] if summary['unmatched'] else ''}", flush=True)
     except BadReport as error:
