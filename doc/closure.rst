@@ -38,9 +38,9 @@ repaired and reported at SS, hold at FF.
        still misses, more rounds of repair that move late long nets to faster layers,
        each routed incrementally and undone if it loses slack
    * - ``final``
-     - ``flow/finish.tcl``
+     - ``flow/finish.tcl``, ``flow/extract.tcl``
      - fill cells, supply connections, final ``.odb``, ``.def`` and ``.v``, extraction to
-       ``final.spef``, timing at SS and FF
+       ``final.spef`` in OpenROAD, timing at SS and FF
    * - GDS
      - ``flow/gds.py``
      - ``final.gds``, merged with the open tools
@@ -137,10 +137,11 @@ The SDC counts every port delay from the register whose clock arrives at the mea
 it picks that register when it is read. Read before extraction, the reference stood 25
 to 37 ps early at the top, and the flow read the scan ports' paths that much better than
 sign-off did. The route, ECO and final stages therefore extract first, read the SDC again
-and extract once more, since reading it resets the ports' loads. The flow's slack then
-comes within about 3 ps of sign-off's. The case on ``scan_en`` is lifted for the repair
-rounds, at global route and in the ECO stage, so that the slew of its held nets, which
-sign-off judges, is repaired. At the top the route stage mends hold under 8 ps, because
+and extract once more, since reading it resets the ports' loads. The route and ECO stages
+extract with the router's own engine, which reads single endpoints up to 22 ps from
+sign-off, so their margins stay (see the run record on flow and sign-off timing). The
+case on ``scan_en`` is lifted for the repair rounds, at global route and in the ECO
+stage, so that the slew of its held nets, which sign-off judges, is repaired. At the top the route stage mends hold under 8 ps, because
 sign-off read the lanes' ``prim_`` outputs into the appenders 7 ps worse than the flow.
 
 The ECO stage takes what the repair rounds leave. It extracts the routed database
@@ -192,10 +193,18 @@ Final database
 The final stage fills every gap in the rows with ``FILLER`` and ``FILLERxp5`` cells of
 all three threshold flavours, because the filler must match the implant of its
 neighbours, and connects their supplies. It checks the wires once more with the router's
-checker and writes ``final.odb``, ``final.def`` and ``final.v`` before extracting, since
-extraction drops the router's patches. It then extracts with the platform's rules,
-writes ``final.spef``, reads it for each corner and the SDC again, and reports timing at SS and FF, the
-least period of each clock (``reports/final_period.rpt``) and every failing path
+checker and writes ``final.odb``, ``final.def`` and ``final.v``.
+
+The stage then extracts ``final.spef`` from ``final.def`` in OpenROAD, as sign-off does
+(``flow/extract.tcl``, log in ``extract.log``): with the kit's rules file, its one model
+for every corner, and the via resistances of the kit's RC script, which the technology
+LEF lacks. The router's own extraction cuts long wires into short pieces with their
+coupling spread along them, where OpenROAD keeps each straight run as one resistor with
+its coupling at one end, and the two read single stages 2 to 5 ps apart. The file equals
+sign-off's parasitics of the same layout. The stage reads it for each corner, reads the
+SDC again as it stands (without the lane's repair aim at input hold), takes the router's
+settings of ``tools/final_timing.tcl``, and reports timing at SS and FF, the least period
+of each clock (``reports/final_period.rpt``) and every failing path
 (``reports/final_failing.tsv``).
 
 GDS
@@ -212,9 +221,10 @@ as sign-off reads it.
 Lane views
 ----------
 
-The views are written from the lane's ``final.odb`` and ``final.spef``, each corner in
-a session of its own with that corner's libraries alone, from the SDC read with
-``::sdc_views`` and ``::clock_tree_built`` set to 1. The SS session also writes the
+The views are written from the lane's ``final.odb`` and ``final.spef``, so they carry the
+lane's wires as its sign-off reads them. Each corner is written in a session of its own
+with that corner's libraries alone, from the SDC read with ``::sdc_views`` and
+``::clock_tree_built`` set to 1. The SS session also writes the
 abstract LEF and the netlist.
 
 .. list-table::
@@ -230,6 +240,30 @@ abstract LEF and the netlist.
      - the top's layout (FF) and sign-off
    * - ``bin_lane.v``
      - flat timing of the two levels together
+
+Final timing against sign-off
+-----------------------------
+
+To set the flow's timing of a final layout beside the level's last sign-off run, run:
+
+::
+
+   make final-ends
+   make compare-timing
+
+The first times each level in one session for each mode and corner, as sign-off does,
+and writes every endpoint's slack to ``reports/final_ends_<mode>_<corner>_<max|min>.rpt``.
+The second takes the worst 100 endpoints of each side for each mode, corner and check and
+writes ``reports/compare_summary.csv`` and ``reports/compare_endpoints.csv``. It fails
+when a report is missing, cut short or holds a line that it cannot read, and when the
+sign-off run under ``build/signoff/<level>`` did not read this ``final.def``.
+
+On the signed-off layouts the endpoints inside both levels agree within 2.1 ps in every
+mode and corner. You should still expect two differences, both at ports. The flow reads
+the output ports (``export_ready``, ``scan_out``) 28 to 64 ps worse than sign-off, because
+its timer takes the reference register's clock arrival the other way round. At TT and FF
+it reads input port paths up to 2.1 ps better, because the SDC's helper picks another
+register at the mean in each timer.
 
 Results
 -------

@@ -32,7 +32,8 @@ in scan shift, is not yet in the signed-off layouts (see below).
 | Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 26.5 ps, 19.6 ps | runs/caribou_bin_signoff.rst |
 | Top static drop | <= 1.5% | 1.141% VDD, 0.877% VSS | runs/caribou_bin_signoff.rst |
 | Lane and top drop added | <= 2% | VDD 0.413% + 1.141% = 1.554%, VSS 1.286% | make check-ir-sum |
-| Top routed, flow timing | setup and hold met, no router violation | +7.8 ps SS setup, +8.0 ps FF hold, 0 violations (a rebuild can differ by a few ps, open) | runs/runs.csv, top_s5_c |
+| Top routed, flow timing | setup and hold met, no router violation | +7.8 ps SS setup, +8.0 ps FF hold, 0 violations (a rebuild can differ by a few ps, open); +5.2 / +1.0 ps with the final stage's new extraction | runs/runs.csv, top_s5_c; runs/flow_signoff_correlation.rst |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | within 2.1 ps inside both levels in both modes at SS, TT and FF; output ports 28 to 64 ps worse in the flow (open) | runs/flow_signoff_correlation.rst |
 | Flat timing, top with lanes, both modes | >= 0 | +1.9 ps setup SS (inside the lanes); +0.9 ps hold FF (port budgets from the top's own registers) | runs/flat_timing.txt |
 | core_clk, top, placed at SS | slack >= -36 ps | +35.7 ps | runs/top_placement.csv, top_s4 |
 | raster_clk, top, placed at SS | slack >= -42 ps | +94.1 ps | runs/top_placement.csv, top_s4 |
@@ -96,10 +97,13 @@ Weaknesses found and not mended:
   for 248 core cycles.
 - The DRC check runs its deck on a sample of windows (243 of 1,215), so a
   marker outside the sample can stand unseen.
-- The flow's timing reads long resistive wires 20 to 30% faster than
-  sign-off: the scan output of lane 3 read +60.8 ps in the flow and -4.0 ps
-  at sign-off before its repeaters were freed from the placement regions.
-  The flow has no margin of its own for such wires.
+- The route and ECO stages time the router's own extraction, which reads
+  single endpoints up to 22 ps from sign-off either way (the scan output of
+  lane 3 read +60.8 ps in the flow and -4.0 ps at sign-off on an earlier
+  layout). The final stage extracts as sign-off does and agrees within
+  2.1 ps inside both levels, but reads the output ports 28 to 64 ps worse
+  than sign-off, whose timer takes the port budget's reference register the
+  other way round.
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
   nothing about the values there.
@@ -132,7 +136,7 @@ The test command is:
 It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
 miss is listed), and tests the floorplan, routed, summed-drop and kit update
-checks on bad cases. Other targets:
+checks and the timing comparison on bad cases. Other targets:
 
 | Command | Result |
 |---|---|
@@ -141,6 +145,7 @@ checks on bad cases. Other targets:
 | `make route` | both levels through routing, the timing ECO stage, fill and GDS |
 | `make check-floorplan` | the placed levels held to the floorplan and scan targets |
 | `make check-route` | the routed levels held to no router violation, open net or negative slack |
+| `make final-ends`, `make compare-timing` | every endpoint's slack of the final layouts in each mode and corner, and the worst 100 set beside the last sign-off run |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state check |
 | `make flat-timing`, `make equiv` | flat timing across the hierarchy, and the equivalence proofs |
 | `make signoff` | everything rebuilt, both levels signed off whole, and the own checks (outside CI) |
