@@ -72,7 +72,8 @@ def read_signoff(path, side):
     if not slacks or worst is None:
         raise BadReport(f"{path}: no {side} slack")
     if abs(min(slacks.values()) - worst) > 0.01:
-        raise BadReport(f"{path}: worst {side} slack {worst:.3f} ps is no endpoint's ({min(slacks.values()):.3f} ps)")
+        raise BadReport(f"{path}: the {side} slacks read reach {min(slacks.values()):.3f} ps, not the stated worst "
+                        f"{worst:.3f} ps, so part of the file went unread")
     return slacks
 
 
