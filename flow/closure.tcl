@@ -37,6 +37,15 @@ proc read_built_timing {} {
   aim_port_hold
 }
 
+# Read the SDC with the tree built and as sign-off reads it, without the aim at port hold
+# After routing the repair serves sign-off alone. With the aim, the lane's ECO asked 25 ps more
+# hold of prim_ready into u_output.read_pointer than the setup slack allowed, undid every
+# attempt and left the path 1.0 ps short of the SDC as written.
+proc read_signoff_timing {} {
+  set ::clock_tree_built 1
+  read_closure_timing
+}
+
 # Time the extracted wires, with the port budgets counted again from them
 # The SDC takes the register whose clock arrives at the mean as the reference of every port
 # delay, when it is read. Read before extraction, that reference stood 25 to 37 ps early at the

@@ -10,7 +10,7 @@ proc spef_timing {path} {
   extract_parasitics -ext_model_file $::kit_rcx_rules
   write_spef $path
   foreach corner $::closure(corners) { read_spef -corner $corner $path }
-  read_built_timing
+  read_signoff_timing
   foreach corner $::closure(corners) { read_spef -corner $corner $path }
   free_scan_enable $::scan_enable_free
 }
@@ -192,7 +192,7 @@ proc split_slow_nets {buffer {driver_buffer ""}} {
   return $added
 }
 load_closure_stage 6_2_route
-read_built_timing
+read_signoff_timing
 apply_routing_layers
 set reports [file join $layout_dir reports]
 file mkdir $reports
