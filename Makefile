@@ -21,4 +21,4 @@ help:
 	@echo "make kit-update the updated kit for the ECO, in build/kit_update"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
-test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing
+test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed

@@ -76,3 +76,17 @@ test-compare-timing: scripts/compare_timing.py
 	@cat $(BUILD)/compare_case.log
 	@grep -q "is not the layout" $(BUILD)/compare_case.log || { echo "test-compare-timing: no layout message"; exit 1; }
 	@echo "test-compare-timing: 5 passed, 0 failed"
+
+# The census must fail on an instance of no kind, and on a missing listing
+test-count-placed: scripts/count_placed.py
+	@mkdir -p $(BUILD)
+	@echo "test-count-placed: bad case"
+	@python3 scripts/count_placed.py --level caribou_bin --netlist tests/cases/census_bad/synth.v \
+	  --listing tests/cases/census_bad/6_1_global_route.tsv > $(BUILD)/census_bad.log 2>&1; status=$$?; \
+	  cat $(BUILD)/census_bad.log; \
+	  test $$status -eq 1 || { echo "test-count-placed: exit $$status, not 1"; exit 1; }; \
+	  grep -q "^  spare_gate7 " $(BUILD)/census_bad.log || { echo "test-count-placed: spare_gate7 not named"; exit 1; }
+	@echo "test-count-placed: missing listing"
+	@if python3 scripts/count_placed.py --level caribou_bin --netlist tests/cases/census_bad/synth.v \
+	  --listing tests/cases/census_bad/absent.tsv; then echo "test-count-placed: a missing listing passed"; exit 1; fi
+	@echo "test-count-placed: 2 passed, 0 failed"
