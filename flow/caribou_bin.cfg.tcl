@@ -201,6 +201,7 @@ set chain(max_length) 1500
 set chain(sync_first_stage) *meta*
 set chain(pipeline_stage) *u_scan_stage_*
 set chain(order) distance
+set chain(gate_groups) 1
 
 # timing closure, setup at the first corner and hold at the second
 set closure(corners) {SS FF}

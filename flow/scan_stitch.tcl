@@ -191,6 +191,64 @@ proc compare_port_distance {a b} {
   return [expr {$distance_a < $distance_b ? -1 : ($distance_a > $distance_b ? 1 : 0)}]
 }
 
+# Name what drives a flop's clock: its clock gate, or the clock net where no cell drives it
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc unit_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Keep the flops of each clock gate together along an ordered half strip
+# The clock paths of two gated branches part above their gates, and the early and late derates on
+# the parted paths cost a hop between them about 12 ps of hold against a hop within one branch.
+# Ordered by distance alone, the top's chains ran across the record FIFOs' 16 entry gates at
+# almost every hop, and global route padded some 4,000 such hops with hold buffers. Groups follow
+# the mean rank of their flops in the half, and within a group each flop is followed by the nearest
+# one left, since a group spread along the half would otherwise zigzag across it.
+proc group_by_branch {units previous} {
+  set groups [dict create]
+  set rank 0
+  foreach unit $units {
+    dict lappend groups [clock_branch [lindex [lindex $unit 2] 0]] [list $rank $unit]
+    incr rank
+  }
+  set ranked {}
+  dict for {branch entries} $groups {
+    set sum 0
+    foreach entry $entries {
+      incr sum [lindex $entry 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $entries]}] [lmap entry $entries {lindex $entry 1}]]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $ranked] {
+    set members [lindex $group 1]
+    while {[llength $members] > 0} {
+      set nearest 0
+      set index 0
+      foreach unit $members {
+        if {[unit_distance $previous $unit] < [unit_distance $previous [lindex $members $nearest]]} {
+          set nearest $index
+        }
+        incr index
+      }
+      set previous [lindex $members $nearest]
+      lappend order $previous
+      set members [lreplace $members $nearest $nearest]
+    }
+  }
+  return $order
+}
+set gate_groups [expr {[info exists chain(gate_groups)] && $chain(gate_groups)}]
+
 # Cut each domain into strips of equal length at right angles to that edge, each chain running
 # out along one half of its strip and back along the other
 set chains {}
@@ -230,11 +288,19 @@ foreach name $names {
       if {$chain(order) eq "distance"} {
         set out [lsort -increasing -command compare_port_distance $out]
         set back [lsort -decreasing -command compare_port_distance $back]
-        set order [concat $out $back]
       } else {
-        set order [concat [lsort -integer $outward -index $along $out] \
-          [lsort -integer $inward -index $along $back]]
+        set out [lsort -integer $outward -index $along $out]
+        set back [lsort -integer $inward -index $along $back]
       }
+      if {$gate_groups} {
+        set out [group_by_branch $out [list $pin_x $pin_y]]
+        set turn [list $pin_x $pin_y]
+        if {[llength $out] > 0} {
+          set turn [lindex $out end]
+        }
+        set back [group_by_branch $back $turn]
+      }
+      set order [concat $out $back]
       set flops {}
       foreach member $order {
         set flops [concat $flops [lindex $member 2]]
@@ -285,7 +351,20 @@ foreach chain_entry [lsort -integer -index 0 $numbered] {
     lappend names_json [json_string [$inst getName]]
   }
   lappend report "    \{\"bit\": $bit, \"clock\": [json_string $clock], \"length\": [llength $flops], \"flops\": [json_list $names_json]\}"
-  puts [format "chain %2d: %-12s %5d flops" $bit $clock [llength $flops]]
+
+  # Count the hops that leave a clock branch, and the hops' length
+  set crossings 0
+  set span 0.0
+  set previous [lindex $flops 0]
+  foreach inst [lrange $flops 1 end] {
+    if {[clock_branch $inst] ne [clock_branch $previous]} {
+      incr crossings
+    }
+    set span [expr {$span + [unit_distance [centre $previous] [centre $inst]]}]
+    set previous $inst
+  }
+  puts [format "chain %2d: %-12s %5d flops, %4d hops between clock branches, %.0f um" $bit $clock \
+    [llength $flops] $crossings [um $span]]
 }
 
 # Record the chains for the floorplan check
