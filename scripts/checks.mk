@@ -90,3 +90,29 @@ test-count-placed: scripts/count_placed.py
 	@if python3 scripts/count_placed.py --level caribou_bin --netlist tests/cases/census_bad/synth.v \
 	  --listing tests/cases/census_bad/absent.tsv; then echo "test-count-placed: a missing listing passed"; exit 1; fi
 	@echo "test-count-placed: 2 passed, 0 failed"
+
+# Time each level's signed-off layout with sign-off's parasitics, and group the ends within
+# 25 ps by launching Vt and wire layer
+NEAR_SIGNOFF = $(BUILD)/signoff/$(1)
+NEAR_RUNS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+
+.PHONY: near-critical
+near-critical: near-critical-bin_lane near-critical-caribou_bin
+
+near-critical-%:
+	@mkdir -p $(BUILD)/$*/near_critical
+	@for run in $(NEAR_RUNS); do \
+	  IFS=: read mode corner check <<< "$$run"; \
+	  echo "near-critical: $* $$mode $$check at $$corner"; \
+	  KIT_TCL=$(LAYOUT_KIT)/kit.tcl BUILD_DIR=$(BUILD) NEAR_LEVEL=$* NEAR_CORNER=$$corner NEAR_CHECK=$$check \
+	    NEAR_WINDOW=30 NEAR_ODB=$(call NEAR_SIGNOFF,$*)/layout/final.odb \
+	    NEAR_SPEF=$(call NEAR_SIGNOFF,$*)/parasitics/$$corner.spef NEAR_SDC=constraints/$*.$$mode.sdc \
+	    NEAR_LISTING=$(BUILD)/$*/near_critical/$${mode}_$$check.tsv \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/near_critical.tcl \
+	    > $(BUILD)/$*/near_critical/$${mode}_$$check.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/near_critical/$${mode}_$$check.log; exit 1; }; \
+	done
+	@python3 scripts/near_critical.py --level $* --def $(call NEAR_SIGNOFF,$*)/layout/final.def \
+	  $(foreach run,$(NEAR_RUNS),--run $(word 1,$(subst :, ,$(run))) $(word 3,$(subst :, ,$(run))) \
+	    $(BUILD)/$*/near_critical/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run))).tsv \
+	    $(call NEAR_SIGNOFF,$*)/timing/$(word 1,$(subst :, ,$(run)))/$(word 2,$(subst :, ,$(run)))/sta.tsv)
