@@ -148,6 +148,8 @@ checks and the timing comparison on bad cases. Other targets:
 | `make final-ends`, `make compare-timing` | every endpoint's slack of the final layouts in each mode and corner, and the worst 100 set beside the last sign-off run |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state check |
 | `make flat-timing`, `make equiv` | flat timing across the hierarchy, and the equivalence proofs |
+| `make census`, `make scan-hops` | placed cells by kind at four stages, and the top's scan hops by clock branch |
+| `make near-critical` | sign-off's ends within 25 ps, by launching Vt and wire layer (outside CI) |
 | `make signoff` | everything rebuilt, both levels signed off whole, and the own checks (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
 | `make model` | the protocol model checks (outside CI) |
