@@ -2,6 +2,7 @@
 
 # floorplan
 set floorplan(utilization) 0.62
+set floorplan(outline) {91.152 181.170}
 set floorplan(aspect) 2.0
 set floorplan(core_margin) 1.08
 set floorplan(width_step) 0.432

@@ -14,6 +14,17 @@ proc outline_size {cell_area macro_area tap_area row_height} {
   puts [format "outline: %.0f taps expected, core area %.1f um2 at %.0f%%" \
     $taps $core_area [expr {100 * $floorplan(utilization)}]]
 
+  # Keep the outline of RTL freeze
+  # The outline is a locked limit. Derived from the netlist, it grew from 181.170 to 181.710 um
+  # high with the 491 cells that synthesis added after the SRAM gate.
+  if {[info exists floorplan(outline)]} {
+    lassign $floorplan(outline) die_width die_height
+    set frozen_core [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+    puts [format "outline: frozen at %.3f x %.3f um, the estimate takes %.1f%% of its core" \
+      $die_width $die_height [expr {100.0 * $core_area * $floorplan(utilization) / $frozen_core}]]
+    return $floorplan(outline)
+  }
+
   # Solve (W - 2m)(aW - 2m) = core area for the die width W
   set b [expr {2 * $margin * (1 + $aspect)}]
   set c [expr {4 * $margin * $margin - $core_area}]
