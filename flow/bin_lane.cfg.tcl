@@ -91,3 +91,5 @@ set eco(setup_margin) 3
 set eco(setup_target) 0
 set eco(slew_buffer) BUFx4_ASAP7_75t_R
 set eco(hold_target) 0
+set eco(openroad_hold_target) 2
+set eco(hold_buffer) BUFx2_ASAP7_75t_R

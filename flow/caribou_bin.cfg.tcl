@@ -261,3 +261,5 @@ set eco(split_reach) 15
 set eco(driver_buffer) BUFx3_ASAP7_75t_R
 set eco(weak_drivers) {*xp*}
 set eco(hold_target) 8
+set eco(openroad_hold_target) 2
+set eco(hold_buffer) BUFx3_ASAP7_75t_R

@@ -15,6 +15,44 @@ proc spef_timing {path} {
   free_scan_enable $::scan_enable_free
 }
 
+# Time the design on OpenROAD's extraction, which the final stage and sign-off read
+proc openroad_timing {spef} {
+  set def [file rootname $spef].def
+  set log [file rootname $spef].log
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] >& $log}]} {
+    error "the extraction in OpenROAD failed, see $log"
+  }
+  foreach corner $::closure(corners) { read_spef -corner $corner $spef }
+  read_signoff_timing
+  source $::env(FINAL_TIMING)
+  foreach corner $::closure(corners) { read_spef -corner $corner $spef }
+  free_scan_enable $::scan_enable_free
+}
+
+# Put a hold buffer at each pin that misses the target, where setup slack allows it
+proc mend_hold_ends {target cell} {
+  set added 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
+    set pin [get_property $path endpoint]
+    set hold [get_property $path slack]
+    if {[get_property $pin is_port]} {
+      puts "eco: [get_full_name $pin] misses hold by [format %.1f [expr {$target - $hold}]] ps and is a port, left alone"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 4 * ($target - $hold) + 20} {
+      puts "eco: [get_full_name $pin] hold [format %.1f $hold] ps, setup [format %.1f $setup] ps, too little setup slack for a buffer"
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr added
+  }
+  return $added
+}
+
 # Lift or keep the case on scan_en, which every reading of the SDC sets again
 # Kept after the repair rounds, the case hid the held scan_en tree from the slew check that
 # follows them, and sign-off found a pin there at 352 ps against the 320 ps limit.
@@ -301,6 +339,29 @@ if {$faults > 0} {
     $iterm disconnect
     $iterm connect $net
   }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+}
+
+# Mend hold that OpenROAD's extraction finds short
+# The router's extraction reads single stages 2 to 5 ps from the one that the final stage and
+# sign-off run. On the lane it read hold into the SRAM data pins 3.3 ps met, where OpenROAD's
+# parasitics gave 0.7 ps.
+set check_spef [file join $layout_dir 6_3_eco_openroad.spef]
+for {set round 1} {$round <= 2} {incr round} {
+  openroad_timing $check_spef
+  puts "eco: on OpenROAD's extraction setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  if {[worst_slack -min] >= $eco(openroad_hold_target)} {
+    break
+  }
+  global_route -start_incremental
+  set added [mend_hold_ends $eco(openroad_hold_target) $eco(hold_buffer)]
+  puts "eco: $added hold buffers at ends under $eco(openroad_hold_target) ps, round $round"
+  if {$added == 0} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
 }

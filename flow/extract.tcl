@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_physical
-read_def [file join $layout_dir final.def]
+set def [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : [file join $layout_dir final.def]}]
+set spef [expr {[info exists ::env(EXTRACT_SPEF)] ? $::env(EXTRACT_SPEF) : [file join $layout_dir final.spef]}]
+read_def $def
 
 # Give the cut layers the via resistances of the kit's RC script
 # The technology LEF has none and the DEF carries none, so the cuts would count 0 ohms. The
@@ -26,4 +28,4 @@ puts "extract: via resistances in ohms: [join $vias {, }]"
 # They hold one model, which serves every timing corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef [file join $layout_dir final.spef]
+write_spef $spef
