@@ -37,7 +37,7 @@ LAYOUT_CLOSURE = $(LAYOUT_SDC_DEPS_$(1)) flow/closure.tcl $(LAYOUT_BLOCKS_$(1))
 LAYOUT_EXTRA_5_cts = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_1_global_route = $(LAYOUT_CLOSURE)
 LAYOUT_EXTRA_6_2_route = $(LAYOUT_CLOSURE)
-LAYOUT_EXTRA_6_3_eco = $(LAYOUT_CLOSURE)
+LAYOUT_EXTRA_6_3_eco = $(LAYOUT_CLOSURE) flow/extract.tcl tools/final_timing.tcl
 LAYOUT_EXTRA_final = $(LAYOUT_CLOSURE) flow/extract.tcl tools/final_timing.tcl
 
 # GDS merge: the kit's cells, SRAMs without layout, and the lane's own GDS at the top
