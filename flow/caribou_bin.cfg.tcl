@@ -201,7 +201,11 @@ set chain(max_length) 1500
 set chain(sync_first_stage) *meta*
 set chain(pipeline_stage) *u_scan_stage_*
 set chain(order) distance
-set chain(gate_groups) 1
+# Stitch by distance alone
+# Stitching each clock gate's flops together cut the scan hold buffers from about 4,100 to 1,528,
+# but added 11% of wire. With the SRAM gate's netlist that build read -52.2 ps at global route
+# and left 18 router violations, where stitching by distance routed clean.
+set chain(gate_groups) 0
 
 # timing closure, setup at the first corner and hold at the second
 set closure(corners) {SS FF}
