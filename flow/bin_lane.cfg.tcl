@@ -93,3 +93,11 @@ set eco(slew_buffer) BUFx4_ASAP7_75t_R
 set eco(hold_target) 0
 set eco(openroad_hold_target) 2
 set eco(hold_buffer) BUFx2_ASAP7_75t_R
+
+# kit-update ECO on the closed database
+# A full adder or inverted majority becomes an XOR and an XNOR for the sum and an AND2, OR2 and
+# AOI21 for the inverted carry. Cells within free_reach of a change may give way to it.
+set kit_eco(sum_cells) {XOR2x1 XNOR2x1}
+set kit_eco(carry_cells) {AND2x2 OR2x2 AOI21x1}
+set kit_eco(max_displacement) {20 4}
+set kit_eco(free_reach) 2.0
