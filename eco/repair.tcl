@@ -1,0 +1,164 @@
+# Kit-update repair of timing and limits
+
+source [file join [file dirname [info script]] eco.tcl]
+load_eco_stage 7_1_swap
+
+# Size, swap thresholds and buffer, but rebuild no logic
+set_opt_config -area_per_period $kit_eco(area_per_period) -keep_logic 1
+
+# Print the worst failing paths of a round, with where their time goes
+proc read_failing_paths {round} {
+  set path [file join $::reports 7_2_repair_round${round}_failing.tsv]
+  report_failing_paths -format tsv -scene [lindex $::closure(corners) 0] -file $path
+  set handle [open $path]
+  set header [split [gets $handle] \t]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    if {[incr count] > 8} {
+      continue
+    }
+    set row [dict create]
+    foreach key $header value [split $line \t] {
+      dict set row $key $value
+    }
+    puts [format "eco: round %d: %7s ps at %s (logic %s, wire %s, skew %s ps, %s gates)" $round \
+      [dict get $row slack] [dict get $row end] [dict get $row logic] [dict get $row wire] [dict get $row skew] [dict get $row gates]]
+  }
+  close $handle
+  puts "eco: round $round: $count registers and ports fail setup"
+}
+
+# Swap the cells of failing paths to SLVT while the lane's share allows
+# The repair cannot do this for the many xp cells of the netlist, because the lane's dont_use bars
+# every xp cell and with it their SLVT twins. Registers stay, since every SLVT register is banned,
+# and the clock tree stays as it is.
+proc swap_failing_to_slvt {margin} {
+  set cells [dict create]
+  foreach end [find_timing_paths -path_delay max -scene [lindex $::closure(corners) 0] -group_path_count 5000 \
+                 -endpoint_path_count 3 -slack_max $margin -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "" || [dict exists $cells $inst]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || [string match clkbuf* [$db_inst getName]]} {
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {$twin ne "" && ![dict exists $::kit_banned ${base}_ASAP7_75t_SL]} {
+        dict set cells $inst [lindex $twin 0]
+      }
+    }
+  }
+  set counts [flavour_counts]
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set room [expr {int(floor($::kit_eco(slvt_share) * $total)) - [dict get $counts SLVT]}]
+  set swapped 0
+  dict for {inst twin} $cells {
+    if {$swapped >= $room} {
+      puts "eco: the SLVT share of [format %.1f [expr {100.0 * $::kit_eco(slvt_share)}]]% stops the swap"
+      break
+    }
+    replace_cell $inst $twin
+    incr swapped
+  }
+  return $swapped
+}
+
+# Delay the clock of registers that still miss setup, where their own paths have room
+# A buffer on the clock pin moves the capture edge later. The paths that the register starts and
+# the hold at its data pin must keep the room, and registers on port paths keep the clock's mean
+# arrival that the port budgets count from. scan_en is held while they are found, since every
+# register is on its path.
+proc delay_late_registers {margin room buffer} {
+  set port_pins [dict create]
+  set_case_analysis 0 [get_ports scan_en]
+  foreach clock [all_clocks] {
+    set port_pins [dict merge $port_pins [port_registers [get_name $clock]]]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set pins {}
+  foreach end [find_timing_paths -path_delay max -scene [lindex $::closure(corners) 0] -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    set inst [[$end pin] instance]
+    set name [get_full_name $inst]
+    set clock_pin [get_pins -quiet $name/CLK]
+    set output [get_pins -quiet $name/QN]
+    if {$clock_pin eq "" || $output eq "" || [dict exists $port_pins [get_full_name $clock_pin]]} {
+      continue
+    }
+    if {[string match clknet_skew* [get_full_name [get_nets -of_objects $clock_pin]]]} {
+      continue
+    }
+    set launch_slack [get_property $output slack_max]
+    set hold_slack [get_property [$end pin] slack_min]
+    if {$launch_slack > $room && $hold_slack > $room} {
+      lappend pins $clock_pin
+    }
+  }
+  foreach pin [lsort -unique $pins] {
+    insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name clkbuf_skew -net_name clknet_skew
+  }
+  return [llength [lsort -unique $pins]]
+}
+
+set targets "setup [expr {$kit_eco(setup_margin)}] ps at SS, hold [expr {$kit_eco(hold_margin)}] ps at FF"
+puts "eco: repairing to $targets, at most $kit_eco(rounds) rounds"
+for {set round 1} {$round <= $kit_eco(rounds)} {incr round} {
+  eco_timing 7_2_repair_round$round
+  set setup [worst_slack -max -scene [lindex $closure(corners) 0]]
+  set hold [worst_slack -min -scene [lindex $closure(corners) 1]]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts [format "eco: round %d starts at setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d limit violations, SLVT %.1f%%" \
+    $round $setup [total_negative_slack -max -scene [lindex $closure(corners) 0]] $hold $limits [expr {100.0 * [slvt_share]}]]
+  read_failing_paths $round
+  if {$setup >= $kit_eco(setup_margin) && $hold >= $kit_eco(hold_margin) && $limits == 0} {
+    break
+  }
+
+  # Repair on the extracted wires
+  global_route -start_incremental
+  set snapshot [cell_snapshot]
+  repair_design
+  if {$round >= $kit_eco(move_round)} {
+    repair_timing -setup -setup_margin $kit_eco(setup_margin)
+  } else {
+    repair_timing -setup -setup_margin $kit_eco(setup_margin) -skip_cell_moves
+  }
+  for {set pass 1} {$pass <= $kit_eco(vt_passes)} {incr pass} {
+    set swapped [swap_failing_to_slvt $kit_eco(setup_margin)]
+    puts [format "eco: round %d: %d cells to SLVT, setup %.1f ps" $round $swapped [worst_slack -max -scene [lindex $closure(corners) 0]]]
+    if {$swapped == 0} {
+      break
+    }
+    repair_timing -setup -setup_margin $kit_eco(setup_margin) -skip_cell_moves
+  }
+  if {[worst_slack -max -scene [lindex $closure(corners) 0]] < $kit_eco(setup_margin)} {
+    set delayed [delay_late_registers $kit_eco(setup_margin) $kit_eco(skew_room) $kit_eco(skew_buffer)]
+    puts [format "eco: round %d: %d late registers clocked later, setup %.1f ps" $round $delayed \
+      [worst_slack -max -scene [lindex $closure(corners) 0]]]
+  }
+  repair_timing -hold -hold_margin $kit_eco(hold_margin) -hold_missed_only -skip_cell_moves
+
+  # Place and route what changed
+  set changed [llength [changed_cells $snapshot]]
+  if {$changed == 0} {
+    global_route -end_incremental
+    puts "eco: round $round changed no cell, so the repair ends"
+    break
+  }
+  legalize_changes $snapshot
+  set nets [touched_nets $snapshot]
+  puts "eco: round $round: $changed cells changed, [destroy_wires $nets] wires removed of [llength $nets] touched nets"
+  route_changes 7_2_repair
+}
+
+eco_timing 7_2_repair
+set_case_analysis 0 [get_ports scan_en]
+report_stage 7_2_repair [dict create rounds [expr {min($round, $kit_eco(rounds))}] slvt_share [format %.4f [slvt_share]]]
+save_stage 7_2_repair
