@@ -7,6 +7,7 @@ THREADS ?= 8
 export THREADS
 
 include flow/kit_update.mk
+include eco/eco.mk
 include tools/*.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -19,6 +20,7 @@ help:
 	@echo "make place      both levels through placement"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make kit-update the updated kit for the ECO, in build/kit_update"
+	@echo "make eco-bin_lane the lane's kit-update ECO, in build/bin_lane/eco"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed
