@@ -438,6 +438,7 @@ def main():
     parser.add_argument("--work", help="run folder (default build/LEVEL/scan_flush)")
     parser.add_argument("--ungate-srams", action="store_true",
                         help="simulate copies of the netlists with scan_en tied off before every SRAM enable")
+    parser.add_argument("--lane-netlist", help="the lane's netlist in place of its layout's, such as the ECO's final.v")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -449,7 +450,13 @@ def main():
 
     try:
         # Find the netlists and chain descriptions
-        lane_netlist, lane_source = netlist_of("bin_lane", build, scratch)
+        if args.lane_netlist:
+            lane_netlist = Path(args.lane_netlist).resolve()
+            if not lane_netlist.is_file():
+                raise RuntimeError("no lane netlist %s" % lane_netlist)
+            lane_source = lane_netlist
+        else:
+            lane_netlist, lane_source = netlist_of("bin_lane", build, scratch)
         check_current("bin_lane", build, lane_source)
         _, lane_chains = load_chains(build / "bin_lane" / "layout" / "scan_chains.json",
                                                     args.override if args.level == "bin_lane" else args.lane_override)
