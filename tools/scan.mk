@@ -47,3 +47,9 @@ test-scan-flush:
 	  tail -n 20 $(BUILD)/bin_lane/scan_flush_ungated/run.log; echo "scan flush did not fail on SRAM access alone"; exit 1; \
 	fi
 	@echo "test-scan-flush: 2 passed, 0 failed"
+
+# The lane's chains in the kit-update ECO's netlist, against the closed layout's description
+.PHONY: scan-flush-eco
+scan-flush-eco: $(ECO_DIR)/final.v
+	python3 scripts/scan_flush.py --level bin_lane --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
+	  --lane-netlist $(ECO_DIR)/final.v --work $(ECO_DIR)/scan_flush --simulator "$(call scan_flush_simulator,bin_lane)"
