@@ -5,8 +5,8 @@ The foundry's late kit release is absorbed by an ECO on the routed layouts of bo
 levels, without new synthesis, as the plan sets out in its section Room for the kit
 update. The release bans some cells and makes wires heavier. The ECO swaps the banned
 instances for allowed ones, repairs timing on the heavier wires and signs both levels off
-against the updated views. The ECO stage itself is not written yet. Its input, the
-updated kit, is built and checked as described here.
+against the updated views. Its input, the updated kit, is built and checked as described
+first. The lane's ECO stage follows in its own section. The top's ECO is not written yet.
 
 Kit update
 ----------
@@ -182,11 +182,202 @@ the ban of every SLVT sequential cell is part of the counter's rule.
 The ECO's sign-off
 ~~~~~~~~~~~~~~~~~~
 
-The sign-off configurations do not read the update yet. For the ECO, each level's
-configuration needs a ``[[corner]]`` entry for each of SS, TT and FF (with its role),
-whose ``lib`` names that corner's ECO Liberty (``build/kit_update/lib_eco/SS/*.lib``)
-and whose ``rcx`` names ``build/kit_update/rc/rcx_patterns.rules``. ``signoff validate``
-accepts such entries, but no sign-off run has used them. ``[platform]`` is not needed
-while the technology LEF is unchanged. The ECO stage must also add ``kit_dont_use`` to
-the ``dont_use`` list of its repairs, and the lane's views for the top must be written
-again from the lane's ECO.
+For the ECO, each level's configuration needs a ``[[corner]]`` entry for each of SS, TT
+and FF (with its role), whose ``lib`` names that corner's ECO Liberty
+(``build/kit_update/lib_eco/SS/*.lib``) and whose ``rcx`` names
+``build/kit_update/rc/rcx_patterns.rules``. ``[platform]`` is not needed while the
+technology LEF is unchanged. The lane's trial configuration ``signoff/bin_lane_eco.toml``
+has these entries and is described in the next section. The top has none yet.
+
+Lane ECO
+--------
+
+The lane's ECO starts from its closed database, ``build/bin_lane/layout/final.odb``, and
+writes everything under ``build/bin_lane/eco``. It never rebuilds the closed layout and
+reads no synthesis netlist. It changes cells and wires only, never a pin, the pin order or
+the outline, so one ECO database, GDS and set of views serves all four lane instances at
+the top. Like the layout stages, each stage reads the database of the stage before it,
+saves its own ``.odb``, ``.def`` and ``.json`` and reruns only when the content of one of
+its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - ``7_1_swap``
+     - ``eco/swap.tcl``
+     - times the closed database under the update (``7_1_swap_before.json``), swaps or
+       replaces every banned instance, legalizes the changed cells and routes their nets
+   * - ``7_2_repair``
+     - ``eco/repair.tcl``
+     - rounds of repair on the updated extraction, each legalized and routed
+   * - ``7_3_route``
+     - ``eco/route.tcl``
+     - wiring faults routed again, router, wiring and antenna checks
+   * - ``final``
+     - ``eco/finish.tcl``
+     - stops on a banned cell or too much SLVT, fills, connects the supplies, writes
+       ``final.odb``, ``.def``, ``.v`` and ``final.spef`` of the updated rules
+   * - GDS
+     - ``flow/gds.py``
+     - ``final.gds``, merged as for the closed lane
+   * - views
+     - ``eco/views.tcl``
+     - ``views/bin_lane.lef``, ``bin_lane_<corner>.lib`` for SS, TT and FF and
+       ``bin_lane.v``, one session a corner with that corner's ECO Liberty
+   * - timing
+     - ``eco/timing.tcl``
+     - the closed and the ECO database in each mode at SS and FF, one session each, in
+       ``timing_before``, ``timing_after`` and the table ``timing.txt``
+
+Every stage reads the updated kit through ``build/kit_update/kit.tcl``: its Liberty under
+``lib`` (which still has the banned cells, so that the closed database can be timed), its
+raised estimates and its extraction rules. Each repair bars ``kit_dont_use`` beside the
+lane's own ``dont_use`` list. The views and the timing after the ECO read ``lib_eco``,
+which would leave any banned instance without a timing model.
+
+Swaps
+~~~~~
+
+The swap stage finds the banned instances by the cells in ``banned.tsv`` and replaces
+each by allowed cells of the same function and output polarity, in the flavour of the
+banned cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned
+     - Replacement
+     - How
+   * - SLVT flop, scan flop, latch or clock gate
+     - its LVT twin of the same drive
+     - ``swapMaster``, which keeps every connection, so the scan chains keep their order
+       and the wires stay
+   * - ``XOR2xp5``, ``XNOR2xp5``, ``MAJx2``
+     - the weakest allowed drive of the same family (``XOR2x1``, ``XNOR2x1``, ``MAJx3``)
+     - ``swapMaster`` on the same pins, then legalization, since the new cell is wider
+   * - ``MAJIxp5``
+     - ``AND2x2`` and ``OR2x2`` of two inputs into an ``AOI21x1`` with the third on ``A1``
+     - new cells, since the kit has no other inverted majority
+   * - ``FAx1``
+     - ``XOR2x1`` of two inputs into an ``XNOR2x1`` with the third for ``SN``, and the
+       inverted majority above for ``CON``
+     - new cells
+
+``FAx1`` gives both outputs inverted: ``SN`` is !(A ^ B ^ CI) and ``CON`` is
+!MAJ(A, B, CI). Both functions are symmetric in their inputs, so the stage gives the
+input with the least setup slack on the closed database the fast pin of each new cell,
+``B`` of the XNOR and ``A1`` of the AOI21. On that pin the inverted carry is faster than
+``FAx1``'s, while a majority followed by an inverter, the obvious mapping, is slower.
+A full adder whose ``SN`` or ``CON`` drives nothing loses that half.
+
+The new cells start at the middle of the cells that they connect to. For legalization
+every unchanged cell is ``LOCKED``, except cells within ``kit_eco(free_reach)`` of a
+change (a window of three bins of that width across three rows), which may give way, and
+every cell is ``PLACED`` again afterwards. Registers and clock buffers stay locked
+everywhere, so the clock tree keeps its sinks. The nets of new, resized and moved cells
+lose their wires and are routed again by an incremental global route and a detailed
+route. A threshold swap keeps its wires, because the three flavours of a cell share one
+layout in ASAP7. The stage stops on any router violation, keeping the database as
+``7_1_swap_failed``, and on any banned instance left.
+
+Repair
+~~~~~~
+
+Each round of the repair stage extracts the design with the updated rules, reads the SPEF
+file for SS and FF, prints the eight worst registers that miss setup with the time they
+spend in logic, wire and skew, and ends the stage when setup and hold meet their margins
+and no slew, capacitance or fanout limit is broken. Otherwise it opens an incremental
+route and makes these changes, in this order:
+
+1. ``repair_design`` for the limits, then ``repair_timing`` for setup, which sizes and
+   buffers but rebuilds no logic (``-keep_logic``). From the second round on it may also
+   move cells along late paths.
+2. Up to four passes that swap the cells of the failing paths to their SLVT twins, each
+   followed by a setup repair. The repair itself can't do this for the netlist's many xp
+   cells, because the lane's ``dont_use`` bars every xp cell and so their twins. The
+   passes stop where the lane would pass 28% SLVT cells, and registers and clock buffers
+   are never swapped.
+3. A ``BUFx2`` on the clock pin of each register that still misses setup, where the paths
+   that it starts and the hold at its data pin have ``kit_eco(skew_room)`` in hand. The
+   registers on port paths are left alone, so that the port budgets keep the clock's mean
+   arrival.
+4. Hold repair of the ends that miss the hold margin.
+5. Legalization and routing of the changes, as in the swap stage.
+
+A round that changes no cell ends the stage. ``scan_en`` is free during the rounds, so
+the hold of the shift paths and the slew of the held nets are repaired too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting in ``flow/bin_lane.cfg.tcl``
+     - Value
+     - Use
+   * - ``kit_eco(sum_cells)``, ``kit_eco(carry_cells)``
+     - ``XOR2x1 XNOR2x1``, ``AND2x2 OR2x2 AOI21x1``
+     - cells that replace ``FAx1`` and ``MAJIxp5``
+   * - ``kit_eco(max_displacement)``, ``kit_eco(free_reach)``
+     - 20 x 4 um, 2 um
+     - legalization
+   * - ``kit_eco(setup_margin)``, ``kit_eco(hold_margin)``
+     - 3 ps, 3 ps
+     - targets of the rounds at SS and FF
+   * - ``kit_eco(rounds)``, ``kit_eco(move_round)``, ``kit_eco(vt_passes)``
+     - 4, 2, 4
+     - rounds, first round with cell moves, SLVT passes a round
+   * - ``kit_eco(area_per_period)``
+     - 60
+     - price of speed in area for the repair
+   * - ``kit_eco(slvt_share)``
+     - 0.28
+     - largest SLVT share of the lane's cells, fill and taps aside
+   * - ``kit_eco(skew_buffer)``, ``kit_eco(skew_room)``
+     - ``BUFx2_ASAP7_75t_R``, 40 ps
+     - clock-pin buffer of late registers and the slack that it needs
+
+Note that the stage figures in each ``.json`` come from one session with SS and FF
+loaded, which reads hold at FF a few ps worse than sign-off does. The timing step, one
+session per mode and corner, is the one to compare with sign-off.
+
+Running it
+~~~~~~~~~~
+
+Build the updated kit first, then run the ECO. On three threads it took 5 min 35 s in the
+run record Lane ECO trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make eco-bin_lane``
+     - every stage, the GDS, the views, the timing table and the banned-instance count
+   * - ``make eco-views``, ``make eco-timing``
+     - the views, or the timing table, alone
+   * - ``make check-eco-banned``
+     - counts the instances of ``banned.tsv``'s cells in the ECO's ``final.v``, prints the
+       figure by cell and class, and fails on any
+   * - ``make test-eco-banned``
+     - runs the count on the closed lane's ``final.v``, where it must fail, and on a
+       missing netlist
+   * - ``make scan-flush-eco``
+     - the scan flush on the ECO's netlist, against the closed layout's chain description
+   * - ``signoff run signoff/bin_lane_eco.toml --only CHECKS --out build/signoff/bin_lane_eco -j 2``
+     - a trial sign-off of the ECO under the updated views
+
+``ECO_START`` names another closed database, ``THREADS`` sets the threads of every
+session. To rerun from a later stage, delete its ``.odb``, or change its script or
+settings.
+
+``signoff/bin_lane_eco.toml`` includes the lane's locked limits unchanged, points its
+files at the ECO, sets the three corners to the ECO Liberty and the updated rules, and
+holds ports, pins, pin order and outline ``[frozen]`` against the closed lane's
+``final.def``. Logic is not frozen, since a replaced full adder is a change of logic.
+
+The top's ECO must read the lane's views from ``build/bin_lane/eco/views`` in place of
+``build/bin_lane/views``, and the lane's ``final.gds`` from ``build/bin_lane/eco``. The
+lane's LEF keeps the pins and outline, so the top's floorplan and routes to the lanes
+stay valid.
