@@ -181,7 +181,7 @@ proc centre_new_cells {snapshot} {
 }
 
 # Signal nets whose pins were added, removed, swapped for other shapes or moved since the snapshot
-proc touched_nets {snapshot {extra {}}} {
+proc touched_nets {snapshot} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -201,9 +201,6 @@ proc touched_nets {snapshot {extra {}}} {
         dict set nets [$net getName] $net
       }
     }
-  }
-  foreach net $extra {
-    dict set nets [$net getName] $net
   }
   return [dict values $nets]
 }
