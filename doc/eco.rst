@@ -376,6 +376,9 @@ settings.
 files at the ECO, sets the three corners to the ECO Liberty and the updated rules, and
 holds ports, pins, pin order and outline ``[frozen]`` against the closed lane's
 ``final.def``. Logic is not frozen, since a replaced full adder is a change of logic.
+Sign-off's ``equiv`` check cannot run on it, because the synthesis netlist that it
+compares with holds the banned cells, which the ECO Liberty lacks. The ``rtl`` check, which
+compares the final netlist with the RTL, is the one that applies.
 
 The top's ECO must read the lane's views from ``build/bin_lane/eco/views`` in place of
 ``build/bin_lane/views``, and the lane's ``final.gds`` from ``build/bin_lane/eco``. The

@@ -115,8 +115,11 @@ Weaknesses found and not mended:
 The kit update is built at build time (`make kit-update`, in `build/kit_update`) and
 checked: it bans 48 cells and raises wire capacitance by 10% on M1 to M4 and 6% on M5
 to M7, and two extracted lane nets read x1.1000 and x1.0616
-(runs/kit_update.rst). Not started: the ECO that absorbs it, and a sign-off run
-on the updated views.
+(runs/kit_update.rst). The lane's ECO (`make eco-bin_lane`) was tried on the current
+lane: it replaced its 3,950 banned instances, and the lane went from -4.6 to +3.1 ps of
+setup at SS under the update, with hold +3.9 ps at FF; a trial sign-off of timing,
+limits, clocks and the frozen pins passed (runs/eco.rst). Not done: the top's ECO, a
+whole sign-off run on the updated views, and the record on the released databases.
 
 Not yet redone after the SRAM gate: `bin_sram` now holds its read and write
 enables off while `scan_en` is high, a change after freeze listed in the
@@ -155,6 +158,8 @@ checks and the timing comparison on bad cases. Other targets:
 | `make model` | the protocol model checks (outside CI) |
 | `make kit-update`, `make check-kit-update` | the updated kit for the ECO in `build/kit_update`, and its check against `build/kit` |
 | `make kit-update-nets` | two routed lane nets extracted with the old and the new rules, and their capacitance checked |
+| `make eco-bin_lane` | the lane's kit-update ECO on its closed database, with GDS, views and timing, in `build/bin_lane/eco` |
+| `make check-eco-banned`, `make test-eco-banned` | the banned-instance count of the ECO's netlist, and its test on the closed lane |
 
 The project needs the machine's `signoff` command for sign-off, Verilator,
 OpenROAD and KLayout, Python 3 and the ASAP7 platform under `$FLOW_HOME`. The
@@ -172,4 +177,4 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/closure.rst`: clock trees, routing, the timing ECO stage and the views
 - `doc/own_checks.rst`, `doc/equivalence_and_flat_timing.rst`: the checks of our own
-- `doc/eco.rst`: the kit update that the ECO reads
+- `doc/eco.rst`: the kit update and the lane's ECO
