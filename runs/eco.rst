@@ -173,8 +173,8 @@ A third trial run compared the ECO's netlist with the RTL:
    PASS  rtl          7 of 7 items passed, 540 s
            note: not a full proof: 875 of 38902 compare points rest on 20000 random cycles (g_transform[0].u_transform.correction_high_q4[10], ...)
 
-The closed lane's whole sign-off run left 874 points to the random cycles, in the same
-registers. The project's own proof covers them: ``make equiv-bin_lane``, run in a second scratch
+The closed lane's whole sign-off run left 874 points to the random cycles, led by the
+same registers. The project's own proof has none left: ``make equiv-bin_lane``, run in a second scratch
 build folder whose lane ``final.v`` is the ECO's, proved the ECO's netlist equal to the
 RTL with ``scan_en`` held at 0:
 
@@ -214,9 +214,9 @@ What failed on the way
 - Those registers were first all taken for port registers, because ``scan_en`` reaches
   every one while it is free; the search now holds it.
 - The repair's hold margin of 3 ps at FF is not met in the stage's two-corner session,
-  which reads 2.1 ps at ``u_store.g_bank[3].u_sram_high.u_macro/ren_in`` and in which the
-  hold repair gives up (``RSZ-0064``). One corner at a time the timing step reads 3.9 ps
-  and sign-off 3.8 ps.
+  which reads 2.1 ps into the SRAM ``u_store.g_bank[3].u_sram_high.u_macro`` and in which
+  the hold repair gives up (``RSZ-0064``). One corner at a time the timing step reads
+  3.9 ps, at a register of ``x_product_low_q6``, and sign-off 3.8 ps.
 
 Not run
 -------
