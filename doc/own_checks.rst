@@ -16,7 +16,9 @@ it is newer than the placed database, and otherwise a netlist is written from
 ``4_3_place.def`` into ``build/scratch/ownchecks``. The chains come from
 ``scan_chains.json`` of the level, which the stitching stage writes. The top's run holds
 the top's netlist with the lane's netlist in all four lane instances, so that the lane
-chains are shifted through the top's ports.
+chains are shifted through the top's ports. ``--lane-netlist`` takes the lane's netlist
+from elsewhere: ``make scan-flush-eco`` flushes the lane's kit-update ECO netlist
+against the closed layout's description, since the ECO keeps every chain as it was.
 
 Before simulating, every chain is traced in the netlist from its ``scan_out`` port back to
 its ``scan_in`` port, through buffers, inverters, scan flops (``QN`` to the next ``SI``)
