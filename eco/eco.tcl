@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join $flow_dir closure.tcl]
+source [file join [file dirname [info script]] $level.cfg.tcl]
 set kit_dir [file dirname $::env(KIT_TCL)]
 set reports [file join $layout_dir reports]
 file mkdir $reports
