@@ -2,7 +2,7 @@
 
 ECO_ENV = LEVEL=$(ECO_LEVEL) LAYOUT_DIR=$(ECO_DIR) BUILD_DIR=$(BUILD) KIT_TCL=$(ECO_KIT)/kit.tcl \
   SDC=$(ECO_SDC) ECO_START=$(ECO_START)
-ECO_DEPS = eco/eco.tcl flow/setup.tcl flow/closure.tcl flow/$(ECO_LEVEL).cfg.tcl $(ECO_SDC_DEPS)
+ECO_DEPS = eco/eco.tcl eco/$(ECO_LEVEL).cfg.tcl flow/setup.tcl flow/closure.tcl flow/$(ECO_LEVEL).cfg.tcl $(ECO_SDC_DEPS)
 
 # Read the closed database as it stands, which the ECO never rebuilds
 $(ECO_DIR)/start.sum: layout-force
