@@ -312,37 +312,6 @@ if {$slow > 0} {
 }
 free_scan_enable 0
 
-# Route again the nets whose wires hold a fault
-# One build of the top ended the ECO with a ring of M2 wire on a buffer's net, which the router
-# counts as no violation. With the net's wire removed and a pin of it connected again, the
-# incremental route draws it anew.
-sta::redirect_string_begin
-set faults [check_wiring -verbose]
-set listing [sta::redirect_string_end]
-if {$faults > 0} {
-  set block [ord::get_db_block]
-  set faulty {}
-  foreach line [split $listing \n] {
-    set name [lindex $line 1]
-    if {$name ne "" && [$block findNet $name] ne "NULL"} {
-      lappend faulty $name
-    }
-  }
-  puts "eco: $faults wiring faults, on [llength [lsort -unique $faulty]] nets routed again"
-  global_route -start_incremental
-  foreach name [lsort -unique $faulty] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
-}
-
 # Mend hold that OpenROAD's extraction finds short
 # The router's extraction reads single stages 2 to 5 ps from the one that the final stage and
 # sign-off run. On the lane it read hold into the SRAM data pins 3.3 ps met, where OpenROAD's
@@ -362,6 +331,117 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+}
+
+# Route again the nets whose wires hold a fault
+# One build of the top ended the ECO with a ring of M2 wire on a buffer's net, which the router
+# counts as no violation. With the net's wire removed and a pin of it connected again, the
+# incremental route draws it anew. A loop through a long M1 pin can come back the same way: one
+# through the 2.1 um clock pin of an ICGx5p33DC at the top's east edge went away once the gate
+# stood four sites to the west, so the second attempt moves the cell whose pin holds the loop.
+proc wiring_faults {} {
+  sta::redirect_string_begin
+  set faults [check_wiring -verbose]
+  set listing [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set found {}
+  foreach line [split $listing \n] {
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\)\s*$} $line -> x y]} {
+      continue
+    }
+    set words [split [string trim $line] " "]
+    set name ""
+    foreach word [lrange $words 1 end] {
+      if {[$block findNet $word] ne "NULL"} {
+        set name $word
+        break
+      }
+    }
+    if {$name eq ""} {
+      error "no net in the wiring fault '$line'"
+    }
+    lappend found [list [lindex $words 0] $name $x $y]
+  }
+  if {[llength $found] != $faults} {
+    error "check_wiring counted $faults faults and listed [llength $found]"
+  }
+  return $found
+}
+
+proc route_again {names} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Move the cell whose pin on the net holds the point, and return the nets of every cell moved
+proc move_loop_cell {name x y} {
+  set block [ord::get_db_block]
+  set point_x [dbu $x]
+  set point_y [dbu $y]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [expr {4 * [$site getWidth]}]
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    if {$point_x < [$box xMin] || $point_x > [$box xMax] || $point_y < [$box yMin] || $point_y > [$box yMax]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set before {}
+    foreach other [$block getInsts] {
+      dict set before $other [$other getLocation]
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set core [$block getCoreArea]
+    set offset [expr {$inst_x - $step >= [$core xMin] ? -$step : $step}]
+    $inst setLocation [expr {$inst_x + $offset}] $inst_y
+    detailed_placement
+    set nets {}
+    dict for {other location} $before {
+      if {[$other getLocation] ne $location} {
+        puts "eco: [$other getName] moved for a loop on $name"
+        foreach other_iterm [$other getITerms] {
+          set net [$other_iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+          }
+        }
+      }
+    }
+    return $nets
+  }
+  return {}
+}
+
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set faults [wiring_faults]
+  if {[llength $faults] == 0} {
+    break
+  }
+  set names [lmap fault $faults {lindex $fault 1}]
+  puts "eco: [llength $faults] wiring faults, on [llength [lsort -unique $names]] nets routed again, attempt $attempt"
+  global_route -start_incremental
+  if {$attempt > 1} {
+    foreach fault $faults {
+      lassign $fault kind name x y
+      if {$kind eq "Loop"} {
+        lappend names {*}[move_loop_cell $name $x $y]
+      }
+    }
+  }
+  route_again $names
   global_route -end_incremental
   detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
 }
