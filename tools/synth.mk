@@ -12,9 +12,12 @@ SYNTH_MAX_CELLS_bin_lane := 110000
 SYNTH_MAX_CELLS_caribou_bin := 60000
 SYNTH_MAX_SLVT_PCT := 28
 
-# Lane view for the top, once layout has written one
-LANE_LIB ?= $(wildcard $(BUILD)/bin_lane/views/bin_lane_SS.lib)
-LANE_LEF ?= $(wildcard $(BUILD)/bin_lane/views/bin_lane.lef)
+# Lane view for the top
+# The top always reads the lane's view, so make builds the lane's layout first. Read only where it
+# existed as make started, it gave a clean build a top synthesized from the lane's RTL, which the
+# next make call synthesized and placed again. LANE_LIB= LANE_LEF= keep the lane's RTL.
+LANE_LIB ?= $(BUILD)/bin_lane/views/bin_lane_SS.lib
+LANE_LEF ?= $(BUILD)/bin_lane/views/bin_lane.lef
 SYNTH_VIEWS_caribou_bin = LANE_LIB=$(LANE_LIB) LANE_LEF=$(LANE_LEF)
 SYNTH_DEPS_caribou_bin = $(LANE_LIB) $(LANE_LEF)
 
