@@ -77,9 +77,12 @@ def main():
         log(f"left without layout: {', '.join(boxes)}")
 
     # Write the top cell and what it holds
+    # No time stamps go into the library and cell headers, since they made two merges of one
+    # design differ in every cell header.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.write_context_info = False
+    save.gds2_write_timestamps = False
     top.write(args.out, save)
     log(f"wrote {args.out}: {len(keep)} cells")
 
