@@ -23,4 +23,5 @@ help:
 	@echo "make eco-bin_lane the lane's kit-update ECO, in build/bin_lane/eco"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
-test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed
+test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
+      test-compare-builds
