@@ -1,0 +1,235 @@
+Layout repeatability
+====================
+
+The run record "Top: clock buffers in their regions, late lane clocks, grid ends and the
+ECO's slew split" (section Runs) reported two builds of one placement that parted from the
+tree stage on (-358.9 against -336.1 ps of setup after the tree's repair,
++16.9 against -34.1 ps at global route), and ``signoff/pending`` kept a rebuild that could
+end a few ps short as an open item. Both levels were therefore laid out twice from
+identical inputs at ``THREADS=8``, and every stage's DEF, database and figures were
+compared. Every layout stage repeated exactly, at both levels. The differences came from
+outside the layout steps: the top's netlist in a clean build, and the time stamps in the
+GDS. Both are removed, and two clean builds now give the same files at every stage that
+they reach.
+
+Builds from one set of inputs
+-----------------------------
+
+Builds A and B ran the layout flow of commit ``903efaa`` one after the other, each from the
+floorplan to the final database, with copies of the same kit, synthesized netlists and lane
+views, in build folders of their own reached through the same ``build`` link. Build B ran
+while other layout runs kept the machine busy (load average 14.7 on 15 cores).
+
+=====  ======================  ==================  ================
+Build  Started                 Top, floorplan to   Lane, floorplan
+                                final               to final
+=====  ======================  ==================  ================
+A      24 December, 23:30      16 min 26 s         2 min 45 s
+B      24 December, 23:55      18 min 27 s         2 min 52 s
+=====  ======================  ==================  ================
+
+The DEF of every stage was the same in both builds. The table gives the first 16 digits of
+each file's sha256, as ``make compare-builds`` prints them.
+
+==================  ================  ================  ================  ================
+Stage               Top, build A      Top, build B      Lane, build A     Lane, build B
+==================  ================  ================  ================  ================
+synthesis           7687733b6b305bc6  7687733b6b305bc6  6995edea76a07575  6995edea76a07575
+1_floorplan         89c074bd221d681e  89c074bd221d681e  848114b53dcacd64  848114b53dcacd64
+2_scan_swap         983f4b7833ea4878  983f4b7833ea4878  ceb56d7627f3d383  ceb56d7627f3d383
+3_pdn               7b7efb2846b93dfb  7b7efb2846b93dfb  68eef11453e9e25a  68eef11453e9e25a
+4_1_global_place    4ca5e5b307bfa904  4ca5e5b307bfa904  c86d670d45785641  c86d670d45785641
+4_2_scan_stitch     84371059f5a6ebad  84371059f5a6ebad  925f560ef63e330c  925f560ef63e330c
+4_3_place           61c7459a7d9924a8  61c7459a7d9924a8  8e92ada57d986ae1  8e92ada57d986ae1
+5_cts               eb30734bef6272c6  eb30734bef6272c6  9a4674fa007c7fb3  9a4674fa007c7fb3
+6_1_global_route    e523f230078c641b  e523f230078c641b  2074955ae714f15a  2074955ae714f15a
+6_2_route           b59a4e15911df800  b59a4e15911df800  d8414849c2c1cfd9  d8414849c2c1cfd9
+6_3_eco             4cdf79ef12771bf0  4cdf79ef12771bf0  d8414849c2c1cfd9  d8414849c2c1cfd9
+final               e18ff4a5d46f3b27  e18ff4a5d46f3b27  faf4c4bcd61b01cb  faf4c4bcd61b01cb
+final.v             802244bcf3552eae  802244bcf3552eae  ea527dfc0e030ea2  ea527dfc0e030ea2
+final.gds           b0c27b41f2e23c2b  b0c27b41f2e23c2b  b0469efd1d3526fd  b0469efd1d3526fd
+==================  ================  ================  ================  ================
+
+The lane's ECO found nothing to mend, so its ``6_3_eco`` DEF equals its routed one. The
+databases (``.odb``) of all 22 stages, the SPEF files, the scan chain records and the stage
+figures without their run time were the same as well. The top's figures after the tree's
+repair were -350.0 ps of setup at SS in both builds, +12.4 ps after global route and
++7.8 ps at the end. The project's main build folder, made earlier from the same netlists
+on another path, holds the same DEF at every stage.
+
+Scheduling and thread count
+---------------------------
+
+To look for steps that depend on thread scheduling, the top's tree, global route, detailed
+route and ECO stages were run again from build A's databases with their threads held to
+two or three cores (``taskset``), and with fewer threads. Every run gave build A's DEF.
+
+================  =======  =========  ======  ================
+Stage             Threads  Cores      Time    DEF
+================  =======  =========  ======  ================
+5_cts             8        all        30 s    eb30734bef6272c6
+5_cts             8        2          47 s    eb30734bef6272c6
+5_cts             4        all        37 s    eb30734bef6272c6
+5_cts             1        all        65 s    eb30734bef6272c6
+6_1_global_route  8        3          251 s   e523f230078c641b
+6_1_global_route  4        all        215 s   e523f230078c641b
+6_2_route         8        3          313 s   b59a4e15911df800
+6_2_route         4        all        250 s   b59a4e15911df800
+6_3_eco           8        3          806 s   4cdf79ef12771bf0
+================  =======  =========  ======  ================
+
+No step of the layout tool was found that depends on scheduling, so no command is pinned
+to one thread, and pinning costs no run time. The project's own Tcl was read for unordered
+iteration as well. The placement regions, the ECO's split of slow nets and the choice
+between units of equal votes go through Tcl arrays. Their order follows the names of nets
+and units and is the same in every session. Objects are looked up by handle but never
+ordered by it. The stage's ``clock seconds`` only gives ``elapsed_s`` in the figures, which the
+comparison leaves out.
+
+The earlier pair of builds
+--------------------------
+
+The two builds of that record were ``top_s4_a`` and ``top_s4_b``. According to the record
+and the table of runs, ``top_s4_b`` was rebuilt from the floorplan with the M8
+and M9 slivers of the grid dropped, so its database at placement was not that of
+``top_s4_a``, although both placed alike (+37.9 ps, 82,655 cells). The tree stage and all
+after it read the whole database, grid included. Neither database was kept, so that pair
+cannot be compared again.
+
+The top's netlist in a clean build
+----------------------------------
+
+The top's synthesis took the lane's view only where it already existed when make read the
+makefiles (``LANE_LIB ?= $(wildcard ...)`` in ``tools/synth.mk``). In a clean build that
+is never the case. A run of ``.ci/run`` in a fresh clone of commit ``4ac0fa5`` shows the
+result. ``make route`` synthesized the top from the lane's RTL before the lane's views
+were written, and routed it:
+
+::
+
+   SYNTH_LEVEL=caribou_bin ... LANE_LIB= LANE_LEF= gatesyn --run-record build/caribou_bin/synth/run.json ...
+   Note: [FLOW-040] 48997 cells, 17796 of them registers, area 14370.7; the clock of 714 ps is missed by 36 ps ...
+   layout: bin_lane views SS
+
+The next call, ``make check-floorplan``, found the views newer than the netlist,
+synthesized the top again from them (49,016 cells, the netlist of builds A and B) and laid
+it out again through placement. That build then held a placement of one netlist and
+routed stages of the other: its ``5_cts.sum`` names ``4_3_place.odb`` with sha256
+``bd8bb99c...``, while the database beside it is ``e697fca3...``, the one of builds A and B.
+Its routed check read the top at -0.7 ps of setup at SS, where builds A and B read +7.8 ps:
+
+::
+
+   FAIL setup worst slack at SS (ps): -0.7
+   check_route: caribou_bin FAILED 1 checks
+
+The views are now prerequisites of the top's netlist in every build, so make lays out the
+lane and writes its views before it synthesizes the top. ``make -n route`` in an empty
+build folder lists the views before the top's synthesis, which reads
+``LANE_LIB=build/bin_lane/views/bin_lane_SS.lib``.
+
+Time stamps in the GDS
+----------------------
+
+``flow/gds.py`` let KLayout write the time of writing into the library and cell headers
+(BGNLIB and BGNSTR). The lane's GDS of the main build folder and of the fresh clone above came
+from the same DEF and differed in those 352 headers alone. The merge now writes none, and
+the GDS of builds A and B are byte-identical at both levels.
+
+Synthesis
+---------
+
+``make synth`` was run twice in scratch builds with the same kit and lane views
+(21 and 22 s). Both netlists of each level were the same, and the same as those of the
+main build folder: ``6995edea76a07575`` for the lane and ``7687733b6b305bc6`` for the top.
+
+Comparing two builds
+--------------------
+
+To compare your build with another, run ``make compare-builds OTHER=DIR``. It compares the
+build folder with the other one, for both levels:
+the synthesized netlist, the DEF of each of the 11 stages, the figures of the six stages
+that record them (without ``elapsed_s``), the routed netlist and the GDS. It prints a
+checksum table and fails on any difference and on any missing or unreadable file. On
+builds A and B it printed ``40 same, 0 differ, 0 missing, 0 unreadable``. On a copy of
+build B with one clock buffer of the top's tree stage moved by one site, and the lane's
+GDS removed, it failed:
+
+::
+
+   bin_lane     layout/final.gds                 b0469efd1d3526fd missing          MISSING
+   caribou_bin  layout/5_cts.def                 eb30734bef6272c6 9b0611068dbf75cc DIFFERS
+   caribou_bin layout/5_cts.def: first difference at line 47268
+     build:     - clkbuf_0__020049_ BUFx16f_ASAP7_75t_R + SOURCE TIMING + PLACED ( 75438 51570 ) FS ;
+     other:     - clkbuf_0__020049_ BUFx16f_ASAP7_75t_R + SOURCE TIMING + PLACED ( 75492 51570 ) FS ;
+   compare-builds: 38 same, 1 differ, 1 missing, 0 unreadable
+
+``make test`` runs ``test-compare-builds``, which expects a pass on two small equal folders
+whose run times differ, and a failure on an altered DEF and on a missing one.
+
+Clean builds
+------------
+
+Builds E and F ran ``make route`` one after the other in empty build folders, kit and
+synthesis included, on commit ``409b4a7`` with the two fixes and the comparison target
+above. That commit's RTL, constraints and scan stitching are newer than those of builds A
+and B. E started on 25 December at 00:57 and F at 01:23, and they took 26 and 25 minutes.
+In both, make laid out the lane and wrote its views before it synthesized the top, which
+read ``LANE_LIB=build/bin_lane/views/bin_lane_SS.lib``. Every file of the lane was the same
+in both builds, from the netlist to the views and the GDS (``compare_builds.py --levels
+bin_lane``: ``20 same, 0 differ, 0 missing, 0 unreadable``).
+
+The top at this commit does not route clean. Detailed routing stopped in both builds on
+the same 18 violations (14 shorts, 2 of cut spacing, one of corner spacing and one of
+end-of-line spacing, most of them on M6 at x = 253 um, 20 to 33 um above the die's south
+edge), so the ECO and final stages were not reached. The top's netlist, every stage's DEF
+through global route, the route that the stage kept and the router's violation report were
+the same in both builds:
+
+======================  ================  ================
+File                    Build E           Build F
+======================  ================  ================
+synthesis               2df77e6b4e86734a  2df77e6b4e86734a
+1_floorplan             ae81de9f2eb9b980  ae81de9f2eb9b980
+2_scan_swap             052c5eaf3c84a83f  052c5eaf3c84a83f
+3_pdn                   1df4feb4d0e56200  1df4feb4d0e56200
+4_1_global_place        131700e7b2e75063  131700e7b2e75063
+4_2_scan_stitch         f6cbc8d869e1ef09  f6cbc8d869e1ef09
+4_3_place               1dc80e541190958b  1dc80e541190958b
+5_cts                   aec63fd10be1b4ae  aec63fd10be1b4ae
+6_1_global_route        f6e03f3955a6528d  f6e03f3955a6528d
+6_2_route_failed        7176b096ac068cb6  7176b096ac068cb6
+6_2_route_drc.rpt       da4eb4e3878043c1  da4eb4e3878043c1
+======================  ================  ================
+
+After build F, ``make check-floorplan`` ran the two floorplan checks and rebuilt nothing,
+where the CI run of ``4ac0fa5`` had synthesized and placed the top again at that point.
+
+Before and after
+----------------
+
+==============================  ======================================  ========================
+Item                            Before                                  After
+==============================  ======================================  ========================
+top's netlist, clean build      from the lane's RTL (48,997 cells),     from the lane's views
+                                synthesized again from the views        in the first call, and
+                                (49,016 cells) and placed again by      not rebuilt by the next
+                                the next make call
+GDS of two merges of one DEF    352 headers differ                      byte-identical
+next make call, clean build     synthesis and placement of the top      nothing rebuilt
+                                again
+==============================  ======================================  ========================
+
+What was not checked
+--------------------
+
+- The whole flow ran at 8 threads only. Other thread counts were tried on the top's tree,
+  global route and detailed route stages, not on the others or the lane.
+- The pictures and the lane's views were not compared in builds A and B, which took the
+  views as copies.
+- The equivalence targets still take the lane's view only where it exists when make
+  starts (``tools/equiv.mk``). This chooses how a check is set up, not a layout.
+- At commit ``409b4a7`` the top's ECO and final stages were not reached, since its
+  detailed route does not close. Those stages repeat at commit ``903efaa`` (builds A
+  and B).
+- No sign-off was run on these builds, and no other machine or tool version was tried.
