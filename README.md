@@ -32,7 +32,7 @@ in scan shift, is not yet in the signed-off layouts (see below).
 | Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 26.5 ps, 19.6 ps | runs/caribou_bin_signoff.rst |
 | Top static drop | <= 1.5% | 1.141% VDD, 0.877% VSS | runs/caribou_bin_signoff.rst |
 | Lane and top drop added | <= 2% | VDD 0.413% + 1.141% = 1.554%, VSS 1.286% | make check-ir-sum |
-| Top routed, flow timing | setup and hold met, no router violation | +7.8 ps SS setup, +8.0 ps FF hold, 0 violations (a rebuild can differ by a few ps, open); +5.2 / +1.0 ps with the final stage's new extraction | runs/runs.csv, top_s5_c; runs/flow_signoff_correlation.rst |
+| Top routed, flow timing | setup and hold met, no router violation | +7.8 ps SS setup, +8.0 ps FF hold, 0 violations, the same in two rebuilds; +5.2 / +1.0 ps with the final stage's new extraction | runs/runs.csv, top_s5_c; runs/flow_signoff_correlation.rst; runs/layout_repeatability.rst |
 | Final timing against sign-off, worst 100 endpoints | as sign-off | within 2.1 ps inside both levels in both modes at SS, TT and FF; output ports 28 to 64 ps worse in the flow (open) | runs/flow_signoff_correlation.rst |
 | Flat timing, top with lanes, both modes | >= 0 | +1.9 ps setup SS (inside the lanes); +0.9 ps hold FF (port budgets from the top's own registers) | runs/flat_timing.txt |
 | core_clk, top, placed at SS | slack >= -36 ps | +35.7 ps | runs/top_placement.csv, top_s4 |
@@ -71,9 +71,6 @@ floorplan checks.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's layout does not repeat exactly from the tree stage on: builds of
-  the same placement read -358.9 and -336.1 ps after the tree's repair, so a
-  rebuild can end a few ps from the figures above.
 - The drain on bins that hold one to three entries per group reaches 500,
   1,000 and 1,500 primitives per 1,000 raster cycles with batches rotating
   over the lanes, and 493, 986 and 1,479 from lane 0 alone, against 1,900
@@ -139,11 +136,11 @@ The test command is:
 It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
 miss is listed), and tests the floorplan, routed, summed-drop and kit update
-checks and the timing comparison on bad cases. Other targets:
+checks, the timing comparison and the build comparison on bad cases. Other targets:
 
 | Command | Result |
 |---|---|
-| `make synth` | synthesis of both levels, with cell counts in `build/<level>/synth/cells.txt` |
+| `make synth` | synthesis of both levels, with cell counts in `build/<level>/synth/cells.txt`; the top reads the lane's views, so the lane is laid out first |
 | `make place` | both levels through placement (the lane's views come from its routed database) |
 | `make route` | both levels through routing, the timing ECO stage, fill and GDS |
 | `make check-floorplan` | the placed levels held to the floorplan and scan targets |
@@ -153,6 +150,7 @@ checks and the timing comparison on bad cases. Other targets:
 | `make flat-timing`, `make equiv` | flat timing across the hierarchy, and the equivalence proofs |
 | `make census`, `make scan-hops` | placed cells by kind at four stages, and the top's scan hops by clock branch |
 | `make near-critical` | sign-off's ends within 25 ps, by launching Vt and wire layer (outside CI) |
+| `make compare-builds OTHER=DIR` | the netlists, every stage's DEF and figures, and the GDS of both levels set beside another build's, with a checksum table |
 | `make signoff` | everything rebuilt, both levels signed off whole, and the own checks (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
 | `make model` | the protocol model checks (outside CI) |
