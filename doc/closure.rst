@@ -178,11 +178,27 @@ driver is therefore replaced by the cell of the same function at least twice as 
 that drove 120 um across the row only lengthened its chain, and sign-off read its far
 loads at 0.413 ns.
 
+The stage reads the SDC as sign-off does, without the repair aim at the lane's input
+hold that the stages before routing keep. With the aim, the lane's ECO asked 26 ps of
+delay on ``prim_ready`` into ``u_output.read_pointer`` against 34 ps of setup slack, undid
+every attempt, and left the path 1.0 ps short of the SDC as written.
+
+The repair rounds time the router's own extraction, which reads single stages 2 to 5 ps
+from the one that the final stage and sign-off run. The stage therefore ends with an
+extraction in OpenROAD (``flow/extract.tcl``), and each hold end still under 2 ps there
+gets a buffer at its pin (``BUFx2`` in the lane, ``BUFx3`` at the top), where its setup
+slack is over four times the shortfall plus 20 ps, for up to two rounds. On the lane this
+took five SRAM data pins from +0.7 to +2.1 ps at FF.
+
 At the end the stage checks the wiring by metal alone. A net with a fault (an open, a
 dead end or a ring, which the router does not count as a violation) loses its wire, one
 of its pins is connected again, and the incremental route draws it anew. One build of
-the top left a ring of M2 on a buffer's net without this. The stage stops on any router
-violation, like the route stage, and its database is what the final stage fills.
+the top left a ring of M2 on a buffer's net without this. A loop through a long M1 pin can
+come back that way: one through the 2.1 um clock pin of an ``ICGx5p33DC`` did twice. A
+second attempt therefore moves the cell whose pin holds the loop four sites along its row,
+legalizes, and routes again its nets and those of any cell that moved. The stage stops on
+any router violation, like the route stage, and its database is what the final stage
+fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs
 all the same.

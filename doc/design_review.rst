@@ -205,3 +205,93 @@ Findings on the revised plan
        reserved for triangles that need clipping, and no other triangle can
        carry it.
      - ``+test=values``, ``+test=review_a``
+
+Findings on the signed-off layouts
+----------------------------------
+
+These were found by reading the records of the first signed-off layouts (lane of commit
+``e47f263``, top of commit ``6a6a990``) against the plan, and each was then worked on at
+its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The drops of the two levels, added, were held to the top's share of
+       1.5%, so 0.413% in the lane and 1.141% at the top on VDD read as a
+       miss of 1.554%, where the plan's bar is 2% per rail in all.
+     - minor
+     - The summed-drop check holds the sum to the 2% total of the plan's
+       power section. Its bad case adds to 2.05%.
+     - ``make check-ir-sum``, ``make test-ir-sum``
+   * - 23
+     - Two builds of one placement of the top read -358.9 and -336.1 ps after
+       the tree's repair, so a clean checkout need not build the layout that
+       was signed off, nor the start of a later ECO.
+     - serious
+     - Every layout step repeats at a fixed thread count. A clean build
+       synthesized the top from the lane's RTL and the next make call from
+       the lane's view, and the GDS held time stamps. The top now always
+       reads the view, and the GDS has none.
+     - ``runs/layout_repeatability.rst``, ``make compare-builds``
+   * - 24
+     - The flow read long wires 20 to 30% faster than sign-off (lane 3's scan
+       output +60.8 ps against -4.0 ps) and hold into the record FIFOs about
+       9 ps better, so it could not judge a 6 to 10% change in wire
+       capacitance.
+     - serious
+     - The final stage extracts in OpenROAD as sign-off does and times gate
+       inputs on one net one by one. The timing ECO ends on that extraction
+       and buffers the hold ends still under 2 ps. Output port budgets still
+       read 28 to 64 ps pessimistic in the flow.
+     - ``runs/flow_signoff_correlation.rst``, ``make compare-timing``
+   * - 25
+     - Flat hold missed by 1.3 ps at FF on five ``scan_in`` paths, because the
+       flat session counted their input delay from the mean clock arrival of
+       all flops, the lanes' included.
+     - minor
+     - The flat session counts port budgets from the top's own registers, as
+       the top's sign-off does (constraints chapter). No repair was needed.
+     - ``make flat-timing``
+   * - 26
+     - The drain sends 500 primitives per 1,000 raster cycles on bins that
+       hold one entry per group, a quarter of its rate, on the ordinary case
+       of small triangles.
+     - serious
+     - Still open and listed. A drain that fetches the next run while a row
+       read is in flight and reads two runs a cycle in different banks was
+       specified, reviewed and model-checked, but it adds about 9,000 cells
+       and needs two more raster scan chains, and it is not in this revision.
+     - ``make probe-drain`` (eight sparse cases)
+   * - 27
+     - The SRAMs were read and written during scan shift, which corrupts
+       their contents and draws their access power at the shift clock.
+     - serious
+     - ``bin_sram`` holds both enables off while ``scan_en`` is high, at both
+       levels. The scan flush fails on any SRAM access in shift.
+     - ``make scan-flush``, ``make test-scan-flush``
+   * - 28
+     - The top grows from about 49,000 synthesized cells to about 94,000, and
+       global-route hold repair adds about 4,000 hold buffers on the record
+       FIFOs' scan paths.
+     - moderate
+     - The cause is the stitch order: 9,510 of 17,704 hops cross from one
+       clock gate's branch to another, where the derates cost about 12 ps of
+       hold. Stitching each gate's flops together cut these buffers to 1,528
+       but left 18 router violations, so it is not taken. Still open.
+     - ``runs/cell_census.rst``, ``runs/scan_hold_buffers.rst``
+   * - 29
+     - The plan keeps about 3% of the period on long M1 to M4 routes and about
+       20 ps on paths launched by SLVT flops for the kit update, and neither is
+       kept.
+     - moderate
+     - Not re-closed. The endpoints within 25 ps of zero are listed by the Vt
+       of the launching flop and the layer that carries most of the wire, as
+       the kit-update ECO's starting point.
+     - ``runs/near_critical_endpoints.rst``

@@ -122,6 +122,12 @@ With the current netlist this gives:
    * - utilization after taps
      - 62.0%
 
+Since RTL freeze the outline is a locked limit (16,520 um² at most), so the lane keeps the
+outline of freeze, 91.152 × 181.170 um, set as ``floorplan(outline)``. The floorplan
+stage still prints the estimate above and the share of the frozen core that it fills. The
+netlist with the SRAM gate would have been sized to 181.710 um, and on the frozen outline
+the lane ends at 67.8% after the ECO.
+
 Position store
 ~~~~~~~~~~~~~~
 
@@ -485,6 +491,13 @@ synchronizer's first stage (an instance matching ``*meta*``) is always followed
 directly by its own second stage, so no chain ends on it. At the top a chain's flops
 can span the die along the edge, so each half is ordered by distance from the scan
 ports instead, which puts both ends of the chain on its flops nearest to them.
+
+About half of the top's hops (9,510 of 17,704) go from one clock gate's branch to
+another, where the derates leave less hold slack, and global routing adds about 4,000
+hold buffers on them. ``chain(gate_groups)`` stitches each gate's flops together
+instead. It cut those buffers to 1,528 but added 11% of wire, and with the netlist of the
+SRAM gate that build left 18 router violations, so the top keeps it off (run record
+"Layouts with the SRAM gate").
 
 The lanes' chains pass one pipeline flop of the top at each end, beside the ports
 (``u_scan_stage_in`` and ``u_scan_stage_out``, 80 flops). Their ``SI`` is tied to their

@@ -116,3 +116,48 @@ flow). Its whole run before the top's:
 
 Setup +1.9 ps at SS and hold +5.6 ps at FF in the functional mode, drop 0.413% on VDD and
 0.409% on VSS, power 104.7 mW, mutants 28 of 30 and 19 of 20, as in the fifth run.
+
+Seventh run
+-----------
+
+The first whole run on the layout with the SRAM gate (run ``lane_s7_b``) passed every
+check but the outline goal, which the locked limits now hold:
+
+::
+
+   FAIL  goals        0 of 1 items passed
+           fail die_area_um2: 16563 (at most 16520)
+   SIGNOFF FAIL bin_lane (not signed off): 27 passed; failed: goals
+
+The floorplan had derived a die 181.710 um high from the larger netlist. It now keeps the
+outline of RTL freeze (run record "Layouts with the SRAM gate").
+
+Eighth run
+----------
+
+On the layout of run ``lane_s7_c`` (commit ``330686d``; the GDS is written without time
+stamps since commit ``82eb9ef``), with ``--record``:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS bin_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==================  ================
+Figure                                 Result              Limit
+=====================================  ==================  ================
+setup, func, SS                        +6.0 ps             >= 0
+hold, func, FF                         +2.1 ps             >= 0
+setup, shift, SS                       +2,187 ps           >= 0
+static drop, VDD / VSS                 0.347% / 0.313%     0.5%
+port register skew, func, SS           6.6 ps              35.7 ps
+die area                               16,514 um²          16,520 um²
+power at TT on the workload            105.1 mW            (estimate)
+mutants, all and control               28 of 30, 19 of 20  26, 14
+=====================================  ==================  ================
+
+The worst setup end is ``slot_data[162]`` into ``u_slot_input.beat[162]``, and the worst
+hold end an SRAM data pin of bank 3, which the ECO's last step buffered. The flow's final
+stage read +6.4 and +2.1 ps on the same layout.
