@@ -181,33 +181,33 @@ the skew. ``FLAT_THREADS`` (3) sets the threads.
 Latest run
 ~~~~~~~~~~
 
-The routed top of commit ``6a6a990`` and the routed lane of commit ``e47f263``, each with
-sign-off's parasitics, with port budgets counted from the top's own registers
+The routed top and lanes of commit ``330686d`` (runs ``top_s7_d`` and ``lane_s7_c``), each
+with sign-off's parasitics, with port budgets counted from the top's own registers
 (``runs/flat_timing.txt``).
 
 ==========  ============  ===========  ============  ==========
 Session     Setup worst   Setup TNS    Hold worst    Hold TNS
 ==========  ============  ===========  ============  ==========
-func SS     1.9           0.0          24.5          0.0
-func FF     178.1         0.0          0.9           0.0
-shift SS    293.6         0.0          24.5          0.0
-shift FF    509.6         0.0          0.9           0.0
+func SS     3.4           0.0          21.7          0.0
+func FF     168.2         0.0          2.1           0.0
+shift SS    156.6         0.0          21.7          0.0
+shift FF    444.6         0.0          2.1           0.0
 ==========  ============  ===========  ============  ==========
 
 ==================  ===========  ===========  ===========  ===========
 Arrival at          SS earliest  SS latest    FF earliest  FF latest
 ==================  ===========  ===========  ===========  ===========
-core_clk, top       511.1        671.9        286.9        406.8
-core_clk, lanes     487.9        669.5        274.1        395.7
-raster_clk, top     358.2        457.9        214.9        284.7
+core_clk, top       511.9        670.8        293.7        408.5
+core_clk, lanes     503.1        661.3        293.5        389.5
+raster_clk, top     355.5        454.1        199.5        272.3
 ==================  ===========  ===========  ===========  ===========
 
-All times are in ps. The worst setup path at SS lies inside the lanes, as in the lane's
-own timing, and the worst hold path at FF runs from a lane's ``u_output.prim_data``
-register into the top. An earlier run counted the port budgets from the mean arrival of
-all flops, the lanes' included, and read -1.3 ps of hold on five ``scan_in`` paths,
-because their input delay then started from a lane register at 306.8 ps. Each session
-took under 20 s with 3 threads.
+All times are in ps. The worst setup path at SS ends in the top's export steer, as in the
+top's own timing, and the worst hold path at FF runs into an SRAM data pin of a lane's
+position store, as in the lane's own. A run on the earlier layouts counted the port
+budgets from the mean arrival of all flops, the lanes' included, and read -1.3 ps of hold
+on five ``scan_in`` paths, because their input delay then started from a lane register
+at 306.8 ps. Each session took under 20 s with 3 threads.
 
 What the flat run leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -171,3 +171,43 @@ standing:
 
 The layout was not taken, and ``runs/signoff.csv`` keeps the figures of the sixth run. The
 cause and the changes that followed are in ``runs/top_channel_clock_buffers.rst``.
+
+Eighth run
+----------
+
+On the layout of run ``top_s7_d`` (commit ``330686d``, with the GDS written without time
+stamps as at commit ``934f130``), with the RTL of the SRAM gate and
+the lane's eighth whole run, with ``--record``:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS caribou_bin: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ========================  ====================
+Figure                                 Result                    Limit
+=====================================  ========================  ====================
+setup, func, SS                        +3.5 ps                   >= 0
+hold, func, FF                         +2.5 ps                   >= 0
+setup, shift, SS                       +156.6 ps                 >= 0
+static drop, VDD / VSS                 1.424% / 0.915%           1.5%
+lane and top drop added, VDD / VSS     1.772% / 1.228%           2% (own check)
+port register skew, func, SS           28.9 ps / 21.8 ps         35.7 ps / 41.7 ps
+slew, worst pin                        0.194 ns                  0.32 ns
+clock slew at TT                       57.0 ps                   60 ps
+die area                               116,708 um²               116,710 um²
+synthesized cells                      49,268                    60,000
+power at TT on the workload            691.8 mW                  (estimate)
+mutants, all and control               29 of 30, 20 of 20        26, 14
+=====================================  ========================  ====================
+
+The worst setup end is ``u_export_steer.header_count[16]``, and the worst hold end the
+appender's ``table_wdata[3]`` behind lane 2's ``prim_data[5]``. The flow's final stage read
++3.4 and +2.6 ps on the same layout. The top's VDD drop rose from 1.141% to 1.424%, at a
+``core_clk`` leaf buffer in the pin channel at (180.6, 32.1) um, the place that the seventh
+run's clock-buffer spread was meant for. It stays under the top's 1.5%.

@@ -220,6 +220,54 @@ next make call, clean build     synthesis and placement of the top      nothing 
                                 again
 ==============================  ======================================  ========================
 
+Builds of the signed-off commit
+-------------------------------
+
+The layouts that were signed off with the SRAM gate (run record "Layouts with the SRAM
+gate") were built in the project's main build folder, stage by stage, as the flow
+changed. A clone of commit ``934f130`` then ran ``make route`` at ``THREADS=8`` from an
+empty build folder, and ``make compare-builds`` set it beside the main build: 40 of 40
+files the same, the synthesized netlists, every stage's DEF and figures, the final
+netlists and the GDS of both levels. Later commits up to the one the README names
+change documents and records only.
+
+=============  ================================  ================  ================  ======
+Level          File                              Clean build       Main build        Result
+=============  ================================  ================  ================  ======
+bin_lane       synth/bin_lane.v                  d17c1ab548dc81d9  d17c1ab548dc81d9  same
+bin_lane       layout/1_floorplan.def            8abbceb6bc8a3cda  8abbceb6bc8a3cda  same
+bin_lane       layout/2_scan_swap.def            68088f0fd62cb20d  68088f0fd62cb20d  same
+bin_lane       layout/3_pdn.def                  f7179151d9607026  f7179151d9607026  same
+bin_lane       layout/4_1_global_place.def       7c9e8792dc6f5468  7c9e8792dc6f5468  same
+bin_lane       layout/4_2_scan_stitch.def        5c96c9dd9f9ae118  5c96c9dd9f9ae118  same
+bin_lane       layout/4_3_place.def              47a8922704d6a8b4  47a8922704d6a8b4  same
+bin_lane       layout/5_cts.def                  7589ab7aa16c955c  7589ab7aa16c955c  same
+bin_lane       layout/6_1_global_route.def       6b6fd31d25faeff8  6b6fd31d25faeff8  same
+bin_lane       layout/6_2_route.def              be64df20b3b4f1a9  be64df20b3b4f1a9  same
+bin_lane       layout/6_3_eco.def                968fb974baed9c01  968fb974baed9c01  same
+bin_lane       layout/final.def                  707fb35f23243c85  707fb35f23243c85  same
+bin_lane       layout/final.v                    a2667471c2744733  a2667471c2744733  same
+bin_lane       layout/final.gds                  0129e9f671e9a3d5  0129e9f671e9a3d5  same
+caribou_bin    synth/caribou_bin.v               d116dde925aad7bc  d116dde925aad7bc  same
+caribou_bin    layout/1_floorplan.def            06e36e49c83f5f44  06e36e49c83f5f44  same
+caribou_bin    layout/2_scan_swap.def            42d77db6a7eee38b  42d77db6a7eee38b  same
+caribou_bin    layout/3_pdn.def                  5f0f93e1fad71d9c  5f0f93e1fad71d9c  same
+caribou_bin    layout/4_1_global_place.def       8dd3a830b5c7928e  8dd3a830b5c7928e  same
+caribou_bin    layout/4_2_scan_stitch.def        6734c20594dcceaf  6734c20594dcceaf  same
+caribou_bin    layout/4_3_place.def              1710d4055b853eb7  1710d4055b853eb7  same
+caribou_bin    layout/5_cts.def                  96ef4a74fdc27a4a  96ef4a74fdc27a4a  same
+caribou_bin    layout/6_1_global_route.def       b976a1aa1e3caad1  b976a1aa1e3caad1  same
+caribou_bin    layout/6_2_route.def              18e18decd297d49c  18e18decd297d49c  same
+caribou_bin    layout/6_3_eco.def                f59bee0bb483c058  f59bee0bb483c058  same
+caribou_bin    layout/final.def                  a219eecb8b2c9f55  a219eecb8b2c9f55  same
+caribou_bin    layout/final.v                    88501ccb0fe5bcc6  88501ccb0fe5bcc6  same
+caribou_bin    layout/final.gds                  caa376439cbb3ed4  caa376439cbb3ed4  same
+=============  ================================  ================  ================  ======
+
+The scan flush, the four-state check, the equivalence proofs and the floorplan and routed
+checks were run on the clean build and passed. The CI run on a second clean clone is the
+third build of these layouts (section below).
+
 What was not checked
 --------------------
 

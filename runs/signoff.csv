@@ -19,17 +19,17 @@ caribou_bin,bench_drain_prim_per_kcycle,1993
 caribou_bin,bench_list_tri_per_kcycle,660
 caribou_bin,bench_strip_tri_per_kcycle,1120
 caribou_bin,bench_transform_units,2
-caribou_bin,cell_area_um2,12332.2
+caribou_bin,cell_area_um2,12934.9
 caribou_bin,core_area_um2,115188
 caribou_bin,die_area_um2,116708
 caribou_bin,excepted_endpoints,2020
 caribou_bin,exceptions,8
-caribou_bin,hold_slack_ns,0.002485
+caribou_bin,hold_slack_ns,0.002464
 caribou_bin,list_rate_margin,80
 caribou_bin,max_delays_ns,0.714
 caribou_bin,period_ns,0.714
-caribou_bin,power_mw,689.925
-caribou_bin,setup_slack_ns,0.005189
-caribou_bin,synth_cells,48988
-caribou_bin,timed_endpoints,81196
-caribou_bin,wire_length_um,790331
+caribou_bin,power_mw,691.826
+caribou_bin,setup_slack_ns,0.003508
+caribou_bin,synth_cells,49268
+caribou_bin,timed_endpoints,81148
+caribou_bin,wire_length_um,827176

@@ -11,65 +11,71 @@ partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 
 ![Top level after routing](runs/caribou_bin_small.png)
 
-Both levels are routed to GDS on the frozen RTL, and both pass their whole
-sign-off runs (SIGNOFF PASS): the lane on the layout of commit `e47f263`, the
-top on the layout of commit `6a6a990`. The project's own checks still miss
-one figure (the drain's rate on sparse bins), listed below and in
-`signoff/pending`. RTL freeze is declared in the plan's last chapter, at
-commit `bea934e`. One change after freeze, which holds the SRAM enables off
-in scan shift, is not yet in the signed-off layouts (see below).
+Both levels are routed to GDS and pass their whole sign-off runs (SIGNOFF
+PASS) on the layouts of commit `934f130`: the lane of run `lane_s7_c` and the
+top of run `top_s7_d`, with the locked limits including the outline goals.
+The RTL is the frozen RTL of commit `bea934e` with one change after freeze,
+which holds every SRAM's enables off in scan shift (plan, RTL freeze). A
+build of that commit from an empty build folder gave the same files at every
+stage as the build that was signed off. The project's own checks still miss one figure, the drain's rate on
+sparse bins, listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | runs/bin_lane_signoff.rst |
-| Lane setup / hold, sign-off, both modes | >= 0 | +1.9 ps (func SS) / +5.6 ps (func FF) | runs/bin_lane_signoff.rst |
-| Lane static drop | <= 0.5% | 0.413% VDD, 0.409% VSS | runs/bin_lane_signoff.rst |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks | runs/caribou_bin_signoff.rst, sixth run |
-| Top setup / hold, sign-off, both modes | >= 0 | +5.2 ps (func SS) / +2.5 ps (func FF); shift +293.6 / +2.5 ps | runs/caribou_bin_signoff.rst |
-| Top slew, sign-off | <= 0.32 ns | 0.237 ns | runs/caribou_bin_signoff.rst |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 26.5 ps, 19.6 ps | runs/caribou_bin_signoff.rst |
-| Top static drop | <= 1.5% | 1.141% VDD, 0.877% VSS | runs/caribou_bin_signoff.rst |
-| Lane and top drop added | <= 2% | VDD 0.413% + 1.141% = 1.554%, VSS 1.286% | make check-ir-sum |
-| Top routed, flow timing | setup and hold met, no router violation | +7.8 ps SS setup, +8.0 ps FF hold, 0 violations, the same in two rebuilds; +5.2 / +1.0 ps with the final stage's new extraction | runs/runs.csv, top_s5_c; runs/flow_signoff_correlation.rst; runs/layout_repeatability.rst |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | within 2.1 ps inside both levels in both modes at SS, TT and FF; output ports 28 to 64 ps worse in the flow (open) | runs/flow_signoff_correlation.rst |
-| Flat timing, top with lanes, both modes | >= 0 | +1.9 ps setup SS (inside the lanes); +0.9 ps hold FF (port budgets from the top's own registers) | runs/flat_timing.txt |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | runs/bin_lane_signoff.rst, eighth run |
+| Lane setup / hold, sign-off, both modes | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF); shift +2,187 / +2.1 ps | runs/bin_lane_signoff.rst |
+| Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | runs/bin_lane_signoff.rst |
+| Lane outline | <= 16,520 um2 | 91.152 x 181.170 um, 16,514 um2 | runs/bin_lane_signoff.rst |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks | runs/caribou_bin_signoff.rst, eighth run |
+| Top setup / hold, sign-off, both modes | >= 0 | +3.5 ps (func SS) / +2.5 ps (func FF); shift +156.6 / +2.5 ps | runs/caribou_bin_signoff.rst |
+| Top slew, sign-off | <= 0.32 ns | 0.194 ns | runs/caribou_bin_signoff.rst |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 28.9 ps, 21.8 ps | runs/caribou_bin_signoff.rst |
+| Top static drop | <= 1.5% | 1.424% VDD, 0.915% VSS | runs/caribou_bin_signoff.rst |
+| Top outline | <= 116,710 um2 | 441.072 x 264.600 um, 116,708 um2 | runs/caribou_bin_signoff.rst |
+| Lane and top drop added | <= 2% | VDD 0.347% + 1.424% = 1.772%, VSS 1.228% | make check-ir-sum |
+| Top routed, flow timing | setup and hold met, no router violation | +3.4 ps SS setup, +2.6 ps FF hold, 0 violations, 0 wiring faults | runs/sram_gate_layouts.rst, top_s7_d |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | worst slacks within 0.4 ps (top) and 2.2 ps (lane) in both modes at SS, TT and FF; output ports 18 to 42 ps worse in the flow | runs/flow_signoff_correlation.rst |
+| A clean build against the signed-off build | identical | 40 of 40 files the same (netlists, every stage's DEF and figures, GDS) | runs/layout_repeatability.rst |
+| Flat timing, top with lanes, both modes | >= 0 | +3.4 ps setup SS, +2.1 ps hold FF | runs/flat_timing.txt |
 | core_clk, top, placed at SS | slack >= -36 ps | +35.7 ps | runs/top_placement.csv, top_s4 |
 | raster_clk, top, placed at SS | slack >= -42 ps | +94.1 ps | runs/top_placement.csv, top_s4 |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 660 | bench `+test=workload` |
-| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload, 2,000 on two-row runs; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four | bench `+test=workload`, `make probe-drain` |
+| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four | bench `+test=workload`, `make probe-drain` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | signoff mutants |
-| Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 45,655 | runs/signoff.csv |
-| Top cells (synthesized) | planned 40,000, bar 60,000 | 48,988 | runs/signoff.csv |
-| SLVT share | <= 28% | lane 11.8%, top 4.0% | build/<level>/synth/cells.txt |
-| Scan chains | <= 1,500 flops | lane 10 of about 1,255, top 12 of at most 1,493 | make scan-flush |
+| Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | runs/signoff.csv |
+| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,268 | runs/signoff.csv |
+| SLVT share | <= 28% | lane 12.9%, top 5.7% | build/<level>/synth/cells.txt |
+| Scan chains | <= 1,500 flops | lane 10 of at most 1,255, top 12 of at most 1,493 | make scan-flush |
+| SRAM access in scan shift | none | none of 56 SRAMs (8 in the lane) | make scan-flush |
 | Equivalence of the layout netlist with the RTL | proved | both levels proved (top: the RTL's listed x places taken as don't-care) | doc/equivalence_and_flat_timing.rst |
 
-Figures come from the runs recorded under `runs/`: the frozen RTL of commit
-`bea934e`, the lane's layout of commit `e47f263` (the same as that of
-`8e8af2d`) and its sixth whole sign-off run, the top's layout of commit
-`6a6a990` (run `top_s5_c`) and its sixth whole sign-off run, and the bench
-figures from `make bench` on the same tree. Flat timing was run on those
-layouts with sign-off's parasitics.
+Figures come from the runs recorded under `runs/`: the RTL of commit
+`bea934e` with the SRAM gate, the layouts of commit `934f130` and the eighth
+whole sign-off run of each level, flat timing on those layouts with
+sign-off's parasitics, and the bench figures from `make bench` on the same
+tree. The placed-slack rows are of an earlier layout (run `top_s4`).
 
 ## What is closed and what is open
 
 Closed: the specification, plan and design review; the reference model and
-protocol models; the full-size RTL (frozen); the testbench (12 runs,
-Verilator and four-state simulation, 100% of lines); synthesis, floorplans,
-power grids, scan, placement, clock trees, routing and GDS of both levels;
-the whole sign-off runs of both levels (SIGNOFF PASS), among them setup
-and hold in both modes at every corner, DRC, slew, port register skew, the
-static drop, LVS, crossings, equivalence, gate-level simulation, mutants and
-the levels check; flat setup and hold in both modes; the equivalence
-proofs of both levels' layout netlists; the scan flush through all 62
-chains; the four-state check of the control outputs; the routed and
-floorplan checks.
+protocol models; the full-size RTL (frozen, with the SRAM gate after
+freeze); the testbench (12 runs, Verilator and four-state simulation, 100%
+of lines); synthesis, floorplans, power grids, scan, placement, clock trees,
+routing and GDS of both levels; the whole sign-off runs of both levels
+(SIGNOFF PASS), among them setup and hold in both modes at every corner,
+DRC, slew, port register skew, the static drop, LVS, crossings, equivalence,
+gate-level simulation, mutants, the levels check and the outline goals; the
+summed drop; flat setup and hold in both modes; the equivalence proofs of
+both levels' layout netlists; the scan flush through all 62 chains with no
+SRAM access in shift; the four-state check of the control outputs; the
+routed and floorplan checks; a clean build that repeats the signed-off one
+exactly.
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figure:
 
 - The drain on bins that hold one to three entries per group reaches 500,
   1,000 and 1,500 primitives per 1,000 raster cycles with batches rotating
@@ -77,8 +83,11 @@ Open, each in `signoff/pending` with its figure:
   (`make probe-drain`, eight cases). The drain's fetch takes a new bin run
   only when no row read is in flight, so a run that fits in one queue row
   costs two raster cycles. Runs of four entries meet the goal (2,000 and
-  1,972). The plan's figure names no pattern, and closing this needs an RTL
-  change after freeze, for which this miss is the reason.
+  1,972). A drain that fetches ahead and reads two runs a cycle in different
+  banks has been specified, reviewed and model-checked, and written in RTL,
+  where it reached 2,000 on seven of the eight cases; it adds about 9,000
+  cells to the top and needs two more raster scan chains, and it is not in
+  this revision (design review, finding 26).
 
 Weaknesses found and not mended:
 
@@ -92,40 +101,46 @@ Weaknesses found and not mended:
   the mutant. Every port, the lanes' `prim_ready` included, stays identical
   in every cycle of all 12 runs, and `+test=review_a` holds the record back
   for 248 core cycles.
-- The DRC check runs its deck on a sample of windows (243 of 1,215), so a
-  marker outside the sample can stand unseen.
-- The route and ECO stages time the router's own extraction, which reads
-  single endpoints up to 22 ps from sign-off either way (the scan output of
-  lane 3 read +60.8 ps in the flow and -4.0 ps at sign-off on an earlier
-  layout). The final stage extracts as sign-off does and agrees within
-  2.1 ps inside both levels, but reads the output ports 28 to 64 ps worse
-  than sign-off, whose timer takes the port budget's reference register the
+- The DRC check runs its deck on a sample of windows, so a marker outside
+  the sample can stand unseen.
+- The repair rounds of the route and ECO stages time the router's own
+  extraction, which reads single endpoints up to 22 ps from sign-off either
+  way. The ECO stage ends on OpenROAD's extraction, as sign-off does, and
+  mends hold there, and the final stage agrees with sign-off within 3.6 ps
+  away from output ports, but reads the output ports 18 to 42 ps worse than
+  sign-off, whose timer takes the port budget's reference register the
   other way round.
+- Global routing adds about 4,000 hold buffers on the top's scan paths,
+  because about half of its chain hops cross from one clock gate's branch to
+  another. Stitching each gate's flops together cut them to 1,528 but left
+  18 router violations, so it is not taken (design review, finding 28).
+- The plan's room for the kit update (3% of the period on long M1 to M4
+  routes, 20 ps on SLVT launches) is not kept: 181 lane and 11 top setup
+  ends lie under the low-metal margin (runs/near_critical_endpoints.rst).
+- The top's VDD drop is 1.424% of its 1.5%, at a clock leaf buffer in an
+  SRAM pin channel. Spreading those buffers over rails of their own was
+  tried (run `top_s6_f`) and is not in the flow.
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
   nothing about the values there.
 - Where a long wire's split point lies over the SRAM row, the timing ECO
   still puts a strong driver's buffer halfway, and the legalizer moves it to
   the nearest free row: on run `top_s6_f` a 120 um net across the row kept
-  loads at 0.413 ns at sign-off. The layout that passed had no such split.
+  loads at 0.413 ns at sign-off. The signed-off layouts have no such split.
+- `make signoff` from a clean clone, which rebuilds and signs off both
+  levels and runs the own checks in one call, has not been run on this
+  commit; the whole runs above were made on the main build folder, which a
+  clean build repeats exactly.
 
 The kit update is built at build time (`make kit-update`, in `build/kit_update`) and
 checked: it bans 48 cells and raises wire capacitance by 10% on M1 to M4 and 6% on M5
 to M7, and two extracted lane nets read x1.1000 and x1.0616
-(runs/kit_update.rst). The lane's ECO (`make eco-bin_lane`) was tried on the current
-lane: it replaced its 3,950 banned instances, and the lane went from -4.6 to +3.1 ps of
-setup at SS under the update, with hold +3.9 ps at FF; a trial sign-off of timing,
-limits, clocks and the frozen pins passed (runs/eco.rst). Not done: the top's ECO, a
-whole sign-off run on the updated views, and the record on the released databases.
-
-Not yet redone after the SRAM gate: `bin_sram` now holds its read and write
-enables off while `scan_en` is high, a change after freeze listed in the
-plan. The sign-off runs and layouts above are of the RTL before it. On the
-new RTL the lane was routed and the top placed: the scan flush passes on
-both with no SRAM access in shift, and both netlists are proved equal to the
-RTL, but the routed lane misses hold at FF by 24.4 ps on five paths from
-`prim_ready`, and neither level has been signed off (run record "SRAM
-enables in scan shift").
+(runs/kit_update.rst). The lane's ECO (`make eco-bin_lane`) was tried on the lane of
+the earlier layout: it replaced its 3,950 banned instances, and the lane went from
+-4.6 to +3.1 ps of setup at SS under the update, with hold +3.9 ps at FF; a trial
+sign-off of timing, limits, clocks and the frozen pins passed (runs/eco.rst). Not done:
+the lane's ECO on the layout signed off here, the top's ECO, a whole sign-off run on the
+updated views, and the release.
 
 ## Using the repository
 
