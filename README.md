@@ -9,7 +9,7 @@ submission order within the bin. It is built in ASAP7 as four hardened lane
 partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 (`core_clk`) and 1.20 GHz (`raster_clk`).
 
-![Top level after routing](runs/caribou_bin_small.png)
+![Top level after routing, run top_s7_d](runs/caribou_bin_small.png)
 
 Both levels are routed to GDS and pass their whole sign-off runs (SIGNOFF
 PASS) on the layouts of commit `934f130`: the lane of run `lane_s7_c` and the
