@@ -265,8 +265,11 @@ caribou_bin    layout/final.gds                  caa376439cbb3ed4  caa376439cbb3
 =============  ================================  ================  ================  ======
 
 The scan flush, the four-state check, the equivalence proofs and the floorplan and routed
-checks were run on the clean build and passed. The CI run on a second clean clone is the
-third build of these layouts (section below).
+checks were run on the clean build and passed. A second clean clone, of commit
+``c962673`` (records only since ``934f130``), ran ``.ci/run`` with an empty ``HOME``: 16 of
+16 steps passed in 2,736 s, and ``make compare-builds`` set its build beside the first
+clean one with 40 of 40 files the same. Three builds of this code, two of them from empty
+folders, hold the same netlists, stage DEFs, figures and GDS.
 
 What was not checked
 --------------------

@@ -15,9 +15,9 @@ Both levels are routed to GDS and pass their whole sign-off runs (SIGNOFF
 PASS) on the layouts of commit `934f130`: the lane of run `lane_s7_c` and the
 top of run `top_s7_d`, with the locked limits including the outline goals.
 The RTL is the frozen RTL of commit `bea934e` with one change after freeze,
-which holds every SRAM's enables off in scan shift (plan, RTL freeze). A
-build of that commit from an empty build folder gave the same files at every
-stage as the build that was signed off. The project's own checks still miss one figure, the drain's rate on
+which holds every SRAM's enables off in scan shift (plan, RTL freeze). Two
+builds of that code from empty build folders gave the same files at every
+stage as each other and as the build that was signed off. The project's own checks still miss one figure, the drain's rate on
 sparse bins, listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -37,7 +37,7 @@ sparse bins, listed below and in `signoff/pending`.
 | Lane and top drop added | <= 2% | VDD 0.347% + 1.424% = 1.772%, VSS 1.228% | make check-ir-sum |
 | Top routed, flow timing | setup and hold met, no router violation | +3.4 ps SS setup, +2.6 ps FF hold, 0 violations, 0 wiring faults | runs/sram_gate_layouts.rst, top_s7_d |
 | Final timing against sign-off, worst 100 endpoints | as sign-off | worst slacks within 0.4 ps (top) and 2.2 ps (lane) in both modes at SS, TT and FF; output ports 18 to 42 ps worse in the flow | runs/flow_signoff_correlation.rst |
-| A clean build against the signed-off build | identical | 40 of 40 files the same (netlists, every stage's DEF and figures, GDS) | runs/layout_repeatability.rst |
+| Two clean builds and the signed-off build | identical | 40 of 40 files the same in each comparison (netlists, every stage's DEF and figures, GDS) | runs/layout_repeatability.rst |
 | Flat timing, top with lanes, both modes | >= 0 | +3.4 ps setup SS, +2.1 ps hold FF | runs/flat_timing.txt |
 | core_clk, top, placed at SS | slack >= -36 ps | +35.7 ps | runs/top_placement.csv, top_s4 |
 | raster_clk, top, placed at SS | slack >= -42 ps | +94.1 ps | runs/top_placement.csv, top_s4 |
@@ -72,7 +72,7 @@ gate-level simulation, mutants, the levels check and the outline goals; the
 summed drop; flat setup and hold in both modes; the equivalence proofs of
 both levels' layout netlists; the scan flush through all 62 chains with no
 SRAM access in shift; the four-state check of the control outputs; the
-routed and floorplan checks; a clean build that repeats the signed-off one
+routed and floorplan checks; clean builds that repeat the signed-off one
 exactly.
 
 Open, in `signoff/pending` with its figure:
