@@ -102,14 +102,10 @@ The top's netlist in a clean build
 The top's synthesis took the lane's view only where it already existed when make read the
 makefiles (``LANE_LIB ?= $(wildcard ...)`` in ``tools/synth.mk``). In a clean build that
 is never the case. A run of ``.ci/run`` in a fresh clone of commit ``4ac0fa5`` shows the
-result. ``make route`` synthesized the top from the lane's RTL before the lane's views
-were written, and routed it:
-
-::
-
-   SYNTH_LEVEL=caribou_bin ... LANE_LIB= LANE_LEF= gatesyn --run-record build/caribou_bin/synth/run.json ...
-   Note: [FLOW-040] 48997 cells, 17796 of them registers, area 14370.7; the clock of 714 ps is missed by 36 ps ...
-   layout: bin_lane views SS
+result. ``make route`` synthesized the top from the lane's RTL, with ``LANE_LIB`` and
+``LANE_LEF`` empty, before the lane's views were written, and routed it. Synthesis
+reported 48,997 cells, 17,796 of them registers, and a clock missed by 36 ps by its
+estimate, and only then were the lane's views written.
 
 The next call, ``make check-floorplan``, found the views newer than the netlist,
 synthesized the top again from them (49,016 cells, the netlist of builds A and B) and laid
