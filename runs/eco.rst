@@ -215,7 +215,7 @@ What failed on the way
   every one while it is free; the search now holds it.
 - The repair's hold margin of 3 ps at FF is not met in the stage's two-corner session,
   which reads 2.1 ps into the SRAM ``u_store.g_bank[3].u_sram_high.u_macro`` and in which
-  the hold repair gives up (``RSZ-0064``). One corner at a time the timing step reads
+  the hold repair gives up on the rest. One corner at a time the timing step reads
   3.9 ps, at a register of ``x_product_low_q6``, and sign-off 3.8 ps.
 
 Not run

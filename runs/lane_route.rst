@@ -14,10 +14,12 @@ Without a skew limit the tree builder spent skew on timing, and the registers' l
 spread from 127 to 241 ps. A limit of 30 ps (``cts(args)``) gave a balanced tree, with
 the SRAM clock pins among the registers:
 
-::
-
-   [INFO CTS-0901]  Latency 127.0 - 241.1 ps, skew 114.1 ps, largest slew at a register 39.9 ps
-   [INFO CTS-0901]  Latency 218.8 - 231.4 ps, skew 12.6 ps, largest slew at a register 40.0 ps
+=========  ==================  ========  ==========================
+Tree       Latency             Skew      Largest slew at a register
+=========  ==================  ========  ==========================
+no limit   127.0 to 241.1 ps   114.1 ps  39.9 ps
+30 ps      218.8 to 231.4 ps   12.6 ps   40.0 ps
+=========  ==================  ========  ==========================
 
 The balanced tree asked for more hold buffers, 3,186 against 1,929 at a 10 ps margin. The
 hold margin was then lowered to 6 ps, what the lane needs for the top's flat timing, and
@@ -28,10 +30,8 @@ Hold after routing
 
 The first routed lane missed the 6 ps hold margin at FF by 0.2 ps after extraction:
 
-::
-
-   [INFO RCX-0910] Routed: setup slack 2.293, total 0.000, hold slack 5.766, pins at or over limits 0.
-   [INFO RSZ-0032] Inserted 878 hold buffers.
+After extraction the routed lane read +2.3 ps of setup and +5.8 ps of hold, and the
+repair inserted 878 hold buffers (the log lines are in ``tools/logs/layout_excerpts.txt``).
 
 The repair on extracted wires padded every end near the margin. It now aims at 3 ps and
 mends only the ends that miss it (``-hold_missed_only``); on the same design it added

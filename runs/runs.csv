@@ -50,6 +50,6 @@ lane_s7_a,bin_lane,final,0.0,0.0,-1.0,0,0,8440.1,05339d7,"SRAM gate; ECO timed w
 lane_s7_b,bin_lane,final,0.0,0.0,4.1,0,0,,54f53dc,"ECO reads the SDC as sign-off does; one hold buffer; +2.9 ps SS, +4.1 ps FF; die 91.152 x 181.710 um failed the outline goal at sign-off (16,563 um2)"
 lane_s7_c,bin_lane,final,0.0,0.0,2.1,0,0,8549.0,59f7c2d,"outline of RTL freeze kept; ECO ends on OpenROAD's extraction and buffered 5 SRAM data pins (+0.7 to +2.1 ps FF); +6.4 ps SS; 59,125 cells; sign-off PASS"
 top_s7_a,caribou_bin,final,0.0,0.0,5.2,0,0,,05339d7,"SRAM gate, lane view of lane_s7_a; +14.9 ps SS at global route, +0.1 ps final on OpenROAD's extraction; 93,445 cells"
-top_s7_b,caribou_bin,route,-52.2,,7.2,0,18,,409b4a7,"chains stitched by clock gate: -52.2 ps SS at global route (bin writer bank 0), RSZ-9988 no rows for repair; detailed route stopped with 18 violations, 14 shorts on M6; not taken"
+top_s7_b,caribou_bin,route,-52.2,,7.2,0,18,,409b4a7,"chains stitched by clock gate: -52.2 ps SS at global route (bin writer bank 0), repair found no rows for its cells; detailed route stopped with 18 violations, 14 shorts on M6; not taken"
 top_s7_c,caribou_bin,final,0.0,0.0,2.6,0,0,13298.6,2cbb12f,"stitched by distance, lane view of lane_s7_c; +5.2 ps SS at global route, +3.4 ps final, +2.6 ps FF; one wiring loop on clknet_leaf_245_core_clk through an ICG clock pin"
 top_s7_d,caribou_bin,final,0.0,0.0,2.6,0,0,13298.6,330686d,"ECO moved the ICG under the loop four sites west; 0 wiring faults; +3.4 ps SS, +2.6 ps FF, 94,684 cells, 74.7% utilization"

@@ -13,10 +13,9 @@ Lane
 The first build (``lane_s7_a``) ended the timing ECO with hold at -24.4 ps at FF on five
 paths from ``prim_ready`` into ``u_output.read_pointer``:
 
-::
-
-   [INFO RSZ-9488] 5 endpoints that miss hold take setup slack, which setup repair has to win back.
-   [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+The hold repair found that the five ends could only take setup slack, and setup repair
+did not win it back, so each attempt was undone (log lines in
+``tools/logs/layout_excerpts.txt``).
 
 The ECO timed the lane with the repair's aim at port hold, which asks 25 ps more hold of
 ``prim_ready`` than the SDC. The path needed 26 ps of delay against 34 ps of setup slack,
@@ -41,34 +40,29 @@ buffers gave +2.1 ps (``lane_s7_c``).
 Top
 ---
 
-=============  =================================================  ===========  ==========
-Run            Change                                             Global route Final
-=============  =================================================  ===========  ==========
-``top_s7_a``   SRAM gate, lane view of ``lane_s7_a``              +14.9 ps     +0.1 ps
-``top_s7_b``   chains stitched by clock gate                      -52.2 ps     no route
-``top_s7_c``   stitched by distance, lane view of ``lane_s7_c``   +5.2 ps      +3.4 ps
-``top_s7_d``   ECO moves the cell under a wiring loop             (same)       +3.4 ps
-=============  =================================================  ===========  ==========
+=============  =================================================  ============  ==========
+Run            Change                                             Global route  Final
+=============  =================================================  ============  ==========
+``top_s7_a``   SRAM gate, lane view of ``lane_s7_a``              +14.9 ps      +0.1 ps
+``top_s7_b``   chains stitched by clock gate                      -52.2 ps      no route
+``top_s7_c``   stitched by distance, lane view of ``lane_s7_c``   +5.2 ps       +3.4 ps
+``top_s7_d``   ECO moves the cell under a wiring loop             (same)        +3.4 ps
+=============  =================================================  ============  ==========
 
 Setup at SS is given. Stitching each clock gate's flops together (run record "Scan hold
 buffers") added 11% of wire. In ``top_s7_b`` global route read -52.2 ps on
 ``u_bin_writer.gen_bank[0].u_bank.command_row[0]`` to ``port_row[0]``, repair found no
-rows for its cells (RSZ-9988), and detailed routing stopped with 18 violations, 14 of them
+rows for its cells, and detailed routing stopped with 18 violations, 14 of them
 shorts on M6. The top is stitched by distance again.
 
-``top_s7_c`` routed clean but kept one wiring fault after its ECO:
-
-::
-
-   Loop clknet_leaf_245_core_clk M1 (433.674, 14.193)
-
-The loop runs through the 2.1 um M1 clock pin of an ``ICGx5p33DC`` at the top's east edge,
+``top_s7_c`` routed clean but kept one wiring fault after its ECO, a loop of
+``clknet_leaf_245_core_clk`` on M1 at (433.674, 14.193) um. The loop runs through the 2.1 um M1 clock pin of an ``ICGx5p33DC`` at the top's east edge,
 which the router reached at two points. Routing the net again drew the same loop, and
 without its non-default rule it drew three. With the gate four sites to the west the net
 routed without one. The ECO now routes a faulty net again once, and on a second attempt
 moves the cell whose pin holds a loop, then routes the nets of every cell that moved.
 
-``top_s7_d`` is the top's layout of this revision: 94,684 cells, 74.7% utilization, setup
+``top_s7_d`` is the top's layout of this revision: 94,684 cells, 74.7% utilizat ion, setup
 +3.4 ps at SS, hold +2.6 ps at FF, no router violation and no wiring fault.
 
 =====================  ==============  ==============

@@ -4,10 +4,10 @@ Top routing: the lanes' top edge and the SRAM pin channels
 The first detailed route of the top ended with 6,444 violations, although global routing
 had no overflow. Its only warning was the router's estimate of the tightest areas:
 
-::
-
-   [INFO GRT-9011] Tightest area (304.4, 29.6) (306.7, 31.9) um: 122% of what detailed routing can fill; 5.2% of the die is above 100%.
-   route: 6444 router violations, 0 antenna violations, 7 wiring faults
+The router estimated the tightest area at (304.4, 29.6) to (306.7, 31.9) um, at 122% of
+what detailed routing can fill, with 5.2% of the die above 100%. The route stage then
+reported 6,444 router violations, no antenna violation and 7 wiring faults (the log lines
+are in ``tools/logs/layout_excerpts.txt``).
 
 The violations lay in two places: 1,817 within 14 um of the die's north edge, over the
 tops of the lanes, and the rest at the pin edges of the SRAMs in the strip. Each had its
@@ -95,5 +95,5 @@ stage took 57 to 87 s. Global routing had no overflow in any run.
 Not checked here: sign-off's DRC deck and its trace of the GDS, which were not run. On
 one of the runs that did not close, the router warned that a few wires ended less than
 half a width inside an SRAM pin
-(``DRT-9999``), which a trace of the GDS could read as an open; no final run repeated
+(log excerpt in ``tools/logs/layout_excerpts.txt``), which a trace of the GDS could read as an open; no final run repeated
 the warning.
