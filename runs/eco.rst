@@ -228,3 +228,29 @@ Not run
   of 91.152 by 181.17 um and all 404 pins with the same shapes, and each corner's Liberty
   the same 402 pins in the same order with 790 timing groups. Their delays were not
   compared.
+
+Trial on the lane of the SRAM gate
+----------------------------------
+
+The same scripts ran again, unchanged, on the lane that is signed off with the SRAM gate
+(run ``lane_s7_c``, commit ``934f130``), with ``make eco-bin_lane`` at ``THREADS=8`` in
+4 minutes. That lane holds 3,809 banned instances: 2,217 full adders, 667 XNOR2, 579
+XOR2, 248 inverted majority and 92 majority gates, and 6 SLVT scan flops. The swap
+replaced all of them, and the banned-instance count of the ECO's netlist is 0.
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      -1.2          -1.3        27.4         -7.5         -24.2      15.9
+func   FF      139.9         0.0         4.5          138.0        0.0        3.6
+shift  SS      2,185.5       0.0         27.4         2,186.9      0.0        15.9
+shift  FF      2,325.9       0.0         4.5          2,324.0      0.0        3.6
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+
+All figures are in ps, before being the closed database under the updated kit. Here the
+ECO does not close: four rounds end at -7.5 ps at SS on four registers of
+``g_transform[1]``'s product pipeline (``x_product_low_q6[20]`` worst, 497.7 ps of logic
+and 99.3 ps of wire on 21 gates), where the swapped full adders sit. The fourth round's
+Vt swaps and clock moves gained nothing. This layout leaves the ECO less room than the
+earlier one, whose trial closed at +3.1 ps, and the ECO's repair needs further work
+before the release record.
