@@ -135,12 +135,13 @@ Weaknesses found and not mended:
 The kit update is built at build time (`make kit-update`, in `build/kit_update`) and
 checked: it bans 48 cells and raises wire capacitance by 10% on M1 to M4 and 6% on M5
 to M7, and two extracted lane nets read x1.1000 and x1.0616
-(runs/kit_update.rst). The lane's ECO (`make eco-bin_lane`) was tried on the lane of
-the earlier layout: it replaced its 3,950 banned instances, and the lane went from
--4.6 to +3.1 ps of setup at SS under the update, with hold +3.9 ps at FF; a trial
-sign-off of timing, limits, clocks and the frozen pins passed (runs/eco.rst). Not done:
-the lane's ECO on the layout signed off here, the top's ECO, a whole sign-off run on the
-updated views, and the release.
+(runs/kit_update.rst). The lane's ECO (`make eco-bin_lane`) was tried on two lanes
+(runs/eco.rst). On the earlier layout it replaced 3,950 banned instances and went from
+-4.6 to +3.1 ps of setup at SS under the update. On the lane signed off here it
+replaced all 3,809, none is left, but setup ends at -7.5 ps at SS (TNS -24.2 ps) on
+the transform's product pipeline after four rounds, with hold +3.6 ps at FF. Not done:
+closing the lane's ECO on this lane, the top's ECO, a whole sign-off run on the updated
+views, and the release.
 
 ## Using the repository
 
