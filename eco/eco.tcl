@@ -219,12 +219,93 @@ proc destroy_wires {nets} {
   return $count
 }
 
+# Nets named in a router report
+proc violation_nets {report} {
+  set nets [dict create]
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "router report names an unknown net $name"
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  close $handle
+  return [dict values $nets]
+}
+
+# Move the cells that a router report names to their nearest free place, and return the nets of
+# every cell moved. A pin that the same wire keeps crowding is reached once its cell stands
+# elsewhere. A blockage over each cell's place keeps the legalizer from putting it back.
+proc move_violation_cells {report} {
+  set block [ord::get_db_block]
+  set insts [dict create]
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        continue
+      }
+      dict set insts [$inst getName] $inst
+    }
+  }
+  close $handle
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before $inst [$inst getLocation]
+  }
+  set blockages {}
+  dict for {name inst} $insts {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set nets [dict create]
+  dict for {inst location} $before {
+    if {[$inst getLocation] eq $location} {
+      continue
+    }
+    puts "eco: [$inst getName] moved for a router violation"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # Close the incremental route and route the details, stopping on a route that is not clean
 proc route_changes {stage} {
   global_route -end_incremental
   set report [file join $::reports ${stage}_drc.rpt]
   detailed_route -output_drc $report
   set violations [count_violations $report]
+
+  # Route the nets of any violation again from fresh guides, since a pin that a moved neighbour
+  # crowds is often reached from another side
+  for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
+    set nets [violation_nets $report]
+    puts "eco: $stage: $violations router violations on [llength $nets] nets, routing them again ($attempt)"
+    global_route -start_incremental
+    if {$attempt > 1} {
+      lappend nets {*}[move_violation_cells $report]
+    }
+    destroy_wires $nets
+    global_route -end_incremental
+    detailed_route -output_drc $report
+    set violations [count_violations $report]
+  }
   if {$violations > 0} {
     write_db [file join $::layout_dir ${stage}_failed.odb]
     write_def [file join $::layout_dir ${stage}_failed.def]
