@@ -28,12 +28,13 @@ proc read_failing_paths {round} {
   puts "eco: round $round: $count registers and ports fail setup"
 }
 
-# Swap the cells of failing paths to SLVT while the lane's share allows
+# Swap the cells of failing paths to SLVT while the lane's share allows, and their RVT registers to LVT
 # The repair cannot do this for the many xp cells of the netlist, because the lane's dont_use bars
-# every xp cell and with it their SLVT twins. Registers stay, since every SLVT register is banned,
-# and the clock tree stays as it is.
+# every xp cell and with it their SLVT twins. Every SLVT register is banned, so a register goes no
+# further than LVT, and the clock tree stays as it is.
 proc swap_failing_to_slvt {margin} {
   set cells [dict create]
+  set registers [dict create]
   foreach end [find_timing_paths -path_delay max -scene [lindex $::closure(corners) 0] -group_path_count 5000 \
                  -endpoint_path_count 3 -slack_max $margin -sort_by_slack] {
     foreach pin [[$end path] pins] {
@@ -46,6 +47,13 @@ proc swap_failing_to_slvt {margin} {
         continue
       }
       set master [[$db_inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)(.+)_ASAP7_75t_R$} $master -> kind rest]} {
+        set twin [get_lib_cells -quiet */${kind}${rest}_ASAP7_75t_L]
+        if {$twin ne "" && ![dict exists $::kit_banned ${kind}${rest}_ASAP7_75t_L]} {
+          dict set registers $inst [lindex $twin 0]
+        }
+        continue
+      }
       if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} {
         continue
       }
@@ -54,6 +62,9 @@ proc swap_failing_to_slvt {margin} {
         dict set cells $inst [lindex $twin 0]
       }
     }
+  }
+  dict for {inst twin} $registers {
+    replace_cell $inst $twin
   }
   set counts [flavour_counts]
   set total [tcl::mathop::+ {*}[dict values $counts]]
@@ -67,7 +78,53 @@ proc swap_failing_to_slvt {margin} {
     replace_cell $inst $twin
     incr swapped
   }
-  return $swapped
+  return [expr {$swapped + [dict size $registers]}]
+}
+
+# Give the weak cells of failing paths the next drive of their family
+# The flow's dont_use bars every xp cell from the repair, so it can neither size the xp cells that
+# synthesis placed nor replace them. The next drive of one family has the same pins and function.
+proc strengthen_weak_cells {margin} {
+  set cells [dict create]
+  foreach end [find_timing_paths -path_delay max -scene [lindex $::closure(corners) 0] -group_path_count 5000 \
+                 -endpoint_path_count 3 -slack_max $margin -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "" || [dict exists $cells $inst]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL"} {
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      if {![dict exists $::kit_cells $master]} {
+        continue
+      }
+      set row [dict get $::kit_cells $master]
+      if {[dict get $row kind] ne "logic" || [dict get $row drive] >= 1} {
+        continue
+      }
+      set stronger ""
+      dict for {name other} $::kit_cells {
+        if {[dict get $other family] ne [dict get $row family] || [dict get $other flavour] ne [dict get $row flavour]
+            || [dict get $other kind] ne "logic" || [dict exists $::kit_banned $name]
+            || [dict get $other drive] <= [dict get $row drive]} {
+          continue
+        }
+        if {$stronger eq "" || [dict get $other drive] < [dict get $::kit_cells $stronger drive]} {
+          set stronger $name
+        }
+      }
+      if {$stronger ne ""} {
+        dict set cells $inst [get_lib_cells */$stronger]
+      }
+    }
+  }
+  dict for {inst twin} $cells {
+    replace_cell $inst $twin
+  }
+  return [dict size $cells]
 }
 
 # Delay the clock of registers that still miss setup, where their own paths have room
@@ -75,6 +132,17 @@ proc swap_failing_to_slvt {margin} {
 # the hold at its data pin must keep the room, and registers on port paths keep the clock's mean
 # arrival that the port budgets count from. scan_en is held while they are found, since every
 # register is on its path.
+proc skew_depth {clock_pin} {
+  set depth 0
+  set net [get_nets -of_objects $clock_pin]
+  while {[string match clknet_skew* [get_full_name $net]]} {
+    incr depth
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set net [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
+  }
+  return $depth
+}
+
 proc delay_late_registers {margin room buffer} {
   set port_pins [dict create]
   set_case_analysis 0 [get_ports scan_en]
@@ -92,7 +160,7 @@ proc delay_late_registers {margin room buffer} {
     if {$clock_pin eq "" || $output eq "" || [dict exists $port_pins [get_full_name $clock_pin]]} {
       continue
     }
-    if {[string match clknet_skew* [get_full_name [get_nets -of_objects $clock_pin]]]} {
+    if {[skew_depth $clock_pin] >= $::kit_eco(skew_depth)} {
       continue
     }
     set launch_slack [get_property $output slack_max]
@@ -109,7 +177,8 @@ proc delay_late_registers {margin room buffer} {
 
 set targets "setup [expr {$kit_eco(setup_margin)}] ps at SS, hold [expr {$kit_eco(hold_margin)}] ps at FF"
 puts "eco: repairing to $targets, at most $kit_eco(rounds) rounds"
-for {set round 1} {$round <= $kit_eco(rounds)} {incr round} {
+# The round after the last only times what the last one routed
+for {set round 1} {$round <= $kit_eco(rounds) + 1} {incr round} {
   eco_timing 7_2_repair_round$round
   set setup [worst_slack -max -scene [lindex $closure(corners) 0]]
   set hold [worst_slack -min -scene [lindex $closure(corners) 1]]
@@ -117,7 +186,7 @@ for {set round 1} {$round <= $kit_eco(rounds)} {incr round} {
   puts [format "eco: round %d starts at setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d limit violations, SLVT %.1f%%" \
     $round $setup [total_negative_slack -max -scene [lindex $closure(corners) 0]] $hold $limits [expr {100.0 * [slvt_share]}]]
   read_failing_paths $round
-  if {$setup >= $kit_eco(setup_margin) && $hold >= $kit_eco(hold_margin) && $limits == 0} {
+  if {($setup >= $kit_eco(setup_margin) && $hold >= $kit_eco(hold_margin) && $limits == 0) || $round > $kit_eco(rounds)} {
     break
   }
 
@@ -129,6 +198,11 @@ for {set round 1} {$round <= $kit_eco(rounds)} {incr round} {
     repair_timing -setup -setup_margin $kit_eco(setup_margin)
   } else {
     repair_timing -setup -setup_margin $kit_eco(setup_margin) -skip_cell_moves
+  }
+  if {$round >= $kit_eco(strengthen_round)} {
+    set strengthened [strengthen_weak_cells $kit_eco(setup_margin)]
+    puts [format "eco: round %d: %d weak cells to the next drive, setup %.1f ps" $round $strengthened \
+      [worst_slack -max -scene [lindex $closure(corners) 0]]]
   }
   for {set pass 1} {$pass <= $kit_eco(vt_passes)} {incr pass} {
     set swapped [swap_failing_to_slvt $kit_eco(setup_margin)]
