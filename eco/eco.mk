@@ -44,3 +44,14 @@ test-eco-banned: $(ECO_KIT)/stamp eco/check_banned.py
 	@if python3 eco/check_banned.py $(BUILD)/no_such/final.v --top $(ECO_LEVEL) --banned $(ECO_KIT)/banned.tsv; then \
 	  echo "test-eco-banned: a missing netlist passed"; exit 1; fi
 	@echo "test-eco-banned: 2 passed, 0 failed"
+
+# The synthesis netlist with the swap stage's replacements, which the ECO's final netlist is
+# compared with, since the synthesis netlist holds cells that the updated Liberty lacks
+define ECO_SYNTH_RULES
+$(BUILD)/$(1)/eco/synth.v: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/kit_update/stamp eco/swap_netlist.py
+	@mkdir -p $$(@D)
+	python3 eco/swap_netlist.py $$< --cells $(BUILD)/kit_update/cells.tsv --banned $(BUILD)/kit_update/banned.tsv \
+	  --out $$@ > $$(@D)/synth_swap.log || { rm -f $$@; cat $$(@D)/synth_swap.log; exit 1; }
+	@tail -1 $$(@D)/synth_swap.log
+endef
+$(foreach level,bin_lane caribou_bin,$(eval $(call ECO_SYNTH_RULES,$(level))))

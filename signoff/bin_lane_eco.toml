@@ -1,10 +1,12 @@
-# Trial sign-off of the lane's kit-update ECO, under the updated views
+# Sign-off of the lane's kit-update ECO, under the updated views
 include = "signoff/bin_lane.limits.toml"
 design = "designs/bin_lane.json"
 patience = 3
 
+# The synthesis netlist holds banned cells, which the updated Liberty lacks, so the final netlist
+# is compared with the synthesis netlist after the swap stage's replacements (make eco-synth)
 [files]
-synth = "build/bin_lane/synth/bin_lane.v"
+synth = "build/bin_lane/eco/synth.v"
 def = "build/bin_lane/eco/final.def"
 gds = "build/bin_lane/eco/final.gds"
 
