@@ -90,3 +90,14 @@ $(foreach level,$(EQUIV_LEVELS),$(eval $(call EQUIV_LEVEL_RULES,$(level))))
 # The check must find one gate changed before an output port, with exit 1
 test-equiv: $(BUILD)/$(EQUIV_TEST_LEVEL)/equiv/stages/ladder.txt $(BUILD)/$(EQUIV_TEST_LEVEL)/equiv/input/ref.v
 	@$(call EQUIV_RUN,$(EQUIV_TEST_LEVEL)) $(EQUIV_TEST_LEVEL) --break-driver $(EQUIV_TEST_PORT_$(EQUIV_TEST_LEVEL))
+
+# Equivalence of the ECO's netlists with the RTL: the final one and the swapped synthesis netlist
+define EQUIV_ECO_RULES
+.PHONY: equiv-eco-$(1) equiv-eco-synth-$(1)
+equiv-eco-$(1): $(BUILD)/$(1)/equiv/stages/ladder.txt $(BUILD)/$(1)/equiv/input/ref.v $(BUILD)/$(1)/eco/final.v
+	@EQUIV_NETLIST=$(BUILD)/$(1)/eco/final.v EQUIV_NAME=eco $(call EQUIV_RUN,$(1)) $(1)
+
+equiv-eco-synth-$(1): $(BUILD)/$(1)/equiv/stages/ladder.txt $(BUILD)/$(1)/equiv/input/ref.v $(BUILD)/$(1)/eco/synth.v
+	@EQUIV_NETLIST=$(BUILD)/$(1)/eco/synth.v EQUIV_NAME=eco_synth $(call EQUIV_RUN,$(1)) $(1)
+endef
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call EQUIV_ECO_RULES,$(level))))

@@ -21,10 +21,13 @@ for needed in "$equiv/input/ref.v" "$equiv/stages/ladder.txt" "$kit/SS.libs" "to
   [[ -e $needed ]] || { echo "equiv: $level is missing $needed"; exit 1; }
 done
 
-# Pick the last netlist of the flow
+# Pick the last netlist of the flow, or the one named
 # A final netlist older than the placement belongs to an earlier layout, so the placed one
 # is proved instead.
-if [[ -f $layout/final.v && ! $layout/final.v -ot $layout/4_3_place.odb ]]; then
+if [[ -n ${EQUIV_NETLIST:-} ]]; then
+  [[ -s $EQUIV_NETLIST ]] || { echo "equiv: $level has no netlist $EQUIV_NETLIST"; exit 1; }
+  source_netlist=$EQUIV_NETLIST
+elif [[ -f $layout/final.v && ! $layout/final.v -ot $layout/4_3_place.odb ]]; then
   source_netlist=$layout/final.v
 elif [[ -f $layout/4_3_place.odb ]]; then
   [[ -f $layout/final.v ]] && echo "equiv: $level final.v is older than 4_3_place.odb, proving the placed netlist"
@@ -43,7 +46,7 @@ if [[ -n $broken_port ]]; then
   name=broken
   extra=(--break-driver "$broken_port")
 else
-  name=equiv
+  name=${EQUIV_NAME:-equiv}
   extra=()
 fi
 python3 tools/equiv/prepare_netlist.py "$source_netlist" --top "$level" --out "$equiv/input/$name.v" \
