@@ -55,3 +55,4 @@ $(BUILD)/$(1)/eco/synth.v: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/kit_update/stamp 
 	@tail -1 $$(@D)/synth_swap.log
 endef
 $(foreach level,bin_lane caribou_bin,$(eval $(call ECO_SYNTH_RULES,$(level))))
+eco-bin_lane: $(BUILD)/bin_lane/eco/synth.v
