@@ -7,6 +7,7 @@ THREADS ?= 8
 export THREADS
 
 include flow/kit_update.mk
+include flow/handoff.mk
 include eco/eco.mk
 include tools/*.mk
 include tb/bench.mk
@@ -21,7 +22,8 @@ help:
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make kit-update the updated kit for the ECO, in build/kit_update"
 	@echo "make eco-bin_lane the lane's kit-update ECO, in build/bin_lane/eco"
+	@echo "make pin-map    the pin map of the integration notes, from the routed top and the lane's LEF"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
-      test-compare-builds
+      test-compare-builds test-pin-map
