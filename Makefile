@@ -22,8 +22,9 @@ help:
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make kit-update the updated kit for the ECO, in build/kit_update"
 	@echo "make eco-bin_lane the lane's kit-update ECO, in build/bin_lane/eco"
+	@echo "make handoff    both levels' layouts, views and sign-off reports for the chip team, in build/handoff"
 	@echo "make pin-map    the pin map of the integration notes, from the routed top and the lane's LEF"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
-      test-compare-builds test-pin-map
+      test-compare-builds test-handoff test-pin-map
