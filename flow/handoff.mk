@@ -40,14 +40,19 @@ test-handoff: scripts/handoff.py tests/handoff/make_case.py
 	@echo "test-handoff: 4 passed, 0 failed"
 
 # Pin map of the integration notes, from the top's routed DEF and the lane's abstract
+# Either level can be read from a DEF or a LEF, such as the top's LEF after the ECO.
 PIN_MAP := doc/integration_pins.rst
 PIN_MAP_TOP ?= $(BUILD)/caribou_bin/layout/final.def
 PIN_MAP_LANE ?= $(BUILD)/bin_lane/views/bin_lane.lef
+pin_map_kind = $(if $(filter %.lef,$(1)),lef,def)
+pin_map_name = $(patsubst $(BUILD)/%,build/%,$(1))
 
 pin-map: scripts/pin_map.py
 	@python3 scripts/pin_map.py --out $(PIN_MAP) --instances-of bin_lane \
-	  --level "Top (caribou_bin)" def $(PIN_MAP_TOP) --source-name $(patsubst $(BUILD)/%,build/%,$(PIN_MAP_TOP)) \
-	  --level "Lane (bin_lane) as the top sees it" lef $(PIN_MAP_LANE) --source-name $(patsubst $(BUILD)/%,build/%,$(PIN_MAP_LANE))
+	  --level "Top (caribou_bin)" $(call pin_map_kind,$(PIN_MAP_TOP)) $(PIN_MAP_TOP) \
+	  --source-name $(call pin_map_name,$(PIN_MAP_TOP)) \
+	  --level "Lane (bin_lane) as the top sees it" $(call pin_map_kind,$(PIN_MAP_LANE)) $(PIN_MAP_LANE) \
+	  --source-name $(call pin_map_name,$(PIN_MAP_LANE))
 
 # The pin map must read the small case, and fail on a pin shape cut short and on a missing file
 PIN_MAP_CASE := tests/cases/pin_map
