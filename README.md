@@ -141,7 +141,9 @@ to M7, and two extracted lane nets read x1.1000 and x1.0616
 replaced all 3,809, none is left, but setup ends at -7.5 ps at SS (TNS -24.2 ps) on
 the transform's product pipeline after four rounds, with hold +3.6 ps at FF. Not done:
 closing the lane's ECO on this lane, the top's ECO, a whole sign-off run on the updated
-views, and the release.
+views, and the release. The integration notes (`doc/integration.rst`) give the signed-off
+figures and mark those that the ECO run will give, and `make handoff` fails on this build
+because the post-ECO top and both post-ECO sign-off runs are missing.
 
 ## Using the repository
 
@@ -152,7 +154,7 @@ The test command is:
 It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
 miss is listed), and tests the floorplan, routed, summed-drop and kit update
-checks, the timing comparison and the build comparison on bad cases. Other targets:
+checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases. Other targets:
 
 | Command | Result |
 |---|---|
@@ -174,6 +176,8 @@ checks, the timing comparison and the build comparison on bad cases. Other targe
 | `make kit-update-nets` | two routed lane nets extracted with the old and the new rules, and their capacitance checked |
 | `make eco-bin_lane` | the lane's kit-update ECO on its closed database, with GDS, views and timing, in `build/bin_lane/eco` |
 | `make check-eco-banned`, `make test-eco-banned` | the banned-instance count of the ECO's netlist, and its test on the closed lane |
+| `make handoff` | both levels' databases, GDS, views, SPEF, SDC and sign-off reports before and after the ECO in `build/handoff`, with a sha256 manifest, and fails on any missing item |
+| `make pin-map` | the pin map of the integration notes, written from the routed top's DEF and the lane's LEF |
 
 The project needs the machine's `signoff` command for sign-off, Verilator,
 OpenROAD and KLayout, Python 3 and the ASAP7 platform under `$FLOW_HOME`. The
@@ -192,3 +196,4 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 - `doc/closure.rst`: clock trees, routing, the timing ECO stage and the views
 - `doc/own_checks.rst`, `doc/equivalence_and_flat_timing.rst`: the checks of our own
 - `doc/eco.rst`: the kit update and the lane's ECO
+- `doc/integration.rst`: the integration notes for the chip team, with the pin map in `doc/integration_pins.rst`
