@@ -56,3 +56,11 @@ $(BUILD)/$(1)/eco/synth.v: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/kit_update/stamp 
 endef
 $(foreach level,bin_lane caribou_bin,$(eval $(call ECO_SYNTH_RULES,$(level))))
 eco-bin_lane: $(BUILD)/bin_lane/eco/synth.v
+
+# Count the ECO's instance changes by kind against the closed layout
+define ECO_CHANGES_RULES
+.PHONY: eco-changes-$(1)
+eco-changes-$(1): $(BUILD)/$(1)/eco/final.def eco/compare_instances.py
+	@python3 eco/compare_instances.py --before $(BUILD)/$(1)/layout/final.def --after $$< | tee $(BUILD)/$(1)/eco/changes.txt
+endef
+$(foreach level,bin_lane caribou_bin,$(eval $(call ECO_CHANGES_RULES,$(level))))
