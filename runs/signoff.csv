@@ -15,6 +15,22 @@ bin_lane,setup_slack_ns,0.006004
 bin_lane,synth_cells,46146
 bin_lane,timed_endpoints,52058
 bin_lane,wire_length_um,283844
+bin_lane_eco,bench_drain_prim_per_kcycle,1993
+bin_lane_eco,bench_list_tri_per_kcycle,660
+bin_lane_eco,bench_strip_tri_per_kcycle,1120
+bin_lane_eco,bench_transform_units,2
+bin_lane_eco,cell_area_um2,9515.36
+bin_lane_eco,core_area_um2,15930.5
+bin_lane_eco,die_area_um2,16514
+bin_lane_eco,excepted_endpoints,0
+bin_lane_eco,exceptions,2
+bin_lane_eco,hold_slack_ns,0.001075
+bin_lane_eco,period_ns,0.714
+bin_lane_eco,power_mw,106.332
+bin_lane_eco,setup_slack_ns,0.007049
+bin_lane_eco,synth_cells,55510
+bin_lane_eco,timed_endpoints,52058
+bin_lane_eco,wire_length_um,348145
 caribou_bin,bench_drain_prim_per_kcycle,1993
 caribou_bin,bench_list_tri_per_kcycle,660
 caribou_bin,bench_strip_tri_per_kcycle,1120
