@@ -33,18 +33,20 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--figures", required=True, type=Path, help="final.json of the routed level")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--name", help="name of the layout in messages and pending keys (default LEVEL)")
     args = parser.parse_args()
+    name = args.name or args.level
 
     if not args.figures.exists():
-        print(f"check_route: {args.level}: {args.figures} is missing")
+        print(f"check_route: {name}: {args.figures} is missing")
         return 1
     try:
         figures = json.loads(args.figures.read_text())
     except json.JSONDecodeError as error:
-        print(f"check_route: {args.level}: {args.figures} is not JSON ({error})")
+        print(f"check_route: {name}: {args.figures} is not JSON ({error})")
         return 1
     if figures.get("stage") != "final" or figures.get("level") != args.level:
-        print(f"check_route: {args.level}: {args.figures} is not the final stage of {args.level}")
+        print(f"check_route: {name}: {args.figures} is not the final stage of {args.level}")
         return 1
 
     listed = pending_keys(args.pending)
@@ -58,7 +60,7 @@ def main():
         if good(value):
             print(f"ok   {label}: {value}")
             continue
-        pending = f"{args.level}_route_{re.sub(r'_ps_', '_', key).lower()}"
+        pending = f"{name}_route_{re.sub(r'_ps_', '_', key).lower()}"
         if pending in listed:
             print(f"open {label}: {value}, listed as {pending} in {args.pending}")
             continue
@@ -66,7 +68,7 @@ def main():
         failed += 1
 
     verdict = "FAILED" if failed else "passed"
-    print(f"check_route: {args.level} {verdict}" + (f" {failed} checks" if failed else ""))
+    print(f"check_route: {name} {verdict}" + (f" {failed} checks" if failed else ""))
     return 1 if failed else 0
 
 

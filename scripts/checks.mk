@@ -6,15 +6,23 @@ check-route: $(addprefix check-route-,$(LAYOUT_LEVELS))
 check-route-%:
 	@python3 scripts/check_route.py --level $* --figures $(BUILD)/$*/layout/final.json
 
-# Expect the check to fail on a routed result with violations and negative slack
+# Expect the check to fail on a routed result with violations and negative slack, also where
+# the lane's rows waive them under the ECO's name
+ROUTE_BAD_CASE := tests/cases/route_bad
 test-route-check: scripts/check_route.py
 	@echo "test-route-check: bad case"
-	@if python3 scripts/check_route.py --level bin_lane --figures tests/cases/route_bad/final.json; then \
+	@if python3 scripts/check_route.py --level bin_lane --figures $(ROUTE_BAD_CASE)/final.json; then \
 	  echo "test-route-check: the bad case passed"; exit 1; fi
 	@echo "test-route-check: missing figures"
 	@if python3 scripts/check_route.py --level bin_lane --figures $(BUILD)/no_such/final.json; then \
 	  echo "test-route-check: a missing file passed"; exit 1; fi
-	@echo "test-route-check: 2 passed, 0 failed"
+	@echo "test-route-check: bad case with the lane's pending rows"
+	@python3 scripts/check_route.py --level bin_lane --figures $(ROUTE_BAD_CASE)/final.json --pending $(ROUTE_BAD_CASE)/pending \
+	  || { echo "test-route-check: the rows did not waive the lane's faults"; exit 1; }
+	@echo "test-route-check: the same under the ECO's name"
+	@if python3 scripts/check_route.py --level bin_lane --name bin_lane_eco --figures $(ROUTE_BAD_CASE)/final.json \
+	  --pending $(ROUTE_BAD_CASE)/pending; then echo "test-route-check: the lane's rows waived the ECO's faults"; exit 1; fi
+	@echo "test-route-check: 4 passed, 0 failed"
 
 # Add the levels' static drops, from their whole sign-off runs
 .PHONY: check-ir-sum test-ir-sum
