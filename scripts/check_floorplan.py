@@ -56,9 +56,10 @@ ASPECT_TOLERANCE = 0.03
 TAP_REACH_UM = 30.0
 MAX_CHAIN = 1500
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 SCAN_FLOP = re.compile(r"^SDFH")
+FILLER = re.compile(r"^FILLER")
 
 
 class Report:
@@ -225,6 +226,9 @@ def utilization(design, masters, core):
         master = masters.get(comp["master"])
         if master is None:
             fail_input(f"no LEF for {comp['master']}")
+        # Fill cells of a routed layout only close the rows
+        if FILLER.match(comp["master"]):
+            continue
         area += master["width"] * master["height"]
     x1, y1, x2, y2 = core
     return area / ((x2 - x1) * (y2 - y1))
@@ -420,7 +424,7 @@ def check_top_macros(report, design, masters, targets):
     area = 0.0
     for comp in design["components"].values():
         master = masters[comp["master"]]
-        if master["class"] == "BLOCK" or comp["x"] is None:
+        if master["class"] == "BLOCK" or comp["x"] is None or FILLER.match(comp["master"]):
             continue
         x = comp["x"] + master["width"] / 2
         y = comp["y"] + master["height"] / 2
@@ -654,20 +658,31 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed level against its floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--layout", required=True, help="the level's layout folder")
+    parser.add_argument("--placed", help="placed or routed DEF in place of the folder's 4_3_place.def, such as an ECO's final.def")
+    parser.add_argument("--lef-list", help="file that lists the LEF files, in place of those of settings.json")
+    parser.add_argument("--lef", action="append", default=[], help="one more LEF file, such as a partition's view")
     args = parser.parse_args()
     os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
     targets = TARGETS[args.level]
     folder = Path(args.layout)
     report = Report()
 
-    print(f"check_floorplan: {args.level} in {folder}", flush=True)
+    placed_def = Path(args.placed) if args.placed else folder / "4_3_place.def"
+    print(f"check_floorplan: {args.level} in {folder}, placed as {placed_def}", flush=True)
+    for path in [placed_def] + [Path(name) for name in [args.lef_list] + args.lef if name]:
+        if not path.is_file():
+            fail_input(f"{path} is missing")
     settings = json.loads(read_text(folder / "settings.json"))
     chains = json.loads(read_text(folder / "scan_chains.json"))
-    print("reading LEF", flush=True)
-    masters = read_lefs(settings.get("lefs", []))
+    lefs = settings.get("lefs", [])
+    if args.lef_list:
+        lefs = read_text(Path(args.lef_list)).split()
+    lefs = lefs + args.lef
+    print(f"reading {len(lefs)} LEF files", flush=True)
+    masters = read_lefs(lefs)
     print("reading the planned and placed DEF", flush=True)
     planned = read_def(folder / "2_scan_swap.def")
-    placed = read_def(folder / "4_3_place.def")
+    placed = read_def(placed_def)
     unknown = sorted({c["master"] for c in placed["components"].values()} - set(masters))
     if unknown:
         fail_input(f"no LEF for {', '.join(unknown[:5])}")
