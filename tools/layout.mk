@@ -164,19 +164,43 @@ final-ends-%: $(BUILD)/%/layout/final.odb $(BUILD)/%/layout/final.spef flow/ends
 	    || { tail -30 $(BUILD)/$*/layout/ends_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 
-# The floorplan check must fail on a layout that breaks its targets, and on a missing one
+# The floorplan check must fail on a layout that breaks its targets, also when the placed DEF
+# and the LEF are named on the command line as for an ECO, and on a missing input
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 FLOORPLAN_BAD_FAULTS := "FAIL sram orientation" "FAIL pin sides" "FAIL chain ends"
-test-floorplan-check: scripts/check_floorplan.py
-	@mkdir -p $(BUILD)
-	@echo "test-floorplan-check: bad case"
-	@python3 scripts/check_floorplan.py --level bin_lane --layout $(FLOORPLAN_BAD_CASE) \
+FLOORPLAN_BAD_LEFS := $(BUILD)/floorplan_bad_lefs.txt
+
+define FLOORPLAN_BAD_RUN
+	@python3 scripts/check_floorplan.py --level bin_lane --layout $(FLOORPLAN_BAD_CASE) $(1) \
 	  > $(BUILD)/floorplan_bad.log 2>&1; status=$$?; cat $(BUILD)/floorplan_bad.log; \
 	  test $$status -eq 1 || { echo "test-floorplan-check: exit $$status, not 1"; exit 1; }; \
 	  for fault in $(FLOORPLAN_BAD_FAULTS); do \
 	    grep -q "^$$fault" $(BUILD)/floorplan_bad.log || { echo "test-floorplan-check: missed '$$fault'"; exit 1; }; \
 	  done
-	@echo "test-floorplan-check: missing input"
+endef
+
+define FLOORPLAN_MISSING_RUN
+	@python3 scripts/check_floorplan.py --level bin_lane --layout $(FLOORPLAN_BAD_CASE) $(1) \
+	  > $(BUILD)/floorplan_missing.log 2>&1; status=$$?; cat $(BUILD)/floorplan_missing.log; \
+	  test $$status -eq 1 && grep -q "^FAIL input: .*absent.* is missing" $(BUILD)/floorplan_missing.log \
+	  || { echo "test-floorplan-check: a missing input passed or was not named"; exit 1; }
+endef
+
+test-floorplan-check: scripts/check_floorplan.py
+	@mkdir -p $(BUILD)
+	@echo "test-floorplan-check: bad case"
+	$(call FLOORPLAN_BAD_RUN,)
+	@echo "test-floorplan-check: bad case with its placed DEF and LEF list named"
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["lefs"]))' \
+	  $(FLOORPLAN_BAD_CASE)/settings.json > $(FLOORPLAN_BAD_LEFS)
+	$(call FLOORPLAN_BAD_RUN,--placed $(FLOORPLAN_BAD_CASE)/4_3_place.def --lef-list $(FLOORPLAN_BAD_LEFS))
+	@echo "test-floorplan-check: missing layout"
 	@if python3 scripts/check_floorplan.py --level bin_lane --layout $(FLOORPLAN_BAD_CASE)/absent; then \
 	  echo "test-floorplan-check: a missing layout passed"; exit 1; fi
-	@echo "test-floorplan-check: 2 passed, 0 failed"
+	@echo "test-floorplan-check: missing placed DEF"
+	$(call FLOORPLAN_MISSING_RUN,--placed $(FLOORPLAN_BAD_CASE)/absent.def)
+	@echo "test-floorplan-check: missing LEF list"
+	$(call FLOORPLAN_MISSING_RUN,--lef-list $(FLOORPLAN_BAD_CASE)/absent_lefs.txt)
+	@echo "test-floorplan-check: missing LEF"
+	$(call FLOORPLAN_MISSING_RUN,--lef $(FLOORPLAN_BAD_CASE)/absent.lef)
+	@echo "test-floorplan-check: 6 passed, 0 failed"
