@@ -314,6 +314,13 @@ def netlist_of(level, build, scratch):
     return written, placed_def
 
 
+def given_netlist(name, role):
+    netlist = Path(name).resolve()
+    if not netlist.is_file():
+        raise RuntimeError("no %s netlist %s" % (role, netlist))
+    return netlist, netlist
+
+
 def check_current(level, build, source):
     # Refuse a description stitched after the netlist was written, which means layout is running
     description = build / level / "layout" / "scan_chains.json"
@@ -439,6 +446,7 @@ def main():
     parser.add_argument("--ungate-srams", action="store_true",
                         help="simulate copies of the netlists with scan_en tied off before every SRAM enable")
     parser.add_argument("--lane-netlist", help="the lane's netlist in place of its layout's, such as the ECO's final.v")
+    parser.add_argument("--top-netlist", help="the same for the top's netlist")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -450,11 +458,10 @@ def main():
 
     try:
         # Find the netlists and chain descriptions
+        if args.top_netlist and args.level != "caribou_bin":
+            raise RuntimeError("--top-netlist is for the top's run")
         if args.lane_netlist:
-            lane_netlist = Path(args.lane_netlist).resolve()
-            if not lane_netlist.is_file():
-                raise RuntimeError("no lane netlist %s" % lane_netlist)
-            lane_source = lane_netlist
+            lane_netlist, lane_source = given_netlist(args.lane_netlist, "lane")
         else:
             lane_netlist, lane_source = netlist_of("bin_lane", build, scratch)
         check_current("bin_lane", build, lane_source)
@@ -462,7 +469,10 @@ def main():
                                                     args.override if args.level == "bin_lane" else args.lane_override)
         netlists = [lane_netlist]
         if args.level == "caribou_bin":
-            top_netlist, top_source = netlist_of("caribou_bin", build, scratch)
+            if args.top_netlist:
+                top_netlist, top_source = given_netlist(args.top_netlist, "top")
+            else:
+                top_netlist, top_source = netlist_of("caribou_bin", build, scratch)
             check_current("caribou_bin", build, top_source)
             top_description, top_chains = load_chains(build / "caribou_bin" / "layout" / "scan_chains.json", args.override)
             netlists.insert(0, top_netlist)

@@ -63,7 +63,7 @@ def break_flop(netlist, level, port, copy):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="four-state run of the synthesized netlists; no control output may be unknown after reset")
+    parser = argparse.ArgumentParser(description="four-state run of the synthesized netlists, or others given; no control output may be unknown after reset")
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--simulator", required=True,
                         help="simulator command; the file list and plusargs are added at its end")
@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--break-port", help="make a copy of the top's netlist whose register behind this port never resets")
     parser.add_argument("--break-lane-port", help="the same in a copy of the lane's netlist")
     parser.add_argument("--work", help="run folder (default build/caribou_bin/xcheck/TEST)")
+    parser.add_argument("--top-netlist", help="the top's netlist in place of the synthesized one, such as the ECO's final.v")
+    parser.add_argument("--lane-netlist", help="the same for the lane's netlist")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -83,11 +85,11 @@ def main():
     # Collect the design, as netlists or as RTL
     try:
         if args.source == "netlist":
-            top = build / "caribou_bin" / "synth" / "caribou_bin.v"
-            lane = build / "bin_lane" / "synth" / "bin_lane.v"
+            top = Path(args.top_netlist).resolve() if args.top_netlist else build / "caribou_bin" / "synth" / "caribou_bin.v"
+            lane = Path(args.lane_netlist).resolve() if args.lane_netlist else build / "bin_lane" / "synth" / "bin_lane.v"
             for netlist in (top, lane):
-                if not netlist.exists():
-                    raise RuntimeError("no synthesized netlist %s" % netlist)
+                if not netlist.is_file():
+                    raise RuntimeError("no netlist %s" % netlist)
                 say("netlist %s (%s)" % (netlist, time.strftime("%Y-%m-%d %H:%M", time.localtime(netlist.stat().st_mtime))))
             if args.break_port:
                 broken = work / "caribou_bin.broken.v"
@@ -104,6 +106,8 @@ def main():
         else:
             if args.break_port or args.break_lane_port:
                 raise RuntimeError("a broken copy needs the netlist")
+            if args.top_netlist or args.lane_netlist:
+                raise RuntimeError("a netlist was given for a run of the RTL")
             design = list(OWN_MODELS) + rtl_files()
         sources = design + BENCH
         for source in sources:
