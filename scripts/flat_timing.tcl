@@ -7,6 +7,7 @@ set out_dir $::env(FLAT_DIR)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set lane_netlist $::env(FLAT_LANE_NETLIST)
 set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE)}]
+set liberty_dir [expr {[info exists ::env(FLAT_LIBERTY)] ? $::env(FLAT_LIBERTY) : ""}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set session ${mode}_$corner
 set started [clock milliseconds]
@@ -22,26 +23,47 @@ proc require {path} {
   return $path
 }
 
+# Folders of a level's layout and sign-off run, the closed ones unless the environment names others
+proc folder {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set layout_dirs(caribou_bin) [folder FLAT_TOP_LAYOUT [file join $build_dir caribou_bin layout]]
+set layout_dirs(bin_lane) [folder FLAT_LANE_LAYOUT [file join $build_dir bin_lane layout]]
+set signoff_dirs(caribou_bin) [folder FLAT_TOP_SIGNOFF [file join $build_dir signoff caribou_bin]]
+set signoff_dirs(bin_lane) [folder FLAT_LANE_SIGNOFF [file join $build_dir signoff bin_lane]]
+
 # Take sign-off's parasitics of the corner where they exist, else the layout's own
 # Sign-off's file is passed over when it is older than the level's final netlist, since it
 # then belongs to an earlier layout whose nets may differ.
 proc parasitics {level} {
-  set signoff [file join $::build_dir signoff $level parasitics $::corner.spef]
-  set netlist [file join $::build_dir $level layout final.v]
+  set signoff [file join $::signoff_dirs($level) parasitics $::corner.spef]
+  set netlist [file join $::layout_dirs($level) final.v]
   if {[file isfile $signoff]} {
     if {![file isfile $netlist] || [file mtime $signoff] >= [file mtime $netlist]} {
       return $signoff
     }
     progress "$signoff is older than $netlist, taking the layout's parasitics"
   }
-  return [require [file join $::build_dir $level layout final.spef]]
+  return [require [file join $::layout_dirs($level) final.spef]]
 }
 
 # Check the inputs before reading any
-source [require $::env(KIT_TCL)]
-set sdc [require constraints/caribou_bin.$mode.sdc]
 require $top_netlist
 require $lane_netlist
+source [require $::env(KIT_TCL)]
+set sdc [require constraints/caribou_bin.$mode.sdc]
+if {$liberty_dir eq ""} {
+  set cell_libs $kit_libs($corner)
+} else {
+  set cell_libs [lsort [glob -nocomplain -directory [file join $liberty_dir $corner] *.lib]]
+  if {[llength $cell_libs] == 0} {
+    error "flat $session: no Liberty in [file join $liberty_dir $corner]"
+  }
+}
 set lane_spef [parasitics bin_lane]
 if {$estimate} {
   set top_spef ""
@@ -52,10 +74,10 @@ progress "corner $corner, mode $mode[expr {$estimate ? ", ESTIMATE without the t
 
 # Read one corner only
 # Each corner gets a session of its own, so that no report mixes the delays of two corners.
-foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
+foreach lib [concat $cell_libs $kit_macro_libs] {
   read_liberty [require $lib]
 }
-progress "read [llength $kit_libs($corner)] cell libraries and the SRAM"
+progress "read [llength $cell_libs] cell libraries[expr {$liberty_dir eq "" ? "" : " from $liberty_dir"}] and the SRAM"
 
 # Link the top with the lanes' netlists in place of their views
 # No LEF is read, so the link takes Liberty alone. Fill and tap cells, which have no Liberty
@@ -64,6 +86,23 @@ read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design caribou_bin
 progress "linked caribou_bin flat with [llength [get_cells -hierarchical *]] instances"
+
+# Stop on a cell that no library holds
+# The link turns such a cell into an empty box with a warning only, and its paths would go
+# untimed. A cell that the ECO's Liberty bans is found this way.
+set unknown {}
+foreach cell [get_cells -hierarchical *] {
+  set name [get_property $cell ref_name]
+  if {[get_property $cell is_hierarchical] || [regexp {^(FILLER|TAPCELL)} $name] || $name in $unknown} {
+    continue
+  }
+  if {[llength [get_lib_cells -quiet */$name]] == 0} {
+    lappend unknown $name
+  }
+}
+if {[llength $unknown] > 0} {
+  error "flat $session: [llength $unknown] cell types are in no library read, such as [join [lrange [lsort $unknown] 0 4] {, }]"
+}
 
 # Annotate the wires
 foreach lane $lanes {
@@ -131,7 +170,7 @@ dict set figures arrivals $arrivals
 
 # Keep this session's figures for the summary
 set handle [open [file join $out_dir $session.dict] w]
-puts $handle [dict create session $session corner $corner mode $mode estimate $estimate \
+puts $handle [dict create session $session corner $corner mode $mode estimate $estimate liberty $liberty_dir \
   top_netlist $top_netlist lane_netlist $lane_netlist top_spef $top_spef lane_spef $lane_spef figures $figures]
 close $handle
 
@@ -150,6 +189,9 @@ set json_items {}
 set text "Flat timing of caribou_bin with the lanes' netlists in place (ps)\n"
 if {$estimate} {
   append text "ESTIMATE: the top is [file tail $top_netlist] from a stage before routing, and its own wires have no parasitics.\n"
+}
+if {$liberty_dir ne ""} {
+  append text "Cell libraries from $liberty_dir, the top from $top_netlist.\n"
 }
 append text [format "\n%-12s %12s %12s %12s %12s\n" session setup_worst setup_tns hold_worst hold_tns]
 foreach item $sessions {
@@ -175,6 +217,7 @@ foreach item $sessions {
  \"estimate\": [expr {[dict get $item estimate] ? "true" : "false"}],\n"
   append entry "      \"top_netlist\": \"[dict get $item top_netlist]\", \"top_spef\": \"[dict get $item top_spef]\",\n"
   append entry "      \"lane_netlist\": \"[dict get $item lane_netlist]\", \"lane_spef\": \"[dict get $item lane_spef]\",\n"
+  append entry "      \"liberty\": \"[dict get $item liberty]\",\n"
   foreach name {setup_worst_slack_ps setup_tns_ps hold_worst_slack_ps hold_tns_ps} {
     append entry "      \"$name\": [json_number [dict get $numbers $name]],\n"
   }
