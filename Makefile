@@ -6,6 +6,14 @@ BUILD ?= build
 THREADS ?= 8
 export THREADS
 
+# Post-ECO layouts, views, Liberty and sign-off runs, which the -eco checks read
+ECO_LAYOUT_bin_lane ?= $(BUILD)/bin_lane/eco
+ECO_LAYOUT_caribou_bin ?= $(BUILD)/caribou_bin/eco
+ECO_LANE_VIEWS ?= $(ECO_LAYOUT_bin_lane)/views
+ECO_LIBERTY ?= $(BUILD)/kit_update/lib_eco
+ECO_SIGNOFF_bin_lane ?= $(BUILD)/signoff/bin_lane_eco
+ECO_SIGNOFF_caribou_bin ?= $(BUILD)/signoff/caribou_bin_eco
+
 include flow/kit_update.mk
 include flow/handoff.mk
 include eco/eco.mk

@@ -1,10 +1,18 @@
 # Own checks of the routed layouts
 
-.PHONY: check-route test-route-check
+.PHONY: check-route check-route-eco test-route-check
 check-route: $(addprefix check-route-,$(LAYOUT_LEVELS))
+check-route-eco: $(addprefix check-route-eco-,$(LAYOUT_LEVELS))
 
 check-route-%:
 	@python3 scripts/check_route.py --level $* --figures $(BUILD)/$*/layout/final.json
+
+# The ECO's figures, with pending rows of their own
+define CHECK_ROUTE_ECO_RULE
+check-route-eco-$(1):
+	@python3 scripts/check_route.py --level $(1) --name $(1)_eco --figures $$(ECO_LAYOUT_$(1))/final.json
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call CHECK_ROUTE_ECO_RULE,$(level))))
 
 # Expect the check to fail on a routed result with violations and negative slack, also where
 # the lane's rows waive them under the ECO's name
@@ -25,9 +33,14 @@ test-route-check: scripts/check_route.py
 	@echo "test-route-check: 4 passed, 0 failed"
 
 # Add the levels' static drops, from their whole sign-off runs
-.PHONY: check-ir-sum test-ir-sum
+.PHONY: check-ir-sum check-ir-sum-eco test-ir-sum
+check_ir_sum = python3 scripts/check_ir_sum.py --lane $(1)/report.json --top $(2)/report.json
+
 check-ir-sum:
-	@python3 scripts/check_ir_sum.py
+	@$(call check_ir_sum,$(BUILD)/signoff/bin_lane,$(BUILD)/signoff/caribou_bin)
+
+check-ir-sum-eco:
+	@$(call check_ir_sum,$(ECO_SIGNOFF_bin_lane),$(ECO_SIGNOFF_caribou_bin))
 
 test-ir-sum: scripts/check_ir_sum.py
 	@echo "test-ir-sum: bad case"
@@ -37,6 +50,20 @@ test-ir-sum: scripts/check_ir_sum.py
 	@if python3 scripts/check_ir_sum.py --lane $(BUILD)/no_such/report.json; then \
 	  echo "test-ir-sum: a missing report passed"; exit 1; fi
 	@echo "test-ir-sum: 2 passed, 0 failed"
+
+# The floorplan and scan targets on the ECO's routed DEF, with the updated kit's LEF and, at the
+# top, the ECO's lane view
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(addprefix check-floorplan-eco-,$(LAYOUT_LEVELS))
+
+CHECK_FLOORPLAN_ECO_LEF_caribou_bin = --lef $(ECO_LANE_VIEWS)/bin_lane.lef
+
+define CHECK_FLOORPLAN_ECO_RULE
+check-floorplan-eco-$(1):
+	python3 scripts/check_floorplan.py --level $(1) --layout $(BUILD)/$(1)/layout --placed $$(ECO_LAYOUT_$(1))/final.def \
+	  --lef-list $(BUILD)/kit_update/lefs $$(CHECK_FLOORPLAN_ECO_LEF_$(1))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call CHECK_FLOORPLAN_ECO_RULE,$(level))))
 
 # Rebuild every level to GDS, sign each off whole, lane first, and run the own checks
 # Outside CI: the two sign-off runs take about 30 and 45 minutes.
