@@ -6,13 +6,28 @@ SCAN_FLUSH_THREADS ?= 3
 scan_flush_simulator = poppy sim --top scan_flush_tb --cache $(BUILD)/$(1)/scan_flush/cache \
   --build-threads $(SCAN_FLUSH_THREADS) --threads 1 -nospecify --seed 1
 
-.PHONY: scan-flush test-scan-flush $(addprefix scan-flush-,$(SCAN_FLUSH_LEVELS))
+scan_flush_run = python3 scripts/scan_flush.py --level $(1) --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
+  --simulator "$(call scan_flush_simulator,$(1))"
+
+# The ECO netlists, flushed against the closed layouts' chain descriptions
+SCAN_FLUSH_ECO_bin_lane = --lane-netlist $(ECO_LAYOUT_bin_lane)/final.v
+SCAN_FLUSH_ECO_caribou_bin = --lane-netlist $(ECO_LAYOUT_bin_lane)/final.v --top-netlist $(ECO_LAYOUT_caribou_bin)/final.v
+
+.PHONY: scan-flush scan-flush-eco test-scan-flush $(addprefix scan-flush-,$(SCAN_FLUSH_LEVELS)) \
+  $(addprefix scan-flush-eco-,$(SCAN_FLUSH_LEVELS))
 
 scan-flush: $(addprefix scan-flush-,$(SCAN_FLUSH_LEVELS))
+scan-flush-eco: $(addprefix scan-flush-eco-,$(SCAN_FLUSH_LEVELS))
 
-$(foreach level,$(SCAN_FLUSH_LEVELS),$(eval scan-flush-$(level): ; \
-  python3 scripts/scan_flush.py --level $(level) --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
-    --simulator "$(call scan_flush_simulator,$(level))"))
+define SCAN_FLUSH_LEVEL_RULES
+scan-flush-$(1):
+	$(call scan_flush_run,$(1))
+
+scan-flush-eco-$(1):
+	$(call scan_flush_run,$(1)) --work $(BUILD)/$(1)/eco_checks/scan_flush $$(SCAN_FLUSH_ECO_$(1))
+endef
+
+$(foreach level,$(SCAN_FLUSH_LEVELS),$(eval $(call SCAN_FLUSH_LEVEL_RULES,$(level))))
 
 # Lengthen one lane chain in the description by a flop; only that chain may fail
 test-scan-flush:
@@ -47,9 +62,3 @@ test-scan-flush:
 	  tail -n 20 $(BUILD)/bin_lane/scan_flush_ungated/run.log; echo "scan flush did not fail on SRAM access alone"; exit 1; \
 	fi
 	@echo "test-scan-flush: 2 passed, 0 failed"
-
-# The lane's chains in the kit-update ECO's netlist, against the closed layout's description
-.PHONY: scan-flush-eco
-scan-flush-eco: $(ECO_DIR)/final.v
-	python3 scripts/scan_flush.py --level bin_lane --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
-	  --lane-netlist $(ECO_DIR)/final.v --work $(ECO_DIR)/scan_flush --simulator "$(call scan_flush_simulator,bin_lane)"
