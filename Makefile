@@ -32,7 +32,8 @@ help:
 	@echo "make eco-bin_lane the lane's kit-update ECO, in build/bin_lane/eco"
 	@echo "make handoff    both levels' layouts, views and sign-off reports for the chip team, in build/handoff"
 	@echo "make pin-map    the pin map of the integration notes, from the routed top and the lane's LEF"
+	@echo "make eco-checks the own checks on both ECO layouts"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
-      test-compare-builds test-handoff test-pin-map
+      test-compare-builds test-handoff test-pin-map test-eco-checks

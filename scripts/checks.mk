@@ -65,6 +65,32 @@ check-floorplan-eco-$(1):
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call CHECK_FLOORPLAN_ECO_RULE,$(level))))
 
+# Every own check on the ECO layouts, one after another, and the ECO netlists' proofs
+.PHONY: eco-checks test-eco-checks
+.NOTPARALLEL: eco-checks
+eco-checks: check-floorplan-eco check-route-eco check-ir-sum-eco scan-flush-eco xcheck-eco flat-timing-eco \
+            equiv-eco-bin_lane equiv-eco-caribou_bin
+
+# Each post-ECO check must fail, and name the file, when the ECO's files are missing
+ECO_MISSING := $(BUILD)/no_such_eco
+ECO_MISSING_TARGETS := $(addprefix check-floorplan-eco-,$(LAYOUT_LEVELS)) $(addprefix check-route-eco-,$(LAYOUT_LEVELS)) \
+  check-ir-sum-eco $(addprefix scan-flush-eco-,$(LAYOUT_LEVELS)) xcheck-eco flat-timing-eco
+ECO_MISSING_PATHS := ECO_LAYOUT_bin_lane=$(ECO_MISSING)/bin_lane ECO_LAYOUT_caribou_bin=$(ECO_MISSING)/caribou_bin \
+  ECO_LANE_VIEWS=$(ECO_MISSING)/views ECO_SIGNOFF_bin_lane=$(ECO_MISSING)/signoff_bin_lane \
+  ECO_SIGNOFF_caribou_bin=$(ECO_MISSING)/signoff_caribou_bin
+ECO_MISSING_MESSAGE := no_such_eco/.* is missing|(missing|no (lane |top )?netlist|No such file).*no_such_eco/
+test-eco-checks:
+	@mkdir -p $(BUILD)
+	@for target in $(ECO_MISSING_TARGETS); do \
+	  echo "test-eco-checks: $$target without the ECO's files"; \
+	  if $(MAKE) --no-print-directory $$target $(ECO_MISSING_PATHS) > $(BUILD)/eco_missing.log 2>&1; then \
+	    cat $(BUILD)/eco_missing.log; echo "test-eco-checks: $$target passed"; exit 1; fi; \
+	  grep -E "$(ECO_MISSING_MESSAGE)" $(BUILD)/eco_missing.log | head -1; \
+	  grep -qE "$(ECO_MISSING_MESSAGE)" $(BUILD)/eco_missing.log \
+	    || { tail -20 $(BUILD)/eco_missing.log; echo "test-eco-checks: $$target did not name a missing ECO file"; exit 1; }; \
+	done
+	@echo "test-eco-checks: $(words $(ECO_MISSING_TARGETS)) passed, 0 failed"
+
 # Rebuild every level to GDS, sign each off whole, lane first, and run the own checks
 # Outside CI: the two sign-off runs take about 30 and 45 minutes.
 .PHONY: signoff
