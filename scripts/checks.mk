@@ -91,14 +91,22 @@ test-eco-checks:
 	done
 	@echo "test-eco-checks: $(words $(ECO_MISSING_TARGETS)) passed, 0 failed"
 
-# Rebuild every level to GDS, sign each off whole, lane first, and run the own checks
-# Outside CI: the two sign-off runs take about 30 and 45 minutes.
+# Rebuild both levels to GDS, sign each off whole, lane first, and run the own checks. Then
+# build the kit update, run both ECOs, sign them off whole, lane first, and check them too.
+# Outside CI: a whole sign-off run took about 30 minutes on the lane and 45 on the top, and
+# the target makes four of them.
 .PHONY: signoff
 signoff:
 	$(MAKE) route
-	signoff run signoff/bin_lane.toml -j 4
-	signoff run signoff/caribou_bin.toml -j 4
+	signoff run signoff/bin_lane.toml -j 8
+	signoff run signoff/caribou_bin.toml -j 8
 	$(MAKE) check-floorplan check-route check-ir-sum scan-flush xcheck flat-timing equiv
+	$(MAKE) kit-update
+	$(MAKE) eco-bin_lane
+	$(MAKE) eco-caribou_bin
+	signoff run signoff/bin_lane_eco.toml -j 8
+	signoff run signoff/caribou_bin_eco.toml -j 8
+	$(MAKE) eco-checks
 
 # Set the flow's final endpoint slacks beside those of the level's last sign-off run
 # The run must have read the same final.def. Run make final-ends first.
