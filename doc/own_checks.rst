@@ -16,9 +16,10 @@ it is newer than the placed database, and otherwise a netlist is written from
 ``4_3_place.def`` into ``build/scratch/ownchecks``. The chains come from
 ``scan_chains.json`` of the level, which the stitching stage writes. The top's run holds
 the top's netlist with the lane's netlist in all four lane instances, so that the lane
-chains are shifted through the top's ports. ``--lane-netlist`` takes the lane's netlist
-from elsewhere: ``make scan-flush-eco`` flushes the lane's kit-update ECO netlist
-against the closed layout's description, since the ECO keeps every chain as it was.
+chains are shifted through the top's ports. ``--lane-netlist`` and ``--top-netlist`` take
+the netlists from elsewhere. ``make scan-flush-eco`` uses them to flush the kit-update ECO
+netlists against the closed layouts' descriptions, since the ECO keeps every chain as it
+was (section Checks of the ECO layouts).
 
 Before simulating, every chain is traced in the netlist from its ``scan_out`` port back to
 its ``scan_in`` port, through buffers, inverters, scan flops (``QN`` to the next ``SI``)
@@ -182,7 +183,8 @@ Running it
 ~~~~~~~~~~
 
 ``make xcheck`` runs the check, and ``make xcheck-rtl`` the same on the RTL. One case is
-run with ``scripts/xcheck.py --test NAME``. Each run prints the cycle count every 1,000
+run with ``scripts/xcheck.py --test NAME``, and ``--top-netlist`` and ``--lane-netlist``
+take other netlists, as ``make xcheck-eco`` does. Each run prints the cycle count every 1,000
 core cycles, with the beats and words so far, and its log lies in
 ``build/caribou_bin/xcheck/NAME``. It fails on the first unknown output, a missing
 netlist, a run that ends without a verdict and after ``XCHECK_TIMEOUT`` seconds (default
@@ -222,5 +224,106 @@ What it leaves out
   ``reset_random``, are left to the testbench.
 - Data outputs (``refetch_data``, ``prim_data``) may be unknown, and are not judged.
 - The synthesized netlists have no scan flops, buffers of the clock tree or repairs of
-  layout. The netlist after layout is not run.
+  layout. The netlists after layout are run only on the ECO layouts.
 - The cell models have no delays, so an unknown that lasts less than a cycle is not seen.
+
+Checks of the ECO layouts
+-------------------------
+
+After the kit update, each own check is run again on the ECO layouts of both levels. A
+post-ECO target runs the same script as its pre-ECO one, with the ECO's files named on
+the command line, and writes into a folder of its own, so the results of the closed
+layouts stay as they are. Apart from the proofs, no post-ECO target names an ECO file as a
+prerequisite, so none of them starts an ECO stage. The proofs name the ECO's ``final.v``,
+so ``make eco-checks`` can rerun an ECO stage whose inputs have changed. You run the ECOs
+and their sign-off runs first.
+
+===============================  ===============================================  ==========================================
+Target                           Reads                                            Writes
+===============================  ===============================================  ==========================================
+``check-floorplan-eco``          the ECO's ``final.def``, the updated kit's LEF,  nothing
+                                 at the top the ECO lane's LEF, and the closed
+                                 layout's settings, chain description and
+                                 scan-swap DEF
+``check-route-eco``              the ECO's ``final.json``                         nothing
+``check-ir-sum-eco``             ``report.json`` of both ECO sign-off runs        nothing
+``scan-flush-eco``               the ECO netlists, against the closed layouts'    ``build/<level>/eco_checks/scan_flush``
+                                 chain descriptions
+``xcheck-eco``                   the ECO netlists of both levels                  ``build/caribou_bin/eco_checks/xcheck``
+``flat-timing-eco``              the ECO netlists and parasitics, and the         ``build/flat_eco``
+                                 Liberty without banned cells
+``equiv-eco-<level>``            the ECO's ``final.v`` against the RTL            ``build/<level>/equiv``
+===============================  ===============================================  ==========================================
+
+``check-floorplan-eco``, ``check-route-eco`` and ``scan-flush-eco`` also run for one level,
+as ``check-route-eco-bin_lane`` for example. ``make eco-checks`` runs every row of the table, one after another, and stops
+at the first failure (``make -k eco-checks`` runs on). ``make signoff`` ends with it, after
+the ECOs and their whole sign-off runs.
+
+The ECO's files are found through these variables, which you can set on the command line.
+
+===========================  =================================
+Variable                     Default
+===========================  =================================
+``ECO_LAYOUT_bin_lane``      ``build/bin_lane/eco``
+``ECO_LAYOUT_caribou_bin``   ``build/caribou_bin/eco``
+``ECO_LANE_VIEWS``           ``build/bin_lane/eco/views``
+``ECO_LIBERTY``              ``build/kit_update/lib_eco``
+``ECO_SIGNOFF_bin_lane``     ``build/signoff/bin_lane_eco``
+``ECO_SIGNOFF_caribou_bin``  ``build/signoff/caribou_bin_eco``
+===========================  =================================
+
+Where the post-ECO runs differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The floorplan check reads a routed DEF in place of ``4_3_place.def``. Fill cells are
+  left out of the placed utilization and of the cell density beside the lanes, and the
+  clock of each chain is traced through the clock inverters of the built tree. The ECO
+  keeps the floorplan, so the planned utilization is still taken from the closed layout.
+- The routed check looks for pending rows under ``<level>_eco`` (such as
+  ``bin_lane_eco_route_drc``), so a row that waives a figure of the closed layout waives
+  nothing in the ECO.
+- The x-check runs the ECO's routed netlists, with their scan flops, clock trees and
+  repair buffers, where the pre-ECO run takes the synthesized netlists. The testbench
+  holds ``scan_en`` low.
+- Flat timing reads ``build/kit_update/lib_eco/<corner>/*.lib``, which has no banned cell.
+  A session stops when a cell of the netlists is in no library read, fill and tap cells
+  aside, because the link would leave it as an empty box with its paths untimed. This
+  holds for the pre-ECO run too. Each level's parasitics come from its ECO sign-off run
+  where they are not older than the ECO's ``final.v``, and otherwise from the ECO's
+  ``final.spef``, which the updated rules extracted. The summary names every file read.
+
+A missing ECO file fails the target and is named. No post-ECO target falls back to the
+closed layout. ``make test-eco-checks``, which ``make test`` runs, points every variable
+above at an empty folder and passes only when each target fails and names a missing
+file. ``make test-xcheck-eco`` breaks the registers behind ``refetch_valid`` and the
+lanes' ``slot_ready`` in copies of the ECO netlists, as ``make test-xcheck`` does in the
+synthesized ones.
+
+Runs to date
+~~~~~~~~~~~~
+
+The lane's ECO of 25 December, 06:07, with 3 threads.
+
+===========================================  ==========================================  ======
+Run                                          Result                                      Time
+===========================================  ==========================================  ======
+``check-route-eco-bin_lane``                 passed, setup +3.4 ps at SS, hold +3.8 ps   1 s
+                                             at FF
+``check-floorplan-eco-bin_lane``             passed, placed utilization 74.6%            12 s
+``scan-flush-eco-bin_lane``                  passed, 10 chains, no SRAM access in shift  6 s
+``test-eco-checks``                          9 targets failed, each naming its file      15 s
+===========================================  ==========================================  ======
+
+The lane's whole ECO sign-off run of the same database passed. ``check-ir-sum-eco`` read
+it with the closed top's run standing in for the top's, and passed at 1.772% on VDD and
+1.229% on VSS (2 s).
+
+The top's ECO is not written yet, so none of the top's post-ECO checks has run on it. Its
+targets were run with ``ECO_LAYOUT_caribou_bin=build/caribou_bin/layout``, the closed top,
+beside the lane's ECO, only to see the rules run. The floorplan check (29 s), the routed
+check, the top's scan flush (15 s), the x-check (21 s, 3 cases) and ``test-xcheck-eco``
+(19 s) passed. Flat timing stopped at its first session on 16 banned cell types of the
+closed top, as it must. With ``ECO_LIBERTY=build/kit_update/lib``, which keeps them, its
+four sessions took about 50 s. The proofs ``equiv-eco-<level>`` are described in the
+chapter Equivalence and flat timing, and were not part of these runs.
