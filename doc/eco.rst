@@ -363,8 +363,10 @@ run record Lane ECO trial.
    * - ``make test-eco-banned``
      - runs the count on the closed lane's ``final.v``, where it must fail, and on a
        missing netlist
-   * - ``make scan-flush-eco``
+   * - ``make scan-flush-eco-bin_lane``
      - the scan flush on the ECO's netlist, against the closed layout's chain description
+   * - ``make eco-checks``
+     - every own check on both ECO layouts (chapter Scan flush and unknown outputs)
    * - ``signoff run signoff/bin_lane_eco.toml --only CHECKS --out build/signoff/bin_lane_eco -j 2``
      - a trial sign-off of the ECO under the updated views
 

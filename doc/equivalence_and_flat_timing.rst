@@ -165,7 +165,9 @@ constraints                 ``constraints/caribou_bin.func.sdc``, ``caribou_bin.
 ==========================  ===========================================================
 
 Sign-off's parasitics are taken only when they are not older than the level's
-``final.v``. A missing input stops the session with an error, and the target fails.
+``final.v``. A missing input stops the session with an error, and the target fails. So
+does a cell type of the netlists that no library read holds, other than fill and tap
+cells, which the link would otherwise leave as an empty box.
 
 Until the top is routed, its netlist is written from ``4_3_place.odb`` and its own wires
 have no parasitics. The summary then begins with ``ESTIMATE``. Before the clock tree is
@@ -213,4 +215,6 @@ What the flat run leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Fill and tap cells have no timing and become empty boxes.
-- Crosstalk, the kit update's wire capacitance and the TT corner are not timed.
+- Crosstalk and the TT corner are not timed. The kit update's wire capacitance is timed
+  on the ECO layouts by ``make flat-timing-eco`` (chapter Scan flush and unknown outputs,
+  section Checks of the ECO layouts).

@@ -58,8 +58,10 @@ floorplan steps (outline, macros, fixed pins) in ``flow/<level>.floorplan.tcl``.
      - the top through placement, after the lane's views
    * - ``make check-floorplan``
      - both placed levels held to the targets below
+   * - ``make check-floorplan-eco``
+     - both ECO layouts held to the same targets (chapter Scan flush and unknown outputs)
    * - ``make test-floorplan-check``
-     - the check run on a bad case, which it must fail
+     - the check run on a bad case, which it must fail, and on missing inputs
 
 ``THREADS`` (8 by default) sets the thread count of every run. To try another netlist
 or SDC, give ``LAYOUT_NETLIST_<level>`` or ``LAYOUT_SDC_<level>`` on the command line,

@@ -154,7 +154,8 @@ The test command is:
 It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
 miss is listed), and tests the floorplan, routed, summed-drop and kit update
-checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases. Other targets:
+checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
+post-ECO check without the ECO's files, where it must fail. Other targets:
 
 | Command | Result |
 |---|---|
@@ -169,13 +170,14 @@ checks, the timing comparison, the build comparison, the handoff and the pin map
 | `make census`, `make scan-hops` | placed cells by kind at four stages, and the top's scan hops by clock branch |
 | `make near-critical` | sign-off's ends within 25 ps, by launching Vt and wire layer (outside CI) |
 | `make compare-builds OTHER=DIR` | the netlists, every stage's DEF and figures, and the GDS of both levels set beside another build's, with a checksum table |
-| `make signoff` | everything rebuilt, both levels signed off whole, and the own checks (outside CI) |
+| `make signoff` | everything rebuilt, both levels signed off whole and the own checks run, then the kit update, both ECOs, their whole sign-off runs and `make eco-checks` (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
 | `make model` | the protocol model checks (outside CI) |
 | `make kit-update`, `make check-kit-update` | the updated kit for the ECO in `build/kit_update`, and its check against `build/kit` |
 | `make kit-update-nets` | two routed lane nets extracted with the old and the new rules, and their capacitance checked |
 | `make eco-bin_lane` | the lane's kit-update ECO on its closed database, with GDS, views and timing, in `build/bin_lane/eco` |
 | `make check-eco-banned`, `make test-eco-banned` | the banned-instance count of the ECO's netlist, and its test on the closed lane |
+| `make eco-checks` | the floorplan, routed, summed-drop, scan flush, four-state and flat timing checks and the proofs on both ECO layouts, each also as its own target with `-eco` |
 | `make handoff` | both levels' databases, GDS, views, SPEF, SDC and sign-off reports before and after the ECO in `build/handoff`, with a sha256 manifest, and fails on any missing item |
 | `make pin-map` | the pin map of the integration notes, written from the routed top's DEF and the lane's LEF |
 
