@@ -21,6 +21,7 @@ help:
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make kit-update the updated kit for the ECO, in build/kit_update"
 	@echo "make eco-bin_lane the lane's kit-update ECO, in build/bin_lane/eco"
+	@echo "make eco-caribou_bin the top's kit-update ECO on the lane's, in build/caribou_bin/eco"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \

@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join $flow_dir closure.tcl]
 source [file join [file dirname [info script]] $level.cfg.tcl]
 set kit_dir [file dirname $::env(KIT_TCL)]
+
+# Read each block's views from the folder that the session names under the block's build folder
+proc block_view {block suffix} {
+  return [file join $::build_dir $block $::env(BLOCK_VIEWS) $block$suffix]
+}
 set reports [file join $layout_dir reports]
 file mkdir $reports
 

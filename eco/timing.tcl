@@ -1,4 +1,4 @@
-# Lane timing under the updated kit, one mode and corner
+# Timing under the updated kit, one mode and corner
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join $flow_dir closure.tcl]
@@ -7,8 +7,12 @@ set corner $::env(CORNER)
 set out $::env(TIMING_DIR)
 file mkdir $out
 
-# Read the corner's libraries, with the banned cells only while the database still holds them
+# Read the corner's libraries, with the banned cells only while the database still holds them,
+# and the blocks' views of the same state
 set libraries [expr {$::env(TIMING_LIBS) eq "eco" ? $kit_eco_libs($corner) : [concat $kit_libs($corner) $kit_macro_libs]}]
+foreach block $blocks {
+  lappend libraries [file join $build_dir $block $::env(BLOCK_VIEWS) ${block}_$corner.lib]
+}
 foreach lib $libraries {
   read_liberty $lib
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lane timing before and after the kit-update ECO"""
+"""Timing before and after the kit-update ECO"""
 
 import argparse
 import json
@@ -21,7 +21,7 @@ def read(folder, mode, corner):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Tabulate the lane's timing before and after the ECO.")
+    parser = argparse.ArgumentParser(description="Tabulate a level's timing before and after the ECO.")
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--modes", nargs="+", required=True)

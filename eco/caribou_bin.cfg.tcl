@@ -1,0 +1,22 @@
+# Top kit-update ECO settings
+
+# replacement cells
+set kit_eco(sum_cells) {XOR2x1 XNOR2x1}
+set kit_eco(carry_cells) {AND2x2 OR2x2 AOI21x1}
+
+# legalization
+set kit_eco(max_displacement) {20 4}
+set kit_eco(free_reach) 2.0
+
+# repair rounds
+# Sign-off read the top 3 ps worse than the flow, and hold at the lanes' prim_ outputs 7 ps
+# worse, so the rounds aim as far past zero as the top's own timing ECO does.
+set kit_eco(setup_margin) 6
+set kit_eco(hold_margin) 8
+set kit_eco(rounds) 4
+set kit_eco(move_round) 2
+set kit_eco(area_per_period) 60
+set kit_eco(vt_passes) 4
+set kit_eco(slvt_share) 0.28
+set kit_eco(skew_buffer) BUFx2_ASAP7_75t_R
+set kit_eco(skew_room) 40
