@@ -50,6 +50,6 @@ test-scan-flush:
 
 # The lane's chains in the kit-update ECO's netlist, against the closed layout's description
 .PHONY: scan-flush-eco
-scan-flush-eco: $(ECO_DIR)/final.v
+scan-flush-eco: $(ECO_DIR_bin_lane)/final.v
 	python3 scripts/scan_flush.py --level bin_lane --build $(BUILD) --timeout $(SCAN_FLUSH_TIMEOUT) \
-	  --lane-netlist $(ECO_DIR)/final.v --work $(ECO_DIR)/scan_flush --simulator "$(call scan_flush_simulator,bin_lane)"
+	  --lane-netlist $(ECO_DIR_bin_lane)/final.v --work $(ECO_DIR_bin_lane)/scan_flush --simulator "$(call scan_flush_simulator,bin_lane)"
