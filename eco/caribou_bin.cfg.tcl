@@ -20,3 +20,8 @@ set kit_eco(vt_passes) 4
 set kit_eco(slvt_share) 0.28
 set kit_eco(skew_buffer) BUFx2_ASAP7_75t_R
 set kit_eco(skew_room) 40
+# Limits are repaired only where the extraction finds them broken
+set kit_eco(limit_repair) broken
+# A lane whose inputs still miss setup is clocked later through a BUFx4, as the tree stage does for
+# lanes 0 and 3, where its outputs have 20 ps in hand at SS and its inputs 20 ps of hold at FF.
+set kit_eco(block_clock) {bin_lane core_clk BUFx4_ASAP7_75t_R 20}

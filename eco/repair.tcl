@@ -107,6 +107,36 @@ proc delay_late_registers {margin room buffer} {
   return [llength [lsort -unique $pins]]
 }
 
+# Delay the clock of blocks whose inputs still miss setup, where the block's own paths have room
+# A buffer on a block's clock pin has its registers capture later, as the tree stage does for the
+# lanes at the ends of the export handshake. The paths out of the block at the slow corner and the
+# hold into it at the fast corner must keep the room.
+proc delay_late_blocks {margin} {
+  lassign $::kit_eco(block_clock) master pin_name buffer room
+  lassign $::closure(corners) setup_corner hold_corner
+  set blocks {}
+  foreach end [find_timing_paths -path_delay max -scene $setup_corner -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    set inst [[$end pin] instance]
+    if {[get_property $inst ref_name] eq $master} {
+      lappend blocks [get_full_name $inst]
+    }
+  }
+  set delayed 0
+  foreach name [lsort -unique $blocks] {
+    set out [find_timing_paths -path_delay max -scene $setup_corner -from [get_cells $name]]
+    set in [find_timing_paths -path_delay min -scene $hold_corner -to [get_cells $name]]
+    set out_slack [expr {$out eq "" ? 1e30 : [get_property $out slack]}]
+    set in_slack [expr {$in eq "" ? 1e30 : [get_property $in slack]}]
+    puts [format "eco: %s: paths out %.1f ps at %s, hold in %.1f ps at %s" $name $out_slack $setup_corner $in_slack $hold_corner]
+    if {$out_slack > $room && $in_slack > $room} {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/$pin_name] -buffer_name clkbuf_block -net_name clknet_block
+      incr delayed
+    }
+  }
+  return $delayed
+}
+
 set targets "setup [expr {$kit_eco(setup_margin)}] ps at SS, hold [expr {$kit_eco(hold_margin)}] ps at FF"
 puts "eco: repairing to $targets, at most $kit_eco(rounds) rounds"
 for {set round 1} {$round <= $kit_eco(rounds)} {incr round} {
@@ -122,9 +152,14 @@ for {set round 1} {$round <= $kit_eco(rounds)} {incr round} {
   }
 
   # Repair on the extracted wires
+  # Where the level repairs limits only when the extraction finds them broken, repair_design is
+  # left out otherwise. On the top it buffered 2,089 nets for limits that the extraction held,
+  # many of them over the lanes and SRAMs, and setup fell from -16.5 to -1,350 ps.
   global_route -start_incremental
   set snapshot [cell_snapshot]
-  repair_design
+  if {![info exists kit_eco(limit_repair)] || $kit_eco(limit_repair) ne "broken" || $limits > 0} {
+    repair_design
+  }
   if {$round >= $kit_eco(move_round)} {
     repair_timing -setup -setup_margin $kit_eco(setup_margin)
   } else {
@@ -137,6 +172,11 @@ for {set round 1} {$round <= $kit_eco(rounds)} {incr round} {
       break
     }
     repair_timing -setup -setup_margin $kit_eco(setup_margin) -skip_cell_moves
+  }
+  if {[info exists kit_eco(block_clock)] && [worst_slack -max -scene [lindex $closure(corners) 0]] < $kit_eco(setup_margin)} {
+    set delayed [delay_late_blocks $kit_eco(setup_margin)]
+    puts [format "eco: round %d: %d blocks clocked later, setup %.1f ps" $round $delayed \
+      [worst_slack -max -scene [lindex $closure(corners) 0]]]
   }
   if {[worst_slack -max -scene [lindex $closure(corners) 0]] < $kit_eco(setup_margin)} {
     set delayed [delay_late_registers $kit_eco(setup_margin) $kit_eco(skew_room) $kit_eco(skew_buffer)]
