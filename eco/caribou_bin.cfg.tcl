@@ -9,10 +9,9 @@ set kit_eco(max_displacement) {20 4}
 set kit_eco(free_reach) 2.0
 
 # repair rounds
-# Sign-off read the top 3 ps worse than the flow, and hold at the lanes' prim_ outputs 7 ps
-# worse, so the rounds aim as far past zero as the top's own timing ECO does.
-set kit_eco(setup_margin) 6
-set kit_eco(hold_margin) 8
+# On sign-off's extraction the rounds aim 3 ps past zero, as the lane's do
+set kit_eco(setup_margin) 3
+set kit_eco(hold_margin) 3
 set kit_eco(rounds) 4
 set kit_eco(move_round) 2
 set kit_eco(area_per_period) 60
@@ -20,8 +19,14 @@ set kit_eco(vt_passes) 4
 set kit_eco(slvt_share) 0.28
 set kit_eco(skew_buffer) BUFx2_ASAP7_75t_R
 set kit_eco(skew_room) 40
+
+# Time every stage on sign-off's extraction, since the router's own read the top's first ECO
+# 11 ps better than sign-off
+set kit_eco(extraction) signoff
+
 # Limits are repaired only where the extraction finds them broken
 set kit_eco(limit_repair) broken
+
 # A lane whose inputs still miss setup is clocked later through a BUFx4, as the tree stage does for
 # lanes 0 and 3, where its outputs have 20 ps in hand at SS and its inputs 20 ps of hold at FF.
 set kit_eco(block_clock) {bin_lane core_clk BUFx4_ASAP7_75t_R 20}

@@ -13,7 +13,7 @@ ECO_START_caribou_bin ?= $(BUILD)/caribou_bin/layout/final.odb
 ECO_BLOCKS_bin_lane :=
 ECO_BLOCKS_caribou_bin := bin_lane
 ECO_EXTRA_DEPS_bin_lane :=
-ECO_EXTRA_DEPS_caribou_bin := flow/caribou_bin.floorplan.tcl
+ECO_EXTRA_DEPS_caribou_bin := flow/caribou_bin.floorplan.tcl flow/extract.tcl tools/final_timing.tcl
 
 # The lane's ECO writes views for the top, and the top's places them
 ECO_OUTPUTS_bin_lane := $(BUILD)/bin_lane/eco/views/views.done

@@ -25,18 +25,47 @@ proc load_eco_stage {name} {
   apply_routing_layers
 }
 
+# Extract the design with the updated rules into a SPEF file
+# A level that asks for sign-off's extraction gets it from OpenROAD, on a DEF of the database, as
+# the flow's final stage does. On the top's first ECO the router's own extraction read +6.4 ps of
+# setup at SS, and sign-off -4.6 ps at u_export_steer.header_count[31], where OpenROAD's
+# parasitics gave -4.8 ps in the router's timer.
+proc extract_design {spef} {
+  if {![info exists ::kit_eco(extraction)] || $::kit_eco(extraction) ne "signoff"} {
+    extract_parasitics -ext_model_file $::kit_rcx_rules
+    write_spef $spef
+    return
+  }
+  set def [file rootname $spef]_extract.def
+  set log [file rootname $spef]_extract.log
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] >& $log}]} {
+    error "the extraction of $def failed, see $log"
+  }
+  file delete $def
+}
+
+# Read the settings that bring the router's timer to sign-off's, where the level asks for them
+proc signoff_timer {} {
+  if {[info exists ::kit_eco(extraction)] && $::kit_eco(extraction) eq "signoff"} {
+    source $::env(FINAL_TIMING)
+  }
+}
+
 # Time the design from a SPEF file of the updated rules, one annotation a corner
 # scan_en stays free, as in the timing ECO of the flow, so that the slew of its held nets and the
 # hold of the shift paths are repaired too.
 proc eco_timing {name} {
   set spef [file join $::layout_dir $name.spef]
-  extract_parasitics -ext_model_file $::kit_rcx_rules
-  write_spef $spef
+  extract_design $spef
   foreach corner $::closure(corners) {
     read_spef -corner $corner $spef
   }
   read_built_timing
   set_dont_use $::kit_dont_use
+  signoff_timer
   foreach corner $::closure(corners) {
     read_spef -corner $corner $spef
   }

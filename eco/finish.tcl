@@ -33,12 +33,12 @@ write_def [file join $layout_dir final.def]
 write_verilog [file join $layout_dir final.v]
 
 # Extract with the updated rules and time each corner
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef [file join $layout_dir final.spef]
+extract_design [file join $layout_dir final.spef]
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }
 read_built_timing
+signoff_timer
 foreach corner $closure(corners) {
   read_spef -corner $corner [file join $layout_dir final.spef]
 }

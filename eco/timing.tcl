@@ -1,7 +1,6 @@
 # Timing under the updated kit, one mode and corner
 
-source [file join [file dirname [info script]] .. flow setup.tcl]
-source [file join $flow_dir closure.tcl]
+source [file join [file dirname [info script]] eco.tcl]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(TIMING_DIR)
@@ -11,7 +10,7 @@ file mkdir $out
 # and the blocks' views of the same state
 set libraries [expr {$::env(TIMING_LIBS) eq "eco" ? $kit_eco_libs($corner) : [concat $kit_libs($corner) $kit_macro_libs]}]
 foreach block $blocks {
-  lappend libraries [file join $build_dir $block $::env(BLOCK_VIEWS) ${block}_$corner.lib]
+  lappend libraries [block_view $block _$corner.lib]
 }
 foreach lib $libraries {
   read_liberty $lib
@@ -20,12 +19,12 @@ read_db $::env(TIMING_DB)
 
 # Extract with the updated rules, and time the mode from the SPEF file
 set spef [file join $out ${mode}_$corner.spef]
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $spef
+extract_design $spef
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 source $kit_set_rc
+signoff_timer
 read_spef $spef
 
 # Report the paths and limits
