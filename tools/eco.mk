@@ -2,7 +2,7 @@
 
 # Environment of a level's sessions; the blocks' views come from eco/views unless a folder is given
 ECO_ENV = LEVEL=$(1) LAYOUT_DIR=$(ECO_DIR_$(1)) BUILD_DIR=$(BUILD) KIT_TCL=$(ECO_KIT)/kit.tcl \
-  SDC=$(ECO_SDC_$(1)) ECO_START=$(ECO_START_$(1)) BLOCK_VIEWS=$(or $(2),eco/views)
+  SDC=$(ECO_SDC_$(1)) ECO_START=$(ECO_START_$(1)) BLOCK_VIEWS=$(or $(2),eco/views) FINAL_TIMING=tools/final_timing.tcl
 
 # A stage reruns when the sum of its inputs' contents changes, as the layout stages do
 define ECO_STAGE_RULES
