@@ -27,6 +27,10 @@ set kit_eco(extraction) signoff
 # Limits are repaired only where the extraction finds them broken
 set kit_eco(limit_repair) broken
 
-# A lane whose inputs still miss setup is clocked later through a BUFx4, as the tree stage does for
-# lanes 0 and 3, where its outputs have 20 ps in hand at SS and its inputs 20 ps of hold at FF.
-set kit_eco(block_clock) {bin_lane core_clk BUFx4_ASAP7_75t_R 20}
+# A lane whose inputs still miss setup gets a BUFx4 on its clock pin, as the tree stage gave lanes
+# 0 and 3. On lane 0 that buffer takes 50 ps at SS and 31 ps at FF. The lane's outputs need 20 ps
+# in hand at SS.
+set kit_eco(block_clock) {bin_lane core_clk}
+set kit_eco(block_buffer) BUFx4_ASAP7_75t_R
+set kit_eco(block_delay) {50 31}
+set kit_eco(block_room) 20

@@ -109,11 +109,15 @@ proc delay_late_registers {margin room buffer} {
 
 # Delay the clock of blocks whose inputs still miss setup, where the block's own paths have room
 # A buffer on a block's clock pin has its registers capture later, as the tree stage does for the
-# lanes at the ends of the export handshake. The paths out of the block at the slow corner and the
-# hold into it at the fast corner must keep the room.
+# lanes at the ends of the export handshake. The paths out of the block must keep the level's room
+# at the slow corner; the registers that they reach can then be clocked later too. An input whose
+# hold at the fast corner would fall under the margin must have the setup slack for the hold
+# buffers that the round adds, which cost the ratio of the buffer's delays at the two corners.
 proc delay_late_blocks {margin} {
-  lassign $::kit_eco(block_clock) master pin_name buffer room
+  lassign $::kit_eco(block_clock) master pin_name
+  lassign $::kit_eco(block_delay) setup_delay hold_delay
   lassign $::closure(corners) setup_corner hold_corner
+  set ratio [expr {double($setup_delay) / $hold_delay}]
   set blocks {}
   foreach end [find_timing_paths -path_delay max -scene $setup_corner -group_path_count 1000 \
                  -endpoint_path_count 1 -slack_max $margin] {
@@ -125,14 +129,30 @@ proc delay_late_blocks {margin} {
   set delayed 0
   foreach name [lsort -unique $blocks] {
     set out [find_timing_paths -path_delay max -scene $setup_corner -from [get_cells $name]]
-    set in [find_timing_paths -path_delay min -scene $hold_corner -to [get_cells $name]]
     set out_slack [expr {$out eq "" ? 1e30 : [get_property $out slack]}]
-    set in_slack [expr {$in eq "" ? 1e30 : [get_property $in slack]}]
-    puts [format "eco: %s: paths out %.1f ps at %s, hold in %.1f ps at %s" $name $out_slack $setup_corner $in_slack $hold_corner]
-    if {$out_slack > $room && $in_slack > $room} {
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/$pin_name] -buffer_name clkbuf_block -net_name clknet_block
-      incr delayed
+    set short {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold >= $hold_delay + $::kit_eco(hold_margin)} {
+        continue
+      }
+      set cost [expr {$ratio * ($hold_delay + $::kit_eco(hold_margin) - $hold)}]
+      if {[get_property $pin slack_max] < $cost + $margin} {
+        lappend short [get_full_name $pin]
+      }
     }
+    puts [format "eco: %s: paths out %.1f ps at %s, %d inputs without room for hold buffers %s" $name $out_slack \
+      $setup_corner [llength $short] [lrange $short 0 2]]
+    if {$out_slack < $::kit_eco(block_room) || [llength $short] > 0} {
+      continue
+    }
+    set pin [get_pins $name/$pin_name]
+    set before [list [midway_arrival $pin $setup_corner] [midway_arrival $pin $hold_corner]]
+    insert_buffer -buffer_cell $::kit_eco(block_buffer) -load_pins $pin -buffer_name clkbuf_block -net_name clknet_block
+    puts [format "eco: %s clocked later by %.1f ps at %s and %.1f ps at %s before its buffer is placed" $name \
+      [expr {[midway_arrival $pin $setup_corner] - [lindex $before 0]}] $setup_corner \
+      [expr {[midway_arrival $pin $hold_corner] - [lindex $before 1]}] $hold_corner]
+    incr delayed
   }
   return $delayed
 }
