@@ -33,6 +33,7 @@ help:
 	@echo "make handoff    both levels' layouts, views and sign-off reports for the chip team, in build/handoff"
 	@echo "make pin-map    the pin map of the integration notes, from the routed top and the lane's LEF"
 	@echo "make eco-checks the own checks on both ECO layouts"
+	@echo "make eco-caribou_bin the top's kit-update ECO on the lane's, in build/caribou_bin/eco"
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \

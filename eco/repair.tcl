@@ -160,7 +160,7 @@ proc delay_late_registers {margin room buffer} {
     if {$clock_pin eq "" || $output eq "" || [dict exists $port_pins [get_full_name $clock_pin]]} {
       continue
     }
-    if {[skew_depth $clock_pin] >= $::kit_eco(skew_depth)} {
+    if {[skew_depth $clock_pin] >= [expr {[info exists ::kit_eco(skew_depth)] ? $::kit_eco(skew_depth) : 1}]} {
       continue
     }
     set launch_slack [get_property $output slack_max]
@@ -173,6 +173,56 @@ proc delay_late_registers {margin room buffer} {
     insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name clkbuf_skew -net_name clknet_skew
   }
   return [llength [lsort -unique $pins]]
+}
+
+# Delay the clock of blocks whose inputs still miss setup, where the block's own paths have room
+# A buffer on a block's clock pin has its registers capture later, as the tree stage does for the
+# lanes at the ends of the export handshake. The paths out of the block must keep the level's room
+# at the slow corner; the registers that they reach can then be clocked later too. An input whose
+# hold at the fast corner would fall under the margin must have the setup slack for the hold
+# buffers that the round adds, which cost the ratio of the buffer's delays at the two corners.
+proc delay_late_blocks {margin} {
+  lassign $::kit_eco(block_clock) master pin_name
+  lassign $::kit_eco(block_delay) setup_delay hold_delay
+  lassign $::closure(corners) setup_corner hold_corner
+  set ratio [expr {double($setup_delay) / $hold_delay}]
+  set blocks {}
+  foreach end [find_timing_paths -path_delay max -scene $setup_corner -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    set inst [[$end pin] instance]
+    if {[get_property $inst ref_name] eq $master} {
+      lappend blocks [get_full_name $inst]
+    }
+  }
+  set delayed 0
+  foreach name [lsort -unique $blocks] {
+    set out [find_timing_paths -path_delay max -scene $setup_corner -from [get_cells $name]]
+    set out_slack [expr {$out eq "" ? 1e30 : [get_property $out slack]}]
+    set short {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold >= $hold_delay + $::kit_eco(hold_margin)} {
+        continue
+      }
+      set cost [expr {$ratio * ($hold_delay + $::kit_eco(hold_margin) - $hold)}]
+      if {[get_property $pin slack_max] < $cost + $margin} {
+        lappend short [get_full_name $pin]
+      }
+    }
+    puts [format "eco: %s: paths out %.1f ps at %s, %d inputs without room for hold buffers %s" $name $out_slack \
+      $setup_corner [llength $short] [lrange $short 0 2]]
+    if {$out_slack < $::kit_eco(block_room) || [llength $short] > 0} {
+      continue
+    }
+    set pin [get_pins $name/$pin_name]
+    set before [list [midway_arrival $pin $setup_corner] [midway_arrival $pin $hold_corner]]
+    insert_buffer -buffer_cell $::kit_eco(block_buffer) -load_pins $pin -buffer_name clkbuf_block -net_name clknet_block
+    puts [format "eco: %s clocked later by %.1f ps at %s and %.1f ps at %s before its buffer is placed" $name \
+      [expr {[midway_arrival $pin $setup_corner] - [lindex $before 0]}] $setup_corner \
+      [expr {[midway_arrival $pin $hold_corner] - [lindex $before 1]}] $hold_corner]
+    incr delayed
+  }
+  return $delayed
 }
 
 set targets "setup [expr {$kit_eco(setup_margin)}] ps at SS, hold [expr {$kit_eco(hold_margin)}] ps at FF"
@@ -191,15 +241,20 @@ for {set round 1} {$round <= $kit_eco(rounds) + 1} {incr round} {
   }
 
   # Repair on the extracted wires
+  # Where the level repairs limits only when the extraction finds them broken, repair_design is
+  # left out otherwise. On the top it buffered 2,089 nets for limits that the extraction held,
+  # many of them over the lanes and SRAMs, and setup fell from -16.5 to -1,350 ps.
   global_route -start_incremental
   set snapshot [cell_snapshot]
-  repair_design
+  if {![info exists kit_eco(limit_repair)] || $kit_eco(limit_repair) ne "broken" || $limits > 0} {
+    repair_design
+  }
   if {$round >= $kit_eco(move_round)} {
     repair_timing -setup -setup_margin $kit_eco(setup_margin)
   } else {
     repair_timing -setup -setup_margin $kit_eco(setup_margin) -skip_cell_moves
   }
-  if {$round >= $kit_eco(strengthen_round)} {
+  if {[info exists kit_eco(strengthen_round)] && $round >= $kit_eco(strengthen_round)} {
     set strengthened [strengthen_weak_cells $kit_eco(setup_margin)]
     puts [format "eco: round %d: %d weak cells to the next drive, setup %.1f ps" $round $strengthened \
       [worst_slack -max -scene [lindex $closure(corners) 0]]]
@@ -211,6 +266,11 @@ for {set round 1} {$round <= $kit_eco(rounds) + 1} {incr round} {
       break
     }
     repair_timing -setup -setup_margin $kit_eco(setup_margin) -skip_cell_moves
+  }
+  if {[info exists kit_eco(block_clock)] && [worst_slack -max -scene [lindex $closure(corners) 0]] < $kit_eco(setup_margin)} {
+    set delayed [delay_late_blocks $kit_eco(setup_margin)]
+    puts [format "eco: round %d: %d blocks clocked later, setup %.1f ps" $round $delayed \
+      [worst_slack -max -scene [lindex $closure(corners) 0]]]
   }
   if {[worst_slack -max -scene [lindex $closure(corners) 0]] < $kit_eco(setup_margin)} {
     set delayed [delay_late_registers $kit_eco(setup_margin) $kit_eco(skew_room) $kit_eco(skew_buffer)]
