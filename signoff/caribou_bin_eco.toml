@@ -3,8 +3,10 @@ include = "signoff/caribou_bin.limits.toml"
 design = "designs/caribou_bin.json"
 patience = 3
 
+# The synthesis netlist holds banned cells, which the updated Liberty lacks, so the final netlist
+# is compared with the synthesis netlist after the swap stage's replacements
 [files]
-synth = "build/caribou_bin/synth/caribou_bin.v"
+synth = "build/caribou_bin/eco/synth.v"
 def = "build/caribou_bin/eco/final.def"
 gds = "build/caribou_bin/eco/final.gds"
 
