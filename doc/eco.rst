@@ -6,7 +6,8 @@ levels, without new synthesis, as the plan sets out in its section Room for the 
 update. The release bans some cells and makes wires heavier. The ECO swaps the banned
 instances for allowed ones, repairs timing on the heavier wires and signs both levels off
 against the updated views. Its input, the updated kit, is built and checked as described
-first. The lane's ECO stage follows in its own section. The top's ECO is not written yet.
+first. The lane's ECO and the top's, which places the lane's, follow in sections of their
+own.
 
 Kit update
 ----------
@@ -187,7 +188,8 @@ and FF (with its role), whose ``lib`` names that corner's ECO Liberty
 (``build/kit_update/lib_eco/SS/*.lib``) and whose ``rcx`` names
 ``build/kit_update/rc/rcx_patterns.rules``. ``[platform]`` is not needed while the
 technology LEF is unchanged. The lane's trial configuration ``signoff/bin_lane_eco.toml``
-has these entries and is described in the next section. The top has none yet.
+has these entries and is described in the next section, and the top's
+``signoff/caribou_bin_eco.toml`` in the section after it.
 
 Lane ECO
 --------
@@ -313,7 +315,7 @@ the hold of the shift paths and the slew of the held nets are repaired too.
 .. list-table::
    :header-rows: 1
 
-   * - Setting in ``flow/bin_lane.cfg.tcl``
+   * - Setting in ``eco/bin_lane.cfg.tcl``
      - Value
      - Use
    * - ``kit_eco(sum_cells)``, ``kit_eco(carry_cells)``
@@ -356,7 +358,7 @@ run record Lane ECO trial.
    * - ``make eco-bin_lane``
      - every stage, the GDS, the views, the timing table and the banned-instance count
    * - ``make eco-views``, ``make eco-timing``
-     - the views, or the timing table, alone
+     - the views, or the timing table, alone (``eco-timing-bin_lane`` is the same)
    * - ``make check-eco-banned``
      - counts the instances of ``banned.tsv``'s cells in the ECO's ``final.v``, prints the
        figure by cell and class, and fails on any
@@ -368,8 +370,8 @@ run record Lane ECO trial.
    * - ``signoff run signoff/bin_lane_eco.toml --only CHECKS --out build/signoff/bin_lane_eco -j 2``
      - a trial sign-off of the ECO under the updated views
 
-``ECO_START`` names another closed database, ``THREADS`` sets the threads of every
-session. To rerun from a later stage, delete its ``.odb``, or change its script or
+``ECO_START`` (or ``ECO_START_bin_lane``) names another closed database, ``THREADS``
+sets the threads of every session. To rerun from a later stage, delete its ``.odb``, or change its script or
 settings.
 
 ``signoff/bin_lane_eco.toml`` includes the lane's locked limits unchanged, points its
@@ -380,7 +382,114 @@ Sign-off's ``equiv`` check cannot run on it, because the synthesis netlist that 
 compares with holds the banned cells, which the ECO Liberty lacks. The ``rtl`` check, which
 compares the final netlist with the RTL, is the one that applies.
 
-The top's ECO must read the lane's views from ``build/bin_lane/eco/views`` in place of
-``build/bin_lane/views``, and the lane's ``final.gds`` from ``build/bin_lane/eco``. The
-lane's LEF keeps the pins and outline, so the top's floorplan and routes to the lanes
-stay valid.
+Top ECO
+-------
+
+The top's ECO runs the same stage scripts on the closed top,
+``build/caribou_bin/layout/final.odb``, and writes everything under
+``build/caribou_bin/eco``. Its four lanes are the lane's ECO: every stage reads the lane's
+Liberty from ``build/bin_lane/eco/views``, and the GDS merge takes the lane's
+``build/bin_lane/eco/final.gds`` and its LEF. The lane's ECO keeps its LEF, so the lanes
+stand where they stood and the top's wires still reach their pins. The top's settings are
+in ``eco/caribou_bin.cfg.tcl``.
+
+The ECO changes standard cells and signal wires alone. The top's pins, the lanes and
+SRAMs, the reserved M7 tracks (obstructions of the floorplan), the power grid and the
+placement regions are carried over from the closed database as they are. Its stages
+follow the lane's, with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting in ``eco/caribou_bin.cfg.tcl``
+     - Value
+     - Use
+   * - ``kit_eco(extraction)``
+     - ``signoff``
+     - every stage and the timing step extract in OpenROAD, as sign-off does
+   * - ``kit_eco(limit_repair)``
+     - ``broken``
+     - ``repair_design`` only in a round whose extraction finds a slew, capacitance or
+       fanout limit broken
+   * - ``kit_eco(block_clock)``, ``kit_eco(block_buffer)``
+     - ``bin_lane core_clk``, ``BUFx4_ASAP7_75t_R``
+     - blocks that may be clocked later, their clock pin and its buffer
+   * - ``kit_eco(block_delay)``, ``kit_eco(block_room)``
+     - 50 ps and 31 ps, 20 ps
+     - that buffer's delay at SS and FF, and the setup slack that the block's outputs need
+
+The other settings are the lane's. The margins of 3 ps serve at the top too, because the
+rounds time the top on sign-off's parasitics.
+
+The router's own extraction reads the top faster than sign-off does. On the first
+trial of the top's ECO it read +6.4 ps of setup at SS where sign-off read -4.6 ps at
+``u_export_steer.header_count``, and OpenROAD's parasitics of the same layout gave
+-4.8 ps. Each extraction of the top writes a DEF of the database and extracts it in
+OpenROAD with ``flow/extract.tcl``, as the flow's final stage does, in about a minute.
+
+Limit repair is left out of rounds whose extraction holds every limit, because on the top
+it works from its own estimate of the wires. In the first trial it buffered 2,089 nets
+that the extraction found within their limits, many of them over the lanes and SRAMs, and
+setup fell from -16.5 to -1,350 ps.
+
+The export bus reaches the lanes' ``slot_valid`` and ``slot_data`` pins from
+``export_valid`` and ``export_data`` through two buffers and a gate, already SLVT, so
+sizing and threshold swaps can't bring them back once the wires are heavier. A lane whose
+input still misses setup after the threshold passes gets a ``BUFx4`` on its ``core_clk``
+pin, as the tree stage gave lanes 0 and 3. On lane 0 that buffer takes 50 ps at SS and
+31 ps at FF. The lane is clocked later only where the paths out of it have 20 ps in hand
+at SS, since the registers that they reach can then be clocked later in the same round,
+and where every input whose hold at FF would fall under the margin has the setup slack
+for the hold buffers that the round adds. Such a buffer costs at SS about 50/31 of what
+it gives at FF. Late top registers get their clock-pin buffers as in the lane's repair,
+and the registers on port paths are left alone, so the mean clock arrival that the port
+budgets count from stays where it was.
+
+The timing step times the closed top with the closed lane views
+(``build/bin_lane/views``) and the ECO with the lane's ECO views, in each mode at SS and
+FF. Before is then the release applied to the closed chip as it stands, and after is the
+chip that the two ECOs make.
+
+Running it
+~~~~~~~~~~
+
+``make eco-caribou_bin`` first brings the lane's ECO up to date, then runs the top's. The
+top's start takes the checksums of the lane's ECO views, so a new lane ECO reruns every
+stage of the top's, while a lane ECO that is up to date is not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make eco-caribou_bin``
+     - every stage, the GDS with the lane's ECO GDS, the timing table and the
+       banned-instance count
+   * - ``make eco-timing-caribou_bin``
+     - the timing table alone, in ``build/caribou_bin/eco/timing.txt``
+   * - ``make check-eco-banned-caribou_bin``
+     - the banned-instance count of the top's ECO netlist, which fails on any
+   * - ``make test-eco-banned-caribou_bin``
+     - the count on the closed top's ``final.v``, where it must fail, and on a missing
+       netlist
+   * - ``signoff run signoff/caribou_bin_eco.toml --only CHECKS --out DIR -j 2``
+     - a trial sign-off of the top's ECO under the updated views
+
+``ECO_START_caribou_bin`` names another closed top. The stages never rebuild the closed
+layouts of either level. Make judges the kit update's stamp by dates, so with a build
+folder copied beside a fresh clone, whose files are all newer, make would write the kit
+update again and rerun the lane's ECO. Check a call with ``make -n`` first. The ECO's own
+stages always show there, because their sums are taken afresh on every call, but no
+layout or synthesis step may.
+
+``signoff/caribou_bin_eco.toml`` includes the top's locked limits unchanged and points its
+files at the top's ECO. It sets the three corners to the ECO Liberty and the updated
+rules. The lanes are the lane's ECO, with its LEF, one Liberty a corner and its GDS, and
+its ``report`` names the lane ECO's own whole run in ``build/signoff/bin_lane_eco``, which
+the ``levels`` check needs and which also stands for the lane's DRC and LVS. The lane's
+netlist is not given, because a block's ``netlist`` is its SPICE, which sign-off would
+then compare at transistor level in place of that run. Ports, pins, pin order and outline
+are frozen against the closed top's ``final.def``, and so are the wires and vias on V7,
+M8, V8 and M9, which carry the supply alone. Logic, placement and the clock tree are not
+frozen, since full adders are replaced, cells move and lanes and registers get clock-pin
+buffers.
