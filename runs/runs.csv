@@ -53,3 +53,6 @@ top_s7_a,caribou_bin,final,0.0,0.0,5.2,0,0,,05339d7,"SRAM gate, lane view of lan
 top_s7_b,caribou_bin,route,-52.2,,7.2,0,18,,409b4a7,"chains stitched by clock gate: -52.2 ps SS at global route (bin writer bank 0), repair found no rows for its cells; detailed route stopped with 18 violations, 14 shorts on M6; not taken"
 top_s7_c,caribou_bin,final,0.0,0.0,2.6,0,0,13298.6,2cbb12f,"stitched by distance, lane view of lane_s7_c; +5.2 ps SS at global route, +3.4 ps final, +2.6 ps FF; one wiring loop on clknet_leaf_245_core_clk through an ICG clock pin"
 top_s7_d,caribou_bin,final,0.0,0.0,2.6,0,0,13298.6,330686d,"ECO moved the ICG under the loop four sites west; 0 wiring faults; +3.4 ps SS, +2.6 ps FF, 94,684 cells, 74.7% utilization"
+top_eco_a,caribou_bin,final,0.0,0.0,8.1,,0,13371.5,3b44665,"kit-update ECO on top_s7_d with the lane ECO of lane_s7_c, timed on the router's extraction; limit repair only where broken; lane 2 clocked later; +6.4 ps SS, +8.2 ps FF in the timing step; sign-off -4.6 ps SS at u_export_steer.header_count[31]"
+top_eco_b,caribou_bin,7_2_repair,-0.4,-0.4,8.0,,,,uncommitted,"ECO timed on OpenROAD's extraction, margins 6 and 8 ps; lanes 1 and 2 clocked later, 12 registers after them; lane 0 refused for 17.2 ps of hold, ends at -0.4 ps"
+top_eco_c,caribou_bin,final,0.0,0.0,3.1,,0,13358.0,c36c48f,"ECO on OpenROAD's extraction, margins 3 ps; lanes 0, 2 and 3 clocked later, 20 hold buffers; +3.5 ps SS, +2.6 ps FF in the timing step; sign-off +3.5 / +3.3 ps, min period -7.5 ps at the lanes' clock pins from the lane ECO"

@@ -139,8 +139,13 @@ to M7, and two extracted lane nets read x1.1000 and x1.0616
 (runs/eco.rst). On the earlier layout it replaced 3,950 banned instances and went from
 -4.6 to +3.1 ps of setup at SS under the update. On the lane signed off here it
 replaced all 3,809, none is left, but setup ends at -7.5 ps at SS (TNS -24.2 ps) on
-the transform's product pipeline after four rounds, with hold +3.6 ps at FF. Not done:
-closing the lane's ECO on this lane, the top's ECO, a whole sign-off run on the updated
+the transform's product pipeline after four rounds, with hold +3.6 ps at FF. The top's
+ECO (`make eco-caribou_bin`) was tried on the signed-off top with that lane ECO in place
+(run record Top ECO trial). It replaced all 750 banned instances and went from -11.9 to +3.5 ps
+of setup at SS and from -2.7 to +2.6 ps of hold at FF, on OpenROAD's extraction of the
+updated rules, and routed clean. Its trial sign-off passes setup, hold and the limits,
+but fails the lanes' minimum period at SS by the lane ECO's own 7.5 ps. Not done:
+closing the lane's ECO on this lane, a whole sign-off run of either ECO on the updated
 views, and the release.
 
 ## Using the repository
@@ -174,6 +179,8 @@ checks, the timing comparison and the build comparison on bad cases. Other targe
 | `make kit-update-nets` | two routed lane nets extracted with the old and the new rules, and their capacitance checked |
 | `make eco-bin_lane` | the lane's kit-update ECO on its closed database, with GDS, views and timing, in `build/bin_lane/eco` |
 | `make check-eco-banned`, `make test-eco-banned` | the banned-instance count of the ECO's netlist, and its test on the closed lane |
+| `make eco-caribou_bin` | the top's kit-update ECO on its closed database with the lane's ECO in place, with GDS and timing, in `build/caribou_bin/eco` |
+| `make check-eco-banned-caribou_bin`, `make test-eco-banned-caribou_bin` | the same count on the top's ECO netlist, and its test on the closed top |
 
 The project needs the machine's `signoff` command for sign-off, Verilator,
 OpenROAD and KLayout, Python 3 and the ASAP7 platform under `$FLOW_HOME`. The
@@ -191,4 +198,4 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/closure.rst`: clock trees, routing, the timing ECO stage and the views
 - `doc/own_checks.rst`, `doc/equivalence_and_flat_timing.rst`: the checks of our own
-- `doc/eco.rst`: the kit update and the lane's ECO
+- `doc/eco.rst`: the kit update and the ECOs of the lane and the top
