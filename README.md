@@ -141,9 +141,9 @@ to M7, and two extracted lane nets read x1.1000 and x1.0616
 replaced all 3,809, none is left, but setup ends at -7.5 ps at SS (TNS -24.2 ps) on
 the transform's product pipeline after four rounds, with hold +3.6 ps at FF. The top's
 ECO (`make eco-caribou_bin`) was tried on the signed-off top with that lane ECO in place
-(run record Top ECO trial). It replaced all 750 banned instances and went from -11.9 to +3.5 ps
-of setup at SS and from -2.7 to +2.6 ps of hold at FF, on OpenROAD's extraction of the
-updated rules, and routed clean. Its trial sign-off passes setup, hold and the limits,
+(run record Top ECO trial). It replaced all 750 banned instances and went from -11.9 to
++3.5 ps of setup at SS and from -2.7 to +2.6 ps of hold at FF, on OpenROAD's extraction
+of the updated rules, and routed clean. Its trial sign-off passes setup, hold and the limits,
 but fails the lanes' minimum period at SS by the lane ECO's own 7.5 ps. Not done:
 closing the lane's ECO on this lane, a whole sign-off run of either ECO on the updated
 views, and the release.
