@@ -180,6 +180,15 @@ When a release changes the factors or the banned classes, change them in three p
 its own figures on purpose, so that a wrong factor in the script is caught. Note that
 the ban of every SLVT sequential cell is part of the counter's rule.
 
+Then run the ECOs again from the closed databases: ``make eco-bin_lane``, sign the lane
+off with ``signoff run signoff/bin_lane_eco.toml -j 8``, then ``make eco-caribou_bin`` and
+``signoff run signoff/caribou_bin_eco.toml -j 8``, and ``make eco-checks``. A release that
+bans a class with no allowed cell of the same function stops the swap stage with an
+error, and the class needs a replacement of its own in ``eco/swap.tcl`` and
+``eco/swap_netlist.py``, which must stay alike. Read the failing paths that each repair
+round prints before you change a setting, and record the run as in the Kit-update ECO
+record.
+
 The ECO's sign-off
 ~~~~~~~~~~~~~~~~~~
 
@@ -187,9 +196,17 @@ For the ECO, each level's configuration needs a ``[[corner]]`` entry for each of
 and FF (with its role), whose ``lib`` names that corner's ECO Liberty
 (``build/kit_update/lib_eco/SS/*.lib``) and whose ``rcx`` names
 ``build/kit_update/rc/rcx_patterns.rules``. ``[platform]`` is not needed while the
-technology LEF is unchanged. The lane's trial configuration ``signoff/bin_lane_eco.toml``
-has these entries and is described in the next section, and the top's
+technology LEF is unchanged. The lane's configuration ``signoff/bin_lane_eco.toml`` has
+these entries and is described in the next section, and the top's
 ``signoff/caribou_bin_eco.toml`` in the section after it.
+
+Both configurations give ``files.synth`` as the synthesis netlist after the swap stage's
+replacements, ``build/<level>/eco/synth.v``. The synthesis netlist itself holds the
+banned cells, which the ECO Liberty lacks, so sign-off's ``equiv`` check could not read
+it. ``eco/swap_netlist.py`` writes the swapped netlist with the rules of the swap stage,
+and ``make equiv-eco-synth-<level>`` proves it equal to the RTL. Sign-off's ``equiv`` then
+compares the ECO's final netlist with it register by register, and its ``rtl`` check
+compares the final netlist with the RTL.
 
 Lane ECO
 --------
@@ -297,20 +314,28 @@ route and makes these changes, in this order:
 1. ``repair_design`` for the limits, then ``repair_timing`` for setup, which sizes and
    buffers but rebuilds no logic (``-keep_logic``). From the second round on it may also
    move cells along late paths.
-2. Up to four passes that swap the cells of the failing paths to their SLVT twins, each
-   followed by a setup repair. The repair itself can't do this for the netlist's many xp
-   cells, because the lane's ``dont_use`` bars every xp cell and so their twins. The
-   passes stop where the lane would pass 28% SLVT cells, and registers and clock buffers
-   are never swapped.
-3. A ``BUFx2`` on the clock pin of each register that still misses setup, where the paths
-   that it starts and the hold at its data pin have ``kit_eco(skew_room)`` in hand. The
-   registers on port paths are left alone, so that the port budgets keep the clock's mean
-   arrival.
-4. Hold repair of the ends that miss the hold margin.
-5. Legalization and routing of the changes, as in the swap stage.
+2. From ``kit_eco(strengthen_round)`` on, the next drive of its family for each xp cell
+   on a failing path. The lane's ``dont_use`` bars every xp cell, so the repair can
+   neither size the xp cells that synthesis placed nor replace them, and after the kit
+   update an ``AOI31xp33`` or ``NOR2xp33`` on a longer wire can take 150 ps of slew.
+3. Up to four passes that swap the cells of the failing paths to their SLVT twins, and
+   their RVT registers to LVT, each followed by a setup repair. The passes stop where the
+   lane would pass 28% SLVT cells. Every SLVT register is banned, so registers go no
+   further than LVT, and clock buffers are never swapped.
+4. A ``BUFx2`` on the clock pin of each register that still misses setup, where the paths
+   that it starts and the hold at its data pin have ``kit_eco(skew_room)`` in hand, up to
+   ``kit_eco(skew_depth)`` buffers deep. The registers on port paths are left alone, so
+   that the port budgets keep the clock's mean arrival.
+5. Hold repair of the ends that miss the hold margin.
+6. Legalization and routing of the changes, as in the swap stage. The nets of any router
+   violation are routed again from new guides, and on a second try the cells that the
+   violations name are moved to their nearest free place, under a blockage that keeps the
+   legalizer from putting them back.
 
-A round that changes no cell ends the stage. ``scan_en`` is free during the rounds, so
-the hold of the shift paths and the slew of the held nets are repaired too.
+A round that changes no cell ends the stage, and after the last round one more extraction
+times what it routed. A round's routing can make a path worse that the round did not
+see. ``scan_en`` is free during the rounds, so the hold of the shift paths and the slew of
+the held nets are repaired too.
 
 .. list-table::
    :header-rows: 1
@@ -328,17 +353,23 @@ the hold of the shift paths and the slew of the held nets are repaired too.
      - 3 ps, 3 ps
      - targets of the rounds at SS and FF
    * - ``kit_eco(rounds)``, ``kit_eco(move_round)``, ``kit_eco(vt_passes)``
-     - 4, 2, 4
+     - 5, 2, 4
      - rounds, first round with cell moves, SLVT passes a round
+   * - ``kit_eco(strengthen_round)``
+     - 2
+     - first round that gives weak cells their next drive. In the first round over a
+       thousand cells grew at once, and the cells pushed aside cost more in wire than the
+       drives gained
    * - ``kit_eco(area_per_period)``
      - 60
      - price of speed in area for the repair
    * - ``kit_eco(slvt_share)``
      - 0.28
      - largest SLVT share of the lane's cells, fill and taps aside
-   * - ``kit_eco(skew_buffer)``, ``kit_eco(skew_room)``
-     - ``BUFx2_ASAP7_75t_R``, 40 ps
-     - clock-pin buffer of late registers and the slack that it needs
+   * - ``kit_eco(skew_buffer)``, ``kit_eco(skew_room)``, ``kit_eco(skew_depth)``
+     - ``BUFx2_ASAP7_75t_R``, 40 ps, 2
+     - clock-pin buffer of late registers, the slack that it needs and the most buffers
+       on one register
 
 Note that the stage figures in each ``.json`` come from one session with SS and FF
 loaded, which reads hold at FF a few ps worse than sign-off does. The timing step, one
@@ -347,8 +378,8 @@ session per mode and corner, is the one to compare with sign-off.
 Running it
 ~~~~~~~~~~
 
-Build the updated kit first, then run the ECO. On three threads it took 5 min 35 s in the
-run record Lane ECO trial.
+Build the updated kit first, then run the ECO. On eight threads it took about 5 minutes
+in the Kit-update ECO record.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +400,10 @@ run record Lane ECO trial.
      - the scan flush on the ECO's netlist, against the closed layout's chain description
    * - ``make eco-checks``
      - every own check on both ECO layouts (chapter Scan flush and unknown outputs)
-   * - ``signoff run signoff/bin_lane_eco.toml --only CHECKS --out build/signoff/bin_lane_eco -j 2``
-     - a trial sign-off of the ECO under the updated views
+   * - ``make eco-changes-bin_lane``
+     - the ECO's instance changes by kind against the closed layout
+   * - ``signoff run signoff/bin_lane_eco.toml -j 8``
+     - the ECO's sign-off under the updated views
 
 ``ECO_START`` (or ``ECO_START_bin_lane``) names another closed database, ``THREADS``
 sets the threads of every session. To rerun from a later stage, delete its ``.odb``, or change its script or
@@ -379,10 +412,8 @@ settings.
 ``signoff/bin_lane_eco.toml`` includes the lane's locked limits unchanged, points its
 files at the ECO, sets the three corners to the ECO Liberty and the updated rules, and
 holds ports, pins, pin order and outline ``[frozen]`` against the closed lane's
-``final.def``. Logic is not frozen, since a replaced full adder is a change of logic.
-Sign-off's ``equiv`` check cannot run on it, because the synthesis netlist that it
-compares with holds the banned cells, which the ECO Liberty lacks. The ``rtl`` check, which
-compares the final netlist with the RTL, is the one that applies.
+``final.def``. Logic is not frozen, since a replaced full adder is a change of logic. Its
+``files.synth`` is the swapped synthesis netlist, as described above.
 
 Top ECO
 -------
@@ -474,8 +505,10 @@ stage of the top's, while a lane ECO that is up to date is not run again.
    * - ``make test-eco-banned-caribou_bin``
      - the count on the closed top's ``final.v``, where it must fail, and on a missing
        netlist
-   * - ``signoff run signoff/caribou_bin_eco.toml --only CHECKS --out DIR -j 2``
-     - a trial sign-off of the top's ECO under the updated views
+   * - ``make eco-changes-caribou_bin``
+     - the top ECO's instance changes by kind against the closed top
+   * - ``signoff run signoff/caribou_bin_eco.toml -j 8``
+     - the top ECO's sign-off under the updated views, after the lane ECO's whole run
 
 ``ECO_START_caribou_bin`` names another closed top. The stages never rebuild the closed
 layouts of either level. Make judges the kit update's stamp by dates, so with a build
