@@ -93,3 +93,14 @@ eco-changes-$(1): $(BUILD)/$(1)/eco/final.def eco/compare_instances.py
 	@python3 eco/compare_instances.py --before $(BUILD)/$(1)/layout/final.def --after $$< | tee $(BUILD)/$(1)/eco/changes.txt
 endef
 $(foreach level,bin_lane caribou_bin,$(eval $(call ECO_CHANGES_RULES,$(level))))
+
+# Draw the ECO's routed layout with the open tools
+define ECO_PICTURE_RULES
+$(BUILD)/$(1)/eco/$(1)_eco.png: $(BUILD)/$(1)/eco/final.def flow/picture.tcl
+	@echo "eco: $(1) picture"
+	@LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/eco BUILD_DIR=$(BUILD) KIT_TCL=$(ECO_KIT)/kit.tcl STAGE=final PICTURE=$$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(BUILD)/$(1)/eco/picture.log 2>&1 || { rm -f $$@; tail -30 $(BUILD)/$(1)/eco/picture.log; exit 1; }
+	@test -s $$@ || { echo "eco: no picture was written"; exit 1; }
+endef
+$(foreach level,bin_lane caribou_bin,$(eval $(call ECO_PICTURE_RULES,$(level))))
