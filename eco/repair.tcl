@@ -127,6 +127,41 @@ proc strengthen_weak_cells {margin} {
   return [dict size $cells]
 }
 
+# Drivers of clock nets whose sinks' slew at the slow corner passes the level's bound
+# The kit update's capacitance raises the slew of the tree's leaves, and sign-off holds clock slew
+# to 60 ps at TT, which no Liberty limit in the repair stands for.
+proc slow_clock_drivers {limit} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [$driver instance]] [$driver instance]
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Swap those drivers to their next faster threshold, which keeps their layout and wires
+proc quicken_clock_drivers {limit} {
+  set swapped 0
+  foreach inst [slow_clock_drivers $limit] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+      puts "eco: clock driver [get_full_name $inst] ($master) has no faster twin"
+      continue
+    }
+    set twin [expr {$flavour eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    puts "eco: clock driver [get_full_name $inst] from $master to $twin"
+    incr swapped
+  }
+  return $swapped
+}
+
 # Delay the clock of registers that still miss setup, where their own paths have room
 # A buffer on the clock pin moves the capture edge later. The paths that the register starts and
 # the hold at its data pin must keep the room, and registers on port paths keep the clock's mean
@@ -233,10 +268,16 @@ for {set round 1} {$round <= $kit_eco(rounds) + 1} {incr round} {
   set setup [worst_slack -max -scene [lindex $closure(corners) 0]]
   set hold [worst_slack -min -scene [lindex $closure(corners) 1]]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  set slow_clocks 0
+  if {[info exists kit_eco(clock_slew)]} {
+    set slow_clocks [llength [slow_clock_drivers $kit_eco(clock_slew)]]
+    puts "eco: round $round: $slow_clocks clock drivers with sinks over $kit_eco(clock_slew) ps of slew"
+  }
   puts [format "eco: round %d starts at setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d limit violations, SLVT %.1f%%" \
     $round $setup [total_negative_slack -max -scene [lindex $closure(corners) 0]] $hold $limits [expr {100.0 * [slvt_share]}]]
   read_failing_paths $round
-  if {($setup >= $kit_eco(setup_margin) && $hold >= $kit_eco(hold_margin) && $limits == 0) || $round > $kit_eco(rounds)} {
+  if {($setup >= $kit_eco(setup_margin) && $hold >= $kit_eco(hold_margin) && $limits == 0 && $slow_clocks == 0)
+      || $round > $kit_eco(rounds)} {
     break
   }
 
@@ -246,6 +287,10 @@ for {set round 1} {$round <= $kit_eco(rounds) + 1} {incr round} {
   # many of them over the lanes and SRAMs, and setup fell from -16.5 to -1,350 ps.
   global_route -start_incremental
   set snapshot [cell_snapshot]
+  if {[info exists kit_eco(clock_slew)]} {
+    set quickened [quicken_clock_drivers $kit_eco(clock_slew)]
+    puts [format "eco: round %d: %d clock drivers to a faster threshold" $round $quickened]
+  }
   if {![info exists kit_eco(limit_repair)] || $kit_eco(limit_repair) ne "broken" || $limits > 0} {
     repair_design
   }
