@@ -3,7 +3,7 @@ Kit-update ECO record
 
 Both levels were taken through the kit-update ECO from their closed databases, the lane of
 run ``lane_s7_c`` and the top of run ``top_s7_d`` (layouts of commit ``934f130``), with
-the ECO scripts of this commit's tree. The runs were made with ``make kit-update``,
+the ECO scripts of commit ``df8eee5``. The runs were made with ``make kit-update``,
 ``make eco-bin_lane`` and ``make eco-caribou_bin`` at ``THREADS=8``, and each level was then
 signed off whole on the updated views with ``signoff run signoff/<level>_eco.toml -j 8
 --record``. Timing figures are in ps. "Before" is the closed database timed under the
@@ -175,3 +175,134 @@ What failed on the way
   left 6. Moving each flop four sites aside did not work, because the legalizer put it
   back in the place it had left. A blockage over that place during legalization moved
   it, and the route was then clean. The stage keeps both steps for any round.
+
+Top (run ``top_eco_s8``)
+------------------------
+
+The top's ECO ran on the closed top with the lane's ECO of run ``lane_eco_s8`` in all four
+placements, in 15 minutes at ``THREADS=8``. Its trials, on an earlier lane ECO, are
+recorded in the Top ECO trial record. A first run of these scripts without the clock-slew
+step below failed one sign-off item, and is described at the end of this section.
+
+Swaps
+~~~~~
+
+The closed top holds 750 banned instances of its own. The swap stage replaced every one,
+and the final netlist counts 0 with ``make check-eco-banned-caribou_bin``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Instances
+     - Became
+   * - ``SDFHx1`` (SLVT)
+     - 4
+     - its LVT twin, in place
+   * - ``XOR2xp5``
+     - 286
+     - ``XOR2x1``, in place
+   * - ``XNOR2xp5``
+     - 383
+     - ``XNOR2x1``, in place
+   * - ``MAJx2``
+     - 10
+     - ``MAJx3``, in place
+   * - ``MAJIxp5``
+     - 13
+     - one each of ``AND2x2``, ``OR2x2`` and ``AOI21x1``
+   * - ``FAx1``
+     - 54
+     - one each of ``XOR2x1``, ``XNOR2x1``, ``AND2x2``, ``OR2x2`` and ``AOI21x1``, or the
+       first two alone for the two adders whose carry drives nothing
+
+The swap and its route took the top from -11.9 to -11.8 ps of setup at SS. The heavier
+wires, not the swaps, set the top's misses.
+
+Repair
+~~~~~~
+
+::
+
+   eco: round 1 starts at setup -11.8 ps (TNS -111.6 ps), hold 0.7 ps, 0 limit violations, SLVT 6.5%
+   eco: round 1:   -11.8 ps at u_export_steer.header_count[31]$_DFFE_PP_/D (logic 56.7, wire 95.5, skew -83.8 ps, 3 gates)
+   eco: round 1:    -4.7 ps at u_lane2/slot_valid (logic 16.5, wire 6.4, skew -415.9 ps, 1 gates)
+   eco: clock driver clkbuf_leaf_2_core_clk from BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L
+   eco: clock driver clkbuf_leaf_2__020074_ from BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L
+   eco: u_lane0 clocked later by 32.8 ps at SS and 17.0 ps at FF before its buffer is placed
+   eco: u_lane2 clocked later by 68.5 ps at SS and 36.2 ps at FF before its buffer is placed
+   eco: u_lane3 clocked later by 33.7 ps at SS and 17.4 ps at FF before its buffer is placed
+   eco: round 2 starts at setup 2.0 ps (TNS 0.0 ps), hold -0.0 ps, 0 limit violations, SLVT 6.5%
+   eco: round 3 starts at setup 3.7 ps (TNS 0.0 ps), hold 3.1 ps, 0 limit violations, SLVT 6.5%
+
+Twelve ends missed setup at the start, on long wires of the export steering, the bin
+writer's requests and the return FIFO, and at the lanes' ``slot_valid`` inputs from the
+export bus, which was already SLVT. The first round swapped the two clock leaf buffers
+whose sinks passed 66 ps of slew at SS to LVT, sized cells, and clocked lanes 0, 2 and 3
+later through a ``BUFx4`` on each ``core_clk`` pin, since the paths out of them had
+48 to 90 ps in hand. The second round mended the hold that this cost at FF. No limit
+repair ran, since the extraction found no limit broken. ``make eco-changes-caribou_bin``:
+
+::
+
+   compare_instances:      12  added buffer
+   compare_instances:     303  added swap replacement
+   compare_instances:      54  removed FA
+   compare_instances:      13  removed MAJI
+   compare_instances:       1  replaced CKINVDC by INV
+   compare_instances:     818  resized
+   compare_instances:       3  threshold L to SL
+   compare_instances:      12  threshold R to L
+   compare_instances:       1  threshold R to SL
+   compare_instances:       4  threshold SL to L
+   compare_instances: 82240 instances before, 82488 after, fill and taps aside
+
+The resized count holds the 679 in-place swaps of the XOR, XNOR and MAJ drives and the
+four registers, and the rest are the repair's sizes. The added buffers are the three lane
+clock buffers and nine of the repair's. One clock inverter of the tree was sized to a
+plain inverter by the repair. The SLVT share stayed at 6.5%.
+
+Timing
+~~~~~~
+
+Before is the closed top with the closed lane's views, after is the ECO with the lane
+ECO's views, both on OpenROAD's extraction of the updated rules.
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      -11.9         -107.0      20.9         3.7          0.0        7.9
+func   FF      165.5         0.0         -2.7         166.9        0.0        3.1
+shift  SS      145.5         0.0         20.9         145.1        0.0        7.9
+shift  FF      439.4         0.0         -2.7         439.2        0.0        3.1
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+
+The route was clean, with no wiring fault or antenna violation.
+
+Own checks on the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-route-eco``, ``check-floorplan-eco``, ``scan-flush-eco`` (both levels, every
+chain in the closed layouts' order, no SRAM access in shift) and ``xcheck-eco`` passed.
+``make equiv-eco-bin_lane`` and ``equiv-eco-caribou_bin`` proved both ECO netlists equal to
+the RTL (exit 0 after 18 s and 13 s), and ``equiv-eco-synth-caribou_bin`` the top's
+swapped synthesis netlist (13 s).
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of these scripts, without the clock-slew step, ended at +3.9 ps of setup at
+SS and +4.3 ps of hold at FF, and its whole sign-off run passed 29 checks but failed
+``clocks``:
+
+::
+
+   fail slew/func/TT: 60.039 ps (at most 60), g_record[1].u_record_fifo.g_entry[6].word[5]$_DFF_P_/CLK; 1 of 17796 pins over
+   SIGNOFF FAIL caribou_bin_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+The raised capacitance had taken the record FIFO's leaf clock nets to 69.6 ps at SS,
+where no Liberty limit that the repair reads applies. The repair now swaps the driver of
+any clock net whose sinks pass 66 ps at SS (``kit_eco(clock_slew)``, about 57 ps at TT)
+to a faster threshold, which keeps its layout and wires, and goes on with its rounds until
+none is left. The lane's settings have no such bound, and its ECO database stayed the
+same byte for byte.

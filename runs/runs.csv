@@ -56,3 +56,6 @@ top_s7_d,caribou_bin,final,0.0,0.0,2.6,0,0,13298.6,330686d,"ECO moved the ICG un
 top_eco_a,caribou_bin,final,0.0,0.0,8.1,,0,13371.5,3b44665,"kit-update ECO on top_s7_d with the lane ECO of lane_s7_c, timed on the router's extraction; limit repair only where broken; lane 2 clocked later; +6.4 ps SS, +8.2 ps FF in the timing step; sign-off -4.6 ps SS at u_export_steer.header_count[31]"
 top_eco_b,caribou_bin,7_2_repair,-0.4,-0.4,8.0,,,,uncommitted,"ECO timed on OpenROAD's extraction, margins 6 and 8 ps; lanes 1 and 2 clocked later, 12 registers after them; lane 0 refused for 17.2 ps of hold, ends at -0.4 ps"
 top_eco_c,caribou_bin,final,0.0,0.0,3.1,,0,13358.0,c36c48f,"ECO on OpenROAD's extraction, margins 3 ps; lanes 0, 2 and 3 clocked later, 20 hold buffers; +3.5 ps SS, +2.6 ps FF in the timing step; sign-off +3.5 / +3.3 ps, min period -7.5 ps at the lanes' clock pins from the lane ECO"
+lane_eco_s8,bin_lane,final,0.0,0.0,3.8,,0,9633.5,5e07f2e,"kit-update ECO on lane_s7_c: 3,809 banned instances replaced; next drive for weak cells from round 2, LVT registers, clock-delay buffers up to two deep; +3.4 ps SS, +3.8 ps FF in the timing step; whole sign-off PASS, +7.0 / +1.1 ps"
+top_eco_s8a,caribou_bin,final,0.0,0.0,4.3,,0,13356.6,b098acf,"kit-update ECO on top_s7_d with the lane ECO of lane_eco_s8: 750 banned instances replaced; lanes 0, 2 and 3 clocked later; +3.9 ps SS, +4.3 ps FF in the timing step; sign-off failed clock slew at TT, 60.04 ps"
+top_eco_s8,caribou_bin,final,0.0,0.0,3.1,,0,13356.5,df8eee5,"as top_eco_s8a, with two clock leaf buffers swapped to LVT for clock slew; +3.7 ps SS, +3.1 ps FF in the timing step"
