@@ -49,3 +49,21 @@ caribou_bin,setup_slack_ns,0.003508
 caribou_bin,synth_cells,49268
 caribou_bin,timed_endpoints,81148
 caribou_bin,wire_length_um,827176
+caribou_bin_eco,bench_drain_prim_per_kcycle,1993
+caribou_bin_eco,bench_list_tri_per_kcycle,660
+caribou_bin_eco,bench_strip_tri_per_kcycle,1120
+caribou_bin_eco,bench_transform_units,2
+caribou_bin_eco,cell_area_um2,12992.8
+caribou_bin_eco,core_area_um2,115188
+caribou_bin_eco,die_area_um2,116708
+caribou_bin_eco,excepted_endpoints,2020
+caribou_bin_eco,exceptions,8
+caribou_bin_eco,hold_slack_ns,0.003654
+caribou_bin_eco,list_rate_margin,80
+caribou_bin_eco,max_delays_ns,0.714
+caribou_bin_eco,period_ns,0.714
+caribou_bin_eco,power_mw,697.21
+caribou_bin_eco,setup_slack_ns,0.003693
+caribou_bin_eco,synth_cells,49520
+caribou_bin_eco,timed_endpoints,81148
+caribou_bin_eco,wire_length_um,829226
