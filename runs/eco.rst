@@ -279,10 +279,65 @@ shift  FF      439.4         0.0         -2.7         439.2        0.0        3.
 
 The route was clean, with no wiring fault or antenna violation.
 
+Sign-off
+~~~~~~~~
+
+The whole run on the updated views, with the lane ECO's whole run as the lanes', passed:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 218 s
+   PASS  rtl          6 of 6 items passed, 341 s
+   PASS  frozen       8 of 8 items passed, 421 s
+   PASS  slack        36 of 36 items passed, 938 s
+   PASS  ir           2 of 2 items passed, 1142 s
+   PASS  drc          3 of 3 items passed, 2086 s
+   PASS  clocks       16 of 16 items passed, 3221 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS caribou_bin_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Closed top (installed kit)
+     - ECO (updated kit)
+   * - setup slack, func at SS, TT, FF
+     - +3.5 ps at SS
+     - +3.7, +117.7, +167.5 ps
+   * - hold slack, func and shift at SS, TT, FF
+     - +2.5 ps at FF
+     - +7.7, +9.4, +3.7 ps
+   * - port register skew, core_clk and raster_clk at SS
+     - 28.9 ps, 21.8 ps
+     - 32.1 ps, 21.7 ps
+   * - clock slew at TT
+     -
+     - 57.6 ps
+   * - signal slew at SS
+     - 0.194 ns
+     - 0.206 ns
+   * - static drop, VDD and VSS
+     - 1.424%, 0.915%
+     - 1.433%, 0.917%
+   * - power
+     - 691.8 mW
+     - 697.2 mW
+   * - frozen: ports, pins, pin order, outline, V7 to M9
+     -
+     - 8 of 8 passed
+
+The run took 61 minutes at ``-j 8``, beside a CI rehearsal. Lane and top drops add to
+1.780% on VDD and 1.230% on VSS (``make check-ir-sum-eco``, limit 2%).
+
 Own checks on the ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make check-route-eco``, ``check-floorplan-eco``, ``scan-flush-eco`` (both levels, every
+``make flat-timing-eco`` read +3.4 ps of setup at SS and +3.1 ps of hold at FF with the
+lanes' netlists in place, in both modes (runs/flat_timing_eco.txt). The lanes' own
+parasitics came from the lane ECO's extraction of the updated rules, because the lane's
+sign-off folder was older than the lane's ``final.v``, which a rerun of the lane's ECO had
+written again unchanged. ``make check-route-eco``, ``check-floorplan-eco``, ``scan-flush-eco`` (both levels, every
 chain in the closed layouts' order, no SRAM access in shift) and ``xcheck-eco`` passed.
 ``make equiv-eco-bin_lane`` and ``equiv-eco-caribou_bin`` proved both ECO netlists equal to
 the RTL (exit 0 after 18 s and 13 s), and ``equiv-eco-synth-caribou_bin`` the top's
