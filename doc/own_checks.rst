@@ -315,15 +315,11 @@ Run                                          Result                             
 ``test-eco-checks``                          9 targets failed, each naming its file      15 s
 ===========================================  ==========================================  ======
 
-The lane's whole ECO sign-off run of the same database passed. ``check-ir-sum-eco`` read
-it with the closed top's run standing in for the top's, and passed at 1.772% on VDD and
-1.229% on VSS (2 s).
-
-The top's ECO is not written yet, so none of the top's post-ECO checks has run on it. Its
-targets were run with ``ECO_LAYOUT_caribou_bin=build/caribou_bin/layout``, the closed top,
-beside the lane's ECO, only to see the rules run. The floorplan check (29 s), the routed
-check, the top's scan flush (15 s), the x-check (21 s, 3 cases) and ``test-xcheck-eco``
-(19 s) passed. Flat timing stopped at its first session on 16 banned cell types of the
-closed top, as it must. With ``ECO_LIBERTY=build/kit_update/lib``, which keeps them, its
-four sessions took about 50 s. The proofs ``equiv-eco-<level>`` are described in the
-chapter Equivalence and flat timing, and were not part of these runs.
+The lane's whole ECO sign-off run of the same database passed. On the top's ECO of run
+``top_eco_s8``, with the lane's ECO in place, the routed and floorplan checks of both
+levels, the scan flush of both levels (10 and 52 chains, every chain in the closed
+layouts' order, no SRAM access in shift) and the x-check passed in 1 min 51 s, and
+``equiv-eco-bin_lane`` and ``equiv-eco-caribou_bin`` proved both ECO netlists equal to the
+RTL (18 s and 14 s). ``flat-timing-eco`` read +3.4 ps of setup at SS and +3.1 ps of hold
+at FF, and ``check-ir-sum-eco`` passed at 1.780% on VDD and 1.230% on VSS from both ECO
+sign-off runs.

@@ -337,11 +337,11 @@ Own checks on the ECO
 lanes' netlists in place, in both modes (runs/flat_timing_eco.txt). The lanes' own
 parasitics came from the lane ECO's extraction of the updated rules, because the lane's
 sign-off folder was older than the lane's ``final.v``, which a rerun of the lane's ECO had
-written again unchanged. ``make check-route-eco``, ``check-floorplan-eco``, ``scan-flush-eco`` (both levels, every
-chain in the closed layouts' order, no SRAM access in shift) and ``xcheck-eco`` passed.
-``make equiv-eco-bin_lane`` and ``equiv-eco-caribou_bin`` proved both ECO netlists equal to
-the RTL (exit 0 after 18 s and 13 s), and ``equiv-eco-synth-caribou_bin`` the top's
-swapped synthesis netlist (13 s).
+written again unchanged. ``make check-route-eco``, ``check-floorplan-eco``, ``scan-flush-eco`` (both levels, 10 and
+52 chains, every chain in the closed layouts' order, no SRAM access in shift) and
+``xcheck-eco`` passed. ``make equiv-eco-bin_lane`` and ``equiv-eco-caribou_bin`` proved both
+ECO netlists equal to the RTL (exit 0 after 18 s and 14 s), and
+``equiv-eco-synth-caribou_bin`` the top's swapped synthesis netlist (13 s).
 
 What failed on the way
 ~~~~~~~~~~~~~~~~~~~~~~
