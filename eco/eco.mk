@@ -15,9 +15,9 @@ ECO_BLOCKS_caribou_bin := bin_lane
 ECO_EXTRA_DEPS_bin_lane :=
 ECO_EXTRA_DEPS_caribou_bin := flow/caribou_bin.floorplan.tcl flow/extract.tcl tools/final_timing.tcl
 
-# The lane's ECO writes views for the top, and the top's places them
+# Both ECOs write views: the lane's for the top, the top's for the chip
 ECO_OUTPUTS_bin_lane := $(BUILD)/bin_lane/eco/views/views.done
-ECO_OUTPUTS_caribou_bin :=
+ECO_OUTPUTS_caribou_bin := $(BUILD)/caribou_bin/eco/views/views.done
 
 # View files of a level's blocks in a folder under each block's build folder (views or eco/views)
 eco_block_views = $(foreach block,$(ECO_BLOCKS_$(1)),$(BUILD)/$(block)/$(2)/$(block).lef \
