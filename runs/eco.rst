@@ -361,3 +361,17 @@ any clock net whose sinks pass 66 ps at SS (``kit_eco(clock_slew)``, about 57 ps
 to a faster threshold, which keeps its layout and wires, and goes on with its rounds until
 none is left. The lane's settings have no such bound, and its ECO database stayed the
 same byte for byte.
+
+Release runs
+------------
+
+``signoff run signoff/<level>_eco.toml --release -j 8`` ran after each level's whole run,
+which recorded its figures in ``runs/signoff.csv``. Both passed, with the figures held to
+the record:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bin_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS caribou_bin_eco: 31 passed; not applicable: antenna, rebuilt, faults
