@@ -11,8 +11,6 @@ partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 
 ![Top level after the kit-update ECO, run top_eco_s8](runs/caribou_bin_eco_small.png)
 
-Both levels are routed to GDS and pass their whole sign-off runs (SIGNOFF
-
 Release 1.0 is the layouts after the kit-update ECO at both levels: the lane of run
 `lane_eco_s8` and the top of run `top_eco_s8`, made by the ECO scripts of commit
 `df8eee5` from the closed layouts of commit `934f130` (runs `lane_s7_c` and
