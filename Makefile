@@ -37,4 +37,4 @@ help:
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
-      test-compare-builds test-handoff test-pin-map test-eco-checks
+      test-compare-builds test-handoff test-pin-map test-eco-checks test-check-views

@@ -257,6 +257,16 @@ abstract LEF and the netlist.
    * - ``bin_lane.v``
      - flat timing of the two levels together
 
+A view written with several corners loaded can give the fast view the slow corner's
+clock-to-output delays, which hides hold misses at the top. ``make check-views`` reads the
+clock-to-output arcs of every output pin in the three views and fails unless the FF delay is
+below the TT one and the TT below the SS one, each by a ratio of at most 0.95. It fails on
+a missing view or a pin that lacks arcs in one corner; ``make check-views-eco`` does the same
+for the ECO's views, and ``make test-check-views`` shows it failing on a FF view that
+carries the SS delays. On the views of the closed lane (run ``lane_s7_c``, commit
+``934f130``) the largest ratios were 0.775 (FF to TT) and 0.720 (TT to SS), and on those
+of its ECO (run ``lane_eco_s8``) 0.772 and 0.717.
+
 Final timing against sign-off
 -----------------------------
 

@@ -51,6 +51,34 @@ test-ir-sum: scripts/check_ir_sum.py
 	  echo "test-ir-sum: a missing report passed"; exit 1; fi
 	@echo "test-ir-sum: 2 passed, 0 failed"
 
+# Each corner's lane view must carry that corner's own clock-to-output delays, before the
+# update and after the ECO
+.PHONY: check-views check-views-eco test-check-views
+check-views:
+	@python3 scripts/check_views.py --views $(LAYOUT_VIEWS)
+
+check-views-eco:
+	@python3 scripts/check_views.py --views $(ECO_LANE_VIEWS)
+
+VIEWS_TEST := $(BUILD)/views_case
+test-check-views: scripts/check_views.py tests/cases/views/make_case.py
+	@rm -rf $(VIEWS_TEST)
+	@echo "test-check-views: good case"
+	@python3 tests/cases/views/make_case.py --out $(VIEWS_TEST)/good
+	@python3 scripts/check_views.py --views $(VIEWS_TEST)/good > $(VIEWS_TEST)/good.log 2>&1 \
+	  || { cat $(VIEWS_TEST)/good.log; echo "test-check-views: the good case failed"; exit 1; }
+	@echo "test-check-views: fast view with the slow delays"
+	@python3 tests/cases/views/make_case.py --out $(VIEWS_TEST)/bad --fast-as-slow
+	@if python3 scripts/check_views.py --views $(VIEWS_TEST)/bad > $(VIEWS_TEST)/bad.log 2>&1; then \
+	  cat $(VIEWS_TEST)/bad.log; echo "test-check-views: the bad case passed"; exit 1; fi
+	@grep -q "3 pins whose faster view is not faster" $(VIEWS_TEST)/bad.log \
+	  || { cat $(VIEWS_TEST)/bad.log; echo "test-check-views: the bad case failed for another reason"; exit 1; }
+	@echo "test-check-views: missing view"
+	@rm $(VIEWS_TEST)/good/bin_lane_TT.lib
+	@if python3 scripts/check_views.py --views $(VIEWS_TEST)/good > $(VIEWS_TEST)/missing.log 2>&1; then \
+	  cat $(VIEWS_TEST)/missing.log; echo "test-check-views: a missing view passed"; exit 1; fi
+	@echo "test-check-views: 3 passed, 0 failed"
+
 # The floorplan and scan targets on the ECO's routed DEF, with the updated kit's LEF and, at the
 # top, the ECO's lane view
 .PHONY: check-floorplan-eco
@@ -68,12 +96,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call CHECK_FLOORPLAN_ECO_RULE,$(level)
 # Every own check on the ECO layouts, one after another, and the ECO netlists' proofs
 .PHONY: eco-checks test-eco-checks
 .NOTPARALLEL: eco-checks
-eco-checks: check-floorplan-eco check-route-eco check-ir-sum-eco scan-flush-eco xcheck-eco flat-timing-eco \
+eco-checks: check-floorplan-eco check-route-eco check-views-eco check-ir-sum-eco scan-flush-eco xcheck-eco flat-timing-eco \
             equiv-eco-bin_lane equiv-eco-caribou_bin
 
 # Each post-ECO check must fail, and name the file, when the ECO's files are missing
 ECO_MISSING := $(BUILD)/no_such_eco
-ECO_MISSING_TARGETS := $(addprefix check-floorplan-eco-,$(LAYOUT_LEVELS)) $(addprefix check-route-eco-,$(LAYOUT_LEVELS)) \
+ECO_MISSING_TARGETS := $(addprefix check-floorplan-eco-,$(LAYOUT_LEVELS)) $(addprefix check-route-eco-,$(LAYOUT_LEVELS)) check-views-eco \
   check-ir-sum-eco $(addprefix scan-flush-eco-,$(LAYOUT_LEVELS)) xcheck-eco flat-timing-eco
 ECO_MISSING_PATHS := ECO_LAYOUT_bin_lane=$(ECO_MISSING)/bin_lane ECO_LAYOUT_caribou_bin=$(ECO_MISSING)/caribou_bin \
   ECO_LANE_VIEWS=$(ECO_MISSING)/views ECO_SIGNOFF_bin_lane=$(ECO_MISSING)/signoff_bin_lane \
@@ -100,7 +128,7 @@ signoff:
 	$(MAKE) route
 	signoff run signoff/bin_lane.toml -j 8
 	signoff run signoff/caribou_bin.toml -j 8
-	$(MAKE) check-floorplan check-route check-ir-sum scan-flush xcheck flat-timing equiv
+	$(MAKE) check-floorplan check-route check-views check-ir-sum scan-flush xcheck flat-timing equiv
 	$(MAKE) kit-update
 	$(MAKE) eco-bin_lane
 	$(MAKE) eco-caribou_bin

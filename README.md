@@ -161,7 +161,7 @@ The test command is:
 
 It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
-miss is listed), and tests the floorplan, routed, summed-drop and kit update
+miss is listed), and tests the floorplan, routed, views, summed-drop and kit update
 checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
 post-ECO check without the ECO's files, where it must fail. Other targets:
 
@@ -172,6 +172,7 @@ post-ECO check without the ECO's files, where it must fail. Other targets:
 | `make route` | both levels through routing, the timing ECO stage, fill and GDS |
 | `make check-floorplan` | the placed levels held to the floorplan and scan targets |
 | `make check-route` | the routed levels held to no router violation, open net or negative slack |
+| `make check-views` | each corner's lane view held to its own clock-to-output delays (FF below TT below SS) |
 | `make final-ends`, `make compare-timing` | every endpoint's slack of the final layouts in each mode and corner, and the worst 100 set beside the last sign-off run |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state check |
 | `make flat-timing`, `make equiv` | flat timing across the hierarchy, and the equivalence proofs |
@@ -187,7 +188,7 @@ post-ECO check without the ECO's files, where it must fail. Other targets:
 | `make eco-caribou_bin` | the top's kit-update ECO on its closed database with the lane ECO's views and GDS, in `build/caribou_bin/eco` |
 | `make eco-changes-<level>`, `make equiv-eco-<level>`, `make equiv-eco-synth-<level>` | the ECO's instance changes by kind, and the proofs of the ECO netlist and the swapped synthesis netlist against the RTL |
 | `make check-eco-banned-<level>`, `make test-eco-banned-<level>` | the banned-instance count of an ECO netlist, and its test on the closed netlist, where it must fail |
-| `make eco-checks` | the floorplan, routed, summed-drop, scan flush, four-state and flat timing checks and the proofs on both ECO layouts, each also as its own target with `-eco` |
+| `make eco-checks` | the floorplan, routed, views, summed-drop, scan flush, four-state and flat timing checks and the proofs on both ECO layouts, each also as its own target with `-eco` |
 | `make handoff` | both levels' databases, GDS, views, SPEF, SDC and sign-off reports before and after the ECO in `build/handoff`, with a sha256 manifest, and fails on any missing item |
 | `make pin-map` | the pin map of the integration notes, written from the routed top's DEF and the lane's LEF |
 
