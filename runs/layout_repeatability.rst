@@ -161,7 +161,11 @@ GDS removed, it failed:
    compare-builds: 38 same, 1 differ, 1 missing, 0 unreadable
 
 ``make test`` runs ``test-compare-builds``, which expects a pass on two small equal folders
-whose run times differ, and a failure on an altered DEF and on a missing one.
+whose run times differ, and a failure on an altered DEF, on a missing one and, with
+``ECO=1``, on an altered ECO view. The lane's views (LEF, netlist and one Liberty a corner)
+were added to the comparison after the builds above, and ``ECO=1`` adds, for each level, the
+ECO's swapped synthesis netlist, the DEF and figures of its four stages, its netlist, GDS
+and views.
 
 Clean builds
 ------------

@@ -214,18 +214,19 @@ near-critical-%:
 	    $(BUILD)/$*/near_critical/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run))).tsv \
 	    $(call NEAR_SIGNOFF,$*)/timing/$(word 1,$(subst :, ,$(run)))/$(word 2,$(subst :, ,$(run)))/sta.tsv)
 
-# Compare the netlists, stage DEFs and figures of this build with another, such as a rebuild
+# Compare the netlists, stage DEFs, figures, GDS and lane views of this build with another, such as a
+# rebuild; ECO=1 adds the kit-update ECO's files of both levels
 .PHONY: compare-builds test-compare-builds
 compare-builds: scripts/compare_builds.py
 	@test -n "$(OTHER)" || { echo "compare-builds: give the other build folder as OTHER=DIR"; exit 1; }
-	@python3 scripts/compare_builds.py --build $(BUILD) --other $(OTHER)
+	@python3 scripts/compare_builds.py --build $(BUILD) --other $(OTHER) $(if $(filter 1,$(ECO)),--eco)
 
 # Expect the comparison to pass on equal builds whose run times differ, and to fail on an altered
-# DEF and on a missing one
+# DEF, on a missing one and, with the ECO's files, on an altered ECO view
 COMPARE_TEST_DIR := $(BUILD)/compare_test
 test-compare-builds: scripts/compare_builds.py
 	@rm -rf $(COMPARE_TEST_DIR)
-	@for name in $$(python3 scripts/compare_builds.py --list); do \
+	@for name in $$(python3 scripts/compare_builds.py --list --eco); do \
 	  mkdir -p $(COMPARE_TEST_DIR)/build/$$(dirname $$name); \
 	  case $$name in \
 	    *.json) echo "{\"stage\": \"$$(basename $$name .json)\", \"cells\": 10, \"elapsed_s\": 3}" ;; \
@@ -235,7 +236,7 @@ test-compare-builds: scripts/compare_builds.py
 	@cp -r $(COMPARE_TEST_DIR)/build $(COMPARE_TEST_DIR)/other
 	@sed -i 's/"elapsed_s": 3/"elapsed_s": 4/' $(COMPARE_TEST_DIR)/other/caribou_bin/layout/final.json
 	@echo "test-compare-builds: equal builds"
-	@python3 scripts/compare_builds.py --build $(COMPARE_TEST_DIR)/build --other $(COMPARE_TEST_DIR)/other \
+	@python3 scripts/compare_builds.py --eco --build $(COMPARE_TEST_DIR)/build --other $(COMPARE_TEST_DIR)/other \
 	  > $(COMPARE_TEST_DIR)/same.log 2>&1 || { cat $(COMPARE_TEST_DIR)/same.log; echo "test-compare-builds: equal builds failed"; exit 1; }
 	@echo "test-compare-builds: altered DEF"
 	@echo "- eco_slew_1 BUFx3_ASAP7_75t_R ;" >> $(COMPARE_TEST_DIR)/other/caribou_bin/layout/5_cts.def
@@ -252,4 +253,12 @@ test-compare-builds: scripts/compare_builds.py
 	  echo "test-compare-builds: a missing DEF passed"; exit 1; fi
 	@grep -q "layout/final.def .* MISSING$$" $(COMPARE_TEST_DIR)/missing.log \
 	  || { cat $(COMPARE_TEST_DIR)/missing.log; echo "test-compare-builds: the missing DEF was not named"; exit 1; }
-	@echo "test-compare-builds: 3 passed, 0 failed"
+	@echo "test-compare-builds: altered ECO view"
+	@cp $(COMPARE_TEST_DIR)/build/bin_lane/layout/final.def $(COMPARE_TEST_DIR)/other/bin_lane/layout/final.def
+	@echo "cell_rise 1.0 ;" >> $(COMPARE_TEST_DIR)/other/bin_lane/eco/views/bin_lane_FF.lib
+	@if python3 scripts/compare_builds.py --eco --build $(COMPARE_TEST_DIR)/build --other $(COMPARE_TEST_DIR)/other \
+	  > $(COMPARE_TEST_DIR)/view.log 2>&1; then cat $(COMPARE_TEST_DIR)/view.log; \
+	  echo "test-compare-builds: an altered ECO view passed"; exit 1; fi
+	@grep -q "eco/views/bin_lane_FF.lib .* DIFFERS$$" $(COMPARE_TEST_DIR)/view.log \
+	  || { cat $(COMPARE_TEST_DIR)/view.log; echo "test-compare-builds: the altered ECO view was not named"; exit 1; }
+	@echo "test-compare-builds: 4 passed, 0 failed"

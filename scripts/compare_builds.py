@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build comparison"""
+"""Build comparison: the netlists, stage DEFs, figures, GDS and views of two build folders"""
 
 import argparse
 import hashlib
@@ -11,6 +11,9 @@ LEVELS = ["bin_lane", "caribou_bin"]
 STAGES = ["1_floorplan", "2_scan_swap", "3_pdn", "4_1_global_place", "4_2_scan_stitch", "4_3_place",
           "5_cts", "6_1_global_route", "6_2_route", "6_3_eco", "final"]
 FIGURE_STAGES = ["4_3_place", "5_cts", "6_1_global_route", "6_2_route", "6_3_eco", "final"]
+CORNERS = ["SS", "TT", "FF"]
+# The kit-update ECO's stages, each with a DEF and figures, under <level>/eco
+ECO_STAGES = ["7_1_swap", "7_2_repair", "7_3_route", "final"]
 
 # Run time is the one figure that may differ between identical builds
 TIME_FIGURES = {"elapsed_s"}
@@ -44,7 +47,14 @@ def first_difference(path, other_path):
                 return None
 
 
-def compared_files(levels, stages):
+def view_files(level, folder):
+    yield level, f"{folder}/{level}.lef", "text"
+    yield level, f"{folder}/{level}.v", "text"
+    for corner in CORNERS:
+        yield level, f"{folder}/{level}_{corner}.lib", "text"
+
+
+def compared_files(levels, stages, eco=False):
     for level in levels:
         yield level, f"synth/{level}.v", "text"
         for stage in stages:
@@ -55,6 +65,16 @@ def compared_files(levels, stages):
         if "final" in stages:
             yield level, "layout/final.v", "text"
             yield level, "layout/final.gds", "binary"
+            if level == "bin_lane":
+                yield from view_files(level, "views")
+        if eco:
+            yield level, "eco/synth.v", "text"
+            for stage in ECO_STAGES:
+                yield level, f"eco/{stage}.def", "text"
+                yield level, f"eco/{stage}.json", "figures"
+            yield level, "eco/final.v", "text"
+            yield level, "eco/final.gds", "binary"
+            yield from view_files(level, "eco/views")
 
 
 def main():
@@ -63,11 +83,13 @@ def main():
     parser.add_argument("--other", type=Path)
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
     parser.add_argument("--stages", nargs="+", default=STAGES, choices=STAGES)
+    parser.add_argument("--eco", action="store_true",
+                        help="also compare the kit-update ECO's netlists, stage DEFs and figures, GDS and views")
     parser.add_argument("--list", action="store_true", help="print the files compared, one a line, and stop")
     args = parser.parse_args()
 
     if args.list:
-        for level, name, kind in compared_files(args.levels, args.stages):
+        for level, name, kind in compared_files(args.levels, args.stages, args.eco):
             print(f"{level}/{name}")
         return 0
 
@@ -83,7 +105,7 @@ def main():
 
     counts = {"same": 0, "DIFFERS": 0, "MISSING": 0, "UNREADABLE": 0}
     differences = []
-    for level, name, kind in compared_files(args.levels, args.stages):
+    for level, name, kind in compared_files(args.levels, args.stages, args.eco):
         paths = [folder / level / name for folder in (args.build, args.other)]
         digests = []
         result = "same"

@@ -178,7 +178,7 @@ post-ECO check without the ECO's files, where it must fail. Other targets:
 | `make flat-timing`, `make equiv` | flat timing across the hierarchy, and the equivalence proofs |
 | `make census`, `make scan-hops` | placed cells by kind at four stages, and the top's scan hops by clock branch |
 | `make near-critical` | sign-off's ends within 25 ps, by launching Vt and wire layer (outside CI) |
-| `make compare-builds OTHER=DIR` | the netlists, every stage's DEF and figures, and the GDS of both levels set beside another build's, with a checksum table |
+| `make compare-builds OTHER=DIR [ECO=1]` | the netlists, every stage's DEF and figures, the GDS of both levels and the lane's views set beside another build's, with a checksum table; `ECO=1` adds the ECO's netlists, stage DEFs and figures, GDS and views |
 | `make signoff` | everything rebuilt, both levels signed off whole and the own checks run, then the kit update, both ECOs, their whole sign-off runs and `make eco-checks` (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
 | `make model` | the protocol model checks (outside CI) |
