@@ -14,6 +14,10 @@ ECO_LIBERTY ?= $(BUILD)/kit_update/lib_eco
 ECO_SIGNOFF_bin_lane ?= $(BUILD)/signoff/bin_lane_eco
 ECO_SIGNOFF_caribou_bin ?= $(BUILD)/signoff/caribou_bin_eco
 
+# Endpoint reports of the ECO layouts and their comparison with sign-off
+ECO_REPORTS_bin_lane ?= $(ECO_LAYOUT_bin_lane)/reports
+ECO_REPORTS_caribou_bin ?= $(ECO_LAYOUT_caribou_bin)/reports
+
 include flow/kit_update.mk
 include flow/handoff.mk
 include eco/eco.mk

@@ -3,7 +3,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)
-load_stage final $corner
+
+# Read the corner's libraries and the final database
+# ENDS_LIBERTY, where set, names the corner's cell and block Liberty files in place of the kit's
+# cells and the build's views, so that an ECO layout reads the Liberty of its own sign-off run.
+# The SRAM's stays the kit's.
+if {[info exists ::env(ENDS_LIBERTY)]} {
+  foreach lib [concat $::env(ENDS_LIBERTY) $kit_macro_libs] {
+    read_liberty $lib
+  }
+  read_db [file join $layout_dir final.odb]
+} else {
+  load_stage final $corner
+}
 set spef [file join $layout_dir final.spef]
 
 # Read the mode's SDC as it stands, with the tree built
@@ -17,7 +29,7 @@ source $::env(FINAL_TIMING)
 read_spef $spef
 
 # Write the worst late and early slack of every endpoint
-set reports [file join $layout_dir reports]
+set reports [expr {[info exists ::env(ENDS_DIR)] ? $::env(ENDS_DIR) : [file join $layout_dir reports]}]
 file mkdir $reports
 foreach side {max min} {
   set report [file join $reports final_ends_${mode}_${corner}_$side.rpt]
