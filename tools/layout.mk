@@ -164,6 +164,33 @@ final-ends-%: $(BUILD)/%/layout/final.odb $(BUILD)/%/layout/final.spef flow/ends
 	    || { tail -30 $(BUILD)/$*/layout/ends_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 
+# The same on the ECO layouts, with the updated kit's Liberty and, at the top, the lane ECO's views,
+# as the ECO's sign-off runs read them. No layout file is a prerequisite, since that would start
+# the ECO's stages, so the inputs are checked before the first session.
+.PHONY: final-ends-eco
+final-ends-eco: $(addprefix final-ends-eco-,$(LAYOUT_LEVELS))
+
+$(addprefix final-ends-eco-,$(LAYOUT_LEVELS)): final-ends-eco-%: flow/ends.tcl tools/final_timing.tcl
+	@missing=0; \
+	for path in $(ECO_LAYOUT_$*)/final.odb $(ECO_LAYOUT_$*)/final.spef $(ECO_KIT)/kit.tcl \
+	  $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(foreach block,$(ECO_BLOCKS_$*),$(ECO_LANE_VIEWS)/$(block)_$(corner).lib)); do \
+	  test -s $$path || { echo "final-ends: $$path is missing"; missing=1; }; \
+	done; \
+	for corner in $(LAYOUT_VIEW_CORNERS); do \
+	  ls $(ECO_LIBERTY)/$$corner/*.lib > /dev/null 2>&1 || { echo "final-ends: $(ECO_LIBERTY)/$$corner/*.lib is missing"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
+	@mkdir -p $(ECO_REPORTS_$*)
+	@for mode in $(LAYOUT_MODES); do for corner in $(LAYOUT_VIEW_CORNERS); do \
+	  echo "layout: $* ECO endpoints $$mode $$corner"; \
+	  LEVEL=$* LAYOUT_DIR=$(ECO_LAYOUT_$*) BUILD_DIR=$(BUILD) KIT_TCL=$(ECO_KIT)/kit.tcl FINAL_TIMING=tools/final_timing.tcl \
+	    SDC=constraints/$*.$$mode.sdc MODE=$$mode CORNER=$$corner ENDS_DIR=$(ECO_REPORTS_$*) \
+	    ENDS_LIBERTY="$$(echo $(ECO_LIBERTY)/$$corner/*.lib) $(foreach block,$(ECO_BLOCKS_$*),$(ECO_LANE_VIEWS)/$(block)_$$corner.lib)" \
+	    laypnr -threads $(THREADS) -exit flow/ends.tcl > $(ECO_REPORTS_$*)/ends_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_REPORTS_$*)/ends_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^ends: " $(ECO_REPORTS_$*)/ends_$${mode}_$$corner.log; \
+	done; done
+
 # The floorplan check must fail on a layout that breaks its targets, also when the placed DEF
 # and the LEF are named on the command line as for an ECO, and on a missing input
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
