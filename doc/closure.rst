@@ -284,6 +284,22 @@ writes ``reports/compare_summary.csv`` and ``reports/compare_endpoints.csv``. It
 when a report is missing, cut short or holds a line that it cannot read, and when the
 sign-off run under ``build/signoff/<level>`` did not read this ``final.def``.
 
+For the layouts of the kit-update ECO, run:
+
+::
+
+   make final-ends-eco
+   make compare-timing-eco
+
+These time the layouts in ``ECO_LAYOUT_<level>`` with the updated kit's Liberty
+(``ECO_LIBERTY``) and, at the top, the lane ECO's views (``ECO_LANE_VIEWS``), and compare
+them with the ECO's whole sign-off runs in ``ECO_SIGNOFF_<level>``. The reports and both
+tables go to ``ECO_REPORTS_<level>``, which is the layout's own ``reports`` folder unless
+you set it, for example to leave a released build folder as it is. The comparison also
+fails when the sign-off run read another ``final.def``, other Liberty or, at the top,
+other lane views than those named. Each target also runs for one level, as
+``final-ends-eco-bin_lane`` for example.
+
 On the signed-off layouts the endpoints inside both levels agree within 2.1 ps in every
 mode and corner. You should still expect two differences, both at ports. The flow reads
 the output ports (``export_ready``, ``scan_out``) 28 to 64 ps worse than sign-off, because

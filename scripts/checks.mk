@@ -102,7 +102,8 @@ eco-checks: check-floorplan-eco check-route-eco check-views-eco check-ir-sum-eco
 # Each post-ECO check must fail, and name the file, when the ECO's files are missing
 ECO_MISSING := $(BUILD)/no_such_eco
 ECO_MISSING_TARGETS := $(addprefix check-floorplan-eco-,$(LAYOUT_LEVELS)) $(addprefix check-route-eco-,$(LAYOUT_LEVELS)) check-views-eco \
-  check-ir-sum-eco $(addprefix scan-flush-eco-,$(LAYOUT_LEVELS)) xcheck-eco flat-timing-eco
+  check-ir-sum-eco $(addprefix scan-flush-eco-,$(LAYOUT_LEVELS)) xcheck-eco flat-timing-eco \
+  $(addprefix final-ends-eco-,$(LAYOUT_LEVELS)) $(addprefix compare-timing-eco-,$(LAYOUT_LEVELS))
 ECO_MISSING_PATHS := ECO_LAYOUT_bin_lane=$(ECO_MISSING)/bin_lane ECO_LAYOUT_caribou_bin=$(ECO_MISSING)/caribou_bin \
   ECO_LANE_VIEWS=$(ECO_MISSING)/views ECO_SIGNOFF_bin_lane=$(ECO_MISSING)/signoff_bin_lane \
   ECO_SIGNOFF_caribou_bin=$(ECO_MISSING)/signoff_caribou_bin
@@ -146,9 +147,25 @@ compare-timing-%:
 	  --def $(BUILD)/$*/layout/final.def --summary $(BUILD)/$*/layout/reports/compare_summary.csv \
 	  --endpoints $(BUILD)/$*/layout/reports/compare_endpoints.csv
 
-# Expect the comparison to find the hand-made difference, and to fail on bad or missing reports
+# The same on the ECO layouts, against the ECO's whole sign-off runs. Each run must have read the
+# same final.def, the Liberty that the flow read and, at the top, the same lane views, under the
+# names that signoff/<level>_eco.toml gives them. Run make final-ends-eco first.
+COMPARE_ECO_VIEWS_caribou_bin = --input build/bin_lane/eco/views/ $(ECO_LANE_VIEWS)
+
+.PHONY: compare-timing-eco
+compare-timing-eco: $(addprefix compare-timing-eco-,$(LAYOUT_LEVELS))
+
+$(addprefix compare-timing-eco-,$(LAYOUT_LEVELS)): compare-timing-eco-%:
+	@python3 scripts/compare_timing.py --level $* --flow $(ECO_REPORTS_$*) --signoff $(ECO_SIGNOFF_$*) \
+	  --def $(ECO_LAYOUT_$*)/final.def --def-name build/$*/eco/final.def \
+	  --input build/kit_update/lib_eco/ $(ECO_LIBERTY) $(COMPARE_ECO_VIEWS_$*) \
+	  --summary $(ECO_REPORTS_$*)/compare_summary.csv --endpoints $(ECO_REPORTS_$*)/compare_endpoints.csv
+
+# Expect the comparison to find the hand-made difference, and to fail on bad or missing reports, on
+# another layout and on an altered view
 COMPARE_CASE := tests/cases/compare
 COMPARE_ARGS := --level case --modes func --corners SS --count 2
+COMPARE_ECO_CASE := --def $(COMPARE_CASE)/eco/final.def --def-name build/case/eco/final.def
 test-compare-timing: scripts/compare_timing.py
 	@mkdir -p $(BUILD)
 	@echo "test-compare-timing: good case"
@@ -172,7 +189,23 @@ test-compare-timing: scripts/compare_timing.py
 	  echo "test-compare-timing: a run of another layout passed"; exit 1; fi
 	@cat $(BUILD)/compare_case.log
 	@grep -q "is not the layout" $(BUILD)/compare_case.log || { echo "test-compare-timing: no layout message"; exit 1; }
-	@echo "test-compare-timing: 5 passed, 0 failed"
+	@echo "test-compare-timing: ECO layout and views under sign-off's names"
+	@python3 scripts/compare_timing.py $(COMPARE_ARGS) --flow $(COMPARE_CASE)/flow_good --signoff $(COMPARE_CASE)/signoff \
+	  $(COMPARE_ECO_CASE) --input build/case/eco/views/ $(COMPARE_CASE)/eco/views > $(BUILD)/compare_case.log 2>&1 \
+	  || { cat $(BUILD)/compare_case.log; echo "test-compare-timing: the ECO case failed"; exit 1; }
+	@cat $(BUILD)/compare_case.log
+	@grep -q "sign-off read the same build/case/eco/views/ (1 file in" $(BUILD)/compare_case.log \
+	  || { echo "test-compare-timing: the views were not held to sign-off's"; exit 1; }
+	@echo "test-compare-timing: altered ECO view"
+	@rm -rf $(BUILD)/compare_views && cp -r $(COMPARE_CASE)/eco/views $(BUILD)/compare_views
+	@echo "cell_rise 1.0 ;" >> $(BUILD)/compare_views/case_SS.lib
+	@if python3 scripts/compare_timing.py $(COMPARE_ARGS) --flow $(COMPARE_CASE)/flow_good --signoff $(COMPARE_CASE)/signoff \
+	  $(COMPARE_ECO_CASE) --input build/case/eco/views/ $(BUILD)/compare_views > $(BUILD)/compare_case.log 2>&1; then \
+	  cat $(BUILD)/compare_case.log; echo "test-compare-timing: an altered view passed"; exit 1; fi
+	@cat $(BUILD)/compare_case.log
+	@grep -q "is not the build/case/eco/views/case_SS.lib" $(BUILD)/compare_case.log \
+	  || { echo "test-compare-timing: the altered view was not named"; exit 1; }
+	@echo "test-compare-timing: 7 passed, 0 failed"
 
 # The census must fail on an instance of no kind, and on a missing listing
 test-count-placed: scripts/count_placed.py

@@ -27,7 +27,7 @@ class BadReport(Exception):
 def read_flow(path):
     """Worst slack in ps of each endpoint in the flow's endpoint report."""
     if not path.is_file():
-        raise BadReport(f"{path}: missing")
+        raise BadReport(f"{path} is missing")
     slacks = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -47,7 +47,7 @@ def read_flow(path):
 def read_signoff(path, side):
     """Worst slack in ps of each endpoint in sign-off's timing facts, and the reported worst."""
     if not path.is_file():
-        raise BadReport(f"{path}: missing")
+        raise BadReport(f"{path} is missing")
     slacks = {}
     worst = None
     ended = False
@@ -77,20 +77,55 @@ def read_signoff(path, side):
     return slacks
 
 
-def check_layout(report, layout, level):
-    """Stop unless sign-off's run was made on this layout's DEF."""
+def signed_inputs(report):
+    """Digests of the files that sign-off's run read, by the names that its configuration gives."""
     if not report.is_file():
-        raise BadReport(f"{report}: missing")
-    if not layout.is_file():
-        raise BadReport(f"{layout}: missing")
+        raise BadReport(f"{report} is missing")
     try:
         inputs = json.loads(report.read_text())["inputs"]
-        signed = inputs[f"build/{level}/layout/final.def"]
+        if not isinstance(inputs, dict):
+            raise TypeError("inputs is not a table")
     except (ValueError, KeyError, TypeError) as error:
-        raise BadReport(f"{report}: no digest of build/{level}/layout/final.def ({error})")
-    digest = hashlib.sha256(layout.read_bytes()).hexdigest()
-    if digest != signed:
-        raise BadReport(f"{layout} is not the layout that {report} signed off ({digest[:12]} against {signed[:12]})")
+        raise BadReport(f"{report}: no table of inputs ({error})")
+    return inputs
+
+
+def digest(path):
+    if not path.is_file():
+        raise BadReport(f"{path} is missing")
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def check_layout(report, layout, name):
+    """Stop unless sign-off's run was made on this layout's DEF."""
+    signed = signed_inputs(report).get(name)
+    if signed is None:
+        raise BadReport(f"{report}: no digest of {name}")
+    found = digest(layout)
+    if found != signed:
+        raise BadReport(f"{layout} is not the layout that {report} signed off ({found[:12]} against {signed[:12]})")
+
+
+def check_input(report, name, path):
+    """Stop unless a file that the flow read is the one that sign-off read under name.
+
+    A name that ends in a slash stands for a folder: every file that sign-off read under it must
+    be the same file under path.
+    """
+    inputs = signed_inputs(report)
+    if name.endswith("/"):
+        pairs = [(signed, path / signed[len(name):]) for signed in sorted(inputs) if signed.startswith(name)]
+        if not pairs:
+            raise BadReport(f"{report}: no input under {name}")
+    else:
+        if name not in inputs:
+            raise BadReport(f"{report}: no digest of {name}")
+        pairs = [(name, path)]
+    for signed, file in pairs:
+        found = digest(file)
+        if found != inputs[signed]:
+            raise BadReport(f"{file} is not the {signed} that {report} read ({found[:12]} against {inputs[signed][:12]})")
+    return len(pairs)
 
 
 def worst_names(slacks, count):
@@ -149,6 +184,9 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--count", type=int, default=100, help="worst endpoints taken from each side")
     parser.add_argument("--def", dest="layout", type=Path, help="the flow's final.def, held to the one that sign-off read")
+    parser.add_argument("--def-name", help="the DEF's name in sign-off's inputs (build/<level>/layout/final.def)")
+    parser.add_argument("--input", nargs=2, action="append", default=[], metavar=("NAME", "PATH"),
+                        help="another file that the flow read, held to sign-off's input NAME (a folder where NAME ends in /)")
     parser.add_argument("--summary", type=Path, help="CSV of the figures of each mode, corner and check")
     parser.add_argument("--endpoints", type=Path, help="CSV of every endpoint compared")
     args = parser.parse_args()
@@ -157,8 +195,13 @@ def main():
     endpoints = []
     try:
         if args.layout:
-            check_layout(args.signoff / "report.json", args.layout, args.level)
+            name = args.def_name or f"build/{args.level}/layout/final.def"
+            check_layout(args.signoff / "report.json", args.layout, name)
             print(f"compare: {args.level}: sign-off read this layout ({args.layout})", flush=True)
+        for name, path in args.input:
+            count = check_input(args.signoff / "report.json", name, Path(path))
+            where = f"{count} file{'s' if count != 1 else ''} in {path}" if name.endswith("/") else path
+            print(f"compare: {args.level}: sign-off read the same {name} ({where})", flush=True)
         for mode in args.modes:
             for corner in args.corners:
                 for side, check in CHECKS.items():

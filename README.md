@@ -174,6 +174,7 @@ post-ECO check without the ECO's files, where it must fail. Other targets:
 | `make check-route` | the routed levels held to no router violation, open net or negative slack |
 | `make check-views` | each corner's lane view held to its own clock-to-output delays (FF below TT below SS) |
 | `make final-ends`, `make compare-timing` | every endpoint's slack of the final layouts in each mode and corner, and the worst 100 set beside the last sign-off run |
+| `make final-ends-eco`, `make compare-timing-eco` | the same on both ECO layouts, beside the ECO's whole sign-off runs; `ECO_REPORTS_<level>=DIR` writes the reports elsewhere |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state check |
 | `make flat-timing`, `make equiv` | flat timing across the hierarchy, and the equivalence proofs |
 | `make census`, `make scan-hops` | placed cells by kind at four stages, and the top's scan hops by clock branch |
