@@ -13,6 +13,8 @@ ECO_LANE_VIEWS ?= $(ECO_LAYOUT_bin_lane)/views
 ECO_LIBERTY ?= $(BUILD)/kit_update/lib_eco
 ECO_SIGNOFF_bin_lane ?= $(BUILD)/signoff/bin_lane_eco
 ECO_SIGNOFF_caribou_bin ?= $(BUILD)/signoff/caribou_bin_eco
+# Work folders of the post-ECO checks (flat timing, scan flush, four-state check)
+ECO_CHECKS_ROOT ?= $(BUILD)
 
 # Endpoint reports of the ECO layouts and their comparison with sign-off
 ECO_REPORTS_bin_lane ?= $(ECO_LAYOUT_bin_lane)/reports

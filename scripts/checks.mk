@@ -99,14 +99,15 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call CHECK_FLOORPLAN_ECO_RULE,$(level)
 eco-checks: check-floorplan-eco check-route-eco check-views-eco check-ir-sum-eco scan-flush-eco xcheck-eco flat-timing-eco \
             equiv-eco-bin_lane equiv-eco-caribou_bin
 
-# Each post-ECO check must fail, and name the file, when the ECO's files are missing
+# Each post-ECO check must fail, and name the file, when the ECO's files are missing. Its work
+# folders move under the missing folder too, so that the test never clears a real result.
 ECO_MISSING := $(BUILD)/no_such_eco
 ECO_MISSING_TARGETS := $(addprefix check-floorplan-eco-,$(LAYOUT_LEVELS)) $(addprefix check-route-eco-,$(LAYOUT_LEVELS)) check-views-eco \
   check-ir-sum-eco $(addprefix scan-flush-eco-,$(LAYOUT_LEVELS)) xcheck-eco flat-timing-eco \
   $(addprefix final-ends-eco-,$(LAYOUT_LEVELS)) $(addprefix compare-timing-eco-,$(LAYOUT_LEVELS))
 ECO_MISSING_PATHS := ECO_LAYOUT_bin_lane=$(ECO_MISSING)/bin_lane ECO_LAYOUT_caribou_bin=$(ECO_MISSING)/caribou_bin \
   ECO_LANE_VIEWS=$(ECO_MISSING)/views ECO_SIGNOFF_bin_lane=$(ECO_MISSING)/signoff_bin_lane \
-  ECO_SIGNOFF_caribou_bin=$(ECO_MISSING)/signoff_caribou_bin
+  ECO_SIGNOFF_caribou_bin=$(ECO_MISSING)/signoff_caribou_bin ECO_CHECKS_ROOT=$(ECO_MISSING)/checks
 ECO_MISSING_MESSAGE := no_such_eco/.* is missing|(missing|no (lane |top )?netlist|No such file).*no_such_eco/
 test-eco-checks:
 	@mkdir -p $(BUILD)
