@@ -1,7 +1,7 @@
 # Flat timing across the hierarchy
 
 FLAT_DIR := $(BUILD)/flat
-FLAT_ECO_DIR := $(BUILD)/flat_eco
+FLAT_ECO_DIR := $(ECO_CHECKS_ROOT)/flat_eco
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_THREADS ?= 3

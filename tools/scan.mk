@@ -24,7 +24,7 @@ scan-flush-$(1):
 	$(call scan_flush_run,$(1))
 
 scan-flush-eco-$(1):
-	$(call scan_flush_run,$(1)) --work $(BUILD)/$(1)/eco_checks/scan_flush $$(SCAN_FLUSH_ECO_$(1))
+	$(call scan_flush_run,$(1)) --work $(ECO_CHECKS_ROOT)/$(1)/eco_checks/scan_flush $$(SCAN_FLUSH_ECO_$(1))
 endef
 
 $(foreach level,$(SCAN_FLUSH_LEVELS),$(eval $(call SCAN_FLUSH_LEVEL_RULES,$(level))))

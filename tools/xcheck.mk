@@ -10,7 +10,7 @@ XCHECK_BAD_DIR := $(BUILD)/caribou_bin/xcheck_bad
 XCHECK_CASES ?= workload resets reset_sweep
 
 # The ECO netlists of both levels, each case in a folder of its own
-XCHECK_ECO_DIR := $(BUILD)/caribou_bin/eco_checks/xcheck
+XCHECK_ECO_DIR := $(ECO_CHECKS_ROOT)/caribou_bin/eco_checks/xcheck
 XCHECK_ECO_NETLISTS = --top-netlist $(ECO_LAYOUT_caribou_bin)/final.v --lane-netlist $(ECO_LAYOUT_bin_lane)/final.v
 
 .PHONY: xcheck xcheck-netlist xcheck-rtl xcheck-eco test-xcheck test-xcheck-eco
