@@ -36,17 +36,24 @@ set layout_dirs(bin_lane) [folder FLAT_LANE_LAYOUT [file join $build_dir bin_lan
 set signoff_dirs(caribou_bin) [folder FLAT_TOP_SIGNOFF [file join $build_dir signoff caribou_bin]]
 set signoff_dirs(bin_lane) [folder FLAT_LANE_SIGNOFF [file join $build_dir signoff bin_lane]]
 
-# Take sign-off's parasitics of the corner where they exist, else the layout's own
-# Sign-off's file is passed over when it is older than the level's final netlist, since it
-# then belongs to an earlier layout whose nets may differ.
+# Take sign-off's parasitics of the corner where its run read this layout, else the layout's own
+# The run is matched by the digest of the layout's final.def among the inputs in its report, so
+# that a sign-off run of an earlier layout is never taken for this one, whatever the files' dates.
 proc parasitics {level} {
   set signoff [file join $::signoff_dirs($level) parasitics $::corner.spef]
-  set netlist [file join $::layout_dirs($level) final.v]
-  if {[file isfile $signoff]} {
-    if {![file isfile $netlist] || [file mtime $signoff] >= [file mtime $netlist]} {
+  set report [file join $::signoff_dirs($level) report.json]
+  set def [file join $::layout_dirs($level) final.def]
+  if {[file isfile $signoff] && [file isfile $report] && [file isfile $def]} {
+    set digest [lindex [exec sha256sum $def] 0]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {[regexp "\"\[^\"\]*final\\.def\": \"$digest\"" $text]} {
       return $signoff
     }
-    progress "$signoff is older than $netlist, taking the layout's parasitics"
+    progress "$report did not read $def, taking the layout's parasitics"
+  } elseif {[file isfile $signoff]} {
+    progress "no report or final.def beside $signoff, taking the layout's parasitics"
   }
   return [require [file join $::layout_dirs($level) final.spef]]
 }
