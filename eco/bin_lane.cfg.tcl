@@ -22,3 +22,8 @@ set kit_eco(slvt_share) 0.28
 set kit_eco(skew_buffer) BUFx2_ASAP7_75t_R
 set kit_eco(skew_room) 40
 set kit_eco(skew_depth) 2
+
+# Time every stage on sign-off's extraction. The router's own put about 10% more capacitance on the
+# lane's wires than sign-off under the updated rules (74.2 against 67.1 pF), so the views it gave
+# the top read hold into the lanes about 4 ps better than flat timing with sign-off's parasitics.
+set kit_eco(extraction) signoff

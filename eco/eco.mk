@@ -12,7 +12,7 @@ ECO_START_caribou_bin ?= $(BUILD)/caribou_bin/layout/final.odb
 # Blocks that a level places, and what else its settings read
 ECO_BLOCKS_bin_lane :=
 ECO_BLOCKS_caribou_bin := bin_lane
-ECO_EXTRA_DEPS_bin_lane :=
+ECO_EXTRA_DEPS_bin_lane := flow/extract.tcl tools/final_timing.tcl
 ECO_EXTRA_DEPS_caribou_bin := flow/caribou_bin.floorplan.tcl flow/extract.tcl tools/final_timing.tcl
 
 # Both ECOs write views: the lane's for the top, the top's for the chip
