@@ -45,10 +45,10 @@ eighth whole sign-off run of each level. After the ECO: runs `lane_eco_s8` and
 | Banned instances | none after the ECO | lane 3,809, top 750 | 0 and 0 | `make check-eco-banned-<level>` |
 | SLVT share of the placed cells | <= 28% | lane 14.5%, top 6.5% | lane 21.3%, top 6.5% | final DEFs, fill and taps aside |
 | Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +3.4 / +2.6 ps (installed kit) | lane +3.4 / +3.8 ps, top +3.9 / +4.3 ps (updated kit) | runs/sram_gate_layouts.rst, runs/eco.rst |
-| Flat timing, top with lanes, both modes | >= 0 | +3.4 ps setup SS, +2.1 ps hold FF | +3.4 ps setup SS, +3.1 ps hold FF (runs/flat_timing_eco.txt) | runs/flat_timing.txt |
+| Flat timing, top with lanes, both modes | >= 0 | +3.4 ps setup SS, +2.1 ps hold FF | +3.4 ps setup SS, +3.1 ps hold FF (runs/flat_timing_eco.txt) on the lane ECO's own extraction, and +3.7 ps setup SS, -0.1 ps hold FF on the lane's sign-off parasitics (Flow and sign-off timing, Layouts after the kit-update ECO) | runs/flat_timing.txt |
 | Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | doc/equivalence_and_flat_timing.rst, runs/eco.rst |
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | within 0.4 ps (top) and 2.2 ps (lane); output ports 18 to 42 ps worse in the flow | not recorded | runs/flow_signoff_correlation.rst |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | within 0.4 ps (top) and 2.2 ps (lane); output ports 18 to 42 ps worse in the flow | top within 0.6 ps, and output ports 18 to 34 ps worse in the flow. In the lane the flow reads setup at SS up to 16.9 ps worse and hold at FF up to 3.8 ps better (+3.8 against +1.1 ps at the worst end), from the lane ECO's own extraction, and agrees within 1.6 ps on sign-off's parasitics (Flow and sign-off timing, Layouts after the kit-update ECO) | runs/flow_signoff_correlation.rst |
 | Two clean builds and the signed-off build | identical | 40 of 40 files the same | ECO run twice: the same `final.def`, `final.v` and GDS | runs/layout_repeatability.rst, runs/eco.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | 1,120 | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 660 | 660 | bench `+test=workload` |
@@ -150,6 +150,12 @@ Weaknesses found and not mended:
 - The lane ECO's sign-off hold at FF is +1.1 ps, 2.7 ps under the flow's figure, and the
   lane's clock skew rose from 26.3 to 86.2 ps, from the ECO's clock-delay buffers on
   late registers.
+- The lane's kit-update ECO ends on the router's own extraction, which reads about 10% more
+  wire capacitance than sign-off's on the same layout. Its final timing parts from sign-off
+  by up to 16.9 ps of setup at SS and 3.8 ps of hold at FF, and the lane views that the top
+  reads were written from it. Flat timing with the lane's sign-off parasitics reads -0.1 ps
+  of hold at FF, from the top's `export_data` port into lane 2's slot input registers (Flow
+  and sign-off timing, Layouts after the kit-update ECO).
 - The ECO's clock-slew bound (66 ps at SS) stands for sign-off's 60 ps at TT by a ratio
   read on one layout; the top's worst clock pin reads 57.6 ps at TT.
 
