@@ -23,7 +23,7 @@ define FLAT_SESSIONS
 for corner in $(FLAT_CORNERS); do \
   for mode in $(FLAT_MODES); do \
     echo "flat: $$mode at $$corner"; \
-    FLAT_CORNER=$$corner FLAT_MODE=$$mode BUILD_DIR=$(BUILD) FLAT_DIR=$(1) $(2) FLAT_TOP_NETLIST=$$top \
+    FLAT_CORNER=$$corner FLAT_MODE=$$mode BUILD_DIR=$(BUILD) FLAT_DIR=$(1) $(2) FLAT_TOP_NETLIST=$$top FINAL_TIMING=tools/final_timing.tcl \
     FLAT_ESTIMATE=$$estimate laypnr -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1; \
     status=$$?; grep "^flat " $(1)/$${mode}_$$corner.log; \
     test $$status -eq 0 || { tail -5 $(1)/$${mode}_$$corner.log; echo "flat: $$mode at $$corner failed"; exit 1; }; \
