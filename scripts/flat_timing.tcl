@@ -130,6 +130,10 @@ set ::flat_lanes u_lane*
 read_sdc $sdc
 progress "read $sdc"
 
+# Take the timer settings of sign-off, which time the inputs of a gate on one net one by one
+source [require $::env(FINAL_TIMING)]
+progress "read $::env(FINAL_TIMING)"
+
 # Sum up the slacks
 set figures [dict create]
 dict set figures setup_worst_slack_ps [worst_slack -max]
