@@ -370,6 +370,24 @@ the held nets are repaired too.
      - ``BUFx2_ASAP7_75t_R``, 40 ps, 2
      - clock-pin buffer of late registers, the slack that it needs and the most buffers
        on one register
+   * - ``kit_eco(extraction)``
+     - ``signoff``
+     - every stage and the timing step extract in OpenROAD and time the gates' inputs one
+       by one, as sign-off does
+
+Every extraction of the lane writes a DEF of the database and extracts it in OpenROAD with
+``flow/extract.tcl``, as the flow's final stage does. The router's own extraction puts about
+10% more capacitance on the lane's wires than sign-off's under the updated rules (74.2
+against 67.1 pF on the ECO of run ``lane_eco_s8``), so an ECO that ends on it reads setup
+too pessimistic and hold too optimistic, and writes views that read hold into the lanes
+about 4 ps better than flat timing on sign-off's parasitics (Flow and sign-off timing,
+Layouts after the kit-update ECO).
+
+The views of both levels are written with the same timer settings as sign-off
+(``tools/final_timing.tcl``). With the router's default, which takes the inputs of a gate
+that share a net as switching together, the lane's SS view gave ``core_clk`` a minimum
+period of 715.0 ps against the 714 ps clock, and the top's sign-off failed its slack check
+at every lane, where the lane's own sign-off read +3.3 ps.
 
 Note that the stage figures in each ``.json`` come from one session with SS and FF
 loaded, which reads hold at FF a few ps worse than sign-off does. The timing step, one
