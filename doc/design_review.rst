@@ -295,3 +295,57 @@ its cause.
        of the launching flop and the layer that carries most of the wire, as
        the kit-update ECO's starting point.
      - ``runs/near_critical_endpoints.rst``
+
+Findings on the kit-update ECO
+------------------------------
+
+These were found by setting the flow's final timing of the first ECO layouts (runs
+``lane_eco_s8`` and ``top_eco_s8``) beside their whole sign-off runs, and by timing the top
+flat on sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The lane's ECO timed every stage on the router's own extraction, which put about
+       10% more capacitance on the lane's wires than sign-off's. The lane views that the top
+       read were written from it, so the top read hold into the lanes about 4 ps better
+       than flat timing on sign-off's parasitics, which read -0.1 ps at FF from
+       ``export_data`` into lane 2's slot input registers.
+     - serious
+     - The lane's ECO extracts in OpenROAD at every stage, as the top's does, and times
+       the gates' inputs one by one as sign-off does.
+     - ``make compare-timing-eco``, ``make flat-timing-eco``
+   * - 31
+     - The ECO's views were written with the router's default timer settings, under which
+       the lane read -1.0 ps at SS where its sign-off read +3.3 ps. The lane's SS view then
+       gave ``core_clk`` a minimum period of 715.0 ps against the 714 ps clock, and the
+       top's sign-off failed its slack check at every lane. Flat timing read the same
+       -1.0 ps inside each lane.
+     - serious
+     - The ECO's views and flat timing take sign-off's timer settings
+       (``tools/final_timing.tcl``). ``make check-views`` holds each corner's view to its
+       own clock-to-output delays.
+     - top sign-off, ``make flat-timing-eco``
+   * - 32
+     - Flat timing took a level's sign-off parasitics only when their file was newer than
+       the level's ``final.v``. A rerun that wrote ``final.v`` again left the recorded flat
+       run on the router's extraction, and a clean build orders the files differently.
+     - moderate
+     - Sign-off's parasitics are taken where the run's report lists the digest of the
+       layout's ``final.def`` among its inputs, else the layout's own.
+     - ``make flat-timing-eco`` (its log names the file it read)
+   * - 33
+     - ``make test-eco-checks`` ran the post-ECO flat timing against missing files with the
+       real work folder, whose summary the target clears first, so the test removed the
+       recorded post-ECO flat result in a build folder that held one.
+     - minor
+     - The post-ECO checks' work folders are named by ``ECO_CHECKS_ROOT``, which the test
+       moves under its missing folder.
+     - ``make test-eco-checks``

@@ -164,8 +164,11 @@ parasitics                  ``build/signoff/<level>/parasitics/<corner>.spef``, 
 constraints                 ``constraints/caribou_bin.func.sdc``, ``caribou_bin.shift.sdc``
 ==========================  ===========================================================
 
-Sign-off's parasitics are taken only when they are not older than the level's
-``final.v``. A missing input stops the session with an error, and the target fails. So
+Sign-off's parasitics are taken only where that run's report lists the digest of the
+level's ``final.def`` among its inputs, so that a run of an earlier layout is never read
+for this one, and the session's log names the file it read. The sessions time with
+sign-off's timer settings (``tools/final_timing.tcl``), which take the inputs of a gate on
+one net one by one. A missing input stops the session with an error, and the target fails. So
 does a cell type of the netlists that no library read holds, other than fill and tap
 cells, which the link would otherwise leave as an empty box.
 
