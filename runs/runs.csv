@@ -59,3 +59,5 @@ top_eco_c,caribou_bin,final,0.0,0.0,3.1,,0,13358.0,c36c48f,"ECO on OpenROAD's ex
 lane_eco_s8,bin_lane,final,0.0,0.0,3.8,,0,9633.5,5e07f2e,"kit-update ECO on lane_s7_c: 3,809 banned instances replaced; next drive for weak cells from round 2, LVT registers, clock-delay buffers up to two deep; +3.4 ps SS, +3.8 ps FF in the timing step; whole sign-off PASS, +7.0 / +1.1 ps"
 top_eco_s8a,caribou_bin,final,0.0,0.0,4.3,,0,13356.6,b098acf,"kit-update ECO on top_s7_d with the lane ECO of lane_eco_s8: 750 banned instances replaced; lanes 0, 2 and 3 clocked later; +3.9 ps SS, +4.3 ps FF in the timing step; sign-off failed clock slew at TT, 60.04 ps"
 top_eco_s8,caribou_bin,final,0.0,0.0,3.1,,0,13356.5,df8eee5,"as top_eco_s8a, with two clock leaf buffers swapped to LVT for clock slew; +3.7 ps SS, +3.1 ps FF in the timing step"
+lane_eco_s9,bin_lane,final,0.0,0.0,3.4,,0,9628.4,48856de,"kit-update ECO on lane_s7_c with every stage on OpenROAD's extraction and sign-off's timer settings; 3,809 banned instances replaced, 88 clock-delay buffers, SLVT 20.2%; +3.4 ps SS, +3.4 ps FF in the timing step; views with a 710.6 ps minimum period at SS"
+top_eco_s9,caribou_bin,final,0.0,0.0,1.6,,0,13361.3,48856de,"kit-update ECO on top_s7_d with the lane ECO of lane_eco_s9: 750 banned instances replaced; lane 2 clocked later, two clock leaf buffers to LVT; +3.8 ps SS, +1.6 ps FF in the timing step"
