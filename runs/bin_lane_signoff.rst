@@ -161,3 +161,11 @@ mutants, all and control               28 of 30, 19 of 20  26, 14
 The worst setup end is ``slot_data[162]`` into ``u_slot_input.beat[162]``, and the worst
 hold end an SRAM data pin of bank 3, which the ECO's last step buffered. The flow's final
 stage read +6.4 and +2.1 ps on the same layout.
+
+Ninth run, in a clean build
+---------------------------
+
+``make signoff`` in a clean clone rebuilt the same layout file for file and ran the whole
+sign-off again (runs/layout_repeatability.rst, section Clean build through sign-off and
+the ECO). It gave the eighth run's verdict and figures to the last digit. Its run did not
+write ``runs/signoff.csv``.

@@ -211,3 +211,11 @@ appender's ``table_wdata[3]`` behind lane 2's ``prim_data[5]``. The flow's final
 +3.4 and +2.6 ps on the same layout. The top's VDD drop rose from 1.141% to 1.424%, at a
 ``core_clk`` leaf buffer in the pin channel at (180.6, 32.1) um, the place that the seventh
 run's clock-buffer spread was meant for. It stays under the top's 1.5%.
+
+Ninth run, in a clean build
+---------------------------
+
+``make signoff`` in a clean clone rebuilt the same layout file for file and ran the whole
+sign-off again (runs/layout_repeatability.rst, section Clean build through sign-off and
+the ECO). It gave the eighth run's verdict and figures to the last digit. Its run did not
+write ``runs/signoff.csv``.

@@ -271,6 +271,74 @@ checks were run on the clean build and passed. A second clean clone, of commit
 clean one with 40 of 40 files the same. Three builds of this code, two of them from empty
 folders, hold the same netlists, stage DEFs, figures and GDS.
 
+Clean build through sign-off and the ECO
+----------------------------------------
+
+A clone of the project ran ``make signoff`` at ``THREADS=8`` in an empty build folder, with
+an empty ``HOME``, on 25 December from 12:37. The target builds both levels to GDS, signs
+each off whole, runs the own checks, builds the kit update, runs both ECOs, signs both
+ECO configurations off whole and runs ``make eco-checks``. Its verdicts match those of the
+README's table:
+
+=============================================  ====================================  ======================
+Step of ``make signoff``                       Verdict in the clean clone            README
+=============================================  ====================================  ======================
+``signoff run signoff/bin_lane.toml``          SIGNOFF PASS, 28 checks               PASS, 28 checks
+``signoff run signoff/caribou_bin.toml``       SIGNOFF PASS, 29 checks               PASS, 29 checks
+own checks before the update                   all pass, flat +3.4 / +2.1 ps         the same
+``make eco-bin_lane``, ``eco-caribou_bin``     0 banned instances at both levels     0 and 0
+``signoff run signoff/bin_lane_eco.toml``      SIGNOFF PASS, 29 checks               PASS, 29 checks
+``signoff run signoff/caribou_bin_eco.toml``   SIGNOFF PASS, 30 checks               PASS, 30 checks
+``make eco-checks``                            all pass, flat +3.4 / +1.5 ps         the same
+=============================================  ====================================  ======================
+
+The sign-off figures before the update equal those of the runs of record to the last digit
+(lane +6.0 and +2.1 ps, top +3.5 and +2.5 ps, drops 0.347% and 1.424% on VDD), and
+the summed drop read 1.772% and 1.228%. From the first call's start at 12:37 to the end of
+the second at 16:19 the run took 3 hours and 42 minutes, beside other runs on the same
+machine.
+
+How the run went:
+
+- The clone was made at commit ``18f8b81``. Its first call built both levels to GDS and
+  stopped at the lane's first sign-off run, whose folder held a report that a process of
+  an earlier, stopped run in a removed folder of the same path had written. That folder
+  was removed and ``make signoff`` was called again. Make found every layout stage
+  built and rebuilt none, and went on.
+- While that call ran its first two sign-off runs, the clone was moved forward to commit
+  ``48856de``. The commits between change the ECO's views script, flat timing's choice of
+  parasitics and its timer settings, the post-ECO checks' work folders and documents.
+  No layout stage before the ECO and no sign-off configuration reads any of them
+  (``git diff --stat 18f8b81 48856de``). The own checks, the kit update, both ECOs,
+  their sign-off runs and ``make eco-checks`` ran with the files of ``48856de``.
+
+``make compare-builds ECO=1`` then set the clean build beside the main build folder, in
+which the same ECO had been run by ``make eco-bin_lane`` and ``make eco-caribou_bin``:
+
+=============  ================================  ================  ================  ======
+Level          File                              Clean build       Main build        Result
+=============  ================================  ================  ================  ======
+bin_lane       layout/final.def                  707fb35f23243c85  707fb35f23243c85  same
+bin_lane       layout/final.gds                  0129e9f671e9a3d5  0129e9f671e9a3d5  same
+bin_lane       eco/final.def                     0915c88151f52561  0915c88151f52561  same
+bin_lane       eco/final.v                       9bf1250587e5173a  9bf1250587e5173a  same
+bin_lane       eco/final.gds                     cc22ba47425d7fbe  cc22ba47425d7fbe  same
+bin_lane       eco/views/bin_lane_SS.lib         e9fee57088574686  e9fee57088574686  same
+caribou_bin    layout/final.def                  a219eecb8b2c9f55  a219eecb8b2c9f55  same
+caribou_bin    layout/final.gds                  caa376439cbb3ed4  caa376439cbb3ed4  same
+caribou_bin    eco/final.def                     bb728aa2db487197  bb728aa2db487197  same
+caribou_bin    eco/final.v                       66cc32f3d2d179e1  66cc32f3d2d179e1  same
+caribou_bin    eco/final.gds                     3e4671414d944a25  3e4671414d944a25  same
+caribou_bin    eco/views/caribou_bin_SS.lib      6ff6718d3850aa09  6ff6718d3850aa09  same
+=============  ================================  ================  ================  ======
+
+All 77 files compared were the same (``77 same, 0 differ, 0 missing, 0 unreadable``): the
+synthesized netlists, every layout stage's DEF and figures, the final netlists, GDS and
+lane views before the update, and the ECO's swapped synthesis netlists, the DEF and
+figures of its four stages, its netlists, GDS and views at both levels. The closed layouts
+are those of commit ``934f130`` signed off before, so the clean build also repeats the
+layouts that the pre-ECO sign-off runs of the README were made on.
+
 What was not checked
 --------------------
 
@@ -283,4 +351,4 @@ What was not checked
 - At commit ``409b4a7`` the top's ECO and final stages were not reached, since its
   detailed route does not close. Those stages repeat at commit ``903efaa`` (builds A
   and B).
-- No sign-off was run on these builds, and no other machine or tool version was tried.
+- No sign-off was run on builds A to F, and no other machine or tool version was tried.
