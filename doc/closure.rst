@@ -265,7 +265,8 @@ a missing view or a pin that lacks arcs in one corner; ``make check-views-eco`` 
 for the ECO's views, and ``make test-check-views`` shows it failing on a FF view that
 carries the SS delays. On the views of the closed lane (run ``lane_s7_c``, commit
 ``934f130``) the largest ratios were 0.775 (FF to TT) and 0.720 (TT to SS), and on those
-of its ECO (run ``lane_eco_s8``) 0.772 and 0.717.
+of its first ECO (run ``lane_eco_s8``) 0.772 and 0.717. The views of the ECO of record
+(run ``lane_eco_s9``) read 0.774 and 0.720 in ``make signoff`` of a clean clone.
 
 Final timing against sign-off
 -----------------------------

@@ -303,23 +303,27 @@ synthesized ones.
 Runs to date
 ~~~~~~~~~~~~
 
-The lane's ECO of 25 December, 06:07, with 3 threads.
+``make eco-checks`` ran as the last step of ``make signoff`` in a clean clone, on the ECO
+of record (runs ``lane_eco_s9`` and ``top_eco_s9``), with 3 threads a check. Every target
+passed:
 
-===========================================  ==========================================  ======
-Run                                          Result                                      Time
-===========================================  ==========================================  ======
-``check-route-eco-bin_lane``                 passed, setup +3.4 ps at SS, hold +3.8 ps   1 s
-                                             at FF
-``check-floorplan-eco-bin_lane``             passed, placed utilization 74.6%            12 s
-``scan-flush-eco-bin_lane``                  passed, 10 chains, no SRAM access in shift  6 s
-``test-eco-checks``                          9 targets failed, each naming its file      15 s
-===========================================  ==========================================  ======
+===============================  ==========================================================
+Run                              Result
+===============================  ==========================================================
+``check-floorplan-eco``          both levels passed
+``check-route-eco``              both levels passed, no router violation or negative slack
+``check-views-eco``              passed, largest ratios 0.774 (FF to TT), 0.720 (TT to SS)
+``check-ir-sum-eco``             1.780% on VDD and 1.230% on VSS, limit 2%
+``scan-flush-eco``               10 and 52 chains in the closed layouts' order, no SRAM
+                                 access in shift
+``xcheck-eco``                   3 cases passed
+``flat-timing-eco``              +3.4 ps of setup at SS, +1.5 ps of hold at FF, both modes,
+                                 on both levels' sign-off parasitics
+``equiv-eco-<level>``            both ECO netlists proved equal to the RTL (15 s and 13 s)
+===============================  ==========================================================
 
-The lane's whole ECO sign-off run of the same database passed. On the top's ECO of run
-``top_eco_s8``, with the lane's ECO in place, the routed and floorplan checks of both
-levels, the scan flush of both levels (10 and 52 chains, every chain in the closed
-layouts' order, no SRAM access in shift) and the x-check passed in 1 min 51 s, and
-``equiv-eco-bin_lane`` and ``equiv-eco-caribou_bin`` proved both ECO netlists equal to the
-RTL (18 s and 14 s). ``flat-timing-eco`` read +3.4 ps of setup at SS and +3.1 ps of hold
-at FF, and ``check-ir-sum-eco`` passed at 1.780% on VDD and 1.230% on VSS from both ECO
-sign-off runs.
+``make test-eco-checks`` runs each of these targets, and the ECO's endpoint and comparison
+targets, against missing files, and 14 of 14 fail naming their file. On the first ECO
+(runs ``lane_eco_s8`` and ``top_eco_s8``) the checks of that time passed, with flat timing at
++3.1 ps of hold at FF on the lane ECO's own extraction. On that ECO's sign-off parasitics
+it read -0.1 ps (design review, finding 30).
