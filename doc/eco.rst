@@ -381,7 +381,7 @@ Every extraction of the lane writes a DEF of the database and extracts it in Ope
 against 67.1 pF on the ECO of run ``lane_eco_s8``), so an ECO that ends on it reads setup
 too pessimistic and hold too optimistic, and writes views that read hold into the lanes
 about 4 ps better than flat timing on sign-off's parasitics (Flow and sign-off timing,
-Layouts after the kit-update ECO).
+Layouts of the first kit-update ECO).
 
 The views of both levels are written with the same timer settings as sign-off
 (``tools/final_timing.tcl``). With the router's default, which takes the inputs of a gate
