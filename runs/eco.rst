@@ -2,6 +2,316 @@ Kit-update ECO record
 =====================
 
 Both levels were taken through the kit-update ECO from their closed databases, the lane of
+run ``lane_s7_c`` and the top of run ``top_s7_d`` (layouts of commit ``934f130``). The ECO
+of record is the second run, ``lane_eco_s9`` and ``top_eco_s9``, made by the ECO scripts of
+commit ``48856de``. These time every stage of both levels on sign-off's extraction and
+write the views with sign-off's timer settings. The ECO was made twice from the same
+closed databases: in the project's main build folder with ``make kit-update``, ``make
+eco-bin_lane`` and ``make eco-caribou_bin`` at ``THREADS=8``, and by ``make signoff`` in a
+clean clone (Layout repeatability, Clean build through sign-off and the ECO). Both gave
+the same files at every stage, views included. Timing figures are in ps. "Before" is the
+closed database timed under the updated kit and the raised capacitance, one session per
+mode and corner (``make eco-timing``), now on OpenROAD's extraction at both levels.
+
+The first run, ``lane_eco_s8`` and ``top_eco_s8`` of commit ``df8eee5``, passed its whole
+sign-off and release runs, but its lane ECO ended on the router's own extraction. It is
+kept at the end of this record, with the findings that replaced it.
+
+Lane (run ``lane_eco_s9``)
+--------------------------
+
+Swaps
+~~~~~
+
+The swap stage replaced the same 3,809 banned instances as in the first run (table in the
+first run's section), and the final netlist counts 0 with ``make check-eco-banned``.
+Legalization moved the new cells and their neighbours, and 22,323 of the 29,481 touched
+nets were routed again. On sign-off's extraction the closed lane reads +3.7 ps of setup at
+SS under the update, and the swap took it to -90.3 ps (TNS -19,265 ps).
+
+Repair
+~~~~~~
+
+::
+
+   eco: round 1 starts at setup -90.3 ps (TNS -19264.5 ps), hold 1.0 ps, 4 limit violations, SLVT 16.5%
+   eco: round 1: 48 registers and ports fail setup
+   eco: round 1: 2216 cells to SLVT, setup -49.7 ps
+   eco: round 1: 88 late registers clocked later, setup -5.9 ps
+   eco: round 2 starts at setup -3.8 ps (TNS -12.7 ps), hold 3.4 ps, 0 limit violations, SLVT 20.2%
+   eco: round 3 starts at setup 0.6 ps (TNS 0.0 ps), hold 2.5 ps, 0 limit violations, SLVT 20.2%
+   eco: round 4 starts at setup 0.5 ps (TNS 0.0 ps), hold 3.4 ps, 0 limit violations, SLVT 20.2%
+   eco: round 5 starts at setup 3.4 ps (TNS 0.0 ps), hold 3.4 ps, 0 limit violations, SLVT 20.2%
+
+The failing paths were the transform's multiplier and divider registers, 16 to 21 gates
+deep. The first round swapped 2,995 cells of the failing paths to SLVT over four passes
+and clocked 88 late registers later through a ``BUFx2``, against 3,716 cells and 125
+registers in the first run, which had worked from the router's heavier wires. The later
+rounds closed the last three registers. Every round routed clean.
+``make eco-changes-bin_lane``:
+
+::
+
+   compare_instances:      22  added buffer
+   compare_instances:      88  added clock-delay buffer
+   compare_instances:   11829  added swap replacement
+   compare_instances:    2217  removed FA
+   compare_instances:     248  removed MAJI
+   compare_instances:    1423  resized
+   compare_instances:     787  threshold L to SL
+   compare_instances:     538  threshold R to L
+   compare_instances:     268  threshold R to SL
+   compare_instances:       7  threshold SL to L
+   compare_instances:       1  threshold SL to R
+   compare_instances: 55082 instances before, 64556 after, fill and taps aside
+
+The SLVT share ended at 20.2% of 28%.
+
+Timing
+~~~~~~
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      3.7           0.0         27.4         3.4          0.0        13.9
+func   FF      139.5         0.0         2.0          139.4        0.0        3.4
+shift  SS      2,184.7       0.0         27.4         2,186.5      0.0        13.9
+shift  FF      2,325.5       0.0         2.0          2,324.4      0.0        3.4
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+
+The stages took 6 minutes. The flow's final timing now agrees with sign-off: among the worst
+100 endpoints the largest difference away from output ports is 0.8 ps of setup at SS and
+0.1 ps of hold at FF (Flow and sign-off timing, Layouts of the ECO on sign-off's
+extraction).
+
+Sign-off
+~~~~~~~~
+
+The whole run of ``make signoff`` in the clean clone passed on the updated views:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 183 s
+   PASS  slack        36 of 36 items passed, 199 s
+   PASS  frozen       4 of 4 items passed, 216 s
+   PASS  clocks       10 of 10 items passed, 570 s
+   PASS  drc          3 of 3 items passed, 820 s
+   PASS  ir           2 of 2 items passed, 969 s
+   PASS  rtl          7 of 7 items passed, 1174 s
+           note: not a full proof: 877 of 38902 compare points rest on 20000 random cycles (...)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bin_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Closed lane (installed kit)
+     - First ECO run
+     - This ECO (updated kit)
+   * - setup slack, func at SS, TT, FF
+     - +6.0 ps at SS
+     - +7.0, +92.8, +139.0 ps
+     - +3.3, +93.3, +137.3 ps
+   * - hold slack, func and shift at SS, TT, FF
+     - +2.1 ps at FF
+     - +13.8, +7.2, +1.1 ps
+     - +13.9, +11.7, +3.3 ps
+   * - clock skew, port register skew, clock slew
+     - 26.3 ps, 6.6 ps, 44.3 ps
+     - 86.2 ps, 7.5 ps, 45.9 ps
+     - 55.2 ps, 7.3 ps, 46.0 ps
+   * - static drop, VDD
+     - 0.347%
+     - 0.347%
+     - 0.347%
+   * - power
+     - 105.1 mW
+     - 106.3 mW
+     - 106.2 mW
+   * - wire length
+     - 283,844 um
+     - 348,145 um
+     - 346,612 um
+
+The flow's final timing reads +3.4 ps of setup at SS and +3.4 ps of hold at FF, and
+sign-off +3.3 and +3.3 ps, where the first run's flow read hold 2.7 ps better than its
+sign-off. The record check held the figures within 2% of those that the first run
+recorded in ``runs/signoff.csv``. The swapped synthesis netlist that the equivalence check
+compares with is that of the first run, since the swaps are the same.
+
+Top (run ``top_eco_s9``)
+------------------------
+
+The top's ECO ran on the closed top with the lane's ECO of run ``lane_eco_s9`` in all four
+placements, in 9 minutes at ``THREADS=8`` and 3 more for its views. It replaced the same
+750 banned instances of its own as the first run (table in the first run's section), and
+the final netlist counts 0 with ``make check-eco-banned-caribou_bin``. The swap and its
+route took the top from -11.9 to -11.8 ps of setup at SS.
+
+Repair
+~~~~~~
+
+::
+
+   eco: round 1 starts at setup -11.8 ps (TNS -103.1 ps), hold 0.1 ps, 0 limit violations, SLVT 6.5%
+   eco: round 1:   -11.8 ps at u_export_steer.header_count[31]$_DFFE_PP_/D (logic 56.7, wire 95.5, skew -83.8 ps, 3 gates)
+   eco: round 1: 12 registers and ports fail setup
+   eco: clock driver clkbuf_leaf_2_core_clk from BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L
+   eco: clock driver clkbuf_leaf_2__020074_ from BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L
+   eco: u_lane2 clocked later by 68.5 ps at SS and 36.2 ps at FF before its buffer is placed
+   eco: round 2 starts at setup 3.8 ps (TNS 0.0 ps), hold -1.1 ps, 0 limit violations, SLVT 6.5%
+   eco: round 3 starts at setup 3.8 ps (TNS 0.0 ps), hold 3.2 ps, 0 limit violations, SLVT 6.5%
+
+The twelve ends that missed setup were those of the first run: the export steering, the
+bin writer's requests, the return FIFO and the drain's pointer table. With the lane views
+on sign-off's extraction the export bus into lanes 0 and 3 no longer missed, so only
+lane 2 was clocked later, where the first run clocked lanes 0, 2 and 3 later. The second
+round mended the hold that this cost at FF. ``make eco-changes-caribou_bin``:
+
+::
+
+   compare_instances:      52  added buffer
+   compare_instances:     303  added swap replacement
+   compare_instances:      54  removed FA
+   compare_instances:      13  removed MAJI
+   compare_instances:     908  resized
+   compare_instances:       3  threshold L to SL
+   compare_instances:       9  threshold R to L
+   compare_instances:       1  threshold R to SL
+   compare_instances:       4  threshold SL to L
+   compare_instances: 82240 instances before, 82528 after, fill and taps aside
+
+The added buffers are lane 2's clock buffer and 51 of the repair's, most of them hold
+buffers of the second round. No clock inverter was resized this time. The SLVT share
+stayed at 6.5%.
+
+Timing
+~~~~~~
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      -11.9         -107.0      20.9         3.8          0.0        7.8
+func   FF      165.5         0.0         -2.7         165.4        0.0        1.6
+shift  SS      145.5         0.0         20.9         145.2        0.0        7.8
+shift  FF      439.4         0.0         -2.7         439.2        0.0        1.6
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+
+The route was clean, with no wiring fault or antenna violation.
+
+Sign-off
+~~~~~~~~
+
+The whole run of ``make signoff`` in the clean clone, with the lane ECO's whole run as the
+lanes', passed on the updated views:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 262 s
+   PASS  rtl          6 of 6 items passed, 376 s
+   PASS  frozen       8 of 8 items passed, 476 s
+   PASS  slack        36 of 36 items passed, 911 s
+   PASS  ir           2 of 2 items passed, 1544 s
+   PASS  drc          3 of 3 items passed, 2330 s
+   PASS  clocks       16 of 16 items passed, 3460 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS caribou_bin_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Closed top (installed kit)
+     - First ECO run
+     - This ECO (updated kit)
+   * - setup slack, func at SS, TT, FF
+     - +3.5 ps at SS
+     - +3.7, +117.7, +167.5 ps
+     - +3.8, +118.0, +166.7 ps
+   * - hold slack, func and shift at SS, TT, FF
+     - +2.5 ps at FF
+     - +7.7, +9.4, +3.7 ps
+     - +7.7, +9.5, +2.9 ps
+   * - port register skew, core_clk and raster_clk at SS
+     - 28.9 ps, 21.8 ps
+     - 32.1 ps, 21.7 ps
+     - 32.0 ps, 21.6 ps
+   * - clock skew, clock slew at TT
+     - 75.2 ps, 57.0 ps
+     - 80.9 ps, 57.6 ps
+     - 80.9 ps, 57.6 ps
+   * - signal slew at SS
+     - 0.194 ns
+     - 0.206 ns
+     - 0.208 ns
+   * - static drop, VDD and VSS
+     - 1.424%, 0.915%
+     - 1.433%, 0.917%
+     - 1.433%, 0.917%
+   * - power
+     - 691.8 mW
+     - 697.2 mW
+     - 696.7 mW
+
+The run took about an hour at ``-j 8``. Lane and top drops add to 1.780% on VDD and 1.230%
+on VSS (``make check-ir-sum-eco``, limit 2%). The timing step reads hold at FF 1.3 ps
+under sign-off, at the export bus's ports into lane 2 (Flow and sign-off timing).
+
+Own checks on the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-checks``, the last step of ``make signoff`` in the clean clone, passed every
+check on both ECO layouts: the floorplan and routed checks, the ECO's lane views (largest
+ratios 0.774 FF to TT and 0.720 TT to SS), the summed drop, the scan flush (10 and 52
+chains in the closed layouts' order, no SRAM access in shift), the four-state check (3
+cases), flat timing and the proofs. Flat timing took both levels' sign-off parasitics,
+whose runs had read these ``final.def`` files, and read +3.4 ps of setup at SS and
++1.5 ps of hold at FF in both modes (runs/flat_timing_eco.txt). ``make equiv-eco-bin_lane``
+and ``equiv-eco-caribou_bin`` proved both ECO netlists equal to the RTL (exit 0 after 15 s
+and 13 s). ``make handoff`` then collected 320 files of both levels.
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO was first run on lane views written with the router's default timer
+settings. Its sign-off slack check then failed at every lane on the minimum period of
+the lane view's ``core_clk``:
+
+::
+
+   fail min_period/func/SS: -0.001009 ns (at least 0), u_lane0/core_clk; 4 of 4 endpoints miss, by 0.004036 ns in all
+
+The view gave 715.0 ps, from a transform path that the router's default reads 1.0 ps short
+and sign-off's timer 3.4 ps long. The views are now written with sign-off's timer
+settings (710.6 ps), and the top's ECO run on them gave the layout above. Flat timing read
+the same -1.0 ps until it took those settings too.
+
+Release runs
+------------
+
+``signoff run signoff/<level>_eco.toml --release -j 8`` ran on both ECO layouts in the
+project's main build folder, after the clean build's whole runs, the lane first. These are
+the same layouts file for file. Both passed, with the figures held to the record in
+``runs/signoff.csv``, which the first ECO run wrote and which the new figures meet within
+the record check's 2%:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bin_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS caribou_bin_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record was not written again from these runs, so it still holds the first run's
+figures (for the lane +7.0 and +1.1 ps, against +3.3 and +3.3 ps now).
+
+First ECO run (runs ``lane_eco_s8`` and ``top_eco_s8``)
+-------------------------------------------------------
+
+Both levels were taken through the kit-update ECO from their closed databases, the lane of
 run ``lane_s7_c`` and the top of run ``top_s7_d`` (layouts of commit ``934f130``), with
 the ECO scripts of commit ``df8eee5``. The runs were made with ``make kit-update``,
 ``make eco-bin_lane`` and ``make eco-caribou_bin`` at ``THREADS=8``, and each level was then
@@ -10,11 +320,18 @@ signed off whole on the updated views with ``signoff run signoff/<level>_eco.tom
 updated kit and the raised capacitance, one session per mode and corner
 (``make eco-timing``).
 
+The lane's ECO of this run timed its stages on the router's own extraction, which put
+about 10% more capacitance on the lane's wires than sign-off's under the updated rules. Its
+flow timing parted from sign-off by up to 16.9 ps of setup at SS and 3.8 ps of hold at FF,
+and the lane views that the top read came from it. Flat timing on the lanes' sign-off
+parasitics read -0.1 ps of hold at FF from ``export_data`` into lane 2 (design review,
+findings 30 to 33). The figures below are this run's.
+
 Lane (run ``lane_eco_s8``)
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Swaps
-~~~~~
+^^^^^
 
 The closed lane holds 3,809 banned instances. The swap stage replaced every one and left
 none, and the ECO's final netlist counts 0 with ``make check-eco-banned``.
@@ -49,7 +366,7 @@ Legalization moved the new cells and their neighbours within 2 um, and 22,342 of
 (TNS -24,760 ps).
 
 Repair
-~~~~~~
+^^^^^^
 
 ::
 
@@ -87,7 +404,7 @@ registers of failing paths, since the SLVT registers are banned. The SLVT share 
 21.3% of 28%.
 
 Timing
-~~~~~~
+^^^^^^
 
 =====  ======  ============  ==========  ===========  ===========  =========  ==========
 Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
@@ -102,7 +419,7 @@ The ECO ran in about 5 minutes. Run twice, it wrote the same ``final.def``, ``fi
 and ``final.gds`` byte for byte.
 
 Sign-off
-~~~~~~~~
+^^^^^^^^
 
 The whole run on the updated views passed:
 
@@ -149,14 +466,14 @@ netlist was proved equal to the RTL with ``make equiv-eco-synth-bin_lane`` (exit
 18 s). The sign-off hold slack at FF, 1.1 ps, is 2.7 ps under the flow's.
 
 Own checks on the ECO
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 ``make check-route-eco-bin_lane``, ``check-floorplan-eco-bin_lane`` and
 ``scan-flush-eco-bin_lane`` passed (10 chains in the closed layout's order, no SRAM access
 in shift).
 
 What failed on the way
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 - The scripts as they stood closed the earlier lane at +3.1 ps, but ended this lane at
   -7.5 ps after four rounds. The setup repair stopped on a path whose slow cells were
@@ -177,7 +494,7 @@ What failed on the way
   it, and the route was then clean. The stage keeps both steps for any round.
 
 Top (run ``top_eco_s8``)
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's ECO ran on the closed top with the lane's ECO of run ``lane_eco_s8`` in all four
 placements, in 15 minutes at ``THREADS=8``. Its trials, on an earlier lane ECO, are
@@ -185,7 +502,7 @@ recorded in the Top ECO trial record. A first run of these scripts without the c
 step below failed one sign-off item, and is described at the end of this section.
 
 Swaps
-~~~~~
+^^^^^
 
 The closed top holds 750 banned instances of its own. The swap stage replaced every one,
 and the final netlist counts 0 with ``make check-eco-banned-caribou_bin``.
@@ -220,7 +537,7 @@ The swap and its route took the top from -11.9 to -11.8 ps of setup at SS. The h
 wires, not the swaps, set the top's misses.
 
 Repair
-~~~~~~
+^^^^^^
 
 ::
 
@@ -263,7 +580,7 @@ clock buffers and nine of the repair's. One clock inverter of the tree was sized
 plain inverter by the repair. The SLVT share stayed at 6.5%.
 
 Timing
-~~~~~~
+^^^^^^
 
 Before is the closed top with the closed lane's views, after is the ECO with the lane
 ECO's views, both on OpenROAD's extraction of the updated rules.
@@ -280,7 +597,7 @@ shift  FF      439.4         0.0         -2.7         439.2        0.0        3.
 The route was clean, with no wiring fault or antenna violation.
 
 Sign-off
-~~~~~~~~
+^^^^^^^^
 
 The whole run on the updated views, with the lane ECO's whole run as the lanes', passed:
 
@@ -331,7 +648,7 @@ The run took 61 minutes at ``-j 8``, beside a CI rehearsal. Lane and top drops a
 1.780% on VDD and 1.230% on VSS (``make check-ir-sum-eco``, limit 2%).
 
 Own checks on the ECO
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 ``make flat-timing-eco`` read +3.4 ps of setup at SS and +3.1 ps of hold at FF with the
 lanes' netlists in place, in both modes (runs/flat_timing_eco.txt). The lanes' own
@@ -344,7 +661,7 @@ ECO netlists equal to the RTL (exit 0 after 18 s and 14 s), and
 ``equiv-eco-synth-caribou_bin`` the top's swapped synthesis netlist (13 s).
 
 What failed on the way
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 The first run of these scripts, without the clock-slew step, ended at +3.9 ps of setup at
 SS and +4.3 ps of hold at FF, and its whole sign-off run passed 29 checks but failed
@@ -362,8 +679,8 @@ to a faster threshold, which keeps its layout and wires, and goes on with its ro
 none is left. The lane's settings have no such bound, and its ECO database stayed the
 same byte for byte.
 
-Release runs
-------------
+Release runs of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/<level>_eco.toml --release -j 8`` ran after each level's whole run,
 which recorded its figures in ``runs/signoff.csv``. Both passed, with the figures held to

@@ -9,47 +9,52 @@ submission order within the bin. It is built in ASAP7 as four hardened lane
 partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 (`core_clk`) and 1.20 GHz (`raster_clk`).
 
-![Top level after the kit-update ECO, run top_eco_s8](runs/caribou_bin_eco_small.png)
+![Top level after the kit-update ECO, run top_eco_s9](runs/caribou_bin_eco_small.png)
 
 Release 1.0 is the layouts after the kit-update ECO at both levels: the lane of run
-`lane_eco_s8` and the top of run `top_eco_s8`, made by the ECO scripts of commit
-`df8eee5` from the closed layouts of commit `934f130` (runs `lane_s7_c` and
-`top_s7_d`), and signed off whole under the updated kit. Before the update, both
-levels passed their whole sign-off runs (SIGNOFF PASS) on those closed layouts. After
-the ECO, the lane passes its whole run and its release run, and the top passes its whole run and its release run.
-No banned instance is left at either level. The RTL is the frozen RTL of commit
-`bea934e` with one change after freeze, which holds every SRAM's enables off in scan
-shift (plan, RTL freeze). The drain's rate on sparse bins is still missed, and is listed
-below and in `signoff/pending`.
+`lane_eco_s9` and the top of run `top_eco_s9`, made by the ECO scripts of commit
+`48856de` from the closed layouts of commit `934f130` (runs `lane_s7_c` and
+`top_s7_d`), and signed off whole under the updated kit. `make signoff` in a clean clone
+rebuilt every one of these layouts file for file and gave SIGNOFF PASS in all four of its
+whole sign-off runs, before the update and after the ECO (runs/layout_repeatability.rst,
+section Clean build through sign-off and the ECO). Both ECO configurations then passed their release runs (`signoff run --release`, SIGNOFF PASS, 30 and 31 checks). No banned instance
+is left at either level. An earlier marking of release 1.0, at commit `832dcd7` on the
+ECO runs `lane_eco_s8` and `top_eco_s8`, is withdrawn: that lane ECO ended on the
+router's own extraction, its views read hold into the lanes about 4 ps optimistic, and
+flat timing on sign-off's parasitics read -0.1 ps of hold (design review, findings 30 to
+33). The RTL is the frozen RTL of commit `bea934e` with one change after freeze, which
+holds every SRAM's enables off in scan shift (plan, RTL freeze). The drain's rate on
+sparse bins is still missed, and is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Before the update: the closed layouts of commit `934f130` on the installed kit, with the
-eighth whole sign-off run of each level. After the ECO: runs `lane_eco_s8` and
-`top_eco_s8`, with the whole sign-off runs of `signoff/bin_lane_eco.toml` and
-`signoff/caribou_bin_eco.toml` on the updated kit (runs/eco.rst).
+eighth whole sign-off run of each level, which the clean build's runs repeat. After the
+ECO: runs `lane_eco_s9` and `top_eco_s9` (commit `48856de`), with the whole sign-off runs
+of `signoff/bin_lane_eco.toml` and `signoff/caribou_bin_eco.toml` on the updated kit that
+`make signoff` made in the clean clone, and the release runs (runs/eco.rst).
 
 | Target | Limit | Before the update | After the ECO | Source |
 |---|---|---|---|---|
 | Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks; `--release` PASS, 30 | runs/bin_lane_signoff.rst, runs/eco.rst |
-| Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +7.0 ps (func SS) / +1.1 ps (func FF) | as above |
+| Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
 | Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks; `--release` PASS, 31 | runs/caribou_bin_signoff.rst, runs/eco.rst |
-| Top setup / hold, sign-off | >= 0 | +3.5 ps (func SS) / +2.5 ps (func FF) | +3.7 ps (func SS) / +3.7 ps (func FF) | as above |
-| Top slew, sign-off | <= 0.32 ns | 0.194 ns | 0.206 ns; clock slew 57.6 ps of 60 ps at TT | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 28.9 ps, 21.8 ps | 32.1 ps, 21.7 ps | as above |
+| Top setup / hold, sign-off | >= 0 | +3.5 ps (func SS) / +2.5 ps (func FF) | +3.8 ps (func SS) / +2.9 ps (func FF) | as above |
+| Top slew, sign-off | <= 0.32 ns | 0.194 ns | 0.208 ns; clock slew 57.6 ps of 60 ps at TT | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 28.9 ps, 21.8 ps | 32.0 ps, 21.6 ps | as above |
 | Top static drop | <= 1.5% | 1.424% VDD, 0.915% VSS | 1.433% VDD, 0.917% VSS | as above |
 | Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same; frozen check passes | as above |
 | Lane and top drop added | <= 2% | VDD 1.772%, VSS 1.228% | VDD 0.347% + 1.433% = 1.780%, VSS 1.230% | `make check-ir-sum`, `make check-ir-sum-eco` |
 | Banned instances | none after the ECO | lane 3,809, top 750 | 0 and 0 | `make check-eco-banned-<level>` |
-| SLVT share of the placed cells | <= 28% | lane 14.5%, top 6.5% | lane 21.3%, top 6.5% | final DEFs, fill and taps aside |
-| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +3.4 / +2.6 ps (installed kit) | lane +3.4 / +3.8 ps, top +3.9 / +4.3 ps (updated kit) | runs/sram_gate_layouts.rst, runs/eco.rst |
-| Flat timing, top with lanes, both modes | >= 0 | +3.4 ps setup SS, +2.1 ps hold FF | +3.4 ps setup SS, +3.1 ps hold FF (runs/flat_timing_eco.txt) on the lane ECO's own extraction, and +3.7 ps setup SS, -0.1 ps hold FF on the lane's sign-off parasitics (Flow and sign-off timing, Layouts after the kit-update ECO) | runs/flat_timing.txt |
+| SLVT share of the placed cells | <= 28% | lane 14.5%, top 6.5% | lane 20.2%, top 6.5% | final DEFs, fill and taps aside |
+| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +3.4 / +2.6 ps (installed kit) | lane +3.4 / +3.4 ps, top +3.8 / +1.6 ps (updated kit) | runs/sram_gate_layouts.rst, runs/eco.rst |
+| Flat timing, top with lanes, both modes | >= 0 | +3.4 ps setup SS, +2.1 ps hold FF | +3.4 ps setup SS, +1.5 ps hold FF, on both levels' sign-off parasitics (runs/flat_timing_eco.txt) | runs/flat_timing.txt |
 | Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | doc/equivalence_and_flat_timing.rst, runs/eco.rst |
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | within 0.4 ps (top) and 2.2 ps (lane); output ports 18 to 42 ps worse in the flow | top within 0.6 ps, and output ports 18 to 34 ps worse in the flow. In the lane the flow reads setup at SS up to 16.9 ps worse and hold at FF up to 3.8 ps better (+3.8 against +1.1 ps at the worst end), from the lane ECO's own extraction, and agrees within 1.6 ps on sign-off's parasitics (Flow and sign-off timing, Layouts after the kit-update ECO) | runs/flow_signoff_correlation.rst |
-| Two clean builds and the signed-off build | identical | 40 of 40 files the same | ECO run twice: the same `final.def`, `final.v` and GDS | runs/layout_repeatability.rst, runs/eco.rst |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | within 0.4 ps (top) and 2.2 ps (lane); output ports 18 to 42 ps worse in the flow | within 2.0 ps (top) and 2.5 ps (lane) away from output ports; output ports 21 to 41 ps worse in the flow (Flow and sign-off timing, Layouts of the ECO on sign-off's extraction) | runs/flow_signoff_correlation.rst |
+| Two clean builds and the signed-off build | identical | 40 of 40 files the same, and 45 of 45 with the lane views in the clean build of `make signoff` | the ECO of the clean build and of the main build: 77 of 77 files the same, views included | runs/layout_repeatability.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | 1,120 | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 660 | 660 | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four | the same (RTL unchanged) | bench, `make probe-drain` |
@@ -57,7 +62,7 @@ eighth whole sign-off run of each level. After the ECO: runs `lane_eco_s8` and
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | lane 28 and 19, top 29 and 20 | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
 | Top cells (synthesized) | planned 40,000, bar 60,000 | 49,268 | 49,520 in the swapped synthesis netlist | runs/signoff.csv |
-| Power, workload at TT | | top 691.8 mW, lane 105.1 mW | top 697.2 mW, lane 106.3 mW | sign-off power |
+| Power, workload at TT | | top 691.8 mW, lane 105.1 mW | top 696.7 mW, lane 106.2 mW | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
@@ -70,8 +75,10 @@ runs, Verilator and four-state simulation, 100% of lines); synthesis, floorplans
 grids, scan, placement, clock trees, routing and GDS of both levels; the whole sign-off
 runs of both levels before the update (SIGNOFF PASS); the kit update and its check; the
 ECO of both levels, with no banned instance left, the lane's pins and outline unmoved
-and one lane database for all four placements; the whole sign-off run of the lane's ECO
-and its release run (SIGNOFF PASS); the whole sign-off run of the top's ECO and its release run (SIGNOFF PASS); the summed drop, flat timing, the
+and one lane database for all four placements; the whole sign-off runs of both ECOs
+(SIGNOFF PASS) and their release runs (SIGNOFF PASS); `make signoff` from a clean
+clone, whose four whole runs pass and whose layouts and ECO equal the main build's file
+for file; the summed drop, flat timing, the
 equivalence proofs, the scan flush, the four-state check and the floorplan and routed
 checks, before and after the ECO; the integration notes and `make handoff`.
 
@@ -92,14 +99,18 @@ Open, in `signoff/pending` with its figure:
 
 Not done for this release:
 
-- `make signoff` from a clean clone, which rebuilds both levels, signs them off, applies
-  the kit update, runs both ECOs, signs off both ECO configurations and runs the own
-  checks in one call (about four hours), has not been run. The whole runs above were
-  made on the main build folder, whose layouts a clean build repeats exactly and whose
-  ECO a second run repeats exactly.
-- `make handoff` collected both levels (320 files, with the top ECO's LEF and Liberty
-  written once the top's ECO views were added to `make eco-caribou_bin`, after its sign-off
-  runs; they were not compared with another build).
+- The clean clone's `make signoff` ran on commit `18f8b81` up to its first two sign-off
+  runs and on `48856de` from there on, since the ECO's views and flat timing were
+  mended while it ran. No stage or sign-off run before the ECO reads what changed
+  between them, and a second call rebuilt no layout after the first had stopped on a
+  sign-off folder that a stopped run had written into (runs/layout_repeatability.rst).
+  A single call on one commit from start to end has not been made.
+- `make handoff` collected both levels in the clean clone after its `make signoff` (320
+  files, with both levels' sign-off verdicts before and after the ECO read as PASS). Its files were not set
+  beside those of another build beyond the ECO's netlists, GDS and views above.
+- The release runs were made in the main build folder, on the ECO layouts that the
+  clean build repeats file for file. The record in `runs/signoff.csv` holds the
+  figures of the first ECO run, which the new ones meet within the record check's 2%.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about 48 minutes. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
@@ -119,9 +130,9 @@ Weaknesses found and not mended:
   for 248 core cycles.
 - The DRC check runs its deck on a sample of windows, so a marker outside
   the sample can stand unseen.
-- The repair rounds of the route stages and of the lane's kit-update ECO time the
-  router's own extraction, which reads single endpoints up to 22 ps from sign-off either
-  way. The ECO stage ends on OpenROAD's extraction, as sign-off does, and
+- The repair rounds of the route stages time the router's own extraction, which reads
+  single endpoints up to 22 ps from sign-off either way. The kit-update ECO times every
+  stage of both levels on OpenROAD's extraction. The flow's ECO stage ends on it, and
   mends hold there, and the final stage agrees with sign-off within 3.6 ps
   away from output ports, but reads the output ports 18 to 42 ps worse than
   sign-off, whose timer takes the port budget's reference register the
@@ -143,19 +154,16 @@ Weaknesses found and not mended:
   still puts a strong driver's buffer halfway, and the legalizer moves it to
   the nearest free row: on run `top_s6_f` a 120 um net across the row kept
   loads at 0.413 ns at sign-off. The signed-off layouts have no such split.
-- The top's kit-update ECO clocks lanes 0, 2 and 3 later through a `BUFx4` on each
-  `core_clk` pin, 33 to 69 ps at SS, to close the export bus into their `slot_valid`
-  inputs. The lanes' views and flat timing include it, but a chip that times the block
-  from the top's views alone sees only its ports.
-- The lane ECO's sign-off hold at FF is +1.1 ps, 2.7 ps under the flow's figure, and the
-  lane's clock skew rose from 26.3 to 86.2 ps, from the ECO's clock-delay buffers on
-  late registers.
-- The lane's kit-update ECO ends on the router's own extraction, which reads about 10% more
-  wire capacitance than sign-off's on the same layout. Its final timing parts from sign-off
-  by up to 16.9 ps of setup at SS and 3.8 ps of hold at FF, and the lane views that the top
-  reads were written from it. Flat timing with the lane's sign-off parasitics reads -0.1 ps
-  of hold at FF, from the top's `export_data` port into lane 2's slot input registers (Flow
-  and sign-off timing, Layouts after the kit-update ECO).
+- The top's kit-update ECO clocks lane 2 later through a `BUFx4` on its `core_clk` pin,
+  68.5 ps at SS, to close the export bus into its `slot_valid` input. The lanes' views
+  and flat timing include it, but a chip that times the block from the top's views alone
+  sees only its ports.
+- The lane's clock skew rose from 26.3 to 55.2 ps with the ECO's 88 clock-delay buffers
+  on late registers.
+- The lane views of the closed lane (`flow/views.tcl`) keep the router's default timer
+  settings: their SS view gives `core_clk` a minimum period of 704.5 ps, where the lane's
+  sign-off slack of +6.0 ps implies 708.0 ps. They are left as they are so that the
+  closed top, which was laid out and signed off with them, stays as it was.
 - The ECO's clock-slew bound (66 ps at SS) stands for sign-off's 60 ps at TT by a ratio
   read on one layout; the top's worst clock pin reads 57.6 ps at TT.
 
