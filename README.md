@@ -13,13 +13,14 @@ partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 
 Release 1.0 is the layouts after the kit-update ECO at both levels: the lane of run
 `lane_eco_s9` and the top of run `top_eco_s9`, made by the ECO scripts of commit
-`48856de` from the closed layouts of commit `934f130` (runs `lane_s7_c` and
-`top_s7_d`), and signed off whole under the updated kit. `make signoff` in a clean clone
-rebuilt every one of these layouts file for file and gave SIGNOFF PASS in all four of its
-whole sign-off runs, before the update and after the ECO (runs/layout_repeatability.rst,
-section Clean build through sign-off and the ECO). Both ECO configurations then passed their release runs (`signoff run --release`, SIGNOFF PASS, 30 and 31 checks). No banned instance
-is left at either level. An earlier marking of release 1.0, at commit `832dcd7` on the
-ECO runs `lane_eco_s8` and `top_eco_s8`, is withdrawn: that lane ECO ended on the
+`48856de` from the closed layouts of commit `934f130` (runs `lane_s7_c` and `top_s7_d`),
+and signed off whole under the updated kit. `make signoff` in a clean clone rebuilt
+every one of these layouts file for file and gave SIGNOFF PASS in all four of its whole
+sign-off runs, before the update and after the ECO (runs/layout_repeatability.rst,
+section Clean build through sign-off and the ECO). Both ECO configurations then passed
+their release runs (`signoff run --release`, SIGNOFF PASS, 30 and 31 checks). No banned
+instance is left at either level. An earlier marking of release 1.0, at commit `832dcd7`
+on the ECO runs `lane_eco_s8` and `top_eco_s8`, is withdrawn: that lane ECO ended on the
 router's own extraction, its views read hold into the lanes about 4 ps optimistic, and
 flat timing on sign-off's parasitics read -0.1 ps of hold (design review, findings 30 to
 33). The RTL is the frozen RTL of commit `bea934e` with one change after freeze, which
