@@ -53,7 +53,11 @@ module top_appender
   logic take_prim;
   logic take_end;
   logic opening;
+  logic full;
+  logic next_full;
+  logic cut;
   logic closes;
+  logic waiting_other;
   logic emit_close;
   logic ready;
   logic next_close_pending;
@@ -119,8 +123,14 @@ module top_appender
   assign take_prim = kept & has;
   assign take_end = kept & ~has & last;
   assign opening = (take_prim | take_end) & ~group_open;
-  assign closes = take_end | (take_prim & (last | group_size == 6'(GROUP_MAX - 1)));
-  assign emit_close = close_pending & (credits != 3'd0) & (record_state == RECORD_IDLE);
+
+  // Keep a group of 32 open until the next beat shows whether the batch ends there. An end
+  // beat is then taken and closes it, so no empty group follows; a primitive beat is left
+  // waiting, and the group is cut and recorded in the same cycle when the writer has room.
+  assign full = group_size == 6'(GROUP_MAX) & ~close_pending;
+  assign cut = full & prim_valid & has & ~hold;
+  assign closes = take_end | (take_prim & last) | cut;
+  assign emit_close = (close_pending | cut) & (credits != 3'd0) & (record_state == RECORD_IDLE);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -170,7 +180,7 @@ module top_appender
         group_mask <= group_mask | covered;
       end
       if (closes) begin
-        close_end <= last;
+        close_end <= last & ~cut;
       end
     end
   end
@@ -206,13 +216,17 @@ module top_appender
     end
   end
 
-  // Take the next beat only with a place for its operation, a table entry and a group
+  // Take the next beat only with a place for its operation, a table entry and a group. While
+  // a group of 32 waits, take only a beat already seen to carry no primitive.
+  assign next_full = emit_close ? 1'b0 : (take_prim & group_size == 6'(GROUP_MAX - 1)) | full;
+  assign waiting_other = prim_valid & ~has & ~accept;
+
   always_ff @(posedge core_clk) begin
     if (hold) begin
       ready <= 1'b1;
     end else begin
       ready <= ~next_close_pending & (next_credits != 3'd0) & ~next_table_used[7] &
-               (next_group_open | ~next_groups_used[4]);
+               (next_group_open | ~next_groups_used[4]) & (~next_full | waiting_other);
     end
   end
 
@@ -270,7 +284,7 @@ module top_appender
     .clk     (core_clk),
     .enable  (emit_close),
     .scan_en (scan_en),
-    .d       ({close_end, group_base, group_mask}),
+    .d       ({close_pending & close_end, group_base, group_mask}),
     .q       (record)
   );
 

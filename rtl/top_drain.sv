@@ -41,12 +41,10 @@ module top_drain #(
   logic [5:0]  request_bin;
   logic [31:0] request_base;
   logic        request_last;
-  logic        request_empty;
 
   logic        row_valid;
   logic [55:0] row_entries;
   logic [2:0]  row_last;
-  logic        row_empty;
   logic [1:0]  row_lane;
   logic [5:0]  row_bin;
   logic [31:0] row_base;
@@ -65,6 +63,10 @@ module top_drain #(
   logic [31:0] slot1_base;
   logic        group_done;
   logic [1:0]  group_done_lane;
+  logic        returned_valid;
+  logic [1:0]  returned_lane;
+  logic        empty_return;
+  logic [1:0]  empty_return_lane;
 
   top_drain_order u_order (
     .raster_clk       (raster_clk),
@@ -74,13 +76,16 @@ module top_drain #(
     .record_valid     (record_valid),
     .record_ready     (record_ready),
     .record_data      (record_data),
+    .returned_valid   (returned_valid),
+    .returned_lane    (returned_lane),
+    .empty_return     (empty_return),
+    .empty_return_lane(empty_return_lane),
     .request_valid    (request_valid),
     .request_ready    (request_ready),
     .request_lane     (request_lane),
     .request_bin      (request_bin),
     .request_base     (request_base),
-    .request_last     (request_last),
-    .request_empty    (request_empty)
+    .request_last     (request_last)
   );
 
   top_drain_fetch #(.ROW_DEPTH(ROW_DEPTH), .RETURN_DEPTH(RETURN_DEPTH)) u_fetch (
@@ -92,14 +97,12 @@ module top_drain #(
     .request_bin   (request_bin),
     .request_base  (request_base),
     .request_last  (request_last),
-    .request_empty (request_empty),
     .queue_ren     (queue_ren),
     .queue_raddr   (queue_raddr),
     .queue_rdata   (queue_rdata),
     .row_valid     (row_valid),
     .row_entries   (row_entries),
     .row_last      (row_last),
-    .row_empty     (row_empty),
     .row_lane      (row_lane),
     .row_bin       (row_bin),
     .row_base      (row_base),
@@ -116,7 +119,6 @@ module top_drain #(
     .row_valid       (row_valid),
     .row_entries     (row_entries),
     .row_last        (row_last),
-    .row_empty       (row_empty),
     .row_lane        (row_lane),
     .row_bin         (row_bin),
     .row_base        (row_base),
@@ -156,6 +158,10 @@ module top_drain #(
     .group_done           (group_done),
     .group_done_lane      (group_done_lane),
     .issue_allowed        (issue_allowed),
+    .returned_valid       (returned_valid),
+    .returned_lane        (returned_lane),
+    .empty_return         (empty_return),
+    .empty_return_lane    (empty_return_lane),
     .table_a_rdata        (table_a_rdata),
     .table_b_rdata        (table_b_rdata),
     .returned_groups_gray (returned_groups_gray),

@@ -12,7 +12,6 @@ module top_drain_fetch #(
   input  logic [5:0]                    request_bin,
   input  logic [31:0]                   request_base,
   input  logic                          request_last,
-  input  logic                          request_empty,
 
   output logic [15:0]                   queue_ren,
   output logic [6:0]                    queue_raddr,
@@ -21,7 +20,6 @@ module top_drain_fetch #(
   output logic                          row_valid,
   output logic [55:0]                   row_entries,
   output logic [2:0]                    row_last,
-  output logic                          row_empty,
   output logic [1:0]                    row_lane,
   output logic [5:0]                    row_bin,
   output logic [31:0]                   row_base,
@@ -43,7 +41,6 @@ module top_drain_fetch #(
     logic [5:0]  bin;
     logic [31:0] base;
     logic        last;
-    logic        empty;
     logic [3:0]  row;
     logic [15:0] bank;
   } fetch_t;
@@ -131,7 +128,7 @@ module top_drain_fetch #(
   end
 
   assign flagged = |flags;
-  assign run_goes_on = data_valid && !data.empty && !flagged;
+  assign run_goes_on = data_valid && !flagged;
 
   // Capture the row and hand it on
   always_ff @(posedge raster_clk) begin
@@ -154,17 +151,16 @@ module top_drain_fetch #(
 
   assign row_valid = captured_valid;
   assign row_last = first_flag(row_flags);
-  assign row_empty = captured.empty;
   assign row_lane = captured.lane;
   assign row_bin = captured.bin;
   assign row_base = captured.base;
-  assign row_group_end = captured.last && (captured.empty || captured_flagged);
+  assign row_group_end = captured.last && captured_flagged;
 
   // Look up the segment's read pointer, passing on the update still in flight
   assign request_index = {request_lane, request_bin};
 
   always_comb begin
-    if (data_valid && !data.empty && {data.lane, data.bin} == request_index) begin
+    if (data_valid && {data.lane, data.bin} == request_index) begin
       request_row = data.row + 4'd1;
     end else if (update_valid && {update_lane, update_bin} == request_index) begin
       request_row = update_row;
@@ -180,7 +176,6 @@ module top_drain_fetch #(
     from_request.bin = request_bin;
     from_request.base = request_base;
     from_request.last = request_last;
-    from_request.empty = request_empty;
     from_request.row = request_row;
     from_request.bank = bank_of(request_lane, request_bin);
 
@@ -197,8 +192,8 @@ module top_drain_fetch #(
   assign take_request = !fetch_fire && !hold_valid && request_valid;
   assign stop_fire = ((hold_valid && !fetch_fire) || take_request) && room;
   assign stop_next = hold_valid ? hold : from_request;
-  assign stop_bank = stop_fire && !stop_next.empty ? stop_next.bank : '0;
-  assign go_bank = room && !from_data.empty ? from_data.bank : '0;
+  assign stop_bank = stop_fire ? stop_next.bank : '0;
+  assign go_bank = room ? from_data.bank : '0;
 
   assign fire = run_goes_on ? room : stop_fire;
   assign next = run_goes_on ? from_data : stop_next;
@@ -245,7 +240,7 @@ module top_drain_fetch #(
     if (drain_reset) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= data_valid && !data.empty && flagged;
+      update_valid <= data_valid && flagged;
     end
     update_lane <= data.lane;
     update_bin <= data.bin;

@@ -9,16 +9,21 @@ module top_drain_order (
   output logic [3:0]      record_ready,
   input  logic [4*97-1:0] record_data,
 
+  input  logic            returned_valid,
+  input  logic [1:0]      returned_lane,
+  output logic            empty_return,
+  output logic [1:0]      empty_return_lane,
+
   output logic            request_valid,
   input  logic            request_ready,
   output logic [1:0]      request_lane,
   output logic [5:0]      request_bin,
   output logic [31:0]     request_base,
-  output logic            request_last,
-  output logic            request_empty
+  output logic            request_last
 );
 
-  localparam int REQUEST_BITS = 2 + 6 + 32 + 1 + 1;
+  localparam int REQUEST_BITS = 2 + 6 + 32 + 1;
+  localparam int REQUEST_DEPTH = 4;
 
   typedef enum logic [1:0] {
     WAIT_ACK,
@@ -41,7 +46,12 @@ module top_drain_order (
   logic        skip;
   logic        catch_up;
   logic [96:0] record;
+  logic        record_empty;
   logic        load;
+
+  logic [3:0]  waiting;
+  logic [4:0]  in_flight [4];
+  logic [3:0]  returnable;
 
   logic [7:0]  group_any;
   logic [2:0]  group;
@@ -51,7 +61,7 @@ module top_drain_order (
   logic        push;
   logic        finish;
 
-  logic [1:0]  request_count;
+  logic [2:0]  request_count;
   logic [REQUEST_BITS-1:0] request_head;
   logic [REQUEST_BITS-1:0] request_unused;
 
@@ -104,9 +114,11 @@ module top_drain_order (
   assign skip = state == RUN && pending[lane] && batch != first[lane];
   assign record = record_data[97*lane +: 97];
 
-  // Load only into an empty holder. Waiting for the last bin to leave costs a cycle per
-  // record but keeps the mask search out of the FIFO's read enable.
-  assign load = state == RUN && !skip && record_valid[lane] && !held;
+  // Load only into an empty holder, and not while the lane's empty group waits. Waiting for
+  // the last bin to leave costs a cycle per record but keeps the mask search out of the
+  // FIFO's read enable.
+  assign load = state == RUN && !skip && record_valid[lane] && !held && !waiting[lane];
+  assign record_empty = record[63:0] == '0;
 
   always_comb begin
     record_ready = '0;
@@ -140,14 +152,14 @@ module top_drain_order (
   assign group_mask = held_mask[8*group +: 8];
   assign bin = {group, lowest(group_mask)};
   assign mask_rest = held_mask & ~(64'd1 << bin);
-  assign push = held && request_count < 2'd2;
+  assign push = held && request_count < 3'(REQUEST_DEPTH);
   assign finish = push && mask_rest == '0;
 
   always_ff @(posedge raster_clk) begin
     if (drain_reset) begin
       held <= 1'b0;
     end else if (load) begin
-      held <= 1'b1;
+      held <= !record_empty;
       held_lane <= lane;
       held_base <= record[95:64];
       held_mask <= record[63:0];
@@ -159,11 +171,11 @@ module top_drain_order (
   end
 
   // Keep the requests in place, so the fetch's late ready moves a pointer rather than every bit
-  top_drain_fifo #(.WIDTH(REQUEST_BITS), .DEPTH(2), .FIXED_HEAD(1'b0)) u_requests (
+  top_drain_fifo #(.WIDTH(REQUEST_BITS), .DEPTH(REQUEST_DEPTH), .FIXED_HEAD(1'b0)) u_requests (
     .clk       (raster_clk),
     .reset     (drain_reset),
     .push      (push),
-    .push_data ({held_lane, bin, held_base, mask_rest == '0, held_mask == '0}),
+    .push_data ({held_lane, bin, held_base, mask_rest == '0}),
     .pop_count ({1'b0, request_valid && request_ready}),
     .count     (request_count),
     .head      (request_head),
@@ -171,6 +183,43 @@ module top_drain_order (
   );
 
   assign request_valid = request_count != '0;
-  assign {request_lane, request_bin, request_base, request_last, request_empty} = request_head;
+  assign {request_lane, request_bin, request_base, request_last} = request_head;
+
+  // Count each lane's groups that are taken and not yet returned
+  always_ff @(posedge raster_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (drain_reset) begin
+        in_flight[l] <= '0;
+      end else begin
+        in_flight[l] <= in_flight[l] + 5'(load && !record_empty && lane == 2'(l))
+                                     - 5'(returned_valid && returned_lane == 2'(l));
+      end
+    end
+  end
+
+  // Return an empty group without any read, once every earlier group of its lane is back.
+  // It goes in a cycle without another return, so each returned count steps once at most.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      returnable[l] = waiting[l] && in_flight[l] == '0;
+    end
+  end
+
+  assign empty_return = |returnable && !returned_valid;
+  assign empty_return_lane = 2'(lowest({4'd0, returnable}));
+
+  always_ff @(posedge raster_clk) begin
+    if (drain_reset) begin
+      waiting <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (load && record_empty && lane == 2'(l)) begin
+          waiting[l] <= 1'b1;
+        end else if (empty_return && empty_return_lane == 2'(l)) begin
+          waiting[l] <= 1'b0;
+        end
+      end
+    end
+  end
 
 endmodule

@@ -17,6 +17,11 @@ module top_drain_output (
   input  logic [1:0]          group_done_lane,
   output logic                issue_allowed,
 
+  output logic                returned_valid,
+  output logic [1:0]          returned_lane,
+  input  logic                empty_return,
+  input  logic [1:0]          empty_return_lane,
+
   input  logic [4*64-1:0]     table_a_rdata,
   input  logic [4*64-1:0]     table_b_rdata,
 
@@ -152,14 +157,18 @@ module top_drain_output (
     .second    (head_unused)
   );
 
-  // Count the groups whose last table reads are captured
+  // Count the groups whose last table reads are captured, and the empty groups
+  assign returned_valid = !drain_reset && read_group_done;
+  assign returned_lane = read_group_done_lane;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_returned
     logic [4:0] returned_binary;
 
     top_gray_counter #(.WIDTH(5)) u_returned (
       .clk       (raster_clk),
       .clear     (raster_clear),
-      .increment (!drain_reset && read_group_done && read_group_done_lane == 2'(lane)),
+      .increment ((returned_valid && returned_lane == 2'(lane)) ||
+                  (!drain_reset && empty_return && empty_return_lane == 2'(lane))),
       .binary    (returned_binary),
       .gray      (returned_groups_gray[5*lane +: 5])
     );

@@ -8,7 +8,6 @@ module top_drain_unpack #(
   input  logic                       row_valid,
   input  logic [55:0]                row_entries,
   input  logic [2:0]                 row_last,
-  input  logic                       row_empty,
   input  logic [1:0]                 row_lane,
   input  logic [5:0]                 row_bin,
   input  logic [31:0]                row_base,
@@ -40,7 +39,6 @@ module top_drain_unpack #(
     logic [31:0] base;
     logic [5:0]  bin;
     logic [1:0]  lane;
-    logic        empty;
     logic [2:0]  last;
     logic [55:0] entries;
   } row_t;
@@ -79,7 +77,6 @@ module top_drain_unpack #(
     incoming.base = row_base;
     incoming.bin = row_bin;
     incoming.lane = row_lane;
-    incoming.empty = row_empty;
     incoming.last = row_last;
     incoming.entries = row_entries;
   end
@@ -103,7 +100,7 @@ module top_drain_unpack #(
 
   // Pair the last entry of one row with the first of the next. Two group ends in one
   // word are avoided, so each word returns at most one group.
-  assign take_second = second_valid && !second.empty &&
+  assign take_second = second_valid &&
                        !(first.group_end && second.group_end && second.last == 3'd0);
 
   assign issue = issue_allowed && first_valid;
@@ -121,11 +118,7 @@ module top_drain_unpack #(
     done_lane = first.lane;
 
     if (issue) begin
-      if (first.empty) begin
-        pop_count = 2'd1;
-        offset_next = 3'd0;
-        done = 1'b1;
-      end else if (!first_single) begin
+      if (!first_single) begin
         pick0_valid = 1'b1;
         pick1_valid = 1'b1;
         pop_count = first_pair ? 2'd1 : 2'd0;
