@@ -121,8 +121,8 @@ Indices packet
 ~~~~~~~~~~~~~~
 
 Index ``j`` of the packet is payload bits ``8*j+7`` to ``8*j``, for ``j``
-below count. Indices arrive in order and may arrive before the positions
-that they name.
+below count. Bytes at and above ``count`` are ignored. Indices arrive in
+order and may arrive before the positions that they name.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -243,11 +243,11 @@ component is non-finite.
 
 Z is the single-precision value of ``z / w`` without viewport:
 
-* Z is 0 when ``M(z)`` is 0.
+* Z is +0 (0x00000000) when ``M(z)`` is 0.
 * Otherwise let ``n = Q(z)[31]``. The biased exponent is ``u = e(z) - e(w)
   + 126 + n`` and the fraction is ``Q(z)[30:8]`` when ``n`` is 1, else
   ``Q(z)[29:7]``.
-* When ``u <= 0``, Z is 0. When ``u >= 255``, Z is the largest finite value
+* When ``u <= 0``, Z is +0 (0x00000000). When ``u >= 255``, Z is the largest finite value
   with sign ``s(z) xor s(w)`` (0x7F7FFFFF or 0xFF7FFFFF). Otherwise Z is
   ``{s(z) xor s(w), u[7:0], fraction}``.
 
@@ -406,7 +406,8 @@ clocks                                               crossed to the drain, and t
 Clocks and resets
 -----------------
 
-The two clocks are asynchronous. Each reset input is sampled by a
+The two clocks are asynchronous. Each clock can run at any frequency up to
+its rated one, in any ratio to the other. Each reset input is sampled by a
 synchronizer in its own domain, and every flop behind it has a synchronous
 reset.
 
@@ -434,10 +435,14 @@ Event                                                       Bound
 ``refetch_valid`` low after ``core_rst_n`` falls            by the 4th ``raster_clk`` rising edge
 ``refetch_valid`` low after ``raster_rst_n`` falls          by the 4th ``raster_clk`` rising edge
 ``export_ready`` low after ``raster_rst_n`` falls           by the 4th ``raster_clk`` edge and then the 3rd ``core_clk`` edge
-``export_ready`` high again after both resets are high      within 12 ``core_clk`` and 12 ``raster_clk`` cycles, when every lane can take a slot
+``export_ready`` high again after both resets are high      within 12 ``raster_clk`` cycles and then 12 ``core_clk`` cycles, when every lane can take a slot
 Minimum length of ``core_rst_n`` low                        4 cycles of ``core_clk`` and 4 of ``raster_clk``
 Minimum length of ``raster_rst_n`` low                      4 cycles of ``raster_clk``
 ==========================================================  ====================================
+
+A signal that must be low by an edge can still be high at that edge and is
+low after it, so a transfer can still happen there. A refetch word
+transferred at that edge stands.
 
 Words that were transferred before a reset took effect stand. A refetch word
 that was offered but not taken when ``refetch_valid`` falls is lost.

@@ -78,7 +78,7 @@ synthesis gave 45,680 cells for a lane with two units and 34,235 with one,
 and two come nearest the first estimate of 70,000. The planned lane size is
 therefore about 46,000 cells.
 With two positions a cycle at the input, a lane assembles one strip triangle
-a cycle and ``U/3`` unindexed-list triangles a cycle. The transform units
+a cycle and ``U/3`` unindexed-list triangles a cycle. Indexed lists have no rate goal. The transform units
 fill one store half while the assembler reads the other. Vertex ``v`` of a
 batch is in bank ``v mod 4``, so strips and unindexed lists never read one
 bank twice in a cycle.
