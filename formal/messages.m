@@ -16,7 +16,8 @@ const
   BATCH_LIMIT: 12;
 
   -- A lane keeps slot_ready high until it holds this many unfinished batches
-  -- with the newest one complete. At 1 the shared export ready deadlocks.
+  -- with the newest one complete. At 1 the shared export ready deadlocks once
+  -- a batch needs more groups than the group cap.
   LANE_BATCHES: 2;
 
   -- Clear the crossing counts only once the other side is known to be in
@@ -100,6 +101,7 @@ var
   group_open: array [lane_t] of boolean;
   group_prims: array [lane_t] of 0..GROUP_MAX;
   group_mask: array [lane_t] of mask_t;
+  cut_beat: array [lane_t] of boolean;
   in_flight: array [lane_t] of 0..GROUP_CAP;
   sizes: array [lane_t] of array [group_slot_t] of 0..GROUP_MAX;
   size_count: array [lane_t] of 0..GROUP_CAP;
@@ -130,6 +132,7 @@ var
   skip: array [lane_t] of boolean;
   floor: array [lane_t] of batch_t;
   out_valid: boolean;
+  empty_waiting: array [lane_t] of boolean;
 
   -- raster reset
   raster_reset: boolean;
@@ -427,15 +430,23 @@ begin
   return held[l] > 0 & !lane_held[l][0].dropped
     & lane_prims[l] < BATCH_PRIMS
     & (!last | lane_held[l][0].complete)
-    & (group_open[l] | in_flight[l] < GROUP_CAP)
+    & (group_open[l] & group_prims[l] < GROUP_MAX | !group_open[l] & in_flight[l] < GROUP_CAP)
     & table_used[l] < TABLE
     & (forall b: bin_t do ((bits >> b) & 1) = 1 -> room(l, b) end);
 end;
 
 function can_end(l: lane_t): boolean;
 begin
-  return held[l] > 0 & !lane_held[l][0].dropped & lane_held[l][0].complete
+  return held[l] > 0 & !lane_held[l][0].dropped & lane_held[l][0].complete & !cut_beat[l]
     & (group_open[l] | in_flight[l] < GROUP_CAP);
+end;
+
+-- A full group is cut when the lane's next beat is a primitive
+function can_cut(l: lane_t): boolean;
+begin
+  return held[l] > 0 & !lane_held[l][0].dropped
+    & group_open[l] & group_prims[l] = GROUP_MAX
+    & lane_prims[l] < BATCH_PRIMS;
 end;
 
 function can_drop(l: lane_t; last: boolean): boolean;
@@ -477,6 +488,7 @@ end;
 function drain_can_take(): boolean;
 begin
   return drain_state = DRAIN_IDLE & !skip[lane_of(drain_batch)]
+    & !empty_waiting[lane_of(drain_batch)]
     & record_count[lane_of(drain_batch)] > 0;
 end;
 
@@ -497,7 +509,8 @@ function block_moves(): boolean;
 begin
   return (beat_valid & export_ready())
     | (exists l: lane_t do
-         can_end(l) | can_drop_end(l) | can_absorb_return(l) | can_absorb_pointer(l)
+         can_end(l) | can_cut(l) | can_drop_end(l) | can_absorb_return(l) | can_absorb_pointer(l)
+         | empty_waiting[l]
          | can_drop(l, false) | can_drop(l, true)
          | exists bits: 1..(1 << BINS) - 1 do can_append(l, bits, false) | can_append(l, bits, true) end
        end)
@@ -518,6 +531,7 @@ begin
     group_open[l] := false;
     group_prims[l] := 0;
     clear group_mask[l];
+    cut_beat[l] := false;
     in_flight[l] := 0;
     undefine sizes[l];
     size_count[l] := 0;
@@ -550,6 +564,7 @@ begin
     undefine start_batch[l];
     skip[l] := false;
     undefine floor[l];
+    empty_waiting[l] := false;
   end;
   beat_valid := false;
   drain_state := DRAIN_IDLE;
@@ -612,12 +627,23 @@ ruleset l: lane_t; bits: 1..(1 << BINS) - 1; last: boolean do
       m[b] := ((bits >> b) & 1) = 1;
     end;
     append(l, m);
-    if last | group_prims[l] = GROUP_MAX then
-      close_group(l, last);
-    end;
+    cut_beat[l] := false;
     if last then
+      close_group(l, true);
       finish_batch(l);
     end;
+  end;
+end;
+
+ruleset l: lane_t do
+  rule "cut full group"
+    can_cut(l)
+  ==>
+  begin
+    -- The beat stays on the interface, so the next step of this lane must take
+    -- it as a primitive. Without the mark the batch end could follow the cut.
+    close_group(l, false);
+    cut_beat[l] := true;
   end;
 end;
 
@@ -626,7 +652,8 @@ ruleset l: lane_t do
     can_end(l)
   ==>
   begin
-    -- a group cut at its size limit is followed by an empty group for the batch end
+    -- only a batch with no primitive at all ends in an empty group
+    assert group_open[l] | lane_prims[l] = 0 "empty group after a cut";
     if !group_open[l] then
       group_open[l] := true;
       in_flight[l] := in_flight[l] + 1;
@@ -757,10 +784,31 @@ begin
   undefine records[l][record_count[l] - 1];
   record_count[l] := record_count[l] - 1;
 
-  drain_state := DRAIN_VISIT;
-  drain_bin := 0;
-  if !drain_group.mask[0] then
-    drain_next_bin();
+  if exists b: bin_t do drain_group.mask[b] end then
+    drain_state := DRAIN_VISIT;
+    drain_bin := 0;
+    if !drain_group.mask[0] then
+      drain_next_bin();
+    end;
+  else
+    -- an empty group leaves the holder at once and waits for its return
+    empty_waiting[l] := true;
+    if drain_group.end_of_batch then
+      next_batch();
+    end;
+    undefine drain_group;
+  end;
+end;
+
+-- A table read and its capture are one step here, so every earlier group of
+-- the lane has already been returned
+ruleset l: lane_t do
+  rule "drain returns empty group"
+    empty_waiting[l]
+  ==>
+  begin
+    returned[l] := (returned[l] + 1) % (2*GROUP_CAP);
+    empty_waiting[l] := false;
   end;
 end;
 
@@ -831,6 +879,7 @@ begin
   for l: lane_t do
     skip[l] := false;
     undefine floor[l];
+    empty_waiting[l] := false;
   end;
   if !HANDSHAKE_CLEAR then
     raster_side_clear();
@@ -851,6 +900,7 @@ begin
     group_open[l] := false;
     group_prims[l] := 0;
     clear group_mask[l];
+    cut_beat[l] := false;
     in_flight[l] := 0;
     undefine sizes[l];
     size_count[l] := 0;
@@ -953,7 +1003,7 @@ invariant "group cap counts every group"
   end;
 
 invariant "drain takes the next closed group"
-  drain_state != DRAIN_IDLE |
+  drain_state != DRAIN_IDLE | empty_waiting[lane_of(drain_batch)] |
   forall l: lane_t do forall s: group_slot_t do
     (s < record_count[l] & records[l][s].batch = drain_batch)
       -> (l = lane_of(drain_batch) & records[l][0].batch = drain_batch
@@ -976,6 +1026,10 @@ cover "segment full" exists l: lane_t do exists b: bin_t do
   held[l] > 0 & !room(l, b) end end;
 cover "table full" exists l: lane_t do table_used[l] = TABLE end;
 cover "group cap reached" exists l: lane_t do in_flight[l] = GROUP_CAP end;
+cover "full group held open" exists l: lane_t do
+  group_open[l] & group_prims[l] = GROUP_MAX end;
+cover "empty group waits behind another lane" drain_state = DRAIN_VISIT
+  & exists l: lane_t do empty_waiting[l] end;
 cover "row padding" exists l: lane_t do exists b: bin_t do
   occupancy(write_ptr[l][b], read_seen[l][b]) > used_slots(l, b) end end;
 cover "export stalled by a lane" beat_valid & !flushing & !export_ready();

@@ -25,10 +25,13 @@ pipeline_liveness_SET := CHECK_LIVENESS=true SEGMENT=2
 
 # Each counterexample drops one rule of the protocol and must fail with the
 # message given. These reproduce the traces in the protocol chapter.
-FORMAL_COUNTEREXAMPLES := one_batch_lane count_cleared_at_reset two_returns_per_cycle shared_row
+FORMAL_COUNTEREXAMPLES := one_batch_lane count_cleared_at_reset two_returns_per_cycle \
+  empty_return_out_of_order shared_row
+# A lane stalls on a batch of its own only when the batch needs more groups
+# than the cap, so one_batch_lane cuts groups at one primitive.
 one_batch_lane_MODEL := messages
 one_batch_lane_DEADLOCK := stuck
-one_batch_lane_SET := LANE_BATCHES=1
+one_batch_lane_SET := LANE_BATCHES=1 GROUP_MAX=1
 one_batch_lane_EXPECT := invariant "no deadlock" failed
 count_cleared_at_reset_MODEL := messages
 count_cleared_at_reset_DEADLOCK := stuck
@@ -36,8 +39,12 @@ count_cleared_at_reset_SET := HANDSHAKE_CLEAR=false GROUP_CAP=2
 count_cleared_at_reset_EXPECT := group returned that was never closed
 two_returns_per_cycle_MODEL := pipeline
 two_returns_per_cycle_DEADLOCK := stuttering
-two_returns_per_cycle_SET := CAPTURE_BEFORE_TAKE=false
+two_returns_per_cycle_SET := SINGLE_RETURN=false
 two_returns_per_cycle_EXPECT := returned-group count stepped twice in one cycle
+empty_return_out_of_order_MODEL := pipeline
+empty_return_out_of_order_DEADLOCK := stuttering
+empty_return_out_of_order_SET := RETURN_IN_ORDER=false
+empty_return_out_of_order_EXPECT := table entry freed while referenced
 shared_row_MODEL := pipeline
 shared_row_DEADLOCK := stuttering
 shared_row_SET := FRESH_ROW=false

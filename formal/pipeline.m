@@ -11,11 +11,12 @@ const
   POINTER_DEPTH: 2;
   BATCH_LIMIT: GROUP_CAP + 2;
 
-  -- The drain takes a new group record only once the last table read of the
-  -- previous group has been captured. Without it an empty group can be
-  -- returned in the same cycle as the group before it, and the Gray-coded
-  -- returned-group count steps by two.
-  CAPTURE_BEFORE_TAKE: true;
+  -- An empty group is returned only after every earlier group of its lane,
+  -- and only in a raster cycle with no other return. Without the first the
+  -- appender frees a group whose last table read is still held. Without the
+  -- second the Gray-coded returned-group count can step by two.
+  RETURN_IN_ORDER: true;
+  SINGLE_RETURN: true;
 
   -- Each group's run in a bin starts on a fresh row
   FRESH_ROW: true;
@@ -112,10 +113,10 @@ var
   row_data: array [entry_t] of entry_rec;
   read_ptr: array [bin_t] of ptr_t;
   table_valid: boolean;
-  table_data: tag_t;
+  table_index: table_t;
   table_ends_group: boolean;
-  table_ends_batch: boolean;
   out_valid: boolean;
+  empty_waiting: boolean;
   returned: count_t;
   pointer_mem: array [pointer_slot_t] of pointer_rec;
   pointer_wptr: pcount_t;
@@ -172,10 +173,19 @@ end;
 
 -- Appender stalls
 
+-- A full group meets a primitive beat and closes without taking it
+function beat_cuts(): boolean;
+begin
+  return beat_valid & group_open & group_prims = GROUP_MAX & beat_has;
+end;
+
 function beat_stalls(): boolean;
 begin
   if !beat_valid then
     return false;
+  end;
+  if beat_cuts() then
+    return true;
   end;
   if !group_open & in_flight = GROUP_CAP then
     return true;
@@ -228,10 +238,10 @@ end;
 procedure append_beat();
 var t: table_t;
 var p: ptr_t;
-var closing: boolean;
 var fresh: mask_t;
 begin
   if !group_open then
+    assert beat_has | lane_prims = 0 "empty group after a cut";
     group_open := true;
     in_flight := in_flight + 1;
   end;
@@ -271,11 +281,8 @@ begin
   end;
 
   -- the flag rides on this beat's own entries, other bins get a masked write
-  closing := beat_last | group_prims = GROUP_MAX;
-  if closing then
-    close_group(beat_last, fresh);
-  end;
   if beat_last then
+    close_group(true, fresh);
     lane_batch := lane_batch + 1;
     lane_prims := 0;
   end;
@@ -330,9 +337,6 @@ begin
           row_data[e].tag.batch := row_data[e].tag.batch - 1;
         end;
       end;
-    end;
-    if table_valid then
-      table_data.batch := table_data.batch - 1;
     end;
   end;
 end;
@@ -444,10 +448,10 @@ begin
   clear drain_last;
   undefine row_data;
   table_valid := false;
-  undefine table_data;
+  undefine table_index;
   undefine table_ends_group;
-  undefine table_ends_batch;
   out_valid := false;
+  empty_waiting := false;
   returned := 0;
   undefine pointer_mem;
   pointer_wptr := 0;
@@ -470,13 +474,16 @@ ruleset choice: 0..(2 << BINS) - 1 do
   var has: boolean;
   var last: boolean;
   var bits: 0..(1 << BINS) - 1;
+  var cut: boolean;
   var pop_return: boolean;
   var pop_pointer: boolean;
   var freed: 0..GROUP_MAX;
+  var none: mask_t;
   var t: table_t;
   begin
     -- decide from the registers before the edge
     taken := beat_valid & !beat_stalls();
+    cut := beat_cuts();
     pop_return := returned_seen != returned_sync;
     pop_pointer := pointers_waiting() > 0;
     bits := choice / 2;
@@ -484,6 +491,10 @@ ruleset choice: 0..(2 << BINS) - 1 do
     last := (choice % 2) = 1;
 
     -- appender
+    if cut then
+      clear none;
+      close_group(false, none);
+    end;
     if taken then
       append_beat();
       beat_valid := false;
@@ -506,7 +517,10 @@ ruleset choice: 0..(2 << BINS) - 1 do
       for n: 1..GROUP_MAX do
         if n <= freed then
           t := (table_next + TABLE - table_used) % TABLE;
-          assert table[t].live & table[t].refs = 0 "table entry freed while referenced";
+
+          -- a held table read still refers to its entry
+          assert table[t].live & table[t].refs = 0 & !(table_valid & table_index = t)
+            "table entry freed while referenced";
           table[t].live := false;
           undefine table[t].tag;
           table_used := table_used - 1;
@@ -564,9 +578,11 @@ ruleset ready: boolean do
   var waiting: 0..2*GROUP_CAP-1;
   var returns: 0..2;
   var data_held: boolean;
+  var empty_held: boolean;
   begin
     returns := 0;
     data_held := table_valid;
+    empty_held := empty_waiting;
     -- decide from the registers before the edge
     out_free := !out_valid | ready;
     capture := table_valid & out_free;
@@ -581,23 +597,29 @@ ruleset ready: boolean do
     if capture then
       out_valid := true;
       table_valid := false;
-      undefine table_data;
       if table_ends_group then
         returned := (returned + 1) % (2*GROUP_CAP);
         returns := returns + 1;
       end;
-      if table_ends_batch then
-        drain_batch := drain_batch + 1;
-        clear drain_last;
-      end;
+      undefine table_index;
       undefine table_ends_group;
-      undefine table_ends_batch;
+    end;
+
+    -- Return a waiting empty group. A group captured at this edge already counts
+    -- as returned, so only the single-return rule holds the empty group back.
+    if empty_held
+       & (!RETURN_IN_ORDER | !(table_valid & table_ends_group))
+       & (!SINGLE_RETURN | returns = 0)
+    then
+      returned := (returned + 1) % (2*GROUP_CAP);
+      returns := returns + 1;
+      empty_waiting := false;
     end;
 
     -- drain state machine
     switch drain_state
     case DRAIN_IDLE:
-      if waiting > 0 & (!data_held | (capture & !CAPTURE_BEFORE_TAKE)) then
+      if waiting > 0 & !empty_held then
         alias r: record_mem[record_rptr % GROUP_CAP] do
           assert r.batch = drain_batch "group record of an unexpected batch";
           drain_group := r;
@@ -612,9 +634,8 @@ ruleset ready: boolean do
             next_bin();
           end;
         else
-          -- an empty group is returned at once
-          returned := (returned + 1) % (2*GROUP_CAP);
-          returns := returns + 1;
+          -- an empty group frees the holder at once and waits for its return
+          empty_waiting := true;
           if drain_group.end_of_batch then
             drain_batch := drain_batch + 1;
             clear drain_last;
@@ -652,7 +673,7 @@ ruleset ready: boolean do
           table_read[e.index] := true;
           table[e.index].refs := table[e.index].refs - 1;
           table_valid := true;
-          table_data := table[e.index].tag;
+          table_index := e.index;
           if table[e.index].refs = 0 then
             undefine table[e.index].tag;
           end;
@@ -673,12 +694,17 @@ ruleset ready: boolean do
           pointer_wptr := (pointer_wptr + 1) % (2*POINTER_DEPTH);
           ends := !(exists b: bin_t do b > drain_bin & drain_group.mask[b] end);
           table_ends_group := ends;
-          table_ends_batch := ends & drain_group.end_of_batch;
+
+          -- end the batch at its last table read, because the next record can be
+          -- taken before the capture
+          if ends & drain_group.end_of_batch then
+            drain_batch := drain_batch + 1;
+            clear drain_last;
+          end;
           next_bin();
         else
           read_ptr[drain_bin] := (p + 1) % (2*SEGMENT);
           table_ends_group := false;
-          table_ends_batch := false;
           if read_ptr[drain_bin] % ROW = 0 then
             drain_state := DRAIN_ROW;
           end;
@@ -730,3 +756,5 @@ cover "table full" table_used = TABLE;
 cover "group cap reached" in_flight = GROUP_CAP;
 cover "refetch stall holds table data" table_valid & out_valid;
 cover "pointer FIFO full" !pointer_room();
+cover "group cut by a primitive beat" beat_cuts();
+cover "empty group waits for an earlier return" empty_waiting & table_valid & table_ends_group;
