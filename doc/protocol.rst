@@ -30,24 +30,40 @@ primitive table, writes it, and writes one queue entry (table index and
 end-of-group flag) into the lane's segment of every bin that the primitive
 covers. It takes a primitive only when the table has a free entry, every
 covered segment has a free slot and the lane is below its group cap, so a
-primitive is never half written. A group ends after 32 primitives and at
-the end of each batch. At a group's end the appender sets the flag on the
-group's last entry in each bin it touched, moves that segment's write
+primitive is never half written. A group holds at most 32 primitives and
+ends at the end of each batch. At a group's end the appender sets the flag
+on the group's last entry in each bin it touched, moves that segment's write
 pointer to the next row, and only then writes the group record (lane, batch
 number, batch base, bin mask, end of batch) into the lane's asynchronous
 FIFO.
 
-The drain takes the groups of batch ``k`` from lane ``k mod 4`` and moves to
-batch ``k + 1`` after the record that ends batch ``k``. For each bin of the
-mask, in ascending order, it reads the segment from its read pointer up to
-the flagged entry, reads each entry's table entry, and moves the captured
-primitive to the refetch port. When the table read of the group's last
-entry has been captured, the drain steps the lane's Gray-coded returned
-count by one. At the end of each bin's run it sends the segment's new read
-pointer, which is the start of the next row, back through the lane's
-second asynchronous FIFO. The appender frees a returned group's table
-entries by the size list, and sets its full flags from the returned read
-pointers.
+A group that reaches 32 primitives without the batch's last beat stays
+open, and the appender takes no beat until it has seen the lane's next one
+on the valid/ready interface. If that beat is the end beat (the empty form
+of the last beat), the appender takes it and closes the group as the end of
+the batch. If it is a primitive beat, the appender closes the group without
+taking the beat, and takes the beat into a new group once the record is
+queued. The cut itself needs no free table entry, segment slot or group,
+and the beat then waits for these as any primitive does. The 32nd primitive
+of a group can also come with the carrying form of the last beat, and the
+group then closes at once as the end of its batch.
+
+The drain takes the groups of batch ``k`` from lane ``k mod 4`` into its
+holder, and moves to batch ``k + 1`` after the record that ends batch ``k``.
+For each bin of the mask, in ascending order, it reads the segment from its
+read pointer up to the flagged entry, reads each entry's table entry, and
+moves the captured primitive to the refetch port. When the table read of
+the group's last entry has been captured, the drain steps the lane's
+Gray-coded returned count by one. At the end of each bin's run it sends the
+segment's new read pointer, which is the start of the next row, back through
+the lane's second asynchronous FIFO. The appender frees a returned group's
+table entries by the size list, and sets its full flags from the returned
+read pointers.
+
+An empty group comes only from a batch in which every triangle was culled,
+or from a dropped batch that ends after a flush. It needs no read, so it
+leaves the holder in the cycle after it was taken, and it is returned as
+rules 7 and 8 below describe.
 
 The following rules complete the plan where it was silent. The models
 use them, and the RTL should too.
@@ -58,9 +74,10 @@ No.  Rule
 1    A lane takes the next beat of its oldest unfinished batch only. Its last
      beat can come only after every packet of the batch has arrived, while
      earlier beats can come as soon as the header has.
-2    A group cut at 32 primitives just before the batch's last beat is followed
-     by an empty group that carries the end of the batch. A batch in which
-     every triangle was culled is one empty group.
+2    A full group closes only when the lane's next beat is known. The end beat
+     is taken and ends the group's batch, so no empty group follows a group of
+     32. A primitive beat stays on the interface until the full group's record
+     is queued. A batch in which every triangle was culled is one empty group.
 3    The group record FIFO is as deep as the group cap (16), so it cannot
      overflow and the appender does not need its full flag.
 4    Table entries are allocated in order. The size list holds the primitive
@@ -71,9 +88,15 @@ No.  Rule
      too, so the full flag is a plain pointer difference.
 6    The drain returns a read pointer once per bin run, at the flagged entry.
      It waits while the read pointer FIFO is full.
-7    An empty group is returned without any read.
-8    The drain takes a new group record only when the table read of the
-     previous group's last entry has been captured (fix 3 below).
+7    An empty group makes no bin request and no queue or table read. The
+     drain takes no further record of its lane until the cycle after the
+     empty group has been returned.
+8    The drain returns an empty group once every earlier group of its lane
+     has been returned, and only in a raster cycle in which no other group is
+     returned, so at most one group is returned a raster cycle across all
+     lanes (fix 3 below). A non-empty group is returned when the table read of
+     its last entry has been captured, and a refetch word holds at most one
+     group end.
 ===  ===========================================================================
 
 Raster reset
@@ -90,7 +113,9 @@ specification's rule on crossing counts requires (fix 2 below).
 
 The lanes keep running during the flush. A dropped batch's primitives are
 discarded. A dropped batch that ends during the flush sends nothing, and one
-that ends after it sends one empty group with the end-of-batch flag.
+that ends after it sends one empty group with the end-of-batch flag. The
+drain reset also drops an empty group that waits to be returned, because the
+flush frees every group of the lane anyway.
 
 At the end of the flush each lane names the first batch whose end it will
 still report. That is its oldest unfinished batch, or its next batch when it
@@ -103,7 +128,8 @@ The models
 ----------
 
 Both models are in ``formal``. ``messages.m`` treats every handshake and
-memory access as one atomic step, and covers two lanes, their shared
+memory access as one atomic step, and a table read together with its
+capture as one step too. It covers two lanes, their shared
 ``export_ready``, the raster reset and the drain's batch order.
 ``pipeline.m`` steps each clock edge as one rule, in which every register of
 that clock domain takes its next value, and covers one lane's appender and
@@ -132,13 +158,16 @@ Each model checks these properties:
   from the same bin, and must belong to a group whose record has been sent.
 * No reuse while referenced. The appender may write a segment slot only when
   the drain has read it, and may allocate or free a table entry only when no
-  queue entry or drain read still refers to it.
+  queue entry or drain read still refers to it. A table read refers to its
+  entry until its data has been captured.
 * No segment overflow, measured against the drain's own read pointer.
 * Expected messages only. A group record of another batch, a return of a group
-  that was never closed, or a read pointer outside the written entries is an
-  error.
-* The drain takes the next group in submission order as soon as it is closed
-  and the drain is idle.
+  that was never closed, an empty group that follows a cut, or a read pointer
+  outside the written entries is an error.
+* The drain takes the next group in submission order as soon as it is closed,
+  the holder is free and no empty group of that lane waits to be returned.
+* In ``pipeline.m``, one return a raster cycle. The returned count steps at
+  most once in a raster cycle, so its Gray code changes one bit at a time.
 * No deadlock. In ``messages.m`` a beat that cannot be taken while no step of
   the block itself is possible is an error, and so is a state with no step at
   all. In ``pipeline.m`` a state in which no clock edge changes anything is an
@@ -151,10 +180,12 @@ Each model checks these properties:
   0.70 ns apart, which is shorter than either clock period.
 
 Cover properties check that the stalls were reached: a full segment, a full
-table, the group cap, a row left partly empty by a group's end, a beat held up
-by a lane, a held table read under ``refetch_ready`` low, a full read pointer
-FIFO, a dropped batch ending after the flush and the drain skipping a dropped
-batch. The check fails if a cover is never reached.
+table, the group cap, a full group held open, a group cut by a primitive beat,
+a row left partly empty by a group's end, a beat held up by a lane, a held
+table read under ``refetch_ready`` low, a full read pointer FIFO, an empty group
+waiting while the drain reads another lane's group, an empty group waiting for
+an earlier group's capture, a dropped batch ending after the flush and the
+drain skipping a dropped batch. The check fails if a cover is never reached.
 
 Running the checks
 ------------------
@@ -168,23 +199,36 @@ says so and stops, and ``make model-tools`` installs it with ``apt-get``.
 =====================  ==========================================  ============  ========
 Check                  Configuration                               States        Time
 =====================  ==========================================  ============  ========
-``messages``           as in the table above                       10,341,730    111 s
-``pipeline``           as in the table above                       13,655,260    78 s
-``messages_liveness``  without raster reset, with liveness         2,341,808     73 s
-``pipeline_liveness``  segments of 2 entries, with liveness        1,733,268     45 s
+``messages``           as in the table above                       8,242,422     101 s
+``pipeline``           as in the table above                       12,616,304    82 s
+``messages_liveness``  without raster reset, with liveness         1,650,596     59 s
+``pipeline_liveness``  segments of 2 entries, with liveness        1,435,984     39 s
 =====================  ==========================================  ============  ========
 
 The times are wall times on 4 threads of a 15-core machine that was running
-other jobs, so ``make model`` took 5.5 minutes in all. The liveness
-checks run on smaller configurations because the verifier proves
-liveness in a separate pass after the search, at roughly 20 s a million
-states. The raster reset is left out of the liveness check for a second
-reason, because a reset can always clear a deadlock and would hide it. The
-deadlock invariant covers the raster reset instead.
+other jobs. ``make model`` took 5.2 minutes in all, with the generation and
+compilation of the verifiers. The liveness checks run on smaller
+configurations because the verifier proves liveness in a separate pass after
+the search, at roughly 20 s a million states. The raster reset is left out
+of the liveness check for a second reason, because a reset can always clear
+a deadlock and would hide it. The deadlock invariant covers the raster reset
+instead.
 
-``make model-counterexamples`` runs each model with one of the fixes below
-removed and passes only when each run fails with its own message. It takes
-under a minute, and its logs in ``build/formal`` hold the full traces.
+``make model-counterexamples`` runs the checks below, each with one rule
+removed, and passes only when each run fails with its own message. The
+whole target took 44 s. Each log in ``build/formal`` holds the full trace,
+and a trace can differ from run to run because the search runs on several
+threads.
+
+=============================  ================  ==================================  ==================================================  =========
+Check                          Model             Change                              Error                                               States
+=============================  ================  ==================================  ==================================================  =========
+``one_batch_lane``             ``messages.m``    one batch a lane, groups of 1       invariant "no deadlock" failed                      4,785
+``count_cleared_at_reset``     ``messages.m``    count cleared at reset, cap of 2    group returned that was never closed                651,254
+``two_returns_per_cycle``      ``pipeline.m``    no one-return-a-cycle condition     returned-group count stepped twice in one cycle     17,026
+``empty_return_out_of_order``  ``pipeline.m``    no earlier-groups condition         table entry freed while referenced                  1,903
+``shared_row``                 ``pipeline.m``    no fresh row for each run           queue row read and written in the same window       3,358
+=============================  ================  ==================================  ==================================================  =========
 
 To change a size, edit the constant at the top of the model. A larger
 model must still finish in under five minutes on 4 threads, so cut
@@ -202,6 +246,25 @@ What the models leave out
 * Two primitives a refetch word. The drain captures one primitive a word and
   issues one SRAM read a raster cycle, and it does not overlap the queue and
   table reads.
+* The close's path through the bin writer. A model queues a group's record in
+  the step that closes the group, so after a cut the primitive beat can be
+  taken in the next core cycle.
+* The beat that cut a group, in ``messages.m``. The model marks the lane
+  after a cut so that its next step takes a primitive, because that beat is
+  still on the interface, but it chooses the primitive's bin mask and last
+  bit only when the beat is taken.
+* The cut by a primitive beat in the ``messages`` check. A batch there holds
+  at most two primitives, as many as a group, so a full group is always
+  followed by the end beat. ``pipeline.m`` reaches the cut, and so does the
+  fix 1 counterexample, which limits groups to one primitive.
+* The order condition of rule 8 in ``messages.m``. A table read and its
+  capture are one step there, so a lane's non-empty group has always been
+  returned before the drain can take the lane's next record. The
+  counterexample for that condition runs on ``pipeline.m``.
+* Return arbitration across lanes. ``pipeline.m`` has one lane and
+  ``messages.m`` has no cycles, so neither model checks that two lanes never
+  return a group in the same raster cycle. The RTL must be checked for that
+  in the testbench.
 * In ``pipeline.m``, the second lane, the raster reset and the core reset. The
   lanes' interplay and the flush are in ``messages.m`` only.
 * Synchronizer depth. Each synchronizer is one flop in ``pipeline.m`` and a
@@ -226,10 +289,13 @@ and the directed test for the testbench.
 Fix 1, a lane holds two batches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With room for one unfinished batch a lane, ``messages.m`` deadlocks. Lane 1
-receives batch 1 in full before any packet of batch 0, which the source rule
-allows. Lane 1's appender fills its group cap with batch 1's primitives and
-waits for the drain. Lane 1 now holds a complete unfinished batch and lowers
+With room for one unfinished batch a lane, ``messages.m`` deadlocks once a
+batch needs more groups than the group cap, which the counterexample
+arranges with a group size limit of 1. Lane 1 receives batch 1 in full
+before any packet of batch 0, which the source rule allows. Lane 1's
+appender puts batch 1's first primitive into a group, cuts the full group
+when the second primitive is offered, and waits for the drain because the
+group cap is reached. Lane 1 now holds a complete unfinished batch and lowers
 ``slot_ready``. The source offers the header of batch 0 in slot 0, but
 ``export_ready`` is low, so batch 0 never arrives and the drain waits for it
 forever.
@@ -252,8 +318,8 @@ Fix 2, crossing counts clear on the handshake
 
 If the drain clears its returned-group count at the raster reset itself,
 ``messages.m`` (run with a group cap of 2) returns a group that was never
-closed. Batch 0 (lane 0) is an empty batch and batch 2 has started, with one
-primitive appended. The drain returns batch 0's group, so the count goes
+closed. Batch 0 (lane 0) has made one group, and batch 2 has started, with
+one primitive appended. The drain returns batch 0's group, so the count goes
 from 0 to 1, and the appender frees it. The raster reset then clears the
 count to 0 while the core side is not yet flushing. The appender sees the
 count move from 1 to 0, which is three steps forward in a count of four, and
@@ -273,33 +339,46 @@ order.
 Fix 3, one return a raster cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If the drain takes the next group record in the cycle in which it captures
-the last table read of the group before, ``pipeline.m`` steps the returned
-count twice in one raster cycle. A batch has exactly 32 surviving triangles
-(two in the model), and its last beat is the empty form, so the group cut at
-32 is followed by an empty group that ends the batch. The drain captures the
-first group's last table read and, in the same cycle, takes the empty group
-and returns it at once. Two bits of the Gray-coded count change together,
-and the appender's synchronizer can see a value that the count never held.
+Both traces start the same way in ``pipeline.m``. Batch 0 makes one group
+with two queue entries (two triangles in one bin, or one triangle in both
+bins), and the lane's next batch is all culled, so it is one empty group.
+The drain takes the empty group while the table read of batch 0's last
+entry is held under ``refetch_ready`` low.
 
-The fix is rule 8. The drain takes a new record only once the previous
-group's last table read has been captured, which costs one raster cycle a
-group.
+If the drain returns the empty group in the cycle in which it captures that
+read, the returned count steps twice in one raster cycle. Two bits of the
+Gray-coded count change together, and the appender's synchronizer can see a
+value that the count never held.
 
-Directed test: lane 0 sends a batch of 34 triangles in which the last two are
-culled, all 32 survivors in bin 0, with ``refetch_ready`` high. Then check
-that the returned count changes one bit at a time.
+If the drain returns the empty group without waiting for the earlier groups
+of its lane, it does so while batch 0's last read is still held. The
+appender takes the step as the return of batch 0's group, the oldest in its
+size list, and frees that group's table entries although the last one's
+read has not been captured.
+
+The fix is rule 8. An empty group is returned only after every earlier group
+of its lane has been returned, and only in a raster cycle in which no other
+group is returned.
+
+Directed test: lane 0 sends batch 0 as 34 triangles in bin 0, of which the
+last two are culled, and batches 1 to 4 are all culled. Hold
+``refetch_ready`` low from the first refetch word until the drain has taken
+batch 4's record, and then raise it. Batch 0 must make one group of 32 and
+no empty group, so lane 0's returned count ends at 2. Every returned count
+must change one bit at a time, no two lanes' counts may change in the same
+raster cycle, and lane 0's count must not reach 2 before the table read of
+batch 0's last triangle has been captured.
 
 Fresh rows, confirmed
 ~~~~~~~~~~~~~~~~~~~~~
 
 The plan already starts each group's run in a bin on a fresh row. With the
 rule removed, ``pipeline.m`` finds a read and a write of one queue row within
-one cycle. Batch 0 is one triangle in bin 1, and the lane's next batch starts with a
-triangle in bin 1 too. Its entry goes into the same row, and the appender
-writes it while the drain reads that row for batch 0. This test should stay in the
-testbench even though the rule holds, because the behavioural SRAM model
-flags the collision.
+one cycle. Batch 0 ends with a triangle in one bin, and the lane's next
+batch starts with a triangle in the same bin. Its entry goes into the same
+row, and the appender writes it while the drain reads that row for batch 0.
+This test should stay in the testbench even though the rule holds, because
+the behavioural SRAM model flags the collision.
 
 Directed test: batch 0 is one triangle in bin 1. Lane 0's next batch (batch 4)
 starts with a triangle in bin 1 and is sent so that it is binned while the
