@@ -341,9 +341,10 @@ l) mod 4) + ((x + l) mod 4)``, at segment index ``4l + 2*(y div 4) + (x div
 r``, and its entry ``e`` is byte ``e`` of the row.
 
 A lane's primitives are cut into groups of at most 32, and a group also ends
-at the end of each batch, even an empty one. A group cut at 32 just before
-the batch's last beat is followed by an empty group that ends the batch. A group's run of entries in a
-bin starts on a fresh row of that segment. At most 16 groups of a lane can
+at the end of each batch, even an empty one. A group of 32 stays open until
+the lane's next beat, and ends the batch when that beat is the batch's last,
+so only a batch without a surviving triangle makes an empty group. A group's
+run of entries in a bin starts on a fresh row of that segment. At most 16 groups of a lane can
 be open, closed or in the drain at once.
 
 Refetch word
@@ -396,9 +397,10 @@ A table entry or segment slot freed and reused       An entry is reused only aft
                                                      reads of its group's last primitive. A segment slot is reused only
                                                      after the drain's read pointer has passed it.
 A full segment, a full table or 16 groups in flight  That lane's appender waits. Other lanes go on.
-Two groups of one lane finish in one raster cycle    Never: the drain takes a group record only after the table
-                                                     read of the previous group's last entry is captured, so the
-                                                     returned-group count steps at most once a raster cycle.
+Two groups finish in one raster cycle               Never: the drain returns at most one group a cycle. A group
+                                                     with primitives returns when the table read of its last entry
+                                                     is captured, and an empty group, which is read nowhere, once
+                                                     every earlier group of its lane has returned.
 A read and a write of one SRAM row in different      Never happens: a group's rows are read only after its record has
 clocks                                               crossed to the drain, and the next group starts on a fresh row.
 ===================================================  ==================================================================

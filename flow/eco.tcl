@@ -340,7 +340,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # counts as no violation. With the net's wire removed and a pin of it connected again, the
 # incremental route draws it anew. A loop through a long M1 pin can come back the same way: one
 # through the 2.1 um clock pin of an ICGx5p33DC at the top's east edge went away once the gate
-# stood four sites to the west, so the second attempt moves the cell whose pin holds the loop.
+# stood four sites to the west, so each later attempt moves the cell whose pin holds the loop.
 proc wiring_faults {} {
   sta::redirect_string_begin
   set faults [check_wiring -verbose]
@@ -383,13 +383,15 @@ proc route_again {names} {
   }
 }
 
-# Move the cell whose pin on the net holds the point, and return the nets of every cell moved
+# Move the cell whose pin on the net holds the point, and return the nets of every cell moved.
+# Where the sites four to the side are taken, the legalizer puts the cell back where it stood,
+# so wider steps to either side are tried until it stays away.
 proc move_loop_cell {name x y} {
   set block [ord::get_db_block]
   set point_x [dbu $x]
   set point_y [dbu $y]
   set site [[lindex [$block getRows] 0] getSite]
-  set step [expr {4 * [$site getWidth]}]
+  set core [$block getCoreArea]
   foreach iterm [[$block findNet $name] getITerms] {
     set box [$iterm getBBox]
     if {$point_x < [$box xMin] || $point_x > [$box xMax] || $point_y < [$box yMin] || $point_y > [$box yMax]} {
@@ -403,11 +405,19 @@ proc move_loop_cell {name x y} {
     foreach other [$block getInsts] {
       dict set before $other [$other getLocation]
     }
-    lassign [$inst getLocation] inst_x inst_y
-    set core [$block getCoreArea]
-    set offset [expr {$inst_x - $step >= [$core xMin] ? -$step : $step}]
-    $inst setLocation [expr {$inst_x + $offset}] $inst_y
-    detailed_placement
+    set start [$inst getLocation]
+    lassign $start inst_x inst_y
+    foreach sites {-4 4 -8 8 -12 12 -16 16} {
+      set target [expr {$inst_x + $sites * [$site getWidth]}]
+      if {$target < [$core xMin] || $target + [[$inst getMaster] getWidth] > [$core xMax]} {
+        continue
+      }
+      $inst setLocation $target $inst_y
+      detailed_placement
+      if {[$inst getLocation] ne $start} {
+        break
+      }
+    }
     set nets {}
     dict for {other location} $before {
       if {[$other getLocation] ne $location} {
@@ -425,7 +435,7 @@ proc move_loop_cell {name x y} {
   return {}
 }
 
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set faults [wiring_faults]
   if {[llength $faults] == 0} {
     break
