@@ -41,6 +41,7 @@ help:
 	@echo "make eco-checks the own checks on both ECO layouts"
 	@echo "make eco-caribou_bin the top's kit-update ECO on the lane's, in build/caribou_bin/eco"
 
-# Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests
+# Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests.
+# The drain over full and empty groups runs last, so that its miss stops nothing else.
 test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
-      test-compare-builds test-handoff test-pin-map test-eco-checks test-check-views
+      test-compare-builds test-handoff test-pin-map test-eco-checks test-check-views test-drain-groups

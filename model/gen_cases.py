@@ -106,6 +106,10 @@ class Source:
     def refetch(self, mode, probability=0, seed=1):
         self.op(model.OP_REFETCH, mode | probability << 8 | (seed & 0xFFFFFFFF) << 32)
 
+    def hold_refetch(self, until):
+        """refetch_ready low until core cycle `until` and high from then on, while beats wait."""
+        self.op(model.OP_REFETCH, 2 | until << 64)
+
     def stall(self, after, cycles):
         """refetch_ready high until after more primitives have left, then low for cycles."""
         self.op(model.OP_REFETCH, 3 | after << 32 | cycles << 64)
@@ -1572,6 +1576,56 @@ def case_sparse_one_lane(src, runs):
     src.drain()
 
 
+# Full and empty groups. Every triangle lies inside one bin, runs of consecutive triangles
+# share a bin, and each run of a batch has a bin of its own.
+GROUPS_BATCHES = 80
+GROUPS_HOLD = 3000
+
+
+def run_triangles(rng, runs, count, config):
+    """count triangles inside single bins, runs of them to a bin and every run in a bin of its own."""
+    positions = []
+    for bin_number in rng.sample(range(64), count // runs):
+        propose = one_bin_proposer(rng, bin_number)
+        for _ in range(runs):
+            positions += sample(rng, lambda: [propose() for _ in range(3)],
+                                lambda tri: in_bin(bin_number)(0, classify(tri, config)))
+    return positions
+
+
+def zero_area_triangle(rng, config):
+    """Two equal vertices inside one bin, so the area is exactly zero."""
+    propose = one_bin_proposer(rng, rng.randrange(64))
+    first = propose()
+    triangle = [first, first, propose()]
+    assert classify(triangle, config).culled
+    return triangle
+
+
+def case_drain_groups(src, runs, survivors=32, zero_area=0, culled_turn=False, hold=GROUPS_HOLD,
+                      batches=GROUPS_BATCHES, idle=0):
+    rng = src.rng
+    config = model.Config()
+
+    # Hold refetch_ready low so that every lane loads ahead of the drain
+    if hold:
+        src.hold_refetch(hold)
+
+    # Send the batches, with a lone culled triangle in every other turn of the lanes
+    for k in range(batches):
+        if culled_turn and (k // 4) % 2:
+            positions = zero_area_triangle(rng, config)
+        else:
+            positions = run_triangles(rng, runs, survivors, config)
+            for _ in range(zero_area):
+                positions += zero_area_triangle(rng, config)
+        src.batch(Batch(model.TOPO_LIST, positions, base=rng.getrandbits(32)))
+        if idle:
+            src.flush()
+            src.idle(idle)
+    src.drain()
+
+
 def case_random(src):
     rng = src.rng
     for k in range(14):
@@ -1621,6 +1675,15 @@ for runs in (1, 2, 3, 4):
 
 # The drain starved by an idle source, to see that the probe refuses such a window
 CASES["sparse_starved"] = (lambda src: case_sparse_rotate(src, 4, idle=300), 22)
+
+# Drain over full and empty groups
+for seed, runs in enumerate((1, 2, 4, 8), 23):
+    CASES["groups_runs%d" % runs] = (lambda src, runs=runs: case_drain_groups(src, runs), seed)
+CASES["groups_zero_area"] = (lambda src: case_drain_groups(src, 4, zero_area=2), 27)
+CASES["groups_culled"] = (lambda src: case_drain_groups(src, 4, survivors=28, culled_turn=True), 28)
+
+# Groups that close only after the drain has begun the one ahead, which the window must refuse
+CASES["groups_starved"] = (lambda src: case_drain_groups(src, 4, hold=0, batches=16, idle=300), 29)
 
 
 def main():

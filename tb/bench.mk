@@ -14,7 +14,8 @@ BENCH_ARGS_reset_random := +verilator+rand+reset+2 +verilator+seed+7
 
 BENCH_SOURCES = $(shell python3 tb/files.py 2>/dev/null)
 
-.PHONY: bench bench-one bench-build bench-files-check vectors vectors-check model-test probe-drain test-probe-drain
+.PHONY: bench bench-one bench-build bench-files-check vectors vectors-check model-test probe-drain test-probe-drain \
+        probe-drain-groups test-drain-groups
 
 bench-build: $(BENCH_BIN)
 
@@ -83,6 +84,31 @@ test-probe-drain: $(PROBE_BIN)
 	elif [ $$status -eq 1 ] && grep -q "^probe_drain_sparse " signoff/pending; then \
 	  echo "test-probe-drain: a listed miss in signoff/pending"; \
 	else echo "test-probe-drain: failed and not listed"; exit 1; fi
+
+# Drain rate over full and empty groups. Each stream is 80 list batches whose triangles lie
+# in runs that share a bin, held back for the first 3,000 core cycles and then drained, and
+# each has its own expected figure.
+DRAIN_GROUPS := groups_runs4=1900 groups_runs8=1900 groups_runs1=493 groups_runs2=986 \
+                groups_zero_area=1900 groups_culled=1900
+
+probe-drain-groups: $(PROBE_BIN)
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS)
+
+# The streams in the test command. The window check must refuse starved groups and an
+# expected figure above two primitives a cycle must be missed. A stream short of its
+# expected figure then fails the target, since signoff/pending does not list it.
+test-drain-groups: $(PROBE_BIN)
+	@echo "test-drain-groups: starved groups"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_starved=1900; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'the drain may have waited' $(PROBE_DIR)/drain_groups.groups_starved.log; then \
+	  echo "test-drain-groups: the starved groups were not refused"; exit 1; fi
+	@echo "test-drain-groups: expected figure of 2001"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_runs4=2001; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "test-drain-groups: a figure above two a cycle was not missed"; exit 1; fi
+	@echo "test-drain-groups: the six streams"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "test-drain-groups: passed"; \
+	else echo "test-drain-groups: failed"; exit 1; fi
 
 bench-files-check:
 	python3 tb/files.py --check

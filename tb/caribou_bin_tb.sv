@@ -41,6 +41,10 @@ module caribou_bin_tb;
   // more than the drain's own buffers can hold
   localparam int SPARSE_LEAD_SLOTS = 256;
 
+  // Drain window over full and empty groups, in raster cycles from the first word
+  localparam int GROUPS_LEAD = 10;
+  localparam int GROUPS_WINDOW = 400;
+
   // Groups of a lane's batch
   localparam int GROUP_SIZE = 32;
   localparam int GROUPS_PER_BATCH = 8;
@@ -139,6 +143,7 @@ module caribou_bin_tb;
   // Refetch port state
   int ready_mode;
   int ready_probability;
+  longint ready_release;
   longint stall_at;
   int stall_left;
   bit stall_started;
@@ -174,6 +179,19 @@ module caribou_bin_tb;
   longint sparse_first_raster;
   longint sparse_last_raster;
   longint sparse_ready_low;
+
+  // Drain window over full and empty groups
+  bit groups_test;
+  int groups_goal;
+  longint groups_first_word;
+  longint groups_slots;
+  int groups_first_number;
+  int groups_last_number;
+  bit groups_after;
+  longint groups_ready_low;
+
+  // Either drain probe, which needs the lane taps
+  bit probe_test;
 
   // Groups, keyed by batch number and group: when each closed at its lane's port and
   // when its first primitive left the block
@@ -344,11 +362,17 @@ module caribou_bin_tb;
              sparse_first_number, sparse_last_number, groups, bin_total / groups, sparse_runs, sparse_total);
   endfunction
 
-  // Count a received slot of the sparse window
-  function automatic void sparse_slot(int b, int i);
+  // Note when each group's first primitive left the block
+  function automatic void probe_slot(int b, int i);
     int key;
     key = group_key(int'(batch_key[b][15:0]), triangle_of[i] / GROUP_SIZE);
     if (!group_first_sent.exists(key)) group_first_sent[key] = $realtime;
+    if (sparse_test) sparse_slot(b);
+    if (groups_test) groups_slot(b);
+  endfunction
+
+  // Count a received slot of the sparse window
+  function automatic void sparse_slot(int b);
     if (!sparse_marked || !in_sparse_window(b)) return;
     if (sparse_slots == 0) begin
       sparse_first_raster = raster_cycle;
@@ -363,9 +387,9 @@ module caribou_bin_tb;
   endfunction
 
   // The drain may wait for a group only if that group closed at its lane's port after the
-  // drain began the group ahead of it. Check every group of the window, and the first one
-  // after it, against that.
-  function automatic void sparse_groups_check();
+  // drain began the group ahead of it. Check every group of the window's batches, and those
+  // of the batch after them, against that.
+  function automatic void groups_closed_check(string window, int first_number, int last_number);
     int ahead;
     int key;
     int late;
@@ -378,14 +402,14 @@ module caribou_bin_tb;
     judged = 0;
     worst = 0.0;
     worst_key = 0;
-    for (int n = 0; n <= sparse_last_number + 1; n++) begin
+    for (int n = 0; n <= last_number + 1; n++) begin
       if (!group_closed.exists(group_key(n, 0))) begin
         fail($sformatf("batch %0d closed no group at its lane's port", n));
         return;
       end
       for (int g = 0; group_closed.exists(group_key(n, g)); g++) begin
         key = group_key(n, g);
-        if (n >= sparse_first_number && ahead >= 0) begin
+        if (n >= first_number && ahead >= 0) begin
           lead = group_first_sent[ahead] - group_closed[key];
           if (!judged || lead < worst) begin
             worst = lead;
@@ -394,20 +418,20 @@ module caribou_bin_tb;
           judged = 1;
           if (lead < 0.0) late++;
         end
-        if (n > sparse_last_number) break;
+        if (n > last_number) break;
         if (group_first_sent.exists(key)) ahead = key;
       end
     end
     if (!judged) begin
-      fail("no group of the sparse window could be judged");
+      fail($sformatf("no group of the %s window could be judged", window));
       return;
     end
     if (late > 0)
-      fail($sformatf("%0d groups of the sparse window closed after the drain began the group ahead of them, worst batch %0d group %0d by %.1f ns, so the drain may have waited for them",
-                     late, worst_key / 16, worst_key % 16, -worst));
+      fail($sformatf("%0d groups of the %s window closed after the drain began the group ahead of them, worst batch %0d group %0d by %.1f ns, so the drain may have waited for them",
+                     late, window, worst_key / 16, worst_key % 16, -worst));
     else
-      $display("sparse groups: each closed at its lane's port at least %.1f ns before the drain began the group ahead of it",
-               worst);
+      $display("%s window: each group closed at its lane's port at least %.1f ns before the drain began the group ahead of it",
+               window, worst);
   endfunction
 
   // Judge the drain rate over the sparse window
@@ -433,10 +457,55 @@ module caribou_bin_tb;
                      sparse_lead, SPARSE_LEAD_SLOTS));
     if (sparse_ready_low > 0)
       fail($sformatf("refetch_ready low in %0d raster cycles of the sparse window", sparse_ready_low));
-    sparse_groups_check();
+    groups_closed_check("sparse", sparse_first_number, sparse_last_number);
     if (rate < sparse_goal)
       fail($sformatf("drain_sparse below the goal: %0d primitives per 1000 raster cycles against %0d",
                      rate, sparse_goal));
+  endfunction
+
+  // Count a received slot of the window that opens GROUPS_LEAD raster cycles after the first word
+  function automatic void groups_slot(int b);
+    longint offset;
+    int number;
+    if (groups_first_word < 0) begin
+      groups_first_word = raster_cycle;
+      $display("[%0t] first word at raster cycle %0d, window of raster cycles %0d to %0d", $realtime,
+               raster_cycle, raster_cycle + GROUPS_LEAD, raster_cycle + GROUPS_LEAD + GROUPS_WINDOW - 1);
+    end
+    offset = raster_cycle - groups_first_word;
+    if (offset < GROUPS_LEAD) return;
+    if (offset >= GROUPS_LEAD + GROUPS_WINDOW) begin
+      groups_after = 1;
+      return;
+    end
+    number = int'(batch_key[b][15:0]);
+    if (groups_slots == 0) groups_first_number = number;
+    groups_last_number = number;
+    groups_slots++;
+  endfunction
+
+  // Judge the drain rate over the window
+  function automatic void groups_verdict();
+    longint rate;
+    if (groups_first_word < 0) begin
+      fail("no word left the block");
+      return;
+    end
+    if (!groups_after) begin
+      fail($sformatf("%s vectors end inside the window", vectors_name));
+      return;
+    end
+    rate = groups_slots * 1000 / GROUPS_WINDOW;
+    $display("groups window: %0d primitives over %0d raster cycles, batches %0d to %0d",
+             groups_slots, GROUPS_WINDOW, groups_first_number, groups_last_number);
+    $display("FIGURE drain_groups_prim_per_kcycle %0d", rate);
+
+    if (groups_ready_low > 0)
+      fail($sformatf("refetch_ready low in %0d raster cycles of the window", groups_ready_low));
+    groups_closed_check("groups", groups_first_number, groups_last_number);
+    if (rate < groups_goal)
+      fail($sformatf("drain_groups below the expected figure: %0d primitives per 1000 raster cycles against %0d",
+                     rate, groups_goal));
   endfunction
 
   // Make batch b the one being received
@@ -515,7 +584,7 @@ module caribou_bin_tb;
         remaining--;
         batch_taken[current]++;
         slots_taken++;
-        if (sparse_test) sparse_slot(current, i);
+        if (probe_test) probe_slot(current, i);
         settle();
         return;
       end
@@ -650,7 +719,7 @@ module caribou_bin_tb;
   wire [3:0] lane_prim_last;
 
   always @(posedge core_clk) begin
-    if (sparse_test && core_rst_n) begin
+    if (probe_test && core_rst_n) begin
       for (int l = 0; l < 4; l++) begin
         if (lane_prim_valid[l] === 1'b1 && lane_prim_ready[l] === 1'b1) begin
           if (lane_prim_has[l]) lane_group_size[l]++;
@@ -720,6 +789,9 @@ module caribou_bin_tb;
 
       if (sparse_test && sparse_slots > 0 && sparse_slots < sparse_total && refetch_ready !== 1'b1)
         sparse_ready_low++;
+      if (groups_test && groups_first_word >= 0 && raster_cycle >= groups_first_word + GROUPS_LEAD
+          && raster_cycle < groups_first_word + GROUPS_LEAD + GROUPS_WINDOW && refetch_ready !== 1'b1)
+        groups_ready_low++;
 
       if (refetch_valid === 1'b1 && refetch_ready === 1'b1) begin
         take_slot(slot0);
@@ -736,6 +808,16 @@ module caribou_bin_tb;
     case (ready_mode)
       0: refetch_ready <= 1'b1;
       1: refetch_ready <= int'(ready_lfsr[7:0]) < ready_probability;
+      // Low, or low up to a core cycle that the vectors give and high from then on
+      2: begin
+        if (ready_release > 0 && core_cycle >= ready_release) begin
+          ready_mode = 0;
+          refetch_ready <= 1'b1;
+          $display("[%0t] refetch_ready high from core cycle %0d", $realtime, core_cycle);
+        end else begin
+          refetch_ready <= 1'b0;
+        end
+      end
       // Stall from the edge after the transfer that reaches stall_at, then go on high
       3: begin
         if (!stall_started && slots_taken >= stall_at) begin
@@ -977,6 +1059,7 @@ module caribou_bin_tb;
     recover_core_edges = 0;
     ready_mode = 0;
     ready_probability = 256;
+    ready_release = 0;
     stall_at = 0;
     stall_left = 0;
     stall_started = 0;
@@ -1005,6 +1088,14 @@ module caribou_bin_tb;
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     vectors_name = test_name;
     sparse_test = test_name == "drain_sparse";
+    groups_test = test_name == "drain_groups";
+    probe_test = sparse_test || groups_test;
+    groups_first_word = -1;
+    groups_slots = 0;
+    groups_first_number = 0;
+    groups_last_number = 0;
+    groups_after = 0;
+    groups_ready_low = 0;
     sparse_marked = 0;
     sparse_slots = 0;
     sparse_lead = 0;
@@ -1012,21 +1103,35 @@ module caribou_bin_tb;
     sparse_first_raster = 0;
     sparse_last_raster = 0;
 
-    // Replay a sparse case's vectors with refetch_ready high outside their fills
-    if (sparse_test) begin
+    // Check what either drain probe needs
+    if (probe_test) begin
       if (lane_taps_bound !== 1'b1) begin
-        $display("drain_sparse needs the lane taps, which only the drain probe's build binds");
+        $display("%s needs the lane taps, which only the drain probe's build binds", test_name);
         $display("BENCH FAIL");
         $fatal(1, "no lane taps");
       end
       if (!$value$plusargs("vectors=%s", vectors_name)) begin
-        $display("drain_sparse needs +vectors=NAME");
+        $display("%s needs +vectors=NAME", test_name);
         $display("BENCH FAIL");
         $fatal(1, "no vectors named");
       end
+    end
+
+    // Replay a sparse case's vectors with refetch_ready high outside their fills
+    if (sparse_test) begin
       if (!$value$plusargs("drain_goal=%d", sparse_goal)) sparse_goal = DRAIN_GOAL;
       $display("drain_sparse: %s vectors, refetch_ready high but for their fills, goal %0d",
                vectors_name, sparse_goal);
+    end
+
+    // Replay a stream of full and empty groups as its vectors drive refetch_ready
+    if (groups_test) begin
+      if (!$value$plusargs("drain_goal=%d", groups_goal)) begin
+        $display("drain_groups needs +drain_goal=N, the stream's expected figure");
+        $display("BENCH FAIL");
+        $fatal(1, "no expected figure");
+      end
+      $display("drain_groups: %s vectors, expected figure %0d", vectors_name, groups_goal);
     end
     load_vectors();
     open_batch(0);
@@ -1115,6 +1220,7 @@ module caribou_bin_tb;
           ready_mode = int'(data[1:0]);
           ready_probability = int'(data[15:8]);
           ready_lfsr = data[63:32] == 0 ? 32'h1 : data[63:32];
+          ready_release = ready_mode == 2 ? longint'(data[95:64]) : 0;
           if (ready_mode == 3) begin
             stall_at = slots_taken + longint'(data[63:32]);
             stall_left = int'(data[95:64]);
@@ -1147,6 +1253,7 @@ module caribou_bin_tb;
 
     if (test_name == "workload") $display("FIGURE transform_units %0d", TRANSFORM_UNITS);
     if (sparse_test) sparse_verdict();
+    if (groups_test) groups_verdict();
     $display("[%0t] %0d beats, %0d primitives received, %0d dropped by resets, %0d errors",
              $realtime, beats_accepted, slots_taken, slots_dropped, errors);
     if (errors == 0) $display("BENCH PASS");

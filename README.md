@@ -25,7 +25,8 @@ router's own extraction, its views read hold into the lanes about 4 ps optimisti
 flat timing on sign-off's parasitics read -0.1 ps of hold (design review, findings 30 to
 33). The RTL is the frozen RTL of commit `bea934e` with one change after freeze, which
 holds every SRAM's enables off in scan shift (plan, RTL freeze). The drain's rate on
-sparse bins is still missed, and is listed below and in `signoff/pending`.
+sparse bins is still missed, and is listed below and in `signoff/pending`. Its rate over
+empty groups is missed too, and is listed below.
 
 ## Targets and results
 
@@ -58,7 +59,7 @@ of `signoff/bin_lane_eco.toml` and `signoff/caribou_bin_eco.toml` on the updated
 | Two clean builds and the signed-off build | identical | 40 of 40 files the same, and 45 of 45 with the lane views in the clean build of `make signoff` | the ECO of the clean build and of the main build: 77 of 77 files the same, views included | runs/layout_repeatability.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | 1,120 | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 660 | 660 | bench `+test=workload` |
-| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four | the same (RTL unchanged) | bench, `make probe-drain` |
+| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four; 1,770 to 1,880 on batches of 32 survivors or none, with empty groups (open) | the same (RTL unchanged) | bench, `make probe-drain`, `make probe-drain-groups` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | lane 28 and 19, top 29 and 20 | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
@@ -97,6 +98,25 @@ Open, in `signoff/pending` with its figure:
   to the top, needs two more raster scan chains and 14 bench runs where sign-off takes
   12, lane 0 alone refuses part of the probe's window, and it would need the top to be
   laid out, signed off and taken through the ECO again (design review, finding 26).
+
+Open, not in `signoff/pending`, so `make test` fails on it:
+
+- The drain over full and empty groups (`make test-drain-groups`) falls short on all six
+  streams. Every batch that ends on a full group of 32, or whose triangles are all
+  culled, closes an empty group, and each empty group costs about two raster cycles at
+  the refetch port.
+
+  | Stream | Figure | Expected |
+  |---|---|---|
+  | 32 survivors a batch, runs of 4 | 1,790 | 1,900 |
+  | 32 survivors a batch, runs of 8 | 1,880 | 1,900 |
+  | 32 survivors a batch, runs of 1 | 485 | 493 |
+  | 32 survivors a batch, runs of 2 | 940 | 986 |
+  | 32 survivors and two zero-area triangles a batch, runs of 4 | 1,790 | 1,900 |
+  | 28 survivors in runs of 4 and one culled triangle, in turn in every lane | 1,770 | 1,900 |
+
+  On vectors that were not committed, the same streams with 28 or 30 survivors a batch
+  reach 2,000 (runs of 4 and 8), 500 (runs of 1) and 1,000 (runs of 2).
 
 Not done for this release:
 
@@ -178,7 +198,10 @@ It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
 miss is listed), and tests the floorplan, routed, views, summed-drop and kit update
 checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
-post-ECO check without the ECO's files, where it must fail. Other targets:
+post-ECO check without the ECO's files, where it must fail. Last, it runs the drain over
+full and empty groups, which first must refuse a starved window and miss a figure above
+two primitives a cycle. Its six streams fall short of their expected figures on this RTL,
+so `make test` fails at that step. Other targets:
 
 | Command | Result |
 |---|---|
@@ -197,6 +220,7 @@ post-ECO check without the ECO's files, where it must fail. Other targets:
 | `make compare-builds OTHER=DIR [ECO=1]` | the netlists, every stage's DEF and figures, the GDS of both levels and the lane's views set beside another build's, with a checksum table; `ECO=1` adds the ECO's netlists, stage DEFs and figures, GDS and views |
 | `make signoff` | everything rebuilt, both levels signed off whole and the own checks run, then the kit update, both ECOs, their whole sign-off runs and `make eco-checks` (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
+| `make probe-drain`, `make probe-drain-groups` | the drain on sparse bins, and over full and empty groups, with each case's figure and window |
 | `make model` | the protocol model checks (outside CI) |
 | `make kit-update`, `make check-kit-update` | the updated kit for the ECO in `build/kit_update`, and its check against `build/kit` |
 | `make kit-update-nets` | two routed lane nets extracted with the old and the new rules, and their capacitance checked |
