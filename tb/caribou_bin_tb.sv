@@ -1013,6 +1013,14 @@ module caribou_bin_tb;
       end
       default: $display("phase %0d: triangles per 1000 core cycles %0d", id, rate);
     endcase
+
+    // Refuse a rate above what a lane can assemble: one strip triangle or U/3 list
+    // triangles a core cycle
+    if ((id == MARK_STRIP || id == MARK_ONE_BIN || id == MARK_NO_CULL) && rate > 1000)
+      fail($sformatf("phase %0d: %0d strip triangles per 1000 core cycles, above one a cycle", id, rate));
+    if (id == MARK_LIST && rate * 3 > 1000 * TRANSFORM_UNITS)
+      fail($sformatf("phase %0d: %0d list triangles per 1000 core cycles, above %0d for %0d transform units",
+                     id, rate, 1000 * TRANSFORM_UNITS / 3, TRANSFORM_UNITS));
   endtask
 
   // Main sequence
