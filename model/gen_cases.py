@@ -454,13 +454,18 @@ def walk_mesh(rng, vertices, triangles, config, want=any_survivor, step=8.0, pro
 
 # Cases
 def measured_phase(src, mark, batches, warm_up):
-    """Send warm_up batches a lane first, so that both marks see full buffers."""
+    """Send warm_up batches a lane first, so that the lanes are full when the phase opens."""
     lead = batches[:4 * warm_up]
     measured = batches[4 * warm_up:]
     for batch in lead:
         src.batch(batch)
     src.flush()
-    counts = [sum(b.triangle_count() for b in measured[l::4]) for l in range(4)]
+
+    # Count one batch a lane for each header that the testbench times, all but the lane's
+    # first two. The batches that finish in that window can be earlier ones, so all are of
+    # one size.
+    assert len({b.triangle_count() for b in batches}) == 1, "batches of a measured phase differ in size"
+    counts = [sum(b.triangle_count() for b in measured[l::4][2:]) for l in range(4)]
     src.mark(mark, counts)
     for batch in measured:
         src.batch(batch)

@@ -31,6 +31,9 @@ module caribou_bin_tb;
   localparam int MARK_TWO_ROWS = 6;
   localparam int MARK_SPARSE = 7;
 
+  // Batch headers timed per lane and phase
+  localparam int PHASE_HEADERS = 16;
+
   // Drain goal, primitives per 1000 raster cycles
   localparam int DRAIN_GOAL = 1900;
 
@@ -160,8 +163,8 @@ module caribou_bin_tb;
   bit phase_open;
   int phase_id;
   int phase_counts [4];
-  longint phase_first_beat;
-  longint phase_last_beat;
+  int phase_headers [4];
+  longint phase_header_cycle [4][PHASE_HEADERS];
   longint phase_open_raster;
   longint phase_open_slots;
 
@@ -869,16 +872,16 @@ module caribou_bin_tb;
   function automatic void beat_taken(logic [1087:0] data);
     logic [271:0] slot;
     beats_accepted++;
-    if (phase_open) begin
-      if (phase_first_beat < 0) phase_first_beat = core_cycle;
-      phase_last_beat = core_cycle;
-    end
     for (int l = 0; l < 4; l++) begin
       slot = data[272*l +: 272];
       if (slot[0] && slot[2:1] == 2'd1) begin
         if (raster_window)
           $display("[%0t] lane %0d header accepted before the flush began", $realtime, l);
         header_count[l]++;
+        if (phase_open) begin
+          if (phase_headers[l] < PHASE_HEADERS) phase_header_cycle[l][phase_headers[l]] = core_cycle;
+          phase_headers[l]++;
+        end
       end
     end
   endfunction
@@ -963,8 +966,11 @@ module caribou_bin_tb;
 
   task automatic phase_mark(logic [1087:0] data);
     int id;
+    int slowest;
+    bit timed;
     longint cycles;
-    longint slowest;
+    longint lane_cycles [4];
+    longint lane_rate [4];
     longint slots;
     longint raster_cycles;
     longint rate;
@@ -976,9 +982,10 @@ module caribou_bin_tb;
     if (!data[7]) begin
       phase_open = 1;
       phase_id = id;
-      for (int l = 0; l < 4; l++) phase_counts[l] = int'(data[32 + 32*l +: 32]);
-      phase_first_beat = -1;
-      phase_last_beat = -1;
+      for (int l = 0; l < 4; l++) begin
+        phase_counts[l] = int'(data[32 + 32*l +: 32]);
+        phase_headers[l] = 0;
+      end
       phase_open_raster = raster_cycle;
       phase_open_slots = slots_taken;
       $display("[%0t] phase %0d opens", $realtime, id);
@@ -986,26 +993,55 @@ module caribou_bin_tb;
     end
 
     phase_open = 0;
-    slowest = phase_counts[0];
-    for (int l = 1; l < 4; l++) if (phase_counts[l] < slowest) slowest = phase_counts[l];
-    cycles = phase_last_beat - phase_first_beat;
-    if (cycles < 1) cycles = 1;
     slots = slots_taken - phase_open_slots;
     raster_cycles = last_transfer_raster - phase_open_raster;
     if (raster_cycles < 1) raster_cycles = 1;
-    if (phase_first_beat >= 0)
-      $display("[%0t] phase %0d closes: %0d triangles a lane over %0d core cycles, %0d primitives over %0d raster cycles",
-               $realtime, id, slowest, cycles, slots, raster_cycles);
-    else
+
+    // Time each lane from the beat that takes the header of its second batch in the phase
+    // to the beat that takes the header of its last. The warm-up has filled the lanes, so
+    // from the second batch on a lane takes headers only as fast as it bins batches, one
+    // batch for each header in between, and the marker counts that many batches' triangles.
+    // The slot buffer takes the first header as soon as the warm-up has been sent.
+    timed = 1;
+    for (int l = 0; l < 4; l++) begin
+      if (phase_headers[l] < 3 || phase_headers[l] > PHASE_HEADERS) begin
+        timed = 0;
+        continue;
+      end
+      lane_cycles[l] = phase_header_cycle[l][phase_headers[l] - 1] - phase_header_cycle[l][1];
+      lane_rate[l] = longint'(phase_counts[l]) * 1000 / lane_cycles[l];
+    end
+    slowest = 0;
+    rate = 0;
+    cycles = 0;
+    if (timed) begin
+      for (int l = 1; l < 4; l++) if (lane_rate[l] < lane_rate[slowest]) slowest = l;
+      rate = lane_rate[slowest];
+      cycles = lane_cycles[slowest];
+      $display("[%0t] phase %0d closes: lane %0d slowest with %0d triangles over %0d core cycles, %0d primitives over %0d raster cycles",
+               $realtime, id, slowest, phase_counts[slowest], cycles, slots, raster_cycles);
+      $display("phase %0d lanes: %0d, %0d, %0d and %0d triangles per 1000 core cycles", id,
+               lane_rate[0], lane_rate[1], lane_rate[2], lane_rate[3]);
+    end else begin
       $display("[%0t] phase %0d closes: %0d primitives over %0d raster cycles", $realtime, id, slots, raster_cycles);
-    rate = slowest * 1000 / cycles;
+    end
+    if ((id == MARK_STRIP || id == MARK_LIST) && !timed)
+      fail($sformatf("phase %0d: every lane must take between 3 and %0d batch headers, took %0d, %0d, %0d and %0d",
+                     id, PHASE_HEADERS, phase_headers[0], phase_headers[1], phase_headers[2], phase_headers[3]));
+
     case (id)
       MARK_STRIP: $display("FIGURE strip_tri_per_kcycle %0d", rate);
       MARK_LIST: $display("FIGURE list_tri_per_kcycle %0d", rate);
       MARK_DRAIN: $display("FIGURE drain_prim_per_kcycle %0d", slots * 1000 / raster_cycles);
       MARK_ONE_BIN: $display("one-bin phase: strip triangles per 1000 core cycles %0d", rate);
-      MARK_NO_CULL: $display("no-cull phase: strip triangles per 1000 core cycles %0d, primitives per 1000 raster cycles %0d",
-                             rate, slots * 1000 / raster_cycles);
+      MARK_NO_CULL: begin
+        if (timed)
+          $display("no-cull phase: strip triangles per 1000 core cycles %0d, primitives per 1000 raster cycles %0d",
+                   rate, slots * 1000 / raster_cycles);
+        else
+          $display("no-cull phase: primitives per 1000 raster cycles %0d, too few batches a lane to time the lanes",
+                   slots * 1000 / raster_cycles);
+      end
       MARK_TWO_ROWS: begin
         $display("two-row phase: primitives per 1000 raster cycles %0d", slots * 1000 / raster_cycles);
         if (slots * 1000 / raster_cycles < DRAIN_GOAL)
@@ -1079,8 +1115,7 @@ module caribou_bin_tb;
     held_word = '0;
     phase_open = 0;
     phase_id = 0;
-    phase_first_beat = -1;
-    phase_last_beat = -1;
+    for (int l = 0; l < 4; l++) phase_headers[l] = 0;
     phase_open_raster = 0;
     phase_open_slots = 0;
     scan_en = 1'b0;

@@ -57,8 +57,8 @@ of `signoff/bin_lane_eco.toml` and `signoff/caribou_bin_eco.toml` on the updated
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
 | Final timing against sign-off, worst 100 endpoints | as sign-off | within 0.4 ps (top) and 2.2 ps (lane); output ports 18 to 42 ps worse in the flow | within 2.0 ps (top) and 2.5 ps (lane) away from output ports; output ports 21 to 41 ps worse in the flow (Flow and sign-off timing, Layouts of the ECO on sign-off's extraction) | runs/flow_signoff_correlation.rst |
 | Two clean builds and the signed-off build | identical | 40 of 40 files the same, and 45 of 45 with the lane views in the clean build of `make signoff` | the ECO of the clean build and of the main build: 77 of 77 files the same, views included | runs/layout_repeatability.rst |
-| Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 1,120 | 1,120 | bench `+test=workload` |
-| List triangles per 1,000 core cycles (U = 2) | >= 633 | 660 | 660 | bench `+test=workload` |
+| Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
+| List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four; 1,770 to 1,880 on batches of 32 survivors or none, with empty groups (open) | the same (RTL unchanged) | bench, `make probe-drain`, `make probe-drain-groups` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | lane 28 and 19, top 29 and 20 | signoff mutants |
@@ -187,6 +187,14 @@ Weaknesses found and not mended:
   closed top, which was laid out and signed off with them, stays as it was.
 - The ECO's clock-slew bound (66 ps at SS) stands for sign-off's 60 ps at TT by a ratio
   read on one layout; the top's worst clock pin reads 57.6 ps at TT.
+- The strip figure times each lane over the second and third of the six strips that it
+  bins in the workload's strip phase, warm-up included, and every lane bins each of
+  those in 256 core cycles. Later in the phase the top's appender holds lane 3's
+  primitive beats back for longer (118 core cycles in the phase, against 52 to 59 in the
+  other lanes), and lane 3 bins its last three strips in 260 to 277 core cycles each.
+  Over its four measured strips it bins 952 triangles per 1,000 core cycles. These were
+  read at the lanes' primitive ports in a build with the lane taps, which the bench that
+  sign-off runs does not have.
 
 ## Using the repository
 
