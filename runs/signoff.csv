@@ -1,7 +1,7 @@
 name,figure,value
 bin_lane,bench_drain_prim_per_kcycle,1993
-bin_lane,bench_list_tri_per_kcycle,660
-bin_lane,bench_strip_tri_per_kcycle,1120
+bin_lane,bench_list_tri_per_kcycle,658
+bin_lane,bench_strip_tri_per_kcycle,992
 bin_lane,bench_transform_units,2
 bin_lane,cell_area_um2,8430.84
 bin_lane,core_area_um2,15930.5
@@ -16,8 +16,8 @@ bin_lane,synth_cells,46146
 bin_lane,timed_endpoints,52058
 bin_lane,wire_length_um,283844
 bin_lane_eco,bench_drain_prim_per_kcycle,1993
-bin_lane_eco,bench_list_tri_per_kcycle,660
-bin_lane_eco,bench_strip_tri_per_kcycle,1120
+bin_lane_eco,bench_list_tri_per_kcycle,658
+bin_lane_eco,bench_strip_tri_per_kcycle,992
 bin_lane_eco,bench_transform_units,2
 bin_lane_eco,cell_area_um2,9515.36
 bin_lane_eco,core_area_um2,15930.5
@@ -32,8 +32,8 @@ bin_lane_eco,synth_cells,55510
 bin_lane_eco,timed_endpoints,52058
 bin_lane_eco,wire_length_um,348145
 caribou_bin,bench_drain_prim_per_kcycle,1993
-caribou_bin,bench_list_tri_per_kcycle,660
-caribou_bin,bench_strip_tri_per_kcycle,1120
+caribou_bin,bench_list_tri_per_kcycle,658
+caribou_bin,bench_strip_tri_per_kcycle,992
 caribou_bin,bench_transform_units,2
 caribou_bin,cell_area_um2,12934.9
 caribou_bin,core_area_um2,115188
@@ -41,7 +41,7 @@ caribou_bin,die_area_um2,116708
 caribou_bin,excepted_endpoints,2020
 caribou_bin,exceptions,8
 caribou_bin,hold_slack_ns,0.002464
-caribou_bin,list_rate_margin,80
+caribou_bin,list_rate_margin,74
 caribou_bin,max_delays_ns,0.714
 caribou_bin,period_ns,0.714
 caribou_bin,power_mw,691.826
@@ -50,8 +50,8 @@ caribou_bin,synth_cells,49268
 caribou_bin,timed_endpoints,81148
 caribou_bin,wire_length_um,827176
 caribou_bin_eco,bench_drain_prim_per_kcycle,1993
-caribou_bin_eco,bench_list_tri_per_kcycle,660
-caribou_bin_eco,bench_strip_tri_per_kcycle,1120
+caribou_bin_eco,bench_list_tri_per_kcycle,658
+caribou_bin_eco,bench_strip_tri_per_kcycle,992
 caribou_bin_eco,bench_transform_units,2
 caribou_bin_eco,cell_area_um2,12992.8
 caribou_bin_eco,core_area_um2,115188
@@ -59,7 +59,7 @@ caribou_bin_eco,die_area_um2,116708
 caribou_bin_eco,excepted_endpoints,2020
 caribou_bin_eco,exceptions,8
 caribou_bin_eco,hold_slack_ns,0.003654
-caribou_bin_eco,list_rate_margin,80
+caribou_bin_eco,list_rate_margin,74
 caribou_bin_eco,max_delays_ns,0.714
 caribou_bin_eco,period_ns,0.714
 caribou_bin_eco,power_mw,697.21

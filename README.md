@@ -131,7 +131,11 @@ Not done for this release:
   beside those of another build beyond the ECO's netlists, GDS and views above.
 - The release runs were made in the main build folder, on the ECO layouts that the
   clean build repeats file for file. The record in `runs/signoff.csv` holds the
-  figures of the first ECO run, which the new ones meet within the record check's 2%.
+  figures of the first ECO run, which the new ones meet within the record check's 2%,
+  except the bench's strip and list figures and the list margin of all four
+  configurations. Those were renewed from sign-off's bench, goals and record checks
+  alone (992, 658 and 74), since the testbench times the strip and list phases while
+  the lanes are full. The whole and release runs read 1,120, 660 and 80.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about 48 minutes. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
