@@ -31,6 +31,9 @@ module caribou_bin_tb;
   localparam int MARK_TWO_ROWS = 6;
   localparam int MARK_SPARSE = 7;
 
+  // Batch headers timed per lane and phase
+  localparam int PHASE_HEADERS = 16;
+
   // Drain goal, primitives per 1000 raster cycles
   localparam int DRAIN_GOAL = 1900;
 
@@ -40,6 +43,10 @@ module caribou_bin_tb;
   // Primitives that must leave between the release of a fill and the sparse window, far
   // more than the drain's own buffers can hold
   localparam int SPARSE_LEAD_SLOTS = 256;
+
+  // Drain window over full and empty groups, in raster cycles from the first word
+  localparam int GROUPS_LEAD = 10;
+  localparam int GROUPS_WINDOW = 400;
 
   // Groups of a lane's batch
   localparam int GROUP_SIZE = 32;
@@ -139,6 +146,7 @@ module caribou_bin_tb;
   // Refetch port state
   int ready_mode;
   int ready_probability;
+  longint ready_release;
   longint stall_at;
   int stall_left;
   bit stall_started;
@@ -155,8 +163,8 @@ module caribou_bin_tb;
   bit phase_open;
   int phase_id;
   int phase_counts [4];
-  longint phase_first_beat;
-  longint phase_last_beat;
+  int phase_headers [4];
+  longint phase_header_cycle [4][PHASE_HEADERS];
   longint phase_open_raster;
   longint phase_open_slots;
 
@@ -174,6 +182,19 @@ module caribou_bin_tb;
   longint sparse_first_raster;
   longint sparse_last_raster;
   longint sparse_ready_low;
+
+  // Drain window over full and empty groups
+  bit groups_test;
+  int groups_goal;
+  longint groups_first_word;
+  longint groups_slots;
+  int groups_first_number;
+  int groups_last_number;
+  bit groups_after;
+  longint groups_ready_low;
+
+  // Either drain probe, which needs the lane taps
+  bit probe_test;
 
   // Groups, keyed by batch number and group: when each closed at its lane's port and
   // when its first primitive left the block
@@ -344,11 +365,17 @@ module caribou_bin_tb;
              sparse_first_number, sparse_last_number, groups, bin_total / groups, sparse_runs, sparse_total);
   endfunction
 
-  // Count a received slot of the sparse window
-  function automatic void sparse_slot(int b, int i);
+  // Note when each group's first primitive left the block
+  function automatic void probe_slot(int b, int i);
     int key;
     key = group_key(int'(batch_key[b][15:0]), triangle_of[i] / GROUP_SIZE);
     if (!group_first_sent.exists(key)) group_first_sent[key] = $realtime;
+    if (sparse_test) sparse_slot(b);
+    if (groups_test) groups_slot(b);
+  endfunction
+
+  // Count a received slot of the sparse window
+  function automatic void sparse_slot(int b);
     if (!sparse_marked || !in_sparse_window(b)) return;
     if (sparse_slots == 0) begin
       sparse_first_raster = raster_cycle;
@@ -363,9 +390,9 @@ module caribou_bin_tb;
   endfunction
 
   // The drain may wait for a group only if that group closed at its lane's port after the
-  // drain began the group ahead of it. Check every group of the window, and the first one
-  // after it, against that.
-  function automatic void sparse_groups_check();
+  // drain began the group ahead of it. Check every group of the window's batches, and those
+  // of the batch after them, against that.
+  function automatic void groups_closed_check(string window, int first_number, int last_number);
     int ahead;
     int key;
     int late;
@@ -378,14 +405,14 @@ module caribou_bin_tb;
     judged = 0;
     worst = 0.0;
     worst_key = 0;
-    for (int n = 0; n <= sparse_last_number + 1; n++) begin
+    for (int n = 0; n <= last_number + 1; n++) begin
       if (!group_closed.exists(group_key(n, 0))) begin
         fail($sformatf("batch %0d closed no group at its lane's port", n));
         return;
       end
       for (int g = 0; group_closed.exists(group_key(n, g)); g++) begin
         key = group_key(n, g);
-        if (n >= sparse_first_number && ahead >= 0) begin
+        if (n >= first_number && ahead >= 0) begin
           lead = group_first_sent[ahead] - group_closed[key];
           if (!judged || lead < worst) begin
             worst = lead;
@@ -394,20 +421,20 @@ module caribou_bin_tb;
           judged = 1;
           if (lead < 0.0) late++;
         end
-        if (n > sparse_last_number) break;
+        if (n > last_number) break;
         if (group_first_sent.exists(key)) ahead = key;
       end
     end
     if (!judged) begin
-      fail("no group of the sparse window could be judged");
+      fail($sformatf("no group of the %s window could be judged", window));
       return;
     end
     if (late > 0)
-      fail($sformatf("%0d groups of the sparse window closed after the drain began the group ahead of them, worst batch %0d group %0d by %.1f ns, so the drain may have waited for them",
-                     late, worst_key / 16, worst_key % 16, -worst));
+      fail($sformatf("%0d groups of the %s window closed after the drain began the group ahead of them, worst batch %0d group %0d by %.1f ns, so the drain may have waited for them",
+                     late, window, worst_key / 16, worst_key % 16, -worst));
     else
-      $display("sparse groups: each closed at its lane's port at least %.1f ns before the drain began the group ahead of it",
-               worst);
+      $display("%s window: each group closed at its lane's port at least %.1f ns before the drain began the group ahead of it",
+               window, worst);
   endfunction
 
   // Judge the drain rate over the sparse window
@@ -433,10 +460,55 @@ module caribou_bin_tb;
                      sparse_lead, SPARSE_LEAD_SLOTS));
     if (sparse_ready_low > 0)
       fail($sformatf("refetch_ready low in %0d raster cycles of the sparse window", sparse_ready_low));
-    sparse_groups_check();
+    groups_closed_check("sparse", sparse_first_number, sparse_last_number);
     if (rate < sparse_goal)
       fail($sformatf("drain_sparse below the goal: %0d primitives per 1000 raster cycles against %0d",
                      rate, sparse_goal));
+  endfunction
+
+  // Count a received slot of the window that opens GROUPS_LEAD raster cycles after the first word
+  function automatic void groups_slot(int b);
+    longint offset;
+    int number;
+    if (groups_first_word < 0) begin
+      groups_first_word = raster_cycle;
+      $display("[%0t] first word at raster cycle %0d, window of raster cycles %0d to %0d", $realtime,
+               raster_cycle, raster_cycle + GROUPS_LEAD, raster_cycle + GROUPS_LEAD + GROUPS_WINDOW - 1);
+    end
+    offset = raster_cycle - groups_first_word;
+    if (offset < GROUPS_LEAD) return;
+    if (offset >= GROUPS_LEAD + GROUPS_WINDOW) begin
+      groups_after = 1;
+      return;
+    end
+    number = int'(batch_key[b][15:0]);
+    if (groups_slots == 0) groups_first_number = number;
+    groups_last_number = number;
+    groups_slots++;
+  endfunction
+
+  // Judge the drain rate over the window
+  function automatic void groups_verdict();
+    longint rate;
+    if (groups_first_word < 0) begin
+      fail("no word left the block");
+      return;
+    end
+    if (!groups_after) begin
+      fail($sformatf("%s vectors end inside the window", vectors_name));
+      return;
+    end
+    rate = groups_slots * 1000 / GROUPS_WINDOW;
+    $display("groups window: %0d primitives over %0d raster cycles, batches %0d to %0d",
+             groups_slots, GROUPS_WINDOW, groups_first_number, groups_last_number);
+    $display("FIGURE drain_groups_prim_per_kcycle %0d", rate);
+
+    if (groups_ready_low > 0)
+      fail($sformatf("refetch_ready low in %0d raster cycles of the window", groups_ready_low));
+    groups_closed_check("groups", groups_first_number, groups_last_number);
+    if (rate < groups_goal)
+      fail($sformatf("drain_groups below the expected figure: %0d primitives per 1000 raster cycles against %0d",
+                     rate, groups_goal));
   endfunction
 
   // Make batch b the one being received
@@ -515,7 +587,7 @@ module caribou_bin_tb;
         remaining--;
         batch_taken[current]++;
         slots_taken++;
-        if (sparse_test) sparse_slot(current, i);
+        if (probe_test) probe_slot(current, i);
         settle();
         return;
       end
@@ -650,7 +722,7 @@ module caribou_bin_tb;
   wire [3:0] lane_prim_last;
 
   always @(posedge core_clk) begin
-    if (sparse_test && core_rst_n) begin
+    if (probe_test && core_rst_n) begin
       for (int l = 0; l < 4; l++) begin
         if (lane_prim_valid[l] === 1'b1 && lane_prim_ready[l] === 1'b1) begin
           if (lane_prim_has[l]) lane_group_size[l]++;
@@ -720,6 +792,9 @@ module caribou_bin_tb;
 
       if (sparse_test && sparse_slots > 0 && sparse_slots < sparse_total && refetch_ready !== 1'b1)
         sparse_ready_low++;
+      if (groups_test && groups_first_word >= 0 && raster_cycle >= groups_first_word + GROUPS_LEAD
+          && raster_cycle < groups_first_word + GROUPS_LEAD + GROUPS_WINDOW && refetch_ready !== 1'b1)
+        groups_ready_low++;
 
       if (refetch_valid === 1'b1 && refetch_ready === 1'b1) begin
         take_slot(slot0);
@@ -736,6 +811,16 @@ module caribou_bin_tb;
     case (ready_mode)
       0: refetch_ready <= 1'b1;
       1: refetch_ready <= int'(ready_lfsr[7:0]) < ready_probability;
+      // Low, or low up to a core cycle that the vectors give and high from then on
+      2: begin
+        if (ready_release > 0 && core_cycle >= ready_release) begin
+          ready_mode = 0;
+          refetch_ready <= 1'b1;
+          $display("[%0t] refetch_ready high from core cycle %0d", $realtime, core_cycle);
+        end else begin
+          refetch_ready <= 1'b0;
+        end
+      end
       // Stall from the edge after the transfer that reaches stall_at, then go on high
       3: begin
         if (!stall_started && slots_taken >= stall_at) begin
@@ -787,16 +872,16 @@ module caribou_bin_tb;
   function automatic void beat_taken(logic [1087:0] data);
     logic [271:0] slot;
     beats_accepted++;
-    if (phase_open) begin
-      if (phase_first_beat < 0) phase_first_beat = core_cycle;
-      phase_last_beat = core_cycle;
-    end
     for (int l = 0; l < 4; l++) begin
       slot = data[272*l +: 272];
       if (slot[0] && slot[2:1] == 2'd1) begin
         if (raster_window)
           $display("[%0t] lane %0d header accepted before the flush began", $realtime, l);
         header_count[l]++;
+        if (phase_open) begin
+          if (phase_headers[l] < PHASE_HEADERS) phase_header_cycle[l][phase_headers[l]] = core_cycle;
+          phase_headers[l]++;
+        end
       end
     end
   endfunction
@@ -881,8 +966,11 @@ module caribou_bin_tb;
 
   task automatic phase_mark(logic [1087:0] data);
     int id;
+    int slowest;
+    bit timed;
     longint cycles;
-    longint slowest;
+    longint lane_cycles [4];
+    longint lane_rate [4];
     longint slots;
     longint raster_cycles;
     longint rate;
@@ -894,9 +982,10 @@ module caribou_bin_tb;
     if (!data[7]) begin
       phase_open = 1;
       phase_id = id;
-      for (int l = 0; l < 4; l++) phase_counts[l] = int'(data[32 + 32*l +: 32]);
-      phase_first_beat = -1;
-      phase_last_beat = -1;
+      for (int l = 0; l < 4; l++) begin
+        phase_counts[l] = int'(data[32 + 32*l +: 32]);
+        phase_headers[l] = 0;
+      end
       phase_open_raster = raster_cycle;
       phase_open_slots = slots_taken;
       $display("[%0t] phase %0d opens", $realtime, id);
@@ -904,26 +993,55 @@ module caribou_bin_tb;
     end
 
     phase_open = 0;
-    slowest = phase_counts[0];
-    for (int l = 1; l < 4; l++) if (phase_counts[l] < slowest) slowest = phase_counts[l];
-    cycles = phase_last_beat - phase_first_beat;
-    if (cycles < 1) cycles = 1;
     slots = slots_taken - phase_open_slots;
     raster_cycles = last_transfer_raster - phase_open_raster;
     if (raster_cycles < 1) raster_cycles = 1;
-    if (phase_first_beat >= 0)
-      $display("[%0t] phase %0d closes: %0d triangles a lane over %0d core cycles, %0d primitives over %0d raster cycles",
-               $realtime, id, slowest, cycles, slots, raster_cycles);
-    else
+
+    // Time each lane from the beat that takes the header of its second batch in the phase
+    // to the beat that takes the header of its last. The warm-up has filled the lanes, so
+    // from the second batch on a lane takes headers only as fast as it bins batches, one
+    // batch for each header in between, and the marker counts that many batches' triangles.
+    // The slot buffer takes the first header as soon as the warm-up has been sent.
+    timed = 1;
+    for (int l = 0; l < 4; l++) begin
+      if (phase_headers[l] < 3 || phase_headers[l] > PHASE_HEADERS) begin
+        timed = 0;
+        continue;
+      end
+      lane_cycles[l] = phase_header_cycle[l][phase_headers[l] - 1] - phase_header_cycle[l][1];
+      lane_rate[l] = longint'(phase_counts[l]) * 1000 / lane_cycles[l];
+    end
+    slowest = 0;
+    rate = 0;
+    cycles = 0;
+    if (timed) begin
+      for (int l = 1; l < 4; l++) if (lane_rate[l] < lane_rate[slowest]) slowest = l;
+      rate = lane_rate[slowest];
+      cycles = lane_cycles[slowest];
+      $display("[%0t] phase %0d closes: lane %0d slowest with %0d triangles over %0d core cycles, %0d primitives over %0d raster cycles",
+               $realtime, id, slowest, phase_counts[slowest], cycles, slots, raster_cycles);
+      $display("phase %0d lanes: %0d, %0d, %0d and %0d triangles per 1000 core cycles", id,
+               lane_rate[0], lane_rate[1], lane_rate[2], lane_rate[3]);
+    end else begin
       $display("[%0t] phase %0d closes: %0d primitives over %0d raster cycles", $realtime, id, slots, raster_cycles);
-    rate = slowest * 1000 / cycles;
+    end
+    if ((id == MARK_STRIP || id == MARK_LIST) && !timed)
+      fail($sformatf("phase %0d: every lane must take between 3 and %0d batch headers, took %0d, %0d, %0d and %0d",
+                     id, PHASE_HEADERS, phase_headers[0], phase_headers[1], phase_headers[2], phase_headers[3]));
+
     case (id)
       MARK_STRIP: $display("FIGURE strip_tri_per_kcycle %0d", rate);
       MARK_LIST: $display("FIGURE list_tri_per_kcycle %0d", rate);
       MARK_DRAIN: $display("FIGURE drain_prim_per_kcycle %0d", slots * 1000 / raster_cycles);
       MARK_ONE_BIN: $display("one-bin phase: strip triangles per 1000 core cycles %0d", rate);
-      MARK_NO_CULL: $display("no-cull phase: strip triangles per 1000 core cycles %0d, primitives per 1000 raster cycles %0d",
-                             rate, slots * 1000 / raster_cycles);
+      MARK_NO_CULL: begin
+        if (timed)
+          $display("no-cull phase: strip triangles per 1000 core cycles %0d, primitives per 1000 raster cycles %0d",
+                   rate, slots * 1000 / raster_cycles);
+        else
+          $display("no-cull phase: primitives per 1000 raster cycles %0d, too few batches a lane to time the lanes",
+                   slots * 1000 / raster_cycles);
+      end
       MARK_TWO_ROWS: begin
         $display("two-row phase: primitives per 1000 raster cycles %0d", slots * 1000 / raster_cycles);
         if (slots * 1000 / raster_cycles < DRAIN_GOAL)
@@ -931,6 +1049,14 @@ module caribou_bin_tb;
       end
       default: $display("phase %0d: triangles per 1000 core cycles %0d", id, rate);
     endcase
+
+    // Refuse a rate above what a lane can assemble: one strip triangle or U/3 list
+    // triangles a core cycle
+    if ((id == MARK_STRIP || id == MARK_ONE_BIN || id == MARK_NO_CULL) && rate > 1000)
+      fail($sformatf("phase %0d: %0d strip triangles per 1000 core cycles, above one a cycle", id, rate));
+    if (id == MARK_LIST && rate * 3 > 1000 * TRANSFORM_UNITS)
+      fail($sformatf("phase %0d: %0d list triangles per 1000 core cycles, above %0d for %0d transform units",
+                     id, rate, 1000 * TRANSFORM_UNITS / 3, TRANSFORM_UNITS));
   endtask
 
   // Main sequence
@@ -977,6 +1103,7 @@ module caribou_bin_tb;
     recover_core_edges = 0;
     ready_mode = 0;
     ready_probability = 256;
+    ready_release = 0;
     stall_at = 0;
     stall_left = 0;
     stall_started = 0;
@@ -988,8 +1115,7 @@ module caribou_bin_tb;
     held_word = '0;
     phase_open = 0;
     phase_id = 0;
-    phase_first_beat = -1;
-    phase_last_beat = -1;
+    for (int l = 0; l < 4; l++) phase_headers[l] = 0;
     phase_open_raster = 0;
     phase_open_slots = 0;
     scan_en = 1'b0;
@@ -1005,6 +1131,14 @@ module caribou_bin_tb;
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     vectors_name = test_name;
     sparse_test = test_name == "drain_sparse";
+    groups_test = test_name == "drain_groups";
+    probe_test = sparse_test || groups_test;
+    groups_first_word = -1;
+    groups_slots = 0;
+    groups_first_number = 0;
+    groups_last_number = 0;
+    groups_after = 0;
+    groups_ready_low = 0;
     sparse_marked = 0;
     sparse_slots = 0;
     sparse_lead = 0;
@@ -1012,21 +1146,35 @@ module caribou_bin_tb;
     sparse_first_raster = 0;
     sparse_last_raster = 0;
 
-    // Replay a sparse case's vectors with refetch_ready high outside their fills
-    if (sparse_test) begin
+    // Check what either drain probe needs
+    if (probe_test) begin
       if (lane_taps_bound !== 1'b1) begin
-        $display("drain_sparse needs the lane taps, which only the drain probe's build binds");
+        $display("%s needs the lane taps, which only the drain probe's build binds", test_name);
         $display("BENCH FAIL");
         $fatal(1, "no lane taps");
       end
       if (!$value$plusargs("vectors=%s", vectors_name)) begin
-        $display("drain_sparse needs +vectors=NAME");
+        $display("%s needs +vectors=NAME", test_name);
         $display("BENCH FAIL");
         $fatal(1, "no vectors named");
       end
+    end
+
+    // Replay a sparse case's vectors with refetch_ready high outside their fills
+    if (sparse_test) begin
       if (!$value$plusargs("drain_goal=%d", sparse_goal)) sparse_goal = DRAIN_GOAL;
       $display("drain_sparse: %s vectors, refetch_ready high but for their fills, goal %0d",
                vectors_name, sparse_goal);
+    end
+
+    // Replay a stream of full and empty groups as its vectors drive refetch_ready
+    if (groups_test) begin
+      if (!$value$plusargs("drain_goal=%d", groups_goal)) begin
+        $display("drain_groups needs +drain_goal=N, the stream's expected figure");
+        $display("BENCH FAIL");
+        $fatal(1, "no expected figure");
+      end
+      $display("drain_groups: %s vectors, expected figure %0d", vectors_name, groups_goal);
     end
     load_vectors();
     open_batch(0);
@@ -1115,6 +1263,7 @@ module caribou_bin_tb;
           ready_mode = int'(data[1:0]);
           ready_probability = int'(data[15:8]);
           ready_lfsr = data[63:32] == 0 ? 32'h1 : data[63:32];
+          ready_release = ready_mode == 2 ? longint'(data[95:64]) : 0;
           if (ready_mode == 3) begin
             stall_at = slots_taken + longint'(data[63:32]);
             stall_left = int'(data[95:64]);
@@ -1147,6 +1296,7 @@ module caribou_bin_tb;
 
     if (test_name == "workload") $display("FIGURE transform_units %0d", TRANSFORM_UNITS);
     if (sparse_test) sparse_verdict();
+    if (groups_test) groups_verdict();
     $display("[%0t] %0d beats, %0d primitives received, %0d dropped by resets, %0d errors",
              $realtime, beats_accepted, slots_taken, slots_dropped, errors);
     if (errors == 0) $display("BENCH PASS");
