@@ -185,17 +185,10 @@ proc split_slow_nets {buffer {driver_buffer ""}} {
       set sum_y [expr {$sum_y + [um [$load_box yMin]]}]
     }
     set count [llength $loads($net)]
-    # Halfway, but no farther than split(reach) from the driver, which may be a weak gate
     set far_x [expr {$sum_x / $count}]
     set far_y [expr {$sum_y / $count}]
     set length [expr {abs($far_x - $x) + abs($far_y - $y)}]
-    set share 0.5
-    set reach [expr {[info exists ::eco(split_reach)] ? $::eco(split_reach) : 1e9}]
-    if {$length > 0 && 0.5 * $length > $reach} {
-      set share [expr {$reach / $length}]
-    }
-    set mid_x [expr {$x + $share * ($far_x - $x)}]
-    set mid_y [expr {$y + $share * ($far_y - $y)}]
+
     # Near a weak driver the light buffer serves, since a heavy input would load the driver again,
     # and so it does halfway along a short wire whose driver the level counts as weak
     set weak 0
@@ -207,6 +200,17 @@ proc split_slow_nets {buffer {driver_buffer ""}} {
         }
       }
     }
+
+    # Halfway, but no farther than split(reach) from a weak driver
+    # A reach kept for strong drivers too left a BUFx3 15 um along 240 and 260 um wires of the
+    # top's bin writer ports, and their far inputs stayed at 0.43 ns.
+    set share 0.5
+    set reach [expr {[info exists ::eco(split_reach)] && $weak ? $::eco(split_reach) : 1e9}]
+    if {$length > 0 && 0.5 * $length > $reach} {
+      set share [expr {$reach / $length}]
+    }
+    set mid_x [expr {$x + $share * ($far_x - $x)}]
+    set mid_y [expr {$y + $share * ($far_y - $y)}]
     # A split point over a macro or its halo has no rows, so a weak driver is made stronger
     # At the top, splits of NOR4xp25 wires across the SRAM row landed in the next pin channel
     # beside their loads, and buffers put beside the gates were legalized 23 um away in the
@@ -312,11 +316,54 @@ if {$slow > 0} {
 }
 free_scan_enable 0
 
+# Swap the cells of paths short of setup to the next faster Vt
+# A swap keeps every wire, so nothing is routed again. Registers and the clock tree keep their
+# cells.
+proc swap_setup_paths {target} {
+  set twins [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+    foreach pin [[$path path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "" || [dict exists $twins $inst]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || [string match clk* [$db_inst getName]]} {
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get {R L L SL} $flavour]]
+      if {$twin ne ""} {
+        dict set twins $inst [lindex $twin 0]
+      }
+    }
+  }
+  dict for {inst twin} $twins {
+    replace_cell $inst $twin
+  }
+  return [dict size $twins]
+}
+
+# Mend setup that OpenROAD's extraction finds short
+# On a 540 um bin writer path of the top the router's extraction read 8 ps more slack than
+# OpenROAD's, so the repair rounds stopped while the final stage read -2.6 ps.
+set check_spef [file join $layout_dir 6_3_eco_openroad.spef]
+set openroad_setup_target 2
+for {set pass 1} {$pass <= 3} {incr pass} {
+  openroad_timing $check_spef
+  if {[worst_slack -max] >= $openroad_setup_target} {
+    break
+  }
+  puts "eco: [swap_setup_paths $openroad_setup_target] cells to a faster Vt on paths under $openroad_setup_target ps of setup, pass $pass"
+}
+
 # Mend hold that OpenROAD's extraction finds short
 # The router's extraction reads single stages 2 to 5 ps from the one that the final stage and
 # sign-off run. On the lane it read hold into the SRAM data pins 3.3 ps met, where OpenROAD's
 # parasitics gave 0.7 ps.
-set check_spef [file join $layout_dir 6_3_eco_openroad.spef]
 for {set round 1} {$round <= 2} {incr round} {
   openroad_timing $check_spef
   puts "eco: on OpenROAD's extraction setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
