@@ -217,15 +217,26 @@ Figure                          Meaning                                         
                                 in submission order is closed and ``refetch_ready`` is high
 ==============================  ==========================================================  ================
 
-The drain's goal holds on the bench's workload (1,993, and 2,000 on runs of two queue
-rows), where a bin's run in a group holds many entries. The figure names no pattern, and
-it depends on one: the drain's fetch takes a new bin run only when no row read is in
-flight, since the flags of the row just read decide whether the run continues, so a run
-that fits in one queue row costs two raster cycles. On bins that hold one entry per group
-(``make probe-drain``) the drain reaches 500, and runs of two, three and four entries gave
-1,002, 1,500 and 2,000 on vectors that were not committed. The miss is open; fetching the
-next run's first row while a row read is in flight would close it, and is an RTL change
-after freeze that this miss gives a reason for.
+The drain's goal holds on the bench's workload (2,000, and 2,000 on runs of two queue
+rows), where a bin's run in a group holds many entries. It also holds on batches of 32
+survivors in runs of four or eight entries a bin, and where every other batch of a lane
+is wholly culled (``make test-drain-groups``, 2,000 on each). A group that reaches 32
+primitives stays open until the lane's next beat shows whether the batch ends there, so
+a batch of exactly 32 survivors makes one group. An empty group makes no bin request and
+is returned by the drain's order unit in a raster cycle without another return. It waits
+for every earlier group of its lane to return, and the drain takes no further record of
+that lane meanwhile. While other lanes' groups keep the fetch busy the wait costs the
+refetch port nothing, but where one lane alternates wholly culled batches with others and
+the other lanes send little, the drain runs dry while it waits. That case is open.
+
+The figure names no pattern, and it depends on one: the drain's fetch takes a new bin run
+only when no row read is in flight, since the flags of the row just read decide whether
+the run continues, so a run that fits in one queue row costs two raster cycles. On bins
+that hold one, two and three entries per group (``make probe-drain``) the drain reaches
+500, 1,000 and 1,500, with batches rotating over the lanes and from lane 0 alone, and
+2,000 on runs of four. The miss is open; fetching the next run's first row while a row
+read is in flight would close it, and is an RTL change after freeze that this miss gives
+a reason for.
 
 RTL freeze
 ----------
@@ -238,6 +249,11 @@ chains in the lane and 12 at the top.
 - ``bin_sram`` holds its read and write enables at 0 while ``scan_en`` is 1, because the
   scan flush reported read and write collisions in the SRAM model during shift ("Scan
   flush and unknown outputs", section "Scan flush").
+- The appender keeps a group of 32 open until the lane's next beat, and the drain returns
+  an empty group from its order unit without a bin request, because batches that ended
+  on a full group, or were wholly culled, made empty groups that each cost the refetch
+  port about two raster cycles (``make test-drain-groups`` read 485 to 1,880 against
+  expected figures of 493 to 1,900).
 
 The outline follows from the frozen netlists. The lane synthesizes to 45,655 cells
 (6,608 um² of logic, 12,543 flops). Sized for 62% utilization with its scan flops, taps
