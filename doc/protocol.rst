@@ -263,8 +263,8 @@ What the models leave out
   counterexample for that condition runs on ``pipeline.m``.
 * Return arbitration across lanes. ``pipeline.m`` has one lane and
   ``messages.m`` has no cycles, so neither model checks that two lanes never
-  return a group in the same raster cycle. The RTL must be checked for that
-  in the testbench.
+  return a group in the same raster cycle. The testbench checks the RTL for
+  that at every raster edge (Testbench vectors, Returned counts).
 * In ``pipeline.m``, the second lane, the raster reset and the core reset. The
   lanes' interplay and the flush are in ``messages.m`` only.
 * Synchronizer depth. Each synchronizer is one flop in ``pipeline.m`` and a

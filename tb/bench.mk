@@ -22,18 +22,20 @@ bench-build: $(BENCH_BIN)
 BENCH_VERILATE = verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --top-module caribou_bin_tb -o caribou_bin_tb
 
-$(BENCH_BIN): $(BENCH_SOURCES) tb/files.py tb/files.f $(wildcard designs/caribou_bin.json)
+# The bench binds the drain taps, which sign-off's build of the same sources leaves out,
+# since its bench must not reach inside the design
+$(BENCH_BIN): $(BENCH_SOURCES) tb/drain_taps.sv tb/files.py tb/files.f $(wildcard designs/caribou_bin.json)
 	@mkdir -p $(BENCH_DIR)
-	python3 tb/files.py > $(BENCH_DIR)/files.f
+	{ python3 tb/files.py && echo tb/drain_taps.sv; } > $(BENCH_DIR)/files.f
 	$(BENCH_VERILATE) --Mdir $(BENCH_DIR)/obj -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
-# Every case, as sign-off runs them, with +period_ns last
+# Every case, as sign-off runs them, with the return checks and +period_ns last
 bench: $(BENCH_BIN)
 	@start=$$(date +%s); passed=0; failed=0; listed=0; \
 	$(foreach name,$(BENCH_CASES),\
 	  if tb/run_case.sh $(name) $(BENCH_DIR)/$(name).log $(BENCH_BIN) +test=$(name) \
-	       $(BENCH_ARGS_$(name)) +period_ns=$(BENCH_PERIOD_NS); \
+	       $(BENCH_ARGS_$(name)) +check_returns +period_ns=$(BENCH_PERIOD_NS); \
 	  then passed=$$((passed + 1)); \
 	  elif grep -q "^caribou_bin:bench:run/test=$(name)" signoff/pending; then listed=$$((listed + 1)); echo "      $(name) is a listed miss in signoff/pending"; \
 	  else failed=$$((failed + 1)); fi;) \
@@ -47,7 +49,7 @@ bench: $(BENCH_BIN)
 bench-one: $(BENCH_BIN)
 	@test -n "$(TEST)" || { echo "give TEST=NAME"; exit 1; }
 	@tb/run_case.sh $(TEST) $(BENCH_DIR)/$(TEST).log $(BENCH_BIN) +test=$(TEST) \
-	  $(BENCH_ARGS_$(TEST)) +period_ns=$(BENCH_PERIOD_NS)
+	  $(BENCH_ARGS_$(TEST)) +check_returns +period_ns=$(BENCH_PERIOD_NS)
 
 # Drain rate on sparse bins, kept out of the bench. Each case holds exactly one to four
 # entries in every bin of a group, with batches rotating over the lanes or from lane 0
@@ -57,10 +59,10 @@ DRAIN_GOAL ?= 1900
 PROBE_DIR := $(BENCH_DIR)/probe
 PROBE_BIN := $(PROBE_DIR)/obj/caribou_bin_tb
 
-# The probe's own build binds the lane taps into the testbench
-$(PROBE_BIN): $(BENCH_SOURCES) tb/lane_taps.sv tb/files.py tb/files.f $(wildcard designs/caribou_bin.json)
+# The probe's own build binds the lane taps into the testbench too
+$(PROBE_BIN): $(BENCH_SOURCES) tb/lane_taps.sv tb/drain_taps.sv tb/files.py tb/files.f $(wildcard designs/caribou_bin.json)
 	@mkdir -p $(PROBE_DIR)
-	{ python3 tb/files.py && echo tb/lane_taps.sv; } > $(PROBE_DIR)/files.f
+	{ python3 tb/files.py && echo tb/lane_taps.sv && echo tb/drain_taps.sv; } > $(PROBE_DIR)/files.f
 	$(BENCH_VERILATE) --Mdir $(PROBE_DIR)/obj -f $(PROBE_DIR)/files.f > $(PROBE_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(PROBE_DIR)/build.log; exit 1; }
 

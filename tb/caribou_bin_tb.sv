@@ -196,6 +196,16 @@ module caribou_bin_tb;
   // Either drain probe, which needs the lane taps
   bit probe_test;
 
+  // Returned counts, judged at every raster edge where the drain taps are bound
+  bit returns_required;
+  bit returns_armed;
+  bit returns_in_reset;
+  bit returns_clear_allowed;
+  logic [19:0] returns_last;
+  longint returns_steps [4];
+  longint returns_clears;
+  longint returns_judged;
+
   // Groups, keyed by batch number and group: when each closed at its lane's port and
   // when its first primitive left the block
   int triangle_of [WANT_DEPTH];
@@ -740,11 +750,91 @@ module caribou_bin_tb;
     end
   end
 
+  // Returned counts and raster reset state of the drain. Only builds that bind the drain
+  // taps drive these wires, for the same reason as above.
+  wire         drain_taps_bound;
+  wire [19:0]  drain_returned_gray;
+  wire         drain_in_reset;
+  wire         drain_flush_ack;
+
+  function automatic logic [4:0] gray_of(int value);
+    logic [4:0] binary;
+    binary = 5'(value);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic int value_of(logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int b = 3; b >= 0; b--) binary[b] = binary[b + 1] ^ gray[b];
+    return int'(binary);
+  endfunction
+
+  // Judge the returned counts at a raster edge. Each sample holds what the edge before it
+  // wrote, under the reset state sampled with the previous one. Outside reset a count may
+  // only take one Gray step forward, in a raster cycle in which no other count steps.
+  // While the drain is in reset the counts hold, and they may clear to zero once it has
+  // seen the core side's flush acknowledge. Judging starts at the power-on clear.
+  function automatic void returns_sample();
+    logic [19:0] counts;
+    logic [4:0] was;
+    logic [4:0] now;
+    int stepped;
+    bit cleared;
+    counts = drain_returned_gray;
+    if (!returns_armed && returns_in_reset && returns_clear_allowed) returns_armed = 1;
+    if (returns_armed) begin
+      returns_judged++;
+      stepped = 0;
+      cleared = 0;
+      if ($isunknown(counts)) fail($sformatf("returned counts unknown at raster cycle %0d: %b", raster_cycle, counts));
+      for (int l = 0; l < 4; l++) begin
+        was = returns_last[5*l +: 5];
+        now = counts[5*l +: 5];
+        if (now === was) continue;
+        if (returns_in_reset) begin
+          if (returns_clear_allowed && now === 5'd0) cleared = 1;
+          else if (returns_clear_allowed)
+            fail($sformatf("returned count of lane %0d went from %05b to %05b in reset at raster cycle %0d, not a clear",
+                           l, was, now, raster_cycle));
+          else
+            fail($sformatf("returned count of lane %0d went from %05b to %05b at raster cycle %0d, in reset before the flush acknowledge",
+                           l, was, now, raster_cycle));
+        end else if (now === gray_of(value_of(was) + 1)) begin
+          stepped++;
+          returns_steps[l]++;
+        end else begin
+          fail($sformatf("returned count of lane %0d went from %05b to %05b at raster cycle %0d, not one Gray step",
+                         l, was, now, raster_cycle));
+        end
+      end
+      if (stepped > 1)
+        fail($sformatf("returned counts of %0d lanes stepped at raster cycle %0d: %b to %b", stepped, raster_cycle,
+                       returns_last, counts));
+      if (cleared) returns_clears++;
+    end
+    returns_last = counts;
+    returns_in_reset = drain_in_reset === 1'b1;
+    returns_clear_allowed = drain_in_reset === 1'b1 && drain_flush_ack === 1'b1;
+  endfunction
+
+  function automatic void returns_verdict();
+    if (!returns_armed) begin
+      fail("returned counts never judged: the drain was never seen clearing them");
+      return;
+    end
+    $display("returned counts: %0d, %0d, %0d and %0d steps in lanes 0 to 3, %0d clears, %0d raster edges judged",
+             returns_steps[0], returns_steps[1], returns_steps[2], returns_steps[3], returns_clears, returns_judged);
+  endfunction
+
   // Raster-side monitor and refetch_ready
   always @(posedge raster_clk) begin
     logic [135:0] slot0;
     logic [135:0] slot1;
     raster_cycle <= raster_cycle + 1;
+
+    // Judge the returned counts
+    if (drain_taps_bound === 1'b1) returns_sample();
 
     if (!core_rst_n || !raster_rst_n) reset_recent = 0;
     else if (reset_recent < 1000) reset_recent++;
@@ -1145,6 +1235,21 @@ module caribou_bin_tb;
     sparse_ready_low = 0;
     sparse_first_raster = 0;
     sparse_last_raster = 0;
+    returns_required = probe_test || $test$plusargs("check_returns");
+    returns_armed = 0;
+    returns_in_reset = 0;
+    returns_clear_allowed = 0;
+    returns_last = '0;
+    for (int l = 0; l < 4; l++) returns_steps[l] = 0;
+    returns_clears = 0;
+    returns_judged = 0;
+
+    // Check what the return checks need
+    if (returns_required && drain_taps_bound !== 1'b1) begin
+      $display("%s needs the drain taps, which only the builds in tb/bench.mk bind", test_name);
+      $display("BENCH FAIL");
+      $fatal(1, "no drain taps");
+    end
 
     // Check what either drain probe needs
     if (probe_test) begin
@@ -1295,6 +1400,7 @@ module caribou_bin_tb;
     if (stragglers > 0) fail($sformatf("%0d batches incomplete at the end", stragglers));
 
     if (test_name == "workload") $display("FIGURE transform_units %0d", TRANSFORM_UNITS);
+    if (drain_taps_bound === 1'b1) returns_verdict();
     if (sparse_test) sparse_verdict();
     if (groups_test) groups_verdict();
     $display("[%0t] %0d beats, %0d primitives received, %0d dropped by resets, %0d errors",

@@ -208,8 +208,8 @@ The test command is:
 
 It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the 12 testbench runs and the drain probe (whose
-miss is listed), and tests the floorplan, routed, views, summed-drop and kit update
-checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
+miss is listed), both with the checks of the drain's returned counts, and
+tests the floorplan, routed, views, summed-drop and kit update checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
 post-ECO check without the ECO's files, where it must fail. Last, it runs the drain over
 full and empty groups, which first must refuse a starved window and miss a figure above
 two primitives a cycle. Its six streams fall short of their expected figures on this RTL,
