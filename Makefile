@@ -43,5 +43,5 @@ help:
 
 # Run what CI runs before sign-off: model, vectors, file lists, bench and the own checks' tests.
 # The drain over full and empty groups runs last, so that its miss stops nothing else.
-test: model-test vectors-check bench-files-check bench test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
+test: model-test vectors-check bench-files-check bench test-drain-returns test-probe-drain test-floorplan-check test-route-check test-ir-sum test-kit-update test-compare-timing test-count-placed \
       test-compare-builds test-handoff test-pin-map test-eco-checks test-check-views test-drain-groups

@@ -367,7 +367,8 @@ batch 4's record, and then raise it. Batch 0 must make one group of 32 and
 no empty group, so lane 0's returned count ends at 2. Every returned count
 must change one bit at a time, no two lanes' counts may change in the same
 raster cycle, and lane 0's count must not reach 2 before the table read of
-batch 0's last triangle has been captured.
+batch 0's last triangle has been captured. The testbench runs this test as
+the case ``drain_returns`` (Testbench vectors, One return a raster cycle).
 
 Fresh rows, confirmed
 ~~~~~~~~~~~~~~~~~~~~~

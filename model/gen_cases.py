@@ -110,6 +110,10 @@ class Source:
         """refetch_ready low until core cycle `until` and high from then on, while beats wait."""
         self.op(model.OP_REFETCH, 2 | until << 64)
 
+    def hold_refetch_for_record(self, number):
+        """refetch_ready low until the drain takes the group record of batch `number`."""
+        self.op(model.OP_REFETCH, 2 | 1 << 4 | number << 96)
+
     def stall(self, after, cycles):
         """refetch_ready high until after more primitives have left, then low for cycles."""
         self.op(model.OP_REFETCH, 3 | after << 32 | cycles << 64)
@@ -1598,9 +1602,9 @@ def run_triangles(rng, runs, count, config):
     return positions
 
 
-def zero_area_triangle(rng, config):
+def zero_area_triangle(rng, config, bin_number=None):
     """Two equal vertices inside one bin, so the area is exactly zero."""
-    propose = one_bin_proposer(rng, rng.randrange(64))
+    propose = one_bin_proposer(rng, rng.randrange(64) if bin_number is None else bin_number)
     first = propose()
     triangle = [first, first, propose()]
     assert classify(triangle, config).culled
@@ -1628,6 +1632,34 @@ def case_drain_groups(src, runs, survivors=32, zero_area=0, culled_turn=False, h
         if idle:
             src.flush()
             src.idle(idle)
+    src.drain()
+
+
+def case_drain_returns(src):
+    rng = src.rng
+    config = model.Config()
+
+    # Hold refetch_ready low until the drain has taken batch 4's record
+    src.hold_refetch_for_record(4)
+
+    # Batch 0 in lane 0: 32 triangles in bin 0 and two of zero area, which the lane culls
+    propose = one_bin_proposer(rng, 0)
+    positions = []
+    for _ in range(32):
+        positions += sample(rng, lambda: [propose() for _ in range(3)],
+                            lambda tri: in_bin(0)(0, classify(tri, config)))
+    for _ in range(2):
+        positions += zero_area_triangle(rng, config, 0)
+    src.batch(Batch(model.TOPO_LIST, positions, base=rng.getrandbits(32)))
+
+    # Let the first words reach the refetch port before the empty groups follow
+    src.flush()
+    src.idle(200)
+
+    # Batches 1 to 4 all culled, one in each lane
+    for _ in range(4):
+        src.batch(Batch(model.TOPO_LIST, zero_area_triangle(rng, config) + zero_area_triangle(rng, config),
+                        base=rng.getrandbits(32)))
     src.drain()
 
 
@@ -1689,6 +1721,9 @@ CASES["groups_culled"] = (lambda src: case_drain_groups(src, 4, survivors=28, cu
 
 # Groups that close only after the drain has begun the one ahead, which the window must refuse
 CASES["groups_starved"] = (lambda src: case_drain_groups(src, 4, hold=0, batches=16, idle=300), 29)
+
+# One return a raster cycle, with empty groups behind a held group of 32
+CASES["drain_returns"] = (case_drain_returns, 30)
 
 
 def main():

@@ -15,7 +15,7 @@ BENCH_ARGS_reset_random := +verilator+rand+reset+2 +verilator+seed+7
 BENCH_SOURCES = $(shell python3 tb/files.py 2>/dev/null)
 
 .PHONY: bench bench-one bench-build bench-files-check vectors vectors-check model-test probe-drain test-probe-drain \
-        probe-drain-groups test-drain-groups
+        probe-drain-groups test-drain-groups test-drain-returns
 
 bench-build: $(BENCH_BIN)
 
@@ -50,6 +50,15 @@ bench-one: $(BENCH_BIN)
 	@test -n "$(TEST)" || { echo "give TEST=NAME"; exit 1; }
 	@tb/run_case.sh $(TEST) $(BENCH_DIR)/$(TEST).log $(BENCH_BIN) +test=$(TEST) \
 	  $(BENCH_ARGS_$(TEST)) +check_returns +period_ns=$(BENCH_PERIOD_NS)
+
+# One return a raster cycle, directed: an empty group of lane 0 waits behind a group of 32
+# whose last table read is held under refetch_ready low
+test-drain-returns: $(BENCH_BIN)
+	@echo "test-drain-returns: empty groups behind a held group of 32"
+	@tb/run_case.sh drain_returns $(BENCH_DIR)/drain_returns.log $(BENCH_BIN) +test=drain_returns \
+	  +period_ns=$(BENCH_PERIOD_NS); status=$$?; \
+	grep '^drain_returns:\|^returned counts:\|refetch_ready high\|captured at\|count reads' $(BENCH_DIR)/drain_returns.log; \
+	exit $$status
 
 # Drain rate on sparse bins, kept out of the bench. Each case holds exactly one to four
 # entries in every bin of a group, with batches rotating over the lanes or from lane 0

@@ -206,6 +206,17 @@ module caribou_bin_tb;
   longint returns_clears;
   longint returns_judged;
 
+  // Directed test of one return a raster cycle
+  bit returns_test;
+  int ready_release_record;
+  bit returns_released;
+  int returns_target;
+  longint returns_first_offer;
+  longint returns_capture;
+  longint returns_reached [3];
+  longint returns_word;
+  longint returns_release_cycle;
+
   // Groups, keyed by batch number and group: when each closed at its lane's port and
   // when its first primitive left the block
   int triangle_of [WANT_DEPTH];
@@ -594,6 +605,7 @@ module caribou_bin_tb;
       i = head[bin];
       if (i >= 0 && wanted[i][135:0] == slot) begin
         head[bin] = next_same[i];
+        if (returns_test && i == returns_target) returns_word = raster_cycle;
         remaining--;
         batch_taken[current]++;
         slots_taken++;
@@ -750,12 +762,17 @@ module caribou_bin_tb;
     end
   end
 
-  // Returned counts and raster reset state of the drain. Only builds that bind the drain
-  // taps drive these wires, for the same reason as above.
+  // Returned counts, raster reset state, table captures and record loads of the drain.
+  // Only builds that bind the drain taps drive these wires, for the same reason as above.
   wire         drain_taps_bound;
   wire [19:0]  drain_returned_gray;
   wire         drain_in_reset;
   wire         drain_flush_ack;
+  wire         drain_capture;
+  wire [135:0] drain_captured_slot0;
+  wire [135:0] drain_captured_slot1;
+  wire         drain_record_taken;
+  wire [9:0]   drain_record_batch;
 
   function automatic logic [4:0] gray_of(int value);
     logic [4:0] binary;
@@ -818,13 +835,65 @@ module caribou_bin_tb;
     returns_clear_allowed = drain_in_reset === 1'b1 && drain_flush_ack === 1'b1;
   endfunction
 
+  // Follow lane 0's count in the directed test. Its first group is batch 0's, so the count
+  // must step to 1 at the edge that captures that group's last table read, and step to 2,
+  // for batch 4's empty group, only at a later edge.
+  function automatic void returns_directed();
+    int lane0;
+    if (returns_first_offer < 0 && refetch_valid === 1'b1) returns_first_offer = raster_cycle;
+    if (returns_capture < 0 && drain_capture === 1'b1
+        && (drain_captured_slot0 === wanted[returns_target][135:0]
+            || drain_captured_slot1 === wanted[returns_target][135:0])) begin
+      returns_capture = raster_cycle;
+      $display("[%0t] batch 0's last table read captured at raster cycle %0d", $realtime, raster_cycle);
+    end
+    lane0 = value_of(drain_returned_gray[4:0]);
+    for (int n = 1; n <= 2; n++) begin
+      if (returns_reached[n] < 0 && lane0 >= n && returns_armed) begin
+        returns_reached[n] = raster_cycle;
+        $display("[%0t] lane 0's returned count reads %0d at raster cycle %0d", $realtime, lane0, raster_cycle);
+      end
+    end
+  endfunction
+
+  // Check the directed test when the drain takes the record that releases refetch_ready
+  function automatic void returns_release();
+    returns_released = 1;
+    if (returns_first_offer < 0)
+      fail("refetch_ready rose before the first refetch word was offered");
+    if (value_of(drain_returned_gray[4:0]) != 0)
+      fail("lane 0's count stepped before the drain took batch 4's record, so the empty group never waited");
+  endfunction
+
   function automatic void returns_verdict();
+    int lane_value [4];
     if (!returns_armed) begin
       fail("returned counts never judged: the drain was never seen clearing them");
       return;
     end
     $display("returned counts: %0d, %0d, %0d and %0d steps in lanes 0 to 3, %0d clears, %0d raster edges judged",
              returns_steps[0], returns_steps[1], returns_steps[2], returns_steps[3], returns_clears, returns_judged);
+    if (!returns_test) return;
+
+    for (int l = 0; l < 4; l++) lane_value[l] = value_of(drain_returned_gray[5*l +: 5]);
+    $display("drain_returns: lane counts %0d, %0d, %0d and %0d; first word offered at raster cycle %0d, refetch_ready high from %0d",
+             lane_value[0], lane_value[1], lane_value[2], lane_value[3], returns_first_offer, returns_release_cycle);
+    $display("drain_returns: last read of batch 0 captured at raster cycle %0d, its word taken at %0d; lane 0 read 1 at %0d and 2 at %0d",
+             returns_capture, returns_word, returns_reached[1], returns_reached[2]);
+    if (!returns_released) fail("the drain never took batch 4's record while refetch_ready was low");
+    if (lane_value[0] != 2 || lane_value[1] != 1 || lane_value[2] != 1 || lane_value[3] != 1)
+      fail($sformatf("returned counts end at %0d, %0d, %0d and %0d, not 2, 1, 1 and 1", lane_value[0], lane_value[1],
+                     lane_value[2], lane_value[3]));
+    if (returns_capture < 0) begin
+      fail("the drain was never seen capturing batch 0's last table read");
+      return;
+    end
+    if (returns_reached[1] != returns_capture + 1)
+      fail($sformatf("lane 0's count read 1 at raster cycle %0d, not right after the capture at %0d",
+                     returns_reached[1], returns_capture));
+    if (returns_reached[2] < returns_capture + 2)
+      fail($sformatf("lane 0's count read 2 at raster cycle %0d, before the edge after the capture at %0d",
+                     returns_reached[2], returns_capture));
   endfunction
 
   // Raster-side monitor and refetch_ready
@@ -834,7 +903,10 @@ module caribou_bin_tb;
     raster_cycle <= raster_cycle + 1;
 
     // Judge the returned counts
-    if (drain_taps_bound === 1'b1) returns_sample();
+    if (drain_taps_bound === 1'b1) begin
+      returns_sample();
+      if (returns_test) returns_directed();
+    end
 
     if (!core_rst_n || !raster_rst_n) reset_recent = 0;
     else if (reset_recent < 1000) reset_recent++;
@@ -901,9 +973,17 @@ module caribou_bin_tb;
     case (ready_mode)
       0: refetch_ready <= 1'b1;
       1: refetch_ready <= int'(ready_lfsr[7:0]) < ready_probability;
-      // Low, or low up to a core cycle that the vectors give and high from then on
+      // Low, or low up to a core cycle or a record that the vectors give and high from then on
       2: begin
-        if (ready_release > 0 && core_cycle >= ready_release) begin
+        if (ready_release_record >= 0 && drain_record_taken === 1'b1
+            && drain_record_batch === 10'(ready_release_record)) begin
+          ready_mode = 0;
+          refetch_ready <= 1'b1;
+          returns_release_cycle = raster_cycle;
+          $display("[%0t] refetch_ready high from raster cycle %0d, as the drain takes the record of batch %0d",
+                   $realtime, raster_cycle, ready_release_record);
+          if (returns_test) returns_release();
+        end else if (ready_release > 0 && core_cycle >= ready_release) begin
           ready_mode = 0;
           refetch_ready <= 1'b1;
           $display("[%0t] refetch_ready high from core cycle %0d", $realtime, core_cycle);
@@ -1235,7 +1315,8 @@ module caribou_bin_tb;
     sparse_ready_low = 0;
     sparse_first_raster = 0;
     sparse_last_raster = 0;
-    returns_required = probe_test || $test$plusargs("check_returns");
+    returns_test = test_name == "drain_returns";
+    returns_required = probe_test || returns_test || $test$plusargs("check_returns");
     returns_armed = 0;
     returns_in_reset = 0;
     returns_clear_allowed = 0;
@@ -1243,6 +1324,14 @@ module caribou_bin_tb;
     for (int l = 0; l < 4; l++) returns_steps[l] = 0;
     returns_clears = 0;
     returns_judged = 0;
+    ready_release_record = -1;
+    returns_released = 0;
+    returns_target = 0;
+    returns_first_offer = -1;
+    returns_capture = -1;
+    for (int n = 0; n < 3; n++) returns_reached[n] = -1;
+    returns_word = -1;
+    returns_release_cycle = -1;
 
     // Check what the return checks need
     if (returns_required && drain_taps_bound !== 1'b1) begin
@@ -1283,6 +1372,20 @@ module caribou_bin_tb;
     end
     load_vectors();
     open_batch(0);
+
+    // Find the last table read of batch 0, which one group holds: the last entry of its
+    // highest bin, since the drain reads the bins in ascending order
+    if (returns_test) begin
+      if (batch_count == 0 || batch_key[0] != 0 || triangle_of[batch_end[0] - 1] >= GROUP_SIZE) begin
+        $display("%s vectors must start with batch 0 in one group", vectors_name);
+        $display("BENCH FAIL");
+        $fatal(1, "no directed batch");
+      end
+      returns_target = batch_first[0];
+      for (int i = batch_first[0]; i < batch_end[0]; i++)
+        if (bin_of(i) >= bin_of(returns_target)) returns_target = i;
+      $display("drain_returns: batch 0's last read is %s", slot_text(wanted[returns_target][135:0]));
+    end
 
     // Power-on reset of both sides. A leading POWER_UP line releases the raster reset
     // later than the core reset and offers the first beat from the start.
@@ -1369,6 +1472,9 @@ module caribou_bin_tb;
           ready_probability = int'(data[15:8]);
           ready_lfsr = data[63:32] == 0 ? 32'h1 : data[63:32];
           ready_release = ready_mode == 2 ? longint'(data[95:64]) : 0;
+          ready_release_record = ready_mode == 2 && data[4] ? int'(data[127:96]) : -1;
+          if (ready_release_record >= 0 && drain_taps_bound !== 1'b1)
+            fail("refetch_ready waits for a record of the drain, which only builds with the drain taps show");
           if (ready_mode == 3) begin
             stall_at = slots_taken + longint'(data[63:32]);
             stall_left = int'(data[95:64]);

@@ -207,9 +207,10 @@ The test command is:
     make test
 
 It runs the reference model's self-test, checks that the committed vectors
-equal the generator's, runs the 12 testbench runs and the drain probe (whose
-miss is listed), both with the checks of the drain's returned counts, and
-tests the floorplan, routed, views, summed-drop and kit update checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
+equal the generator's, runs the 12 testbench runs, the directed test of one
+group return a raster cycle and the drain probe (whose miss is listed), each
+with the checks of the drain's returned counts, and tests the floorplan,
+routed, views, summed-drop and kit update checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
 post-ECO check without the ECO's files, where it must fail. Last, it runs the drain over
 full and empty groups, which first must refuse a starved window and miss a figure above
 two primitives a cycle. Its six streams fall short of their expected figures on this RTL,
@@ -233,6 +234,7 @@ so `make test` fails at that step. Other targets:
 | `make signoff` | everything rebuilt, both levels signed off whole and the own checks run, then the kit update, both ECOs, their whole sign-off runs and `make eco-checks` (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
 | `make probe-drain`, `make probe-drain-groups` | the drain on sparse bins, and over full and empty groups, with each case's figure and window |
+| `make test-drain-returns` | the directed test of one group return a raster cycle, with an empty group held behind a group of 32 |
 | `make model` | the protocol model checks (outside CI) |
 | `make kit-update`, `make check-kit-update` | the updated kit for the ECO in `build/kit_update`, and its check against `build/kit` |
 | `make kit-update-nets` | two routed lane nets extracted with the old and the new rules, and their capacitance checked |
