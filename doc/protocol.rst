@@ -263,8 +263,8 @@ What the models leave out
   counterexample for that condition runs on ``pipeline.m``.
 * Return arbitration across lanes. ``pipeline.m`` has one lane and
   ``messages.m`` has no cycles, so neither model checks that two lanes never
-  return a group in the same raster cycle. The RTL must be checked for that
-  in the testbench.
+  return a group in the same raster cycle. The testbench checks the RTL for
+  that at every raster edge (Testbench vectors, Returned counts).
 * In ``pipeline.m``, the second lane, the raster reset and the core reset. The
   lanes' interplay and the flush are in ``messages.m`` only.
 * Synchronizer depth. Each synchronizer is one flop in ``pipeline.m`` and a
@@ -367,7 +367,8 @@ batch 4's record, and then raise it. Batch 0 must make one group of 32 and
 no empty group, so lane 0's returned count ends at 2. Every returned count
 must change one bit at a time, no two lanes' counts may change in the same
 raster cycle, and lane 0's count must not reach 2 before the table read of
-batch 0's last triangle has been captured.
+batch 0's last triangle has been captured. The testbench runs this test as
+the case ``drain_returns`` (Testbench vectors, One return a raster cycle).
 
 Fresh rows, confirmed
 ~~~~~~~~~~~~~~~~~~~~~
