@@ -349,3 +349,57 @@ flat on sign-off's parasitics.
      - The post-ECO checks' work folders are named by ``ECO_CHECKS_ROOT``, which the test
        moves under its missing folder.
      - ``make test-eco-checks``
+
+Findings on the drain's group handling
+--------------------------------------
+
+The change that keeps a full group open and returns empty groups without a read
+(plan, RTL freeze) was reviewed in the same way, against the plan, the interface
+specification and the protocol chapter, before its layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - Batches of exactly 32 survivors, and wholly culled batches, each made an empty
+       group, and the drain spent about two raster cycles on every empty group at the
+       refetch port. Runs of four read 1,790 and a culled batch in turn with 28 survivors
+       1,770 against 1,900.
+     - serious
+     - The appender keeps a group of 32 open until the lane's next beat, and the drain's
+       order unit returns an empty group without a bin request, in a raster cycle without
+       another return, once every earlier group of its lane is back.
+     - ``make test-drain-groups``, ``make model``
+   * - 35
+     - An empty group holds its lane's next record until the lane's earlier groups have
+       returned. With lane 0 alternating 64-primitive batches and wholly culled ones and
+       the other lanes sending one culled triangle each, the drain runs dry while it
+       waits and reads 1,550 (1,415 with two culled batches between).
+     - moderate
+     - None in this layout. Keeping for each waiting empty group the count of its lane's
+       groups taken before it, and not holding the lane's later records, would close it;
+       it needs the top laid out again.
+     - open, listed in ``signoff/pending``
+   * - 36
+     - The safety half of rule 8 was not tested: a drain that returns an empty group at
+       once passed all 12 bench runs, and the testbench never looked at the returned
+       counts.
+     - moderate
+     - A checker of the returned counts at every raster edge in the bench and probe
+       builds, and fix 3's directed test.
+     - ``make bench``, ``make test-drain-returns``
+   * - 37
+     - The protocol chapter and ``messages.m`` let a dropped batch that ends after the
+       flush send an empty group and start the drain at each lane's oldest unfinished
+       batch. The RTL drops every dropped batch's end and starts each lane at the count
+       of headers taken before the flush ended, so the model checked a flush path that
+       the RTL never takes.
+     - minor
+     - The chapter's Raster reset section and ``messages.m`` follow the RTL.
+     - ``make model``
