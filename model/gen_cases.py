@@ -1631,6 +1631,35 @@ def case_drain_groups(src, runs, survivors=32, zero_area=0, culled_turn=False, h
     src.drain()
 
 
+# Lane 0 alone bins, with culled batches between its groups. Every other lane sends one
+# zero-area triangle a batch, so the drain has little else to read while an empty group
+# of lane 0 waits for the group ahead of it.
+EMPTY_WAIT_BLOCK = (0, 0, 4, 2)
+EMPTY_WAIT_TRIANGLES = 8
+EMPTY_WAIT_GROUPS = 30
+
+
+def case_empty_wait(src, culled):
+    rng = src.rng
+    config = model.Config()
+    src.hold_refetch(GROUPS_HOLD)
+
+    # Send each lane-0 group of 64 primitives, then its culled batches
+    for turn in range(EMPTY_WAIT_GROUPS * (culled + 1)):
+        if turn % (culled + 1) == 0:
+            positions = []
+            for _ in range(EMPTY_WAIT_TRIANGLES):
+                triangle = rectangle_triangle(rng, EMPTY_WAIT_BLOCK, config)
+                positions += [pixel(*lattice_pixel(p), rng.uniform(0.1, 0.9)) for p in triangle]
+        else:
+            positions = zero_area_triangle(rng, config)
+        src.batch(Batch(model.TOPO_LIST, positions, base=rng.getrandbits(32)))
+
+        # Fill lanes 1 to 3 with culled batches
+        for _ in range(3):
+            src.batch(Batch(model.TOPO_LIST, zero_area_triangle(rng, config), base=rng.getrandbits(32)))
+    src.drain()
+
 def case_random(src):
     rng = src.rng
     for k in range(14):
@@ -1689,6 +1718,10 @@ CASES["groups_culled"] = (lambda src: case_drain_groups(src, 4, survivors=28, cu
 
 # Groups that close only after the drain has begun the one ahead, which the window must refuse
 CASES["groups_starved"] = (lambda src: case_drain_groups(src, 4, hold=0, batches=16, idle=300), 29)
+
+# Empty groups of lane 0 that wait while the other lanes are idle
+CASES["groups_one_empty"] = (lambda src: case_empty_wait(src, 1), 30)
+CASES["groups_two_empty"] = (lambda src: case_empty_wait(src, 2), 31)
 
 
 def main():

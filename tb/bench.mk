@@ -85,18 +85,22 @@ test-probe-drain: $(PROBE_BIN)
 	  echo "test-probe-drain: a listed miss in signoff/pending"; \
 	else echo "test-probe-drain: failed and not listed"; exit 1; fi
 
-# Drain rate over full and empty groups. Each stream is 80 list batches whose triangles lie
-# in runs that share a bin, held back for the first 3,000 core cycles and then drained, and
-# each has its own expected figure.
+# Drain rate over full and empty groups. Each stream is held back for the first 3,000 core
+# cycles and then drained, and each has its own expected figure.
 DRAIN_GROUPS := groups_runs4=1900 groups_runs8=1900 groups_runs1=493 groups_runs2=986 \
-                groups_zero_area=1900 groups_culled=1900
+                groups_zero_area=1900 groups_culled=1900 groups_one_empty=1900 groups_two_empty=1900
+
+# Streams whose shortfall signoff/pending lists under DRAIN_GROUPS_KEY
+DRAIN_GROUPS_LISTED := groups_one_empty groups_two_empty
+DRAIN_GROUPS_KEY := probe_drain_empty_wait
 
 probe-drain-groups: $(PROBE_BIN)
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS)
 
 # The streams in the test command. The window check must refuse starved groups and an
 # expected figure above two primitives a cycle must be missed. A stream short of its
-# expected figure then fails the target, since signoff/pending does not list it.
+# expected figure passes only when it is one of DRAIN_GROUPS_LISTED and signoff/pending
+# holds their row.
 test-drain-groups: $(PROBE_BIN)
 	@echo "test-drain-groups: starved groups"
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_starved=1900; status=$$?; \
@@ -105,10 +109,21 @@ test-drain-groups: $(PROBE_BIN)
 	@echo "test-drain-groups: expected figure of 2001"
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_runs4=2001; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "test-drain-groups: a figure above two a cycle was not missed"; exit 1; fi
-	@echo "test-drain-groups: the six streams"
-	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS); status=$$?; \
-	if [ $$status -eq 0 ]; then echo "test-drain-groups: passed"; \
-	else echo "test-drain-groups: failed"; exit 1; fi
+	@echo "test-drain-groups: the streams"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS) \
+	  | tee $(PROBE_DIR)/drain_groups.out; status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "test-drain-groups: passed"; exit 0; fi; \
+	if [ $$status -ne 1 ]; then echo "test-drain-groups: failed"; exit 1; fi; \
+	short=$$(sed -n 's/^short of the expected figure: //p' $(PROBE_DIR)/drain_groups.out); \
+	if [ -z "$$short" ]; then echo "test-drain-groups: no list of short streams in the output"; exit 1; fi; \
+	unlisted=""; \
+	for name in $$short; do \
+	  case " $(DRAIN_GROUPS_LISTED) " in *" $$name "*) ;; *) unlisted="$$unlisted $$name";; esac; \
+	done; \
+	if [ -n "$$unlisted" ]; then echo "test-drain-groups: short and not listed:$$unlisted"; exit 1; fi; \
+	if ! grep -q "^$(DRAIN_GROUPS_KEY) " signoff/pending; then \
+	  echo "test-drain-groups: $$short short, and signoff/pending has no $(DRAIN_GROUPS_KEY) row"; exit 1; fi; \
+	echo "test-drain-groups: $$short short, a listed miss in signoff/pending"
 
 bench-files-check:
 	python3 tb/files.py --check

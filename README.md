@@ -99,24 +99,23 @@ Open, in `signoff/pending` with its figure:
   12, lane 0 alone refuses part of the probe's window, and it would need the top to be
   laid out, signed off and taken through the ECO again (design review, finding 26).
 
-Open, not in `signoff/pending`, so `make test` fails on it:
-
-- The drain over full and empty groups (`make test-drain-groups`) falls short on all six
-  streams. Every batch that ends on a full group of 32, or whose triangles are all
-  culled, closes an empty group, and each empty group costs about two raster cycles at
-  the refetch port.
+- The drain over full and empty groups (`make test-drain-groups`) falls short on two of
+  its eight streams, in which lane 0 alone bins and each of its groups of 64 primitives
+  is followed by one or two culled batches. The drain returns an empty group only after
+  every earlier group of its lane, and takes no further record of that lane meanwhile,
+  so with the other lanes idle its pipeline runs dry. The row is
+  `probe_drain_empty_wait`.
 
   | Stream | Figure | Expected |
   |---|---|---|
-  | 32 survivors a batch, runs of 4 | 1,790 | 1,900 |
-  | 32 survivors a batch, runs of 8 | 1,880 | 1,900 |
-  | 32 survivors a batch, runs of 1 | 485 | 493 |
-  | 32 survivors a batch, runs of 2 | 940 | 986 |
-  | 32 survivors and two zero-area triangles a batch, runs of 4 | 1,790 | 1,900 |
-  | 28 survivors in runs of 4 and one culled triangle, in turn in every lane | 1,770 | 1,900 |
-
-  On vectors that were not committed, the same streams with 28 or 30 survivors a batch
-  reach 2,000 (runs of 4 and 8), 500 (runs of 1) and 1,000 (runs of 2).
+  | 32 survivors a batch, runs of 4 | 2,000 | 1,900 |
+  | 32 survivors a batch, runs of 8 | 2,000 | 1,900 |
+  | 32 survivors a batch, runs of 1 | 500 | 493 |
+  | 32 survivors a batch, runs of 2 | 1,000 | 986 |
+  | 32 survivors and two zero-area triangles a batch, runs of 4 | 2,000 | 1,900 |
+  | 28 survivors in runs of 4 and one culled triangle, in turn in every lane | 2,000 | 1,900 |
+  | lane 0 alone, one culled batch after each group of 64 | 1,550 | 1,900 |
+  | lane 0 alone, two culled batches after each group of 64 | 1,415 | 1,900 |
 
 Not done for this release:
 
@@ -212,8 +211,8 @@ miss is listed), and tests the floorplan, routed, views, summed-drop and kit upd
 checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
 post-ECO check without the ECO's files, where it must fail. Last, it runs the drain over
 full and empty groups, which first must refuse a starved window and miss a figure above
-two primitives a cycle. Its six streams fall short of their expected figures on this RTL,
-so `make test` fails at that step. Other targets:
+two primitives a cycle. Two of its eight streams fall short, and the step passes only
+because `signoff/pending` lists them. Other targets:
 
 | Command | Result |
 |---|---|
