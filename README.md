@@ -152,6 +152,20 @@ Weaknesses found and not mended:
   the mutant. Every port, the lanes' `prim_ready` included, stays identical
   in every cycle of all 12 runs, and `+test=review_a` holds the record back
   for 248 core cycles.
+- Top mutant 4 (`full` in the appender without `~close_pending`) changes the
+  outputs only when a group of 32 has taken its batch's end and its close
+  must wait, since a primitive beat of the next batch then cuts the group
+  again and clears its end-of-batch flag. The close never waits in this
+  block. A lane ends every batch with the empty form of the last beat, which
+  the appender takes only while it holds an operation credit, and the end
+  beat uses none. The previous group's record has left long before, because
+  every operation of the group starts after that close's flag writes, and the
+  32nd primitive waits for the credit that the 26th returns. A monitor bound into the appender for these runs, and not kept,
+  counted 553 such closes in the 12 bench runs, the eight streams of `make
+  test-drain-groups` and four uncommitted streams of batches of exactly 32
+  survivors that cover the four centre bins or the whole screen, in every lane
+  or in lane 0 alone, and each was sent in the core cycle after its end beat.
+  The mutant gives the same result as the RTL in all of these runs.
 - The DRC check runs its deck on a sample of windows, so a marker outside
   the sample can stand unseen.
 - The repair rounds of the route stages time the router's own extraction, which reads
