@@ -99,24 +99,23 @@ Open, in `signoff/pending` with its figure:
   12, lane 0 alone refuses part of the probe's window, and it would need the top to be
   laid out, signed off and taken through the ECO again (design review, finding 26).
 
-Open, not in `signoff/pending`, so `make test` fails on it:
-
-- The drain over full and empty groups (`make test-drain-groups`) falls short on all six
-  streams. Every batch that ends on a full group of 32, or whose triangles are all
-  culled, closes an empty group, and each empty group costs about two raster cycles at
-  the refetch port.
+- The drain over full and empty groups (`make test-drain-groups`) falls short on two of
+  its eight streams, in which lane 0 alone bins and each of its groups of 64 primitives
+  is followed by one or two culled batches. The drain returns an empty group only after
+  every earlier group of its lane, and takes no further record of that lane meanwhile,
+  so with the other lanes idle its pipeline runs dry. The row is
+  `probe_drain_empty_wait`.
 
   | Stream | Figure | Expected |
   |---|---|---|
-  | 32 survivors a batch, runs of 4 | 1,790 | 1,900 |
-  | 32 survivors a batch, runs of 8 | 1,880 | 1,900 |
-  | 32 survivors a batch, runs of 1 | 485 | 493 |
-  | 32 survivors a batch, runs of 2 | 940 | 986 |
-  | 32 survivors and two zero-area triangles a batch, runs of 4 | 1,790 | 1,900 |
-  | 28 survivors in runs of 4 and one culled triangle, in turn in every lane | 1,770 | 1,900 |
-
-  On vectors that were not committed, the same streams with 28 or 30 survivors a batch
-  reach 2,000 (runs of 4 and 8), 500 (runs of 1) and 1,000 (runs of 2).
+  | 32 survivors a batch, runs of 4 | 2,000 | 1,900 |
+  | 32 survivors a batch, runs of 8 | 2,000 | 1,900 |
+  | 32 survivors a batch, runs of 1 | 500 | 493 |
+  | 32 survivors a batch, runs of 2 | 1,000 | 986 |
+  | 32 survivors and two zero-area triangles a batch, runs of 4 | 2,000 | 1,900 |
+  | 28 survivors in runs of 4 and one culled triangle, in turn in every lane | 2,000 | 1,900 |
+  | lane 0 alone, one culled batch after each group of 64 | 1,550 | 1,900 |
+  | lane 0 alone, two culled batches after each group of 64 | 1,415 | 1,900 |
 
 Not done for this release:
 
@@ -153,6 +152,20 @@ Weaknesses found and not mended:
   the mutant. Every port, the lanes' `prim_ready` included, stays identical
   in every cycle of all 12 runs, and `+test=review_a` holds the record back
   for 248 core cycles.
+- Top mutant 4 (`full` in the appender without `~close_pending`) changes the
+  outputs only when a group of 32 has taken its batch's end and its close
+  must wait, since a primitive beat of the next batch then cuts the group
+  again and clears its end-of-batch flag. The close never waits in this
+  block. A lane ends every batch with the empty form of the last beat, which
+  the appender takes only while it holds an operation credit, and the end
+  beat uses none. The previous group's record has left long before, because
+  every operation of the group starts after that close's flag writes, and the
+  32nd primitive waits for the credit that the 26th returns. A monitor bound into the appender for these runs, and not kept,
+  counted 553 such closes in the 12 bench runs, the eight streams of `make
+  test-drain-groups` and four uncommitted streams of batches of exactly 32
+  survivors that cover the four centre bins or the whole screen, in every lane
+  or in lane 0 alone, and each was sent in the core cycle after its end beat.
+  The mutant gives the same result as the RTL in all of these runs.
 - The DRC check runs its deck on a sample of windows, so a marker outside
   the sample can stand unseen.
 - The repair rounds of the route stages time the router's own extraction, which reads
@@ -213,8 +226,8 @@ with the checks of the drain's returned counts, and tests the floorplan,
 routed, views, summed-drop and kit update checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
 post-ECO check without the ECO's files, where it must fail. Last, it runs the drain over
 full and empty groups, which first must refuse a starved window and miss a figure above
-two primitives a cycle. Its six streams fall short of their expected figures on this RTL,
-so `make test` fails at that step. Other targets:
+two primitives a cycle. Two of its eight streams fall short, and the step passes only
+because `signoff/pending` lists them. Other targets:
 
 | Command | Result |
 |---|---|
