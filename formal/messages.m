@@ -310,10 +310,12 @@ begin
 end;
 
 -- Batch numbers are kept relative to the drain, so shift every one of
--- them down by a lane round once the drain has passed it.
+-- them down by a lane round once the drain has passed it. After a flush the
+-- drain can start above a dropped batch that a lane still holds, so the shift
+-- also waits for every lane's oldest batch.
 procedure rebase();
 begin
-  while drain_batch >= LANES do
+  while drain_batch >= LANES & forall l: lane_t do lane_batch[l] >= LANES end do
     drain_batch := drain_batch - LANES;
     for l: lane_t do
       source_batch[l] := source_batch[l] - LANES;
@@ -345,7 +347,8 @@ begin
   end;
 end;
 
--- While the drain is in reset its number means nothing, so the lanes set the base
+-- While the drain is in reset its number means nothing, so the lanes set the base.
+-- A lane's records before the drain starts are of its first kept batch or later.
 procedure measure_from_lanes();
 begin
   drain_batch := lane_batch[0];
@@ -353,8 +356,23 @@ begin
     if lane_batch[l] < drain_batch then
       drain_batch := lane_batch[l];
     end;
+    if start_valid[l] & start_batch[l] < drain_batch then
+      drain_batch := start_batch[l];
+    end;
   end;
   rebase();
+end;
+
+-- A dropped batch can hold the shift back, so shift again once it ends. A reset
+-- that comes while the drain runs keeps the drain's number as the base until the
+-- flush has cleared the records.
+procedure drop_rebase();
+begin
+  if drain_state = DRAIN_START | flushing | exists l: lane_t do start_valid[l] end then
+    measure_from_lanes();
+  else
+    rebase();
+  end;
 end;
 
 procedure next_batch();
@@ -453,14 +471,12 @@ function can_drop(l: lane_t; last: boolean): boolean;
 begin
   return held[l] > 0 & lane_held[l][0].dropped
     & lane_prims[l] < BATCH_PRIMS
-    & (!last | lane_held[l][0].complete)
-    & (!last | flushing | in_flight[l] < GROUP_CAP);
+    & (!last | lane_held[l][0].complete);
 end;
 
 function can_drop_end(l: lane_t): boolean;
 begin
-  return held[l] > 0 & lane_held[l][0].dropped & lane_held[l][0].complete
-    & (flushing | in_flight[l] < GROUP_CAP);
+  return held[l] > 0 & lane_held[l][0].dropped & lane_held[l][0].complete;
 end;
 
 function can_absorb_return(l: lane_t): boolean;
@@ -670,13 +686,8 @@ ruleset l: lane_t; last: boolean do
   begin
     lane_prims[l] := lane_prims[l] + 1;
     if last then
-      if !flushing then
-        in_flight[l] := in_flight[l] + 1;
-        push_record(l, lane_batch[l], group_mask[l], true);
-        sizes[l][size_count[l]] := 0;
-        size_count[l] := size_count[l] + 1;
-      end;
       finish_batch(l);
+      drop_rebase();
     end;
   end;
 end;
@@ -686,14 +697,8 @@ ruleset l: lane_t do
     can_drop_end(l)
   ==>
   begin
-    -- a dropped batch that ends after the flush reaches the drain as an empty batch
-    if !flushing then
-      in_flight[l] := in_flight[l] + 1;
-      push_record(l, lane_batch[l], group_mask[l], true);
-      sizes[l][size_count[l]] := 0;
-      size_count[l] := size_count[l] + 1;
-    end;
     finish_batch(l);
+    drop_rebase();
   end;
 end;
 
@@ -949,11 +954,14 @@ rule "flush ends"
   flushing & !raster_reset
 ==>
 begin
-  -- each lane names the first batch whose end it will still report
+  -- Name the batch after the last header each lane took. No header is taken in the
+  -- flush, so every batch the lane holds is already dropped.
   flushing := false;
   for l: lane_t do
+    assert forall h: held_t do h < held[l] -> lane_held[l][h].dropped end
+      "batch taken during the flush";
     start_valid[l] := true;
-    start_batch[l] := lane_batch[l];
+    start_batch[l] := lane_batch[l] + held[l] * LANES;
   end;
   measure_from_lanes();
 end;
@@ -1033,7 +1041,9 @@ cover "empty group waits behind another lane" drain_state = DRAIN_VISIT
 cover "row padding" exists l: lane_t do exists b: bin_t do
   occupancy(write_ptr[l][b], read_seen[l][b]) > used_slots(l, b) end end;
 cover "export stalled by a lane" beat_valid & !flushing & !export_ready();
+-- A kept batch waits while the lane drops the end of an older one
 cover "dropped batch ends after the flush" !RASTER_RESET | !flushing & exists l: lane_t do
-  held[l] > 0 & lane_held[l][0].dropped & lane_held[l][0].complete end;
+  held[l] > 1 & lane_held[l][0].dropped & lane_held[l][0].complete
+  & !lane_held[l][held[l] - 1].dropped end;
 cover "drain skips after flush" !RASTER_RESET | drain_state = DRAIN_IDLE & skip[lane_of(drain_batch)]
   & drain_batch != floor[lane_of(drain_batch)];
