@@ -60,10 +60,9 @@ the lane's second asynchronous FIFO. The appender frees a returned group's
 table entries by the size list, and sets its full flags from the returned
 read pointers.
 
-An empty group comes only from a batch in which every triangle was culled,
-or from a dropped batch that ends after a flush. It needs no read, so it
-leaves the holder in the cycle after it was taken, and it is returned as
-rules 7 and 8 below describe.
+An empty group comes only from a batch in which every triangle was culled.
+It needs no read, so it leaves the holder in the cycle after it was taken,
+and it is returned as rules 7 and 8 below describe.
 
 The following rules complete the plan where it was silent. The models
 use them, and the RTL should too.
@@ -104,25 +103,55 @@ Raster reset
 
 A raster reset alone resets the drain. The core side starts its flush in
 the first core cycle in which it sees the raster side in reset. It then
-clears the appenders' pointers, counts, table and group state, empties both
-FIFOs of every lane, and marks every batch that its lanes hold as dropped.
-``export_ready`` stays low until the raster side has left reset and the core
-side has seen it. The drain clears its own pointers and returned counts only
-once it knows that the core side is flushing, as the interface
-specification's rule on crossing counts requires (fix 2 below).
+clears the appenders' pointers, counts, table and group state and empties
+both FIFOs of every lane. ``export_ready`` stays low for the whole flush,
+until the raster side has left reset and the core side has seen it. The
+drain clears its own pointers and returned counts only once it knows that
+the core side is flushing, as the interface specification's rule on
+crossing counts requires (fix 2 below). The drain reset also drops an empty
+group that waits to be returned, because the flush frees every group of the
+lane anyway.
 
-The lanes keep running during the flush. A dropped batch's primitives are
-discarded. A dropped batch that ends during the flush sends nothing, and one
-that ends after it sends one empty group with the end-of-batch flag. The
-drain reset also drops an empty group that waits to be returned, because the
-flush frees every group of the lane anyway.
+Every batch whose header a lane took before the flush ended is dropped.
+Because no header is taken during the flush, these are the batches that the
+lane held when the flush started, whether they end during the flush or
+after it. A dropped batch sends nothing to the drain, neither a group for
+its primitives nor one for its end. The lanes keep running through the
+flush, and each lane's first kept batch is the first one whose header comes
+after the flush. The registers below carry this.
 
-At the end of the flush each lane names the first batch whose end it will
-still report. That is its oldest unfinished batch, or its next batch when it
-holds none. The drain waits for all of these numbers, starts at the lowest,
-and skips each batch that lies below its own lane's number. A lane's number
-is held only until the drain reaches it, so the comparison never has to span
-a wrap of the batch counter.
+=================  ======  ==================================================
+Register           Clock   Use
+=================  ======  ==================================================
+``header_count``   core    Batch headers taken by each lane since the core
+                           reset, 8 bits a lane.
+``keep_count``     core    ``header_count`` as the flush ends.
+``ended``          core    Last beats that the lane's appender has accepted
+                           since the core reset, kept or not.
+``catching_up``    core    Set in the flush, and cleared once ``ended``
+                           equals the lane's ``keep_count``.
+``first``          raster  Each lane's first kept batch,
+                           ``{keep_count, lane}``, latched when the drain
+                           sees the flush acknowledge fall.
+``pending``        raster  Set as the drain starts, and cleared when the
+                           drain reaches the lane's ``first``.
+=================  ======  ==================================================
+
+From the flush on, the appender drops every beat while ``catching_up`` is
+set and ``ended`` differs from ``keep_count``, and it bins normally once the
+two are equal. The drain starts at the lowest ``first`` of the four lanes
+(compared by wrap-around difference) and steps past each batch of a lane
+whose ``pending`` bit is set and whose ``first`` it has not reached,
+without waiting for a record. A lane's bit is cleared when the drain
+reaches the lane's ``first``, so the comparison never has to span a wrap of
+the batch counter.
+
+For example, lane 0 has taken the headers of batches 0 and 4 and is partway
+through batch 0, a strip of 256 vertices, when the raster reset comes.
+``keep_count`` for lane 0 is 2 and ``first`` is 8. Batch 0 ends after the
+flush, and its end beat steps ``ended`` from 0 to 1, which is short of 2,
+so the beat is not kept and no record is made. Batch 4 is dropped in the
+same way, and the drain takes lane 0's next record from batch 8.
 
 The models
 ----------
@@ -184,8 +213,9 @@ table, the group cap, a full group held open, a group cut by a primitive beat,
 a row left partly empty by a group's end, a beat held up by a lane, a held
 table read under ``refetch_ready`` low, a full read pointer FIFO, an empty group
 waiting while the drain reads another lane's group, an empty group waiting for
-an earlier group's capture, a dropped batch ending after the flush and the
-drain skipping a dropped batch. The check fails if a cover is never reached.
+an earlier group's capture, a kept batch held behind a dropped batch that
+ends after the flush, and the drain skipping a dropped batch. The check
+fails if a cover is never reached.
 
 Running the checks
 ------------------
@@ -199,15 +229,18 @@ says so and stops, and ``make model-tools`` installs it with ``apt-get``.
 =====================  ==========================================  ============  ========
 Check                  Configuration                               States        Time
 =====================  ==========================================  ============  ========
-``messages``           as in the table above                       8,242,422     101 s
-``pipeline``           as in the table above                       12,616,304    82 s
-``messages_liveness``  without raster reset, with liveness         1,650,596     59 s
-``pipeline_liveness``  segments of 2 entries, with liveness        1,435,984     39 s
+``messages``           one bin, otherwise as in the table above    1,912,377     17 s
+``pipeline``           as in the table above                       12,616,304    83 s
+``messages_liveness``  without raster reset, with liveness         1,650,596     67 s
+``pipeline_liveness``  segments of 2 entries, with liveness        1,435,984     43 s
 =====================  ==========================================  ============  ========
 
 The times are wall times on 4 threads of a 15-core machine that was running
-other jobs. ``make model`` took 5.2 minutes in all, with the generation and
-compilation of the verifiers. The liveness checks run on smaller
+other jobs. ``make model`` took 4.0 minutes in all, with the generation and
+compilation of the verifiers. With two bins and the raster reset,
+``messages`` passed 23 million states without finishing in 300 s, so it runs
+on one bin. The drain's walk over two bins is still checked, without the
+raster reset, by ``messages_liveness``. The liveness checks run on smaller
 configurations because the verifier proves liveness in a separate pass after
 the search, at roughly 20 s a million states. The raster reset is left out
 of the liveness check for a second reason, because a reset can always clear
@@ -216,18 +249,18 @@ instead.
 
 ``make model-counterexamples`` runs the checks below, each with one rule
 removed, and passes only when each run fails with its own message. The
-whole target took 44 s. Each log in ``build/formal`` holds the full trace,
+whole target took 36 s. Each log in ``build/formal`` holds the full trace,
 and a trace can differ from run to run because the search runs on several
 threads.
 
 =============================  ================  ==================================  ==================================================  =========
 Check                          Model             Change                              Error                                               States
 =============================  ================  ==================================  ==================================================  =========
-``one_batch_lane``             ``messages.m``    one batch a lane, groups of 1       invariant "no deadlock" failed                      4,785
-``count_cleared_at_reset``     ``messages.m``    count cleared at reset, cap of 2    group returned that was never closed                651,254
-``two_returns_per_cycle``      ``pipeline.m``    no one-return-a-cycle condition     returned-group count stepped twice in one cycle     17,026
-``empty_return_out_of_order``  ``pipeline.m``    no earlier-groups condition         table entry freed while referenced                  1,903
-``shared_row``                 ``pipeline.m``    no fresh row for each run           queue row read and written in the same window       3,358
+``one_batch_lane``             ``messages.m``    one batch a lane, groups of 1       invariant "no deadlock" failed                      3,945
+``count_cleared_at_reset``     ``messages.m``    count cleared at reset, cap of 2    group returned that was never closed                316,008
+``two_returns_per_cycle``      ``pipeline.m``    no one-return-a-cycle condition     returned-group count stepped twice in one cycle     12,797
+``empty_return_out_of_order``  ``pipeline.m``    no earlier-groups condition         table entry freed while referenced                  132,922
+``shared_row``                 ``pipeline.m``    no fresh row for each run           queue row read and written in the same window       450
 =============================  ================  ==================================  ==================================================  =========
 
 To change a size, edit the constant at the top of the model. A larger
