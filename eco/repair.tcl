@@ -146,15 +146,27 @@ proc slow_clock_drivers {limit} {
 }
 
 # Swap those drivers to their next faster threshold, which keeps their layout and wires
+# A driver already at SLVT gets the next stronger buffer of its threshold instead, which the
+# round's legalization places: on the top laid out from the mended drain a gated leaf's
+# BUFx10 stayed over the bound at SLVT.
 proc quicken_clock_drivers {limit} {
   set swapped 0
+  set strengths {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   foreach inst [slow_clock_drivers $limit] {
     set master [get_property $inst ref_name]
-    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+    if {[regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+      set twin [expr {$flavour eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+    } elseif {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_SL$} $master -> base]
+              && [lsearch $strengths $base] >= 0 && [lsearch $strengths $base] < [llength $strengths] - 1} {
+      set twin "[lindex $strengths [expr {[lsearch $strengths $base] + 1}]]_ASAP7_75t_SL"
+    } else {
       puts "eco: clock driver [get_full_name $inst] ($master) has no faster twin"
       continue
     }
-    set twin [expr {$flavour eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+    if {[dict exists $::kit_banned $twin] || [get_lib_cells -quiet */$twin] eq ""} {
+      puts "eco: clock driver [get_full_name $inst] ($master) has no allowed faster twin"
+      continue
+    }
     replace_cell $inst [lindex [get_lib_cells */$twin] 0]
     puts "eco: clock driver [get_full_name $inst] from $master to $twin"
     incr swapped
