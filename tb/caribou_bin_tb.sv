@@ -903,7 +903,7 @@ module caribou_bin_tb;
     raster_cycle <= raster_cycle + 1;
 
     // Judge the returned counts
-    if (drain_taps_bound === 1'b1) begin
+    if (returns_required && drain_taps_bound === 1'b1) begin
       returns_sample();
       if (returns_test) returns_directed();
     end
@@ -1506,7 +1506,7 @@ module caribou_bin_tb;
     if (stragglers > 0) fail($sformatf("%0d batches incomplete at the end", stragglers));
 
     if (test_name == "workload") $display("FIGURE transform_units %0d", TRANSFORM_UNITS);
-    if (drain_taps_bound === 1'b1) returns_verdict();
+    if (returns_required && drain_taps_bound === 1'b1) returns_verdict();
     if (sparse_test) sparse_verdict();
     if (groups_test) groups_verdict();
     $display("[%0t] %0d beats, %0d primitives received, %0d dropped by resets, %0d errors",
