@@ -49,3 +49,45 @@ The bench's 12 runs pass on the new RTL. The workload's drain figure went from 1
 as well as with batches rotating over the lanes (493, 986, 1,479 and 1,972 from lane 0
 before). Runs of one to three entries still miss, for the fetch's reason that the plan's
 Throughput section gives.
+
+Layout of the top
+-----------------
+
+Only the top changed. The lane was built again in a new build folder from the same
+netlist and scripts, and its layout, views and ECO equal those of runs ``lane_s7_c`` and
+``lane_eco_s9`` file for file (the digests of ``final.def``, ``final.v`` and
+``eco/final.def`` in runs/layout_repeatability.rst). The top's netlist has 49,886 cells
+(49,268 before). All runs are at ``THREADS=8``.
+
+==============  =====================================================  ==========  ==========
+Run             Change                                                 Final, SS   Final, FF
+==============  =====================================================  ==========  ==========
+``top_s10_a``   the mended RTL                                         +3.2 ps     +4.8 ps
+``top_s10_b``   the clock gate under a wiring loop moved further       +3.2 ps     +4.8 ps
+``top_s10_c``   long wires behind strong drivers split halfway         -2.6 ps     +4.7 ps
+``top_s10_d``   short paths on OpenROAD's extraction to a faster Vt    +2.6 ps     +4.7 ps
+==============  =====================================================  ==========  ==========
+
+Placement read +24.5 ps of setup at SS, the tree +12.0 ps and global route +33.4 ps with
+no overflow. The ECO stage of ``top_s10_a`` left one wiring fault, a loop of
+``clknet_leaf_84_core_clk`` through the M1 clock pin of a read-row clock gate of bank 7.
+Its second attempt moved the gate four sites west, and the legalizer put it back on its
+own vacated sites. The stage now tries wider steps to either side, and a third attempt.
+
+Sign-off on ``top_s10_b`` failed only the slew limit, at one input:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 919 s
+           fail slew/func/SS: 1 pins over; worst _079740_/A 0.428 ns (at most 0.32)
+
+The pin is a bin writer port input of bank 2, 225 um from the BUFx12f that drives it. The
+ECO stage had found four such pins after its repair rounds and split each wire, but its
+15 um reach, meant for weak drivers, held for every driver, so a BUFx3 stood 15 um along
+wires of 120 to 260 um and no pin came under the limit. The reach now holds only behind
+weak drivers, and one split round left no pin over the limit (``top_s10_c``). The splits
+moved enough cells that OpenROAD's extraction read bank 4's ``command_entry[7]`` to
+``port_entry[7]`` path, 540 um of wire, at -2.6 ps, where the router's extraction read it
+8 ps better and the repair rounds had stopped. The stage now swaps the cells of paths
+under 2 ps on OpenROAD's extraction to the next faster Vt, which keeps every wire; ten
+cells gave +2.6 ps (``top_s10_d``).

@@ -1,10 +1,13 @@
 Kit-update ECO record
 =====================
 
-Both levels were taken through the kit-update ECO from their closed databases, the lane of
-run ``lane_s7_c`` and the top of run ``top_s7_d`` (layouts of commit ``934f130``). The ECO
-of record is the second run, ``lane_eco_s9`` and ``top_eco_s9``, made by the ECO scripts of
-commit ``48856de``. These time every stage of both levels on sign-off's extraction and
+The ECO of record is the lane of run ``lane_eco_s9`` and the top of run ``top_eco_s10``.
+The top was laid out again from the RTL with the drain's group handling mended and taken
+through the ECO by the scripts of commit ``b5dd010`` (the first section below). The rest of
+this record is that of release 1.0: both levels were taken through the ECO from their
+closed databases, the lane of run ``lane_s7_c`` and the top of run ``top_s7_d`` (layouts
+of commit ``934f130``), and its ECO is the second run, ``lane_eco_s9`` and ``top_eco_s9``,
+made by the ECO scripts of commit ``48856de``. These time every stage of both levels on sign-off's extraction and
 write the views with sign-off's timer settings. The ECO was made twice from the same
 closed databases: in the project's main build folder with ``make kit-update``, ``make
 eco-bin_lane`` and ``make eco-caribou_bin`` at ``THREADS=8``, and by ``make signoff`` in a
@@ -16,6 +19,35 @@ mode and corner (``make eco-timing``), now on OpenROAD's extraction at both leve
 The first run, ``lane_eco_s8`` and ``top_eco_s8`` of commit ``df8eee5``, passed its whole
 sign-off and release runs, but its lane ECO ended on the router's own extraction. It is
 kept at the end of this record, with the findings that replaced it.
+
+Top on the mended drain (run ``top_eco_s10``)
+---------------------------------------------
+
+The top was laid out again from the RTL with the drain's group handling mended (run
+record "Full and empty groups at the drain", run ``top_s10_d``), and taken through the
+ECO by the scripts of commit ``b5dd010`` with the lane's ECO of run ``lane_eco_s9``, which
+this build made again file for file. The swap stage replaced 631 banned instances (258
+XNOR2, 301 XOR2, 49 full adders, 22 MAJ and MAJI, one SLVT scan flop), and the final
+netlist counts 0. The swap took the top from +2.6 to -18.6 ps of setup at SS, on four bin
+writer port registers behind long wires (-18.6, -9.2, -5.5 and -3.6 ps).
+
+The first round swapped three clock leaf drivers whose sinks passed the 66 ps bound at SS
+to a faster threshold, and the port ends came to +5.3 ps without a cell to SLVT. One gated
+leaf's ``BUFx10`` stayed over the bound at SLVT, where the repair had no faster twin. The
+repair now gives such a driver the next stronger buffer at SLVT, and a ``BUFx12f`` brought
+its sinks under the bound in the third round. No lane was clocked later. The SLVT share is
+8.7%, and the route was clean with no wiring fault.
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      -18.3         -35.8       16.1         5.0          0.0        22.7
+func   FF      178.4         0.0         3.5          177.2        0.0        3.5
+shift  SS      128.3         0.0         16.1         126.5        0.0        22.7
+shift  FF      391.5         0.0         3.5          389.2        0.0        3.5
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+
+@@TOP_ECO_SIGNOFF@@
 
 Lane (run ``lane_eco_s9``)
 --------------------------

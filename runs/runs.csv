@@ -61,3 +61,8 @@ top_eco_s8a,caribou_bin,final,0.0,0.0,4.3,,0,13356.6,b098acf,"kit-update ECO on 
 top_eco_s8,caribou_bin,final,0.0,0.0,3.1,,0,13356.5,df8eee5,"as top_eco_s8a, with two clock leaf buffers swapped to LVT for clock slew; +3.7 ps SS, +3.1 ps FF in the timing step"
 lane_eco_s9,bin_lane,final,0.0,0.0,3.4,,0,9628.4,48856de,"kit-update ECO on lane_s7_c with every stage on OpenROAD's extraction and sign-off's timer settings; 3,809 banned instances replaced, 88 clock-delay buffers, SLVT 20.2%; +3.4 ps SS, +3.4 ps FF in the timing step; views with a 710.6 ps minimum period at SS"
 top_eco_s9,caribou_bin,final,0.0,0.0,1.6,,0,13361.3,48856de,"kit-update ECO on top_s7_d with the lane ECO of lane_eco_s9: 750 banned instances replaced; lane 2 clocked later, two clock leaf buffers to LVT; +3.8 ps SS, +1.6 ps FF in the timing step"
+top_s10_a,caribou_bin,final,0.0,0.0,4.8,0,0,13249.1,5340e42,"drain mend: group of 32 held open, empty groups returned without a request; +33.4 ps SS at global route, no overflow, +3.2 ps SS and +4.8 ps FF final; one wiring loop on clknet_leaf_84_core_clk left, the second attempt's move undone by the legalizer"
+top_s10_b,caribou_bin,final,0.0,0.0,4.8,0,0,13249.1,4e388d3,"as top_s10_a, the loop's clock gate moved by wider steps: 0 wiring faults; sign-off failed slew, 0.428 ns at a bin writer port input behind a 225 um wire that the ECO stage split 15 um from its driver"
+top_s10_c,caribou_bin,final,-2.6,-2.6,4.7,0,0,13248.9,394e353,"scripts of 394e353 without the Vt swap: long wires behind strong drivers split halfway, 0 pins over the slew limit; OpenROAD's extraction read -2.6 ps SS on bank 4's command_entry to port_entry, 540 um of wire; not taken"
+top_s10_d,caribou_bin,final,0.0,0.0,4.7,0,0,13248.9,394e353,"as top_s10_c with 10 cells of the short paths swapped to a faster Vt on OpenROAD's extraction; +2.6 ps SS, +4.7 ps FF final, 93,627 cells, 74.7% utilization, 0 wiring faults"
+top_eco_s10,caribou_bin,final,0.0,0.0,3.5,,0,13297.5,b5dd010,"kit-update ECO on top_s10_d with the lane ECO of lane_eco_s9: 631 banned instances replaced; no lane clocked later; a gated leaf's BUFx10 taken to SLVT and then to BUFx12f for clock slew; +5.0 ps SS, +3.5 ps FF in the timing step"

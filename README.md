@@ -9,32 +9,41 @@ submission order within the bin. It is built in ASAP7 as four hardened lane
 partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 (`core_clk`) and 1.20 GHz (`raster_clk`).
 
-![Top level after the kit-update ECO, run top_eco_s9](runs/caribou_bin_eco_small.png)
+![Top level after the kit-update ECO, run top_eco_s10](runs/caribou_bin_eco_small.png)
 
-Release 1.0 is the layouts after the kit-update ECO at both levels: the lane of run
-`lane_eco_s9` and the top of run `top_eco_s9`, made by the ECO scripts of commit
-`48856de` from the closed layouts of commit `934f130` (runs `lane_s7_c` and `top_s7_d`),
-and signed off whole under the updated kit. `make signoff` in a clean clone rebuilt
-every one of these layouts file for file and gave SIGNOFF PASS in all four of its whole
-sign-off runs, before the update and after the ECO (runs/layout_repeatability.rst,
-section Clean build through sign-off and the ECO). Both ECO configurations then passed
-their release runs (`signoff run --release`, SIGNOFF PASS, 30 and 31 checks). No banned
-instance is left at either level. An earlier marking of release 1.0, at commit `832dcd7`
-on the ECO runs `lane_eco_s8` and `top_eco_s8`, is withdrawn: that lane ECO ended on the
-router's own extraction, its views read hold into the lanes about 4 ps optimistic, and
-flat timing on sign-off's parasitics read -0.1 ps of hold (design review, findings 30 to
-33). The RTL is the frozen RTL of commit `bea934e` with one change after freeze, which
-holds every SRAM's enables off in scan shift (plan, RTL freeze). The drain's rate on
-sparse bins is still missed, and is listed below and in `signoff/pending`. Its rate over
-empty groups is missed too, and is listed below.
+The layouts of record are those after the kit-update ECO at both levels: the lane of run
+`lane_eco_s9` and the top of run `top_eco_s10`. The top was laid out again (run
+`top_s10_d`, scripts of commit `394e353`) from the RTL with the drain's group handling
+mended (plan, RTL freeze, and runs/drain_groups.rst), signed off whole on the installed
+kit, taken through the kit-update ECO by the scripts of commit `b5dd010` and signed
+off whole under the updated kit. The lane is unchanged. This build made its layout,
+views and ECO again, equal file for file to runs `lane_s7_c` and `lane_eco_s9`, whose
+whole sign-off runs and release runs stand (runs/bin_lane_signoff.rst, runs/eco.rst). No
+banned instance is left at either level.
+
+Release 1.0 was marked on the top of runs `top_s7_d` and `top_eco_s9`, whose RTL still
+cut a group at its 32nd primitive and spent two raster cycles of the refetch port on each
+empty group. Its layouts and ECO scripts rebuild at commit `48856de`, and its figures are
+in the README of that commit. The layouts of this commit are not marked as a release:
+`make signoff` was not run on it in a clean clone, and the release runs were not made
+(see Not done below).
+
+The RTL is the frozen RTL of commit `bea934e` with two changes after freeze (plan, RTL
+freeze): every SRAM's enables are held off in scan shift, and a group of 32 stays open
+until the lane's next beat while the drain returns empty groups without a read. The
+drain's rate on sparse bins, and on an empty group that waits while the other lanes are
+idle, are still missed, and are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Before the update: the closed layouts of commit `934f130` on the installed kit, with the
-eighth whole sign-off run of each level, which the clean build's runs repeat. After the
-ECO: runs `lane_eco_s9` and `top_eco_s9` (commit `48856de`), with the whole sign-off runs
-of `signoff/bin_lane_eco.toml` and `signoff/caribou_bin_eco.toml` on the updated kit that
-`make signoff` made in the clean clone, and the release runs (runs/eco.rst).
+Lane, before the update: run `lane_s7_c` with its eighth whole sign-off run, which the
+clean build of commit `48856de` repeated. Lane, after the ECO: run `lane_eco_s9` with the
+whole and release runs of `signoff/bin_lane_eco.toml` in that clean build (runs/eco.rst).
+Top, before the update: run `top_s10_d` with the twelfth whole sign-off run of
+`signoff/caribou_bin.toml`. Top, after the ECO: run `top_eco_s10` with the whole
+sign-off run of `signoff/caribou_bin_eco.toml` (runs/eco.rst). Testbench figures are
+those of this commit's testbench, which times the strip and list phases while the lanes
+are full.
 
 | Target | Limit | Before the update | After the ECO | Source |
 |---|---|---|---|---|
@@ -59,7 +68,7 @@ of `signoff/bin_lane_eco.toml` and `signoff/caribou_bin_eco.toml` on the updated
 | Two clean builds and the signed-off build | identical | 40 of 40 files the same, and 45 of 45 with the lane views in the clean build of `make signoff` | the ECO of the clean build and of the main build: 77 of 77 files the same, views included | runs/layout_repeatability.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
-| Drain primitives per 1,000 raster cycles | >= 1,900 | 1,993 on the workload; 493 to 1,500 on runs of one to three entries per bin and group (open), 1,972 and 2,000 on runs of four; 1,770 to 1,880 on batches of 32 survivors or none, with empty groups (open) | the same (RTL unchanged) | bench, `make probe-drain`, `make probe-drain-groups` |
+| Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 1,550 and 1,415 where an empty group of lane 0 waits while the other lanes are idle (open) | the same (RTL unchanged) | bench, `make probe-drain`, `make probe-drain-groups` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | lane 28 and 19, top 29 and 20 | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
@@ -72,39 +81,33 @@ at SS) and the earlier figures are in the run records under `runs/`.
 ## What is closed and what is open
 
 Closed: the specification, plan and design review; the reference model and protocol
-models; the full-size RTL (frozen, with the SRAM gate after freeze); the testbench (12
-runs, Verilator and four-state simulation, 100% of lines); synthesis, floorplans, power
-grids, scan, placement, clock trees, routing and GDS of both levels; the whole sign-off
-runs of both levels before the update (SIGNOFF PASS); the kit update and its check; the
-ECO of both levels, with no banned instance left, the lane's pins and outline unmoved
-and one lane database for all four placements; the whole sign-off runs of both ECOs
-(SIGNOFF PASS) and their release runs (SIGNOFF PASS); `make signoff` from a clean
-clone, whose four whole runs pass and whose layouts and ECO equal the main build's file
-for file; the summed drop, flat timing, the
-equivalence proofs, the scan flush, the four-state check and the floorplan and routed
-checks, before and after the ECO; the integration notes and `make handoff`.
+models; the full-size RTL (frozen, with the SRAM gate and the drain's group handling after
+freeze); the testbench (12 runs, Verilator and four-state simulation, 100% of lines, with
+the drain probes and the directed test of one group return a raster cycle); synthesis,
+floorplans, power grids, scan, placement, clock trees, routing and GDS of both levels;
+the whole sign-off runs of both levels before the update (SIGNOFF PASS); the kit update
+and its check; the ECO of both levels, with no banned instance left, the lane's pins and
+outline unmoved and one lane database for all four placements; the whole sign-off runs
+of both ECOs (SIGNOFF PASS); the summed drop, flat timing, the equivalence proofs, the
+scan flush, the four-state check and the floorplan and routed checks, before and after
+the ECO; the integration notes and `make handoff`.
 
 Open, in `signoff/pending` with its figure:
 
 - The drain on bins that hold one to three entries per group reaches 500, 1,000 and
-  1,500 primitives per 1,000 raster cycles with batches rotating over the lanes, and
-  493, 986 and 1,479 from lane 0 alone, against 1,900 (`make probe-drain`, eight
-  cases). The drain's fetch takes a new bin run only when no row read is in flight, so a
-  run that fits in one queue row costs two raster cycles. Runs of four entries meet the
-  goal (2,000 and 1,972). A drain that fetches ahead and reads two runs a cycle in
-  different banks has been specified, reviewed and model-checked, and written in RTL to
-  the reviewed specification, where it reaches 2,000 on the four rotating cases and
-  1,918 to 1,986 from lane 0 alone. It is not in this release: it adds about 9,000 cells
-  to the top, needs two more raster scan chains and 14 bench runs where sign-off takes
-  12, lane 0 alone refuses part of the probe's window, and it would need the top to be
-  laid out, signed off and taken through the ECO again (design review, finding 26).
-
+  1,500 primitives per 1,000 raster cycles, with batches rotating over the lanes and from
+  lane 0 alone, against 1,900 (`make probe-drain`, eight cases). The drain's fetch takes
+  a new bin run only when no row read is in flight, so a run that fits in one queue row
+  costs two raster cycles. Runs of four entries meet the goal (2,000). A drain that
+  fetches ahead and reads two runs a cycle in different banks would close it (design
+  review, finding 26). It is not in the repository: it adds about 9,000 cells to the top
+  and two raster scan chains.
 - The drain over full and empty groups (`make test-drain-groups`) falls short on two of
   its eight streams, in which lane 0 alone bins and each of its groups of 64 primitives
   is followed by one or two culled batches. The drain returns an empty group only after
   every earlier group of its lane, and takes no further record of that lane meanwhile,
-  so with the other lanes idle its pipeline runs dry. The row is
-  `probe_drain_empty_wait`.
+  so with the other lanes idle its pipeline runs dry (design review, finding 35). The row
+  is `probe_drain_empty_wait`.
 
   | Stream | Figure | Expected |
   |---|---|---|
@@ -117,24 +120,18 @@ Open, in `signoff/pending` with its figure:
   | lane 0 alone, one culled batch after each group of 64 | 1,550 | 1,900 |
   | lane 0 alone, two culled batches after each group of 64 | 1,415 | 1,900 |
 
-Not done for this release:
+Not done for the layouts of this commit:
 
-- The clean clone's `make signoff` ran on commit `18f8b81` up to its first two sign-off
-  runs and on `48856de` from there on, since the ECO's views and flat timing were
-  mended while it ran. No stage or sign-off run before the ECO reads what changed
-  between them, and a second call rebuilt no layout after the first had stopped on a
-  sign-off folder that a stopped run had written into (runs/layout_repeatability.rst).
-  A single call on one commit from start to end has not been made.
-- `make handoff` collected both levels in the clean clone after its `make signoff` (320
-  files, with both levels' sign-off verdicts before and after the ECO read as PASS). Its files were not set
-  beside those of another build beyond the ECO's netlists, GDS and views above.
-- The release runs were made in the main build folder, on the ECO layouts that the
-  clean build repeats file for file. The record in `runs/signoff.csv` holds the
-  figures of the first ECO run, which the new ones meet within the record check's 2%,
-  except the bench's strip and list figures and the list margin of all four
-  configurations. Those were renewed from sign-off's bench, goals and record checks
-  alone (992, 658 and 74), since the testbench times the strip and list phases while
-  the lanes are full. The whole and release runs read 1,120, 660 and 80.
+- `make signoff` was not run on this commit in a clean clone. The top's layout, its two
+  whole sign-off runs and its ECO were made stage by stage in one build folder, in which
+  the lane's layout, views and ECO came out equal file for file to those of release 1.0.
+- The lane's whole sign-off runs were not repeated, since its layouts are unchanged.
+  Sign-off's bench, goals and record checks of both lane configurations were run again
+  on this commit's testbench, and `runs/signoff.csv` holds their figures (992, 658 and a
+  list margin of 74). The summed drop reads the lane's static drop from runs of
+  sign-off's drop check alone (`--only ir`) in this build.
+- The release runs (`signoff run --release`) and `make handoff` were not made on this
+  commit.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about 48 minutes. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
@@ -191,17 +188,17 @@ Weaknesses found and not mended:
 - Where a long wire's split point lies over the SRAM row, the timing ECO
   still puts a strong driver's buffer halfway, and the legalizer moves it to
   the nearest free row: on run `top_s6_f` a 120 um net across the row kept
-  loads at 0.413 ns at sign-off. The signed-off layouts have no such split.
-- The top's kit-update ECO clocks lane 2 later through a `BUFx4` on its `core_clk` pin,
-  68.5 ps at SS, to close the export bus into its `slot_valid` input. The lanes' views
-  and flat timing include it, but a chip that times the block from the top's views alone
-  sees only its ports.
+  loads at 0.413 ns at sign-off. In run `top_s10_d` the stage split four bin writer
+  wires of 120 to 260 um halfway and left no pin over the limit.
 - The lane's clock skew rose from 26.3 to 55.2 ps with the ECO's 88 clock-delay buffers
   on late registers.
 - The lane views of the closed lane (`flow/views.tcl`) keep the router's default timer
   settings: their SS view gives `core_clk` a minimum period of 704.5 ps, where the lane's
-  sign-off slack of +6.0 ps implies 708.0 ps. They are left as they are so that the
-  closed top, which was laid out and signed off with them, stays as it was.
+  sign-off slack of +6.0 ps implies 708.0 ps. The top of run `top_s10_d` was laid out and
+  signed off with them as they are.
+- Sign-off's own 12 bench runs do not carry the checks of the drain's returned counts,
+  because its bench may not reach inside the design. `make bench`, the drain probes and
+  `make test-drain-returns` bind the drain taps and make them.
 - The ECO's clock-slew bound (66 ps at SS) stands for sign-off's 60 ps at TT by a ratio
   read on one layout; the top's worst clock pin reads 57.6 ps at TT.
 - The strip figure times each lane over the second and third of the six strips that it
