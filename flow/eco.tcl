@@ -316,6 +316,66 @@ if {$slow > 0} {
 }
 free_scan_enable 0
 
+# Give the drivers of clock sinks over the slew bound at SS a faster threshold, or at SLVT the
+# next stronger buffer
+# Sign-off holds clock slew to 60 ps at TT, for which the kit-update ECO keeps 66 ps at SS. The
+# top laid out from the mended drain read 62.9 ps at TT at a gated record FIFO leaf.
+proc slow_clock_drivers {bound} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $bound} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [$driver instance]] [$driver instance]
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc quicken_clock_drivers {drivers} {
+  set strengths {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  set changed 0
+  foreach inst $drivers {
+    set master [get_property $inst ref_name]
+    if {[regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+      set twin [expr {$flavour eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+    } elseif {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_SL$} $master -> base]
+              && [lsearch $strengths $base] >= 0 && [lsearch $strengths $base] < [llength $strengths] - 1} {
+      set twin "[lindex $strengths [expr {[lsearch $strengths $base] + 1}]]_ASAP7_75t_SL"
+    } else {
+      puts "eco: clock driver [get_full_name $inst] ($master) has no faster cell"
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    puts "eco: clock driver [get_full_name $inst] from $master to $twin"
+    incr changed
+  }
+  return $changed
+}
+
+set check_spef [file join $layout_dir 6_3_eco_openroad.spef]
+set clock_slew_bound 66
+# An incremental route opened for nothing changes the database, so one opens only for a change
+for {set pass 1} {$pass <= 4} {incr pass} {
+  openroad_timing $check_spef
+  set drivers [slow_clock_drivers $clock_slew_bound]
+  if {[llength $drivers] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set changed [quicken_clock_drivers $drivers]
+  puts "eco: $changed clock drivers quickened for sinks over $clock_slew_bound ps of slew at SS, pass $pass"
+  detailed_placement
+  global_route -end_incremental
+  if {$changed == 0} {
+    break
+  }
+  detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+}
+
 # Swap the cells of paths short of setup to the next faster Vt
 # A swap keeps every wire, so nothing is routed again. Registers and the clock tree keep their
 # cells.
@@ -350,7 +410,6 @@ proc swap_setup_paths {target} {
 # Mend setup that OpenROAD's extraction finds short
 # On a 540 um bin writer path of the top the router's extraction read 8 ps more slack than
 # OpenROAD's, so the repair rounds stopped while the final stage read -2.6 ps.
-set check_spef [file join $layout_dir 6_3_eco_openroad.spef]
 set openroad_setup_target 2
 for {set pass 1} {$pass <= 3} {incr pass} {
   openroad_timing $check_spef
