@@ -219,3 +219,39 @@ Ninth run, in a clean build
 sign-off again (runs/layout_repeatability.rst, section Clean build through sign-off and
 the ECO). It gave the eighth run's verdict and figures to the last digit. Its run did not
 write ``runs/signoff.csv``.
+
+Tenth to twelfth runs, on the mended drain
+------------------------------------------
+
+The top was laid out again from the RTL with the drain's group handling mended (run
+record "Full and empty groups at the drain"), on the lane views of run ``lane_s7_c``.
+
+The tenth run, on ``top_s10_b``, failed only the slew limit at one bin writer port input
+behind a 225 um wire, which the flow's ECO stage had split 15 um from its driver:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 919 s
+           fail slew/func/SS: 1 pins over; worst _079740_/A 0.428 ns (at most 0.32)
+
+Every other check that it reached passed, mutants included, and it was stopped before its
+routing and timing audits had ended, since the layout was being built again.
+
+The eleventh run, on ``top_s10_d``, failed every gate-level bench run at two of its three
+seeds: the testbench's new checks of the drain's returned counts sampled the drain taps
+in a build that does not bind them, where a random start drove the unbound wire to 1. The
+checks now run only where the run asks for the taps, and the run was stopped.
+
+The twelfth run, on the same layout, passed every check that it reached but one:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 3571 s
+           fail slew/func/TT: 62.911 ps (at most 60), g_record[2].u_record_fifo.g_entry[6].word[22]$_DFF_P_/CLK; 4 of 17894 pins over
+
+The four pins hang on one gated leaf of record FIFO 2. The flow repaired clock slew
+nowhere, and only the kit-update ECO held clock sinks to 66 ps at SS. The flow's ECO
+stage now does the same on OpenROAD's extraction (run ``top_s10_e``). The run was stopped
+before its routing audit had ended.
+
+@@THIRTEENTH@@

@@ -66,6 +66,7 @@ Run             Change                                                 Final, SS
 ``top_s10_b``   the clock gate under a wiring loop moved further       +3.2 ps     +4.8 ps
 ``top_s10_c``   long wires behind strong drivers split halfway         -2.6 ps     +4.7 ps
 ``top_s10_d``   short paths on OpenROAD's extraction to a faster Vt    +2.6 ps     +4.7 ps
+``top_s10_e``   clock drivers quickened for slew at SS                 +2.6 ps     +4.7 ps
 ==============  =====================================================  ==========  ==========
 
 Placement read +24.5 ps of setup at SS, the tree +12.0 ps and global route +33.4 ps with
@@ -91,3 +92,13 @@ moved enough cells that OpenROAD's extraction read bank 4's ``command_entry[7]``
 8 ps better and the repair rounds had stopped. The stage now swaps the cells of paths
 under 2 ps on OpenROAD's extraction to the next faster Vt, which keeps every wire; ten
 cells gave +2.6 ps (``top_s10_d``).
+
+Sign-off on ``top_s10_d`` then failed clock slew at TT, 62.9 ps against 60 ps, at four
+registers of one gated leaf of record FIFO 2 (the top's sign-off record, twelfth run). The
+flow had no clock-slew repair, and only the kit-update ECO held clock sinks to 66 ps at
+SS. The ECO stage now gives the driver of any clock sink over 66 ps at SS the next faster
+threshold, or at SLVT the next stronger buffer. In ``top_s10_e`` it took
+``clkbuf_leaf_102_core_clk`` to LVT and the gated leaf's ``BUFx10`` to SLVT, with timing as
+before.
+
+@@SIGNOFF_DRAIN@@

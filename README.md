@@ -13,7 +13,7 @@ partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 
 The layouts of record are those after the kit-update ECO at both levels: the lane of run
 `lane_eco_s9` and the top of run `top_eco_s10`. The top was laid out again (run
-`top_s10_d`, scripts of commit `394e353`) from the RTL with the drain's group handling
+`top_s10_e`, scripts of commit `bb71d7a`) from the RTL with the drain's group handling
 mended (plan, RTL freeze, and runs/drain_groups.rst), signed off whole on the installed
 kit, taken through the kit-update ECO by the scripts of commit `b5dd010` and signed
 off whole under the updated kit. The lane is unchanged. This build made its layout,
@@ -39,7 +39,7 @@ idle, are still missed, and are listed below and in `signoff/pending`.
 Lane, before the update: run `lane_s7_c` with its eighth whole sign-off run, which the
 clean build of commit `48856de` repeated. Lane, after the ECO: run `lane_eco_s9` with the
 whole and release runs of `signoff/bin_lane_eco.toml` in that clean build (runs/eco.rst).
-Top, before the update: run `top_s10_d` with the twelfth whole sign-off run of
+Top, before the update: run `top_s10_e` with the thirteenth whole sign-off run of
 `signoff/caribou_bin.toml`. Top, after the ECO: run `top_eco_s10` with the whole
 sign-off run of `signoff/caribou_bin_eco.toml` (runs/eco.rst). Testbench figures are
 those of this commit's testbench, which times the strip and list phases while the lanes
@@ -188,13 +188,13 @@ Weaknesses found and not mended:
 - Where a long wire's split point lies over the SRAM row, the timing ECO
   still puts a strong driver's buffer halfway, and the legalizer moves it to
   the nearest free row: on run `top_s6_f` a 120 um net across the row kept
-  loads at 0.413 ns at sign-off. In run `top_s10_d` the stage split four bin writer
+  loads at 0.413 ns at sign-off. In run `top_s10_e` the stage split four bin writer
   wires of 120 to 260 um halfway and left no pin over the limit.
 - The lane's clock skew rose from 26.3 to 55.2 ps with the ECO's 88 clock-delay buffers
   on late registers.
 - The lane views of the closed lane (`flow/views.tcl`) keep the router's default timer
   settings: their SS view gives `core_clk` a minimum period of 704.5 ps, where the lane's
-  sign-off slack of +6.0 ps implies 708.0 ps. The top of run `top_s10_d` was laid out and
+  sign-off slack of +6.0 ps implies 708.0 ps. The top of run `top_s10_e` was laid out and
   signed off with them as they are.
 - Sign-off's own 12 bench runs do not carry the checks of the drain's returned counts,
   because its bench may not reach inside the design. `make bench`, the drain probes and
