@@ -468,6 +468,9 @@ follow the lane's, with the differences below.
    * - ``kit_eco(block_delay)``, ``kit_eco(block_room)``
      - 50 ps and 31 ps, 20 ps
      - that buffer's delay at SS and FF, and the setup slack that the block's outputs need
+   * - ``kit_eco(clock_slew)``
+     - 66 ps
+     - slew at SS at a clock driver's sinks over which the driver is made faster
 
 The other settings are the lane's. The margins of 3 ps serve at the top too, because the
 rounds time the top on sign-off's parasitics.
@@ -494,7 +497,19 @@ and where every input whose hold at FF would fall under the margin has the setup
 for the hold buffers that the round adds. Such a buffer costs at SS about 50/31 of what
 it gives at FF. Late top registers get their clock-pin buffers as in the lane's repair,
 and the registers on port paths are left alone, so the mean clock arrival that the port
-budgets count from stays where it was.
+budgets count from stays where it was. In run ``top_eco_s10`` setup met its margin after
+the threshold passes of the first round, and no lane was clocked later.
+
+Sign-off holds clock slew to 60 ps at TT, which no Liberty limit in the repair stands for.
+Sign-off of run ``top_eco_s8a`` read 60.04 ps there at a record FIFO register whose pin
+read 69.6 ps at SS, so each round of the top's repair first finds the clock drivers whose
+sinks pass 66 ps at SS, and the repair goes on to another round while one is left. An RVT or LVT driver is swapped to its
+next faster threshold, which keeps its place and wires. A buffer that is already SLVT
+takes the next stronger SLVT buffer of ``BUFx8``, ``BUFx10``, ``BUFx12f``, ``BUFx16f`` and
+``BUFx24``, unless the updated kit bans it, and the round legalizes and routes it with its
+other changes. In run ``top_eco_s10`` the first round took ``clkbuf_leaf_226_core_clk`` to
+LVT and a gated leaf's ``BUFx10``, already SLVT from the layout's ECO stage, to
+``BUFx12f``, and the second round took that buffer to ``BUFx16f``.
 
 The timing step times the closed top with the closed lane views
 (``build/bin_lane/views``) and the ECO with the lane's ECO views, in each mode at SS and
