@@ -524,10 +524,10 @@ top's ports a lane chain is therefore two flops longer than in the lane.
    * - top
      - ``raster_clk``
      - 49 to 51
-     - 1,427 or 1,428
+     - 1,460
 
-No chain may hold more than 1,500 flops. The top's core domain holds 13,433 flops and
-its raster domain 4,282, so the core domain needs nine chains and has room for only 67
+No chain may hold more than 1,500 flops. The top's core domain holds 13,434 flops and
+its raster domain 4,380, so the core domain needs nine chains and has room for only 66
 more flops. The bits of each clock
 are set in the level's settings, and the SDC must give each scan port the delay of the
 clock that its chain shifts on.
