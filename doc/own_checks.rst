@@ -303,9 +303,10 @@ synthesized ones.
 Runs to date
 ~~~~~~~~~~~~
 
-``make eco-checks`` ran as the last step of ``make signoff`` in a clean clone, on the ECO
-of record (runs ``lane_eco_s9`` and ``top_eco_s9``), with 3 threads a check. Every target
-passed:
+The post-ECO checks have not been run on the top ECO of record (run ``top_eco_s10``).
+On the ECO of release 1.0 (runs ``lane_eco_s9`` and ``top_eco_s9``), ``make eco-checks``
+ran as the last step of ``make signoff`` in a clean clone, with 3 threads a check. Every
+target passed:
 
 ===============================  ==========================================================
 Run                              Result
