@@ -166,17 +166,19 @@ and took its path from +7.3 to -4.4 ps. Where setup or hold then falls under its
 the stage runs the repair rounds once more. A wire can need more than one split: at the
 top a pin on the first half of a split wire still read 449 ps at sign-off, so the stage
 splits again, up to three times, while any pin stays over the limit. That pin was the
-input of a ``BUFx12f`` halfway along the short wire of a ``NOR4xp25``: a split behind a
-cell of the kit's fractional strengths, or within 15 um of its driver, now takes a
-``BUFx3``, whose input loads the driver less. A halfway point over an SRAM or its halo
-has no rows, and the legalizer put such buffers in the next pin channel beside their
-loads, where they left two ``NOR4xp25`` gates driving 24 um across ``u_queue7`` and
-``u_queue8`` at 415 and 374 ps. A buffer put beside those gates was legalized 23 um away,
-since the channel rows there are full. Where the split point lies over a macro, a weak
-driver is therefore replaced by the cell of the same function at least twice as strong
-(``NOR4xp75`` there). Other drivers keep the halfway split: buffers put beside a buffer
-that drove 120 um across the row only lengthened its chain, and sign-off read its far
-loads at 0.413 ns.
+input of a ``BUFx12f`` halfway along the short wire of a ``NOR4xp25``. A split behind a
+cell of the kit's fractional strengths therefore takes a ``BUFx3``, whose input loads the
+driver less, and stands no farther than 15 um from the driver. Behind any other driver
+the split stays halfway with the level's buffer, because a ``BUFx3`` 15 um along bin
+writer port wires of 120 to 260 um at the top left a far input at 0.428 ns at sign-off. A
+halfway point over an SRAM or its halo has no rows, and the legalizer put such buffers in
+the next pin channel beside their loads, where they left two ``NOR4xp25`` gates driving
+24 um across ``u_queue7`` and ``u_queue8`` at 415 and 374 ps. A buffer put beside those
+gates was legalized 23 um away, since the channel rows there are full. Where the split
+point lies over a macro, a weak driver is therefore replaced by the cell of the same
+function at least twice as strong (``NOR4xp75`` there). Other drivers keep the halfway
+split: buffers put beside a buffer that drove 120 um across the row only lengthened its
+chain, and sign-off read its far loads at 0.413 ns.
 
 The stage reads the SDC as sign-off does, without the repair aim at the lane's input
 hold that the stages before routing keep. With the aim, the lane's ECO asked 26 ps of
@@ -190,15 +192,34 @@ gets a buffer at its pin (``BUFx2`` in the lane, ``BUFx3`` at the top), where it
 slack is over four times the shortfall plus 20 ps, for up to two rounds. On the lane this
 took five SRAM data pins from +0.7 to +2.1 ps at FF.
 
+Clock slew is judged on that extraction first. Sign-off holds it to 60 ps at TT, which no
+Liberty limit in the repair stands for, and read 62.9 ps at four registers of a gated
+record FIFO leaf of the top without this step. For every clock sink over 66 ps at SS, the
+bound that the kit-update ECO keeps, the stage gives the sink's driver the next faster
+threshold, or at SLVT the next stronger buffer of ``BUFx8``, ``BUFx10``, ``BUFx12f``,
+``BUFx16f`` and ``BUFx24``, in up to four passes, each placed and routed. On the top it took
+``clkbuf_leaf_102_core_clk`` to LVT and that leaf's ``BUFx10`` to SLVT in two passes,
+and in the lane no clock sink passes the bound.
+
+Setup can read short on that extraction too. Before it mends hold, the stage swaps the
+cells of every path under 2 ps of setup there to the next faster Vt (RVT to LVT, LVT to
+SLVT), in up to three passes. Registers, clock gates, latches and clock buffers keep their
+cells, and a swap keeps every wire, so nothing is routed again. At the top the router's
+extraction read a 540 um bin writer path 8 ps better than OpenROAD's, which read it at
+-2.6 ps, and ten swapped cells left the top at +2.6 ps. The lane reads +6.4 ps there and
+swaps nothing.
+
 At the end the stage checks the wiring by metal alone. A net with a fault (an open, a
 dead end or a ring, which the router does not count as a violation) loses its wire, one
 of its pins is connected again, and the incremental route draws it anew. One build of
 the top left a ring of M2 on a buffer's net without this. A loop through a long M1 pin can
-come back that way: one through the 2.1 um clock pin of an ``ICGx5p33DC`` did twice. A
-second attempt therefore moves the cell whose pin holds the loop four sites along its row,
-legalizes, and routes again its nets and those of any cell that moved. The stage stops on
-any router violation, like the route stage, and its database is what the final stage
-fills.
+come back that way: one through the 2.1 um clock pin of an ``ICGx5p33DC`` did twice. The
+second and third attempts therefore move the cell whose pin holds the loop along its row,
+legalize, and route again its nets and those of any cell that moved. The legalizer can put
+the cell back on its own sites when those beside it are taken, so the move tries 4, 8, 12
+and 16 sites to the west and to the east in turn until the cell stays away. The stage
+stops on any router violation, like the route stage, and its database is what the final
+stage fills.
 
 ASAP7 has no antenna rules, so the antenna check finds nothing on either level; it runs
 all the same.

@@ -503,13 +503,14 @@ the threshold passes of the first round, and no lane was clocked later.
 Sign-off holds clock slew to 60 ps at TT, which no Liberty limit in the repair stands for.
 Sign-off of run ``top_eco_s8a`` read 60.04 ps there at a record FIFO register whose pin
 read 69.6 ps at SS, so each round of the top's repair first finds the clock drivers whose
-sinks pass 66 ps at SS, and the repair goes on to another round while one is left. An RVT or LVT driver is swapped to its
-next faster threshold, which keeps its place and wires. A buffer that is already SLVT
-takes the next stronger SLVT buffer of ``BUFx8``, ``BUFx10``, ``BUFx12f``, ``BUFx16f`` and
-``BUFx24``, unless the updated kit bans it, and the round legalizes and routes it with its
-other changes. In run ``top_eco_s10`` the first round took ``clkbuf_leaf_226_core_clk`` to
-LVT and a gated leaf's ``BUFx10``, already SLVT from the layout's ECO stage, to
-``BUFx12f``, and the second round took that buffer to ``BUFx16f``.
+sinks pass 66 ps at SS, and the repair goes on to another round while one is left. An
+RVT or LVT driver is swapped to its next faster threshold, which keeps its place and
+wires. A buffer that is already SLVT takes the next stronger SLVT buffer of ``BUFx8``,
+``BUFx10``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, unless the updated kit bans it, and
+the round legalizes and routes it with its other changes. In run ``top_eco_s10`` the first
+round took ``clkbuf_leaf_226_core_clk`` to LVT and a gated leaf's ``BUFx10``, already SLVT
+from the layout's ECO stage, to ``BUFx12f``, and the second round took that buffer to
+``BUFx16f``.
 
 The timing step times the closed top with the closed lane views
 (``build/bin_lane/views``) and the ECO with the lane's ECO views, in each mode at SS and
