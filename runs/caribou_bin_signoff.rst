@@ -254,4 +254,45 @@ nowhere, and only the kit-update ECO held clock sinks to 66 ps at SS. The flow's
 stage now does the same on OpenROAD's extraction (run ``top_s10_e``). The run was stopped
 before its routing audit had ended.
 
-@@THIRTEENTH@@
+Thirteenth run
+--------------
+
+On the layout of run ``top_s10_e`` (scripts of commit ``bb71d7a``), with ``--record``:
+
+::
+
+   PASS  clocks       16 of 16 items passed, 4667 s
+   PASS  routing      6 of 6 items passed, 5472 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail bin_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL caribou_bin (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the top itself passed. The lane's GDS equals that of run ``lane_s7_c``
+file for file, but the build folder held no whole run of the lane when the top's run
+ended, so ``levels`` failed, and the power and drop checks counted the lanes by their
+Liberty alone (271.6 mW, a VDD drop of 1.187%). The lane's whole run then passed in the same build,
+and a run of the top's power, drop and ``levels`` checks alone (``--only
+power,ir,levels``, with ``--record``) passed all three: each lane counted with the
+105.1 mW of its own run, 691.9 mW in all, and the drop stayed at 1.187% on VDD and 0.856%
+on VSS. A whole run of the top after the lane's run was not made.
+
+=====================================  ========================  ====================
+Figure                                 Result                    Limit
+=====================================  ========================  ====================
+setup, func, SS                        +2.5 ps                   >= 0
+hold, func, FF                         +4.7 ps                   >= 0
+setup, shift, SS                       +141.9 ps                 >= 0
+port register skew, func, SS           19.8 ps / 17.7 ps         35.7 ps / 41.7 ps
+slew, worst pin                        0.279 ns                  0.32 ns
+clock slew at TT                       59.1 ps                   60 ps
+die area                               116,708 um²               116,710 um²
+synthesized cells                      49,858                    60,000
+coverage, lines and branches           100% / 99.7%              90%
+mutants, all and control               28 of 30, 19 of 20        26, 14
+=====================================  ========================  ====================
+
+The worst setup end is bank 0's ``port_entry[6]`` behind ``command_entry[6]``, and the
+worst hold end a record FIFO 2 entry on its scan path at FF. The flow's final stage read
++2.6 and +4.7 ps on the same layout. Three mutants of the top survive: 4 and 104 in the
+appender's group cut and close, and 19 on a read-pointer synchronizer of record FIFO 0
+(README, weaknesses).

@@ -101,4 +101,14 @@ threshold, or at SLVT the next stronger buffer. In ``top_s10_e`` it took
 ``clkbuf_leaf_102_core_clk`` to LVT and the gated leaf's ``BUFx10`` to SLVT, with timing as
 before.
 
-@@SIGNOFF_DRAIN@@
+Sign-off
+--------
+
+On ``top_s10_e`` every check of the top passed in its thirteenth whole run (the top's
+sign-off record): setup +2.5 ps at SS and hold +4.7 ps at FF, clock slew 59.1 ps at TT,
+port register skew 19.8 and 17.7 ps, drop 1.187% on VDD. The run failed ``levels``
+because no lane run stood in the build when it ended; the lane's whole runs then passed
+(28 and 29 checks), and so did ``levels``, power and drop run alone. The kit-update ECO
+of this top is run ``top_eco_s10`` (runs/eco.rst). Its whole sign-off run was not
+completed in this session: the first start was stopped by the machine's memory limit
+while three sign-off runs shared it.

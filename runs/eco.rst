@@ -24,30 +24,35 @@ Top on the mended drain (run ``top_eco_s10``)
 ---------------------------------------------
 
 The top was laid out again from the RTL with the drain's group handling mended (run
-record "Full and empty groups at the drain", run ``top_s10_d``), and taken through the
+record "Full and empty groups at the drain", run ``top_s10_e``), and taken through the
 ECO by the scripts of commit ``b5dd010`` with the lane's ECO of run ``lane_eco_s9``, which
 this build made again file for file. The swap stage replaced 631 banned instances (258
 XNOR2, 301 XOR2, 49 full adders, 22 MAJ and MAJI, one SLVT scan flop), and the final
 netlist counts 0. The swap took the top from +2.6 to -18.6 ps of setup at SS, on four bin
 writer port registers behind long wires (-18.6, -9.2, -5.5 and -3.6 ps).
 
-The first round swapped three clock leaf drivers whose sinks passed the 66 ps bound at SS
-to a faster threshold, and the port ends came to +5.3 ps without a cell to SLVT. One gated
-leaf's ``BUFx10`` stayed over the bound at SLVT, where the repair had no faster twin. The
-repair now gives such a driver the next stronger buffer at SLVT, and a ``BUFx12f`` brought
-its sinks under the bound in the third round. No lane was clocked later. The SLVT share is
-8.7%, and the route was clean with no wiring fault.
+The first round gave two clock leaf drivers whose sinks passed the 66 ps bound at SS a
+faster cell, and the port ends came to +5.3 ps without a cell to SLVT. One of them, the
+gated leaf of record FIFO 2, was already at SLVT from the layout's ECO stage. The repair
+gives such a driver the next stronger buffer at SLVT, and it took a ``BUFx12f`` in the
+first round and a ``BUFx16f`` in the second before its sinks came under the bound. No lane
+was clocked later. The SLVT share is 8.7%, and the route was clean with no wiring fault.
 
 =====  ======  ============  ==========  ===========  ===========  =========  ==========
 Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
 =====  ======  ============  ==========  ===========  ===========  =========  ==========
-func   SS      -18.3         -35.8       16.1         5.0          0.0        22.7
-func   FF      178.4         0.0         3.5          177.2        0.0        3.5
+func   SS      -18.3         -35.8       16.1         5.7          0.0        22.7
+func   FF      178.7         0.0         3.5          178.7        0.0        3.5
 shift  SS      128.3         0.0         16.1         126.5        0.0        22.7
-shift  FF      391.5         0.0         3.5          389.2        0.0        3.5
+shift  FF      391.5         0.0         3.5          389.4        0.0        3.5
 =====  ======  ============  ==========  ===========  ===========  =========  ==========
 
-@@TOP_ECO_SIGNOFF@@
+The ECO's own checks passed: floorplan, routed, views, scan flush (52 chains), four-state
+check, the banned-instance count and the proofs of the ECO netlist and the swapped
+synthesis netlist. Its whole sign-off run was not completed in this session: the first
+start was stopped by the machine's memory limit while the lane's two whole runs shared
+the machine with it, and the second had not ended. The summed drop and flat timing after
+the ECO read that run and were not made.
 
 Lane (run ``lane_eco_s9``)
 --------------------------

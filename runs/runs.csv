@@ -65,5 +65,5 @@ top_s10_a,caribou_bin,final,0.0,0.0,4.8,0,0,13249.1,5340e42,"drain mend: group o
 top_s10_b,caribou_bin,final,0.0,0.0,4.8,0,0,13249.1,4e388d3,"as top_s10_a, the loop's clock gate moved by wider steps: 0 wiring faults; sign-off failed slew, 0.428 ns at a bin writer port input behind a 225 um wire that the ECO stage split 15 um from its driver"
 top_s10_c,caribou_bin,final,-2.6,-2.6,4.7,0,0,13248.9,394e353,"scripts of 394e353 without the Vt swap: long wires behind strong drivers split halfway, 0 pins over the slew limit; OpenROAD's extraction read -2.6 ps SS on bank 4's command_entry to port_entry, 540 um of wire; not taken"
 top_s10_d,caribou_bin,final,0.0,0.0,4.7,0,0,13248.9,394e353,"as top_s10_c with 10 cells of the short paths swapped to a faster Vt on OpenROAD's extraction; +2.6 ps SS, +4.7 ps FF final, 93,627 cells, 74.7% utilization, 0 wiring faults"
-top_eco_s10,caribou_bin,final,0.0,0.0,3.5,,0,13297.5,b5dd010,"kit-update ECO on top_s10_e with the lane ECO of lane_eco_s9: 631 banned instances replaced; no lane clocked later; a gated leaf's BUFx10 taken to SLVT and then to BUFx12f for clock slew; +5.0 ps SS, +3.5 ps FF in the timing step"
+top_eco_s10,caribou_bin,final,0.0,0.0,3.5,,0,13297.5,b5dd010,"kit-update ECO on top_s10_e with the lane ECO of lane_eco_s9: 631 banned instances replaced; no lane clocked later; clkbuf_leaf_226_core_clk to LVT and the gated leaf of record FIFO 2, at SLVT from the layout, to BUFx12f and then BUFx16f for clock slew; +5.7 ps SS, +3.5 ps FF in the timing step"
 top_s10_e,caribou_bin,final,0.0,0.0,4.7,0,0,13248.9,bb71d7a,"as top_s10_d with the ECO stage's clock-slew step: clkbuf_leaf_102_core_clk to LVT and the gated leaf clkbuf_leaf_2__020188_ to SLVT for sinks over 66 ps at SS (sign-off had read 62.9 ps at TT); +2.6 ps SS, +4.7 ps FF final, 0 wiring faults"

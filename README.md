@@ -14,9 +14,12 @@ partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 The layouts of record are those after the kit-update ECO at both levels: the lane of run
 `lane_eco_s9` and the top of run `top_eco_s10`. The top was laid out again (run
 `top_s10_e`, scripts of commit `bb71d7a`) from the RTL with the drain's group handling
-mended (plan, RTL freeze, and runs/drain_groups.rst), signed off whole on the installed
-kit, taken through the kit-update ECO by the scripts of commit `b5dd010` and signed
-off whole under the updated kit. The lane is unchanged. This build made its layout,
+mended (plan, RTL freeze, and runs/drain_groups.rst). Its whole sign-off run on the
+installed kit failed only `levels`, because the build held no lane run when it ended, and
+`levels` passed once the lane's whole run stood (runs/caribou_bin_signoff.rst, thirteenth
+run). It was taken through the kit-update ECO by the scripts of commit `b5dd010`. Its whole
+sign-off run under the updated kit was not completed in this session, so the top after
+the ECO is not signed off. The lane is unchanged. This build made its layout,
 views and ECO again, equal file for file to runs `lane_s7_c` and `lane_eco_s9`, whose
 whole sign-off runs and release runs stand (runs/bin_lane_signoff.rst, runs/eco.rst). No
 banned instance is left at either level.
@@ -51,29 +54,29 @@ are full.
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks; `--release` PASS, 31 | runs/caribou_bin_signoff.rst, runs/eco.rst |
-| Top setup / hold, sign-off | >= 0 | +3.5 ps (func SS) / +2.5 ps (func FF) | +3.8 ps (func SS) / +2.9 ps (func FF) | as above |
-| Top slew, sign-off | <= 0.32 ns | 0.194 ns | 0.208 ns; clock slew 57.6 ps of 60 ps at TT | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 28.9 ps, 21.8 ps | 32.0 ps, 21.6 ps | as above |
-| Top static drop | <= 1.5% | 1.424% VDD, 0.915% VSS | 1.433% VDD, 0.917% VSS | as above |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL on `levels` alone, 28 checks passed (thirteenth run); `levels` PASS after the lane's run | whole run on `top_eco_s10` not completed in this session (its first start was stopped by the machine's memory limit) | runs/caribou_bin_signoff.rst, runs/eco.rst |
+| Top setup / hold, sign-off | >= 0 | +2.5 ps (func SS) / +4.7 ps (func FF) | not signed off; flow +5.7 ps (func SS) / +3.5 ps (func FF) | as above |
+| Top slew, sign-off | <= 0.32 ns | 0.279 ns; clock slew 59.1 ps of 60 ps at TT | not signed off | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.8 ps, 17.7 ps | not signed off | as above |
+| Top static drop | <= 1.5% | 1.187% VDD, 0.856% VSS | not signed off | as above |
 | Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same; frozen check passes | as above |
-| Lane and top drop added | <= 2% | VDD 1.772%, VSS 1.228% | VDD 0.347% + 1.433% = 1.780%, VSS 1.230% | `make check-ir-sum`, `make check-ir-sum-eco` |
-| Banned instances | none after the ECO | lane 3,809, top 750 | 0 and 0 | `make check-eco-banned-<level>` |
-| SLVT share of the placed cells | <= 28% | lane 14.5%, top 6.5% | lane 20.2%, top 6.5% | final DEFs, fill and taps aside |
-| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +3.4 / +2.6 ps (installed kit) | lane +3.4 / +3.4 ps, top +3.8 / +1.6 ps (updated kit) | runs/sram_gate_layouts.rst, runs/eco.rst |
-| Flat timing, top with lanes, both modes | >= 0 | +3.4 ps setup SS, +2.1 ps hold FF | +3.4 ps setup SS, +1.5 ps hold FF, on both levels' sign-off parasitics (runs/flat_timing_eco.txt) | runs/flat_timing.txt |
+| Lane and top drop added | <= 2% | VDD 0.347% + 1.187% = 1.534%, VSS 1.169% | not run | `make check-ir-sum`, `make check-ir-sum-eco` |
+| Banned instances | none after the ECO | lane 3,809, top 631 | 0 and 0 | `make check-eco-banned-<level>` |
+| SLVT share of the placed cells | <= 28% | lane 14.5%, top 8.6% | lane 20.2%, top 8.7% | final DEFs, fill and taps aside |
+| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +2.6 / +4.7 ps (installed kit) | lane +3.4 / +3.4 ps, top +5.7 / +3.5 ps (updated kit) | runs/sram_gate_layouts.rst, runs/drain_groups.rst, runs/eco.rst |
+| Flat timing, top with lanes, both modes | >= 0 | not run on the layouts of this commit | not run on the layouts of this commit | runs/flat_timing.txt, runs/flat_timing_eco.txt |
 | Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | doc/equivalence_and_flat_timing.rst, runs/eco.rst |
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | within 0.4 ps (top) and 2.2 ps (lane); output ports 18 to 42 ps worse in the flow | within 2.0 ps (top) and 2.5 ps (lane) away from output ports; output ports 21 to 41 ps worse in the flow (Flow and sign-off timing, Layouts of the ECO on sign-off's extraction) | runs/flow_signoff_correlation.rst |
-| Two clean builds and the signed-off build | identical | 40 of 40 files the same, and 45 of 45 with the lane views in the clean build of `make signoff` | the ECO of the clean build and of the main build: 77 of 77 files the same, views included | runs/layout_repeatability.rst |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps away from output ports (run `top_s10_e`, runs/correlation/s10_caribou_bin_summary.csv), output ports up to 32 ps worse in the flow; lane as before, within 2.2 ps | not run on the layouts of this commit | runs/flow_signoff_correlation.rst |
+| Two clean builds and the signed-off build | identical | lane: this build's layout, views and ECO equal release 1.0's; top: not built twice on this commit | the same | runs/layout_repeatability.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 1,550 and 1,415 where an empty group of lane 0 waits while the other lanes are idle (open) | the same (RTL unchanged) | bench, `make probe-drain`, `make probe-drain-groups` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | unchanged | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 20 | lane 28 and 19, top 29 and 20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
-| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,268 | 49,520 in the swapped synthesis netlist | runs/signoff.csv |
-| Power, workload at TT | | top 691.8 mW, lane 105.1 mW | top 696.7 mW, lane 106.2 mW | sign-off power |
+| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,858 | not counted in the swapped synthesis netlist | runs/signoff.csv |
+| Power, workload at TT | | top 691.9 mW, lane 105.1 mW | top not signed off, lane 106.2 mW | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
@@ -85,12 +88,14 @@ models; the full-size RTL (frozen, with the SRAM gate and the drain's group hand
 freeze); the testbench (12 runs, Verilator and four-state simulation, 100% of lines, with
 the drain probes and the directed test of one group return a raster cycle); synthesis,
 floorplans, power grids, scan, placement, clock trees, routing and GDS of both levels;
-the whole sign-off runs of both levels before the update (SIGNOFF PASS); the kit update
+the lane's whole sign-off run before the update (SIGNOFF PASS) and every check of the
+top's before the update (its whole run failed `levels` alone, which passed once the lane's
+run stood in the build); the kit update
 and its check; the ECO of both levels, with no banned instance left, the lane's pins and
 outline unmoved and one lane database for all four placements; the whole sign-off runs
-of both ECOs (SIGNOFF PASS); the summed drop, flat timing, the equivalence proofs, the
-scan flush, the four-state check and the floorplan and routed checks, before and after
-the ECO; the integration notes and `make handoff`.
+of the lane's ECO (SIGNOFF PASS); the summed drop before the update; the equivalence
+proofs, the scan flush, the four-state check and the floorplan and routed checks, before
+and after the ECO; the integration notes.
 
 Open, in `signoff/pending` with its figure:
 
@@ -125,11 +130,12 @@ Not done for the layouts of this commit:
 - `make signoff` was not run on this commit in a clean clone. The top's layout, its two
   whole sign-off runs and its ECO were made stage by stage in one build folder, in which
   the lane's layout, views and ECO came out equal file for file to those of release 1.0.
-- The lane's whole sign-off runs were not repeated, since its layouts are unchanged.
-  Sign-off's bench, goals and record checks of both lane configurations were run again
-  on this commit's testbench, and `runs/signoff.csv` holds their figures (992, 658 and a
-  list margin of 74). The summed drop reads the lane's static drop from runs of
-  sign-off's drop check alone (`--only ir`) in this build.
+- The lane's whole sign-off runs were repeated in this build on the unchanged layouts,
+  with this commit's testbench: `bin_lane` SIGNOFF PASS (28 checks) and `bin_lane_eco`
+  SIGNOFF PASS (29 checks), both with `--record`. They ran after the top's thirteenth run
+  had ended, so that run's `levels` check found no lane run and its power and drop counted
+  the lanes by Liberty alone. Its power, drop and `levels` checks were run again after
+  the lane's run (`--only power,ir,levels`), and their figures are the ones given here.
 - The release runs (`signoff run --release`) and `make handoff` were not made on this
   commit.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
@@ -142,13 +148,16 @@ Weaknesses found and not mended:
 - Mutants that no test catches: lane 20 and 98 change no output (a
   k-induction proof of each mutated unit and identical ports in all runs
   stand for that); lane 21 moves only the cycle in which an indexed batch's
-  last beat leaves, which the interface specification does not fix; top 18
+  last beat leaves, which the interface specification does not fix; top 19
   holds back a record of lane 0 only while 13 of its records are stored
   behind the FIFO's full head register, and the lane then already has its
   16 groups in flight, so its appender waits in the same cycles as without
   the mutant. Every port, the lanes' `prim_ready` included, stays identical
   in every cycle of all 12 runs, and `+test=review_a` holds the record back
   for 248 core cycles.
+- Top mutant 104 (`take_prim & last` stuck at 0 in the appender's `closes`) changes
+  only how a group ends on the carrying form of a batch's last beat, which the lanes
+  never send: the triangle setup ends every batch with the empty form.
 - Top mutant 4 (`full` in the appender without `~close_pending`) changes the
   outputs only when a group of 32 has taken its batch's end and its close
   must wait, since a primitive beat of the next batch then cuts the group
