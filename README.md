@@ -127,9 +127,18 @@ Open, in `signoff/pending` with its figure:
 
 Not done for the layouts of this commit:
 
-- `make signoff` was not run on this commit in a clean clone. The top's layout, its two
-  whole sign-off runs and its ECO were made stage by stage in one build folder, in which
-  the lane's layout, views and ECO came out equal file for file to those of release 1.0.
+- `make signoff` was not run on this commit in a clean clone. The top's layout, its whole
+  sign-off run before the update and its ECO were made stage by stage in one build folder,
+  in which the lane's layout, views and ECO came out equal file for file to those of
+  release 1.0.
+- The top ECO's whole sign-off run (`signoff/caribou_bin_eco.toml` on `top_eco_s10`) was
+  not completed. Its first start was stopped by the machine's memory limit while the
+  lane's two whole runs shared the machine with it, and the second had reached only its
+  power and gate-level bench checks (both passed) when this commit was made. The summed
+  drop, flat timing and the timing comparison after the ECO read that run and were not
+  made, and `runs/signoff.csv` still holds release 1.0's ECO figures for
+  `caribou_bin_eco` (with this testbench's bench figures), so that configuration needs a
+  whole run with `--record`. Flat timing before the update was not run on this commit.
 - The lane's whole sign-off runs were repeated in this build on the unchanged layouts,
   with this commit's testbench: `bin_lane` SIGNOFF PASS (28 checks) and `bin_lane_eco`
   SIGNOFF PASS (29 checks), both with `--record`. They ran after the top's thirteenth run
