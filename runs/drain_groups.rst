@@ -56,7 +56,7 @@ Layout of the top
 Only the top changed. The lane was built again in a new build folder from the same
 netlist and scripts, and its layout, views and ECO equal those of runs ``lane_s7_c`` and
 ``lane_eco_s9`` file for file (the digests of ``final.def``, ``final.v`` and
-``eco/final.def`` in runs/layout_repeatability.rst). The top's netlist has 49,886 cells
+``eco/final.def`` in runs/layout_repeatability.rst). The top's netlist has 49,858 cells by sign-off's count
 (49,268 before). All runs are at ``THREADS=8``.
 
 ==============  =====================================================  ==========  ==========
