@@ -308,7 +308,7 @@ target by target in the main build folder with 4 threads. ``check-floorplan-eco`
 ``check-route-eco``, ``scan-flush-eco`` (10 and 52 chains, no SRAM access in shift) and
 ``xcheck-eco`` (3 cases) passed, ``check-views-eco`` read the same ratios as below, and
 both ECO netlists and the top's swapped synthesis netlist were proved equal to the RTL
-(26, 23 and 22 s). ``check-ir-sum-eco`` and ``flat-timing-eco`` read the top ECO's whole sign-off run, which was not completed, and were not run.
+(26, 23 and 22 s). ``check-ir-sum-eco`` and ``flat-timing-eco`` were not run on it.
 
 On the ECO of release 1.0 (runs ``lane_eco_s9`` and ``top_eco_s9``), ``make eco-checks``
 ran as the last step of ``make signoff`` in a clean clone, with 3 threads a check. Every

@@ -109,6 +109,5 @@ sign-off record): setup +2.5 ps at SS and hold +4.7 ps at FF, clock slew 59.1 ps
 port register skew 19.8 and 17.7 ps, drop 1.187% on VDD. The run failed ``levels``
 because no lane run stood in the build when it ended; the lane's whole runs then passed
 (28 and 29 checks), and so did ``levels``, power and drop run alone. The kit-update ECO
-of this top is run ``top_eco_s10`` (runs/eco.rst). Its whole sign-off run was not
-completed in this session: the first start was stopped by the machine's memory limit
-while three sign-off runs shared it.
+of this top is run ``top_eco_s10`` (runs/eco.rst). Its whole sign-off run fails clock slew
+at TT, 61.7 ps against 60 ps at the same gated leaf of record FIFO 2, which stays open.

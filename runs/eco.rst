@@ -49,10 +49,18 @@ shift  FF      391.5         0.0         3.5          389.4        0.0        3.
 
 The ECO's own checks passed: floorplan, routed, views, scan flush (52 chains), four-state
 check, the banned-instance count and the proofs of the ECO netlist and the swapped
-synthesis netlist. Its whole sign-off run was not completed in this session: the first
-start was stopped by the machine's memory limit while the lane's two whole runs shared
-the machine with it, and the second had not ended. The summed drop and flat timing after
-the ECO read that run and were not made.
+synthesis netlist. Its whole sign-off run fails clock slew at TT, at the same leaf:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 3830 s
+           fail slew/func/TT: 61.685 ps (at most 60), g_record[2].u_record_fifo.g_entry[6].word[22]$_DFF_P_/CLK; 4 of 17894 pins over
+
+The ECO's bound of 66 ps at SS stands for 60 ps at TT by a ratio read on another layout,
+and this leaf reads 61.7 ps at TT with a ``BUFx16f`` at SLVT under it. A lower bound, or a
+leaf split in two, is the next step. The first start of the run was stopped by the
+machine's memory limit while the lane's two whole runs shared the machine. The summed
+drop and flat timing after the ECO were not made.
 
 Lane (run ``lane_eco_s9``)
 --------------------------

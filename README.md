@@ -18,8 +18,9 @@ mended (plan, RTL freeze, and runs/drain_groups.rst). Its whole sign-off run on 
 installed kit failed only `levels`, because the build held no lane run when it ended, and
 `levels` passed once the lane's whole run stood (runs/caribou_bin_signoff.rst, thirteenth
 run). It was taken through the kit-update ECO by the scripts of commit `b5dd010`. Its whole
-sign-off run under the updated kit was not completed in this session, so the top after
-the ECO is not signed off. The lane is unchanged. This build made its layout,
+sign-off run under the updated kit fails clock slew at TT, 61.7 ps against 60 ps at four
+registers of one gated leaf, so the top after the ECO is not signed off (listed in
+`signoff/pending`). The lane is unchanged. This build made its layout,
 views and ECO again, equal file for file to runs `lane_s7_c` and `lane_eco_s9`, whose
 whole sign-off runs and release runs stand (runs/bin_lane_signoff.rst, runs/eco.rst). No
 banned instance is left at either level.
@@ -54,7 +55,7 @@ are full.
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL on `levels` alone, 28 checks passed (thirteenth run); `levels` PASS after the lane's run | whole run on `top_eco_s10` not completed in this session (its first start was stopped by the machine's memory limit) | runs/caribou_bin_signoff.rst, runs/eco.rst |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL on `levels` alone, 28 checks passed (thirteenth run); `levels` PASS after the lane's run | FAIL on clock slew at TT, 61.7 ps against 60 ps (open); the other checks that the run had ended passed | runs/caribou_bin_signoff.rst, runs/eco.rst |
 | Top setup / hold, sign-off | >= 0 | +2.5 ps (func SS) / +4.7 ps (func FF) | not signed off; flow +5.7 ps (func SS) / +3.5 ps (func FF) | as above |
 | Top slew, sign-off | <= 0.32 ns | 0.279 ns; clock slew 59.1 ps of 60 ps at TT | not signed off | as above |
 | Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.8 ps, 17.7 ps | not signed off | as above |
@@ -131,14 +132,15 @@ Not done for the layouts of this commit:
   sign-off run before the update and its ECO were made stage by stage in one build folder,
   in which the lane's layout, views and ECO came out equal file for file to those of
   release 1.0.
-- The top ECO's whole sign-off run (`signoff/caribou_bin_eco.toml` on `top_eco_s10`) was
-  not completed. Its first start was stopped by the machine's memory limit while the
-  lane's two whole runs shared the machine with it, and the second had reached only its
-  power and gate-level bench checks (both passed) when this commit was made. The summed
-  drop, flat timing and the timing comparison after the ECO read that run and were not
-  made, and `runs/signoff.csv` still holds release 1.0's ECO figures for
-  `caribou_bin_eco` (with this testbench's bench figures), so that configuration needs a
-  whole run with `--record`. Flat timing before the update was not run on this commit.
+- The top ECO's whole sign-off run (`signoff/caribou_bin_eco.toml` on `top_eco_s10`)
+  fails clock slew at TT: 61.7 ps against 60 ps at four registers of record FIFO 2's gated
+  leaf, whose driver the ECO had taken to a `BUFx16f` at SLVT under its bound of 66 ps at
+  SS. Its first start was stopped by the machine's memory limit while the lane's two whole
+  runs shared the machine with it. Its other figures, the summed drop, flat timing and the
+  timing comparison after the ECO are not given here, and `runs/signoff.csv` holds
+  release 1.0's ECO figures for `caribou_bin_eco` (with this testbench's bench figures)
+  until a passing run with `--record`. Flat timing before the update was not run on this
+  commit.
 - The lane's whole sign-off runs were repeated in this build on the unchanged layouts,
   with this commit's testbench: `bin_lane` SIGNOFF PASS (28 checks) and `bin_lane_eco`
   SIGNOFF PASS (29 checks), both with `--record`. They ran after the top's thirteenth run
