@@ -35,7 +35,6 @@ set kit_eco(block_buffer) BUFx4_ASAP7_75t_R
 set kit_eco(block_delay) {50 31}
 set kit_eco(block_room) 20
 
-# Clock drivers whose sinks pass 66 ps of slew at SS go to a faster threshold. Sign-off holds
-# clock slew to 60 ps at TT, and the first ECO read 60.04 ps there at a record FIFO register
-# whose pin read 69.6 ps at SS.
-set kit_eco(clock_slew) 66
+# Clock drivers whose sinks pass 62 ps of slew at SS go to a faster cell. Sign-off holds clock
+# slew to 60 ps at TT, and a gated record FIFO leaf read 61.7 ps there under a bound of 66 ps.
+set kit_eco(clock_slew) 62

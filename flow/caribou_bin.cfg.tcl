@@ -257,13 +257,15 @@ set eco(setup_target) 5
 # A long wire over the slew limit gets a BUFx12f halfway: a BUFx4 there drove the 31 fF of the
 # far half in 124 ps and took a bin writer path from +7.3 to -4.4 ps.
 set eco(slew_buffer) BUFx12f_ASAP7_75t_R
-# and stands at most 15 um from the wire's driver, which may be a weak gate. There, and beside a
-# driver over the limit, the buffer is a BUFx3, whose input loads the driver less. A NOR4xp25
-# drove the input of a BUFx12f put halfway along its wire of under 30 um at 449 ps at sign-off,
-# so a split behind a cell of the kit's fractional strengths gets the BUFx3 wherever it stands.
+# Behind a weak driver (the kit's fractional strengths) the split stands at most 15 um from it
+# and is a BUFx3, whose input loads the driver less. A NOR4xp25 drove the input of a BUFx12f put
+# halfway along its wire of under 30 um at 449 ps at sign-off.
 set eco(split_reach) 15
 set eco(driver_buffer) BUFx3_ASAP7_75t_R
 set eco(weak_drivers) {*xp*}
 set eco(hold_target) 8
 set eco(openroad_hold_target) 2
 set eco(hold_buffer) BUFx3_ASAP7_75t_R
+# Clock drivers whose sinks pass 62 ps of slew at SS get a faster cell. A gated record FIFO leaf
+# read 61.7 ps at TT under a bound of 66 ps at SS, because its slew is mostly wire.
+set eco(clock_slew_bound) 62

@@ -318,8 +318,8 @@ free_scan_enable 0
 
 # Give the drivers of clock sinks over the slew bound at SS a faster threshold, or at SLVT the
 # next stronger buffer
-# Sign-off holds clock slew to 60 ps at TT, for which the kit-update ECO keeps 66 ps at SS. The
-# top laid out from the mended drain read 62.9 ps at TT at a gated record FIFO leaf.
+# Sign-off holds clock slew to 60 ps at TT. A level may set a lower bound at SS where a leaf's
+# slew is mostly wire, which falls less from SS to TT than a cell's.
 proc slow_clock_drivers {bound} {
   set drivers [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -357,7 +357,7 @@ proc quicken_clock_drivers {drivers} {
 }
 
 set check_spef [file join $layout_dir 6_3_eco_openroad.spef]
-set clock_slew_bound 66
+set clock_slew_bound [expr {[info exists eco(clock_slew_bound)] ? $eco(clock_slew_bound) : 66}]
 # An incremental route opened for nothing changes the database, so one opens only for a change
 for {set pass 1} {$pass <= 4} {incr pass} {
   openroad_timing $check_spef
