@@ -1664,33 +1664,43 @@ def case_drain_returns(src):
 
 
 # Lane 0 alone bins, with culled batches between its groups. Every other lane sends one
-# zero-area triangle a batch, so the drain has little else to read while an empty group
-# of lane 0 waits for the group ahead of it.
+# zero-area triangle a batch, or a bare header, so the drain has little else to read while
+# an empty group of lane 0 waits for the group ahead of it.
 EMPTY_WAIT_BLOCK = (0, 0, 4, 2)
 EMPTY_WAIT_TRIANGLES = 8
 EMPTY_WAIT_GROUPS = 30
 
+# The last three streams of this kind hold refetch_ready low for 4,000 core cycles. The
+# first two keep GROUPS_HOLD, which gives them the same figures and their vectors as before.
+EMPTY_WAIT_HOLD = 4000
 
-def case_empty_wait(src, culled):
+
+def case_empty_wait(src, culled, block=EMPTY_WAIT_BLOCK, triangles=EMPTY_WAIT_TRIANGLES,
+                    moving=False, header_only=False, hold=GROUPS_HOLD):
     rng = src.rng
     config = model.Config()
-    src.hold_refetch(GROUPS_HOLD)
+    src.hold_refetch(hold)
+    width, height = block[2:]
 
-    # Send each lane-0 group of 64 primitives, then its culled batches
+    # Send each lane-0 group, then its culled batches
     for turn in range(EMPTY_WAIT_GROUPS * (culled + 1)):
         if turn % (culled + 1) == 0:
+            if moving:
+                block = (rng.randrange(9 - width), rng.randrange(9 - height), width, height)
             positions = []
-            for _ in range(EMPTY_WAIT_TRIANGLES):
-                triangle = rectangle_triangle(rng, EMPTY_WAIT_BLOCK, config)
+            for _ in range(triangles):
+                triangle = rectangle_triangle(rng, block, config)
                 positions += [pixel(*lattice_pixel(p), rng.uniform(0.1, 0.9)) for p in triangle]
         else:
             positions = zero_area_triangle(rng, config)
         src.batch(Batch(model.TOPO_LIST, positions, base=rng.getrandbits(32)))
 
-        # Fill lanes 1 to 3 with culled batches
+        # Fill lanes 1 to 3 with culled or header-only batches
         for _ in range(3):
-            src.batch(Batch(model.TOPO_LIST, zero_area_triangle(rng, config), base=rng.getrandbits(32)))
+            positions = [] if header_only else zero_area_triangle(rng, config)
+            src.batch(Batch(model.TOPO_LIST, positions, base=rng.getrandbits(32)))
     src.drain()
+
 
 def case_random(src):
     rng = src.rng
@@ -1756,6 +1766,14 @@ CASES["drain_returns"] = (case_drain_returns, 30)
 # Empty groups of lane 0 that wait while the other lanes are idle
 CASES["groups_one_empty"] = (lambda src: case_empty_wait(src, 1), 30)
 CASES["groups_two_empty"] = (lambda src: case_empty_wait(src, 2), 31)
+
+# Groups of 64 primitives at a new place each time, one culled batch after each
+CASES["groups_header_only"] = (lambda src: case_empty_wait(src, 1, moving=True, header_only=True,
+                                                           hold=EMPTY_WAIT_HOLD), 32)
+CASES["groups_16_over_2x2"] = (lambda src: case_empty_wait(src, 1, (0, 0, 2, 2), 16, moving=True,
+                                                           hold=EMPTY_WAIT_HOLD), 33)
+CASES["groups_4_over_4x4"] = (lambda src: case_empty_wait(src, 1, (0, 0, 4, 4), 4, moving=True,
+                                                          hold=EMPTY_WAIT_HOLD), 34)
 
 
 def main():

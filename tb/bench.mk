@@ -96,10 +96,11 @@ test-probe-drain: $(PROBE_BIN)
 	  echo "test-probe-drain: a listed miss in signoff/pending"; \
 	else echo "test-probe-drain: failed and not listed"; exit 1; fi
 
-# Drain rate over full and empty groups. Each stream is held back for the first 3,000 core
-# cycles and then drained, and each has its own expected figure.
+# Drain rate over full and empty groups. Each stream is held back at the start and then
+# drained, and each has its own expected figure.
 DRAIN_GROUPS := groups_runs4=1900 groups_runs8=1900 groups_runs1=493 groups_runs2=986 \
-                groups_zero_area=1900 groups_culled=1900 groups_one_empty=1900 groups_two_empty=1900
+                groups_zero_area=1900 groups_culled=1900 groups_one_empty=1900 groups_two_empty=1900 \
+                groups_header_only=1900 groups_16_over_2x2=1900 groups_4_over_4x4=1900
 
 # Streams whose shortfall signoff/pending lists under DRAIN_GROUPS_KEY
 DRAIN_GROUPS_LISTED := groups_one_empty groups_two_empty
