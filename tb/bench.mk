@@ -102,17 +102,12 @@ DRAIN_GROUPS := groups_runs4=1900 groups_runs8=1900 groups_runs1=493 groups_runs
                 groups_zero_area=1900 groups_culled=1900 groups_one_empty=1900 groups_two_empty=1900 \
                 groups_header_only=1900 groups_16_over_2x2=1900 groups_4_over_4x4=1900
 
-# Streams whose shortfall signoff/pending lists under DRAIN_GROUPS_KEY
-DRAIN_GROUPS_LISTED := groups_one_empty groups_two_empty
-DRAIN_GROUPS_KEY := probe_drain_empty_wait
-
 probe-drain-groups: $(PROBE_BIN)
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS)
 
 # The streams in the test command. The window check must refuse starved groups and an
-# expected figure above two primitives a cycle must be missed. A stream short of its
-# expected figure passes only when it is one of DRAIN_GROUPS_LISTED and signoff/pending
-# holds their row.
+# expected figure above two primitives a cycle must be missed. Any stream short of its
+# expected figure fails the target.
 test-drain-groups: $(PROBE_BIN)
 	@echo "test-drain-groups: starved groups"
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_starved=1900; status=$$?; \
@@ -122,20 +117,10 @@ test-drain-groups: $(PROBE_BIN)
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_runs4=2001; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "test-drain-groups: a figure above two a cycle was not missed"; exit 1; fi
 	@echo "test-drain-groups: the streams"
-	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS) \
-	  | tee $(PROBE_DIR)/drain_groups.out; status=$${PIPESTATUS[0]}; \
-	if [ $$status -eq 0 ]; then echo "test-drain-groups: passed"; exit 0; fi; \
-	if [ $$status -ne 1 ]; then echo "test-drain-groups: failed"; exit 1; fi; \
-	short=$$(sed -n 's/^short of the expected figure: //p' $(PROBE_DIR)/drain_groups.out); \
-	if [ -z "$$short" ]; then echo "test-drain-groups: no list of short streams in the output"; exit 1; fi; \
-	unlisted=""; \
-	for name in $$short; do \
-	  case " $(DRAIN_GROUPS_LISTED) " in *" $$name "*) ;; *) unlisted="$$unlisted $$name";; esac; \
-	done; \
-	if [ -n "$$unlisted" ]; then echo "test-drain-groups: short and not listed:$$unlisted"; exit 1; fi; \
-	if ! grep -q "^$(DRAIN_GROUPS_KEY) " signoff/pending; then \
-	  echo "test-drain-groups: $$short short, and signoff/pending has no $(DRAIN_GROUPS_KEY) row"; exit 1; fi; \
-	echo "test-drain-groups: $$short short, a listed miss in signoff/pending"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "test-drain-groups: passed"; \
+	elif [ $$status -eq 1 ]; then echo "test-drain-groups: failed, some stream is short of its expected figure"; exit 1; \
+	else echo "test-drain-groups: failed"; exit 1; fi
 
 bench-files-check:
 	python3 tb/files.py --check
