@@ -111,3 +111,86 @@ because no lane run stood in the build when it ended; the lane's whole runs then
 (28 and 29 checks), and so did ``levels``, power and drop run alone. The kit-update ECO
 of this top is run ``top_eco_s10`` (runs/eco.rst). Its whole sign-off run fails clock slew
 at TT, 61.7 ps against 60 ps at the same gated leaf of record FIFO 2, which stays open.
+
+Empty groups that wait in their own lane
+----------------------------------------
+
+Lane 0 alone binning groups of 64 primitives, each followed by one or two culled
+batches, still left the drain short of 1,900 (1,550 and 1,415). An empty group must be
+returned after every earlier group of its lane, and the order unit took no further
+record of that lane while one waited. With the other lanes holding nothing to read, the
+fetch, the unpack and the output ran empty for about nine raster cycles at each wait.
+
+In the RTL, up to two empty groups of a lane now wait at once, each with the count of
+its lane's non-empty groups that were taken before it and are not yet back. Every return
+of the lane counts them down, and the older one is returned at zero in a raster cycle
+with no other return. The lane's later records are taken meanwhile. A third empty group
+stays in the lane's record FIFO until one of the two has been returned.
+
+Three streams were added to ``make test-drain-groups``, each expecting 1,900:
+``groups_header_only``, ``groups_16_over_2x2`` and ``groups_4_over_4x4`` (Testbench
+vectors, Full and empty groups). Their block of bins is placed at random for each
+group, and they hold ``refetch_ready`` low for the first 4,000 core cycles, where the
+other eight streams hold it for 3,000. Either hold gives the same figure for each of
+the five lane-0 streams on both RTLs. The target no longer reads ``signoff/pending``, so
+a short stream fails it like any other failure.
+
+You can repeat the comparison by building the probe's testbench in a folder of its own
+from a file list in which the earlier ``top_drain_order.sv`` replaces the current one,
+and pointing ``BUILD`` at that folder:
+
+::
+
+   make test-drain-groups BENCH_JOBS=4
+   make test-drain-groups BENCH_JOBS=4 BUILD=<folder with the earlier testbench>
+
+==========================  ========  ======  =====
+Stream                      Expected  Before  After
+==========================  ========  ======  =====
+``groups_runs4``            1,900     2,000   2,000
+``groups_runs8``            1,900     2,000   2,000
+``groups_runs1``            493       500     500
+``groups_runs2``            986       1,000   1,000
+``groups_zero_area``        1,900     2,000   2,000
+``groups_culled``           1,900     2,000   2,000
+``groups_one_empty``        1,900     1,550   2,000
+``groups_two_empty``        1,900     1,415   2,000
+``groups_header_only``      1,900     1,550   2,000
+``groups_16_over_2x2``      1,900     1,550   2,000
+``groups_4_over_4x4``       1,900     1,550   1,950
+==========================  ========  ======  =====
+
+On both RTLs the target's two checks at its start behaved as intended: the starved
+groups were refused (110, with two groups closed after the drain began the group ahead
+of them) and an expected figure of 2,001 was missed at 2,000. On the earlier RTL the
+streams then failed the target:
+
+::
+
+   FAIL  groups_one_empty     2.24 s  [3409.378 ns] ERROR drain_groups below the expected figure: 1550 primitives per 1000 raster cycles against 1900
+   groups window: 620 primitives over 400 raster cycles, batches 0 to 72
+   short of the expected figure: groups_one_empty groups_two_empty groups_header_only groups_16_over_2x2 groups_4_over_4x4
+   test-drain-groups: failed, some stream is short of its expected figure
+
+On the new RTL it passed:
+
+::
+
+   groups_4_over_4x4    1950      1900  met     batches 0 to 96
+   every stream reaches its expected figure
+   test-drain-groups: passed
+
+``groups_4_over_4x4`` reads 1,950 where the other lane-0 streams read 2,000. It meets
+its figure, and the cause of the gap was not examined.
+
+On the new RTL ``make test-drain-returns`` passed, with lane 0's returned count at 1 in
+raster cycle 283 and at 2 in 284, after batch 0's last table read was captured in 282.
+``make bench`` passed its 12 runs (12 passed, 0 failed) but took 42 s and 43 s against
+its budget of 40 s, and 40 s in a third run. The bench built from the earlier RTL took
+42 s on the same machine, which had a load average of about 5 from other work, so the
+overrun does not come from this change.
+
+Not run for this change: synthesis, layout, sign-off, equivalence, the protocol models
+(``make model``), ``make probe-drain`` and ``make test-probe-drain``, and the whole of
+``make test``. The ``probe_drain_empty_wait`` row of ``signoff/pending`` and the README's
+open item on it still describe the earlier shortfall and were left as they stand.
