@@ -382,10 +382,10 @@ specification and the protocol chapter, before its layout was signed off.
        the other lanes sending one culled triangle each, the drain runs dry while it
        waits and reads 1,550 (1,415 with two culled batches between).
      - moderate
-     - None in this layout. Keeping for each waiting empty group the count of its lane's
-       groups taken before it, and not holding the lane's later records, would close it;
-       it needs the top laid out again.
-     - open, listed in ``signoff/pending``
+     - The order unit keeps up to two waiting empty groups a lane, each with the count
+       of its lane's earlier groups not yet returned, and takes the lane's later records
+       meanwhile. The top was laid out again from this RTL.
+     - ``make test-drain-groups``, ``make model``
    * - 36
      - The safety half of rule 8 was not tested: a drain that returns an empty group at
        once passed all 12 bench runs, and the testbench never looked at the returned

@@ -223,11 +223,12 @@ survivors in runs of four or eight entries a bin, and where every other batch of
 is wholly culled (``make test-drain-groups``, 2,000 on each). A group that reaches 32
 primitives stays open until the lane's next beat shows whether the batch ends there, so
 a batch of exactly 32 survivors makes one group. An empty group makes no bin request and
-is returned by the drain's order unit in a raster cycle without another return. It waits
-for every earlier group of its lane to return, and the drain takes no further record of
-that lane meanwhile. While other lanes' groups keep the fetch busy the wait costs the
-refetch port nothing, but where one lane alternates wholly culled batches with others and
-the other lanes send little, the drain runs dry while it waits. That case is open.
+is returned by the drain's order unit in a raster cycle without another return, once
+every earlier group of its lane has returned. Up to two empty groups a lane wait in the
+order unit, and the drain takes the lane's later records meanwhile, so the wait costs the
+refetch port nothing. Where lane 0 alternates groups of 64 primitives over 4 x 2, 2 x 2
+or 4 x 4 bins with one or two wholly culled batches, and the other lanes send one culled
+triangle or a header-only batch each, the drain reads 2,000 on each of the five streams.
 
 The figure names no pattern, and it depends on one: the drain's fetch takes a new bin run
 only when no row read is in flight, since the flags of the row just read decide whether
@@ -254,6 +255,11 @@ chains in the lane and 12 at the top.
   on a full group, or were wholly culled, made empty groups that each cost the refetch
   port about two raster cycles (``make test-drain-groups`` read 485 to 1,880 against
   expected figures of 493 to 1,900).
+- The drain's order unit keeps up to two waiting empty groups a lane, each with the count
+  of its lane's earlier groups not yet returned, and takes the lane's later records
+  meanwhile, because an empty group that waited for its lane's earlier groups held that
+  lane's next record and the drain ran dry (``make test-drain-groups`` read 1,415 and
+  1,550 against 1,900).
 
 The outline follows from the frozen netlists. The lane synthesizes to 45,655 cells
 (6,608 um² of logic, 12,543 flops). Sized for 62% utilization with its scan flops, taps

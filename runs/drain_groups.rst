@@ -33,16 +33,16 @@ Drain over full and empty groups
 ``r`` triangles a bin, ``refetch_ready`` low for the first 3,000 core cycles, primitives
 per 1,000 raster cycles over 400 raster cycles:
 
-==================================================  ========  ======  =====
-Stream                                              Expected  Before  After
-==================================================  ========  ======  =====
-32 survivors a batch, runs of 4                     1,900     1,790   2,000
-32 survivors a batch, runs of 8                     1,900     1,880   2,000
-32 survivors a batch, runs of 1                     493       485     500
-32 survivors a batch, runs of 2                     986       940     1,000
-32 survivors and two zero-area triangles, runs of 4 1,900     1,790   2,000
-28 survivors and a wholly culled batch in turn      1,900     1,770   2,000
-==================================================  ========  ======  =====
+====================================================  ========  ======  =====
+Stream                                                Expected  Before  After
+====================================================  ========  ======  =====
+32 survivors a batch, runs of 4                       1,900     1,790   2,000
+32 survivors a batch, runs of 8                       1,900     1,880   2,000
+32 survivors a batch, runs of 1                       493       485     500
+32 survivors a batch, runs of 2                       986       940     1,000
+32 survivors and two zero-area triangles, runs of 4   1,900     1,790   2,000
+28 survivors and a wholly culled batch in turn        1,900     1,770   2,000
+====================================================  ========  ======  =====
 
 The bench's 12 runs pass on the new RTL. The workload's drain figure went from 1,993 to
 2,000, and ``make probe-drain`` now reads 500, 1,000, 1,500 and 2,000 from lane 0 alone
@@ -56,8 +56,8 @@ Layout of the top
 Only the top changed. The lane was built again in a new build folder from the same
 netlist and scripts, and its layout, views and ECO equal those of runs ``lane_s7_c`` and
 ``lane_eco_s9`` file for file (the digests of ``final.def``, ``final.v`` and
-``eco/final.def`` in runs/layout_repeatability.rst). The top's netlist has 49,858 cells by sign-off's count
-(49,268 before). All runs are at ``THREADS=8``.
+``eco/final.def`` in the layout repeatability record). The top's netlist has 49,858 cells
+by sign-off's count (49,268 before). All runs are at ``THREADS=8``.
 
 ==============  =====================================================  ==========  ==========
 Run             Change                                                 Final, SS   Final, FF
@@ -109,7 +109,7 @@ sign-off record): setup +2.5 ps at SS and hold +4.7 ps at FF, clock slew 59.1 ps
 port register skew 19.8 and 17.7 ps, drop 1.187% on VDD. The run failed ``levels``
 because no lane run stood in the build when it ended; the lane's whole runs then passed
 (28 and 29 checks), and so did ``levels``, power and drop run alone. The kit-update ECO
-of this top is run ``top_eco_s10`` (runs/eco.rst). Its whole sign-off run fails clock slew
+of this top is run ``top_eco_s10`` (the kit-update ECO record). Its whole sign-off run fails clock slew
 at TT, 61.7 ps against 60 ps at the same gated leaf of record FIFO 2, which stays open.
 
 Empty groups that wait in their own lane

@@ -32,11 +32,11 @@ in the README of that commit. The layouts of this commit are not marked as a rel
 `make signoff` was not run on it in a clean clone, and the release runs were not made
 (see Not done below).
 
-The RTL is the frozen RTL of commit `bea934e` with two changes after freeze (plan, RTL
-freeze): every SRAM's enables are held off in scan shift, and a group of 32 stays open
-until the lane's next beat while the drain returns empty groups without a read. The
-drain's rate on sparse bins, and on an empty group that waits while the other lanes are
-idle, are still missed, and are listed below and in `signoff/pending`.
+The RTL is the frozen RTL of commit `bea934e` with three changes after freeze (plan, RTL
+freeze): every SRAM's enables are held off in scan shift, a group of 32 stays open until
+the lane's next beat while the drain returns empty groups without a read, and up to two
+empty groups a lane wait for return while the drain takes the lane's later records. The
+drain's rate on sparse bins is still missed, and is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ are full.
 | Two clean builds and the signed-off build | identical | lane: this build's layout, views and ECO equal release 1.0's; top: not built twice on this commit | the same | runs/layout_repeatability.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
-| Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 1,550 and 1,415 where an empty group of lane 0 waits while the other lanes are idle (open) | the same (RTL unchanged) | bench, `make probe-drain`, `make probe-drain-groups` |
+| Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 2,000 on four of the five streams where lane 0 alone bins and culled batches follow its groups, 1,950 on the fifth | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
@@ -108,24 +108,6 @@ Open, in `signoff/pending` with its figure:
   fetches ahead and reads two runs a cycle in different banks would close it (design
   review, finding 26). It is not in the repository: it adds about 9,000 cells to the top
   and two raster scan chains.
-- The drain over full and empty groups (`make test-drain-groups`) falls short on two of
-  its eight streams, in which lane 0 alone bins and each of its groups of 64 primitives
-  is followed by one or two culled batches. The drain returns an empty group only after
-  every earlier group of its lane, and takes no further record of that lane meanwhile,
-  so with the other lanes idle its pipeline runs dry (design review, finding 35). The row
-  is `probe_drain_empty_wait`.
-
-  | Stream | Figure | Expected |
-  |---|---|---|
-  | 32 survivors a batch, runs of 4 | 2,000 | 1,900 |
-  | 32 survivors a batch, runs of 8 | 2,000 | 1,900 |
-  | 32 survivors a batch, runs of 1 | 500 | 493 |
-  | 32 survivors a batch, runs of 2 | 1,000 | 986 |
-  | 32 survivors and two zero-area triangles a batch, runs of 4 | 2,000 | 1,900 |
-  | 28 survivors in runs of 4 and one culled triangle, in turn in every lane | 2,000 | 1,900 |
-  | lane 0 alone, one culled batch after each group of 64 | 1,550 | 1,900 |
-  | lane 0 alone, two culled batches after each group of 64 | 1,415 | 1,900 |
-
 Not done for the layouts of this commit:
 
 - `make signoff` was not run on this commit in a clean clone. The top's layout, its whole
