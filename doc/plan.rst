@@ -228,7 +228,8 @@ every earlier group of its lane has returned. Up to two empty groups a lane wait
 order unit, and the drain takes the lane's later records meanwhile, so the wait costs the
 refetch port nothing. Where lane 0 alternates groups of 64 primitives over 4 x 2, 2 x 2
 or 4 x 4 bins with one or two wholly culled batches, and the other lanes send one culled
-triangle or a header-only batch each, the drain reads 2,000 on each of the five streams.
+triangle or a header-only batch each, the drain reads 2,000 on four of the five streams
+and 1,950 on runs of four entries over 4 x 4 bins.
 
 The figure names no pattern, and it depends on one: the drain's fetch takes a new bin run
 only when no row read is in flight, since the flags of the row just read decide whether
