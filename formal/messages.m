@@ -11,6 +11,9 @@ const
   BATCH_PRIMS: 2;
   POINTER_DEPTH: 1;
 
+  -- empty groups that may wait to be returned
+  EMPTY_WAIT: 2;
+
   -- Batch numbers are kept relative to the drain. A run that needs more
   -- fails on the range check rather than wrapping.
   BATCH_LIMIT: 12;
@@ -132,7 +135,7 @@ var
   skip: array [lane_t] of boolean;
   floor: array [lane_t] of batch_t;
   out_valid: boolean;
-  empty_waiting: array [lane_t] of boolean;
+  empty_waiting: array [lane_t] of 0..EMPTY_WAIT;
 
   -- raster reset
   raster_reset: boolean;
@@ -501,11 +504,18 @@ begin
     & drain_batch != floor[lane_of(drain_batch)];
 end;
 
-function drain_can_take(): boolean;
+function record_empty(l: lane_t): boolean;
 begin
-  return drain_state = DRAIN_IDLE & !skip[lane_of(drain_batch)]
-    & !empty_waiting[lane_of(drain_batch)]
-    & record_count[lane_of(drain_batch)] > 0;
+  return !(exists b: bin_t do records[l][0].mask[b] end);
+end;
+
+-- An empty record stays in the FIFO while its lane has EMPTY_WAIT empty groups waiting
+function drain_can_take(): boolean;
+var l: lane_t;
+begin
+  l := lane_of(drain_batch);
+  return drain_state = DRAIN_IDLE & !skip[l] & record_count[l] > 0
+    & (!record_empty(l) | empty_waiting[l] < EMPTY_WAIT);
 end;
 
 function drain_can_read(): boolean;
@@ -526,7 +536,7 @@ begin
   return (beat_valid & export_ready())
     | (exists l: lane_t do
          can_end(l) | can_cut(l) | can_drop_end(l) | can_absorb_return(l) | can_absorb_pointer(l)
-         | empty_waiting[l]
+         | empty_waiting[l] > 0
          | can_drop(l, false) | can_drop(l, true)
          | exists bits: 1..(1 << BINS) - 1 do can_append(l, bits, false) | can_append(l, bits, true) end
        end)
@@ -580,7 +590,7 @@ begin
     undefine start_batch[l];
     skip[l] := false;
     undefine floor[l];
-    empty_waiting[l] := false;
+    empty_waiting[l] := 0;
   end;
   beat_valid := false;
   drain_state := DRAIN_IDLE;
@@ -797,7 +807,7 @@ begin
     end;
   else
     -- an empty group leaves the holder at once and waits for its return
-    empty_waiting[l] := true;
+    empty_waiting[l] := empty_waiting[l] + 1;
     if drain_group.end_of_batch then
       next_batch();
     end;
@@ -806,14 +816,15 @@ begin
 end;
 
 -- A table read and its capture are one step here, so every earlier group of
--- the lane has already been returned
+-- the lane was returned before the empty group was taken, and its count is
+-- zero. The lane's later groups can still be returned first.
 ruleset l: lane_t do
   rule "drain returns empty group"
-    empty_waiting[l]
+    empty_waiting[l] > 0
   ==>
   begin
     returned[l] := (returned[l] + 1) % (2*GROUP_CAP);
-    empty_waiting[l] := false;
+    empty_waiting[l] := empty_waiting[l] - 1;
   end;
 end;
 
@@ -884,7 +895,7 @@ begin
   for l: lane_t do
     skip[l] := false;
     undefine floor[l];
-    empty_waiting[l] := false;
+    empty_waiting[l] := 0;
   end;
   if !HANDSHAKE_CLEAR then
     raster_side_clear();
@@ -1011,11 +1022,12 @@ invariant "group cap counts every group"
   end;
 
 invariant "drain takes the next closed group"
-  drain_state != DRAIN_IDLE | empty_waiting[lane_of(drain_batch)] |
+  drain_state != DRAIN_IDLE |
   forall l: lane_t do forall s: group_slot_t do
     (s < record_count[l] & records[l][s].batch = drain_batch)
       -> (l = lane_of(drain_batch) & records[l][0].batch = drain_batch
-          & (drain_can_take() | drain_at_floor()))
+          & (drain_can_take() | drain_at_floor()
+             | record_empty(l) & empty_waiting[l] = EMPTY_WAIT))
   end end;
 
 liveness "everything sent is drained"
@@ -1037,7 +1049,7 @@ cover "group cap reached" exists l: lane_t do in_flight[l] = GROUP_CAP end;
 cover "full group held open" exists l: lane_t do
   group_open[l] & group_prims[l] = GROUP_MAX end;
 cover "empty group waits behind another lane" drain_state = DRAIN_VISIT
-  & exists l: lane_t do empty_waiting[l] end;
+  & exists l: lane_t do l != lane_of(drain_batch) & empty_waiting[l] > 0 end;
 cover "row padding" exists l: lane_t do exists b: bin_t do
   occupancy(write_ptr[l][b], read_seen[l][b]) > used_slots(l, b) end end;
 cover "export stalled by a lane" beat_valid & !flushing & !export_ready();

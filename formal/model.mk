@@ -11,13 +11,18 @@ FORMAL_CC ?= cc
 # pass of the generated verifier is much slower than the search itself.
 # With two bins and the raster reset, messages does not finish in 300 s, so it
 # runs on one bin, and messages_liveness checks two bins without the reset.
-FORMAL_CHECKS := messages pipeline messages_liveness pipeline_liveness
+# Two empty groups with a non-empty group ahead of them need a group cap of 3,
+# which pipeline_three_groups reaches on segments of 2 entries.
+FORMAL_CHECKS := messages pipeline pipeline_three_groups messages_liveness pipeline_liveness
 messages_MODEL := messages
 messages_DEADLOCK := stuck
 messages_SET := BINS=1
 pipeline_MODEL := pipeline
 pipeline_DEADLOCK := stuttering
 pipeline_SET :=
+pipeline_three_groups_MODEL := pipeline
+pipeline_three_groups_DEADLOCK := stuttering
+pipeline_three_groups_SET := GROUP_CAP=3 SEGMENT=2
 messages_liveness_MODEL := messages
 messages_liveness_DEADLOCK := stuck
 messages_liveness_SET := CHECK_LIVENESS=true RASTER_RESET=false
@@ -41,7 +46,7 @@ count_cleared_at_reset_SET := HANDSHAKE_CLEAR=false GROUP_CAP=2
 count_cleared_at_reset_EXPECT := group returned that was never closed
 two_returns_per_cycle_MODEL := pipeline
 two_returns_per_cycle_DEADLOCK := stuttering
-two_returns_per_cycle_SET := SINGLE_RETURN=false
+two_returns_per_cycle_SET := SINGLE_RETURN=false GROUP_CAP=3
 two_returns_per_cycle_EXPECT := returned-group count stepped twice in one cycle
 empty_return_out_of_order_MODEL := pipeline
 empty_return_out_of_order_DEADLOCK := stuttering

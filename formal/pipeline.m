@@ -11,10 +11,13 @@ const
   POINTER_DEPTH: 2;
   BATCH_LIMIT: GROUP_CAP + 2;
 
-  -- An empty group is returned only after every earlier group of its lane,
-  -- and only in a raster cycle with no other return. Without the first the
-  -- appender frees a group whose last table read is still held. Without the
-  -- second the Gray-coded returned-group count can step by two.
+  -- empty groups that may wait to be returned
+  EMPTY_WAIT: 2;
+
+  -- A waiting empty group is returned only once its count of earlier groups
+  -- is zero, and only in a raster cycle with no other return. Without the
+  -- first the appender frees a group whose last table read is still held.
+  -- Without the second the Gray-coded returned-group count can step by two.
   RETURN_IN_ORDER: true;
   SINGLE_RETURN: true;
 
@@ -37,6 +40,7 @@ type
   batch_t: 0..BATCH_LIMIT-1;
   group_slot_t: 0..GROUP_CAP-1;
   pointer_slot_t: 0..POINTER_DEPTH-1;
+  wait_slot_t: 0..EMPTY_WAIT-1;
   mask_t: array [bin_t] of boolean;
 
   drain_state_t: enum { DRAIN_IDLE, DRAIN_ROW, DRAIN_ENTRY };
@@ -116,7 +120,9 @@ var
   table_index: table_t;
   table_ends_group: boolean;
   out_valid: boolean;
-  empty_waiting: boolean;
+  unreturned: 0..GROUP_CAP;
+  empty_waiting: 0..EMPTY_WAIT;
+  ahead: array [wait_slot_t] of 0..GROUP_CAP;
   returned: count_t;
   pointer_mem: array [pointer_slot_t] of pointer_rec;
   pointer_wptr: pcount_t;
@@ -451,7 +457,9 @@ begin
   undefine table_index;
   undefine table_ends_group;
   out_valid := false;
-  empty_waiting := false;
+  unreturned := 0;
+  empty_waiting := 0;
+  undefine ahead;
   returned := 0;
   undefine pointer_mem;
   pointer_wptr := 0;
@@ -564,9 +572,11 @@ ruleset choice: 0..(2 << BINS) - 1 do
   end;
 end;
 
--- One raster_clk edge: refetch port, table capture and the drain's next step
+-- One raster_clk edge: refetch port, table capture and the drain's next step.
+-- The other lanes are not modelled, but a group that one of them returns at
+-- this edge (other) holds the waiting empty group back.
 
-ruleset ready: boolean do
+ruleset ready: boolean; other: boolean do
   rule "raster_clk edge"
     true
   ==>
@@ -578,15 +588,23 @@ ruleset ready: boolean do
   var waiting: 0..2*GROUP_CAP-1;
   var returns: 0..2;
   var data_held: boolean;
-  var empty_held: boolean;
+  var empty_held: 0..EMPTY_WAIT;
+  var lane_return: boolean;
+  var empty_return: boolean;
+  var record_empty: boolean;
   begin
     returns := 0;
     data_held := table_valid;
     empty_held := empty_waiting;
+
     -- decide from the registers before the edge
     out_free := !out_valid | ready;
     capture := table_valid & out_free;
+    lane_return := capture & table_ends_group;
     waiting := records_waiting();
+    empty_return := empty_held > 0
+      & (!RETURN_IN_ORDER | ahead[0] = 0)
+      & (!SINGLE_RETURN | !lane_return & !other);
 
     -- refetch port
     if out_valid & ready then
@@ -605,28 +623,50 @@ ruleset ready: boolean do
       undefine table_ends_group;
     end;
 
-    -- Return a waiting empty group. A group captured at this edge already counts
-    -- as returned, so only the single-return rule holds the empty group back.
-    if empty_held
-       & (!RETURN_IN_ORDER | !(table_valid & table_ends_group))
-       & (!SINGLE_RETURN | returns = 0)
-    then
+    -- count down every waiting count above zero
+    if lane_return then
+      unreturned := unreturned - 1;
+      for w: wait_slot_t do
+        if w < empty_held then
+          if ahead[w] > 0 then
+            ahead[w] := ahead[w] - 1;
+          end;
+        end;
+      end;
+    end;
+
+    -- return the older waiting empty group, and move the other one up
+    if empty_return then
       returned := (returned + 1) % (2*GROUP_CAP);
       returns := returns + 1;
-      empty_waiting := false;
+      for w: wait_slot_t do
+        if w + 1 < empty_held then
+          ahead[w] := ahead[w + 1];
+        end;
+      end;
+      undefine ahead[empty_held - 1];
+      empty_waiting := empty_held - 1;
     end;
 
     -- drain state machine
     switch drain_state
     case DRAIN_IDLE:
-      if waiting > 0 & !empty_held then
+      -- An empty record stays in the FIFO while EMPTY_WAIT empty groups wait,
+      -- even if the older one leaves at this edge.
+      if waiting > 0 then
+        record_empty := !(exists b: bin_t do record_mem[record_rptr % GROUP_CAP].mask[b] end);
+      else
+        record_empty := false;
+      end;
+      if waiting > 0 & (!record_empty | empty_held < EMPTY_WAIT) then
         alias r: record_mem[record_rptr % GROUP_CAP] do
           assert r.batch = drain_batch "group record of an unexpected batch";
           drain_group := r;
           undefine r;
         end;
         record_rptr := (record_rptr + 1) % (2*GROUP_CAP);
-        if exists b: bin_t do drain_group.mask[b] end then
+        if !record_empty then
+          unreturned := unreturned + 1;
           drain_bin := 0;
           if drain_group.mask[0] then
             drain_state := DRAIN_ROW;
@@ -634,8 +674,10 @@ ruleset ready: boolean do
             next_bin();
           end;
         else
-          -- an empty group frees the holder at once and waits for its return
-          empty_waiting := true;
+          -- An empty group frees the holder at once and waits with the count of
+          -- the lane's groups still out, less any returned at this edge.
+          ahead[empty_waiting] := unreturned;
+          empty_waiting := empty_waiting + 1;
           if drain_group.end_of_batch then
             drain_batch := drain_batch + 1;
             clear drain_last;
@@ -757,4 +799,14 @@ cover "group cap reached" in_flight = GROUP_CAP;
 cover "refetch stall holds table data" table_valid & out_valid;
 cover "pointer FIFO full" !pointer_room();
 cover "group cut by a primitive beat" beat_cuts();
-cover "empty group waits for an earlier return" empty_waiting & table_valid & table_ends_group;
+cover "empty group waits for an earlier return" empty_waiting > 0 & ahead[0] > 0;
+cover "empty group waits while a later group is read" empty_waiting > 0 & drain_state = DRAIN_ENTRY;
+cover "two empty groups wait" empty_waiting = EMPTY_WAIT;
+-- The capture at the next edge returns the later group first
+cover "later group ends ahead of a waiting empty group" empty_waiting > 0 & ahead[0] = 0
+  & table_valid & table_ends_group;
+-- These need a group cap above EMPTY_WAIT
+cover "later group read while an empty group waits for an earlier one" GROUP_CAP <= EMPTY_WAIT
+  | empty_waiting > 0 & ahead[0] > 0 & drain_state = DRAIN_ENTRY;
+cover "two empty groups wait for an earlier return" GROUP_CAP <= EMPTY_WAIT
+  | empty_waiting = EMPTY_WAIT & ahead[EMPTY_WAIT - 1] > 0;
