@@ -87,16 +87,29 @@ No.  Rule
      too, so the full flag is a plain pointer difference.
 6    The drain returns a read pointer once per bin run, at the flagged entry.
      It waits while the read pointer FIFO is full.
-7    An empty group makes no bin request and no queue or table read. The
-     drain takes no further record of its lane until the cycle after the
-     empty group has been returned.
-8    The drain returns an empty group once every earlier group of its lane
-     has been returned, and only in a raster cycle in which no other group is
-     returned, so at most one group is returned a raster cycle across all
-     lanes (fix 3 below). A non-empty group is returned when the table read of
-     its last entry has been captured, and a refetch word holds at most one
-     group end.
+7    An empty group makes no bin request and no queue or table read. Up to
+     two empty groups a lane wait to be returned. Each keeps the count of its
+     lane's non-empty groups that were taken before it and are not yet
+     returned, with a return in the same cycle already subtracted, and every
+     return of one of the lane's non-empty groups counts down each waiting
+     count that is above zero. The drain goes on taking the lane's later
+     records meanwhile, except that an empty record of a lane with two empty
+     groups waiting stays in the lane's record FIFO until one is returned.
+8    The drain returns the older waiting empty group of a lane once its count
+     is zero, and only in a raster cycle in which no other group is returned,
+     so at most one group is returned a raster cycle across all lanes (fix 3
+     below). If empty groups of several lanes can go, the lowest lane's goes
+     first. A non-empty group is returned when the table read of its last
+     entry has been captured, and a refetch word holds at most one group end.
 ===  ===========================================================================
+
+A later non-empty group of a lane can be returned before an older empty group
+whose count is already zero, when another return has held the empty group
+back. This is safe because a return is an anonymous step of the lane's
+returned count, and the appender frees returned groups in the order of its
+size list. The returned count therefore never exceeds the number of the
+lane's leading groups whose table reads have all been captured, and the
+empty group needs no read.
 
 Raster reset
 ------------
@@ -108,9 +121,9 @@ both FIFOs of every lane. ``export_ready`` stays low for the whole flush,
 until the raster side has left reset and the core side has seen it. The
 drain clears its own pointers and returned counts only once it knows that
 the core side is flushing, as the interface specification's rule on
-crossing counts requires (fix 2 below). The drain reset also drops an empty
-group that waits to be returned, because the flush frees every group of the
-lane anyway.
+crossing counts requires (fix 2 below). The drain reset also drops the empty
+groups that wait to be returned, with their counts, because the flush frees
+every group of the lane anyway.
 
 Every batch whose header a lane took before the flush ended is dropped.
 Because no header is taken during the flush, these are the batches that the
@@ -163,7 +176,8 @@ capture as one step too. It covers two lanes, their shared
 ``pipeline.m`` steps each clock edge as one rule, in which every register of
 that clock domain takes its next value, and covers one lane's appender and
 the drain cycle by cycle, with their synchronizers and the SRAM read and
-write timing.
+write timing. The other lanes appear in ``pipeline.m`` only as a return that
+can come at any raster edge and hold back the lane's waiting empty group.
 
 ============================  ====================  ====================
 Constant                      ``messages.m``        ``pipeline.m``
@@ -177,6 +191,7 @@ Group cap                     1                     2
 Primitives in a batch         0 to 2                0 to 3
 Packets in a batch            1 or 2                (not modelled)
 Read pointer FIFO depth       1                     2
+Waiting empty groups a lane   2                     2
 Raster reset                  yes                   no
 ============================  ====================  ====================
 
@@ -193,8 +208,9 @@ Each model checks these properties:
 * Expected messages only. A group record of another batch, a return of a group
   that was never closed, an empty group that follows a cut, or a read pointer
   outside the written entries is an error.
-* The drain takes the next group in submission order as soon as it is closed,
-  the holder is free and no empty group of that lane waits to be returned.
+* The drain takes the next group in submission order as soon as it is closed
+  and the holder is free, unless the group is empty and two empty groups of
+  its lane already wait.
 * In ``pipeline.m``, one return a raster cycle. The returned count steps at
   most once in a raster cycle, so its Gray code changes one bit at a time.
 * No deadlock. In ``messages.m`` a beat that cannot be taken while no step of
@@ -211,33 +227,43 @@ Each model checks these properties:
 Cover properties check that the stalls were reached: a full segment, a full
 table, the group cap, a full group held open, a group cut by a primitive beat,
 a row left partly empty by a group's end, a beat held up by a lane, a held
-table read under ``refetch_ready`` low, a full read pointer FIFO, an empty group
-waiting while the drain reads another lane's group, an empty group waiting for
-an earlier group's capture, a kept batch held behind a dropped batch that
-ends after the flush, and the drain skipping a dropped batch. The check
-fails if a cover is never reached.
+table read under ``refetch_ready`` low, a full read pointer FIFO, a kept batch
+held behind a dropped batch that ends after the flush, and the drain skipping
+a dropped batch. For the empty groups they check that one waits while the
+drain reads another lane's group, that one waits for an earlier group's
+capture, that one waits while the drain reads a later group of its own lane,
+that two of a lane wait at once, and that a later group's last table read is
+held while an empty group waits with a count of zero. With a group cap of 3
+they also check that a later group is read while an empty group waits for an
+earlier one, and that two empty groups wait with the younger one's count
+above zero. The check fails if a cover is never reached.
 
 Running the checks
 ------------------
 
-``make model`` runs the four checks below on 4 threads, each limited to 300 s.
+``make model`` runs the five checks below on 4 threads, each limited to 300 s.
 It writes each configured model, its generated C verifier and its log to
 ``build/formal``, and fails on any error, uncovered cover or time-out. The
 verifier is compiled with ``cc -O2 -mcx16``. If Rumur is missing, the target
 says so and stops, and ``make model-tools`` installs it with ``apt-get``.
 
-=====================  ==========================================  ============  ========
-Check                  Configuration                               States        Time
-=====================  ==========================================  ============  ========
-``messages``           one bin, otherwise as in the table above    1,912,377     17 s
-``pipeline``           as in the table above                       12,616,304    83 s
-``messages_liveness``  without raster reset, with liveness         1,650,596     67 s
-``pipeline_liveness``  segments of 2 entries, with liveness        1,435,984     43 s
-=====================  ==========================================  ============  ========
+=========================  ==========================================  ============  ========
+Check                      Configuration                               States        Time
+=========================  ==========================================  ============  ========
+``messages``               one bin, otherwise as in the table above    1,912,377     20 s
+``pipeline``               as in the table above                       13,380,216    138 s
+``pipeline_three_groups``  group cap of 3, segments of 2 entries       10,204,928    97 s
+``messages_liveness``      without raster reset, with liveness         1,650,596     79 s
+``pipeline_liveness``      segments of 2 entries, with liveness        1,652,840     79 s
+=========================  ==========================================  ============  ========
 
 The times are wall times on 4 threads of a 15-core machine that was running
-other jobs. ``make model`` took 4.0 minutes in all, with the generation and
-compilation of the verifiers. With two bins and the raster reset,
+other jobs (load average about 7). ``make model`` took 8.0 minutes in all,
+with the generation and compilation of the verifiers. A group cap of 2 lets
+two empty groups of a lane wait only with counts of zero, so
+``pipeline_three_groups`` raises the cap to 3. With segments of 4 entries
+that check passed 33 million states without finishing in 300 s, so it runs
+on segments of 2. With two bins and the raster reset,
 ``messages`` passed 23 million states without finishing in 300 s, so it runs
 on one bin. The drain's walk over two bins is still checked, without the
 raster reset, by ``messages_liveness``. The liveness checks run on smaller
@@ -249,19 +275,32 @@ instead.
 
 ``make model-counterexamples`` runs the checks below, each with one rule
 removed, and passes only when each run fails with its own message. The
-whole target took 36 s. Each log in ``build/formal`` holds the full trace,
+whole target took 82 s. Each log in ``build/formal`` holds the full trace,
 and a trace can differ from run to run because the search runs on several
 threads.
 
-=============================  ================  ==================================  ==================================================  =========
-Check                          Model             Change                              Error                                               States
-=============================  ================  ==================================  ==================================================  =========
-``one_batch_lane``             ``messages.m``    one batch a lane, groups of 1       invariant "no deadlock" failed                      3,945
-``count_cleared_at_reset``     ``messages.m``    count cleared at reset, cap of 2    group returned that was never closed                316,008
-``two_returns_per_cycle``      ``pipeline.m``    no one-return-a-cycle condition     returned-group count stepped twice in one cycle     12,797
-``empty_return_out_of_order``  ``pipeline.m``    no earlier-groups condition         table entry freed while referenced                  132,922
-``shared_row``                 ``pipeline.m``    no fresh row for each run           queue row read and written in the same window       450
-=============================  ================  ==================================  ==================================================  =========
+=============================  ================  ==========================================  ==================================================  =========
+Check                          Model             Change                                      Error                                               States
+=============================  ================  ==========================================  ==================================================  =========
+``one_batch_lane``             ``messages.m``    one batch a lane, groups of 1               invariant "no deadlock" failed                      3,669
+``count_cleared_at_reset``     ``messages.m``    count cleared at reset, cap of 2            group returned that was never closed                644,799
+``two_returns_per_cycle``      ``pipeline.m``    no one-return-a-cycle condition, cap of 3   returned-group count stepped twice in one cycle     315,339
+``empty_return_out_of_order``  ``pipeline.m``    no earlier-groups condition                 table entry freed while referenced                  166,103
+``shared_row``                 ``pipeline.m``    no fresh row for each run                   queue row read and written in the same window       765
+=============================  ================  ==========================================  ==================================================  =========
+
+The waiting counts were also checked on three changed copies of
+``pipeline.m``, which are not kept. Each change is caught, the second one
+only by ``pipeline_three_groups``.
+
+=================================================  =========================  ==================================================  ==========
+Change                                             Check                      Result                                              States
+=================================================  =========================  ==================================================  ==========
+no count is counted down                           ``pipeline``               deadlock                                            190,308
+only the older count is counted down               ``pipeline``               passed                                              13,380,216
+only the older count is counted down               ``pipeline_three_groups``  deadlock                                            2,101,518
+empty group returned at the edge that takes it     ``pipeline``               returned-group count stepped twice in one cycle     3,436
+=================================================  =========================  ==================================================  ==========
 
 To change a size, edit the constant at the top of the model. A larger
 model must still finish in under five minutes on 4 threads, so cut
@@ -290,14 +329,21 @@ What the models leave out
   at most two primitives, as many as a group, so a full group is always
   followed by the end beat. ``pipeline.m`` reaches the cut, and so does the
   fix 1 counterexample, which limits groups to one primitive.
-* The order condition of rule 8 in ``messages.m``. A table read and its
-  capture are one step there, so a lane's non-empty group has always been
-  returned before the drain can take the lane's next record. The
-  counterexample for that condition runs on ``pipeline.m``.
-* Return arbitration across lanes. ``pipeline.m`` has one lane and
+* The waiting counts of rule 7 in ``messages.m``. A table read and its
+  capture are one step there, so every earlier group of a lane has been
+  returned when the drain takes an empty group, and the count is zero. With
+  a group cap of 1 no later group of the lane can close while the empty group
+  waits, so ``messages.m`` never takes a later record of that lane meanwhile.
+  With a group cap of 2, ``messages`` passed 80 million states in 900 s with
+  the raster reset, and 52 million in 600 s without it, without finishing.
+  ``pipeline.m`` checks the counts and the later records, and the
+  counterexample for the count condition runs there.
+* Return arbitration across lanes. ``pipeline.m`` has one lane, whose empty
+  group another lane's return can hold back at any raster edge, and
   ``messages.m`` has no cycles, so neither model checks that two lanes never
-  return a group in the same raster cycle. The testbench checks the RTL for
-  that at every raster edge (Testbench vectors, Returned counts).
+  return a group in the same raster cycle or that the lowest lane goes first.
+  The testbench checks the RTL for the first at every raster edge (Testbench
+  vectors, Returned counts).
 * In ``pipeline.m``, the second lane, the raster reset and the core reset. The
   lanes' interplay and the flush are in ``messages.m`` only.
 * Synchronizer depth. Each synchronizer is one flop in ``pipeline.m`` and a
@@ -376,22 +422,27 @@ Both traces start the same way in ``pipeline.m``. Batch 0 makes one group
 with two queue entries (two triangles in one bin, or one triangle in both
 bins), and the lane's next batch is all culled, so it is one empty group.
 The drain takes the empty group while the table read of batch 0's last
-entry is held under ``refetch_ready`` low.
+entry is held under ``refetch_ready`` low, so the empty group waits with a
+count of 1.
 
-If the drain returns the empty group in the cycle in which it captures that
-read, the returned count steps twice in one raster cycle. Two bits of the
-Gray-coded count change together, and the appender's synchronizer can see a
-value that the count never held.
+The first trace needs a group cap of 3. The drain goes on to batch 2, one
+triangle in one bin, and reads its queue row. The capture of batch 0's last
+read brings the empty group's count to 0, and in the same cycle the drain
+reads batch 2's table entry. If the drain returns the empty group in the
+next cycle, in which it also captures batch 2's read, the returned count
+steps twice in one raster cycle. Two bits of the Gray-coded count change
+together, and the appender's synchronizer can see a value that the count
+never held.
 
-If the drain returns the empty group without waiting for the earlier groups
-of its lane, it does so while batch 0's last read is still held. The
-appender takes the step as the return of batch 0's group, the oldest in its
-size list, and frees that group's table entries although the last one's
-read has not been captured.
+If the drain returns the empty group without waiting for its count to reach
+zero, it does so while batch 0's last read is still held. The appender takes
+the step as the return of batch 0's group, the oldest in its size list, and
+frees that group's table entries although the last one's read has not been
+captured.
 
-The fix is rule 8. An empty group is returned only after every earlier group
-of its lane has been returned, and only in a raster cycle in which no other
-group is returned.
+The fix is the count of rule 7 together with rule 8. An empty group is
+returned only once its count of earlier groups is zero, and only in a raster
+cycle in which no other group is returned.
 
 Directed test: lane 0 sends batch 0 as 34 triangles in bin 0, of which the
 last two are culled, and batches 1 to 4 are all culled. Hold
