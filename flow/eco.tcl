@@ -163,14 +163,19 @@ proc split_slow_nets {buffer {driver_buffer ""}} {
       lappend loads($net) $pin
     }
   }
+  # A net whose loads are over the limit too is split along its wire, since a buffer beside
+  # the driver leaves the long wire as it was: at the top a scan_en branch of record FIFO 2
+  # kept 13 pins over the limit through two such buffers.
   set added 0
   foreach net [lsort -unique $drivers] {
+    if {[info exists loads($net)]} {
+      continue
+    }
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
     set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
     insert_buffer -buffer_cell $driver_buffer -net [get_nets $net] -buffer_name eco_slew -net_name eco_slew \
       -location [list [um [$box xMin]] [um [$box yMin]]]
     incr added
-    unset -nocomplain loads($net)
   }
   foreach net [array names loads] {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
