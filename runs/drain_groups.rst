@@ -195,3 +195,42 @@ overrun does not come from this change.
 
 ``make probe-drain`` reads 500, 1,000, 1,500 and 2,000 on the sparse cases on the new
 RTL, as before. The ``probe_drain_empty_wait`` row left ``signoff/pending``.
+
+Layout of the top from the new order unit
+-----------------------------------------
+
+Only the top changed again. The lane was built once more in a new build folder, and its
+layout, views and ECO came out equal to those of runs ``lane_s7_c`` and ``lane_eco_s9``
+(the same ``final.odb``, ``final.def`` and ``final.spef`` digests before and after its
+ECO stage and route stage ran again on the edited scripts). Synthesis gave the top 49,891
+cells. All runs are at ``THREADS=8``.
+
+==============  ===========================================================  ==========  ==========
+Run             Change                                                       Final, SS   Final, FF
+==============  ===========================================================  ==========  ==========
+``top_s11_a``   the new order unit, clock sinks held to 62 ps at SS          stopped     stopped
+``top_s11_b``   the route stage moves the cells that router violations name  stopped     stopped
+``top_s11_c``   a long wire split along its length behind a driver over       +28.3 ps    +7.0 ps
+                the limit whose loads are over it too
+==============  ===========================================================  ==========  ==========
+
+Global route read +20.4 ps at SS with no overflow. The detailed route of ``top_s11_a``
+ended with three end-of-line violations on M2 at one write-pointer flop of bank 8, in a
+dense patch of OAI22 cells near the east edge, after seven rounds:
+
+::
+
+   [WARNING DRT-9910] 3 violations are left after 7 rounds; this layout does not close.
+   violation type: Lef58EolKeepOut
+           srcs: net:net18144 inst:u_bin_writer.gen_bank\[8\].u_bank.gen_segment\[0\].u_write_pointer.q\[6\]$_DFF_P_
+
+The route stage now moves each cell that the check names a few sites aside, routes the
+nets of every cell that moved and the named nets again, and does so twice at most. In
+``top_s11_b`` one move and nine nets cleared it, and the route read +23.3 ps at SS and
++8.8 ps at FF. Its ECO stage then found 13 scan-enable pins of record FIFO 2 over the
+slew limit, all on one net that a BUFx3 drove from about 130 um away. Because the driver
+was over the limit too, the split step put its buffer beside the driver, which left the
+wire as it was, twice. A net whose loads are over the limit is now split between driver
+and loads, and in ``top_s11_c`` one split round left no pin over the limit. No clock sink
+was over 62 ps at SS on OpenROAD's extraction, so the clock-slew step changed nothing.
+

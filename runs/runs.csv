@@ -67,3 +67,6 @@ top_s10_c,caribou_bin,final,-2.6,-2.6,4.7,0,0,13248.9,394e353,"scripts of 394e35
 top_s10_d,caribou_bin,final,0.0,0.0,4.7,0,0,13248.9,394e353,"as top_s10_c with 10 cells of the short paths swapped to a faster Vt on OpenROAD's extraction; +2.6 ps SS, +4.7 ps FF final, 93,627 cells, 74.7% utilization, 0 wiring faults"
 top_eco_s10,caribou_bin,final,0.0,0.0,3.5,,0,13297.5,b5dd010,"kit-update ECO on top_s10_e with the lane ECO of lane_eco_s9: 631 banned instances replaced; no lane clocked later; clkbuf_leaf_226_core_clk to LVT and the gated leaf of record FIFO 2, at SLVT from the layout, to BUFx12f and then BUFx16f for clock slew; +5.7 ps SS, +3.5 ps FF in the timing step"
 top_s10_e,caribou_bin,final,0.0,0.0,4.7,0,0,13248.9,bb71d7a,"as top_s10_d with the ECO stage's clock-slew step: clkbuf_leaf_102_core_clk to LVT and the gated leaf clkbuf_leaf_2__020188_ to SLVT for sinks over 66 ps at SS (sign-off had read 62.9 ps at TT); +2.6 ps SS, +4.7 ps FF final, 0 wiring faults"
+top_s11_a,caribou_bin,route,,,,0,3,,645bcb6,"drain that takes a lane's later records past its waiting empty groups; +20.4 ps SS at global route, no overflow; detailed route left 3 end-of-line violations on M2 at u_bin_writer.gen_bank[8] write-pointer flop q[6] at the east edge; stopped"
+top_s11_b,caribou_bin,route,0.0,0.0,8.8,0,0,12803.7,aff355d,"as top_s11_a with the route stage moving the cells that router violations name: one flop moved, 9 nets routed again, 0 violations; +23.3 ps SS, +8.8 ps FF at route; the ECO stage's split left 13 scan-enable pins of record FIFO 2 over the slew limit behind a BUFx3 about 130 um away; stopped in the ECO stage"
+top_s11_c,caribou_bin,final,0.0,0.0,7.0,0,0,12805.3,917c34b,"as top_s11_b with a net whose driver and loads are over the slew limit split along its wire: 0 pins over after one split round; no clock driver over 62 ps at SS; +28.3 ps SS, +7.0 ps FF final, 89,744 cells, 74.3% utilization, 0 wiring faults"
