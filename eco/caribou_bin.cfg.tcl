@@ -24,8 +24,10 @@ set kit_eco(skew_room) 40
 # 11 ps better than sign-off
 set kit_eco(extraction) signoff
 
-# Limits are repaired only where the extraction finds them broken
+# Limits are repaired only where the extraction finds them broken, and a load over its slew limit
+# gets a BUFx12f halfway along its wire, as the layout's ECO stage gives long wires
 set kit_eco(limit_repair) broken
+set kit_eco(split_buffer) BUFx12f_ASAP7_75t_R
 
 # A lane whose inputs still miss setup gets a BUFx4 on its clock pin, as the tree stage gave lanes
 # 0 and 3. On lane 0 that buffer takes 50 ps at SS and 31 ps at FF. The lane's outputs need 20 ps

@@ -272,6 +272,48 @@ proc delay_late_blocks {margin} {
   return $delayed
 }
 
+# Split the wires of loads over their slew limit, and return the number of nets split
+# Each net gets a buffer halfway between its driver and the mean of those loads, which drives them.
+proc split_slow_loads {buffer} {
+  set report [file join $::reports 7_2_repair_slew.rpt]
+  array set loads {}
+  foreach corner $::closure(corners) {
+    report_check_types -max_slew -violators -digits 1 -scene $corner > $report
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [sta::pin_direction $pin] ne "input"} {
+        continue
+      }
+      lappend loads([get_full_name [get_nets -of_objects $pin]]) [get_full_name $pin]
+    }
+    close $handle
+  }
+  foreach net [array names loads] {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set x [um [$box xMin]]
+    set y [um [$box yMin]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set names [lsort -unique $loads($net)]
+    foreach name $names {
+      set load_box [[sta::sta_to_db_inst [[get_pins $name] instance]] getBBox]
+      set sum_x [expr {$sum_x + [um [$load_box xMin]]}]
+      set sum_y [expr {$sum_y + [um [$load_box yMin]]}]
+    }
+    set mid_x [expr {($x + $sum_x / [llength $names]) / 2.0}]
+    set mid_y [expr {($y + $sum_y / [llength $names]) / 2.0}]
+    puts [format "eco: split of %s at (%.1f, %.1f) for %d loads over the slew limit" $net $mid_x $mid_y [llength $names]]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $names] -buffer_name eco_split -net_name eco_split \
+      -location [list $mid_x $mid_y]
+  }
+  return [array size loads]
+}
+
 set targets "setup [expr {$kit_eco(setup_margin)}] ps at SS, hold [expr {$kit_eco(hold_margin)}] ps at FF"
 puts "eco: repairing to $targets, at most $kit_eco(rounds) rounds"
 # The round after the last only times what the last one routed
@@ -303,8 +345,20 @@ for {set round 1} {$round <= $kit_eco(rounds) + 1} {incr round} {
     set quickened [quicken_clock_drivers $kit_eco(clock_slew)]
     puts [format "eco: round %d: %d clock drivers to a faster threshold" $round $quickened]
   }
-  if {![info exists kit_eco(limit_repair)] || $kit_eco(limit_repair) ne "broken" || $limits > 0} {
+  # Where the level asks for it, a load over its slew limit gets a split of its wire, and only
+  # other broken limits call repair_design: on the top laid out from the new order unit one
+  # load at 337 ps on a 200 um repeater wire made it buffer 1,260 nets, and setup fell from
+  # +17.7 to -1,266 ps.
+  if {![info exists kit_eco(limit_repair)] || $kit_eco(limit_repair) ne "broken"} {
     repair_design
+  } elseif {$limits > 0} {
+    if {[info exists kit_eco(split_buffer)]} {
+      puts [format "eco: round %d: %d wires split for loads over the slew limit" $round \
+        [split_slow_loads $kit_eco(split_buffer)]]
+    }
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+      repair_design
+    }
   }
   if {$round >= $kit_eco(move_round)} {
     repair_timing -setup -setup_margin $kit_eco(setup_margin)
