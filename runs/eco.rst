@@ -1,9 +1,11 @@
 Kit-update ECO record
 =====================
 
-The ECO of record is the lane of run ``lane_eco_s9`` and the top of run ``top_eco_s10``.
-The top was laid out again from the RTL with the drain's group handling mended and taken
-through the ECO by the scripts of commit ``b5dd010`` (the first section below). The rest of
+The ECO of record is the lane of run ``lane_eco_s9`` and the top of run ``top_eco_s11``.
+The top was laid out again from the RTL whose drain lets empty groups wait without holding
+their lane's later records, and taken through the ECO by the scripts of commit ``2bde9f1``
+(the first section below). The section after it is the ECO of the previous top,
+``top_eco_s10``, whose scripts run at commit ``b5dd010``. The rest of
 this record is that of release 1.0: both levels were taken through the ECO from their
 closed databases, the lane of run ``lane_s7_c`` and the top of run ``top_s7_d`` (layouts
 of commit ``934f130``), and its ECO is the second run, ``lane_eco_s9`` and ``top_eco_s9``,
@@ -19,6 +21,35 @@ mode and corner (``make eco-timing``), now on OpenROAD's extraction at both leve
 The first run, ``lane_eco_s8`` and ``top_eco_s8`` of commit ``df8eee5``, passed its whole
 sign-off and release runs, but its lane ECO ended on the router's own extraction. It is
 kept at the end of this record, with the findings that replaced it.
+
+Top from the new order unit (run ``top_eco_s11``)
+-------------------------------------------------
+
+The top of run ``top_s11_c`` (run record "Full and empty groups at the drain") was taken
+through the ECO by the scripts of commit ``2bde9f1`` with the lane's ECO of run
+``lane_eco_s9``, which this build made again with the same figures. The swap stage
+replaced 652 banned instances (308 XOR2, 285 XNOR2, 44 full adders, 13 MAJ and MAJI, two
+SLVT scan flops), and the final netlist counts 0. Setup stayed at +17.7 ps at SS.
+
+The first attempt at the repair failed. Sign-off's extraction found one pin over its
+slew limit, the input of a ``BUFx12f`` at the end of a 200 um repeater wire at 336.6 ps
+against 320 ps at SS, and one broken limit was enough to call ``repair_design`` on the
+whole top. By its own estimate it buffered 1,260 nets and removed their wires, setup
+fell to -1,266 ps, and the rounds ended at -390 ps with lane 3 clocked later. The repair
+now splits the wire of a load over its slew limit with a ``BUFx12f`` halfway, and calls
+``repair_design`` only for other broken limits. With that, one split in the first round
+left no limit broken and setup and hold as before. No clock sink passed the bound of 62
+ps at SS, no lane was clocked later, and the SLVT share is 7.1%. The route was clean with
+no wiring fault.
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      17.6          0.0         30.2         17.7         0.0        27.3
+func   FF      180.2         0.0         6.9          180.8        0.0        6.9
+shift  SS      258.9         0.0         30.2         259.1        0.0        27.3
+shift  FF      487.8         0.0         6.9          487.9        0.0        6.9
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
 
 Top on the mended drain (run ``top_eco_s10``)
 ---------------------------------------------

@@ -70,3 +70,5 @@ top_s10_e,caribou_bin,final,0.0,0.0,4.7,0,0,13248.9,bb71d7a,"as top_s10_d with t
 top_s11_a,caribou_bin,route,,,,0,3,,645bcb6,"drain that takes a lane's later records past its waiting empty groups; +20.4 ps SS at global route, no overflow; detailed route left 3 end-of-line violations on M2 at u_bin_writer.gen_bank[8] write-pointer flop q[6] at the east edge; stopped"
 top_s11_b,caribou_bin,route,0.0,0.0,8.8,0,0,12803.7,aff355d,"as top_s11_a with the route stage moving the cells that router violations name: one flop moved, 9 nets routed again, 0 violations; +23.3 ps SS, +8.8 ps FF at route; the ECO stage's split left 13 scan-enable pins of record FIFO 2 over the slew limit behind a BUFx3 about 130 um away; stopped in the ECO stage"
 top_s11_c,caribou_bin,final,0.0,0.0,7.0,0,0,12805.3,917c34b,"as top_s11_b with a net whose driver and loads are over the slew limit split along its wire: 0 pins over after one split round; no clock driver over 62 ps at SS; +28.3 ps SS, +7.0 ps FF final, 89,744 cells, 74.3% utilization, 0 wiring faults"
+top_eco_s11_a,caribou_bin,repair,-390.5,,2.5,,,,917c34b,"kit-update ECO on top_s11_c: 652 banned instances replaced, +17.7 ps SS after the swap; one load over its slew limit on sign-off's extraction called repair_design, which buffered 1,260 nets by its own estimate (-1,266 ps) and the rounds ended at -390.5 ps; stopped"
+top_eco_s11,caribou_bin,final,0.0,0.0,6.9,,0,12852.7,2bde9f1,"kit-update ECO on top_s11_c with the lane ECO of lane_eco_s9: 652 banned instances replaced; the one load over its slew limit, a BUFx12f input at the end of a 200 um repeater wire (336.6 ps at SS), split halfway; no clock driver over 62 ps at SS, no lane clocked later, SLVT 7.1%; +17.7 ps SS, +6.9 ps FF in the timing step"

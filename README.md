@@ -201,8 +201,9 @@ Weaknesses found and not mended:
 - Sign-off's own 12 bench runs do not carry the checks of the drain's returned counts,
   because its bench may not reach inside the design. `make bench`, the drain probes and
   `make test-drain-returns` bind the drain taps and make them.
-- The ECO's clock-slew bound (66 ps at SS) stands for sign-off's 60 ps at TT by a ratio
-  read on one layout; the top's worst clock pin reads 57.6 ps at TT.
+- The clock-slew bound of the ECO stages (66 ps at SS in the lane, 62 ps in the top)
+  stands for sign-off's 60 ps at TT by ratios read on earlier layouts. A leaf whose slew
+  is mostly wire falls less from SS to TT than one driven by a weak cell.
 - The strip figure times each lane over the second and third of the six strips that it
   bins in the workload's strip phase, warm-up included, and every lane bins each of
   those in 256 core cycles. Later in the phase the top's appender holds lane 3's
@@ -225,8 +226,8 @@ with the checks of the drain's returned counts, and tests the floorplan,
 routed, views, summed-drop and kit update checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
 post-ECO check without the ECO's files, where it must fail. Last, it runs the drain over
 full and empty groups, which first must refuse a starved window and miss a figure above
-two primitives a cycle. Two of its eight streams fall short, and the step passes only
-because `signoff/pending` lists them. Other targets:
+two primitives a cycle, and then needs every one of its eleven streams to reach its
+figure. Other targets:
 
 | Command | Result |
 |---|---|
