@@ -125,9 +125,13 @@ keep 2 um from the SRAMs. The lane routes clean without any of them, with a keep
 Detailed routing and repair
 ---------------------------
 
-The detailed route must end with no violation. If it does not, the stage writes the
-design as ``6_2_route_failed.odb`` and ``.def``, with the violations in
-``reports/6_2_route_drc.rpt``, and stops. A clean route is then repaired on extracted
+The detailed route must end with no violation. Where the router's rounds leave some, the
+stage moves each cell that the check names 4, 8 or 12 sites along its row until the
+legalizer keeps it away, and routes again the nets of every cell that moved and the nets
+that the check names, twice at most. One top left three end-of-line violations on M2 at
+a bin writer flop among dense ``OAI22`` cells at the east edge, and one such move cleared
+them. If violations remain, the stage writes the design as ``6_2_route_failed.odb`` and
+``.def``, with the violations in ``reports/6_2_route_drc.rpt``, and stops. A clean route is then repaired on extracted
 wires in up to three rounds, each routed again. Hold is mended there only where it misses
 3 ps, because padding every end that merely came close to the 6 ps of the tree stage
 added about 900 buffers to the lane after routing. The stage stops again if a round
@@ -160,8 +164,10 @@ hid the held ``scan_en`` tree from the slew check, and sign-off found a pin on a
 wire of that tree at 352 ps.
 After the rounds, each long wire that still ends over the slew limit gets a buffer
 (``BUFx4`` in the lane, ``BUFx12f`` at the top) halfway between its driver and its late
-loads, or beside a driver that is itself over the limit, and only those nets are routed
-again. At the top a ``BUFx4`` there drove the far 31 fF of a bin writer wire in 124 ps
+loads, and only those nets are routed again. A driver that is itself over the limit gets
+the buffer beside it only where none of its loads is over the limit too: a ``BUFx3`` of
+the top's ``scan_en`` tree drove 13 scan-enable pins of record FIFO 2 from about 130 um
+away, and two buffers beside it left all 13 over the limit. At the top a ``BUFx4`` there drove the far 31 fF of a bin writer wire in 124 ps
 and took its path from +7.3 to -4.4 ps. Where setup or hold then falls under its target,
 the stage runs the repair rounds once more. A wire can need more than one split: at the
 top a pin on the first half of a split wire still read 449 ps at sign-off, so the stage
@@ -194,8 +200,9 @@ took five SRAM data pins from +0.7 to +2.1 ps at FF.
 
 Clock slew is judged on that extraction first. Sign-off holds it to 60 ps at TT, which no
 Liberty limit in the repair stands for, and read 62.9 ps at four registers of a gated
-record FIFO leaf of the top without this step. For every clock sink over 66 ps at SS, the
-bound that the kit-update ECO keeps, the stage gives the sink's driver the next faster
+record FIFO leaf of the top without this step. For every clock sink over the level's
+bound at SS (66 ps in the lane, 62 ps at the top, as the kit-update ECO keeps them), the
+stage gives the sink's driver the next faster
 threshold, or at SLVT the next stronger buffer of ``BUFx8``, ``BUFx10``, ``BUFx12f``,
 ``BUFx16f`` and ``BUFx24``, in up to four passes, each placed and routed. On the top it took
 ``clkbuf_leaf_102_core_clk`` to LVT and that leaf's ``BUFx10`` to SLVT in two passes,

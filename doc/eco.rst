@@ -460,8 +460,12 @@ follow the lane's, with the differences below.
      - every stage and the timing step extract in OpenROAD, as sign-off does
    * - ``kit_eco(limit_repair)``
      - ``broken``
-     - ``repair_design`` only in a round whose extraction finds a slew, capacitance or
+     - limits repaired only in a round whose extraction finds a slew, capacitance or
        fanout limit broken
+   * - ``kit_eco(split_buffer)``
+     - ``BUFx12f_ASAP7_75t_R``
+     - buffer put halfway along the wire of a load over its slew limit; ``repair_design``
+       runs only for limits that this leaves broken
    * - ``kit_eco(block_clock)``, ``kit_eco(block_buffer)``
      - ``bin_lane core_clk``, ``BUFx4_ASAP7_75t_R``
      - blocks that may be clocked later, their clock pin and its buffer
@@ -469,7 +473,7 @@ follow the lane's, with the differences below.
      - 50 ps and 31 ps, 20 ps
      - that buffer's delay at SS and FF, and the setup slack that the block's outputs need
    * - ``kit_eco(clock_slew)``
-     - 66 ps
+     - 62 ps
      - slew at SS at a clock driver's sinks over which the driver is made faster
 
 The other settings are the lane's. The margins of 3 ps serve at the top too, because the
@@ -482,9 +486,14 @@ trial of the top's ECO it read +6.4 ps of setup at SS where sign-off read -4.6 p
 OpenROAD with ``flow/extract.tcl``, as the flow's final stage does, in about a minute.
 
 Limit repair is left out of rounds whose extraction holds every limit, because on the top
-it works from its own estimate of the wires. In the first trial it buffered 2,089 nets
-that the extraction found within their limits, many of them over the lanes and SRAMs, and
-setup fell from -16.5 to -1,350 ps.
+``repair_design`` works from its own estimate of the wires. In the first trial it buffered
+2,089 nets that the extraction found within their limits, many of them over the lanes and
+SRAMs, and setup fell from -16.5 to -1,350 ps. For the same reason a load over its slew
+limit gets a split of its wire instead: a ``BUFx12f`` halfway between the driver and the
+mean of the loads over the limit. On run ``top_eco_s11_a`` one such load, at the end of a
+200 um repeater wire at 336.6 ps against 320 ps at SS, called ``repair_design``, which
+buffered 1,260 nets and took setup from +17.7 to -1,266 ps. ``repair_design`` now runs
+only for a capacitance, fanout or driver slew limit that the split leaves broken.
 
 The export bus reaches the lanes' ``slot_valid`` and ``slot_data`` pins from
 ``export_valid`` and ``export_data`` through two buffers and a gate, already SLVT, so
@@ -502,8 +511,10 @@ the threshold passes of the first round, and no lane was clocked later.
 
 Sign-off holds clock slew to 60 ps at TT, which no Liberty limit in the repair stands for.
 Sign-off of run ``top_eco_s8a`` read 60.04 ps there at a record FIFO register whose pin
-read 69.6 ps at SS, so each round of the top's repair first finds the clock drivers whose
-sinks pass 66 ps at SS, and the repair goes on to another round while one is left. An
+read 69.6 ps at SS, and that of run ``top_eco_s10`` read 61.7 ps at a gated leaf under a
+bound of 66 ps at SS, because that leaf's slew is mostly wire. Each round of the top's
+repair therefore first finds the clock drivers whose sinks pass 62 ps at SS, and the
+repair goes on to another round while one is left. An
 RVT or LVT driver is swapped to its next faster threshold, which keeps its place and
 wires. A buffer that is already SLVT takes the next stronger SLVT buffer of ``BUFx8``,
 ``BUFx10``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, unless the updated kit bans it, and
