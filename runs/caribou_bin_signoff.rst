@@ -296,3 +296,50 @@ worst hold end a record FIFO 2 entry on its scan path at FF. The flow's final st
 +2.6 and +4.7 ps on the same layout. Three mutants of the top survive: 4 and 104 in the
 appender's group cut and close, and 19 on a read-pointer synchronizer of record FIFO 0
 (README, weaknesses).
+
+Fourteenth run, on the new order unit
+-------------------------------------
+
+On the layout of run ``top_s11_c`` (scripts of commit ``917c34b``), after the lane's
+whole runs in the same build, with ``--record``:
+
+::
+
+   PASS  clocks       16 of 16 items passed, 5367 s
+   PASS  routing      6 of 6 items passed, 6359 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS caribou_bin: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ========================  ====================
+Figure                                 Result                    Limit
+=====================================  ========================  ====================
+setup, func, SS                        +28.4 ps                  >= 0
+hold, func, FF                         +6.9 ps                   >= 0
+setup, shift, SS                       +268.3 ps                 >= 0
+port register skew, func, SS           19.6 ps / 17.5 ps         35.7 ps / 41.7 ps
+slew, worst pin                        0.318 ns                  0.32 ns
+clock slew at TT                       47.1 ps                   60 ps
+static drop, VDD / VSS                 1.273% / 1.419%           1.5%
+power, workload at TT                  692.3 mW                  none
+die area                               116,708 um²               116,710 um²
+synthesized cells, buffers aside       49,747 (49,863 in all)    60,000
+coverage, lines and branches           99.8% / 99.0%             90%
+mutants, all and control               28 of 30, 19 of 20        26, 14
+=====================================  ========================  ====================
+
+The worst setup end is ``u_bin_writer.gen_lane[0].u_appender.ready`` behind lane 0's
+``prim_valid``, and the worst hold end a record FIFO 2 entry on its scan path at FF. The
+flow's final stage read +28.3 and +7.0 ps on the same layout. The worst slew is the
+input of a ``BUFx12f`` at the end of a 200 um repeater wire, 318.2 ps at SS; the
+kit-update ECO splits that wire. The drop on VSS rose from 0.856% to 1.419%, at the same
+clock leaf buffer in an SRAM pin channel as the VDD figure, and the summed drop with the
+lane reads 1.620% on VDD and 1.732% on VSS against 2% (``make check-ir-sum``). The same
+three mutants survive as before (README, weaknesses). Coverage misses two lines and three
+branches of the order unit, all in the second waiting place of a lane's empty groups:
+the bench's 12 runs never hold two empty groups of one lane at once. The protocol model
+reaches that state (cover "two empty groups wait"); no coverage count was made of the
+drain-groups streams.
+
+Flat timing of the top with the lanes' netlists in place, on both levels' sign-off
+parasitics (``make flat-timing``), reads +9.5 ps of setup at SS inside the lanes'
+triangle setup and +2.1 ps of hold at FF (runs/flat_timing.txt).
