@@ -9,22 +9,21 @@ submission order within the bin. It is built in ASAP7 as four hardened lane
 partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 (`core_clk`) and 1.20 GHz (`raster_clk`).
 
-![Top level after the kit-update ECO, run top_eco_s10](runs/caribou_bin_eco_small.png)
+![Top level after the kit-update ECO, run top_eco_s11](runs/caribou_bin_eco_small.png)
 
 The layouts of record are those after the kit-update ECO at both levels: the lane of run
-`lane_eco_s9` and the top of run `top_eco_s10`. The top was laid out again (run
-`top_s10_e`, scripts of commit `bb71d7a`) from the RTL with the drain's group handling
-mended (plan, RTL freeze, and runs/drain_groups.rst). Its whole sign-off run on the
-installed kit failed only `levels`, because the build held no lane run when it ended, and
-`levels` passed once the lane's whole run stood (runs/caribou_bin_signoff.rst, thirteenth
-run). It was taken through the kit-update ECO by the scripts of commit `b5dd010`. Its whole
-sign-off run under the updated kit fails clock slew at TT, 61.7 ps against 60 ps at four
-registers of one gated leaf, so the top after the ECO is not signed off (listed in
-`signoff/pending`). The lane is unchanged. This build made its layout,
-views and ECO again, equal file for file to runs `lane_s7_c` and `lane_eco_s9`, whose
-whole sign-off runs and release runs stand (runs/bin_lane_signoff.rst, runs/eco.rst). No
-banned instance is left at either level.
+`lane_eco_s9` and the top of run `top_eco_s11`. The top was laid out again (run
+`top_s11_c`, scripts of commit `917c34b`) from the RTL whose drain lets up to two empty
+groups a lane wait for return without holding that lane's later records (plan, RTL
+freeze, and runs/drain_groups.rst). Its fourteenth whole sign-off run on the installed
+kit passed (runs/caribou_bin_signoff.rst). It was taken through the kit-update ECO by the
+scripts of commit `2bde9f1`, and {ECO_VERDICT} The lane is unchanged. This build made its
+layout, views and ECO again, with the same digests as runs `lane_s7_c` and `lane_eco_s9`,
+and its whole sign-off runs before and after the ECO passed again in this build
+(runs/bin_lane_signoff.rst, runs/eco.rst). No banned instance is left at either level.
 
+The previous top, runs `top_s10_e` and `top_eco_s10`, rebuilds from the layout scripts of
+commit `bb71d7a` and the ECO scripts of commit `b5dd010`; its ECO failed clock slew at TT.
 Release 1.0 was marked on the top of runs `top_s7_d` and `top_eco_s9`, whose RTL still
 cut a group at its 32nd primitive and spent two raster cycles of the refetch port on each
 empty group. Its layouts and ECO scripts rebuild at commit `48856de`, and its figures are
@@ -41,13 +40,13 @@ drain's rate on sparse bins is still missed, and is listed below and in `signoff
 ## Targets and results
 
 Lane, before the update: run `lane_s7_c` with its eighth whole sign-off run, which the
-clean build of commit `48856de` repeated. Lane, after the ECO: run `lane_eco_s9` with the
-whole and release runs of `signoff/bin_lane_eco.toml` in that clean build (runs/eco.rst).
-Top, before the update: run `top_s10_e` with the thirteenth whole sign-off run of
-`signoff/caribou_bin.toml`. Top, after the ECO: run `top_eco_s10` with the whole
-sign-off run of `signoff/caribou_bin_eco.toml` (runs/eco.rst). Testbench figures are
-those of this commit's testbench, which times the strip and list phases while the lanes
-are full.
+clean build of commit `48856de` and this build repeated. Lane, after the ECO: run
+`lane_eco_s9` with the whole and release runs of `signoff/bin_lane_eco.toml` in that
+clean build, and a whole run in this build (runs/eco.rst). Top, before the update: run
+`top_s11_c` with the fourteenth whole sign-off run of `signoff/caribou_bin.toml`. Top,
+after the ECO: run `top_eco_s11` with the whole sign-off run of
+`signoff/caribou_bin_eco.toml` (runs/eco.rst). Testbench figures are those of this
+commit's testbench, which times the strip and list phases while the lanes are full.
 
 | Target | Limit | Before the update | After the ECO | Source |
 |---|---|---|---|---|
@@ -55,29 +54,29 @@ are full.
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL on `levels` alone, 28 checks passed (thirteenth run); `levels` PASS after the lane's run | FAIL on clock slew at TT, 61.7 ps against 60 ps (open); the other checks that the run had ended passed | runs/caribou_bin_signoff.rst, runs/eco.rst |
-| Top setup / hold, sign-off | >= 0 | +2.5 ps (func SS) / +4.7 ps (func FF) | not signed off; flow +5.7 ps (func SS) / +3.5 ps (func FF) | as above |
-| Top slew, sign-off | <= 0.32 ns | 0.279 ns; clock slew 59.1 ps of 60 ps at TT | not signed off | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.8 ps, 17.7 ps | not signed off | as above |
-| Top static drop | <= 1.5% | 1.187% VDD, 0.856% VSS | not signed off | as above |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | {E_WHOLE} | runs/caribou_bin_signoff.rst, runs/eco.rst |
+| Top setup / hold, sign-off | >= 0 | +28.4 ps (func SS) / +6.9 ps (func FF) | {E_SH} | as above |
+| Top slew, sign-off | <= 0.32 ns | 0.318 ns; clock slew 47.1 ps of 60 ps at TT | {E_SLEW} | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.6 ps, 17.5 ps | {E_SKEW} | as above |
+| Top static drop | <= 1.5% | 1.273% VDD, 1.419% VSS | {E_IR} | as above |
 | Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same; frozen check passes | as above |
-| Lane and top drop added | <= 2% | VDD 0.347% + 1.187% = 1.534%, VSS 1.169% | not run | `make check-ir-sum`, `make check-ir-sum-eco` |
-| Banned instances | none after the ECO | lane 3,809, top 631 | 0 and 0 | `make check-eco-banned-<level>` |
-| SLVT share of the placed cells | <= 28% | lane 14.5%, top 8.6% | lane 20.2%, top 8.7% | final DEFs, fill and taps aside |
-| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +2.6 / +4.7 ps (installed kit) | lane +3.4 / +3.4 ps, top +5.7 / +3.5 ps (updated kit) | runs/sram_gate_layouts.rst, runs/drain_groups.rst, runs/eco.rst |
-| Flat timing, top with lanes, both modes | >= 0 | not run on the layouts of this commit | not run on the layouts of this commit | runs/flat_timing.txt, runs/flat_timing_eco.txt |
+| Lane and top drop added | <= 2% | VDD 0.347% + 1.273% = 1.620%, VSS 0.313% + 1.419% = 1.732% | {E_IRSUM} | `make check-ir-sum`, `make check-ir-sum-eco` |
+| Banned instances | none after the ECO | lane 3,809, top 652 | 0 and 0 | `make check-eco-banned-<level>` |
+| SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.1% | lane 20.2%, top 7.1% | final DEFs, fill and taps aside |
+| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +28.3 / +7.0 ps (installed kit) | lane +3.4 / +3.4 ps, top +17.7 / +6.9 ps (updated kit) | runs/sram_gate_layouts.rst, runs/drain_groups.rst, runs/eco.rst |
+| Flat timing, top with lanes, both modes | >= 0 | +9.5 ps setup (func SS), +2.1 ps hold (FF) | {E_FLAT} | runs/flat_timing.txt, runs/flat_timing_eco.txt |
 | Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | doc/equivalence_and_flat_timing.rst, runs/eco.rst |
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps away from output ports (run `top_s10_e`, runs/correlation/s10_caribou_bin_summary.csv), output ports up to 32 ps worse in the flow; lane as before, within 2.2 ps | not run on the layouts of this commit | runs/flow_signoff_correlation.rst |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | {E_CMP} | runs/flow_signoff_correlation.rst |
 | Two clean builds and the signed-off build | identical | lane: this build's layout, views and ECO equal release 1.0's; top: not built twice on this commit | the same | runs/layout_repeatability.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 2,000 on four of the five streams where lane 0 alone bins and culled batches follow its groups, 1,950 on the fifth | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
-| Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.7% | unchanged | signoff coverage |
+| Coverage, lines and branches | >= 90% | lane 100% / 100%, top 99.8% / 99.0% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
-| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,858 | not counted in the swapped synthesis netlist | runs/signoff.csv |
-| Power, workload at TT | | top 691.9 mW, lane 105.1 mW | top not signed off, lane 106.2 mW | sign-off power |
+| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,747, buffers and ties aside (49,863 in all) | not counted in the swapped synthesis netlist | runs/signoff.csv |
+| Power, workload at TT | | top 692.3 mW, lane 105.1 mW | {E_POWER}, lane 106.2 mW | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
