@@ -352,3 +352,28 @@ What was not checked
   detailed route does not close. Those stages repeat at commit ``903efaa`` (builds A
   and B).
 - No sign-off was run on builds A to F, and no other machine or tool version was tried.
+
+Top from the new order unit
+---------------------------
+
+The rehearsal of the CI run on a clean clone of commit ``2bde9f1`` (``.ci/run`` with an
+empty ``HOME``, 18 steps passed) laid out both levels again from nothing at 8 threads.
+Its files were set beside those of the build in which run ``top_s11_c`` was made and
+signed off:
+
+=============  ==========================  ================  ================  ======
+Level          File                        This build        CI clone          Result
+=============  ==========================  ================  ================  ======
+bin_lane       synth/bin_lane.v            d17c1ab548dc81d9  d17c1ab548dc81d9  same
+bin_lane       layout/final.def            707fb35f23243c85  707fb35f23243c85  same
+bin_lane       layout/final.v              a2667471c2744733  a2667471c2744733  same
+bin_lane       layout/final.gds            0129e9f671e9a3d5  0129e9f671e9a3d5  same
+caribou_bin    synth/caribou_bin.v         14b8f50ca4435807  14b8f50ca4435807  same
+caribou_bin    layout/final.def            24893b4084690770  24893b4084690770  same
+caribou_bin    layout/final.v              d0ee24a6b44b3c25  d0ee24a6b44b3c25  same
+caribou_bin    layout/final.gds            9990941453ed7db3  9990941453ed7db3  same
+=============  ==========================  ================  ================  ======
+
+The ``final.spef`` files differ only in their ``*DATE`` line. The CI run does not take
+the ECO, so the ECO's files were built once, and ``make compare-builds`` was not run on
+this pair.
