@@ -85,17 +85,15 @@ at SS) and the earlier figures are in the run records under `runs/`.
 
 Closed: the specification, plan and design review; the reference model and protocol
 models; the full-size RTL (frozen, with the SRAM gate and the drain's group handling after
-freeze); the testbench (12 runs, Verilator and four-state simulation, 100% of lines, with
-the drain probes and the directed test of one group return a raster cycle); synthesis,
-floorplans, power grids, scan, placement, clock trees, routing and GDS of both levels;
-the lane's whole sign-off run before the update (SIGNOFF PASS) and every check of the
-top's before the update (its whole run failed `levels` alone, which passed once the lane's
-run stood in the build); the kit update
-and its check; the ECO of both levels, with no banned instance left, the lane's pins and
-outline unmoved and one lane database for all four placements; the whole sign-off runs
-of the lane's ECO (SIGNOFF PASS); the summed drop before the update; the equivalence
-proofs, the scan flush, the four-state check and the floorplan and routed checks, before
-and after the ECO; the integration notes.
+freeze); the testbench (12 runs, Verilator and four-state simulation, with the drain
+probes, the eleven drain-groups streams and the directed test of one group return a
+raster cycle); synthesis, floorplans, power grids, scan, placement, clock trees, routing
+and GDS of both levels; the whole sign-off runs of both levels before the update (SIGNOFF
+PASS); the kit update and its check; the ECO of both levels, with no banned instance
+left, the lane's pins and outline unmoved and one lane database for all four placements;
+{CLOSED_ECO}the summed drop and flat timing before the update; the equivalence proofs,
+the scan flush, the four-state check and the floorplan and routed checks, before and
+after the ECO; the integration notes.
 
 Open, in `signoff/pending` with its figure:
 
@@ -109,29 +107,13 @@ Open, in `signoff/pending` with its figure:
   and two raster scan chains.
 Not done for the layouts of this commit:
 
-- `make signoff` was not run on this commit in a clean clone. The top's layout, its whole
-  sign-off run before the update and its ECO were made stage by stage in one build folder,
-  in which the lane's layout, views and ECO came out equal file for file to those of
-  release 1.0.
-- The top ECO's whole sign-off run (`signoff/caribou_bin_eco.toml` on `top_eco_s10`)
-  fails clock slew at TT: 61.7 ps against 60 ps at four registers of record FIFO 2's gated
-  leaf, whose driver the ECO had taken to a `BUFx16f` at SLVT under its bound of 66 ps at
-  SS. Its first start was stopped by the machine's memory limit while the lane's two whole
-  runs shared the machine with it. Its other figures, the summed drop, flat timing and the
-  timing comparison after the ECO are not given here, and `runs/signoff.csv` holds
-  release 1.0's ECO figures for `caribou_bin_eco` (with this testbench's bench figures)
-  until a passing run with `--record`. Flat timing before the update was not run on this
-  commit.
-- The lane's whole sign-off runs were repeated in this build on the unchanged layouts,
-  with this commit's testbench: `bin_lane` SIGNOFF PASS (28 checks) and `bin_lane_eco`
-  SIGNOFF PASS (29 checks), both with `--record`. They ran after the top's thirteenth run
-  had ended, so that run's `levels` check found no lane run and its power and drop counted
-  the lanes by Liberty alone. Its power, drop and `levels` checks were run again after
-  the lane's run (`--only power,ir,levels`), and their figures are the ones given here.
+- `make signoff` was not run on this commit in a clean clone. The layouts, the sign-off
+  runs and the ECOs were made stage by stage in one build folder. The CI rehearsal on a
+  clean clone laid both levels out again with the same netlists, DEFs and GDS.
 - The release runs (`signoff run --release`) and `make handoff` were not made on this
   commit.
-- CI does not run the kit update, the ECOs, the banned-instance count of the ECO
-  netlists or their proofs, since the CI run already takes about 48 minutes. Only
+{NOTDONE_ECO}- CI does not run the kit update, the ECOs, the banned-instance count of the ECO
+  netlists or their proofs, since the CI run already takes about an hour. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
   closed netlists and every post-ECO check against missing files.
 
@@ -180,23 +162,29 @@ Weaknesses found and not mended:
 - The plan's room for the kit update (3% of the period on long M1 to M4
   routes, 20 ps on SLVT launches) is not kept: 181 lane and 11 top setup
   ends lie under the low-metal margin (runs/near_critical_endpoints.rst).
-- The top's VDD drop is 1.433% of its 1.5% after the ECO (1.424% before), at a
-  clock leaf buffer in an SRAM pin channel. Spreading those buffers over rails of their own was
-  tried (run `top_s6_f`) and is not in the flow.
+- The top's drop is {E_IRW} of its 1.5% after the ECO (1.273% on VDD and 1.419% on
+  VSS before), at a clock leaf buffer in an SRAM pin channel. Spreading those buffers over
+  rails of their own was tried (run `top_s6_f`) and is not in the flow.
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
   nothing about the values there.
 - Where a long wire's split point lies over the SRAM row, the timing ECO
   still puts a strong driver's buffer halfway, and the legalizer moves it to
   the nearest free row: on run `top_s6_f` a 120 um net across the row kept
-  loads at 0.413 ns at sign-off. In run `top_s10_e` the stage split four bin writer
-  wires of 120 to 260 um halfway and left no pin over the limit.
+  loads at 0.413 ns at sign-off. In run `top_s11_c` the stage split two
+  wires of 205 and 251 um and a scan-enable wire of 87 um halfway and left no pin over
+  the limit. Sign-off then read 318.2 ps, of the 320 ps limit, at the far end of a
+  200 um repeater wire, which the kit-update ECO split.
 - The lane's clock skew rose from 26.3 to 55.2 ps with the ECO's 88 clock-delay buffers
   on late registers.
 - The lane views of the closed lane (`flow/views.tcl`) keep the router's default timer
   settings: their SS view gives `core_clk` a minimum period of 704.5 ps, where the lane's
-  sign-off slack of +6.0 ps implies 708.0 ps. The top of run `top_s10_e` was laid out and
+  sign-off slack of +6.0 ps implies 708.0 ps. The top of run `top_s11_c` was laid out and
   signed off with them as they are.
+- Sign-off's 12 bench runs never hold two empty groups of one lane at once, so two lines
+  and three branches of the order unit's second waiting place stay unreached in its
+  coverage (99.8% of lines, 99.0% of branches). The protocol model reaches that state,
+  and no coverage count was made of the drain-groups streams, which hold it by design.
 - Sign-off's own 12 bench runs do not carry the checks of the drain's returned counts,
   because its bench may not reach inside the design. `make bench`, the drain probes and
   `make test-drain-returns` bind the drain taps and make them.
