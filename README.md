@@ -17,7 +17,7 @@ The layouts of record are those after the kit-update ECO at both levels: the lan
 groups a lane wait for return without holding that lane's later records (plan, RTL
 freeze, and runs/drain_groups.rst). Its fourteenth whole sign-off run on the installed
 kit passed (runs/caribou_bin_signoff.rst). It was taken through the kit-update ECO by the
-scripts of commit `2bde9f1`, and {ECO_VERDICT} The lane is unchanged. This build made its
+scripts of commit `2bde9f1`, and the whole sign-off run of that ECO has not been completed (see Not done below). The lane is unchanged. This build made its
 layout, views and ECO again, with the same digests as runs `lane_s7_c` and `lane_eco_s9`,
 and its whole sign-off runs before and after the ECO passed again in this build
 (runs/bin_lane_signoff.rst, runs/eco.rst). No banned instance is left at either level.
@@ -54,20 +54,20 @@ commit's testbench, which times the strip and list phases while the lanes are fu
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | {E_WHOLE} | runs/caribou_bin_signoff.rst, runs/eco.rst |
-| Top setup / hold, sign-off | >= 0 | +28.4 ps (func SS) / +6.9 ps (func FF) | {E_SH} | as above |
-| Top slew, sign-off | <= 0.32 ns | 0.318 ns; clock slew 47.1 ps of 60 ps at TT | {E_SLEW} | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.6 ps, 17.5 ps | {E_SKEW} | as above |
-| Top static drop | <= 1.5% | 1.273% VDD, 1.419% VSS | {E_IR} | as above |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | no completed run | runs/caribou_bin_signoff.rst, runs/eco.rst |
+| Top setup / hold, sign-off | >= 0 | +28.4 ps (func SS) / +6.9 ps (func FF) | no completed run | as above |
+| Top slew, sign-off | <= 0.32 ns | 0.318 ns; clock slew 47.1 ps of 60 ps at TT | no completed run | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.6 ps, 17.5 ps | no completed run | as above |
+| Top static drop | <= 1.5% | 1.273% VDD, 1.419% VSS | no completed run | as above |
 | Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same; frozen check passes | as above |
-| Lane and top drop added | <= 2% | VDD 0.347% + 1.273% = 1.620%, VSS 0.313% + 1.419% = 1.732% | {E_IRSUM} | `make check-ir-sum`, `make check-ir-sum-eco` |
+| Lane and top drop added | <= 2% | VDD 0.347% + 1.273% = 1.620%, VSS 0.313% + 1.419% = 1.732% | lane as before; top not read | `make check-ir-sum`, `make check-ir-sum-eco` |
 | Banned instances | none after the ECO | lane 3,809, top 652 | 0 and 0 | `make check-eco-banned-<level>` |
 | SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.1% | lane 20.2%, top 7.1% | final DEFs, fill and taps aside |
 | Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +28.3 / +7.0 ps (installed kit) | lane +3.4 / +3.4 ps, top +17.7 / +6.9 ps (updated kit) | runs/sram_gate_layouts.rst, runs/drain_groups.rst, runs/eco.rst |
-| Flat timing, top with lanes, both modes | >= 0 | +9.5 ps setup (func SS), +2.1 ps hold (FF) | {E_FLAT} | runs/flat_timing.txt, runs/flat_timing_eco.txt |
+| Flat timing, top with lanes, both modes | >= 0 | +9.5 ps setup (func SS), +2.1 ps hold (FF) | not run | runs/flat_timing.txt, runs/flat_timing_eco.txt |
 | Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | doc/equivalence_and_flat_timing.rst, runs/eco.rst |
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | {E_CMP} | runs/flow_signoff_correlation.rst |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | not run | runs/flow_signoff_correlation.rst |
 | Two clean builds and the signed-off build | identical | lane: this build's layout, views and ECO equal release 1.0's; both levels' netlists, DEFs and GDS in a clean CI clone equal this build's | ECO built once | runs/layout_repeatability.rst |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
@@ -76,7 +76,7 @@ commit's testbench, which times the strip and list phases while the lanes are fu
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
 | Top cells (synthesized) | planned 40,000, bar 60,000 | 49,747, buffers and ties aside (49,863 in all) | not counted in the swapped synthesis netlist | runs/signoff.csv |
-| Power, workload at TT | | top 692.3 mW, lane 105.1 mW | {E_POWER}, lane 106.2 mW | sign-off power |
+| Power, workload at TT | | top 692.3 mW, lane 105.1 mW | top not read, lane 106.2 mW | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
@@ -91,7 +91,7 @@ raster cycle); synthesis, floorplans, power grids, scan, placement, clock trees,
 and GDS of both levels; the whole sign-off runs of both levels before the update (SIGNOFF
 PASS); the kit update and its check; the ECO of both levels, with no banned instance
 left, the lane's pins and outline unmoved and one lane database for all four placements;
-{CLOSED_ECO}the summed drop and flat timing before the update; the equivalence proofs,
+the lane's whole sign-off run after the ECO; the summed drop and flat timing before the update; the equivalence proofs,
 the scan flush, the four-state check and the floorplan and routed checks, before and
 after the ECO; the integration notes.
 
@@ -112,7 +112,11 @@ Not done for the layouts of this commit:
   clean clone laid both levels out again with the same netlists, DEFs and GDS.
 - The release runs (`signoff run --release`) and `make handoff` were not made on this
   commit.
-{NOTDONE_ECO}- CI does not run the kit update, the ECOs, the banned-instance count of the ECO
+- The top's whole sign-off run after the kit-update ECO (run `top_eco_s11`) has not
+  been completed, so its sign-off figures, the summed drop, flat timing and the timing
+  comparison after the ECO are not given, and its clock slew at TT stays in
+  `signoff/pending`.
+- CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about an hour. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
   closed netlists and every post-ECO check against missing files.
@@ -162,8 +166,8 @@ Weaknesses found and not mended:
 - The plan's room for the kit update (3% of the period on long M1 to M4
   routes, 20 ps on SLVT launches) is not kept: 181 lane and 11 top setup
   ends lie under the low-metal margin (runs/near_critical_endpoints.rst).
-- The top's drop is {E_IRW} of its 1.5% after the ECO (1.273% on VDD and 1.419% on
-  VSS before), at a clock leaf buffer in an SRAM pin channel. Spreading those buffers over
+- The top's drop after the ECO has not been read by a completed run; before it, 1.273% on
+  VDD and 1.419% on VSS of its 1.5%, at a clock leaf buffer in an SRAM pin channel. Spreading those buffers over
   rails of their own was tried (run `top_s6_f`) and is not in the flow.
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
