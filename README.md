@@ -15,12 +15,12 @@ The layouts of record are those after the kit-update ECO at both levels: the lan
 `lane_eco_s9` and the top of run `top_eco_s11`. The top was laid out again (run
 `top_s11_c`, scripts of commit `917c34b`) from the RTL whose drain lets up to two empty
 groups a lane wait for return without holding that lane's later records (plan, RTL
-freeze, and runs/drain_groups.rst). Its fourteenth whole sign-off run on the installed
-kit passed (runs/caribou_bin_signoff.rst). It was taken through the kit-update ECO by the
+freeze, and run record "Full and empty groups at the drain"). Its fourteenth whole sign-off run on the installed
+kit passed (run record "Top sign-off"). It was taken through the kit-update ECO by the
 scripts of commit `2bde9f1`, and the whole sign-off run of that ECO has not been completed (see Not done below). The lane is unchanged. This build made its
 layout, views and ECO again, with the same digests as runs `lane_s7_c` and `lane_eco_s9`,
 and its whole sign-off runs before and after the ECO passed again in this build
-(runs/bin_lane_signoff.rst, runs/eco.rst). No banned instance is left at either level.
+(run records "Lane sign-off" and "Kit-update ECO record"). No banned instance is left at either level.
 
 The previous top, runs `top_s10_e` and `top_eco_s10`, rebuilds from the layout scripts of
 commit `bb71d7a` and the ECO scripts of commit `b5dd010`; its ECO failed clock slew at TT.
@@ -42,19 +42,19 @@ drain's rate on sparse bins is still missed, and is listed below and in `signoff
 Lane, before the update: run `lane_s7_c` with its eighth whole sign-off run, which the
 clean build of commit `48856de` and this build repeated. Lane, after the ECO: run
 `lane_eco_s9` with the whole and release runs of `signoff/bin_lane_eco.toml` in that
-clean build, and a whole run in this build (runs/eco.rst). Top, before the update: run
+clean build, and a whole run in this build (run record "Kit-update ECO record"). Top, before the update: run
 `top_s11_c` with the fourteenth whole sign-off run of `signoff/caribou_bin.toml`. Top,
 after the ECO: run `top_eco_s11` with the whole sign-off run of
-`signoff/caribou_bin_eco.toml` (runs/eco.rst). Testbench figures are those of this
+`signoff/caribou_bin_eco.toml` (run record "Kit-update ECO record"). Testbench figures are those of this
 commit's testbench, which times the strip and list phases while the lanes are full.
 
-| Target | Limit | Before the update | After the ECO | Source |
+| Target | Limit | Before the update | After the ECO | Source (document, run record or command) |
 |---|---|---|---|---|
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks; `--release` PASS, 30 | runs/bin_lane_signoff.rst, runs/eco.rst |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks; `--release` PASS, 30 | "Lane sign-off", "Kit-update ECO record" |
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | no completed run | runs/caribou_bin_signoff.rst, runs/eco.rst |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | no completed run | "Top sign-off", "Kit-update ECO record" |
 | Top setup / hold, sign-off | >= 0 | +28.4 ps (func SS) / +6.9 ps (func FF) | no completed run | as above |
 | Top slew, sign-off | <= 0.32 ns | 0.318 ns; clock slew 47.1 ps of 60 ps at TT | no completed run | as above |
 | Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.6 ps, 17.5 ps | no completed run | as above |
@@ -63,12 +63,12 @@ commit's testbench, which times the strip and list phases while the lanes are fu
 | Lane and top drop added | <= 2% | VDD 0.347% + 1.273% = 1.620%, VSS 0.313% + 1.419% = 1.732% | lane as before; top not read | `make check-ir-sum`, `make check-ir-sum-eco` |
 | Banned instances | none after the ECO | lane 3,809, top 652 | 0 and 0 | `make check-eco-banned-<level>` |
 | SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.1% | lane 20.2%, top 7.1% | final DEFs, fill and taps aside |
-| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +28.3 / +7.0 ps (installed kit) | lane +3.4 / +3.4 ps, top +17.7 / +6.9 ps (updated kit) | runs/sram_gate_layouts.rst, runs/drain_groups.rst, runs/eco.rst |
+| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +28.3 / +7.0 ps (installed kit) | lane +3.4 / +3.4 ps, top +17.7 / +6.9 ps (updated kit) | "Layouts with the SRAM gate", "Full and empty groups at the drain", "Kit-update ECO record" |
 | Flat timing, top with lanes, both modes | >= 0 | +9.5 ps setup (func SS), +2.1 ps hold (FF) | not run | runs/flat_timing.txt, runs/flat_timing_eco.txt |
-| Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | doc/equivalence_and_flat_timing.rst, runs/eco.rst |
+| Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | "Equivalence and flat timing", "Kit-update ECO record" |
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | not run | runs/flow_signoff_correlation.rst |
-| Two clean builds and the signed-off build | identical | lane: this build's layout, views and ECO equal release 1.0's; both levels' netlists, DEFs and GDS in a clean CI clone equal this build's | ECO built once | runs/layout_repeatability.rst |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | not run | "Flow and sign-off timing" |
+| Two clean builds and the signed-off build | identical | lane: this build's layout, views and ECO equal release 1.0's; both levels' netlists, DEFs and GDS in a clean CI clone equal this build's | ECO built once | "Layout repeatability" |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 2,000 on four of the five streams where lane 0 alone bins and culled batches follow its groups, 1,950 on the fifth | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
@@ -165,7 +165,7 @@ Weaknesses found and not mended:
   18 router violations, so it is not taken (design review, finding 28).
 - The plan's room for the kit update (3% of the period on long M1 to M4
   routes, 20 ps on SLVT launches) is not kept: 181 lane and 11 top setup
-  ends lie under the low-metal margin (runs/near_critical_endpoints.rst).
+  ends lie under the low-metal margin (run record "Near-critical endpoints").
 - The top's drop after the ECO has not been read by a completed run; before it, 1.273% on
   VDD and 1.419% on VSS of its 1.5%, at a clock leaf buffer in an SRAM pin channel. Spreading those buffers over
   rails of their own was tried (run `top_s6_f`) and is not in the flow.
@@ -258,13 +258,25 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 
 ## Documents
 
-- `doc/interface.rst`: the ports and registers, bit for bit
-- `doc/plan.rst`: structure, clocking, budgets and throughput
-- `doc/floorplan.rst`: outlines, macros, pins, power grid and scan
-- `doc/constraints.rst`: clocks, port budgets and exceptions
-- `doc/protocol.rst`: the bin queue protocol models
-- `doc/design_review.rst`: the review findings and what covers them
-- `doc/closure.rst`: clock trees, routing, the timing ECO stage and the views
-- `doc/own_checks.rst`, `doc/equivalence_and_flat_timing.rst`: the checks of our own
-- `doc/eco.rst`: the kit update and the ECOs of both levels, and how to run them on a later kit
-- `doc/integration.rst`: the integration notes for the chip team, with the pin map in `doc/integration_pins.rst`
+- `doc/interface.rst`, Caribou-BIN interface specification: the ports and registers, bit for bit
+- `doc/plan.rst`, Caribou-BIN implementation plan: structure, clocking, budgets and throughput
+- `doc/floorplan.rst`, Floorplan: outlines, macros, pins, power grid and scan
+- `doc/constraints.rst`, Timing constraints: clocks, port budgets and exceptions
+- `doc/protocol.rst`, Bin queue protocol: the bin queue protocol models
+- `doc/design_review.rst`, Design review: the review findings and what covers them
+- `doc/closure.rst`, Routing and closure: clock trees, routing, the timing ECO stage and the views
+- `doc/own_checks.rst`, Scan flush and unknown outputs, and `doc/equivalence_and_flat_timing.rst`, Equivalence and flat timing: the checks of our own
+- `doc/eco.rst`, ECO: the kit update and the ECOs of both levels, and how to run them on a later kit
+- `doc/integration.rst`, Caribou-BIN integration notes: the integration notes for the chip team, with the pin map in `doc/integration_pins.rst`
+
+Run records, in `runs/` (the sign-off figures of each whole run are in `runs/signoff.csv`,
+which `signoff run --record` writes):
+
+- `runs/bin_lane_signoff.rst`: Lane sign-off
+- `runs/caribou_bin_signoff.rst`: Top sign-off
+- `runs/eco.rst`: Kit-update ECO record
+- `runs/drain_groups.rst`: Full and empty groups at the drain
+- `runs/sram_gate_layouts.rst`: Layouts with the SRAM gate
+- `runs/flow_signoff_correlation.rst`: Flow and sign-off timing
+- `runs/layout_repeatability.rst`: Layout repeatability
+- `runs/near_critical_endpoints.rst`: Near-critical endpoints
