@@ -351,7 +351,8 @@ What was not checked
 - At commit ``409b4a7`` the top's ECO and final stages were not reached, since its
   detailed route does not close. Those stages repeat at commit ``903efaa`` (builds A
   and B).
-- No sign-off was run on builds A to F, and no other machine or tool version was tried.
+- No sign-off was run on builds A to F. One other machine was tried, with the same tool
+  versions (Rebuild on another machine, below); no other tool version was tried.
 
 Top from the new order unit
 ---------------------------
@@ -377,3 +378,47 @@ caribou_bin    layout/final.gds            9990941453ed7db3  9990941453ed7db3  s
 The ``final.spef`` files differ only in their ``*DATE`` line. The CI run does not take
 the ECO, so the ECO's files were built once, and ``make compare-builds`` was not run on
 this pair.
+
+Rebuild on another machine
+--------------------------
+
+The build folder of the runs above was lost with its machine. On a new machine with the
+same tool versions (``tools/README.rst``), an empty build folder was filled from commit
+``cdbb090``, whose layout and ECO scripts are those of ``2bde9f1``, by ``make THREADS=8
+route-bin_lane views``, ``make THREADS=8 route-caribou_bin``, ``make THREADS=8
+eco-bin_lane`` and ``make THREADS=8 eco-caribou_bin``. The files were set beside the
+digests that this record gives above for the signed-off build and the CI clone, and beside
+the lane ECO of run ``lane_eco_s9``:
+
+=============  ==========================  ================  ================  ======
+Level          File                        Earlier build     New machine       Result
+=============  ==========================  ================  ================  ======
+bin_lane       synth/bin_lane.v            d17c1ab548dc81d9  d17c1ab548dc81d9  same
+bin_lane       layout/final.def            707fb35f23243c85  707fb35f23243c85  same
+bin_lane       layout/final.v              a2667471c2744733  a2667471c2744733  same
+bin_lane       layout/final.gds            0129e9f671e9a3d5  0129e9f671e9a3d5  same
+bin_lane       eco/final.def               0915c88151f52561  0915c88151f52561  same
+bin_lane       eco/final.v                 9bf1250587e5173a  9bf1250587e5173a  same
+bin_lane       eco/final.gds               cc22ba47425d7fbe  cc22ba47425d7fbe  same
+caribou_bin    synth/caribou_bin.v         14b8f50ca4435807  14b8f50ca4435807  same
+caribou_bin    layout/final.def            24893b4084690770  24893b4084690770  same
+caribou_bin    layout/final.v              d0ee24a6b44b3c25  d0ee24a6b44b3c25  same
+caribou_bin    layout/final.gds            9990941453ed7db3  9990941453ed7db3  same
+=============  ==========================  ================  ================  ======
+
+The top's ECO of run ``top_eco_s11`` had no digest written down before. On the new machine
+its log gave the same replacements (652 banned instances), the same single split of a load
+over its slew limit and the same setup and hold (+17.7 ps at SS, +6.9 ps at FF) as the
+earlier build, and its files read:
+
+=============  ==========================  ================
+Level          File                        New machine
+=============  ==========================  ================
+caribou_bin    eco/synth.v                 363032bf1a426ae2
+caribou_bin    eco/final.def               5e3183d615657179
+caribou_bin    eco/final.v                 1be95c11cfb5f936
+caribou_bin    eco/final.gds               ec809e5bdcf0a3ba
+=============  ==========================  ================
+
+These are the first 16 digits of each file's sha256. ``make compare-builds`` was not run,
+since the earlier build folder is gone.
