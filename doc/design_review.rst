@@ -384,7 +384,8 @@ specification and the protocol chapter, before its layout was signed off.
      - moderate
      - The order unit keeps up to two waiting empty groups a lane, each with the count
        of its lane's earlier groups not yet returned, and takes the lane's later records
-       meanwhile. The top was laid out again from this RTL.
+       meanwhile. The top was laid out again from this RTL and signed off before the kit
+       update and after its ECO.
      - ``make test-drain-groups``, ``make model``
    * - 36
      - The safety half of rule 8 was not tested: a drain that returns an empty group at

@@ -521,7 +521,9 @@ wires. A buffer that is already SLVT takes the next stronger SLVT buffer of ``BU
 the round legalizes and routes it with its other changes. In run ``top_eco_s10`` the first
 round took ``clkbuf_leaf_226_core_clk`` to LVT and a gated leaf's ``BUFx10``, already SLVT
 from the layout's ECO stage, to ``BUFx12f``, and the second round took that buffer to
-``BUFx16f``.
+``BUFx16f``. In run ``top_eco_s11`` no clock driver passed 62 ps at SS, and sign-off read
+49.6 ps at TT, at a register of record FIFO 2's gated leaf (run record "Kit-update ECO
+record").
 
 The timing step times the closed top with the closed lane views
 (``build/bin_lane/views``) and the ECO with the lane's ECO views, in each mode at SS and

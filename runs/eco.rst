@@ -51,6 +51,70 @@ shift  SS      258.9         0.0         30.2         259.1        0.0        27
 shift  FF      487.8         0.0         6.9          487.9        0.0        6.9
 =====  ======  ============  ==========  ===========  ===========  =========  ==========
 
+Sign-off of run ``top_eco_s11``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder in which this ECO was first made was lost with its machine before its
+whole sign-off run ended. A new machine built both levels' layouts, the lane's ECO and
+this ECO again from the same commits, with the same files (run record "Layout
+repeatability", Rebuild on another machine). The lane's whole run of
+``signoff/bin_lane_eco.toml`` passed there again (29 checks, the same figures as
+before), and then the top's runs:
+
+- The whole run (``signoff run signoff/caribou_bin_eco.toml -j 8 --record``, 6,032 s)
+  passed every check but ``clocks``, which failed only because the pending row of the
+  clock slew at TT had nothing left under it. Every clock pin was within its limit:
+  49.6 ps of 60 ps at TT, at a register of record FIFO 2's gated leaf
+  (``g_record[2].u_record_fifo.g_entry[11].word[51]``). The run wrote its figures to
+  ``runs/signoff.csv``.
+- The row was then taken out of ``signoff/pending``, and the release run
+  (``signoff run signoff/caribou_bin_eco.toml -j 7 --release``) passed: ``SIGNOFF PASS caribou_bin_eco: 31 passed``, with the record check
+  holding its figures to those of the whole run (all equal, the simulation time aside).
+  Its ``levels`` check read the lane's whole run of this build.
+
+=================================  ==============================================
+Figure                             Whole run on ``top_eco_s11``
+=================================  ==============================================
+Setup, func SS / shift SS          +17.5 ps / +259.2 ps
+Hold, func FF / func TT / func SS  +6.9 ps / +17.7 ps / +27.9 ps
+Clock slew, TT                     49.6 ps (at most 60)
+Port register skew, func SS        20.0 ps core_clk (at most 35.7), 17.6 ps
+                                   raster_clk (at most 41.7)
+Slew, worst pin at SS              0.293 ns (at most 0.32), the scan enable of a
+                                   clock gate of record FIFO 2
+Static drop                        1.286% VDD, 1.429% VSS (at most 1.5%), at
+                                   ``clkbuf_leaf_113_core_clk``
+Power, workload at TT              697.2 mW
+Cells (synthesis netlist, swapped) 50,061
+=================================  ==============================================
+
+::
+
+   PASS  ir           2 of 2 items passed, 2346 s
+   PASS  drc          3 of 3 items passed, 4571 s
+           note: the deck ran on 243 of the die's 1215 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 5032 s
+   PASS  routing      6 of 6 items passed, 6165 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS caribou_bin_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The mutants that survive are those of the run before the update (4, 19 and 104), and
+coverage is 99.8% of lines and 99.0% of branches, as there. After the release run, on
+the same files:
+
+- ``make check-ir-sum-eco``: VDD 0.347% + 1.286% = 1.633%, VSS 0.313% + 1.429% = 1.742%,
+  against 2%.
+- ``make flat-timing-eco`` (``runs/flat_timing_eco.txt``): +3.4 ps of setup at func SS and
+  +3.4 ps of hold at FF, with every lane's netlist and parasitics in place. The lane's own
+  sign-off reads +3.3 ps for both; where the flat run's worst paths lie was not read.
+- ``make final-ends-eco`` and ``make compare-timing-eco``: the top's worst 100 endpoints of
+  each mode and corner agree with the release run within 0.7 ps away from output ports
+  (``runs/correlation/eco_s11_caribou_bin_summary.csv``). One output port is among them,
+  ``scan_out[40]`` in setup at TT, which the flow reads 31.6 ps worse than sign-off (see
+  the README's weaknesses on output ports). The lane agrees within 2.5 ps away from its
+  output ports, as in its earlier runs.
+
 Top on the mended drain (run ``top_eco_s10``)
 ---------------------------------------------
 
