@@ -70,7 +70,10 @@ before), and then the top's runs:
 - The row was then taken out of ``signoff/pending``, and the release run
   (``signoff run signoff/caribou_bin_eco.toml -j 7 --release``) passed: ``SIGNOFF PASS caribou_bin_eco: 31 passed``, with the record check
   holding its figures to those of the whole run (all equal, the simulation time aside).
-  Its ``levels`` check read the lane's whole run of this build.
+  Its ``levels`` check read the lane's whole run on the new machine.
+- The lane's release run (``signoff run signoff/bin_lane_eco.toml -j 8 --release``) came
+  last and passed: ``SIGNOFF PASS bin_lane_eco: 30 passed``, its record check within 2% of
+  the figures in ``runs/signoff.csv``, which equal those of its earlier runs.
 
 =================================  ==============================================
 Figure                             Whole run on ``top_eco_s11``

@@ -15,12 +15,19 @@ The layouts of record are those after the kit-update ECO at both levels: the lan
 `lane_eco_s9` and the top of run `top_eco_s11`. The top was laid out again (run
 `top_s11_c`, scripts of commit `917c34b`) from the RTL whose drain lets up to two empty
 groups a lane wait for return without holding that lane's later records (plan, RTL
-freeze, and run record "Full and empty groups at the drain"). Its fourteenth whole sign-off run on the installed
-kit passed (run record "Top sign-off"). It was taken through the kit-update ECO by the
-scripts of commit `2bde9f1`, and the whole sign-off run of that ECO has not been completed (see Not done below). The lane is unchanged. This build made its
-layout, views and ECO again, with the same digests as runs `lane_s7_c` and `lane_eco_s9`,
-and its whole sign-off runs before and after the ECO passed again in this build
-(run records "Lane sign-off" and "Kit-update ECO record"). No banned instance is left at either level.
+freeze, and run record "Full and empty groups at the drain"). Its fourteenth whole
+sign-off run on the installed kit passed (run record "Top sign-off"). It was taken
+through the kit-update ECO by the scripts of commit `2bde9f1`, and the ECO's release run
+passed (SIGNOFF PASS, 31 checks) after a whole run that failed only on a pending row with
+nothing left under it (run record "Kit-update ECO record"). The lane is unchanged; its
+whole sign-off runs before and after the ECO passed again in the build of `top_s11_c`,
+and after the ECO passed again on the new machine, in a whole run and a release run (SIGNOFF PASS, 29
+and 30 checks). No banned instance is left at either level.
+
+The build folder of those runs was lost with its machine. A new machine built both
+levels' layouts and ECOs again from the same commits with the same files, and the top
+ECO's sign-off runs were made there (run record "Layout repeatability", Rebuild on
+another machine).
 
 The previous top, runs `top_s10_e` and `top_eco_s10`, rebuilds from the layout scripts of
 commit `bb71d7a` and the ECO scripts of commit `b5dd010`; its ECO failed clock slew at TT.
@@ -28,8 +35,8 @@ Release 1.0 was marked on the top of runs `top_s7_d` and `top_eco_s9`, whose RTL
 cut a group at its 32nd primitive and spent two raster cycles of the refetch port on each
 empty group. Its layouts and ECO scripts rebuild at commit `48856de`, and its figures are
 in the README of that commit. The layouts of this commit are not marked as a release:
-`make signoff` was not run on it in a clean clone, and the release runs were not made
-(see Not done below).
+`make signoff` was not run on it in a clean clone, and the release runs of the layouts
+before the update were not made (see Not done below).
 
 The RTL is the frozen RTL of commit `bea934e` with three changes after freeze (plan, RTL
 freeze): every SRAM's enables are held off in scan shift, a group of 32 stays open until
@@ -40,13 +47,17 @@ drain's rate on sparse bins is still missed, and is listed below and in `signoff
 ## Targets and results
 
 Lane, before the update: run `lane_s7_c` with its eighth whole sign-off run, which the
-clean build of commit `48856de` and this build repeated. Lane, after the ECO: run
+clean build of commit `48856de` and the build of `top_s11_c` repeated (the new machine
+built the same layout and did not run it). Lane, after the ECO: run
 `lane_eco_s9` with the whole and release runs of `signoff/bin_lane_eco.toml` in that
-clean build, and a whole run in this build (run record "Kit-update ECO record"). Top, before the update: run
-`top_s11_c` with the fourteenth whole sign-off run of `signoff/caribou_bin.toml`. Top,
-after the ECO: run `top_eco_s11` with the whole sign-off run of
-`signoff/caribou_bin_eco.toml` (run record "Kit-update ECO record"). Testbench figures are those of this
-commit's testbench, which times the strip and list phases while the lanes are full.
+clean build, and whole runs in the builds of `top_s11_c` and of the new machine,
+and a release run on the new machine
+(run record "Kit-update ECO record"). Top, before the update: run `top_s11_c` with the
+fourteenth whole sign-off run of `signoff/caribou_bin.toml`. Top, after the ECO: run
+`top_eco_s11` with the release run of `signoff/caribou_bin_eco.toml` on the new machine,
+whose figures equal those of the whole run before it (run record "Kit-update ECO
+record"). Testbench figures are those of this commit's testbench, which times the strip
+and list phases while the lanes are full.
 
 | Target | Limit | Before the update | After the ECO | Source (document, run record or command) |
 |---|---|---|---|---|
@@ -54,29 +65,29 @@ commit's testbench, which times the strip and list phases while the lanes are fu
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | no completed run | "Top sign-off", "Kit-update ECO record" |
-| Top setup / hold, sign-off | >= 0 | +28.4 ps (func SS) / +6.9 ps (func FF) | no completed run | as above |
-| Top slew, sign-off | <= 0.32 ns | 0.318 ns; clock slew 47.1 ps of 60 ps at TT | no completed run | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.6 ps, 17.5 ps | no completed run | as above |
-| Top static drop | <= 1.5% | 1.273% VDD, 1.419% VSS | no completed run | as above |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | `--release` PASS, 31 checks; the whole run before it passed every check but a pending row with nothing left under it | "Top sign-off", "Kit-update ECO record" |
+| Top setup / hold, sign-off | >= 0 | +28.4 ps (func SS) / +6.9 ps (func FF) | +17.5 ps (func SS) / +6.9 ps (func FF) | as above |
+| Top slew, sign-off | <= 0.32 ns | 0.318 ns; clock slew 47.1 ps of 60 ps at TT | 0.293 ns; clock slew 49.6 ps of 60 ps at TT | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.6 ps, 17.5 ps | 20.0 ps, 17.6 ps | as above |
+| Top static drop | <= 1.5% | 1.273% VDD, 1.419% VSS | 1.286% VDD, 1.429% VSS | as above |
 | Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same; frozen check passes | as above |
-| Lane and top drop added | <= 2% | VDD 0.347% + 1.273% = 1.620%, VSS 0.313% + 1.419% = 1.732% | lane as before; top not read | `make check-ir-sum`, `make check-ir-sum-eco` |
+| Lane and top drop added | <= 2% | VDD 0.347% + 1.273% = 1.620%, VSS 0.313% + 1.419% = 1.732% | VDD 0.347% + 1.286% = 1.633%, VSS 0.313% + 1.429% = 1.742% | `make check-ir-sum`, `make check-ir-sum-eco` |
 | Banned instances | none after the ECO | lane 3,809, top 652 | 0 and 0 | `make check-eco-banned-<level>` |
 | SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.1% | lane 20.2%, top 7.1% | final DEFs, fill and taps aside |
 | Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +28.3 / +7.0 ps (installed kit) | lane +3.4 / +3.4 ps, top +17.7 / +6.9 ps (updated kit) | "Layouts with the SRAM gate", "Full and empty groups at the drain", "Kit-update ECO record" |
-| Flat timing, top with lanes, both modes | >= 0 | +9.5 ps setup (func SS), +2.1 ps hold (FF) | not run | runs/flat_timing.txt, runs/flat_timing_eco.txt |
+| Flat timing, top with lanes, both modes | >= 0 | +9.5 ps setup (func SS), +2.1 ps hold (FF) | +3.4 ps setup (func SS), +3.4 ps hold (FF) | runs/flat_timing.txt, runs/flat_timing_eco.txt |
 | Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | "Equivalence and flat timing", "Kit-update ECO record" |
 | Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | not run | "Flow and sign-off timing" |
-| Two clean builds and the signed-off build | identical | lane: this build's layout, views and ECO equal release 1.0's; both levels' netlists, DEFs and GDS in a clean CI clone equal this build's | ECO built once | "Layout repeatability" |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | top within 0.7 ps away from output ports, with one output port among the worst 100 (`scan_out[40]`, TT setup, 31.6 ps worse in the flow; runs/correlation/eco_s11_caribou_bin_summary.csv); lane within 2.5 ps away from its output ports | "Flow and sign-off timing" |
+| Two clean builds and the signed-off build | identical | lane: the layout, views and ECO of the build of `top_s11_c` equal release 1.0's; both levels' netlists, DEFs and GDS in a clean CI clone and on the new machine equal that build's | lane ECO equal on the new machine; top ECO built on the new machine only, its digests recorded | "Layout repeatability" |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 2,000 on four of the five streams where lane 0 alone bins and culled batches follow its groups, 1,950 on the fifth | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 99.8% / 99.0% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
-| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,747, buffers and ties aside (49,863 in all) | not counted in the swapped synthesis netlist | runs/signoff.csv |
-| Power, workload at TT | | top 692.3 mW, lane 105.1 mW | top not read, lane 106.2 mW | sign-off power |
+| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,747, buffers and ties aside (49,863 in all) | 49,945 in the swapped synthesis netlist, buffers and ties aside (50,061 in all) | runs/signoff.csv |
+| Power, workload at TT | | top 692.3 mW, lane 105.1 mW | top 697.2 mW, lane 106.2 mW | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
@@ -91,9 +102,11 @@ raster cycle); synthesis, floorplans, power grids, scan, placement, clock trees,
 and GDS of both levels; the whole sign-off runs of both levels before the update (SIGNOFF
 PASS); the kit update and its check; the ECO of both levels, with no banned instance
 left, the lane's pins and outline unmoved and one lane database for all four placements;
-the lane's whole sign-off run after the ECO; the summed drop and flat timing before the update; the equivalence proofs,
+the whole sign-off runs of both levels after the ECO and the top's release run there
+(SIGNOFF PASS); the summed drop, flat timing and the timing comparison before the update
+and after the ECO; the equivalence proofs,
 the scan flush, the four-state check and the floorplan and routed checks, before and
-after the ECO; the integration notes.
+after the ECO; the integration notes for the layouts of release 1.0.
 
 Open, in `signoff/pending` with its figure:
 
@@ -105,17 +118,18 @@ Open, in `signoff/pending` with its figure:
   fetches ahead and reads two runs a cycle in different banks would close it (design
   review, finding 26). It is not in the repository: it adds about 9,000 cells to the top
   and two raster scan chains.
+
 Not done for the layouts of this commit:
 
 - `make signoff` was not run on this commit in a clean clone. The layouts, the sign-off
-  runs and the ECOs were made stage by stage in one build folder. The CI rehearsal on a
-  clean clone laid both levels out again with the same netlists, DEFs and GDS.
-- The release runs (`signoff run --release`) and `make handoff` were not made on this
-  commit.
-- The top's whole sign-off run after the kit-update ECO (run `top_eco_s11`) has not
-  been completed, so its sign-off figures, the summed drop, flat timing and the timing
-  comparison after the ECO are not given, and its clock slew at TT stays in
-  `signoff/pending`.
+  runs and the ECOs were made stage by stage in one build folder, and made again by
+  separate make calls in the build folder of a new machine. The CI rehearsal on a clean
+  clone laid both levels out again with the same netlists, DEFs and GDS.
+- The integration notes give the figures of release 1.0's layouts (runs `top_s7_d`,
+  `top_eco_s9`) and in places of run `top_s10_e`, not those of runs `top_s11_c` and
+  `top_eco_s11`.
+- The release runs of both levels before the update and `make handoff` were
+  not made on this commit.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about an hour. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
@@ -166,8 +180,8 @@ Weaknesses found and not mended:
 - The plan's room for the kit update (3% of the period on long M1 to M4
   routes, 20 ps on SLVT launches) is not kept: 181 lane and 11 top setup
   ends lie under the low-metal margin (run record "Near-critical endpoints").
-- The top's drop after the ECO has not been read by a completed run; before it, 1.273% on
-  VDD and 1.419% on VSS of its 1.5%, at a clock leaf buffer in an SRAM pin channel. Spreading those buffers over
+- The top's drop is 1.429% of its 1.5% after the ECO (1.286% on VDD; 1.273% and 1.419%
+  before), at a clock leaf buffer in an SRAM pin channel. Spreading those buffers over
   rails of their own was tried (run `top_s6_f`) and is not in the flow.
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
