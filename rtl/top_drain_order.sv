@@ -49,18 +49,17 @@ module top_drain_order (
   logic        record_empty;
   logic        load;
 
-  logic [3:0]  waiting;
-  logic [3:0]  waiting_second;
-  logic [4:0]  ahead [4];
-  logic [4:0]  ahead_second [4];
-  logic [4:0]  in_flight [4];
+  localparam int COUNT_BITS = $clog2(bin_pkg::GROUP_CAP) + 2;
+
+  logic [COUNT_BITS-1:0] taken [4];
+  logic [COUNT_BITS-1:0] returned [4];
+  logic [COUNT_BITS-1:0] empty_due [4];
+  logic [COUNT_BITS-1:0] empty_gap [4];
+  logic [$clog2(bin_pkg::GROUP_CAP):0] empty_count [4];
   logic [3:0]  lane_returned;
   logic [3:0]  returnable;
   logic [3:0]  empty_take;
   logic [3:0]  empty_leave;
-  logic [4:0]  take_count [4];
-  logic [4:0]  first_count [4];
-  logic [4:0]  second_count [4];
 
   logic [7:0]  group_any;
   logic [2:0]  group;
@@ -123,12 +122,12 @@ module top_drain_order (
   assign skip = state == RUN && pending[lane] && batch != first[lane];
   assign record = record_data[97*lane +: 97];
 
-  // Load only into an empty holder, and an empty group only while its lane has fewer than
-  // two empty groups waiting. Waiting for the last bin to leave costs a cycle per record but
-  // keeps the mask search out of the FIFO's read enable.
+  // Take a non-empty record only into an empty holder, and an empty record at once. Waiting
+  // for the last bin to leave costs a cycle per non-empty record but keeps the mask search out
+  // of the FIFO's read enable. An empty record needs no holder, so the empty groups behind a
+  // group are taken while its bins are still handed out.
   assign record_empty = record[63:0] == '0;
-  assign load = state == RUN && !skip && record_valid[lane] && !held &&
-                !(record_empty && waiting_second[lane]);
+  assign load = state == RUN && !skip && record_valid[lane] && (record_empty || !held);
 
   always_comb begin
     record_ready = '0;
@@ -168,8 +167,8 @@ module top_drain_order (
   always_ff @(posedge raster_clk) begin
     if (drain_reset) begin
       held <= 1'b0;
-    end else if (load) begin
-      held <= !record_empty;
+    end else if (load && !record_empty) begin
+      held <= 1'b1;
       held_lane <= lane;
       held_base <= record[95:64];
       held_mask <= record[63:0];
@@ -195,76 +194,56 @@ module top_drain_order (
   assign request_valid = request_count != '0;
   assign {request_lane, request_bin, request_base, request_last} = request_head;
 
-  // Count each lane's non-empty groups that are taken and not yet returned
+  // Count each lane's non-empty groups taken and returned
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_returned[l] = returned_valid && returned_lane == 2'(l);
-    end
-  end
-
-  always_ff @(posedge raster_clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (drain_reset) begin
-        in_flight[l] <= '0;
-      end else begin
-        in_flight[l] <= in_flight[l] + 5'(load && !record_empty && lane == 2'(l))
-                                     - 5'(lane_returned[l]);
-      end
-    end
-  end
-
-  // Up to two empty groups a lane wait to be returned, each with the count of its lane's
-  // earlier groups not yet returned. The lane's later records are taken meanwhile. Groups
-  // of a lane are read in order, so each return of the lane's non-empty group counts down
-  // every waiting count that is not yet zero. The older empty group is returned once its
-  // count is zero, in a cycle without another return, so each returned count steps once at
-  // most. A later group of its lane may be returned first; the returned count is then
-  // still no greater than the number of the lane's leading groups that are done, since the
-  // waiting empty group needs no read.
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      returnable[l] = waiting[l] && ahead[l] == '0;
-    end
-  end
-
-  assign empty_return = |returnable && !returned_valid;
-  assign empty_return_lane = 2'(lowest({4'd0, returnable}));
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
       empty_take[l] = load && record_empty && lane == 2'(l);
       empty_leave[l] = empty_return && empty_return_lane == 2'(l);
-      take_count[l] = in_flight[l] - 5'(lane_returned[l]);
-      first_count[l] = ahead[l] - 5'(lane_returned[l] && ahead[l] != '0);
-      second_count[l] = ahead_second[l] - 5'(lane_returned[l] && ahead_second[l] != '0);
     end
   end
 
   always_ff @(posedge raster_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (drain_reset) begin
-        waiting[l] <= 1'b0;
-        waiting_second[l] <= 1'b0;
-        ahead[l] <= '0;
-        ahead_second[l] <= '0;
-      end else if (empty_leave[l]) begin
-        // The second group moves up. A group taken now finds the second place free, since
-        // the load takes no empty group of a lane with two waiting, and moves up with it.
-        waiting[l] <= waiting_second[l] || empty_take[l];
-        waiting_second[l] <= 1'b0;
-        ahead[l] <= waiting_second[l] ? second_count[l] : take_count[l];
-        ahead_second[l] <= take_count[l];
-      end else if (empty_take[l] && !waiting[l]) begin
-        waiting[l] <= 1'b1;
-        ahead[l] <= take_count[l];
+        taken[l] <= '0;
+        returned[l] <= '0;
       end else begin
-        ahead[l] <= first_count[l];
-        ahead_second[l] <= empty_take[l] ? take_count[l] : second_count[l];
-        if (empty_take[l]) begin
-          waiting_second[l] <= 1'b1;
-        end
+        taken[l] <= taken[l] + COUNT_BITS'(load && !record_empty && lane == 2'(l));
+        returned[l] <= returned[l] + COUNT_BITS'(lane_returned[l]);
       end
     end
   end
+
+  // Queue each lane's empty groups with the count of the lane's groups taken before them.
+  // The queue is as deep as the group cap, which counts empty groups too, so it never fills
+  // and an empty record is never held back. The counts are two bits wider than the cap needs,
+  // so the distance between the returned count and a due count, which lies within the cap
+  // either way, keeps its sign.
+  for (genvar l = 0; l < 4; l++) begin : g_empty
+    logic [COUNT_BITS-1:0] empty_unused;
+
+    top_drain_fifo #(.WIDTH(COUNT_BITS), .DEPTH(bin_pkg::GROUP_CAP), .FIXED_HEAD(1'b0)) u_empty (
+      .clk       (raster_clk),
+      .reset     (drain_reset),
+      .push      (empty_take[l]),
+      .push_data (taken[l]),
+      .pop_count ({1'b0, empty_leave[l]}),
+      .count     (empty_count[l]),
+      .head      (empty_due[l]),
+      .second    (empty_unused)
+    );
+
+    assign empty_gap[l] = returned[l] - empty_due[l];
+    assign returnable[l] = empty_count[l] != '0 && !empty_gap[l][COUNT_BITS-1];
+  end
+
+  // Return the oldest empty group of a lane once every earlier group of the lane has been
+  // returned, in a cycle without another return. Groups of a lane are read in order, so the
+  // lane's returned count reaching the due count means exactly that. A later group of the
+  // lane may be returned first; the returned count then still never exceeds the number of
+  // the lane's leading groups that are done, since the empty group needs no read.
+  assign empty_return = |returnable && !returned_valid;
+  assign empty_return_lane = 2'(lowest({4'd0, returnable}));
 
 endmodule
