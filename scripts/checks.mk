@@ -123,19 +123,32 @@ test-eco-checks:
 
 # Rebuild both levels to GDS, sign each off whole, lane first, and run the own checks. Then
 # build the kit update, run both ECOs, sign them off whole, lane first, and check them too.
-# Outside CI: a whole sign-off run took about 30 minutes on the lane and 45 on the top, and
-# the target makes four of them.
+# Outside CI: a whole sign-off run takes about 35 minutes on the lane and 105 on the top.
+# Sign-off runs one at a time, and the next layout, the ECOs or the own checks are built
+# beside it. A run with a build beside it gets six jobs, so that the build's eight threads
+# and the run fit the cores.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS_BESIDE ?= 6
+SIGNOFF_LOGS := $(BUILD)/signoff_make
+
+# Run a sign-off configuration while make builds the given targets beside it, and fail if either fails
+define signoff_beside
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(1) beside make $(2)"
+	@$(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1 & build=$$!; \
+	signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS_BESIDE); status=$$?; \
+	if ! wait $$build; then tail -30 $(SIGNOFF_LOGS)/$(3).log; echo "signoff: make $(2) failed"; exit 1; fi; \
+	echo "signoff: make $(2) done, log in $(SIGNOFF_LOGS)/$(3).log"; \
+	exit $$status
+endef
+
 .PHONY: signoff
 signoff:
-	$(MAKE) route
-	signoff run signoff/bin_lane.toml -j 8
-	signoff run signoff/caribou_bin.toml -j 8
-	$(MAKE) check-floorplan check-route check-views check-ir-sum scan-flush xcheck flat-timing equiv
-	$(MAKE) kit-update
-	$(MAKE) eco-bin_lane
-	$(MAKE) eco-caribou_bin
-	signoff run signoff/bin_lane_eco.toml -j 8
-	signoff run signoff/caribou_bin_eco.toml -j 8
+	$(MAKE) route-bin_lane views
+	$(call signoff_beside,bin_lane,route-caribou_bin,route_caribou_bin)
+	$(call signoff_beside,caribou_bin,kit-update eco-bin_lane eco-caribou_bin,eco)
+	$(call signoff_beside,bin_lane_eco,check-floorplan check-route check-views check-ir-sum scan-flush xcheck flat-timing equiv,checks)
+	signoff run signoff/caribou_bin_eco.toml --record -j $(SIGNOFF_JOBS)
 	$(MAKE) eco-checks
 
 # Set the flow's final endpoint slacks beside those of the level's last sign-off run
