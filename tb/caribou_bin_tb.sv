@@ -44,7 +44,8 @@ module caribou_bin_tb;
   // more than the drain's own buffers can hold
   localparam int SPARSE_LEAD_SLOTS = 256;
 
-  // Drain window over full and empty groups, in raster cycles from the first word
+  // Drain window over full and empty groups, in raster cycles from the first word.
+  // +groups_window=N replaces the default length.
   localparam int GROUPS_LEAD = 10;
   localparam int GROUPS_WINDOW = 400;
 
@@ -186,10 +187,12 @@ module caribou_bin_tb;
   // Drain window over full and empty groups
   bit groups_test;
   int groups_goal;
+  int groups_window;
   longint groups_first_word;
   longint groups_slots;
   int groups_first_number;
   int groups_last_number;
+  int groups_next_number;
   bit groups_after;
   longint groups_ready_low;
 
@@ -494,15 +497,16 @@ module caribou_bin_tb;
     if (groups_first_word < 0) begin
       groups_first_word = raster_cycle;
       $display("[%0t] first word at raster cycle %0d, window of raster cycles %0d to %0d", $realtime,
-               raster_cycle, raster_cycle + GROUPS_LEAD, raster_cycle + GROUPS_LEAD + GROUPS_WINDOW - 1);
+               raster_cycle, raster_cycle + GROUPS_LEAD, raster_cycle + GROUPS_LEAD + groups_window - 1);
     end
     offset = raster_cycle - groups_first_word;
     if (offset < GROUPS_LEAD) return;
-    if (offset >= GROUPS_LEAD + GROUPS_WINDOW) begin
+    number = int'(batch_key[b][15:0]);
+    if (offset >= GROUPS_LEAD + groups_window) begin
+      if (!groups_after) groups_next_number = number;
       groups_after = 1;
       return;
     end
-    number = int'(batch_key[b][15:0]);
     if (groups_slots == 0) groups_first_number = number;
     groups_last_number = number;
     groups_slots++;
@@ -519,14 +523,18 @@ module caribou_bin_tb;
       fail($sformatf("%s vectors end inside the window", vectors_name));
       return;
     end
-    rate = groups_slots * 1000 / GROUPS_WINDOW;
+    rate = groups_slots * 1000 / groups_window;
     $display("groups window: %0d primitives over %0d raster cycles, batches %0d to %0d",
-             groups_slots, GROUPS_WINDOW, groups_first_number, groups_last_number);
+             groups_slots, groups_window, groups_first_number, groups_last_number);
     $display("FIGURE drain_groups_prim_per_kcycle %0d", rate);
 
     if (groups_ready_low > 0)
       fail($sformatf("refetch_ready low in %0d raster cycles of the window", groups_ready_low));
-    groups_closed_check("groups", groups_first_number, groups_last_number);
+
+    // Judge the empty groups after the window's last primitive too, up to the group of the
+    // first primitive after the window, because the drain may have begun any of them inside it
+    groups_closed_check("groups", groups_first_number,
+                        groups_next_number > groups_last_number ? groups_next_number - 1 : groups_last_number);
     if (rate < groups_goal)
       fail($sformatf("drain_groups below the expected figure: %0d primitives per 1000 raster cycles against %0d",
                      rate, groups_goal));
@@ -955,7 +963,7 @@ module caribou_bin_tb;
       if (sparse_test && sparse_slots > 0 && sparse_slots < sparse_total && refetch_ready !== 1'b1)
         sparse_ready_low++;
       if (groups_test && groups_first_word >= 0 && raster_cycle >= groups_first_word + GROUPS_LEAD
-          && raster_cycle < groups_first_word + GROUPS_LEAD + GROUPS_WINDOW && refetch_ready !== 1'b1)
+          && raster_cycle < groups_first_word + GROUPS_LEAD + groups_window && refetch_ready !== 1'b1)
         groups_ready_low++;
 
       if (refetch_valid === 1'b1 && refetch_ready === 1'b1) begin
@@ -1307,6 +1315,7 @@ module caribou_bin_tb;
     groups_slots = 0;
     groups_first_number = 0;
     groups_last_number = 0;
+    groups_next_number = 0;
     groups_after = 0;
     groups_ready_low = 0;
     sparse_marked = 0;
@@ -1367,6 +1376,12 @@ module caribou_bin_tb;
         $display("drain_groups needs +drain_goal=N, the stream's expected figure");
         $display("BENCH FAIL");
         $fatal(1, "no expected figure");
+      end
+      if (!$value$plusargs("groups_window=%d", groups_window)) groups_window = GROUPS_WINDOW;
+      if (groups_window < 1) begin
+        $display("drain_groups needs a window of at least one raster cycle, not %0d", groups_window);
+        $display("BENCH FAIL");
+        $fatal(1, "no window");
       end
       $display("drain_groups: %s vectors, expected figure %0d", vectors_name, groups_goal);
     end
