@@ -1670,8 +1670,9 @@ EMPTY_WAIT_BLOCK = (0, 0, 4, 2)
 EMPTY_WAIT_TRIANGLES = 8
 EMPTY_WAIT_GROUPS = 30
 
-# The last three streams of this kind hold refetch_ready low for 4,000 core cycles. The
-# first two keep GROUPS_HOLD, which gives them the same figures and their vectors as before.
+# Every stream of this kind after the first two holds refetch_ready low for 4,000 core
+# cycles. The first two keep GROUPS_HOLD, which gives them the same figures and their
+# vectors as before.
 EMPTY_WAIT_HOLD = 4000
 
 
@@ -1774,6 +1775,16 @@ CASES["groups_16_over_2x2"] = (lambda src: case_empty_wait(src, 1, (0, 0, 2, 2),
                                                            hold=EMPTY_WAIT_HOLD), 33)
 CASES["groups_4_over_4x4"] = (lambda src: case_empty_wait(src, 1, (0, 0, 4, 4), 4, moving=True,
                                                           hold=EMPTY_WAIT_HOLD), 34)
+
+# Lane 0 with two or three culled batches after each group, so it holds fewer groups of
+# 64 primitives ahead and the probe measures them over a shorter window
+CASES["groups_three_empty"] = (lambda src: case_empty_wait(src, 3, moving=True, hold=EMPTY_WAIT_HOLD), 35)
+CASES["groups_three_header_only"] = (lambda src: case_empty_wait(src, 3, moving=True, header_only=True,
+                                                                 hold=EMPTY_WAIT_HOLD), 36)
+CASES["groups_4x4_two_empty"] = (lambda src: case_empty_wait(src, 2, (0, 0, 4, 4), 4, moving=True,
+                                                             hold=EMPTY_WAIT_HOLD), 37)
+CASES["groups_4x4_three_empty"] = (lambda src: case_empty_wait(src, 3, (0, 0, 4, 4), 4, moving=True,
+                                                               hold=EMPTY_WAIT_HOLD), 38)
 
 
 def main():
