@@ -97,22 +97,30 @@ test-probe-drain: $(PROBE_BIN)
 	else echo "test-probe-drain: failed and not listed"; exit 1; fi
 
 # Drain rate over full and empty groups. Each stream is held back at the start and then
-# drained, and each has its own expected figure.
+# drained, and each has its own expected figure. The last four streams give a window of
+# 200 raster cycles after the colon, because lane 0 holds fewer groups ahead when two or
+# three empty groups follow each of them. The others use the testbench's 400.
 DRAIN_GROUPS := groups_runs4=1900 groups_runs8=1900 groups_runs1=493 groups_runs2=986 \
                 groups_zero_area=1900 groups_culled=1900 groups_one_empty=1900 groups_two_empty=1900 \
-                groups_header_only=1900 groups_16_over_2x2=1900 groups_4_over_4x4=1900
+                groups_header_only=1900 groups_16_over_2x2=1900 groups_4_over_4x4=1900 \
+                groups_three_empty=1900:200 groups_three_header_only=1900:200 \
+                groups_4x4_two_empty=1900:200 groups_4x4_three_empty=1900:200
 
 probe-drain-groups: $(PROBE_BIN)
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) $(DRAIN_GROUPS)
 
-# The streams in the test command. The window check must refuse starved groups and an
-# expected figure above two primitives a cycle must be missed. Any stream short of its
-# expected figure fails the target.
+# The streams in the test command. The window check must refuse starved groups over
+# either window length, and an expected figure above two primitives a cycle must be
+# missed. Any stream short of its expected figure fails the target.
 test-drain-groups: $(PROBE_BIN)
 	@echo "test-drain-groups: starved groups"
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_starved=1900; status=$$?; \
 	if [ $$status -ne 2 ] || ! grep -q 'the drain may have waited' $(PROBE_DIR)/drain_groups.groups_starved.log; then \
 	  echo "test-drain-groups: the starved groups were not refused"; exit 1; fi
+	@echo "test-drain-groups: starved groups over 200 raster cycles"
+	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_starved=1900:200; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'the drain may have waited' $(PROBE_DIR)/drain_groups.groups_starved.log; then \
+	  echo "test-drain-groups: the starved groups were not refused over 200 raster cycles"; exit 1; fi
 	@echo "test-drain-groups: expected figure of 2001"
 	@PERIOD_NS=$(BENCH_PERIOD_NS) tb/probe_drain_groups.sh $(PROBE_BIN) $(PROBE_DIR) groups_runs4=2001; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "test-drain-groups: a figure above two a cycle was not missed"; exit 1; fi
