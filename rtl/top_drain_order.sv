@@ -49,16 +49,13 @@ module top_drain_order (
   logic        record_empty;
   logic        load;
 
-  localparam int COUNT_BITS = $clog2(bin_pkg::GROUP_CAP) + 2;
+  localparam int LIST_BITS = $clog2(bin_pkg::GROUP_CAP) + 1;
 
-  logic [COUNT_BITS-1:0] taken [4];
-  logic [COUNT_BITS-1:0] returned [4];
-  logic [COUNT_BITS-1:0] empty_due [4];
-  logic [COUNT_BITS-1:0] empty_gap [4];
-  logic [$clog2(bin_pkg::GROUP_CAP):0] empty_count [4];
+  logic [bin_pkg::GROUP_CAP-1:0] taken_empty [4];
+  logic [LIST_BITS-1:0] taken_count [4];
   logic [3:0]  lane_returned;
   logic [3:0]  returnable;
-  logic [3:0]  empty_take;
+  logic [3:0]  lane_take;
   logic [3:0]  empty_leave;
 
   logic [7:0]  group_any;
@@ -86,6 +83,41 @@ module top_drain_order (
       if (bits[i]) index = 3'(i);
     end
     return index;
+  endfunction
+
+  // Take a returned group out of a lane's list and append a taken one
+  function automatic logic [bin_pkg::GROUP_CAP-1:0] next_list(
+      input logic [bin_pkg::GROUP_CAP-1:0] list,
+      input logic [LIST_BITS-1:0]          count,
+      input logic                          returned,
+      input logic                          left,
+      input logic                          taken,
+      input logic                          empty);
+    logic [bin_pkg::GROUP_CAP:0] shifted;
+    logic [LIST_BITS-1:0]        position;
+    logic [LIST_BITS-1:0]        tail;
+
+    position = '0;
+    if (!left) begin
+      for (int i = bin_pkg::GROUP_CAP - 1; i >= 0; i--) begin
+        if (!list[i]) position = LIST_BITS'(i);
+      end
+    end
+
+    shifted = {1'b0, list};
+    if (returned || left) begin
+      for (int i = 0; i < bin_pkg::GROUP_CAP; i++) begin
+        if (LIST_BITS'(i) >= position) begin
+          shifted[i] = shifted[i+1];
+        end
+      end
+    end
+
+    tail = count - LIST_BITS'(returned || left);
+    if (taken && empty) begin
+      shifted[tail] = 1'b1;
+    end
+    return shifted[bin_pkg::GROUP_CAP-1:0];
   endfunction
 
   // Keep a local copy of the drain reset
@@ -194,55 +226,44 @@ module top_drain_order (
   assign request_valid = request_count != '0;
   assign {request_lane, request_bin, request_base, request_last} = request_head;
 
-  // Count each lane's non-empty groups taken and returned
+  // Find each lane's events
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_returned[l] = returned_valid && returned_lane == 2'(l);
-      empty_take[l] = load && record_empty && lane == 2'(l);
+      lane_take[l] = load && lane == 2'(l);
       empty_leave[l] = empty_return && empty_return_lane == 2'(l);
     end
   end
 
+  // Keep each lane's groups that are taken and not yet returned, in order, one bit a group
+  // that is set for an empty group. The list is as long as the group cap, which counts empty
+  // groups too, so it never fills and an empty record is never held back. A returned
+  // non-empty group is the lane's oldest one in the list, since groups of a lane are read in
+  // order, and it leaves the list wherever it stands. Bits above the list are kept at zero.
   always_ff @(posedge raster_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (drain_reset) begin
-        taken[l] <= '0;
-        returned[l] <= '0;
+        taken_empty[l] <= '0;
+        taken_count[l] <= '0;
       end else begin
-        taken[l] <= taken[l] + COUNT_BITS'(load && !record_empty && lane == 2'(l));
-        returned[l] <= returned[l] + COUNT_BITS'(lane_returned[l]);
+        taken_empty[l] <= next_list(taken_empty[l], taken_count[l], lane_returned[l], empty_leave[l],
+                                    lane_take[l], record_empty);
+        taken_count[l] <= taken_count[l] - LIST_BITS'(lane_returned[l] || empty_leave[l])
+                                         + LIST_BITS'(lane_take[l]);
       end
     end
   end
 
-  // Queue each lane's empty groups with the count of the lane's groups taken before them.
-  // The queue is as deep as the group cap, which counts empty groups too, so it never fills
-  // and an empty record is never held back. The counts are two bits wider than the cap needs,
-  // so the distance between the returned count and a due count, which lies within the cap
-  // either way, keeps its sign.
-  for (genvar l = 0; l < 4; l++) begin : g_empty
-    logic [COUNT_BITS-1:0] empty_unused;
-
-    top_drain_fifo #(.WIDTH(COUNT_BITS), .DEPTH(bin_pkg::GROUP_CAP), .FIXED_HEAD(1'b0)) u_empty (
-      .clk       (raster_clk),
-      .reset     (drain_reset),
-      .push      (empty_take[l]),
-      .push_data (taken[l]),
-      .pop_count ({1'b0, empty_leave[l]}),
-      .count     (empty_count[l]),
-      .head      (empty_due[l]),
-      .second    (empty_unused)
-    );
-
-    assign empty_gap[l] = returned[l] - empty_due[l];
-    assign returnable[l] = empty_count[l] != '0 && !empty_gap[l][COUNT_BITS-1];
+  // Return the oldest empty group of a lane once it heads the list, in a cycle without
+  // another return. A later group of the lane may be returned first; the returned count
+  // then still never exceeds the number of the lane's leading groups that are done, since
+  // the empty group needs no read.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      returnable[l] = taken_empty[l][0];
+    end
   end
 
-  // Return the oldest empty group of a lane once every earlier group of the lane has been
-  // returned, in a cycle without another return. Groups of a lane are read in order, so the
-  // lane's returned count reaching the due count means exactly that. A later group of the
-  // lane may be returned first; the returned count then still never exceeds the number of
-  // the lane's leading groups that are done, since the empty group needs no read.
   assign empty_return = |returnable && !returned_valid;
   assign empty_return_lane = 2'(lowest({4'd0, returnable}));
 
