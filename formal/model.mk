@@ -11,8 +11,9 @@ FORMAL_CC ?= cc
 # pass of the generated verifier is much slower than the search itself.
 # With two bins and the raster reset, messages does not finish in 300 s, so it
 # runs on one bin, and messages_liveness checks two bins without the reset.
-# Two empty groups with a non-empty group ahead of them need a group cap of 3,
-# which pipeline_three_groups reaches on segments of 2 entries.
+# A later group read while an empty group waits for an earlier one, and two
+# waiting empty groups with a count above zero on the younger one, need a group
+# cap of 3, which pipeline_three_groups reaches on segments of 2 entries.
 FORMAL_CHECKS := messages pipeline pipeline_three_groups messages_liveness pipeline_liveness
 messages_MODEL := messages
 messages_DEADLOCK := stuck

@@ -11,8 +11,9 @@ const
   POINTER_DEPTH: 2;
   BATCH_LIMIT: GROUP_CAP + 2;
 
-  -- empty groups that may wait to be returned
-  EMPTY_WAIT: 2;
+  -- Waiting empty groups a lane. The group cap counts them, so a queue as
+  -- deep as the cap never overflows.
+  EMPTY_WAIT: GROUP_CAP;
 
   -- A waiting empty group is returned only once its count of earlier groups
   -- is zero, and only in a raster cycle with no other return. Without the
@@ -167,6 +168,14 @@ begin
   return (record_wsync + 2*GROUP_CAP - record_rptr) % (2*GROUP_CAP);
 end;
 
+function next_record_empty(): boolean;
+begin
+  if records_waiting() = 0 then
+    return false;
+  end;
+  return !(exists b: bin_t do record_mem[record_rptr % GROUP_CAP].mask[b] end);
+end;
+
 function pointers_waiting(): 0..2*POINTER_DEPTH-1;
 begin
   return (pointer_wsync + 2*POINTER_DEPTH - pointer_rptr) % (2*POINTER_DEPTH);
@@ -315,32 +324,39 @@ begin
   end;
 end;
 
+-- Batch numbers are kept relative to the oldest batch that the drain still
+-- works on, which is the holder's while it is busy. Empty records taken past
+-- the holder can move the base by more than one at an edge.
 procedure rebase();
+var base: batch_t;
 begin
-  -- batch numbers are kept relative to the drain
-  if drain_batch > 0 then
-    drain_batch := drain_batch - 1;
-    lane_batch := lane_batch - 1;
+  base := drain_batch;
+  if !isundefined(drain_group.batch) then
+    base := drain_group.batch;
+  end;
+  if base > 0 then
+    drain_batch := drain_batch - base;
+    lane_batch := lane_batch - base;
     for s: group_slot_t do
       if !isundefined(record_mem[s].batch) then
-        record_mem[s].batch := record_mem[s].batch - 1;
+        record_mem[s].batch := record_mem[s].batch - base;
       end;
     end;
     if !isundefined(drain_group.batch) then
-      drain_group.batch := drain_group.batch - 1;
+      drain_group.batch := drain_group.batch - base;
     end;
     for t: table_t do
       if table[t].refs > 0 then
-        table[t].tag.batch := table[t].tag.batch - 1;
+        table[t].tag.batch := table[t].tag.batch - base;
       end;
     end;
     for b: bin_t do
       for e: entry_t do
         if segment[b][e].used then
-          segment[b][e].tag.batch := segment[b][e].tag.batch - 1;
+          segment[b][e].tag.batch := segment[b][e].tag.batch - base;
         end;
         if !isundefined(row_data[e].tag.batch) then
-          row_data[e].tag.batch := row_data[e].tag.batch - 1;
+          row_data[e].tag.batch := row_data[e].tag.batch - base;
         end;
       end;
     end;
@@ -592,6 +608,7 @@ ruleset ready: boolean; other: boolean do
   var lane_return: boolean;
   var empty_return: boolean;
   var record_empty: boolean;
+  var take: boolean;
   begin
     returns := 0;
     data_held := table_valid;
@@ -605,6 +622,10 @@ ruleset ready: boolean; other: boolean do
     empty_return := empty_held > 0
       & (!RETURN_IN_ORDER | ahead[0] = 0)
       & (!SINGLE_RETURN | !lane_return & !other);
+
+    -- an empty record is taken at any time, a non-empty one into a free holder
+    record_empty := next_record_empty();
+    take := waiting > 0 & (record_empty | drain_state = DRAIN_IDLE);
 
     -- refetch port
     if out_valid & ready then
@@ -635,7 +656,7 @@ ruleset ready: boolean; other: boolean do
       end;
     end;
 
-    -- return the older waiting empty group, and move the other one up
+    -- return the oldest waiting empty group, and move the others up
     if empty_return then
       returned := (returned + 1) % (2*GROUP_CAP);
       returns := returns + 1;
@@ -650,42 +671,6 @@ ruleset ready: boolean; other: boolean do
 
     -- drain state machine
     switch drain_state
-    case DRAIN_IDLE:
-      -- An empty record stays in the FIFO while EMPTY_WAIT empty groups wait,
-      -- even if the older one leaves at this edge.
-      if waiting > 0 then
-        record_empty := !(exists b: bin_t do record_mem[record_rptr % GROUP_CAP].mask[b] end);
-      else
-        record_empty := false;
-      end;
-      if waiting > 0 & (!record_empty | empty_held < EMPTY_WAIT) then
-        alias r: record_mem[record_rptr % GROUP_CAP] do
-          assert r.batch = drain_batch "group record of an unexpected batch";
-          drain_group := r;
-          undefine r;
-        end;
-        record_rptr := (record_rptr + 1) % (2*GROUP_CAP);
-        if !record_empty then
-          unreturned := unreturned + 1;
-          drain_bin := 0;
-          if drain_group.mask[0] then
-            drain_state := DRAIN_ROW;
-          else
-            next_bin();
-          end;
-        else
-          -- An empty group frees the holder at once and waits with the count of
-          -- the lane's groups still out, less any returned at this edge.
-          ahead[empty_waiting] := unreturned;
-          empty_waiting := empty_waiting + 1;
-          if drain_group.end_of_batch then
-            drain_batch := drain_batch + 1;
-            clear drain_last;
-          end;
-          undefine drain_group;
-        end;
-      end;
-
     case DRAIN_ROW:
       -- read one queue row into the row register
       p := read_ptr[drain_bin];
@@ -708,7 +693,7 @@ ruleset ready: boolean; other: boolean do
       flagged := row_data[p % SEGMENT].last;
       if (!data_held | capture) & (!flagged | pointer_room()) then
         alias e: row_data[p % SEGMENT] do
-          assert e.tag.batch = drain_batch "entry of another batch";
+          assert e.tag.batch = drain_group.batch "entry of another batch";
           assert e.tag.prim + 1 > drain_last[drain_bin] "bin order broken";
           assert !table_written[e.index] "table row read and written in the same window";
           assert table[e.index].live & table[e.index].tag = e.tag "table entry reused while referenced";
@@ -736,11 +721,7 @@ ruleset ready: boolean; other: boolean do
           pointer_wptr := (pointer_wptr + 1) % (2*POINTER_DEPTH);
           ends := !(exists b: bin_t do b > drain_bin & drain_group.mask[b] end);
           table_ends_group := ends;
-
-          -- end the batch at its last table read, because the next record can be
-          -- taken before the capture
           if ends & drain_group.end_of_batch then
-            drain_batch := drain_batch + 1;
             clear drain_last;
           end;
           next_bin();
@@ -756,6 +737,35 @@ ruleset ready: boolean; other: boolean do
         end;
       end;
     endswitch;
+
+    -- take the next record in batch order
+    if take then
+      alias r: record_mem[record_rptr % GROUP_CAP] do
+        assert r.batch = drain_batch "group record of an unexpected batch";
+        if r.end_of_batch then
+          drain_batch := drain_batch + 1;
+        end;
+        if record_empty then
+          -- The empty group waits with the count of the lane's groups still out,
+          -- less any returned at this edge. Check the depth from before this
+          -- edge's return, so that a full queue is never written.
+          assert empty_held < EMPTY_WAIT "empty group queue overflow";
+          ahead[empty_waiting] := unreturned;
+          empty_waiting := empty_waiting + 1;
+        else
+          drain_group := r;
+          unreturned := unreturned + 1;
+          drain_bin := 0;
+          if drain_group.mask[0] then
+            drain_state := DRAIN_ROW;
+          else
+            next_bin();
+          end;
+        end;
+        undefine r;
+      end;
+      record_rptr := (record_rptr + 1) % (2*GROUP_CAP);
+    end;
 
     assert returns <= 1 "returned-group count stepped twice in one cycle";
 
@@ -801,12 +811,15 @@ cover "pointer FIFO full" !pointer_room();
 cover "group cut by a primitive beat" beat_cuts();
 cover "empty group waits for an earlier return" empty_waiting > 0 & ahead[0] > 0;
 cover "empty group waits while a later group is read" empty_waiting > 0 & drain_state = DRAIN_ENTRY;
-cover "two empty groups wait" empty_waiting = EMPTY_WAIT;
+cover "empty group queue full" empty_waiting = EMPTY_WAIT;
+-- The record is taken at the next edge
+cover "empty record taken while the holder has bins to hand out" next_record_empty()
+  & drain_state != DRAIN_IDLE & exists b: bin_t do b > drain_bin & drain_group.mask[b] end;
 -- The capture at the next edge returns the later group first
 cover "later group ends ahead of a waiting empty group" empty_waiting > 0 & ahead[0] = 0
   & table_valid & table_ends_group;
--- These need a group cap above EMPTY_WAIT
-cover "later group read while an empty group waits for an earlier one" GROUP_CAP <= EMPTY_WAIT
+-- These need a group cap of 3
+cover "later group read while an empty group waits for an earlier one" GROUP_CAP < 3
   | empty_waiting > 0 & ahead[0] > 0 & drain_state = DRAIN_ENTRY;
-cover "two empty groups wait for an earlier return" GROUP_CAP <= EMPTY_WAIT
-  | empty_waiting = EMPTY_WAIT & ahead[EMPTY_WAIT - 1] > 0;
+cover "two empty groups wait for an earlier return" GROUP_CAP < 3
+  | empty_waiting > 1 & ahead[1] > 0;
