@@ -11,8 +11,9 @@ const
   BATCH_PRIMS: 2;
   POINTER_DEPTH: 1;
 
-  -- empty groups that may wait to be returned
-  EMPTY_WAIT: 2;
+  -- Waiting empty groups a lane. The group cap counts them, so a queue as
+  -- deep as the cap never overflows.
+  EMPTY_WAIT: GROUP_CAP;
 
   -- Batch numbers are kept relative to the drain. A run that needs more
   -- fails on the range check rather than wrapping.
@@ -46,6 +47,7 @@ type
   held_t: 0..LANE_BATCHES-1;
   group_slot_t: 0..GROUP_CAP-1;
   pointer_slot_t: 0..POINTER_DEPTH-1;
+  wait_slot_t: 0..EMPTY_WAIT-1;
   mask_t: array [bin_t] of boolean;
 
   slot_t: enum { SLOT_EMPTY, SLOT_HEAD, SLOT_HEAD_LAST, SLOT_TAIL };
@@ -136,6 +138,7 @@ var
   floor: array [lane_t] of batch_t;
   out_valid: boolean;
   empty_waiting: array [lane_t] of 0..EMPTY_WAIT;
+  ahead: array [lane_t] of array [wait_slot_t] of 0..GROUP_CAP;
 
   -- raster reset
   raster_reset: boolean;
@@ -315,11 +318,17 @@ end;
 -- Batch numbers are kept relative to the drain, so shift every one of
 -- them down by a lane round once the drain has passed it. After a flush the
 -- drain can start above a dropped batch that a lane still holds, so the shift
--- also waits for every lane's oldest batch.
+-- also waits for every lane's oldest batch. Empty records can be taken past
+-- the holder, so it waits for the holder's batch too.
 procedure rebase();
 begin
-  while drain_batch >= LANES & forall l: lane_t do lane_batch[l] >= LANES end do
+  while drain_batch >= LANES & forall l: lane_t do lane_batch[l] >= LANES end
+    & (isundefined(drain_group.batch) | drain_group.batch >= LANES)
+  do
     drain_batch := drain_batch - LANES;
+    if !isundefined(drain_group.batch) then
+      drain_group.batch := drain_group.batch - LANES;
+    end;
     for l: lane_t do
       source_batch[l] := source_batch[l] - LANES;
       lane_batch[l] := lane_batch[l] - LANES;
@@ -381,7 +390,6 @@ end;
 procedure next_batch();
 begin
   drain_batch := drain_batch + 1;
-  clear drain_last;
   rebase();
 end;
 
@@ -389,6 +397,7 @@ end;
 
 procedure drain_next_bin();
 var found: boolean;
+var l: lane_t;
 begin
   found := false;
   for b: bin_t do
@@ -399,13 +408,23 @@ begin
   end;
   if !found then
     -- the group's last capture is done, so return it
-    returned[lane_of(drain_batch)] := (returned[lane_of(drain_batch)] + 1) % (2*GROUP_CAP);
+    l := lane_of(drain_group.batch);
+    returned[l] := (returned[l] + 1) % (2*GROUP_CAP);
+
+    -- count down every waiting count above zero
+    for w: wait_slot_t do
+      if w < empty_waiting[l] & ahead[l][w] > 0 then
+        ahead[l][w] := ahead[l][w] - 1;
+      end;
+    end;
+
     if drain_group.end_of_batch then
-      next_batch();
+      clear drain_last;
     end;
     undefine drain_group;
     undefine drain_bin;
     drain_state := DRAIN_IDLE;
+    rebase();
   end;
 end;
 
@@ -492,15 +511,22 @@ begin
   return !flushing & pointer_count[l] > 0;
 end;
 
+-- Stepping through batches needs no holder, because a dropped batch has no
+-- record and an empty record does not use the holder.
+function drain_steps(): boolean;
+begin
+  return drain_state = DRAIN_IDLE | drain_state = DRAIN_VISIT;
+end;
+
 function drain_at_floor(): boolean;
 begin
-  return drain_state = DRAIN_IDLE & skip[lane_of(drain_batch)]
+  return drain_steps() & skip[lane_of(drain_batch)]
     & drain_batch = floor[lane_of(drain_batch)];
 end;
 
 function drain_can_skip(): boolean;
 begin
-  return drain_state = DRAIN_IDLE & skip[lane_of(drain_batch)]
+  return drain_steps() & skip[lane_of(drain_batch)]
     & drain_batch != floor[lane_of(drain_batch)];
 end;
 
@@ -509,19 +535,34 @@ begin
   return !(exists b: bin_t do records[l][0].mask[b] end);
 end;
 
--- An empty record stays in the FIFO while its lane has EMPTY_WAIT empty groups waiting
+-- A non-empty record needs a free holder
 function drain_can_take(): boolean;
 var l: lane_t;
 begin
   l := lane_of(drain_batch);
-  return drain_state = DRAIN_IDLE & !skip[l] & record_count[l] > 0
-    & (!record_empty(l) | empty_waiting[l] < EMPTY_WAIT);
+  return drain_steps() & !skip[l] & record_count[l] > 0
+    & (drain_state = DRAIN_IDLE | record_empty(l));
+end;
+
+function holder_lane(): lane_t;
+begin
+  return lane_of(drain_group.batch);
 end;
 
 function drain_can_read(): boolean;
 begin
   return drain_state = DRAIN_VISIT & !out_valid
-    & pointer_count[lane_of(drain_batch)] < POINTER_DEPTH;
+    & pointer_count[holder_lane()] < POINTER_DEPTH;
+end;
+
+-- Non-empty groups of the lane taken and not returned, which is at most the
+-- holder's group because a read and its capture are one step
+function groups_out(l: lane_t): 0..1;
+begin
+  if drain_state = DRAIN_VISIT & holder_lane() = l then
+    return 1;
+  end;
+  return 0;
 end;
 
 function drain_can_start(): boolean;
@@ -536,7 +577,7 @@ begin
   return (beat_valid & export_ready())
     | (exists l: lane_t do
          can_end(l) | can_cut(l) | can_drop_end(l) | can_absorb_return(l) | can_absorb_pointer(l)
-         | empty_waiting[l] > 0
+         | empty_waiting[l] > 0 & ahead[l][0] = 0
          | can_drop(l, false) | can_drop(l, true)
          | exists bits: 1..(1 << BINS) - 1 do can_append(l, bits, false) | can_append(l, bits, true) end
        end)
@@ -591,6 +632,7 @@ begin
     skip[l] := false;
     undefine floor[l];
     empty_waiting[l] := 0;
+    undefine ahead[l];
   end;
   beat_valid := false;
   drain_state := DRAIN_IDLE;
@@ -787,10 +829,26 @@ rule "drain takes group"
   drain_can_take()
 ==>
 var l: lane_t;
+var ending: boolean;
 begin
   l := lane_of(drain_batch);
   assert records[l][0].batch = drain_batch "group record of an unexpected batch";
-  drain_group := records[l][0];
+  if exists b: bin_t do records[l][0].mask[b] end then
+    drain_group := records[l][0];
+    drain_state := DRAIN_VISIT;
+    drain_bin := 0;
+    if !drain_group.mask[0] then
+      drain_next_bin();
+    end;
+  else
+    -- An empty group never enters the holder. Its count is one while the
+    -- holder still reads a group of the same lane from an earlier batch.
+    assert empty_waiting[l] < EMPTY_WAIT "empty group queue overflow";
+    ahead[l][empty_waiting[l]] := groups_out(l);
+    empty_waiting[l] := empty_waiting[l] + 1;
+  end;
+  ending := records[l][0].end_of_batch;
+
   for s: group_slot_t do
     if s < record_count[l] - 1 then
       records[l][s] := records[l][s + 1];
@@ -799,31 +857,24 @@ begin
   undefine records[l][record_count[l] - 1];
   record_count[l] := record_count[l] - 1;
 
-  if exists b: bin_t do drain_group.mask[b] end then
-    drain_state := DRAIN_VISIT;
-    drain_bin := 0;
-    if !drain_group.mask[0] then
-      drain_next_bin();
-    end;
-  else
-    -- an empty group leaves the holder at once and waits for its return
-    empty_waiting[l] := empty_waiting[l] + 1;
-    if drain_group.end_of_batch then
-      next_batch();
-    end;
-    undefine drain_group;
+  if ending then
+    next_batch();
   end;
 end;
 
--- A table read and its capture are one step here, so every earlier group of
--- the lane was returned before the empty group was taken, and its count is
--- zero. The lane's later groups can still be returned first.
+-- The lane's later groups can be returned before a waiting empty group
 ruleset l: lane_t do
   rule "drain returns empty group"
-    empty_waiting[l] > 0
+    empty_waiting[l] > 0 & ahead[l][0] = 0
   ==>
   begin
     returned[l] := (returned[l] + 1) % (2*GROUP_CAP);
+    for w: wait_slot_t do
+      if w + 1 < empty_waiting[l] then
+        ahead[l][w] := ahead[l][w + 1];
+      end;
+    end;
+    undefine ahead[l][empty_waiting[l] - 1];
     empty_waiting[l] := empty_waiting[l] - 1;
   end;
 end;
@@ -836,13 +887,13 @@ var p: ptr_t;
 var t: table_t;
 var flagged: boolean;
 begin
-  l := lane_of(drain_batch);
+  l := holder_lane();
   p := read_ptr[l][drain_bin];
 
   -- queue entry
   alias e: segment[l][drain_bin][p % SEGMENT] do
     assert e.used & e.covered "read of an entry no group record covers";
-    assert e.tag.batch = drain_batch "entry of another batch";
+    assert e.tag.batch = drain_group.batch "entry of another batch";
     assert e.tag.prim + 1 > drain_last[drain_bin] "bin order broken";
     t := e.index;
     flagged := e.last;
@@ -887,6 +938,12 @@ rule "raster reset"
 ==>
 begin
   raster_reset := true;
+
+  -- The holder's entries stay in the table until the flush, so its batch
+  -- is the base meanwhile rather than the batch of the next record.
+  if drain_state = DRAIN_VISIT then
+    drain_batch := drain_group.batch;
+  end;
   drain_state := DRAIN_RESET;
   undefine drain_group;
   undefine drain_bin;
@@ -896,6 +953,7 @@ begin
     skip[l] := false;
     undefine floor[l];
     empty_waiting[l] := 0;
+    undefine ahead[l];
   end;
   if !HANDSHAKE_CLEAR then
     raster_side_clear();
@@ -1022,12 +1080,12 @@ invariant "group cap counts every group"
   end;
 
 invariant "drain takes the next closed group"
-  drain_state != DRAIN_IDLE |
   forall l: lane_t do forall s: group_slot_t do
-    (s < record_count[l] & records[l][s].batch = drain_batch)
+    (s < record_count[l] & records[l][s].batch = drain_batch
+     & (drain_state = DRAIN_IDLE
+        | drain_state = DRAIN_VISIT & !(exists b: bin_t do records[l][s].mask[b] end)))
       -> (l = lane_of(drain_batch) & records[l][0].batch = drain_batch
-          & (drain_can_take() | drain_at_floor()
-             | record_empty(l) & empty_waiting[l] = EMPTY_WAIT))
+          & (drain_can_take() | drain_at_floor()))
   end end;
 
 liveness "everything sent is drained"
@@ -1049,7 +1107,8 @@ cover "group cap reached" exists l: lane_t do in_flight[l] = GROUP_CAP end;
 cover "full group held open" exists l: lane_t do
   group_open[l] & group_prims[l] = GROUP_MAX end;
 cover "empty group waits behind another lane" drain_state = DRAIN_VISIT
-  & exists l: lane_t do l != lane_of(drain_batch) & empty_waiting[l] > 0 end;
+  & exists l: lane_t do l != holder_lane() & empty_waiting[l] > 0 end;
+cover "empty record taken while the holder is busy" drain_state = DRAIN_VISIT & drain_can_take();
 cover "row padding" exists l: lane_t do exists b: bin_t do
   occupancy(write_ptr[l][b], read_seen[l][b]) > used_slots(l, b) end end;
 cover "export stalled by a lane" beat_valid & !flushing & !export_ready();
@@ -1057,5 +1116,4 @@ cover "export stalled by a lane" beat_valid & !flushing & !export_ready();
 cover "dropped batch ends after the flush" !RASTER_RESET | !flushing & exists l: lane_t do
   held[l] > 1 & lane_held[l][0].dropped & lane_held[l][0].complete
   & !lane_held[l][held[l] - 1].dropped end;
-cover "drain skips after flush" !RASTER_RESET | drain_state = DRAIN_IDLE & skip[lane_of(drain_batch)]
-  & drain_batch != floor[lane_of(drain_batch)];
+cover "drain skips after flush" !RASTER_RESET | drain_can_skip();
