@@ -1109,6 +1109,9 @@ cover "full group held open" exists l: lane_t do
 cover "empty group waits behind another lane" drain_state = DRAIN_VISIT
   & exists l: lane_t do l != holder_lane() & empty_waiting[l] > 0 end;
 cover "empty record taken while the holder is busy" drain_state = DRAIN_VISIT & drain_can_take();
+-- Needs a group cap of 2
+cover "empty group waits for its lane's group in the holder" GROUP_CAP < 2
+  | exists l: lane_t do empty_waiting[l] > 0 & ahead[l][0] > 0 end;
 cover "row padding" exists l: lane_t do exists b: bin_t do
   occupancy(write_ptr[l][b], read_seen[l][b]) > used_slots(l, b) end end;
 cover "export stalled by a lane" beat_valid & !flushing & !export_ready();

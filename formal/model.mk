@@ -14,7 +14,13 @@ FORMAL_CC ?= cc
 # A later group read while an empty group waits for an earlier one, and two
 # waiting empty groups with a count above zero on the younger one, need a group
 # cap of 3, which pipeline_three_groups reaches on segments of 2 entries.
-FORMAL_CHECKS := messages pipeline pipeline_three_groups messages_liveness pipeline_liveness
+# At a group cap of 1 a waiting count in messages is always zero. With a cap
+# of 2 an empty group can wait for its own lane's group in the holder, and
+# messages_two_groups checks that on one bin without the raster reset, with
+# batches of one primitive and one table entry a lane. With two table entries or
+# with the reset it does not finish in 300 s.
+FORMAL_CHECKS := messages pipeline pipeline_three_groups messages_two_groups \
+  messages_liveness pipeline_liveness
 messages_MODEL := messages
 messages_DEADLOCK := stuck
 messages_SET := BINS=1
@@ -24,6 +30,9 @@ pipeline_SET :=
 pipeline_three_groups_MODEL := pipeline
 pipeline_three_groups_DEADLOCK := stuttering
 pipeline_three_groups_SET := GROUP_CAP=3 SEGMENT=2
+messages_two_groups_MODEL := messages
+messages_two_groups_DEADLOCK := stuck
+messages_two_groups_SET := BINS=1 GROUP_CAP=2 BATCH_PRIMS=1 GROUP_MAX=1 TABLE=1 RASTER_RESET=false
 messages_liveness_MODEL := messages
 messages_liveness_DEADLOCK := stuck
 messages_liveness_SET := CHECK_LIVENESS=true RASTER_RESET=false
