@@ -41,9 +41,9 @@ pipeline_liveness_DEADLOCK := stuttering
 pipeline_liveness_SET := CHECK_LIVENESS=true SEGMENT=2
 
 # Each counterexample drops one rule of the protocol and must fail with the
-# message given. These reproduce the traces in the protocol chapter.
+# message given.
 FORMAL_COUNTEREXAMPLES := one_batch_lane count_cleared_at_reset two_returns_per_cycle \
-  empty_return_out_of_order shared_row
+  empty_return_out_of_order shared_row short_empty_queue
 # A lane stalls on a batch of its own only when the batch needs more groups
 # than the cap, so one_batch_lane cuts groups at one primitive.
 one_batch_lane_MODEL := messages
@@ -66,6 +66,11 @@ shared_row_MODEL := pipeline
 shared_row_DEADLOCK := stuttering
 shared_row_SET := FRESH_ROW=false
 shared_row_EXPECT := queue row read and written in the same window
+# A queue of waiting empty groups one place short of the group cap overflows
+short_empty_queue_MODEL := pipeline
+short_empty_queue_DEADLOCK := stuttering
+short_empty_queue_SET := GROUP_CAP=3 EMPTY_WAIT=2
+short_empty_queue_EXPECT := empty group queue overflow
 
 .PHONY: model model-counterexamples model-tools formal-rumur
 
