@@ -844,6 +844,7 @@ begin
     -- An empty group never enters the holder. Its count is one while the
     -- holder still reads a group of the same lane from an earlier batch.
     assert empty_waiting[l] < EMPTY_WAIT "empty group queue overflow";
+    cover "empty record taken while the holder is busy" drain_state = DRAIN_VISIT;
     ahead[l][empty_waiting[l]] := groups_out(l);
     empty_waiting[l] := empty_waiting[l] + 1;
   end;
@@ -1108,7 +1109,6 @@ cover "full group held open" exists l: lane_t do
   group_open[l] & group_prims[l] = GROUP_MAX end;
 cover "empty group waits behind another lane" drain_state = DRAIN_VISIT
   & exists l: lane_t do l != holder_lane() & empty_waiting[l] > 0 end;
-cover "empty record taken while the holder is busy" drain_state = DRAIN_VISIT & drain_can_take();
 -- Needs a group cap of 2
 cover "empty group waits for its lane's group in the holder" GROUP_CAP < 2
   | exists l: lane_t do empty_waiting[l] > 0 & ahead[l][0] > 0 end;

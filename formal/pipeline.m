@@ -609,6 +609,7 @@ ruleset ready: boolean; other: boolean do
   var empty_return: boolean;
   var record_empty: boolean;
   var take: boolean;
+  var bins_left: boolean;
   begin
     returns := 0;
     data_held := table_valid;
@@ -626,6 +627,8 @@ ruleset ready: boolean; other: boolean do
     -- an empty record is taken at any time, a non-empty one into a free holder
     record_empty := next_record_empty();
     take := waiting > 0 & (record_empty | drain_state = DRAIN_IDLE);
+    bins_left := drain_state != DRAIN_IDLE
+      & exists b: bin_t do b > drain_bin & drain_group.mask[b] end;
 
     -- refetch port
     if out_valid & ready then
@@ -750,6 +753,7 @@ ruleset ready: boolean; other: boolean do
           -- less any returned at this edge. Check the depth from before this
           -- edge's return, so that a full queue is never written.
           assert empty_held < EMPTY_WAIT "empty group queue overflow";
+          cover "empty record taken while the holder has bins to hand out" bins_left;
           ahead[empty_waiting] := unreturned;
           empty_waiting := empty_waiting + 1;
         else
@@ -812,9 +816,6 @@ cover "group cut by a primitive beat" beat_cuts();
 cover "empty group waits for an earlier return" empty_waiting > 0 & ahead[0] > 0;
 cover "empty group waits while a later group is read" empty_waiting > 0 & drain_state = DRAIN_ENTRY;
 cover "empty group queue full" empty_waiting = EMPTY_WAIT;
--- The record is taken at the next edge
-cover "empty record taken while the holder has bins to hand out" next_record_empty()
-  & drain_state != DRAIN_IDLE & exists b: bin_t do b > drain_bin & drain_group.mask[b] end;
 -- The capture at the next edge returns the later group first
 cover "later group ends ahead of a waiting empty group" empty_waiting > 0 & ahead[0] = 0
   & table_valid & table_ends_group;
