@@ -11,9 +11,16 @@ FORMAL_CC ?= cc
 # pass of the generated verifier is much slower than the search itself.
 # With two bins and the raster reset, messages does not finish in 300 s, so it
 # runs on one bin, and messages_liveness checks two bins without the reset.
-# Two empty groups with a non-empty group ahead of them need a group cap of 3,
-# which pipeline_three_groups reaches on segments of 2 entries.
-FORMAL_CHECKS := messages pipeline pipeline_three_groups messages_liveness pipeline_liveness
+# A later group read while an empty group waits for an earlier one, and two
+# waiting empty groups with a count above zero on the younger one, need a group
+# cap of 3, which pipeline_three_groups reaches on segments of 2 entries.
+# At a group cap of 1 a waiting count in messages is always zero. With a cap
+# of 2 an empty group can wait for its own lane's group in the holder, and
+# messages_two_groups checks that on one bin without the raster reset, with
+# batches of one primitive and one table entry a lane. With two table entries or
+# with the reset it does not finish in 300 s.
+FORMAL_CHECKS := messages pipeline pipeline_three_groups messages_two_groups \
+  messages_liveness pipeline_liveness
 messages_MODEL := messages
 messages_DEADLOCK := stuck
 messages_SET := BINS=1
@@ -23,6 +30,9 @@ pipeline_SET :=
 pipeline_three_groups_MODEL := pipeline
 pipeline_three_groups_DEADLOCK := stuttering
 pipeline_three_groups_SET := GROUP_CAP=3 SEGMENT=2
+messages_two_groups_MODEL := messages
+messages_two_groups_DEADLOCK := stuck
+messages_two_groups_SET := BINS=1 GROUP_CAP=2 BATCH_PRIMS=1 GROUP_MAX=1 TABLE=1 RASTER_RESET=false
 messages_liveness_MODEL := messages
 messages_liveness_DEADLOCK := stuck
 messages_liveness_SET := CHECK_LIVENESS=true RASTER_RESET=false
@@ -31,9 +41,9 @@ pipeline_liveness_DEADLOCK := stuttering
 pipeline_liveness_SET := CHECK_LIVENESS=true SEGMENT=2
 
 # Each counterexample drops one rule of the protocol and must fail with the
-# message given. These reproduce the traces in the protocol chapter.
+# message given.
 FORMAL_COUNTEREXAMPLES := one_batch_lane count_cleared_at_reset two_returns_per_cycle \
-  empty_return_out_of_order shared_row
+  empty_return_out_of_order shared_row short_empty_queue
 # A lane stalls on a batch of its own only when the batch needs more groups
 # than the cap, so one_batch_lane cuts groups at one primitive.
 one_batch_lane_MODEL := messages
@@ -56,6 +66,11 @@ shared_row_MODEL := pipeline
 shared_row_DEADLOCK := stuttering
 shared_row_SET := FRESH_ROW=false
 shared_row_EXPECT := queue row read and written in the same window
+# A queue of waiting empty groups one place short of the group cap overflows
+short_empty_queue_MODEL := pipeline
+short_empty_queue_DEADLOCK := stuttering
+short_empty_queue_SET := GROUP_CAP=3 EMPTY_WAIT=2
+short_empty_queue_EXPECT := empty group queue overflow
 
 .PHONY: model model-counterexamples model-tools formal-rumur
 
