@@ -224,12 +224,12 @@ is wholly culled (``make test-drain-groups``, 2,000 on each). A group that reach
 primitives stays open until the lane's next beat shows whether the batch ends there, so
 a batch of exactly 32 survivors makes one group. An empty group makes no bin request and
 is returned by the drain's order unit in a raster cycle without another return, once
-every earlier group of its lane has returned. Up to two empty groups a lane wait in the
-order unit, and the drain takes the lane's later records meanwhile, so the wait costs the
-refetch port nothing. Where lane 0 alternates groups of 64 primitives over 4 x 2, 2 x 2
-or 4 x 4 bins with one or two wholly culled batches, and the other lanes send one culled
-triangle or a header-only batch each, the drain reads 2,000 on four of the five streams
-and 1,950 on runs of four entries over 4 x 4 bins.
+every earlier group of its lane has returned. Every empty group of a lane can wait in the
+order unit, which takes an empty record even while its holder still hands out the
+previous group's bins, and takes the lane's later records meanwhile, so the wait costs the
+refetch port nothing. Lane 0 alternating groups of 64 primitives over 4 x 2, 2 x 2 or
+4 x 4 bins with one to three wholly culled batches, while the other lanes send one culled
+triangle or a header-only batch each, reads 2,000 on all nine such streams.
 
 The figure names no pattern, and it depends on one: the drain's fetch takes a new bin run
 only when no row read is in flight, since the flags of the row just read decide whether
@@ -256,11 +256,12 @@ chains in the lane and 12 at the top.
   on a full group, or were wholly culled, made empty groups that each cost the refetch
   port about two raster cycles (``make test-drain-groups`` read 485 to 1,880 against
   expected figures of 493 to 1,900).
-- The drain's order unit keeps up to two waiting empty groups a lane, each with the count
-  of its lane's earlier groups not yet returned, and takes the lane's later records
-  meanwhile, because an empty group that waited for its lane's earlier groups held that
-  lane's next record and the drain ran dry (``make test-drain-groups`` read 1,415 and
-  1,550 against 1,900).
+- The drain's order unit keeps every waiting empty group of a lane, each with the count of
+  its lane's earlier groups, takes the lane's later records meanwhile, and takes an empty
+  record while the holder is busy, because an empty group that waited for its lane's
+  earlier groups held back the records behind it, and empty records taken only after the
+  holder's last bin request left the fetch without work, so the drain ran dry
+  (``make test-drain-groups`` read 1,415 to 1,770 against 1,900).
 
 The outline follows from the frozen netlists. The lane synthesizes to 45,655 cells
 (6,608 um² of logic, 12,543 flops). Sized for 62% utilization with its scan flops, taps

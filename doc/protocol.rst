@@ -61,8 +61,8 @@ table entries by the size list, and sets its full flags from the returned
 read pointers.
 
 An empty group comes only from a batch in which every triangle was culled.
-It needs no read, so it leaves the holder in the cycle after it was taken,
-and it is returned as rules 7 and 8 below describe.
+It needs no read, so it never enters the holder, and it is returned as rules
+7 and 8 below describe.
 
 The following rules complete the plan where it was silent. The models
 use them, and the RTL should too.
@@ -87,15 +87,16 @@ No.  Rule
      too, so the full flag is a plain pointer difference.
 6    The drain returns a read pointer once per bin run, at the flagged entry.
      It waits while the read pointer FIFO is full.
-7    An empty group makes no bin request and no queue or table read. Up to
-     two empty groups a lane wait to be returned. Each keeps the count of its
-     lane's non-empty groups that were taken before it and are not yet
-     returned, with a return in the same cycle already subtracted, and every
-     return of one of the lane's non-empty groups counts down each waiting
-     count that is above zero. The drain goes on taking the lane's later
-     records meanwhile, except that an empty record of a lane with two empty
-     groups waiting stays in the lane's record FIFO until one is returned.
-8    The drain returns the older waiting empty group of a lane once its count
+7    An empty group makes no bin request and no queue or table read, and the
+     drain takes its record without a holder, even while the holder still
+     hands out the previous group's bins. Every empty group of a lane can wait
+     to be returned, in the order taken, since the group cap (16) counts empty
+     groups too. Each keeps the count of its lane's non-empty groups that were
+     taken before it and are not yet returned, with a return in the same
+     cycle already subtracted, and every return of one of the lane's
+     non-empty groups counts down each waiting count that is above zero. The
+     drain goes on taking the lane's later records meanwhile.
+8    The drain returns the oldest waiting empty group of a lane once its count
      is zero, and only in a raster cycle in which no other group is returned,
      so at most one group is returned a raster cycle across all lanes (fix 3
      below). If empty groups of several lanes can go, the lowest lane's goes
@@ -191,7 +192,7 @@ Group cap                     1                     2
 Primitives in a batch         0 to 2                0 to 3
 Packets in a batch            1 or 2                (not modelled)
 Read pointer FIFO depth       1                     2
-Waiting empty groups a lane   2                     2
+Waiting empty groups a lane   1 (the group cap)     2 (the group cap)
 Raster reset                  yes                   no
 ============================  ====================  ====================
 
@@ -208,9 +209,9 @@ Each model checks these properties:
 * Expected messages only. A group record of another batch, a return of a group
   that was never closed, an empty group that follows a cut, or a read pointer
   outside the written entries is an error.
-* The drain takes the next group in submission order as soon as it is closed
-  and the holder is free, unless the group is empty and two empty groups of
-  its lane already wait.
+* The drain takes the next group in submission order as soon as it is
+  closed, an empty group at once and a non-empty group once the holder is
+  free. A lane's waiting empty groups never number more than its group cap.
 * In ``pipeline.m``, one return a raster cycle. The returned count steps at
   most once in a raster cycle, so its Gray code changes one bit at a time.
 * No deadlock. In ``messages.m`` a beat that cannot be taken while no step of
@@ -232,16 +233,18 @@ held behind a dropped batch that ends after the flush, and the drain skipping
 a dropped batch. For the empty groups they check that one waits while the
 drain reads another lane's group, that one waits for an earlier group's
 capture, that one waits while the drain reads a later group of its own lane,
-that two of a lane wait at once, and that a later group's last table read is
-held while an empty group waits with a count of zero. With a group cap of 3
-they also check that a later group is read while an empty group waits for an
-earlier one, and that two empty groups wait with the younger one's count
-above zero. The check fails if a cover is never reached.
+that as many of a lane wait as the group cap allows, that an empty record is
+taken while the holder still has bins to hand out, and that a later group's
+last table read is held while an empty group waits with a count of zero. With
+a group cap of 3 they also check that a later group is read while an empty
+group waits for an earlier one, and that two empty groups wait with the
+younger one's count above zero. With a group cap of 2, ``messages.m`` checks
+that an empty group waits for its lane's group in the holder. The check fails if a cover is never reached.
 
 Running the checks
 ------------------
 
-``make model`` runs the five checks below on 4 threads, each limited to 300 s.
+``make model`` runs the six checks below on 4 threads, each limited to 300 s.
 It writes each configured model, its generated C verifier and its log to
 ``build/formal``, and fails on any error, uncovered cover or time-out. The
 verifier is compiled with ``cc -O2 -mcx16``. If Rumur is missing, the target
@@ -250,17 +253,19 @@ says so and stops, and ``make model-tools`` installs it with ``apt-get``.
 =========================  ==========================================  ============  ========
 Check                      Configuration                               States        Time
 =========================  ==========================================  ============  ========
-``messages``               one bin, otherwise as in the table above    1,912,377     20 s
-``pipeline``               as in the table above                       13,380,216    138 s
-``pipeline_three_groups``  group cap of 3, segments of 2 entries       10,204,928    97 s
-``messages_liveness``      without raster reset, with liveness         1,650,596     79 s
-``pipeline_liveness``      segments of 2 entries, with liveness        1,652,840     79 s
+``messages``               one bin, otherwise as in the table above    2,037,525     22 s
+``pipeline``               as in the table above                       13,558,584    151 s
+``pipeline_three_groups``  group cap of 3, segments of 2 entries       10,678,144    106 s
+``messages_two_groups``    group cap of 2, one bin, one table entry,   14,258,720    174 s
+                           batches of one primitive, no raster reset
+``messages_liveness``      without raster reset, with liveness         2,132,616     101 s
+``pipeline_liveness``      segments of 2 entries, with liveness        1,694,072     79 s
 =========================  ==========================================  ============  ========
 
 The times are wall times on 4 threads of a 15-core machine that was running
-other jobs (load average about 7). ``make model`` took 8.0 minutes in all,
-with the generation and compilation of the verifiers. A group cap of 2 lets
-two empty groups of a lane wait only with counts of zero, so
+other jobs (load average about 10 to 11). ``make model`` took 12.2 minutes in
+all, with the generation and compilation of the verifiers. A later group read
+while an empty group waits for an earlier one needs a group cap of 3, so
 ``pipeline_three_groups`` raises the cap to 3. With segments of 4 entries
 that check passed 33 million states without finishing in 300 s, so it runs
 on segments of 2. With two bins and the raster reset,
@@ -275,32 +280,33 @@ instead.
 
 ``make model-counterexamples`` runs the checks below, each with one rule
 removed, and passes only when each run fails with its own message. The
-whole target took 82 s. Each log in ``build/formal`` holds the full trace,
+whole target took 68 s. Each log in ``build/formal`` holds the full trace,
 and a trace can differ from run to run because the search runs on several
 threads.
 
 =============================  ================  ==========================================  ==================================================  =========
 Check                          Model             Change                                      Error                                               States
 =============================  ================  ==========================================  ==================================================  =========
-``one_batch_lane``             ``messages.m``    one batch a lane, groups of 1               invariant "no deadlock" failed                      3,669
-``count_cleared_at_reset``     ``messages.m``    count cleared at reset, cap of 2            group returned that was never closed                644,799
-``two_returns_per_cycle``      ``pipeline.m``    no one-return-a-cycle condition, cap of 3   returned-group count stepped twice in one cycle     315,339
-``empty_return_out_of_order``  ``pipeline.m``    no earlier-groups condition                 table entry freed while referenced                  166,103
-``shared_row``                 ``pipeline.m``    no fresh row for each run                   queue row read and written in the same window       765
+``one_batch_lane``             ``messages.m``    one batch a lane, groups of 1               invariant "no deadlock" failed                      2,959
+``count_cleared_at_reset``     ``messages.m``    count cleared at reset, cap of 2            group returned that was never closed                387,035
+``two_returns_per_cycle``      ``pipeline.m``    no one-return-a-cycle condition, cap of 3   returned-group count stepped twice in one cycle     502,352
+``empty_return_out_of_order``  ``pipeline.m``    no earlier-groups condition                 table entry freed while referenced                  7,095
+``shared_row``                 ``pipeline.m``    no fresh row for each run                   queue row read and written in the same window       2,767
+``short_empty_queue``          ``pipeline.m``    two waiting places, cap of 3                empty group queue overflow                          61,759
 =============================  ================  ==========================================  ==================================================  =========
 
-The waiting counts were also checked on three changed copies of
-``pipeline.m``, which are not kept. Each change is caught, the second one
-only by ``pipeline_three_groups``.
+The waiting counts and the take past a busy holder were also checked on four
+changed copies of the models, which are not kept. Each change is caught.
 
-=================================================  =========================  ==================================================  ==========
-Change                                             Check                      Result                                              States
-=================================================  =========================  ==================================================  ==========
-no count is counted down                           ``pipeline``               deadlock                                            190,308
-only the older count is counted down               ``pipeline``               passed                                              13,380,216
-only the older count is counted down               ``pipeline_three_groups``  deadlock                                            2,101,518
-empty group returned at the edge that takes it     ``pipeline``               returned-group count stepped twice in one cycle     3,436
-=================================================  =========================  ==================================================  ==========
+=====================================================  ==========================  ===============================================================
+Change                                                 Check                       Result
+=====================================================  ==========================  ===============================================================
+empty records taken only into a free holder            ``pipeline``                cover "empty record taken while the holder has bins to hand out"
+                                                                                   not reached
+a count that leaves out the group in the holder        ``pipeline``                table entry freed while referenced
+records taken only into a free holder                  ``messages``                invariant "drain takes the next closed group" failed
+a count that leaves out the group in the holder        ``messages_two_groups``     table entry freed while referenced
+=====================================================  ==========================  ===============================================================
 
 To change a size, edit the constant at the top of the model. A larger
 model must still finish in under five minutes on 4 threads, so cut
@@ -329,15 +335,13 @@ What the models leave out
   at most two primitives, as many as a group, so a full group is always
   followed by the end beat. ``pipeline.m`` reaches the cut, and so does the
   fix 1 counterexample, which limits groups to one primitive.
-* The waiting counts of rule 7 in ``messages.m``. A table read and its
-  capture are one step there, so every earlier group of a lane has been
-  returned when the drain takes an empty group, and the count is zero. With
-  a group cap of 1 no later group of the lane can close while the empty group
-  waits, so ``messages.m`` never takes a later record of that lane meanwhile.
-  With a group cap of 2, ``messages`` passed 80 million states in 900 s with
-  the raster reset, and 52 million in 600 s without it, without finishing.
-  ``pipeline.m`` checks the counts and the later records, and the
-  counterexample for the count condition runs there.
+* The waiting counts of rule 7 in the ``messages`` check. A table read and
+  its capture are one step there, and with a group cap of 1 no other group
+  of the lane is in flight while its empty group waits, so the count is
+  always zero. ``messages_two_groups`` raises the cap to 2 on
+  a smaller configuration, in which an empty group waits for its lane's group
+  in the holder. ``pipeline.m`` checks the counts and the later records at
+  full size, and the counterexample for the count condition runs there.
 * Return arbitration across lanes. ``pipeline.m`` has one lane, whose empty
   group another lane's return can hold back at any raster edge, and
   ``messages.m`` has no cycles, so neither model checks that two lanes never

@@ -234,3 +234,79 @@ wire as it was, twice. A net whose loads are over the limit is now split between
 and loads, and in ``top_s11_c`` one split round left no pin over the limit. No clock sink
 was over 62 ps at SS on OpenROAD's extraction, so the clock-slew step changed nothing.
 
+
+Empty groups behind a group, and a third in a row
+-------------------------------------------------
+
+Two cases of the same cause were left. With lane 0 following each group with three
+culled batches, the third empty record of lane 0 found two empty groups of its lane
+waiting and stayed in the record FIFO, and since the order unit follows batch order,
+every later record of every lane waited behind it until lane 0's previous group had been
+returned. The order unit also took any record, empty or not, only into an empty holder,
+so the empty records behind a group were taken one a raster cycle only after the holder
+had pushed the group's last bin request. By then the request FIFO held at most four
+requests, about eight raster cycles of work with runs of four entries, while the eleven
+empty groups between two of lane 0's groups of 4 x 4 bins took eleven cycles.
+
+In the RTL each lane now keeps its groups that are taken and not yet returned as a list
+of 16 bits in take order, one bit set for each empty group, with a count of 5 bits. The
+group cap of 16 counts empty groups too, so the list never fills and an empty record is
+never held back. A returned non-empty group is the lane's oldest non-empty group, so it
+leaves the list at the first clear bit, and the empty group at the head of the list is
+returned in a raster cycle without another return, lowest lane first. An empty record is
+taken while the holder is still handing out the previous group's bins. Rule 7 of the
+protocol changed with it, and both models follow (Bin queue protocol, rules 7 and 8).
+
+A first version of the mend kept a queue of 16 due counts of 6 bits a lane. It met every
+stream below, but it added 416 flops to ``raster_clk``, and the top's scan stitch stopped
+in the first ``make signoff`` run of this work:
+
+::
+
+   raster_clk     4840 flops, at least 4 chains
+   Error: scan_stitch.tcl, 368 chain 49 on raster_clk has 1613 flops, over 1500
+
+The top's 12 chain widths are fixed since RTL freeze, three of them on ``raster_clk``, so
+the domain must hold at most 4,500 flops. The list takes 84 flops for the four lanes,
+against 68 for the two waiting places and counts that it replaces, and the domain now
+holds 4,440 flops in three chains of 1,480.
+
+Four streams were added to ``make test-drain-groups``, each expecting 1,900 over 200
+raster cycles, a window short enough that lane 0's next record is closed throughout it:
+``groups_three_empty`` and ``groups_three_header_only`` (groups over 4 x 2 bins, then
+three culled batches, the other lanes sending culled or header-only batches), and
+``groups_4x4_two_empty`` and ``groups_4x4_three_empty`` (groups of runs of four entries
+over 4 x 4 bins, then two or three culled batches). A stream now names its window as
+``STREAM=EXPECTED:WINDOW``, and the testbench's closed-group check also judges the empty
+groups up to the first primitive after the window. The other streams keep their window
+of 400 raster cycles and read the same on the earlier RTL as before the change to the
+testbench.
+
+==============================  ========  ======  ======  =====
+Stream                          Expected  Window  Before  After
+==============================  ========  ======  ======  =====
+``groups_runs4``                1,900     400     2,000   2,000
+``groups_runs8``                1,900     400     2,000   2,000
+``groups_runs1``                493       400     500     500
+``groups_runs2``                986       400     1,000   1,000
+``groups_zero_area``            1,900     400     2,000   2,000
+``groups_culled``               1,900     400     2,000   2,000
+``groups_one_empty``            1,900     400     2,000   2,000
+``groups_two_empty``            1,900     400     2,000   2,000
+``groups_header_only``          1,900     400     2,000   2,000
+``groups_16_over_2x2``          1,900     400     2,000   2,000
+``groups_4_over_4x4``           1,900     400     1,950   2,000
+``groups_three_empty``          1,900     200     1,480   2,000
+``groups_three_header_only``    1,900     200     1,480   2,000
+``groups_4x4_two_empty``        1,900     200     1,770   2,000
+``groups_4x4_three_empty``      1,900     200     1,480   2,000
+==============================  ========  ======  ======  =====
+
+On the earlier RTL the target failed on exactly the four new streams, and on the new RTL
+it passed. The starved groups were refused over 400 and over 200 raster cycles, and an
+expected figure of 2,001 was missed. On the new RTL the four new streams also read 2,000
+over 400 raster cycles.
+
+``make bench`` passed its 12 runs on the new RTL in 37 s, ``make test-drain-returns``
+passed, and ``make probe-drain`` reads 500, 1,000, 1,500 and 2,000 on the sparse cases,
+as before.
