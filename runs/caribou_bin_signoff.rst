@@ -343,3 +343,61 @@ drain-groups streams.
 Flat timing of the top with the lanes' netlists in place, on both levels' sign-off
 parasitics (``make flat-timing``), reads +9.5 ps of setup at SS inside the lanes'
 triangle setup and +2.1 ps of hold at FF (runs/flat_timing.txt).
+
+Fifteenth run, in make signoff on the order unit's group list
+-------------------------------------------------------------
+
+On the layout of run ``top_s13``, which ``make signoff`` built from a clean clone at
+commit ``e92acb3``, after the lane's whole run in the same build had passed, with six
+cores beside the kit update and both ECOs and with ``--record``:
+
+::
+
+   FAIL  clocks       13 of 16 items passed, 6540 s
+           fail port_skew/func/SS/core_clk: 0.037579 ns (at most 0.0357), g_record[2].u_record_fifo.g_entry[11].word[61]$_DFF_P_/CLK at 0.5777, mean 0.5401; 1 of 105 port registers over
+           fail slew/func/TT: 62.205 ps (at most 60), g_record[2].u_record_fifo.g_entry[4].word[9]$_DFF_P_/CLK; 1 of 17954 pins over
+           fail slew/shift/TT: 62.205 ps (at most 60), g_record[2].u_record_fifo.g_entry[4].word[9]$_DFF_P_/CLK; 1 of 17954 pins over
+   PASS  routing      6 of 6 items passed, 7612 s
+   SIGNOFF FAIL caribou_bin (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check was not applicable because the clone stood in a folder without the
+locked limits beside it. The clone's ``signoff/*.limits.toml`` are byte for byte those
+of this repository, and a run of ``lock`` in the project's own folder passed.
+
+=====================================  ========================  ====================
+Figure                                 Result                    Limit
+=====================================  ========================  ====================
+setup, func, SS                        +5.0 ps                   >= 0
+hold, func, FF                         +2.2 ps                   >= 0
+setup, shift, SS                       +162.2 ps                 >= 0
+port register skew, func, SS           37.6 ps / 10.7 ps         35.7 ps / 41.7 ps
+slew, worst pin                        0.256 ns                  0.32 ns
+clock slew at TT                       62.2 ps                   60 ps
+static drop, VDD / VSS                 1.283% / 0.900%           1.5%
+power, workload at TT                  691.3 mW                  none
+die area                               116,708 um²               116,710 um²
+synthesized cells, buffers aside       50,108 (50,237 in all)    60,000
+coverage, lines and branches           100% / 99.5%              90%
+mutants, all and control               28 of 30, 19 of 20        26, 14
+=====================================  ========================  ====================
+
+Both misses are at registers of record FIFO 2, behind the gated leaf whose clock slew
+also failed in the run of ``top_s10_e``. The register over the port skew bound is
+clocked 37.6 ps after the mean at SS, and within the bound at TT and FF. The layout's ECO
+stage holds clock drivers to 62 ps at SS on OpenROAD's extraction and found none over it;
+sign-off read 62.2 ps at TT at another register of the same leaf. These stand in
+``signoff/pending``, and they were not repaired in this work.
+
+The worst setup end is ``u_lane0/slot_valid`` from the ``export_valid`` port, the end that
+the kit-update ECO then misses (Kit-update ECO record). The flow's final stage read +3.4
+ps of setup at SS and +2.2 ps of hold at FF on the same layout. The same three mutants
+survive as before (4, 19 and 104). Coverage misses two branches. One is in the appender's
+record state machine. The other is in the order unit's list step, the case in
+which a returned group leaves the list behind an empty group: the
+bench's 12 runs never return a lane's group while an empty group of the lane waits
+ahead of it. No coverage count was made of the drain-groups streams or the directed
+return test.
+
+``make signoff`` stopped after this run, so the own checks before the update (floorplan,
+route, views, summed drop, scan flush, four-state check, flat timing, equivalence), the
+lane ECO's run and the top ECO's run that it would have made next were not made by it.
