@@ -310,3 +310,11 @@ over 400 raster cycles.
 ``make bench`` passed its 12 runs on the new RTL in 37 s, ``make test-drain-returns``
 passed, and ``make probe-drain`` reads 500, 1,000, 1,500 and 2,000 on the sparse cases,
 as before.
+
+The top laid out from this RTL is run ``top_s13``, built by ``make signoff`` in a clean
+clone at commit ``e92acb3`` with the layout scripts unchanged. Global route read +5.6 ps
+of setup at SS with no overflow, the detailed route left no violation, and the final
+stage read +3.4 ps at SS and +2.2 ps at FF, with 93,764 cells at 74.7% utilization. Its
+whole sign-off run failed clock slew and port skew at record FIFO 2's gated leaf (Top
+sign-off, fifteenth run), and its kit-update ECO, run ``top_eco_s13``, misses setup by
+2.4 ps at lane 0's ``slot_valid`` (Kit-update ECO record). Both are open.

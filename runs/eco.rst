@@ -1,10 +1,10 @@
 Kit-update ECO record
 =====================
 
-The ECO of record is the lane of run ``lane_eco_s9`` and the top of run ``top_eco_s11``.
-The top was laid out again from the RTL whose drain lets empty groups wait without holding
-their lane's later records, and taken through the ECO by the scripts of commit ``2bde9f1``
-(the first section below). The section after it is the ECO of the previous top,
+The latest ECO is the lane of run ``lane_eco_s9`` and the top of run ``top_eco_s13``, whose
+top misses setup by 2.4 ps at SS (the first section below). The top before it, run
+``top_eco_s11``, was taken through the ECO by the scripts of commit ``2bde9f1`` and signed
+off (the second section). The section after it is the ECO of the top before that,
 ``top_eco_s10``, whose scripts run at commit ``b5dd010``. The rest of
 this record is that of release 1.0: both levels were taken through the ECO from their
 closed databases, the lane of run ``lane_s7_c`` and the top of run ``top_s7_d`` (layouts
@@ -21,6 +21,70 @@ mode and corner (``make eco-timing``), now on OpenROAD's extraction at both leve
 The first run, ``lane_eco_s8`` and ``top_eco_s8`` of commit ``df8eee5``, passed its whole
 sign-off and release runs, but its lane ECO ended on the router's own extraction. It is
 kept at the end of this record, with the findings that replaced it.
+
+Top from the order unit's group list (run ``top_eco_s13``)
+----------------------------------------------------------
+
+The top of run ``top_s13`` (run record "Full and empty groups at the drain") was taken
+through the ECO by ``make signoff`` in a clean clone at commit ``e92acb3``, with the
+scripts of this record unchanged and the lane's ECO, whose final DEF equals that of run
+``lane_eco_s9``. The swap stage replaced 677 banned instances, and the final netlist
+counts 0. Under the updated kit the closed top read -8.2 ps of setup at SS (TNS -16.7
+ps) and -3.1 ps of hold at FF. The repair's first round left -44.7 ps at SRAM write-mask
+inputs, the second came back to -2.7 ps, and the third changed no cell and ended the
+repair. The route was clean with no wiring fault, and the SLVT share is 6.0%.
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      -8.2          -16.7       25.9         -2.2         -2.4       29.5
+func   FF      152.1         0.0         -3.1         155.0        0.0        2.6
+shift  SS      141.2         0.0         25.9         129.2        0.0        29.5
+shift  FF      435.6         0.0         -3.1         437.5        0.0        2.6
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+
+Two ends miss setup at SS, both at a lane's ``slot_valid`` input, on the path from the
+``export_valid`` port:
+
+::
+
+   u_lane0/slot_valid  export_valid  setup  SS  -2.4  skew -374.4  logic 18.9  buffer 60.9  wire 14.5
+   u_lane1/slot_valid  export_valid  setup  SS  -0.4  skew -425.4  logic 18.9  buffer 21.3  wire 6.6
+
+The port's input delay counts from the register whose clock arrives at the mean (port
+budgets follow the tree), and under the updated kit that register's clock arrived 23.6
+ps later at SS, at 594.4 ps, while lane 0's clock pin arrived 11.6 ps later, at 934.0
+ps. The path holds the input buffer, one AND2 and two repeaters over 159 um. The same
+path of lane 2 reads +2.3 ps. Before the update ``top_s13`` read +6.4 ps on it at route,
+where ``top_s11_c`` had at least +28 ps on every end.
+
+The repair's own steps do not reach it. Every cell on the path is SLVT already, and
+``repair_timing`` ends at -2.6 ps. The step that clocks a lane later skips a lane with
+an input that lacks room for hold buffers, and it counts the lane's own ``core_clk`` pin
+among those inputs, whose hold slack is that of the paths that the lane launches. Its
+buffer also adds 50 ps at SS, where lane 0's paths out have 18.7 ps. A trial on the ECO
+database, outside the flow and not kept, timed other clocks for the lanes at SS and FF
+on sign-off's extraction:
+
+===============================================================  ===========  ===========  ==========  ==========
+Change at the lanes' clock pins                                  Lane 0 in    Lane 1 in    Lane 1 out  Worst hold
+===============================================================  ===========  ===========  ==========  ==========
+none                                                             -2.2         -0.2         +29.3       +2.6
+lane 0's BUFx4 on its clock pin taken to BUFx3, BUFx4f or BUFx5  -8.6 to -14  -0.1 to 0.2  +28.8       +2.6
+lane 0's BUFx4 taken to BUFx2                                    -3.8         -0.2         +29.3       +2.6
+as above, and a BUFx2 added on lane 1's clock pin                -5.9         +26.2        -2.4        +2.6
+===============================================================  ===========  ===========  ==========  ==========
+
+"In" is the setup slack at ``slot_valid`` and "out" that of the lane's paths out, at SS.
+The hold at the lanes' data inputs at FF stays above 50 ps in every row. Lane 0's BUFx4
+shares its leaf with lane 1, so a weaker cell there lightens the leaf and clocks lane 0
+earlier, and a BUFx2 added at a lane clocks it about 40 ps later, more than its paths
+out allow. A change of the lanes' clocks does not close these ends. Their repair needs
+the data path shortened, or the top laid out with more setup in hand on the
+``export_valid`` paths, and is open (``signoff/pending``). ``make signoff`` stopped at the
+top's run before the update (Top sign-off, fifteenth run), so it made no sign-off run of
+this ECO. A whole run of ``signoff/caribou_bin_eco.toml`` on it was started afterwards in
+the same build and had not ended when this record was written.
 
 Top from the new order unit (run ``top_eco_s11``)
 -------------------------------------------------

@@ -422,3 +422,27 @@ caribou_bin    eco/final.gds               ec809e5bdcf0a3ba
 
 These are the first 16 digits of each file's sha256. ``make compare-builds`` was not run,
 since the earlier build folder is gone.
+
+Clean clone of the order unit's group list
+------------------------------------------
+
+``make signoff`` in a clean clone at commit ``e92acb3`` and the CI rehearsal in another
+clean clone of a later commit with the same RTL and scripts built the top of run
+``top_s13`` with the same files, and the lane once more with the same files as every
+earlier build. ``make signoff`` also built the lane ECO with the same DEF and GDS as run
+``lane_eco_s9``. CI runs no ECO, so the top ECO of run ``top_eco_s13`` was built once.
+
+=============  ==========================  =============================  ================
+Level          File                        ``make signoff``               CI rehearsal
+=============  ==========================  =============================  ================
+bin_lane       layout/final.def            707fb35f23243c85               707fb35f23243c85
+bin_lane       layout/final.gds            0129e9f671e9a3d5               0129e9f671e9a3d5
+bin_lane       eco/final.def               0915c88151f52561               not built
+bin_lane       eco/final.gds               cc22ba47425d7fbe               not built
+caribou_bin    synth/caribou_bin.v         d516e9d7caaf7a10               d516e9d7caaf7a10
+caribou_bin    layout/final.def            07c4ccd3ec3c87b3               07c4ccd3ec3c87b3
+caribou_bin    layout/final.v              44cca32533538b53               44cca32533538b53
+caribou_bin    layout/final.gds            f7f65e358dd81b75               f7f65e358dd81b75
+caribou_bin    eco/final.def               9c9e5f1119838dfb               not built
+caribou_bin    eco/final.gds               c2f4da9b3e88d7aa               not built
+=============  ==========================  =============================  ================

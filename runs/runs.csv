@@ -72,3 +72,6 @@ top_s11_b,caribou_bin,route,0.0,0.0,8.8,0,0,12803.7,aff355d,"as top_s11_a with t
 top_s11_c,caribou_bin,final,0.0,0.0,7.0,0,0,12805.3,917c34b,"as top_s11_b with a net whose driver and loads are over the slew limit split along its wire: 0 pins over after one split round; no clock driver over 62 ps at SS; +28.3 ps SS, +7.0 ps FF final, 89,744 cells, 74.3% utilization, 0 wiring faults"
 top_eco_s11_a,caribou_bin,repair,-390.5,,2.5,,,,917c34b,"kit-update ECO on top_s11_c: 652 banned instances replaced, +17.7 ps SS after the swap; one load over its slew limit on sign-off's extraction called repair_design, which buffered 1,260 nets by its own estimate (-1,266 ps) and the rounds ended at -390.5 ps; stopped"
 top_eco_s11,caribou_bin,final,0.0,0.0,6.9,,0,12852.7,2bde9f1,"kit-update ECO on top_s11_c with the lane ECO of lane_eco_s9: 652 banned instances replaced; the one load over its slew limit, a BUFx12f input at the end of a 200 um repeater wire (336.6 ps at SS), split halfway; no clock driver over 62 ps at SS, no lane clocked later, SLVT 7.1%; +17.7 ps SS, +6.9 ps FF in the timing step"
+top_s13_a,caribou_bin,scan_stitch,,,,,,,c6cad5d,"make signoff from a clean clone; order unit with a queue of 16 due counts of 6 bits a lane: 4,840 raster_clk flops, scan stitch stopped at chain 49 with 1,613 flops against 1,500; stopped"
+top_s13,caribou_bin,final,0.0,0.0,2.2,0,0,13207.7,e92acb3,"make signoff from a clean clone; drain whose order unit keeps each lane's taken groups as a one-bit list and takes empty records past a busy holder; 4,440 raster flops in three chains of 1,480; +5.6 ps SS at global route, no overflow; 0 router violations; +3.4 ps SS, +2.2 ps FF final, 93,764 cells, 74.7% utilization, 0 wiring faults; whole sign-off run failed clocks: clock slew 62.2 ps at TT and core_clk port skew 37.6 ps at SS, both at record FIFO 2's gated leaf"
+top_eco_s13,caribou_bin,final,-2.4,-2.8,2.6,,0,13401.1,e92acb3,"kit-update ECO on top_s13 with the lane ECO of lane_eco_s9, by make signoff: 677 banned instances replaced; -8.2 ps SS before, -44.7 ps after the first repair round, -2.6 ps after the second, third changed nothing; ends at u_lane0/slot_valid from export_valid (-2.4 ps) and u_lane1/slot_valid (-0.4 ps) at SS; SLVT 6.0%; 0 router violations, 0 wiring faults"
