@@ -382,10 +382,9 @@ specification and the protocol chapter, before its layout was signed off.
        the other lanes sending one culled triangle each, the drain runs dry while it
        waits and reads 1,550 (1,415 with two culled batches between).
      - moderate
-     - The order unit keeps up to two waiting empty groups a lane, each with the count
-       of its lane's earlier groups not yet returned, and takes the lane's later records
-       meanwhile. The top was laid out again from this RTL and signed off before the kit
-       update and after its ECO.
+     - The order unit lets a lane's empty groups wait, each with the count of its
+       lane's earlier groups not yet returned, and takes the lane's later records
+       meanwhile. Finding 38 covers the cases that this left.
      - ``make test-drain-groups``, ``make model``
    * - 36
      - The safety half of rule 8 was not tested: a drain that returns an empty group at
@@ -404,3 +403,19 @@ specification and the protocol chapter, before its layout was signed off.
      - minor
      - The chapter's Raster reset section and ``messages.m`` follow the RTL.
      - ``make model``
+   * - 38
+     - Two cases of finding 35 were left. A third empty group of a lane in a row stayed
+       in the lane's record FIFO while two waited, and the order unit, which follows
+       batch order, took no later record of any lane until one was returned. The order
+       unit also took an empty record only after the holder had pushed the previous
+       group's last bin request, when the request FIFO held at most four requests. With
+       lane 0 alternating 64-primitive batches and three culled ones, the drain read
+       1,480 over 200 raster cycles, and with runs of four entries over 4 x 4 bins and
+       two culled batches between, 1,770.
+     - moderate
+     - The order unit keeps each lane's taken groups in order as a one-bit list, as long
+       as the group cap, and takes an empty record while the holder is still busy. The
+       top laid out from this RTL is not yet signed off: its run before the kit update
+       failed clock slew and port skew at record FIFO 2's gated leaf, and its ECO misses
+       setup by 2.4 ps at a lane input.
+     - ``make test-drain-groups``, ``make model``

@@ -9,85 +9,87 @@ submission order within the bin. It is built in ASAP7 as four hardened lane
 partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 (`core_clk`) and 1.20 GHz (`raster_clk`).
 
-![Top level after the kit-update ECO, run top_eco_s11](runs/caribou_bin_eco_small.png)
+![Top level after the kit-update ECO, run top_eco_s13](runs/caribou_bin_eco_small.png)
 
-The layouts of record are those after the kit-update ECO at both levels: the lane of run
-`lane_eco_s9` and the top of run `top_eco_s11`. The top was laid out again (run
-`top_s11_c`, scripts of commit `917c34b`) from the RTL whose drain lets up to two empty
-groups a lane wait for return without holding that lane's later records (plan, RTL
-freeze, and run record "Full and empty groups at the drain"). Its fourteenth whole
-sign-off run on the installed kit passed (run record "Top sign-off"). It was taken
-through the kit-update ECO by the scripts of commit `2bde9f1`, and the ECO's release run
-passed (SIGNOFF PASS, 31 checks) after a whole run that failed only on a pending row with
-nothing left under it (run record "Kit-update ECO record"). The lane is unchanged; its
-whole sign-off runs before and after the ECO passed again in the build of `top_s11_c`,
-and after the ECO passed again on the new machine, in a whole run and a release run (SIGNOFF PASS, 29
-and 30 checks). No banned instance is left at either level.
+The drain's order unit of this commit keeps each lane's groups that are taken and not yet
+returned as a one-bit list in take order, so that an empty group never holds back a
+record, and takes an empty record while its holder is still busy (plan, RTL freeze, and
+run record "Full and empty groups at the drain"). `make signoff` was run on this RTL from
+a clean clone at commit `e92acb3`, whose layout and ECO scripts are those of this commit.
+It laid out the lane again with the same DEF as run `lane_s7_c`, whose whole sign-off run
+passed (SIGNOFF PASS, 27 checks), and the top as run `top_s13`. The top's whole sign-off
+run failed `clocks` and passed every other check that it reached: the clock slew at TT
+reads 62.2 ps against 60 ps, and the port register skew on `core_clk` at SS 37.6 ps
+against 35.7 ps, both at registers of record FIFO 2's gated leaf (run record "Top
+sign-off"). `make signoff` stopped there, after it had built the kit update and both ECOs
+beside the top's run. The lane's ECO again gave the same DEF as run `lane_eco_s9`. The
+top's ECO, run `top_eco_s13`, ends 2.4 ps short of setup at SS at lane 0's `slot_valid`
+input, on the path from the `export_valid` port, by the ECO's own timing on sign-off's
+extraction (run record "Kit-update ECO record"). `make signoff` made no sign-off run of
+it, and a whole run started afterwards in the same build had not ended when this commit
+was made. The top
+of this RTL is therefore signed off neither before nor after the kit update, and the
+three misses are listed in `signoff/pending`.
 
-The build folder of those runs was lost with its machine. A new machine built both
-levels' layouts and ECOs again from the same commits with the same files, and the top
-ECO's sign-off runs were made there (run record "Layout repeatability", Rebuild on
-another machine).
-
-The previous top, runs `top_s10_e` and `top_eco_s10`, rebuilds from the layout scripts of
-commit `bb71d7a` and the ECO scripts of commit `b5dd010`; its ECO failed clock slew at TT.
-Release 1.0 was marked on the top of runs `top_s7_d` and `top_eco_s9`, whose RTL still
-cut a group at its 32nd primitive and spent two raster cycles of the refetch port on each
-empty group. Its layouts and ECO scripts rebuild at commit `48856de`, and its figures are
-in the README of that commit. The layouts of this commit are not marked as a release:
-`make signoff` was not run on it in a clean clone, and the release runs of the layouts
-before the update were not made (see Not done below).
+The previous top, runs `top_s11_c` and `top_eco_s11`, was signed off before the update and
+after its ECO (release run SIGNOFF PASS, 31 checks), on the RTL of commit `e5b515a`, which
+still stalled the drain behind a third empty group of a lane and took empty records only
+into a free holder. It rebuilds from the layout scripts of commit `917c34b` and the ECO
+scripts of commit `2bde9f1`, and its figures are in the README of commit `e5b515a`. The top before it, runs `top_s10_e` and
+`top_eco_s10`, rebuilds from the layout scripts of commit `bb71d7a` and the ECO scripts of
+commit `b5dd010`; its ECO failed clock slew at TT. Release 1.0 was marked on the top of
+runs `top_s7_d` and `top_eco_s9`, whose RTL still cut a group at its 32nd primitive and
+spent two raster cycles of the refetch port on each empty group. Its layouts and ECO
+scripts rebuild at commit `48856de`, and its figures are in the README of that commit.
 
 The RTL is the frozen RTL of commit `bea934e` with three changes after freeze (plan, RTL
 freeze): every SRAM's enables are held off in scan shift, a group of 32 stays open until
-the lane's next beat while the drain returns empty groups without a read, and up to two
-empty groups a lane wait for return while the drain takes the lane's later records. The
-drain's rate on sparse bins is still missed, and is listed below and in `signoff/pending`.
+the lane's next beat while the drain returns empty groups without a read, and the order
+unit keeps each lane's groups in a list so that empty groups wait without holding back
+any record. The drain's rate on sparse bins is still missed, and is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Lane, before the update: run `lane_s7_c` with its eighth whole sign-off run, which the
-clean build of commit `48856de` and the build of `top_s11_c` repeated (the new machine
-built the same layout and did not run it). Lane, after the ECO: run
-`lane_eco_s9` with the whole and release runs of `signoff/bin_lane_eco.toml` in that
-clean build, and whole runs in the builds of `top_s11_c` and of the new machine,
-and a release run on the new machine
-(run record "Kit-update ECO record"). Top, before the update: run `top_s11_c` with the
-fourteenth whole sign-off run of `signoff/caribou_bin.toml`. Top, after the ECO: run
-`top_eco_s11` with the release run of `signoff/caribou_bin_eco.toml` on the new machine,
-whose figures equal those of the whole run before it (run record "Kit-update ECO
-record"). Testbench figures are those of this commit's testbench, which times the strip
-and list phases while the lanes are full.
+The figures below are those of `make signoff` in the clean clone at commit `e92acb3`,
+unless a row says otherwise. Lane, before the update: run `lane_s7_c` (the same DEF as
+every earlier build of it) with its whole sign-off run there. Lane, after the ECO: run
+`lane_eco_s9`, whose DEF `make signoff` built again. Its sign-off figures are those of
+its whole and release runs in the build of `top_eco_s11`, since `make
+signoff` stopped before its run. Top, before the update: run `top_s13` with its whole
+sign-off run, the fifteenth of the top (run record "Top sign-off"). Top, after the ECO:
+run `top_eco_s13`, with the ECO's own timing on sign-off's extraction and no sign-off
+figure. Testbench figures are those of this commit's testbench.
 
 | Target | Limit | Before the update | After the ECO | Source (document, run record or command) |
 |---|---|---|---|---|
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks; `--release` PASS, 30 | "Lane sign-off", "Kit-update ECO record" |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks; `--release` PASS, 30 (build of `top_eco_s11`) | "Lane sign-off", "Kit-update ECO record" |
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (fourteenth run) | `--release` PASS, 31 checks; the whole run before it passed every check but a pending row with nothing left under it | "Top sign-off", "Kit-update ECO record" |
-| Top setup / hold, sign-off | >= 0 | +28.4 ps (func SS) / +6.9 ps (func FF) | +17.5 ps (func SS) / +6.9 ps (func FF) | as above |
-| Top slew, sign-off | <= 0.32 ns | 0.318 ns; clock slew 47.1 ps of 60 ps at TT | 0.293 ns; clock slew 49.6 ps of 60 ps at TT | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 19.6 ps, 17.5 ps | 20.0 ps, 17.6 ps | as above |
-| Top static drop | <= 1.5% | 1.273% VDD, 1.419% VSS | 1.286% VDD, 1.429% VSS | as above |
-| Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same; frozen check passes | as above |
-| Lane and top drop added | <= 2% | VDD 0.347% + 1.273% = 1.620%, VSS 0.313% + 1.419% = 1.732% | VDD 0.347% + 1.286% = 1.633%, VSS 0.313% + 1.429% = 1.742% | `make check-ir-sum`, `make check-ir-sum-eco` |
-| Banned instances | none after the ECO | lane 3,809, top 652 | 0 and 0 | `make check-eco-banned-<level>` |
-| SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.1% | lane 20.2%, top 7.1% | final DEFs, fill and taps aside |
-| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +28.3 / +7.0 ps (installed kit) | lane +3.4 / +3.4 ps, top +17.7 / +6.9 ps (updated kit) | "Layouts with the SRAM gate", "Full and empty groups at the drain", "Kit-update ECO record" |
-| Flat timing, top with lanes, both modes | >= 0 | +9.5 ps setup (func SS), +2.1 ps hold (FF) | +3.4 ps setup (func SS), +3.4 ps hold (FF) | runs/flat_timing.txt, runs/flat_timing_eco.txt |
-| Equivalence of the layout netlists with the RTL | proved | both levels proved | both levels proved, and both swapped synthesis netlists | "Equivalence and flat timing", "Kit-update ECO record" |
-| Scan chains, SRAM access in shift | all chains flush, none | 62 chains, none of 56 SRAMs | 62 chains, none | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | top within 1.0 ps at every endpoint compared, and no output port among the worst 100 (run `top_s11_c`, runs/correlation/s11_caribou_bin_summary.csv); lane as before, within 2.2 ps | top within 0.7 ps away from output ports, with one output port among the worst 100 (`scan_out[40]`, TT setup, 31.6 ps worse in the flow; runs/correlation/eco_s11_caribou_bin_summary.csv); lane within 2.5 ps away from its output ports | "Flow and sign-off timing" |
-| Two clean builds and the signed-off build | identical | lane: the layout, views and ECO of the build of `top_s11_c` equal release 1.0's; both levels' netlists, DEFs and GDS in a clean CI clone and on the new machine equal that build's | lane ECO equal on the new machine; top ECO built on the new machine only, its digests recorded | "Layout repeatability" |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, 27 other checks passed | not run by `make signoff`; a later whole run had not ended | "Top sign-off", "Kit-update ECO record" |
+| Top setup / hold | >= 0 | +5.0 ps (func SS) / +2.2 ps (func FF), sign-off | -2.4 ps (func SS) / +2.6 ps (func FF), the ECO's own timing (missed) | as above |
+| Top slew, sign-off | <= 0.32 ns, clock slew <= 60 ps at TT | 0.256 ns; clock slew 62.2 ps at TT (missed) | not read | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 37.6 ps (missed), 10.7 ps | not read | as above |
+| Top static drop | <= 1.5% | 1.283% VDD, 0.900% VSS | not read | as above |
+| Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same outline; frozen check not run | as above |
+| Lane and top drop added | <= 2% | not run (`make signoff` stopped before its own checks) | not run | `make check-ir-sum`, `make check-ir-sum-eco` |
+| Banned instances | none after the ECO | lane 3,809, top 677 | 0 and 0 | `make check-eco-banned-<level>` |
+| SLVT share of the placed cells | <= 28% | lane 14.5%, top 5.8% | lane 20.2%, top 6.0% | final DEFs, fill and taps aside |
+| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +3.4 / +2.2 ps (installed kit) | lane +3.4 / +3.4 ps, top -2.4 / +2.6 ps (updated kit, missed) | "Full and empty groups at the drain", "Kit-update ECO record" |
+| Flat timing, top with lanes, both modes | >= 0 | not run on `top_s13` | not run | `make flat-timing`, `make flat-timing-eco` |
+| Equivalence of the layout netlists with the RTL | proved | sign-off's `equiv` passed on both levels; CI's proof of the routed top of the same commit passed | not run on `top_eco_s13` | "Equivalence and flat timing" |
+| Scan chains, SRAM access in shift | all chains flush, none | not run on `top_s13`; its 12 chains hold at most 1,493 flops | not run | `make scan-flush`, `make scan-flush-eco` |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | not run on `top_s13` | not run | "Flow and sign-off timing" |
+| Two clean builds | identical | lane: the same DEF as every earlier build; top: the CI clone's routed DEF equals that of `make signoff` | lane ECO: the same DEF as `lane_eco_s9` | "Layout repeatability" |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
-| Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on batches of 32 survivors and on wholly culled batches in turn; 2,000 on four of the five streams where lane 0 alone bins and culled batches follow its groups, 1,950 on the fifth | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
-| Coverage, lines and branches | >= 90% | lane 100% / 100%, top 99.8% / 99.0% | unchanged | signoff coverage |
+| Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on each of the thirteen drain-groups streams with a goal of 1,900, over full groups, wholly culled batches and lane 0's groups followed by one to three culled batches | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
+| Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.5% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
-| Top cells (synthesized) | planned 40,000, bar 60,000 | 49,747, buffers and ties aside (49,863 in all) | 49,945 in the swapped synthesis netlist, buffers and ties aside (50,061 in all) | runs/signoff.csv |
-| Power, workload at TT | | top 692.3 mW, lane 105.1 mW | top 697.2 mW, lane 106.2 mW | sign-off power |
+| Top cells (synthesized) | planned 40,000, bar 60,000 | 50,108, buffers and ties aside (50,237 in all) | not counted | runs/signoff.csv |
+| Power, workload at TT | | top 691.3 mW, lane 105.1 mW | not read | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
@@ -97,19 +99,26 @@ at SS) and the earlier figures are in the run records under `runs/`.
 Closed: the specification, plan and design review; the reference model and protocol
 models; the full-size RTL (frozen, with the SRAM gate and the drain's group handling after
 freeze); the testbench (12 runs, Verilator and four-state simulation, with the drain
-probes, the eleven drain-groups streams and the directed test of one group return a
+probes, the fifteen drain-groups streams and the directed test of one group return a
 raster cycle); synthesis, floorplans, power grids, scan, placement, clock trees, routing
-and GDS of both levels; the whole sign-off runs of both levels before the update (SIGNOFF
-PASS); the kit update and its check; the ECO of both levels, with no banned instance
-left, the lane's pins and outline unmoved and one lane database for all four placements;
-the whole sign-off runs of both levels after the ECO and the top's release run there
-(SIGNOFF PASS); the summed drop, flat timing and the timing comparison before the update
-and after the ECO; the equivalence proofs,
-the scan flush, the four-state check and the floorplan and routed checks, before and
-after the ECO; the integration notes for the layouts of release 1.0.
+and GDS of both levels from this RTL; the lane's whole sign-off run before the update
+(SIGNOFF PASS) and, on the same lane ECO, its whole and release runs after it; the kit
+update; the ECO of both levels, with no banned instance left. The previous top (runs
+`top_s11_c`, `top_eco_s11`) was signed off before the update and after its ECO, with its
+own checks, on the earlier RTL.
 
 Open, in `signoff/pending` with its figure:
 
+- The top of this RTL fails its sign-off before the update on two clock items, both at
+  registers of record FIFO 2's gated leaf: clock slew 62.2 ps at TT against 60 ps, and
+  port register skew on `core_clk` at SS 37.6 ps against 35.7 ps (run record "Top
+  sign-off", fifteenth run).
+- The top's kit-update ECO ends 2.4 ps short of setup at SS at lane 0's `slot_valid`
+  input, and 0.4 ps short at lane 1's, on the paths from the `export_valid` port. Under
+  the updated kit the register whose clock sets the port budgets is clocked 23.6 ps
+  later and lane 0's clock pin 11.6 ps later. The ECO's repairs end at -2.6 ps, and a
+  trial of other clocks at the lanes closed neither end (run record "Kit-update ECO
+  record"). Before the update this path had +5.0 ps at sign-off.
 - The drain on bins that hold one to three entries per group reaches 500, 1,000 and
   1,500 primitives per 1,000 raster cycles, with batches rotating over the lanes and from
   lane 0 alone, against 1,900 (`make probe-drain`, eight cases). The drain's fetch takes
@@ -121,19 +130,21 @@ Open, in `signoff/pending` with its figure:
 
 Not done for the layouts of this commit:
 
-- `make signoff` was not run on this commit in a clean clone. The layouts, the sign-off
-  runs and the ECOs were made stage by stage in one build folder, and made again by
-  separate make calls in the build folder of a new machine. The CI rehearsal on a clean
-  clone laid both levels out again with the same netlists, DEFs and GDS.
+- `make signoff` stopped at the top's sign-off run before the update. The own checks on
+  both levels before the update, the lane ECO's and the top ECO's sign-off runs and the
+  own checks after the ECO were therefore not made on `top_s13` and `top_eco_s13`. A
+  whole run of the top ECO was started afterwards in the same build and had not ended
+  when this commit was made.
 - The integration notes give the figures of release 1.0's layouts (runs `top_s7_d`,
-  `top_eco_s9`) and in places of run `top_s10_e`, not those of runs `top_s11_c` and
-  `top_eco_s11`.
-- The release runs of both levels before the update and `make handoff` were
-  not made on this commit.
+  `top_eco_s9`) and in places of run `top_s10_e`, since no layout of this RTL is signed
+  off.
+- The release runs and `make handoff` were not made on this commit.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about an hour. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
   closed netlists and every post-ECO check against missing files.
+- `make signoff` takes about five hours with its builds beside the sign-off runs, which
+  leaves little room in a working day to repeat it after a fix.
 
 Weaknesses found and not mended:
 
@@ -197,12 +208,12 @@ Weaknesses found and not mended:
   on late registers.
 - The lane views of the closed lane (`flow/views.tcl`) keep the router's default timer
   settings: their SS view gives `core_clk` a minimum period of 704.5 ps, where the lane's
-  sign-off slack of +6.0 ps implies 708.0 ps. The top of run `top_s11_c` was laid out and
-  signed off with them as they are.
-- Sign-off's 12 bench runs never hold two empty groups of one lane at once, so two lines
-  and three branches of the order unit's second waiting place stay unreached in its
-  coverage (99.8% of lines, 99.0% of branches). The protocol model reaches that state,
-  and no coverage count was made of the drain-groups streams, which hold it by design.
+  sign-off slack of +6.0 ps implies 708.0 ps. The tops of runs `top_s11_c` and `top_s13`
+  were laid out with them as they are.
+- Sign-off's 12 bench runs never return a lane's group while an empty group of the lane
+  waits ahead of it in the order unit's list, so one branch of the list step stays
+  unreached in the top's coverage (100% of lines, 99.5% of branches). No coverage count
+  was made of the drain-groups streams or the directed return test.
 - Sign-off's own 12 bench runs do not carry the checks of the drain's returned counts,
   because its bench may not reach inside the design. `make bench`, the drain probes and
   `make test-drain-returns` bind the drain taps and make them.
@@ -231,7 +242,7 @@ with the checks of the drain's returned counts, and tests the floorplan,
 routed, views, summed-drop and kit update checks, the timing comparison, the build comparison, the handoff and the pin map on bad cases, and runs each
 post-ECO check without the ECO's files, where it must fail. Last, it runs the drain over
 full and empty groups, which first must refuse a starved window and miss a figure above
-two primitives a cycle, and then needs every one of its eleven streams to reach its
+two primitives a cycle, and then needs every one of its fifteen streams to reach its
 figure. Other targets:
 
 | Command | Result |
@@ -249,7 +260,7 @@ figure. Other targets:
 | `make census`, `make scan-hops` | placed cells by kind at four stages, and the top's scan hops by clock branch |
 | `make near-critical` | sign-off's ends within 25 ps, by launching Vt and wire layer (outside CI) |
 | `make compare-builds OTHER=DIR [ECO=1]` | the netlists, every stage's DEF and figures, the GDS of both levels and the lane's views set beside another build's, with a checksum table; `ECO=1` adds the ECO's netlists, stage DEFs and figures, GDS and views |
-| `make signoff` | everything rebuilt, both levels signed off whole and the own checks run, then the kit update, both ECOs, their whole sign-off runs and `make eco-checks` (outside CI) |
+| `make signoff` | everything rebuilt, both levels signed off whole and the own checks run, then the kit update, both ECOs, their whole sign-off runs and `make eco-checks`; the next layout, the ECOs and the own checks build beside each sign-off run, about five hours in all (outside CI) |
 | `make sim-four-state` | the testbench runs in four-state simulation |
 | `make probe-drain`, `make probe-drain-groups` | the drain on sparse bins, and over full and empty groups, with each case's figure and window |
 | `make test-drain-returns` | the directed test of one group return a raster cycle, with an empty group held behind a group of 32 |
@@ -283,8 +294,10 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 - `doc/eco.rst`, ECO: the kit update and the ECOs of both levels, and how to run them on a later kit
 - `doc/integration.rst`, Caribou-BIN integration notes: the integration notes for the chip team, with the pin map in `doc/integration_pins.rst`
 
-Run records, in `runs/` (the sign-off figures of each whole run are in `runs/signoff.csv`,
-which `signoff run --record` writes):
+Run records, in `runs/` (`runs/signoff.csv`, which `signoff run --record` writes, holds the
+last recorded whole run of each configuration: the lane's and the top's of `make signoff`
+on `lane_s7_c` and `top_s13`, the top's a failing run, and the lane ECO's and top ECO's
+of the build of `top_eco_s11`):
 
 - `runs/bin_lane_signoff.rst`: Lane sign-off
 - `runs/caribou_bin_signoff.rst`: Top sign-off
