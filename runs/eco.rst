@@ -84,7 +84,13 @@ the data path shortened, or the top laid out with more setup in hand on the
 ``export_valid`` paths, and is open (``signoff/pending``). ``make signoff`` stopped at the
 top's run before the update (Top sign-off, fifteenth run), so it made no sign-off run of
 this ECO. A whole run of ``signoff/caribou_bin_eco.toml`` on it was started afterwards in
-the same build and had not ended when this record was written.
+the same build. Its slack check confirmed the miss, and the run had not ended when this
+record was written:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 1622 s
+           fail setup/func/SS: -0.002708 ns (at least 0), export_valid to u_lane0/slot_valid; 2 of 40588 endpoints miss, by 0.003382 ns in all
 
 Top from the new order unit (run ``top_eco_s11``)
 -------------------------------------------------

@@ -26,8 +26,8 @@ beside the top's run. The lane's ECO again gave the same DEF as run `lane_eco_s9
 top's ECO, run `top_eco_s13`, ends 2.4 ps short of setup at SS at lane 0's `slot_valid`
 input, on the path from the `export_valid` port, by the ECO's own timing on sign-off's
 extraction (run record "Kit-update ECO record"). `make signoff` made no sign-off run of
-it, and a whole run started afterwards in the same build had not ended when this commit
-was made. The top
+it. A whole run started afterwards in the same build read -2.7 ps there in its slack
+check, and had not ended when this commit was made. The top
 of this RTL is therefore signed off neither before nor after the kit update, and the
 three misses are listed in `signoff/pending`.
 
@@ -67,8 +67,8 @@ figure. Testbench figures are those of this commit's testbench.
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, 27 other checks passed | not run by `make signoff`; a later whole run had not ended | "Top sign-off", "Kit-update ECO record" |
-| Top setup / hold | >= 0 | +5.0 ps (func SS) / +2.2 ps (func FF), sign-off | -2.4 ps (func SS) / +2.6 ps (func FF), the ECO's own timing (missed) | as above |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, 27 other checks passed | not run by `make signoff`; a later whole run fails `slack` and had not ended | "Top sign-off", "Kit-update ECO record" |
+| Top setup / hold | >= 0 | +5.0 ps (func SS) / +2.2 ps (func FF), sign-off | -2.7 ps (func SS, missed), slack check of the later run; +2.6 ps (func FF), the ECO's own timing | as above |
 | Top slew, sign-off | <= 0.32 ns, clock slew <= 60 ps at TT | 0.256 ns; clock slew 62.2 ps at TT (missed) | not read | as above |
 | Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 37.6 ps (missed), 10.7 ps | not read | as above |
 | Top static drop | <= 1.5% | 1.283% VDD, 0.900% VSS | not read | as above |
@@ -113,8 +113,9 @@ Open, in `signoff/pending` with its figure:
   registers of record FIFO 2's gated leaf: clock slew 62.2 ps at TT against 60 ps, and
   port register skew on `core_clk` at SS 37.6 ps against 35.7 ps (run record "Top
   sign-off", fifteenth run).
-- The top's kit-update ECO ends 2.4 ps short of setup at SS at lane 0's `slot_valid`
-  input, and 0.4 ps short at lane 1's, on the paths from the `export_valid` port. Under
+- The top's kit-update ECO misses setup at SS by 2.7 ps at lane 0's `slot_valid` input
+  in sign-off's slack check (two ends, 3.4 ps in all), on the paths from the
+  `export_valid` port. Under
   the updated kit the register whose clock sets the port budgets is clocked 23.6 ps
   later and lane 0's clock pin 11.6 ps later. The ECO's repairs end at -2.6 ps, and a
   trial of other clocks at the lanes closed neither end (run record "Kit-update ECO
