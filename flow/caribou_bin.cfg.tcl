@@ -206,6 +206,9 @@ set chain(order) distance
 # but added 11% of wire. With the SRAM gate's netlist that build read -52.2 ps at global route
 # and left 18 router violations, where stitching by distance routed clean.
 set chain(gate_groups) 0
+# Every chain begins and ends on a flop of its clock's own tree, not behind a clock gate, since
+# its first and last flops are port registers
+set chain(ungated_ends) 1
 
 # timing closure, setup at the first corner and hold at the second
 set closure(corners) {SS FF}
@@ -269,3 +272,8 @@ set eco(hold_buffer) BUFx3_ASAP7_75t_R
 # Clock drivers whose sinks pass 62 ps of slew at SS get a faster cell. A gated record FIFO leaf
 # read 61.7 ps at TT under a bound of 66 ps at SS, because its slew is mostly wire.
 set eco(clock_slew_bound) 62
+# A leaf buffer whose sinks pass 50 ps at SS on OpenROAD's extraction gets a twin on the same input
+# net for the far half of its loads. Behind a BUFx16f at SLVT, one such leaf of record FIFO 2 read
+# 62.2 ps at TT at sign-off, where the stage read it under 62 ps at SS, and 66.2 ps under the
+# updated kit, whose capacitance is 6 to 10% higher.
+set eco(clock_split_bound) 50

@@ -249,6 +249,59 @@ proc group_by_branch {units previous} {
 }
 set gate_groups [expr {[info exists chain(gate_groups)] && $chain(gate_groups)}]
 
+# Tell whether a flop's clock comes through a clock gate
+proc behind_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tell whether a unit is one flop on the clock's own tree
+proc ungated_unit {unit} {
+  set members [lindex $unit 2]
+  return [expr {[llength $members] == 1 && ![behind_gate [lindex $members 0]]}]
+}
+
+# Begin and end a chain on flops of the clock's own tree
+# A chain's first flop takes scan_in and its last drives scan_out, so both are port registers,
+# which sign-off holds within 35.7 ps of the mean clock arrival. The tree builder balances gated
+# branches coarsely: a chain that ended on a record FIFO entry, behind its entry gate, was clocked
+# 37.6 ps after the mean at SS, and 53.9 ps after it under the updated kit. The nearest flop of
+# the clock's own tree moves to each end, and the flops between keep their order.
+proc ungated_ends {order} {
+  set count [llength $order]
+  if {$count < 3} {
+    return $order
+  }
+  if {![ungated_unit [lindex $order 0]]} {
+    for {set index 1} {$index < $count - 1} {incr index} {
+      if {[ungated_unit [lindex $order $index]]} {
+        set unit [lindex $order $index]
+        set order [linsert [lreplace $order $index $index] 0 $unit]
+        incr ::moved_ends
+        break
+      }
+    }
+  }
+  if {![ungated_unit [lindex $order end]]} {
+    for {set index [expr {$count - 2}]} {$index > 0} {incr index -1} {
+      if {[ungated_unit [lindex $order $index]]} {
+        set unit [lindex $order $index]
+        set order [lreplace $order $index $index]
+        lappend order $unit
+        incr ::moved_ends
+        break
+      }
+    }
+  }
+  return $order
+}
+set ungated_ends [expr {[info exists chain(ungated_ends)] && $chain(ungated_ends)}]
+set moved_ends 0
+
 # Cut each domain into strips of equal length at right angles to that edge, each chain running
 # out along one half of its strip and back along the other
 set chains {}
@@ -301,6 +354,9 @@ foreach name $names {
         set back [group_by_branch $back $turn]
       }
       set order [concat $out $back]
+      if {$ungated_ends} {
+        set order [ungated_ends $order]
+      }
       set flops {}
       foreach member $order {
         set flops [concat $flops [lindex $member 2]]
@@ -308,6 +364,17 @@ foreach name $names {
       lappend chains [list $name [lindex [lindex $strip 0] $across] $flops]
       set strip {}
       incr strip_index
+    }
+  }
+}
+if {$ungated_ends} {
+  puts "$moved_ends chain ends moved to flops of the clock's own tree"
+  foreach chain_entry $chains {
+    set flops [lindex $chain_entry 2]
+    foreach inst [list [lindex $flops 0] [lindex $flops end]] {
+      if {[behind_gate $inst]} {
+        error "a chain on [lindex $chain_entry 0] begins or ends on [$inst getName], behind a clock gate"
+      }
     }
   }
 }
