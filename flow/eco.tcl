@@ -361,7 +361,121 @@ proc quicken_clock_drivers {drivers} {
   return $changed
 }
 
+# Split the clock leaves whose sinks pass the level's bound at SS, where a buffer drives them
+# A second buffer of the same cell, on the same input net, takes the half of the loads away from
+# the driver along their wider spread, so both halves keep the leaf's depth. A faster cell does
+# little where the slew is mostly wire: a gated record FIFO leaf of the top read 62.2 ps at TT
+# at sign-off behind a BUFx16f, and 66.2 ps under the updated kit.
+proc clock_leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc split_clock_leaves {drivers} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst $drivers {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      puts "eco: clock driver [$db_inst getName] ([$master getName]) is no buffer, not split"
+      continue
+    }
+    set input [$db_inst findITerm A]
+    set output [$db_inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    set loads [clock_leaf_loads $out_net]
+    if {[llength $loads] < 4} {
+      puts "eco: clock driver [$db_inst getName] drives [llength $loads] loads, not split"
+      continue
+    }
+    # Cut the loads at the median of their wider spread
+    set points {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set low [lrange $points 0 [expr {$half - 1}]]
+    set high [lrange $points $half end]
+    set driver_box [$db_inst getBBox]
+    set driver_at [expr {$axis == 1 ? ([$driver_box xMin] + [$driver_box xMax]) / 2 : ([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set middle [lindex [lindex $high 0] $axis]
+    set far [expr {$driver_at < $middle ? $high : $low}]
+    set sum_x 0
+    set sum_y 0
+    foreach point $far {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set x [expr {$sum_x / [llength $far] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $far] - [$master getHeight] / 2}]
+
+    incr ::clock_splits
+    set name "clkbuf_split_$::clock_splits"
+    set clone [odb::dbInst_create $block $master $name]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    if {[$db_inst getGroup] ne "NULL"} {
+      [$db_inst getGroup] addInst $clone
+    }
+    set net [odb::dbNet_create $block "clknet_split_$::clock_splits"]
+    $net setSigType CLOCK
+    foreach iterm [$db_inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$clone findITerm A] connect $in_net
+    [$clone findITerm Y] connect $net
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach each [list $in_net $out_net] {
+      if {[$each getWire] ne "NULL"} {
+        odb::dbWire_destroy [$each getWire]
+      }
+    }
+    puts [format "eco: clock leaf %s split, %d of %d loads to %s at (%.1f, %.1f)" [$out_net getName] [llength $far] \
+      [llength $loads] $name [um $x] [um $y]]
+    incr split
+  }
+  return $split
+}
+
 set check_spef [file join $layout_dir 6_3_eco_openroad.spef]
+set clock_splits 0
+if {[info exists eco(clock_split_bound)]} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    openroad_timing $check_spef
+    set drivers [slow_clock_drivers $eco(clock_split_bound)]
+    if {[llength $drivers] == 0} {
+      break
+    }
+    global_route -start_incremental
+    set split [split_clock_leaves $drivers]
+    puts "eco: $split clock leaves split for sinks over $eco(clock_split_bound) ps of slew at SS, pass $pass"
+    detailed_placement
+    global_route -end_incremental
+    if {$split == 0} {
+      break
+    }
+    detailed_route -output_drc [file join $reports 6_3_eco_drc.rpt]
+  }
+}
 set clock_slew_bound [expr {[info exists eco(clock_slew_bound)] ? $eco(clock_slew_bound) : 66}]
 # An incremental route opened for nothing changes the database, so one opens only for a change
 for {set pass 1} {$pass <= 4} {incr pass} {
