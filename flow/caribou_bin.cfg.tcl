@@ -273,7 +273,6 @@ set eco(hold_buffer) BUFx3_ASAP7_75t_R
 # read 61.7 ps at TT under a bound of 66 ps at SS, because its slew is mostly wire.
 set eco(clock_slew_bound) 62
 # A leaf buffer whose sinks pass 50 ps at SS on OpenROAD's extraction gets a twin on the same input
-# net for the far half of its loads. Behind a BUFx16f at SLVT, one such leaf of record FIFO 2 read
-# 62.2 ps at TT at sign-off, where the stage read it under 62 ps at SS, and 66.2 ps under the
-# updated kit, whose capacitance is 6 to 10% higher.
+# net for the far half of its loads. Sign-off holds clock slew to 60 ps at TT, a wire-bound leaf
+# reads about as slow at TT as at SS, and the updated kit's capacitance is 6 to 10% higher.
 set eco(clock_split_bound) 50

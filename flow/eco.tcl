@@ -363,9 +363,9 @@ proc quicken_clock_drivers {drivers} {
 
 # Split the clock leaves whose sinks pass the level's bound at SS, where a buffer drives them
 # A second buffer of the same cell, on the same input net, takes the half of the loads away from
-# the driver along their wider spread, so both halves keep the leaf's depth. A faster cell does
-# little where the slew is mostly wire: a gated record FIFO leaf of the top read 62.2 ps at TT
-# at sign-off behind a BUFx16f, and 66.2 ps under the updated kit.
+# the driver along their wider spread, so both halves keep the leaf's depth. Where a leaf's slew
+# is mostly wire, a faster driver lowers it little, and it falls little from SS to the TT corner
+# at which sign-off holds clock slew.
 proc clock_leaf_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {

@@ -267,10 +267,10 @@ proc ungated_unit {unit} {
 
 # Begin and end a chain on flops of the clock's own tree
 # A chain's first flop takes scan_in and its last drives scan_out, so both are port registers,
-# which sign-off holds within 35.7 ps of the mean clock arrival. The tree builder balances gated
-# branches coarsely: a chain that ended on a record FIFO entry, behind its entry gate, was clocked
-# 37.6 ps after the mean at SS, and 53.9 ps after it under the updated kit. The nearest flop of
-# the clock's own tree moves to each end, and the flops between keep their order.
+# which sign-off holds within 5% of the period of the mean clock arrival. The tree builder
+# balances gated branches coarsely, so a flop behind a clock gate can be clocked outside that
+# window. Where an end of the ordered chain lies behind a gate, the nearest flop of the clock's
+# own tree moves to that end, and the flops between keep their order.
 proc ungated_ends {order} {
   set count [llength $order]
   if {$count < 3} {
