@@ -198,15 +198,23 @@ gets a buffer at its pin (``BUFx2`` in the lane, ``BUFx3`` at the top), where it
 slack is over four times the shortfall plus 20 ps, for up to two rounds. On the lane this
 took five SRAM data pins from +0.7 to +2.1 ps at FF.
 
-Clock slew is judged on that extraction first. Sign-off holds it to 60 ps at TT, which no
-Liberty limit in the repair stands for, and read 62.9 ps at four registers of a gated
-record FIFO leaf of the top without this step. For every clock sink over the level's
-bound at SS (66 ps in the lane, 62 ps at the top, as the kit-update ECO keeps them), the
-stage gives the sink's driver the next faster
+Clock slew is judged on that extraction first. Sign-off holds it to 60 ps at TT at the
+clock pins of registers and macros, which no Liberty limit in the repair stands for. Where
+a leaf's slew is mostly wire it falls little from SS to TT and a faster driver lowers it
+little, so a leaf held under 62 ps at SS can still pass 60 ps at TT, and the updated kit's
+capacitance is 6 to 10% higher. At the top
+(``eco(clock_split_bound)``, 50 ps) every leaf buffer whose loads pass that bound at SS gets
+a twin of the same cell on the same input net, which takes the half of the loads away from
+the driver along their wider spread and stands at their centre, so both halves keep the
+leaf's depth. The stage reads every ``CLK`` pin, those of clock gates too, places and routes
+the twins, and splits again in a second pass while a leaf is left over the bound. Then, for
+every clock sink over the level's quicken bound at SS (66 ps in the lane, 62 ps at the top,
+as the kit-update ECO keeps them), the stage gives the sink's driver the next faster
 threshold, or at SLVT the next stronger buffer of ``BUFx8``, ``BUFx10``, ``BUFx12f``,
-``BUFx16f`` and ``BUFx24``, in up to four passes, each placed and routed. On the top it took
-``clkbuf_leaf_102_core_clk`` to LVT and that leaf's ``BUFx10`` to SLVT in two passes,
-and in the lane no clock sink passes the bound.
+``BUFx16f`` and ``BUFx24``, in up to four passes, each placed and routed. In the lane no
+clock sink passes either bound. In run ``top_s14`` the split took 31 leaves in its first
+pass and one in its second, all of them leaves that clock the bin writer's and the
+appenders' clock gates, and no clock sink was then over 62 ps.
 
 Setup can read short on that extraction too. Before it mends hold, the stage swaps the
 cells of every path under 2 ps of setup there to the next faster Vt (RVT to LVT, LVT to

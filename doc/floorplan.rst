@@ -494,6 +494,17 @@ directly by its own second stage, so no chain ends on it. At the top a chain's f
 can span the die along the edge, so each half is ordered by distance from the scan
 ports instead, which puts both ends of the chain on its flops nearest to them.
 
+A chain's first flop takes ``scan_in`` and its last drives ``scan_out``, so both are
+port registers, which sign-off holds within 35.7 ps of the mean clock arrival on
+``core_clk``. The tree builder balances gated branches coarsely, so at the top
+(``chain(ungated_ends)``) each chain begins and ends on a flop of its clock's own tree:
+where an end of the ordered chain lies behind a clock gate, the nearest flop that does
+not moves to that end, and the flops between keep their order. The stage stops if a
+chain still begins or ends behind a clock gate: with the move taken out of a copy of the
+script, it stopped on the top's global placement and named
+``g_record[2].u_record_fifo.g_entry[11].word[61]``. Ordered by distance alone, 15 of the
+top's 24 chain ends lie behind clock gates, and the stage moves them.
+
 About half of the top's hops (9,510 of 17,704) go from one clock gate's branch to
 another, where the derates leave less hold slack, and global routing adds about 4,000
 hold buffers on them. ``chain(gate_groups)`` stitches each gate's flops together
