@@ -401,3 +401,61 @@ return test.
 ``make signoff`` stopped after this run, so the own checks before the update (floorplan,
 route, views, summed drop, scan flush, four-state check, flat timing, equivalence), the
 lane ECO's run and the top ECO's run that it would have made next were not made by it.
+
+Sixteenth run, with ungated chain ends and split clock leaves
+-------------------------------------------------------------
+
+On the layout of run ``top_s14``, built in the project's main build folder by the layout
+scripts of commit ``d198ab1`` on the RTL of commit ``e92acb3``, after the lane's whole run
+in the same build had passed (28 checks, the lock compared), with six cores and with
+``--record``:
+
+::
+
+   FAIL  clocks       16 of 18 items passed, 6913 s
+           fail pending/slew/*/TT: nothing fails under the pending row caribou_bin:clocks:slew/*/TT: remove the row
+           fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row caribou_bin:clocks:port_skew/func/SS/core_clk: remove the row
+   PASS  routing      6 of 6 items passed, 7779 s
+   SIGNOFF FAIL caribou_bin (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every clock item that the check judges passed. The check failed only on the two rows of
+``signoff/pending`` that still listed the misses of run ``top_s13``, since a row with
+nothing failing under it fails. The rows were taken out of ``signoff/pending`` while the
+run went on, and it had read them at its start. A run of ``clocks`` alone started earlier
+on the same layout, into a folder of its own (``--only clocks``), read the same figures.
+No whole run was made after the rows were taken out, so this top is not signed off by a
+whole run before the update.
+
+=====================================  ========================  ====================
+Figure                                 Result                    Limit
+=====================================  ========================  ====================
+setup, func, SS                        +7.8 ps                   >= 0
+hold, func, FF                         +2.7 ps                   >= 0
+setup, shift, SS                       +246.7 ps                 >= 0
+port register skew, func, SS           12.2 ps / 8.0 ps          35.7 ps / 41.7 ps
+slew, worst pin at SS                  0.300 ns                  0.32 ns
+clock slew at TT                       40.1 ps                   60 ps
+static drop, VDD / VSS                 1.411% / 1.214%           1.5%
+power, workload at TT                  692.2 mW                  none
+die area                               116,708 um²               116,710 um²
+synthesized cells, buffers aside       50,108 (50,237 in all)    60,000
+coverage, lines and branches           100% / 99.5%              90%
+mutants, all and control               28 of 30, 19 of 20        26, 14
+=====================================  ========================  ====================
+
+The port register furthest from the mean on ``core_clk`` is a pipeline stage of the
+lanes' chains (``u_scan_stage_in.q[8]``, 12.2 ps before the mean at SS), and every chain
+of the top begins and ends on a flop of the clock's own tree. The worst clock slew is at a
+register of appender 2, 40.1 ps at TT. The 6,208 entry registers of the record FIFOs read
+36.7 ps at most there, in the TT timing of the ``clocks``-only run (its facts table,
+``timing/func/TT``). The routed ECO stage split 32
+clock leaves, all of them leaves that clock clock gates of the bin writer and the
+appenders.
+
+The worst setup end is ``u_bin_writer.gen_lane[1].u_appender.group_base[18]`` and the
+worst hold end ``u_bin_writer.gen_lane[1].u_appender.ended[5]`` from lane 1's
+``prim_data[1]``. The flow's final stage read +7.7 ps of setup at SS and +2.6 ps of hold at
+FF. The VDD drop rose from 1.283% to 1.411%, at ``clkbuf_leaf_176_core_clk`` at
+(232.6, 32.7) um, a leaf buffer in the SRAM pin channel. The same three mutants survive as
+before (4, 19 and 104), and coverage misses the same two branches (``top_appender.sv``
+line 278 and ``top_drain_order.sv`` line 110).

@@ -35,20 +35,20 @@ caribou_bin,bench_drain_prim_per_kcycle,2000
 caribou_bin,bench_list_tri_per_kcycle,658
 caribou_bin,bench_strip_tri_per_kcycle,992
 caribou_bin,bench_transform_units,2
-caribou_bin,cell_area_um2,12844
+caribou_bin,cell_area_um2,12681.8
 caribou_bin,core_area_um2,115188
 caribou_bin,die_area_um2,116708
 caribou_bin,excepted_endpoints,2020
 caribou_bin,exceptions,8
-caribou_bin,hold_slack_ns,0.002225
+caribou_bin,hold_slack_ns,0.002653
 caribou_bin,list_rate_margin,74
 caribou_bin,max_delays_ns,0.714
 caribou_bin,period_ns,0.714
-caribou_bin,power_mw,691.3
-caribou_bin,setup_slack_ns,0.004959
+caribou_bin,power_mw,692.212
+caribou_bin,setup_slack_ns,0.007838
 caribou_bin,synth_cells,50237
 caribou_bin,timed_endpoints,81780
-caribou_bin,wire_length_um,827306
+caribou_bin,wire_length_um,799673
 caribou_bin_eco,bench_drain_prim_per_kcycle,2000
 caribou_bin_eco,bench_list_tri_per_kcycle,658
 caribou_bin_eco,bench_strip_tri_per_kcycle,992
