@@ -1,8 +1,9 @@
 Kit-update ECO record
 =====================
 
-The latest ECO is the lane of run ``lane_eco_s9`` and the top of run ``top_eco_s13``, whose
-top misses setup by 2.4 ps at SS (the first section below). The top before it, run
+The latest ECO is the lane of run ``lane_eco_s9`` and the top of run ``top_eco_s14`` (the
+first section below). The top before it, run ``top_eco_s13``, misses setup by 2.4 ps at SS
+and fails clock slew and port register skew (the second section). The top before that, run
 ``top_eco_s11``, was taken through the ECO by the scripts of commit ``2bde9f1`` and signed
 off (the second section). The section after it is the ECO of the top before that,
 ``top_eco_s10``, whose scripts run at commit ``b5dd010``. The rest of
@@ -21,6 +22,44 @@ mode and corner (``make eco-timing``), now on OpenROAD's extraction at both leve
 The first run, ``lane_eco_s8`` and ``top_eco_s8`` of commit ``df8eee5``, passed its whole
 sign-off and release runs, but its lane ECO ended on the router's own extraction. It is
 kept at the end of this record, with the findings that replaced it.
+
+Top with ungated chain ends and split clock leaves (run ``top_eco_s14``)
+------------------------------------------------------------------------
+
+The top of run ``top_s14`` (Top sign-off, sixteenth run) was taken through the ECO in the
+project's main build folder with ``make kit-update``, ``make eco-bin_lane`` and ``make
+eco-caribou_bin`` at ``THREADS=8``, with the ECO scripts of this record unchanged. The
+lane's ECO gave the same final DEF as run ``lane_eco_s9`` again. The swap stage replaced
+657 banned instances (327 XNOR2, 252 XOR2, 45 full adders, 28 MAJ and MAJI, five SLVT
+scan flops), and the final netlist counts 0. The repair's first round started at -13.3 ps
+of setup at SS, at appender registers, and ended at +1.6 ps; the second ended at +4.1 ps,
+and the third changed nothing. No clock driver passed the bound of 62 ps at SS in any
+round, no lane and no register was clocked later, and the SLVT share is 7.2%. The route
+was clean with no wiring fault.
+
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode   Corner  Setup before  TNS before  Hold before  Setup after  TNS after  Hold after
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+func   SS      -0.9          -1.5        23.9         4.8          0.0        23.9
+func   FF      114.8         0.0         -2.6         114.4        0.0        3.2
+shift  SS      234.2         0.0         23.9         234.1        0.0        23.9
+shift  FF      476.3         0.0         -2.6         476.3        0.0        3.2
+=====  ======  ============  ==========  ===========  ===========  =========  ==========
+
+A run of ``clocks`` and ``slack`` alone on this ECO, into a folder of its own
+(``signoff run signoff/caribou_bin_eco.toml --only clocks,slack -j 4``), passed every
+clock item: clock slew 41.0 ps at TT, at the same appender 2 register as before the
+update, and port register skew 12.3 ps on ``core_clk`` and 8.1 ps on ``raster_clk`` at
+SS. Every slack item passed too, with +4.6 ps of setup at SS (``export_valid`` to
+``u_lane1/slot_valid``) and +3.2 ps of hold at FF, and the check failed only on the row of
+``signoff/pending`` that still listed the setup miss of ``top_eco_s13``, which has since
+been taken out:
+
+::
+
+   FAIL  slack        36 of 37 items passed, 743 s
+           fail pending/setup/func/SS: nothing fails under the pending row caribou_bin_eco:slack:setup/func/SS: remove the row
+   PASS  clocks       16 of 16 items passed, 5481 s
 
 Top from the order unit's group list (run ``top_eco_s13``)
 ----------------------------------------------------------

@@ -75,3 +75,5 @@ top_eco_s11,caribou_bin,final,0.0,0.0,6.9,,0,12852.7,2bde9f1,"kit-update ECO on 
 top_s13_a,caribou_bin,scan_stitch,,,,,,,c6cad5d,"make signoff from a clean clone; order unit with a queue of 16 due counts of 6 bits a lane: 4,840 raster_clk flops, scan stitch stopped at chain 49 with 1,613 flops against 1,500; stopped"
 top_s13,caribou_bin,final,0.0,0.0,2.2,0,0,13207.7,e92acb3,"make signoff from a clean clone; drain whose order unit keeps each lane's taken groups as a one-bit list and takes empty records past a busy holder; 4,440 raster flops in three chains of 1,480; +5.6 ps SS at global route, no overflow; 0 router violations; +3.4 ps SS, +2.2 ps FF final, 93,764 cells, 74.7% utilization, 0 wiring faults; whole sign-off run failed clocks: clock slew 62.2 ps at TT and core_clk port skew 37.6 ps at SS, both at record FIFO 2's gated leaf"
 top_eco_s13,caribou_bin,final,-2.4,-2.8,2.6,,0,13401.1,e92acb3,"kit-update ECO on top_s13 with the lane ECO of lane_eco_s9, by make signoff: 677 banned instances replaced; -8.2 ps SS before, -44.7 ps after the first repair round, -2.6 ps after the second, third changed nothing; ends at u_lane0/slot_valid from export_valid (-2.4 ps) and u_lane1/slot_valid (-0.4 ps) at SS; SLVT 6.0%; 0 router violations, 0 wiring faults"
+top_s14,caribou_bin,final,0.0,0.0,2.6,0,0,13045.5,d198ab1,"main build; the RTL of e92acb3; every scan chain begins and ends on a flop of its clock's own tree (15 of 24 ends moved); +5.7 ps SS at global route, no overflow; 0 router violations; the routed ECO stage split 32 clock leaves of clock gates over 50 ps at SS; +7.7 ps SS, +2.6 ps FF final, 91,923 cells, 74.5% utilization, 0 wiring faults"
+top_eco_s14,caribou_bin,final,0.0,0.0,3.2,,0,13091.8,d198ab1,"kit-update ECO on top_s14 with the lane ECO of lane_eco_s9 (same DEF), main build: 657 banned instances replaced; -13.3 ps SS at the first repair round, +4.1 ps SS and +3.2 ps FF after it; no clock driver over 62 ps at SS; SLVT 7.2%; 0 router violations, 0 wiring faults"
