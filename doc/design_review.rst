@@ -415,7 +415,7 @@ specification and the protocol chapter, before its layout was signed off.
      - moderate
      - The order unit keeps each lane's taken groups in order as a one-bit list, as long
        as the group cap, and takes an empty record while the holder is still busy. The
-       top laid out from this RTL is not yet signed off: its run before the kit update
-       failed clock slew and port skew at record FIFO 2's gated leaf, and its ECO misses
-       setup by 2.4 ps at a lane input.
+       top laid out from this RTL (run ``top_s14``) passes every clock and slack item of
+       sign-off before the kit update and after its ECO, and is not yet signed off by a
+       whole run.
      - ``make test-drain-groups``, ``make model``

@@ -9,27 +9,32 @@ submission order within the bin. It is built in ASAP7 as four hardened lane
 partitions (`bin_lane`) and a top (`caribou_bin`) with 56 SRAMs, at 1.40 GHz
 (`core_clk`) and 1.20 GHz (`raster_clk`).
 
-![Top level after the kit-update ECO, run top_eco_s13](runs/caribou_bin_eco_small.png)
+![Top level after the kit-update ECO, run top_eco_s14](runs/caribou_bin_eco_small.png)
 
 The drain's order unit of this commit keeps each lane's groups that are taken and not yet
 returned as a one-bit list in take order, so that an empty group never holds back a
 record, and takes an empty record while its holder is still busy (plan, RTL freeze, and
-run record "Full and empty groups at the drain"). `make signoff` was run on this RTL from
-a clean clone at commit `e92acb3`, whose layout and ECO scripts are those of this commit.
-It laid out the lane again with the same DEF as run `lane_s7_c`, whose whole sign-off run
-passed (SIGNOFF PASS, 27 checks), and the top as run `top_s13`. The top's whole sign-off
-run failed `clocks` and passed every other check that it reached: the clock slew at TT
-reads 62.2 ps against 60 ps, and the port register skew on `core_clk` at SS 37.6 ps
-against 35.7 ps, both at registers of record FIFO 2's gated leaf (run record "Top
-sign-off"). `make signoff` stopped there, after it had built the kit update and both ECOs
-beside the top's run. The lane's ECO again gave the same DEF as run `lane_eco_s9`. The
-top's ECO, run `top_eco_s13`, ends 2.4 ps short of setup at SS at lane 0's `slot_valid`
-input, on the path from the `export_valid` port, by the ECO's own timing on sign-off's
-extraction (run record "Kit-update ECO record"). `make signoff` made no sign-off run of
-it. A whole run started afterwards in the same build read -2.7 ps there in its slack
-check, and had not ended when this commit was made. The top
-of this RTL is therefore signed off neither before nor after the kit update, and the
-three misses are listed in `signoff/pending`.
+run record "Full and empty groups at the drain"). The layouts of this commit are runs
+`top_s14` before the kit update and `top_eco_s14` after its ECO, built in the project's
+main build folder on the RTL of commit `e92acb3`, which this commit keeps, by the layout
+scripts of commit `d198ab1`; the later commits change only comments, documents and
+records. Every scan chain of the top begins and ends on a flop of its clock's own tree,
+since both ends are port registers (Floorplan, Scan), and the routed ECO stage splits
+clock leaves whose sinks pass 50 ps at SS (Routing and closure). The lane is the same DEF
+as run `lane_s7_c`, and its ECO the same DEF as run `lane_eco_s9`; the lane's whole
+sign-off run passed again (SIGNOFF PASS, 28 checks, the lock compared). A clean clone of
+commit `8451ac3` ran CI and laid both levels out to the same final DEFs.
+
+The top's whole sign-off run before the update passed 28 checks and failed `clocks` only
+on the two rows of `signoff/pending` that still listed the clock misses of run `top_s13`,
+with nothing failing under them: clock slew reads 40.1 ps at TT against 60 ps and the
+port register skew on `core_clk` 12.2 ps at SS against 35.7 ps (run record "Top
+sign-off", sixteenth run). The rows have been taken out, and no whole run was made
+after that, so this top is not signed off by a whole run. On the top's ECO a run of
+`clocks` and `slack` alone passed every item, with clock slew 41.0 ps at TT, port register
+skew 12.3 ps and +4.6 ps of setup at SS, and failed only on the pending row of the
+previous ECO's setup miss, since taken out (run record "Kit-update ECO record"). The lane
+ECO's and the top ECO's whole runs had not been made when this commit was made.
 
 The previous top, runs `top_s11_c` and `top_eco_s11`, was signed off before the update and
 after its ECO (release run SIGNOFF PASS, 31 checks), on the RTL of commit `e5b515a`, which
@@ -51,37 +56,36 @@ any record. The drain's rate on sparse bins is still missed, and is listed below
 
 ## Targets and results
 
-The figures below are those of `make signoff` in the clean clone at commit `e92acb3`,
-unless a row says otherwise. Lane, before the update: run `lane_s7_c` (the same DEF as
-every earlier build of it) with its whole sign-off run there. Lane, after the ECO: run
-`lane_eco_s9`, whose DEF `make signoff` built again. Its sign-off figures are those of
-its whole and release runs in the build of `top_eco_s11`, since `make
-signoff` stopped before its run. Top, before the update: run `top_s13` with its whole
-sign-off run, the fifteenth of the top (run record "Top sign-off"). Top, after the ECO:
-run `top_eco_s13`, with the ECO's own timing on sign-off's extraction and no sign-off
-figure. Testbench figures are those of this commit's testbench.
+The figures below are those of the main build of this commit's layouts, unless a row says
+otherwise. Lane, before the update: run `lane_s7_c` (the same DEF as every earlier build
+of it) with its whole sign-off run in this build. Lane, after the ECO: run `lane_eco_s9`,
+whose DEF this build made again; its sign-off figures are those of its whole and release
+runs in the build of `top_eco_s11`. Top, before the update: run `top_s14` with its whole
+sign-off run, the sixteenth of the top (run record "Top sign-off"). Top, after the ECO:
+run `top_eco_s14`, with the run of `clocks` and `slack` alone and the ECO's own timing.
+Testbench figures are those of this commit's testbench.
 
 | Target | Limit | Before the update | After the ECO | Source (document, run record or command) |
 |---|---|---|---|---|
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks; `--release` PASS, 30 (build of `top_eco_s11`) | "Lane sign-off", "Kit-update ECO record" |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks; `--release` PASS, 30 (build of `top_eco_s11`) | "Lane sign-off", "Kit-update ECO record" |
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, 27 other checks passed | not run by `make signoff`; a later whole run fails `slack` and had not ended | "Top sign-off", "Kit-update ECO record" |
-| Top setup / hold | >= 0 | +5.0 ps (func SS) / +2.2 ps (func FF), sign-off | -2.7 ps (func SS, missed), slack check of the later run; +2.6 ps (func FF), the ECO's own timing | as above |
-| Top slew, sign-off | <= 0.32 ns, clock slew <= 60 ps at TT | 0.256 ns; clock slew 62.2 ps at TT (missed) | not read | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 37.6 ps (missed), 10.7 ps | not read | as above |
-| Top static drop | <= 1.5% | 1.283% VDD, 0.900% VSS | not read | as above |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, only on the two pending rows of `top_s13` with nothing under them; 28 other checks passed | not run | "Top sign-off", "Kit-update ECO record" |
+| Top setup / hold, sign-off | >= 0 | +7.8 ps (func SS) / +2.7 ps (func FF) | +4.6 ps (func SS) / +3.2 ps (func FF), `slack` alone | as above |
+| Top slew, sign-off | <= 0.32 ns, clock slew <= 60 ps at TT | 0.300 ns at SS; clock slew 40.1 ps at TT | clock slew 41.0 ps at TT, `clocks` alone; pin slew not read | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 12.2 ps, 8.0 ps | 12.3 ps, 8.1 ps, `clocks` alone | as above |
+| Top static drop | <= 1.5% | 1.411% VDD, 1.214% VSS | not read | as above |
 | Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same outline; frozen check not run | as above |
 | Lane and top drop added | <= 2% | not run (`make signoff` stopped before its own checks) | not run | `make check-ir-sum`, `make check-ir-sum-eco` |
-| Banned instances | none after the ECO | lane 3,809, top 677 | 0 and 0 | `make check-eco-banned-<level>` |
-| SLVT share of the placed cells | <= 28% | lane 14.5%, top 5.8% | lane 20.2%, top 6.0% | final DEFs, fill and taps aside |
-| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +3.4 / +2.2 ps (installed kit) | lane +3.4 / +3.4 ps, top -2.4 / +2.6 ps (updated kit, missed) | "Full and empty groups at the drain", "Kit-update ECO record" |
+| Banned instances | none after the ECO | lane 3,809, top 657 | 0 and 0 | `make check-eco-banned-<level>` |
+| SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.2% | lane 20.2%, top 7.2% | final DEFs, fill and taps aside |
+| Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +7.7 / +2.6 ps (installed kit) | lane +3.4 / +3.4 ps, top +4.8 / +3.2 ps (updated kit, the ECO's timing step) | "Routing and closure", "Kit-update ECO record" |
 | Flat timing, top with lanes, both modes | >= 0 | not run on `top_s13` | not run | `make flat-timing`, `make flat-timing-eco` |
 | Equivalence of the layout netlists with the RTL | proved | sign-off's `equiv` passed on both levels; CI's proof of the routed top of the same commit passed | not run on `top_eco_s13` | "Equivalence and flat timing" |
 | Scan chains, SRAM access in shift | all chains flush, none | not run on `top_s13`; its 12 chains hold at most 1,493 flops | not run | `make scan-flush`, `make scan-flush-eco` |
 | Final timing against sign-off, worst 100 endpoints | as sign-off | not run on `top_s13` | not run | "Flow and sign-off timing" |
-| Two clean builds | identical | lane: the same DEF as every earlier build; top: the CI clone's routed DEF equals that of `make signoff` | lane ECO: the same DEF as `lane_eco_s9` | "Layout repeatability" |
+| Two clean builds | identical | lane: the same DEF as every earlier build; top: the final DEF of CI's clean clone of commit `8451ac3` equals that of the main build | lane ECO: the same DEF as `lane_eco_s9` | "Layout repeatability" |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on each of the thirteen drain-groups streams with a goal of 1,900, over full groups, wholly culled batches and lane 0's groups followed by one to three culled batches | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
@@ -89,7 +93,7 @@ figure. Testbench figures are those of this commit's testbench.
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
 | Top cells (synthesized) | planned 40,000, bar 60,000 | 50,108, buffers and ties aside (50,237 in all) | not counted | runs/signoff.csv |
-| Power, workload at TT | | top 691.3 mW, lane 105.1 mW | not read | sign-off power |
+| Power, workload at TT | | top 692.2 mW, lane 105.1 mW | not read | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
@@ -103,23 +107,13 @@ probes, the fifteen drain-groups streams and the directed test of one group retu
 raster cycle); synthesis, floorplans, power grids, scan, placement, clock trees, routing
 and GDS of both levels from this RTL; the lane's whole sign-off run before the update
 (SIGNOFF PASS) and, on the same lane ECO, its whole and release runs after it; the kit
-update; the ECO of both levels, with no banned instance left. The previous top (runs
+update; the ECO of both levels, with no banned instance left; every clock item of the
+top's sign-off before the update and after the ECO (clock slew, port register skew). The previous top (runs
 `top_s11_c`, `top_eco_s11`) was signed off before the update and after its ECO, with its
 own checks, on the earlier RTL.
 
 Open, in `signoff/pending` with its figure:
 
-- The top of this RTL fails its sign-off before the update on two clock items, both at
-  registers of record FIFO 2's gated leaf: clock slew 62.2 ps at TT against 60 ps, and
-  port register skew on `core_clk` at SS 37.6 ps against 35.7 ps (run record "Top
-  sign-off", fifteenth run).
-- The top's kit-update ECO misses setup at SS by 2.7 ps at lane 0's `slot_valid` input
-  in sign-off's slack check (two ends, 3.4 ps in all), on the paths from the
-  `export_valid` port. Under
-  the updated kit the register whose clock sets the port budgets is clocked 23.6 ps
-  later and lane 0's clock pin 11.6 ps later. The ECO's repairs end at -2.6 ps, and a
-  trial of other clocks at the lanes closed neither end (run record "Kit-update ECO
-  record"). Before the update this path had +5.0 ps at sign-off.
 - The drain on bins that hold one to three entries per group reaches 500, 1,000 and
   1,500 primitives per 1,000 raster cycles, with batches rotating over the lanes and from
   lane 0 alone, against 1,900 (`make probe-drain`, eight cases). The drain's fetch takes
@@ -131,11 +125,10 @@ Open, in `signoff/pending` with its figure:
 
 Not done for the layouts of this commit:
 
-- `make signoff` stopped at the top's sign-off run before the update. The own checks on
-  both levels before the update, the lane ECO's and the top ECO's sign-off runs and the
-  own checks after the ECO were therefore not made on `top_s13` and `top_eco_s13`. A
-  whole run of the top ECO was started afterwards in the same build and had not ended
-  when this commit was made.
+- No whole sign-off run of the top before the update was made after the pending rows of
+  `top_s13` were taken out, and no whole run of the lane ECO or the top ECO was made on
+  `top_eco_s14` when this commit was made. `make signoff` was not run on this commit.
+- The own checks after the ECO (`make eco-checks`) were not made on `top_eco_s14`.
 - The integration notes give the figures of release 1.0's layouts (runs `top_s7_d`,
   `top_eco_s9`) and in places of run `top_s10_e`, since no layout of this RTL is signed
   off.
@@ -218,9 +211,13 @@ Weaknesses found and not mended:
 - Sign-off's own 12 bench runs do not carry the checks of the drain's returned counts,
   because its bench may not reach inside the design. `make bench`, the drain probes and
   `make test-drain-returns` bind the drain taps and make them.
-- The clock-slew bound of the ECO stages (66 ps at SS in the lane, 62 ps in the top)
-  stands for sign-off's 60 ps at TT by ratios read on earlier layouts. A leaf whose slew
-  is mostly wire falls less from SS to TT than one driven by a weak cell.
+- The clock-slew bounds of the ECO stages (drivers quickened over 66 ps at SS in the lane
+  and 62 ps in the top, and the top's leaves split over 50 ps) stand for sign-off's 60 ps
+  at TT by ratios read on earlier layouts. A leaf whose slew is mostly wire falls less from
+  SS to TT than one driven by a weak cell. The kit-update ECO quickens drivers and splits
+  no leaf. The split reads every `CLK` pin, clock gates' too, which sign-off does not hold
+  to the clock-slew limit, and the 32 leaves that it split in run `top_s14` all clock
+  clock gates.
 - The strip figure times each lane over the second and third of the six strips that it
   bins in the workload's strip phase, warm-up included, and every lane bins each of
   those in 256 core cycles. Later in the phase the top's appender holds lane 3's
@@ -296,8 +293,8 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 - `doc/integration.rst`, Caribou-BIN integration notes: the integration notes for the chip team, with the pin map in `doc/integration_pins.rst`
 
 Run records, in `runs/` (`runs/signoff.csv`, which `signoff run --record` writes, holds the
-last recorded whole run of each configuration: the lane's and the top's of `make signoff`
-on `lane_s7_c` and `top_s13`, the top's a failing run, and the lane ECO's and top ECO's
+last recorded whole run of each configuration: the lane's and the top's of the main build
+on `lane_s7_c` and `top_s14`, the top's a failing run, and the lane ECO's and top ECO's
 of the build of `top_eco_s11`):
 
 - `runs/bin_lane_signoff.rst`: Lane sign-off
