@@ -207,14 +207,17 @@ capacitance is 6 to 10% higher. At the top
 a twin of the same cell on the same input net, which takes the half of the loads away from
 the driver along their wider spread and stands at their centre, so both halves keep the
 leaf's depth. The stage reads every ``CLK`` pin, those of clock gates too, places and routes
-the twins, and splits again in a second pass while a leaf is left over the bound. Then, for
+the twins, and splits again in a second pass while a leaf is left over the bound. A leaf of
+fewer than four loads is not split. Then, for
 every clock sink over the level's quicken bound at SS (66 ps in the lane, 62 ps at the top,
 as the kit-update ECO keeps them), the stage gives the sink's driver the next faster
 threshold, or at SLVT the next stronger buffer of ``BUFx8``, ``BUFx10``, ``BUFx12f``,
 ``BUFx16f`` and ``BUFx24``, in up to four passes, each placed and routed. In the lane no
 clock sink passes either bound. In run ``top_s14`` the split took 31 leaves in its first
-pass and one in its second, all of them leaves that clock the bin writer's and the
-appenders' clock gates, and no clock sink was then over 62 ps.
+pass and one in its second, all of them leaves that clock the clock gates of the bin
+writer's queue banks and of the appenders (one of them two tree buffers as well). A leaf
+of two loads, a record FIFO 2 entry gate and a tree buffer, was left at 56.6 ps at SS, and
+no clock sink was over 62 ps.
 
 Setup can read short on that extraction too. Before it mends hold, the stage swaps the
 cells of every path under 2 ps of setup there to the next faster Vt (RVT to LVT, LVT to

@@ -449,8 +449,8 @@ of the top begins and ends on a flop of the clock's own tree. The worst clock sl
 register of appender 2, 40.1 ps at TT. The 6,208 entry registers of the record FIFOs read
 36.7 ps at most there, in the TT timing of the ``clocks``-only run (its facts table,
 ``timing/func/TT``). The routed ECO stage split 32
-clock leaves, all of them leaves that clock clock gates of the bin writer and the
-appenders.
+clock leaves, all of them leaves that clock the clock gates of the bin writer's queue
+banks and of the appenders, one of them two tree buffers as well.
 
 The worst setup end is ``u_bin_writer.gen_lane[1].u_appender.group_base[18]`` and the
 worst hold end ``u_bin_writer.gen_lane[1].u_appender.ended[5]`` from lane 1's

@@ -446,3 +446,28 @@ caribou_bin    layout/final.gds            f7f65e358dd81b75               f7f65e
 caribou_bin    eco/final.def               9c9e5f1119838dfb               not built
 caribou_bin    eco/final.gds               c2f4da9b3e88d7aa               not built
 =============  ==========================  =============================  ================
+
+Main build and clean clone of ungated chain ends and split clock leaves
+-----------------------------------------------------------------------
+
+The project's main build folder, with the layout scripts of commit ``d198ab1``, and the CI
+rehearsal in a clean clone of commit ``8451ac3``, whose scripts differ from them in comments
+alone, built the top of run ``top_s14`` with the same files, and the lane once more with the
+same files as every earlier build. The main build also made the lane ECO with the same DEF
+and GDS as run ``lane_eco_s9``. CI runs no ECO, so the top ECO of run ``top_eco_s14`` was
+built once. The synthesis netlist of the top is that of run ``top_s13``.
+
+=============  ==========================  =============================  ================
+Level          File                        Main build                     CI rehearsal
+=============  ==========================  =============================  ================
+bin_lane       layout/final.def            707fb35f23243c85               707fb35f23243c85
+bin_lane       layout/final.gds            0129e9f671e9a3d5               0129e9f671e9a3d5
+bin_lane       eco/final.def               0915c88151f52561               not built
+bin_lane       eco/final.gds               cc22ba47425d7fbe               not built
+caribou_bin    synth/caribou_bin.v         d516e9d7caaf7a10               d516e9d7caaf7a10
+caribou_bin    layout/final.def            31effd8ac63424ad               31effd8ac63424ad
+caribou_bin    layout/final.v              aac036e945306c63               aac036e945306c63
+caribou_bin    layout/final.gds            870f8069dd92d04f               870f8069dd92d04f
+caribou_bin    eco/final.def               909e29a97203702b               not built
+caribou_bin    eco/final.gds               ab926bb2c5aedf66               not built
+=============  ==========================  =============================  ================

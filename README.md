@@ -77,14 +77,14 @@ Testbench figures are those of this commit's testbench.
 | Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 12.2 ps, 8.0 ps | 12.3 ps, 8.1 ps, `clocks` alone | as above |
 | Top static drop | <= 1.5% | 1.411% VDD, 1.214% VSS | not read | as above |
 | Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same outline; frozen check not run | as above |
-| Lane and top drop added | <= 2% | not run (`make signoff` stopped before its own checks) | not run | `make check-ir-sum`, `make check-ir-sum-eco` |
+| Lane and top drop added | <= 2% | 1.758% VDD, 1.526% VSS | not run | `make check-ir-sum`, `make check-ir-sum-eco` |
 | Banned instances | none after the ECO | lane 3,809, top 657 | 0 and 0 | `make check-eco-banned-<level>` |
 | SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.2% | lane 20.2%, top 7.2% | final DEFs, fill and taps aside |
 | Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +7.7 / +2.6 ps (installed kit) | lane +3.4 / +3.4 ps, top +4.8 / +3.2 ps (updated kit, the ECO's timing step) | "Routing and closure", "Kit-update ECO record" |
-| Flat timing, top with lanes, both modes | >= 0 | not run on `top_s13` | not run | `make flat-timing`, `make flat-timing-eco` |
-| Equivalence of the layout netlists with the RTL | proved | sign-off's `equiv` passed on both levels; CI's proof of the routed top of the same commit passed | not run on `top_eco_s13` | "Equivalence and flat timing" |
-| Scan chains, SRAM access in shift | all chains flush, none | not run on `top_s13`; its 12 chains hold at most 1,493 flops | not run | `make scan-flush`, `make scan-flush-eco` |
-| Final timing against sign-off, worst 100 endpoints | as sign-off | not run on `top_s13` | not run | "Flow and sign-off timing" |
+| Flat timing, top with lanes, both modes | >= 0 | +7.7 ps setup (func SS), +2.1 ps hold (func FF), runs/flat_timing.txt | not run | `make flat-timing`, `make flat-timing-eco` |
+| Equivalence of the layout netlists with the RTL | proved | sign-off's `equiv` passed on both levels; `make equiv` proved both routed netlists | `make equiv-eco-<level>` proved both ECO netlists | "Equivalence and flat timing" |
+| Scan chains, SRAM access in shift | all chains flush, none | lane 10 chains, top 52 chains (its 12 and the lanes' 40) flush, no SRAM access; four-state check passed | the same on both ECO netlists | `make scan-flush`, `make scan-flush-eco` |
+| Final timing against sign-off, worst 100 endpoints | as sign-off | not run on `top_s14` | not run | "Flow and sign-off timing" |
 | Two clean builds | identical | lane: the same DEF as every earlier build; top: the final DEF of CI's clean clone of commit `8451ac3` equals that of the main build | lane ECO: the same DEF as `lane_eco_s9` | "Layout repeatability" |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
@@ -217,7 +217,7 @@ Weaknesses found and not mended:
   SS to TT than one driven by a weak cell. The kit-update ECO quickens drivers and splits
   no leaf. The split reads every `CLK` pin, clock gates' too, which sign-off does not hold
   to the clock-slew limit, and the 32 leaves that it split in run `top_s14` all clock
-  clock gates.
+  clock gates (one of them two tree buffers as well).
 - The strip figure times each lane over the second and third of the six strips that it
   bins in the workload's strip phase, warm-up included, and every lane bins each of
   those in 256 core cycles. Later in the phase the top's appender holds lane 3's
