@@ -61,6 +61,26 @@ been taken out:
            fail pending/setup/func/SS: nothing fails under the pending row caribou_bin_eco:slack:setup/func/SS: remove the row
    PASS  clocks       16 of 16 items passed, 5481 s
 
+After the row was taken out, and after the lane ECO's whole run had passed again in the
+same build (``signoff run signoff/bin_lane_eco.toml --record -j 8``, SIGNOFF PASS, 29
+checks), the top ECO's whole run passed (``signoff run signoff/caribou_bin_eco.toml
+--record -j 10``, 6,852 s):
+
+::
+
+   PASS  clocks       16 of 16 items passed, 6005 s
+   PASS  routing      6 of 6 items passed, 6852 s
+   SIGNOFF PASS caribou_bin_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal those of the runs of ``clocks`` and ``slack`` alone: +4.6 ps of setup
+at SS, +3.2 ps of hold at FF, clock slew 41.0 ps at TT and port register skew 12.3 ps on
+``core_clk``. The worst pin slew is 0.317 ns at SS against 0.32 ns, static drop 1.421% on
+VDD and 1.231% on VSS (1.768% and 1.544% with the lane's, ``make check-ir-sum-eco``), and
+power 697.1 mW on the workload at TT. Flat timing of the ECO layouts reads +3.4 ps of
+setup at SS and +3.2 ps of hold at FF (runs/flat_timing_eco.txt). The scan flush of all 52
+chains, the four-state check and the proofs of both ECO netlists passed. No release run
+was made.
+
 Top from the order unit's group list (run ``top_eco_s13``)
 ----------------------------------------------------------
 

@@ -53,17 +53,17 @@ caribou_bin_eco,bench_drain_prim_per_kcycle,2000
 caribou_bin_eco,bench_list_tri_per_kcycle,658
 caribou_bin_eco,bench_strip_tri_per_kcycle,992
 caribou_bin_eco,bench_transform_units,2
-caribou_bin_eco,cell_area_um2,12489
+caribou_bin_eco,cell_area_um2,12728.2
 caribou_bin_eco,core_area_um2,115188
 caribou_bin_eco,die_area_um2,116708
 caribou_bin_eco,excepted_endpoints,2020
 caribou_bin_eco,exceptions,8
-caribou_bin_eco,hold_slack_ns,0.006891
+caribou_bin_eco,hold_slack_ns,0.003209
 caribou_bin_eco,list_rate_margin,74
 caribou_bin_eco,max_delays_ns,0.714
 caribou_bin_eco,period_ns,0.714
-caribou_bin_eco,power_mw,697.227
-caribou_bin_eco,setup_slack_ns,0.017524
-caribou_bin_eco,synth_cells,50061
-caribou_bin_eco,timed_endpoints,81716
-caribou_bin_eco,wire_length_um,804655
+caribou_bin_eco,power_mw,697.099
+caribou_bin_eco,setup_slack_ns,0.004604
+caribou_bin_eco,synth_cells,50469
+caribou_bin_eco,timed_endpoints,81780
+caribou_bin_eco,wire_length_um,801227

@@ -29,12 +29,14 @@ The top's whole sign-off run before the update passed 28 checks and failed `cloc
 on the two rows of `signoff/pending` that still listed the clock misses of run `top_s13`,
 with nothing failing under them: clock slew reads 40.1 ps at TT against 60 ps and the
 port register skew on `core_clk` 12.2 ps at SS against 35.7 ps (run record "Top
-sign-off", sixteenth run). The rows have been taken out, and no whole run was made
-after that, so this top is not signed off by a whole run. On the top's ECO a run of
+sign-off", sixteenth run). The rows have been taken out, and no whole run of the top
+before the update was made after that. On the top's ECO a run of
 `clocks` and `slack` alone passed every item, with clock slew 41.0 ps at TT, port register
 skew 12.3 ps and +4.6 ps of setup at SS, and failed only on the pending row of the
-previous ECO's setup miss, since taken out (run record "Kit-update ECO record"). The lane
-ECO's and the top ECO's whole runs had not been made when this commit was made.
+previous ECO's setup miss, since taken out (run record "Kit-update ECO record"). After the
+rows were taken out, the lane ECO's whole run passed again (SIGNOFF PASS, 29 checks), and
+then the top ECO's whole run passed (SIGNOFF PASS, 30 checks). The top of this RTL is
+therefore signed off after the kit update, and not by a whole run before it.
 
 The previous top, runs `top_s11_c` and `top_eco_s11`, was signed off before the update and
 after its ECO (release run SIGNOFF PASS, 31 checks), on the RTL of commit `e5b515a`, which
@@ -62,26 +64,26 @@ of it) with its whole sign-off run in this build. Lane, after the ECO: run `lane
 whose DEF this build made again; its sign-off figures are those of its whole and release
 runs in the build of `top_eco_s11`. Top, before the update: run `top_s14` with its whole
 sign-off run, the sixteenth of the top (run record "Top sign-off"). Top, after the ECO:
-run `top_eco_s14`, with the run of `clocks` and `slack` alone and the ECO's own timing.
+run `top_eco_s14`, with its whole sign-off run and the ECO's own timing.
 Testbench figures are those of this commit's testbench.
 
 | Target | Limit | Before the update | After the ECO | Source (document, run record or command) |
 |---|---|---|---|---|
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks; `--release` PASS, 30 (build of `top_eco_s11`) | "Lane sign-off", "Kit-update ECO record" |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (this build); `--release` PASS, 30 (build of `top_eco_s11`) | "Lane sign-off", "Kit-update ECO record" |
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, only on the two pending rows of `top_s13` with nothing under them; 28 other checks passed | not run | "Top sign-off", "Kit-update ECO record" |
-| Top setup / hold, sign-off | >= 0 | +7.8 ps (func SS) / +2.7 ps (func FF) | +4.6 ps (func SS) / +3.2 ps (func FF), `slack` alone | as above |
-| Top slew, sign-off | <= 0.32 ns, clock slew <= 60 ps at TT | 0.300 ns at SS; clock slew 40.1 ps at TT | clock slew 41.0 ps at TT, `clocks` alone; pin slew not read | as above |
-| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 12.2 ps, 8.0 ps | 12.3 ps, 8.1 ps, `clocks` alone | as above |
-| Top static drop | <= 1.5% | 1.411% VDD, 1.214% VSS | not read | as above |
-| Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same outline; frozen check not run | as above |
-| Lane and top drop added | <= 2% | 1.758% VDD, 1.526% VSS | not run | `make check-ir-sum`, `make check-ir-sum-eco` |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, only on the two pending rows of `top_s13` with nothing under them; 28 other checks passed | PASS, 30 checks | "Top sign-off", "Kit-update ECO record" |
+| Top setup / hold, sign-off | >= 0 | +7.8 ps (func SS) / +2.7 ps (func FF) | +4.6 ps (func SS) / +3.2 ps (func FF) | as above |
+| Top slew, sign-off | <= 0.32 ns, clock slew <= 60 ps at TT | 0.300 ns at SS; clock slew 40.1 ps at TT | 0.317 ns at SS; clock slew 41.0 ps at TT | as above |
+| Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 12.2 ps, 8.0 ps | 12.3 ps, 8.1 ps | as above |
+| Top static drop | <= 1.5% | 1.411% VDD, 1.214% VSS | 1.421% VDD, 1.231% VSS | as above |
+| Top outline, pins, supply layers | <= 116,710 um2, frozen in the ECO | 441.072 x 264.600 um, 116,708 um2 | the same outline; frozen check passes | as above |
+| Lane and top drop added | <= 2% | 1.758% VDD, 1.526% VSS | 1.768% VDD, 1.544% VSS | `make check-ir-sum`, `make check-ir-sum-eco` |
 | Banned instances | none after the ECO | lane 3,809, top 657 | 0 and 0 | `make check-eco-banned-<level>` |
 | SLVT share of the placed cells | <= 28% | lane 14.5%, top 7.2% | lane 20.2%, top 7.2% | final DEFs, fill and taps aside |
 | Flow timing after routing, setup SS / hold FF | met | lane +6.4 / +2.1 ps, top +7.7 / +2.6 ps (installed kit) | lane +3.4 / +3.4 ps, top +4.8 / +3.2 ps (updated kit, the ECO's timing step) | "Routing and closure", "Kit-update ECO record" |
-| Flat timing, top with lanes, both modes | >= 0 | +7.7 ps setup (func SS), +2.1 ps hold (func FF), runs/flat_timing.txt | not run | `make flat-timing`, `make flat-timing-eco` |
+| Flat timing, top with lanes, both modes | >= 0 | +7.7 ps setup (func SS), +2.1 ps hold (func FF), runs/flat_timing.txt | +3.4 ps setup (func SS), +3.2 ps hold (func FF), runs/flat_timing_eco.txt | `make flat-timing`, `make flat-timing-eco` |
 | Equivalence of the layout netlists with the RTL | proved | sign-off's `equiv` passed on both levels; `make equiv` proved both routed netlists | `make equiv-eco-<level>` proved both ECO netlists | "Equivalence and flat timing" |
 | Scan chains, SRAM access in shift | all chains flush, none | lane 10 chains, top 52 chains (its 12 and the lanes' 40) flush, no SRAM access; four-state check passed | the same on both ECO netlists | `make scan-flush`, `make scan-flush-eco` |
 | Final timing against sign-off, worst 100 endpoints | as sign-off | not run on `top_s14` | not run | "Flow and sign-off timing" |
@@ -92,8 +94,8 @@ Testbench figures are those of this commit's testbench.
 | Coverage, lines and branches | >= 90% | lane 100% / 100%, top 100% / 99.5% | unchanged | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 19 | the same | signoff mutants |
 | Lane cells (synthesized) | locked plan 140,000, bar 1.5 times | 46,146 | 55,510 in the swapped synthesis netlist | runs/signoff.csv |
-| Top cells (synthesized) | planned 40,000, bar 60,000 | 50,108, buffers and ties aside (50,237 in all) | not counted | runs/signoff.csv |
-| Power, workload at TT | | top 692.2 mW, lane 105.1 mW | not read | sign-off power |
+| Top cells (synthesized) | planned 40,000, bar 60,000 | 50,108, buffers and ties aside (50,237 in all) | 50,340, buffers and ties aside, in the swapped synthesis netlist | runs/signoff.csv |
+| Power, workload at TT | | top 692.2 mW, lane 105.1 mW | top 697.1 mW, lane 106.2 mW | sign-off power |
 
 Placed slack of the top (run `top_s4`, +35.7 ps on core_clk and +94.1 ps on raster_clk
 at SS) and the earlier figures are in the run records under `runs/`.
@@ -108,7 +110,8 @@ raster cycle); synthesis, floorplans, power grids, scan, placement, clock trees,
 and GDS of both levels from this RTL; the lane's whole sign-off run before the update
 (SIGNOFF PASS) and, on the same lane ECO, its whole and release runs after it; the kit
 update; the ECO of both levels, with no banned instance left; every clock item of the
-top's sign-off before the update and after the ECO (clock slew, port register skew). The previous top (runs
+top's sign-off before the update and after the ECO (clock slew, port register skew); the
+top ECO's whole sign-off run (SIGNOFF PASS). The previous top (runs
 `top_s11_c`, `top_eco_s11`) was signed off before the update and after its ECO, with its
 own checks, on the earlier RTL.
 
@@ -126,12 +129,12 @@ Open, in `signoff/pending` with its figure:
 Not done for the layouts of this commit:
 
 - No whole sign-off run of the top before the update was made after the pending rows of
-  `top_s13` were taken out, and no whole run of the lane ECO or the top ECO was made on
-  `top_eco_s14` when this commit was made. `make signoff` was not run on this commit.
-- The own checks after the ECO (`make eco-checks`) were not made on `top_eco_s14`.
+  `top_s13` were taken out. `make signoff` was not run on this commit.
+- The own checks after the ECO ran on `top_eco_s14` as their own targets, beside and after
+  its whole run, and not as one `make eco-checks`.
 - The integration notes give the figures of release 1.0's layouts (runs `top_s7_d`,
-  `top_eco_s9`) and in places of run `top_s10_e`, since no layout of this RTL is signed
-  off.
+  `top_eco_s9`) and in places of run `top_s10_e`, and have not been brought to the layouts
+  of this commit.
 - The release runs and `make handoff` were not made on this commit.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about an hour. Only
