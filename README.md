@@ -298,7 +298,7 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 Run records, in `runs/` (`runs/signoff.csv`, which `signoff run --record` writes, holds the
 last recorded whole run of each configuration: the lane's and the top's of the main build
 on `lane_s7_c` and `top_s14`, the top's a failing run, and the lane ECO's and top ECO's
-of the build of `top_eco_s11`):
+on `lane_eco_s9` and `top_eco_s14`, both passing):
 
 - `runs/bin_lane_signoff.rst`: Lane sign-off
 - `runs/caribou_bin_signoff.rst`: Top sign-off
