@@ -415,7 +415,8 @@ specification and the protocol chapter, before its layout was signed off.
      - moderate
      - The order unit keeps each lane's taken groups in order as a one-bit list, as long
        as the group cap, and takes an empty record while the holder is still busy. The
-       top laid out from this RTL (run ``top_s14``) passes every clock and slack item of
-       sign-off before the kit update and after its ECO, and is not yet signed off by a
-       whole run.
+       top laid out from this RTL is run ``top_s14``, and its kit-update ECO run
+       ``top_eco_s14``. The ECO's whole sign-off run passed (SIGNOFF PASS, 30 checks).
+       The whole run before the update passed 28 checks and failed ``clocks`` only on two
+       rows of ``signoff/pending`` with nothing failing under them, since taken out.
      - ``make test-drain-groups``, ``make model``

@@ -527,7 +527,7 @@ top's ports a lane chain is therefore two flops longer than in the lane.
    * - lane
      - ``core_clk``
      - 0 to 9
-     - 1,221 or 1,222
+     - 1,254 or 1,255
    * - top
      - ``core_clk``
      - 40 to 48
@@ -535,13 +535,16 @@ top's ports a lane chain is therefore two flops longer than in the lane.
    * - top
      - ``raster_clk``
      - 49 to 51
-     - 1,460
+     - 1,480
 
-No chain may hold more than 1,500 flops. The top's core domain holds 13,434 flops and
-its raster domain 4,380, so the core domain needs nine chains and has room for only 66
-more flops. The bits of each clock
-are set in the level's settings, and the SDC must give each scan port the delay of the
-clock that its chain shifts on.
+The lengths are those of ``scan_chains.json`` of the lane and the top (runs ``lane_s7_c``
+and ``top_s14``). Lane chains 1, 4 and 8 hold 1,255 flops and the other seven 1,254, 12,543
+in all. At the top, chains 41, 44 and 47 hold 1,492 and the other six core chains 1,493,
+and each ``raster_clk`` chain 1,480. No chain may hold more than 1,500 flops. The top's
+core domain holds 13,434 flops and its raster domain 4,440, so the core domain needs nine
+chains and has room for only 66 more flops, and the raster domain for 60. The bits of
+each clock are set in the level's settings, and the SDC must give each scan port the delay
+of the clock that its chain shifts on.
 
 In the functional SDC ``scan_en`` is held at 0 by case analysis, which would leave its
 thousands of loads unbuffered. The repair stage lifts the case while it buffers, and

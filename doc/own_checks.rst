@@ -111,27 +111,31 @@ The clock gate ``ICGx1_ASAP7_75t_R`` and the SRAM use the project's own models.
 Results
 ~~~~~~~
 
-The figures are those of the layouts of 23 December 2026, 16:35 (the lane routed, the
-top placed).
+The two level runs are those on the delivered layouts before the kit update, the lane of
+run ``lane_s7_c`` and the top of run ``top_s14``, both routed, with the SRAM enables judged
+and the resets inactive. The ``test-scan-flush`` row is from its run of 23 December 2026, on
+the lane routed then.
 
 ============================  ==========================  ======  =======  ===========
 Run                           Netlist                     Chains  Longest  Time
 ============================  ==========================  ======  =======  ===========
-``scan-flush-bin_lane``       lane, routed                10      1,255    4 s
-``scan-flush-caribou_bin``    top placed, lanes routed    52      1,493    9 s
+``scan-flush-bin_lane``       lane, routed                10      1,255    3 s, 8 s in
+                                                                           all
+``scan-flush-caribou_bin``    top and lanes, routed       52      1,493    10 s, 28 s
+                                                                           in all
 ``test-scan-flush``           lane, chain 3 described     10      1,255    4 s, fails
                               one flop too long                            as it must
 ============================  ==========================  ======  =======  ===========
 
-Each lane chain at the top shifts two more times than in the lane, through the pipeline
-stage at each end. Lane chains 1, 4 and 8 have 1,255 flops and leave inverted, and the
-other seven have 1,254. At the top, chains 40 to 48 have 1,492 or 1,493 flops and chains
-49 to 51 have 1,427 or 1,428.
+Both level runs passed with no SRAM accessed in shift. The flops per chain are those of
+the floorplan chapter, section Scan. Each lane chain at the top shifts two more times than
+in the lane, through the pipeline stage at each end, so lane chains 1, 4 and 8 of each lane
+take 1,257 shifts at the top's ports and leave inverted, and the other seven take 1,256.
+The top's own chains take as many shifts as they hold flops.
 
-These figures were taken before the SRAM enables were judged, with the resets held low.
-In the top's run the SRAM model then reported reads and writes of one row in the same cycle
-in two lanes, because the lane's ``core_rst_n`` comes from the top's reset flops, which
-shift too.
+The flush holds the resets inactive. With them held low, the SRAM model reported reads and
+writes of one row in the same cycle in two lanes of the top, because the lane's
+``core_rst_n`` comes from the top's reset flops, which shift too.
 
 With the SRAM enables judged and the resets inactive, the netlists built before the SRAM
 gate fail: 8 of 8 SRAMs accessed in 2,541 clock cycles in the lane's run, 56 of 56 in
