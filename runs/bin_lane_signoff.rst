@@ -169,3 +169,13 @@ Ninth run, in a clean build
 sign-off again (runs/layout_repeatability.rst, section Clean build through sign-off and
 the ECO). It gave the eighth run's verdict and figures to the last digit. Its run did not
 write ``runs/signoff.csv``.
+
+Tenth run, from a clean clone
+-----------------------------
+
+``make signoff`` in a clean clone of commit ``ecf56c6`` (28 December 2026) built the lane
+of run ``lane_s7_c`` again, file for file (Layout repeatability, section Clean clone
+through sign-off and both ECOs), and ran the whole sign-off with six jobs while the top was
+built beside it. It passed (SIGNOFF PASS, 28 checks, the lock compared) with the eighth
+run's figures, and wrote them to ``runs/signoff.csv`` unchanged. Sign-off names its
+surviving mutants 21 and 22 of all and 99 of the control draw (README, weaknesses).

@@ -459,3 +459,34 @@ FF. The VDD drop rose from 1.283% to 1.411%, at ``clkbuf_leaf_176_core_clk`` at
 (232.6, 32.7) um, a leaf buffer in the SRAM pin channel. The same three mutants survive as
 before (4, 19 and 104), and coverage misses the same two branches (``top_appender.sv``
 line 278 and ``top_drain_order.sv`` line 110).
+
+Seventeenth run, from a clean clone
+-----------------------------------
+
+``make signoff`` in a clean clone of commit ``ecf56c6`` (28 December 2026) built the layout
+of run ``top_s14`` again, file for file (Layout repeatability, section Clean clone through
+sign-off and both ECOs), and ran the whole sign-off of ``signoff/caribou_bin.toml`` on it
+after the lane's whole run in the same build had passed (SIGNOFF PASS, 28 checks, the lock
+compared). It ran with six jobs while the kit update and both ECOs were built beside it,
+and ``signoff/pending`` held only the row of the drain's sparse bins:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 4278 s
+   PASS  drc          3 of 3 items passed, 5188 s
+   PASS  exceptions   3 of 3 items passed, 6094 s
+   PASS  clocks       16 of 16 items passed, 6094 s
+   PASS  constrained  19 of 19 items passed, 6094 s
+   PASS  sdc          23 of 23 items passed, 6096 s
+   PASS  routing      6 of 6 items passed, 6913 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS caribou_bin: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure is that of the sixteenth run: +7.8 ps of setup at SS and +2.7 ps of hold at
+FF in func, port register skew of 12.2 ps on ``core_clk`` and 8.0 ps on ``raster_clk`` at
+SS, clock slew of 40.1 ps at TT (at ``u_bin_writer.gen_lane[2].u_appender.u_groups.write_slot[1]``),
+the worst pin slew 0.300 ns at SS, static drop of 1.411% on VDD and 1.214% on VSS, 692.2 mW
+at TT, 50,108 synthesized cells, coverage 100% of lines and 99.5% of branches, and mutants 28
+of 30 and 19 of 20, with survivors 4, 19 and 104. The run wrote the same figures to
+``runs/signoff.csv``. The top before the update is signed off by this run.

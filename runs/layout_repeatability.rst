@@ -471,3 +471,27 @@ caribou_bin    layout/final.gds            870f8069dd92d04f               870f80
 caribou_bin    eco/final.def               909e29a97203702b               not built
 caribou_bin    eco/final.gds               ab926bb2c5aedf66               not built
 =============  ==========================  =============================  ================
+
+Clean clone through sign-off and both ECOs
+------------------------------------------
+
+``make signoff`` in a clean clone of commit ``ecf56c6`` (28 December 2026, a build folder of
+its own, eight threads), whose layout and ECO scripts are those of the main build above,
+built every file below equal to the main build's: the lane and the top before the update
+(runs ``lane_s7_c`` and ``top_s14``) and both ECOs (runs ``lane_eco_s9`` and
+``top_eco_s14``).
+
+=============  ==========================  =============================  ================
+Level          File                        Main build                     Clean clone
+=============  ==========================  =============================  ================
+bin_lane       layout/final.def            707fb35f23243c85               707fb35f23243c85
+bin_lane       layout/final.gds            0129e9f671e9a3d5               0129e9f671e9a3d5
+bin_lane       eco/final.def               0915c88151f52561               0915c88151f52561
+bin_lane       eco/final.gds               cc22ba47425d7fbe               cc22ba47425d7fbe
+caribou_bin    synth/caribou_bin.v         d516e9d7caaf7a10               d516e9d7caaf7a10
+caribou_bin    layout/final.def            31effd8ac63424ad               31effd8ac63424ad
+caribou_bin    layout/final.v              aac036e945306c63               aac036e945306c63
+caribou_bin    layout/final.gds            870f8069dd92d04f               870f8069dd92d04f
+caribou_bin    eco/final.def               909e29a97203702b               909e29a97203702b
+caribou_bin    eco/final.gds               ab926bb2c5aedf66               ab926bb2c5aedf66
+=============  ==========================  =============================  ================

@@ -15,28 +15,22 @@ The drain's order unit of this commit keeps each lane's groups that are taken an
 returned as a one-bit list in take order, so that an empty group never holds back a
 record, and takes an empty record while its holder is still busy (plan, RTL freeze, and
 run record "Full and empty groups at the drain"). The layouts of this commit are runs
-`top_s14` before the kit update and `top_eco_s14` after its ECO, built in the project's
-main build folder on the RTL of commit `e92acb3`, which this commit keeps, by the layout
-scripts of commit `d198ab1`; the later commits change only comments, documents and
-records. Every scan chain of the top begins and ends on a flop of its clock's own tree,
-since both ends are port registers (Floorplan, Scan), and the routed ECO stage splits
-clock leaves whose sinks pass 50 ps at SS (Routing and closure). The lane is the same DEF
-as run `lane_s7_c`, and its ECO the same DEF as run `lane_eco_s9`; the lane's whole
-sign-off run passed again (SIGNOFF PASS, 28 checks, the lock compared). A clean clone of
-commit `8451ac3` ran CI and laid both levels out to the same final DEFs.
+`lane_s7_c` and `top_s14` before the kit update and `lane_eco_s9` and `top_eco_s14` after
+its ECO, on the RTL of commit `e92acb3`, which this commit keeps, by the layout scripts of
+commit `d198ab1`; the later commits change only comments, documents and records. Every
+scan chain of the top begins and ends on a flop of its clock's own tree, since both ends
+are port registers (Floorplan, Scan), and the routed ECO stage splits clock leaves whose
+sinks pass 50 ps at SS (Routing and closure).
 
-The top's whole sign-off run before the update passed 28 checks and failed `clocks` only
-on the two rows of `signoff/pending` that still listed the clock misses of run `top_s13`,
-with nothing failing under them: clock slew reads 40.1 ps at TT against 60 ps and the
-port register skew on `core_clk` 12.2 ps at SS against 35.7 ps (run record "Top
-sign-off", sixteenth run). The rows have been taken out, and no whole run of the top
-before the update was made after that. On the top's ECO a run of
-`clocks` and `slack` alone passed every item, with clock slew 41.0 ps at TT, port register
-skew 12.3 ps and +4.6 ps of setup at SS, and failed only on the pending row of the
-previous ECO's setup miss, since taken out (run record "Kit-update ECO record"). After the
-rows were taken out, the lane ECO's whole run passed again (SIGNOFF PASS, 29 checks), and
-then the top ECO's whole run passed (SIGNOFF PASS, 30 checks). The top of this RTL is
-therefore signed off after the kit update, and not by a whole run before it.
+All four layouts are signed off by whole runs. `make signoff` in a clean clone of commit
+`ecf56c6` rebuilt every one of them file for file, equal to the main build (run record
+"Layout repeatability"), and its whole runs passed the lane (SIGNOFF PASS, 28 checks) and
+the top (SIGNOFF PASS, 29 checks) before the update, both with the lock compared (run
+records "Lane sign-off", tenth run, and "Top sign-off", seventeenth run). After the
+update, the lane ECO's whole run (SIGNOFF PASS, 29 checks) and the top ECO's (SIGNOFF
+PASS, 30 checks) passed in the main build on the same DEFs (run record "Kit-update ECO
+record").
+The clean clone's own whole runs of both ECOs are not recorded in this commit.
 
 The previous top, runs `top_s11_c` and `top_eco_s11`, was signed off before the update and
 after its ECO (release run SIGNOFF PASS, 31 checks), on the RTL of commit `e5b515a`, which
@@ -58,22 +52,20 @@ any record. The drain's rate on sparse bins is still missed, and is listed below
 
 ## Targets and results
 
-The figures below are those of the main build of this commit's layouts, unless a row says
-otherwise. Lane, before the update: run `lane_s7_c` (the same DEF as every earlier build
-of it) with its whole sign-off run in this build. Lane, after the ECO: run `lane_eco_s9`,
-whose DEF this build made again; its sign-off figures are those of its whole and release
-runs in the build of `top_eco_s11`. Top, before the update: run `top_s14` with its whole
-sign-off run, the sixteenth of the top (run record "Top sign-off"). Top, after the ECO:
-run `top_eco_s14`, with its whole sign-off run and the ECO's own timing.
+The figures below are those of this commit's layouts, unless a row says otherwise.
+Before the update: runs `lane_s7_c` and `top_s14`, with the whole sign-off runs of the
+clean clone of `make signoff` at commit `ecf56c6`, whose figures equal those of the main
+build's runs on the same DEFs. After the ECO: runs `lane_eco_s9` and `top_eco_s14`, with
+the whole sign-off runs of the main build and the ECO's own timing.
 Testbench figures are those of this commit's testbench.
 
 | Target | Limit | Before the update | After the ECO | Source (document, run record or command) |
 |---|---|---|---|---|
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (this build); `--release` PASS, 30 (build of `top_eco_s11`) | "Lane sign-off", "Kit-update ECO record" |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks; `--release` PASS, 30 (build of `top_eco_s11`) | "Lane sign-off", "Kit-update ECO record" |
 | Lane setup / hold, sign-off | >= 0 | +6.0 ps (func SS) / +2.1 ps (func FF) | +3.3 ps (func SS) / +3.3 ps (func FF) | as above |
 | Lane static drop | <= 0.5% | 0.347% VDD, 0.313% VSS | 0.347% VDD, 0.313% VSS | as above |
 | Lane outline, pins | <= 16,520 um2, frozen in the ECO | 91.152 x 181.170 um, 16,514 um2 | the same; LEF identical, frozen check passes | as above |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: `clocks`, only on the two pending rows of `top_s13` with nothing under them; 28 other checks passed | PASS, 30 checks | "Top sign-off", "Kit-update ECO record" |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | "Top sign-off", "Kit-update ECO record" |
 | Top setup / hold, sign-off | >= 0 | +7.8 ps (func SS) / +2.7 ps (func FF) | +4.6 ps (func SS) / +3.2 ps (func FF) | as above |
 | Top slew, sign-off | <= 0.32 ns, clock slew <= 60 ps at TT | 0.300 ns at SS; clock slew 40.1 ps at TT | 0.317 ns at SS; clock slew 41.0 ps at TT | as above |
 | Top port register skew, sign-off | <= 35.7 ps core_clk, 41.7 ps raster_clk | 12.2 ps, 8.0 ps | 12.3 ps, 8.1 ps | as above |
@@ -87,7 +79,7 @@ Testbench figures are those of this commit's testbench.
 | Equivalence of the layout netlists with the RTL | proved | sign-off's `equiv` passed on both levels; `make equiv` proved both routed netlists | `make equiv-eco-<level>` proved both ECO netlists | "Equivalence and flat timing" |
 | Scan chains, SRAM access in shift | all chains flush, none | lane 10 chains, top 52 chains (its 12 and the lanes' 40) flush, no SRAM access; four-state check passed | the same on both ECO netlists | `make scan-flush`, `make scan-flush-eco` |
 | Final timing against sign-off, worst 100 endpoints | as sign-off | not run on `top_s14` | not run | "Flow and sign-off timing" |
-| Two clean builds | identical | lane: the same DEF as every earlier build; top: the final DEF of CI's clean clone of commit `8451ac3` equals that of the main build | lane ECO: the same DEF as `lane_eco_s9` | "Layout repeatability" |
+| Two clean builds | identical | lane and top: the clean clone of `make signoff` at `ecf56c6` and CI's clean clone of `8451ac3` built the main build's final DEFs and GDS | lane and top ECO: the clean clone of `make signoff` built the main build's DEFs and GDS | "Layout repeatability" |
 | Strip triangles per 1,000 core cycles, slowest lane | >= 950 | 992 | 992 (RTL unchanged) | bench `+test=workload` |
 | List triangles per 1,000 core cycles (U = 2) | >= 633 | 658 | 658 (RTL unchanged) | bench `+test=workload` |
 | Drain primitives per 1,000 raster cycles | >= 1,900 | 2,000 on the workload; 500, 1,000 and 1,500 on runs of one to three entries per bin and group (open), 2,000 on runs of four; 2,000 on each of the thirteen drain-groups streams with a goal of 1,900, over full groups, wholly culled batches and lane 0's groups followed by one to three culled batches | the same (RTL unchanged) | bench, `make probe-drain`, `make test-drain-groups` |
@@ -111,7 +103,8 @@ and GDS of both levels from this RTL; the lane's whole sign-off run before the u
 (SIGNOFF PASS) and, on the same lane ECO, its whole and release runs after it; the kit
 update; the ECO of both levels, with no banned instance left; every clock item of the
 top's sign-off before the update and after the ECO (clock slew, port register skew); the
-top ECO's whole sign-off run (SIGNOFF PASS). The previous top (runs
+top's whole sign-off runs before the update and after the ECO (SIGNOFF PASS); the
+integration notes, brought to the delivered layouts. The previous top (runs
 `top_s11_c`, `top_eco_s11`) was signed off before the update and after its ECO, with its
 own checks, on the earlier RTL.
 
@@ -128,14 +121,10 @@ Open, in `signoff/pending` with its figure:
 
 Not done for the layouts of this commit:
 
-- No whole sign-off run of the top before the update was made after the pending rows of
-  `top_s13` were taken out. `make signoff` was not run on this commit.
 - The own checks after the ECO ran on `top_eco_s14` as their own targets, beside and after
   its whole run, and not as one `make eco-checks`.
-- The integration notes give the figures of release 1.0's layouts (runs `top_s7_d`,
-  `top_eco_s9`) and in places of run `top_s10_e`, and have not been brought to the layouts
-  of this commit.
-- The release runs and `make handoff` were not made on this commit.
+- The release runs (`signoff run --release`) were not made on this commit. `make handoff`
+  was not made on this commit.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
   netlists or their proofs, since the CI run already takes about an hour. Only
   `make signoff` runs them. CI runs the banned-instance count's failing tests on both
@@ -145,10 +134,15 @@ Not done for the layouts of this commit:
 
 Weaknesses found and not mended:
 
-- Mutants that no test catches: lane 20 and 98 change no output (a
-  k-induction proof of each mutated unit and identical ports in all runs
-  stand for that); lane 21 moves only the cycle in which an indexed batch's
-  last beat leaves, which the interface specification does not fix; top 19
+- Mutants that no test catches: sign-off names the lane's survivors 21 (`bin > 7` stuck
+  at 0 in the triangle setup's `column_min`), 22 (`index_held >= leftover` stuck at 1 in
+  the assembler's `enough`) and 99 of the control draw (`staged` stuck at 1 in an index
+  buffer clock gate's enable). The analysis below was made on the survivors of an earlier
+  sign-off run, which numbered them 20, 21 and 98; that they are these three is read from
+  the line and change that each names, and was not run again. Lane 21 and 99 change no
+  output (a k-induction proof of each mutated unit and identical ports in all runs stand
+  for that); lane 22 moves only the cycle in which an indexed batch's last beat leaves,
+  which the interface specification does not fix; top 19
   holds back a record of lane 0 only while 13 of its records are stored
   behind the FIFO's full head register, and the lane then already has its
   16 groups in flight, so its appender waits in the same cycles as without
@@ -188,8 +182,8 @@ Weaknesses found and not mended:
 - The plan's room for the kit update (3% of the period on long M1 to M4
   routes, 20 ps on SLVT launches) is not kept: 181 lane and 11 top setup
   ends lie under the low-metal margin (run record "Near-critical endpoints").
-- The top's drop is 1.429% of its 1.5% after the ECO (1.286% on VDD; 1.273% and 1.419%
-  before), at a clock leaf buffer in an SRAM pin channel. Spreading those buffers over
+- The top's VDD drop is 1.421% of its 1.5% after the ECO (1.411% before), at a clock
+  leaf buffer in an SRAM pin channel (run `top_eco_s14`). Spreading those buffers over
   rails of their own was tried (run `top_s6_f`) and is not in the flow.
 - The top's equivalence proof takes the RTL's `x` places (the bin writer's
   request queues read past their sixth entry) as don't-care, so it says
@@ -199,8 +193,8 @@ Weaknesses found and not mended:
   the nearest free row: on run `top_s6_f` a 120 um net across the row kept
   loads at 0.413 ns at sign-off. In run `top_s11_c` the stage split two
   wires of 205 and 251 um and a scan-enable wire of 87 um halfway and left no pin over
-  the limit. Sign-off then read 318.2 ps, of the 320 ps limit, at the far end of a
-  200 um repeater wire, which the kit-update ECO split.
+  the limit. After the kit-update ECO of run `top_eco_s14` the worst pin slew is
+  0.317 ns at SS, of the 0.32 ns limit (0.300 ns before the update).
 - The lane's clock skew rose from 26.3 to 55.2 ps with the ECO's 88 clock-delay buffers
   on late registers.
 - The lane views of the closed lane (`flow/views.tcl`) keep the router's default timer
@@ -297,8 +291,8 @@ listed in `tools/README.rst`, which is the only place that names them. CI runs
 
 Run records, in `runs/` (`runs/signoff.csv`, which `signoff run --record` writes, holds the
 last recorded whole run of each configuration: the lane's and the top's of the main build
-on `lane_s7_c` and `top_s14`, the top's a failing run, and the lane ECO's and top ECO's
-on `lane_eco_s9` and `top_eco_s14`, both passing):
+on `lane_s7_c` and `top_s14`, whose clean-clone runs wrote the same figures, and the lane
+ECO's and top ECO's on `lane_eco_s9` and `top_eco_s14`, all four passing):
 
 - `runs/bin_lane_signoff.rst`: Lane sign-off
 - `runs/caribou_bin_signoff.rst`: Top sign-off
