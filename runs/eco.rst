@@ -81,6 +81,13 @@ setup at SS and +3.2 ps of hold at FF (runs/flat_timing_eco.txt). The scan flush
 chains, the four-state check and the proofs of both ECO netlists passed. No release run
 was made.
 
+``make signoff`` in a clean clone of commit ``ecf56c6`` (28 December 2026) made both ECOs
+again with the same final DEF and GDS (Layout repeatability, section Clean clone through
+sign-off and both ECOs). Its whole runs passed the lane ECO (SIGNOFF PASS, 29 checks) and
+the top ECO (SIGNOFF PASS, 30 checks, 7,019 s with eight jobs) with the figures above, and
+``make eco-checks`` passed on both levels, with flat timing at +3.4 ps of setup at SS and
++3.2 ps of hold at FF.
+
 Top from the order unit's group list (run ``top_eco_s13``)
 ----------------------------------------------------------
 

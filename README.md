@@ -29,8 +29,10 @@ the top (SIGNOFF PASS, 29 checks) before the update, both with the lock compared
 records "Lane sign-off", tenth run, and "Top sign-off", seventeenth run). After the
 update, the lane ECO's whole run (SIGNOFF PASS, 29 checks) and the top ECO's (SIGNOFF
 PASS, 30 checks) passed in the main build on the same DEFs (run record "Kit-update ECO
-record").
-The clean clone's own whole runs of both ECOs are not recorded in this commit.
+record"). The clean clone then passed both ECOs' whole runs again (SIGNOFF PASS, 29 and
+30 checks, with the figures of the main build's runs) and `make eco-checks` (floorplan,
+route, views, summed drop, scan flush, four-state check, flat timing and proofs), so
+`make signoff` passed on commit `ecf56c6` from a clean checkout.
 
 The previous top, runs `top_s11_c` and `top_eco_s11`, was signed off before the update and
 after its ECO (release run SIGNOFF PASS, 31 checks), on the RTL of commit `e5b515a`, which
@@ -121,8 +123,6 @@ Open, in `signoff/pending` with its figure:
 
 Not done for the layouts of this commit:
 
-- The own checks after the ECO ran on `top_eco_s14` as their own targets, beside and after
-  its whole run, and not as one `make eco-checks`.
 - The release runs (`signoff run --release`) were not made on this commit. `make handoff`
   was not made on this commit.
 - CI does not run the kit update, the ECOs, the banned-instance count of the ECO
